@@ -1,0 +1,269 @@
+Interface
+=========
+
+Clownfish-GS has one core clock (``clk``), one register ring clock (``ring_clk``) and a reset for each.
+Headers enter on a 128-bit valid/ready link and credits leave on a 64-bit valid/ready link, both on ``clk``.
+Registers are reached over a daisy-chained ring on ``ring_clk``.
+This chapter gives what is seen at the ports and registers, fully enough to verify the block from them.
+
+Ports
+-----
+
+============================  =====  ==========  ===========================================
+Port                          Dir    Clock       Meaning
+============================  =====  ==========  ===========================================
+``clk``                       in                 core clock, 892.86 MHz (1.12 ns)
+``rst_n``                     in     async       core reset, active low
+``ring_clk``                  in                 ring clock, 250 MHz, asynchronous to ``clk``
+``ring_rst_n``                in     async       ring reset, active low
+``hdr_valid``                 in     ``clk``     a header is offered
+``hdr_ready``                 out    ``clk``     the block takes a header this cycle
+``hdr_data[127:0]``           in     ``clk``     header, format below
+``crd_valid``                 out    ``clk``     a credit is offered
+``crd_ready``                 in     ``clk``     the transmit scheduler takes it this cycle
+``crd_data[63:0]``            out    ``clk``     credit, format below
+``ring_in_valid``             in     ``ring_clk`` a ring word is offered to the block
+``ring_in_ready``             out    ``ring_clk`` the block takes it this cycle
+``ring_in_data[47:0]``        in     ``ring_clk`` ring word
+``ring_out_valid``            out    ``ring_clk`` a ring word is offered by the block
+``ring_out_ready``            in     ``ring_clk`` the next ring node takes it this cycle
+``ring_out_data[47:0]``       out    ``ring_clk`` ring word
+``scan_en``                   in     static      scan shift enable, 0 in functional mode
+``test_mode``                 in     static      test mode, 0 in functional mode
+``scan_in[35:0]``             in     shift       scan chain inputs
+``scan_out[35:0]``            out    shift       scan chain outputs
+============================  =====  ==========  ===========================================
+
+A transfer takes place on a rising edge of its clock at which both valid and ready are high.
+A sender keeps valid and data unchanged until the transfer.
+Every output that is not a scan output is driven from a register.
+``scan_en`` and ``test_mode`` must be 0 in functional operation.
+
+The block takes one header and sends one credit every cycle, sustained.
+``hdr_ready`` falls only when the queue of credits waiting for the transmit scheduler is full in some slice, which needs ``crd_ready`` to have been low.
+``crd_ready`` may change in any cycle, including every cycle.
+
+Header format
+-------------
+
+==========  ======================  ===============================================================
+Bits        Field                   Meaning
+==========  ======================  ===============================================================
+[1:0]       kind                    0 data, 1 trimmed data (payload removed by the network), 2 and 3 reserved
+[2]         scheduled               the packet was sent under a pull grant; a resend keeps the flag
+[3]         reserved
+[12:4]      slot                    receive slot id; bits [5:4] select the slice, bits [12:6] the slot within it
+[25:13]     packet                  packet number within the message, 0 to 8,190
+[37:26]     payload                 payload bytes of this packet, 0 to 2,048
+[61:38]     length                  message length in bytes, the same on every packet of the message
+[69:62]     unscheduled             packets that the sender sends without grants, the same on every packet; 128 and above mean 128
+[73:70]     generation              message generation of the slot, the same on every packet of the message
+[127:74]    reserved                not read; the transmit parser may put anything here
+==========  ======================  ===============================================================
+
+Packet *n* of a message carries payload bytes 2,048 *n* up to the message length, so a message has ``ceil(length / 2048)`` packets.
+A header whose length gives more than 8,191 packets, or whose length is 0, is dropped and counted in ``DROPPED_LENGTH``.
+A header of a reserved kind is dropped and counted in the spine's ``HEADERS_DROPPED``.
+A header whose packet number is at or beyond the message's packet count is dropped and counted in ``DROPPED_LENGTH``.
+
+Slots and generations
+---------------------
+
+Each slot is inactive after reset.
+Each slot also keeps the generation of its latest message, 0 after reset.
+A header for an inactive slot opens a message only if its generation is newer than the stored one, that is, if ``(generation - stored) mod 16`` is 1 to 7.
+A header for an inactive slot whose generation is not newer is a late copy of a finished message and is dropped and counted in ``DROPPED_STALE``.
+A header for an active slot whose generation differs from the stored one is dropped and counted in ``DROPPED_STALE``.
+A host must therefore advance a slot's generation by 1 to 7 each time it reuses the slot, and start with a generation of 1 to 7 after a core reset.
+
+When a message opens, its state is:
+
+=====================  ==============================================================================
+Field                  Value
+=====================  ==============================================================================
+packet count           ``ceil(length / 2048)``
+remaining bytes        ``length``
+received offset        0 (the window base: every packet below it has arrived)
+granted offset         ``min(unscheduled, packet count)``; packets below it need no further grant
+=====================  ==============================================================================
+
+The header that opens the message is then processed as below.
+
+Header processing
+-----------------
+
+Headers are processed one at a time, in order of acceptance.
+Each header of an active message sees every effect of every header accepted before it.
+Let *b* be the received offset, *p* the packet number and *g* the granted offset.
+
+* A packet is in the window if ``b <= p < b + 128``.
+* A data header for a packet in the window that has not arrived before is a first arrival.
+  Its bit is set, its payload is subtracted from the remaining bytes (not below 0), and the received offset advances to the lowest packet number at or above *b* that has not arrived (up to the packet count).
+  If the packet is scheduled, one unit of grant budget is returned to the spine.
+* A data header for a packet below *b*, or one whose bit is already set, is a duplicate.
+  It changes nothing and is counted in ``DUPLICATES``.
+* A trimmed header for a packet that has not arrived, or a data header for a packet at or beyond ``b + 128``, asks for the packet again.
+  The packet goes to the slice's NACK coalescer and is counted in ``TRIMMED``.
+  A trimmed header for a packet that has arrived is a duplicate.
+* When the received offset reaches the packet count, the message is done.
+  The slot becomes inactive, the slice sends a message done credit, and no grant for the message is committed afterwards.
+
+Trimmed and duplicate arrivals never return budget.
+
+Retransmit requests
+-------------------
+
+Each slice has one NACK coalescer, which holds at most one open range (slot, first packet, count from 1 to 16).
+A packet asked for again extends the open range if it is of the same slot and generation and is the packet just after the range, and the range holds fewer than 16 packets.
+Otherwise the open range is closed and the packet opens a new one.
+A range is also closed when it holds 16 packets, and when ``COALESCE_HOLD`` cycles have passed since it was opened or last extended.
+With ``COALESCE_HOLD`` at 0 a range is closed in the cycle after it was opened or extended unless the next header extends it.
+Each closed range leaves as one retransmit request credit.
+If a message completes while the coalescer holds an open range for it, that range is dropped.
+
+With ``COALESCE_HOLD`` at 0, no other credit waiting and ``crd_ready`` high, a retransmit request leaves at most 12 cycles after the acceptance of the last header that its range holds.
+A header is accepted at the edge at which ``hdr_valid`` and ``hdr_ready`` are high, and a credit leaves at the edge at which ``crd_valid`` and ``crd_ready`` are high.
+
+Pull grants
+-----------
+
+A message can be granted packet *g* (its granted offset) while ``g`` is below its grant cap, ``min(packet count, b + 128)``.
+Every pull grant credit names exactly one packet and advances the message's granted offset by one.
+No packet is ever granted twice, and no packet is granted at or beyond its grant cap.
+
+Each slice ranks up to ``RANK_DEPTH`` (32) active messages that still have packets to grant, by remaining bytes, smallest first (equal remaining bytes: the message ranked earlier first).
+The first ranked message whose granted offset is below its cap is the slice's candidate, and the slice commits one grant a cycle from it into its grant queue at the spine, which holds 8 entries.
+The spine sends a pull grant only while the outstanding grant count is below ``GRANT_LIMIT``.
+A pull grant that waits in a queue keeps the remaining bytes with which it was committed, so a smaller message that becomes ranked later in the same slice is granted after at most 8 grants of others that were already queued.
+The list holds exactly the ``RANK_DEPTH`` smallest grantable messages of the slice, or all of them, once no header has changed any message's remaining bytes or opened or finished a message for ``128 + 4 * RANK_DEPTH`` cycles in which at least one state read port cycle in two was free.
+
+Grant budget
+------------
+
+The spine counts outstanding pull grants in packets.
+Each pull grant sent adds one.
+Each first arrival of a scheduled packet in an active slot takes one away, but the count never goes below 0.
+A ring write to ``GRANT_OUTSTANDING`` sets the count, and wins over the changes of that cycle.
+
+Credit format
+-------------
+
+==========  ==============  ====================================================================
+Bits        Field           Meaning
+==========  ==============  ====================================================================
+[1:0]       type            0 pull grant, 1 retransmit request, 2 message done; 3 is never sent
+[10:2]      slot            receive slot id, as in the header
+[23:11]     packet          granted packet, first packet of the range, or the packet count (message done)
+[28:24]     count           1 for a grant, 1 to 16 for a retransmit request, 0 for message done
+[32:29]     generation      the message's generation
+[63:33]     reserved        0
+==========  ==============  ====================================================================
+
+The transmit scheduler resolves sender and peer from the slot id, which the block does not store.
+
+Credit order
+------------
+
+In each cycle the spine picks one credit, in this order:
+
+1. a retransmit request from any slice, slices taken in rotation (the slice after the last one served first);
+2. a message done credit from any slice, in rotation;
+3. the pull grant at the head of a slice's grant queue with the smallest remaining bytes, if the budget allows; on equal remaining bytes, the lower slice index.
+
+Credits of one slice and one type leave in the order in which the slice made them.
+
+Register ring
+-------------
+
+A ring word is 48 bits.
+
+==========  ============  ==============================================================
+Bits        Field         Meaning
+==========  ============  ==============================================================
+[31:0]      data          write data, or read data in a response
+[39:32]     address       register address within the node
+[42:40]     node          0 the spine, 1 to 4 slices 0 to 3
+[43]        write         1 write, 0 read
+[44]        response      0 request, 1 response
+[45]        error         in a response: address not mapped, register read-only, or core in reset
+[47:46]     reserved      sent as 0, passed on unchanged
+==========  ============  ==============================================================
+
+The ring runs from ``ring_in`` through the spine node, then slices 0, 1, 2 and 3, to ``ring_out``.
+Each node is one register stage with valid/ready on both sides.
+A node passes on every word that is not a request to itself.
+A request to itself is carried out and leaves as a response with the same node, address and write bit, and with the register's value after a write or at a read.
+A request to a node that does not exist leaves at ``ring_out`` unchanged, with the response bit still 0.
+Words leave in the order in which they entered.
+While a node waits for its own core-side access, it takes no new word.
+
+Every register is in the ``clk`` domain, and an access crosses by a handshake, so a node takes up to about 3 ``ring_clk`` cycles for each of its own requests.
+A request to a node whose core is in reset returns a response with the error bit set, and has no effect.
+
+Spine registers (node 0)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+=======  =====================  ======  ==========  ==================================================
+Address  Name                   Access  Reset       Meaning
+=======  =====================  ======  ==========  ==================================================
+0x00     ``BLOCK_ID``           RO      0x0C1F0001  identity and revision
+0x01     ``GRANT_LIMIT``        RW      122         [12:0] budget of outstanding pull grants, in packets
+0x02     ``GRANT_OUTSTANDING``  RW      0           [12:0] outstanding pull grants; a write sets the count
+0x03     ``HEADERS_IN``         RO      0           headers accepted, modulo 2^32
+0x04     ``CREDITS_OUT``        RO      0           credits sent, modulo 2^32
+0x05     ``HEADERS_DROPPED``    RO      0           [15:0] headers of a reserved kind, saturating
+=======  =====================  ======  ==========  ==================================================
+
+The default of ``GRANT_LIMIT`` is one bandwidth-delay product: 400 Gb/s over a base round trip of 5 us is 250,000 bytes, or 122 packets of 2,048 bytes.
+
+Slice registers (nodes 1 to 4)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=======  =====================  ======  ======  ==================================================
+Address  Name                   Access  Reset   Meaning
+=======  =====================  ======  ======  ==================================================
+0x00     ``COALESCE_HOLD``      RW      0       [3:0] cycles that an open range waits for an extension
+0x01     ``MESSAGES_ACTIVE``    RO      0       [7:0] active slots
+0x02     ``MESSAGES_RANKED``    RO      0       [5:0] ranked messages
+0x03     ``DROPPED_LENGTH``     RO      0       [15:0] headers with a bad length or packet number, saturating
+0x04     ``DROPPED_STALE``      RO      0       [15:0] headers of an old or unexpected generation, saturating
+0x05     ``DUPLICATES``         RO      0       [15:0] duplicate arrivals, saturating
+0x06     ``TRIMMED``            RO      0       [15:0] packets asked for again, saturating
+0x07     ``NACK_RANGES``        RO      0       [15:0] retransmit requests made, saturating
+=======  =====================  ======  ======  ==================================================
+
+Unlisted bits read as 0 and ignore writes.
+An access to an unmapped address, or a write to a read-only register, returns an error response and has no effect.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and may be asserted and released in any cycle, alone or together.
+Each is synchronized inside the block, so its release takes effect a few cycles later.
+
+=============  =================  ====================================================================
+Reset          Minimum low time   Effect
+=============  =================  ====================================================================
+``rst_n``      32 ``clk`` cycles  every slot inactive, generations 0, ranked lists, queues and coalescers empty,
+                                  outstanding count 0, core registers at their reset values;
+                                  ``hdr_ready`` and ``crd_valid`` low
+``ring_rst_n`` 8 ``ring_clk``     every ring stage empty; ``ring_in_ready`` and ``ring_out_valid`` low;
+               cycles             a register access in flight is either done or not done
+=============  =================  ====================================================================
+
+The memories are not cleared: a slot's memory words are ignored until a header opens its message.
+``hdr_ready`` rises within 8 ``clk`` cycles, and ``ring_in_ready`` within 6 ``ring_clk`` cycles, after the release of its reset, and a transfer in the first cycle in which it is high is taken.
+During a core reset alone the ring keeps running, and requests to every node return error responses.
+During a ring reset alone the core keeps running, and headers and credits flow as usual.
+Packets granted before a core reset that arrive after it find their slots inactive and, unless a host reuses the generation, are dropped.
+
+Scan shift always needs a core reset before functional traffic, because shifting leaves the registers in any state.
+In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` drive the resets directly.
+
+Timing at the ports
+-------------------
+
+Port delays count from the mean arrival of the block's clock at its own registers.
+Neighbouring logic must be clocked so that its registers see the same edge at the same time, within the skew that the chip's clock plan allows.
+Inputs may change 0 ps after that edge (hold) and must settle 560 ps before the next (headers), 504 ps (credits) or 1.6 ns (ring).
+Outputs are valid 560 ps (``hdr_ready``), 504 ps (credit outputs) and 1.6 ns (ring outputs) before the next edge, and hold 0 ps after it.
