@@ -1,0 +1,478 @@
+module update_engine (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         intake_valid,
+  input  logic         intake_trimmed,
+  input  logic         intake_scheduled,
+  input  logic [6:0]   intake_slot,
+  input  logic [12:0]  intake_packet,
+  input  logic [11:0]  intake_payload,
+  input  logic [23:0]  intake_length,
+  input  logic [12:0]  intake_count,
+  input  logic [12:0]  intake_granted,
+  input  logic [3:0]   intake_generation,
+  input  logic         intake_length_bad,
+  input  logic         sweep_read_valid,
+  input  logic [6:0]   sweep_read_slot,
+
+  input  logic [127:0] bitmap_read_data,
+  input  logic [63:0]  state_read_data,
+
+  output logic [6:0]   lookup_slot,
+  input  logic         lookup_active,
+  input  logic [3:0]   lookup_generation,
+  input  logic         list_lookup_hit,
+  input  logic [63:0]  list_lookup_word,
+
+  input  logic         state_write_valid,
+  input  logic [6:0]   state_write_slot,
+  input  logic [63:0]  state_write_word,
+
+  output logic         bitmap_write_low,
+  output logic         bitmap_write_high,
+  output logic [6:0]   bitmap_write_slot,
+  output logic [127:0] bitmap_write_data,
+
+  output logic         op_valid,
+  output logic [6:0]   op_slot,
+  output logic [3:0]   op_generation,
+  output logic         op_active,
+  output logic         op_opened,
+  output logic         op_done,
+  output logic         op_first,
+  output logic         op_changed,
+  output logic [63:0]  op_word,
+  output logic [12:0]  op_packet,
+  output logic         op_nack,
+  output logic         op_budget,
+  output logic         op_duplicate,
+  output logic         op_dropped_length,
+  output logic         op_dropped_stale,
+
+  output logic [6:0]   sweep_slot,
+  input  logic         sweep_active,
+  input  logic         sweep_ranked,
+  output logic         sweep_valid,
+  output logic [63:0]  sweep_word
+);
+
+  // S1 registers
+  logic         s1_valid;
+  logic         s1_trimmed;
+  logic         s1_scheduled;
+  logic [6:0]   s1_slot;
+  logic [12:0]  s1_packet;
+  logic [11:0]  s1_payload;
+  logic [23:0]  s1_length;
+  logic [12:0]  s1_count;
+  logic [12:0]  s1_granted;
+  logic [3:0]   s1_generation;
+  logic         s1_length_bad;
+  logic         s1_match_first;
+  logic         s1_match_second;
+  logic         s1_match_third;
+  logic         s1_sweep_valid;
+  logic [6:0]   s1_sweep_slot;
+
+  // S2 registers
+  logic         s2_valid;
+  logic         s2_trimmed;
+  logic         s2_scheduled;
+  logic [6:0]   s2_slot;
+  logic [12:0]  s2_packet;
+  logic [11:0]  s2_payload;
+  logic [23:0]  s2_length;
+  logic [12:0]  s2_count;
+  logic [12:0]  s2_granted_start;
+  logic [3:0]   s2_generation;
+  logic         s2_length_bad;
+  logic         s2_match_first;
+  logic [127:0] s2_position;
+  logic         s2_held_active;
+  logic [3:0]   s2_held_generation;
+  logic [23:0]  s2_held_remaining;
+  logic [12:0]  s2_held_count;
+  logic [12:0]  s2_held_received;
+  logic [12:0]  s2_held_granted;
+  logic         s2_held_spent;
+  logic [127:0] s2_held_bitmap;
+  logic         s2_sweep_valid;
+  logic [6:0]   s2_sweep_slot;
+  logic [63:0]  s2_sweep_word;
+
+  // S3 registers
+  logic         s3_valid;
+  logic [6:0]   s3_slot;
+  logic [3:0]   s3_generation;
+  logic         s3_active;
+  logic         s3_opened;
+  logic         s3_done;
+  logic         s3_first;
+  logic         s3_changed;
+  logic         s3_nack;
+  logic         s3_budget;
+  logic         s3_duplicate;
+  logic         s3_dropped_length;
+  logic         s3_dropped_stale;
+  logic [12:0]  s3_packet;
+  logic [23:0]  s3_remaining;
+  logic [12:0]  s3_count;
+  logic [12:0]  s3_received;
+  logic [12:0]  s3_granted;
+  logic         s3_spent;
+  logic [127:0] s3_bitmap;
+  logic         s3_write_low;
+  logic         s3_write_high;
+  logic         s3_sweep_valid;
+  logic [6:0]   s3_sweep_slot;
+  logic [63:0]  s3_sweep_word;
+
+  // bitmap after S3, one write behind the memory
+  logic         s4_valid;
+  logic [6:0]   s4_slot;
+  logic [127:0] s4_bitmap;
+
+  // state writes of the last three cycles, newest first
+  logic         history_valid [3];
+  logic [6:0]   history_slot [3];
+  logic [12:0]  history_granted [3];
+  logic         history_spent [3];
+  logic [49:0]  history_fields;
+
+  // S0 slot compares
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_valid <= 1'b0;
+      s1_sweep_valid <= 1'b0;
+    end else begin
+      s1_valid <= intake_valid;
+      s1_sweep_valid <= sweep_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_trimmed <= intake_trimmed;
+    s1_scheduled <= intake_scheduled;
+    s1_slot <= intake_slot;
+    s1_packet <= intake_packet;
+    s1_payload <= intake_payload;
+    s1_length <= intake_length;
+    s1_count <= intake_count;
+    s1_granted <= intake_granted;
+    s1_generation <= intake_generation;
+    s1_length_bad <= intake_length_bad;
+    s1_match_first <= s1_valid && (s1_slot == intake_slot);
+    s1_match_second <= s2_valid && (s2_slot == intake_slot);
+    s1_match_third <= s3_valid && (s3_slot == intake_slot);
+    s1_sweep_slot <= sweep_read_slot;
+  end
+
+  // S1 merge
+  logic         merge_active;
+  logic [3:0]   merge_generation;
+  logic [63:0]  merge_word;
+  logic [63:0]  stored_word;
+  logic [127:0] merge_bitmap;
+  logic         sweep_conflict;
+
+  assign lookup_slot = s1_slot;
+
+  always_comb begin
+    if (list_lookup_hit) begin
+      stored_word = list_lookup_word;
+    end else if (history_valid[0] && history_slot[0] == s1_slot) begin
+      stored_word = {history_spent[0], history_granted[0], history_fields};
+    end else begin
+      stored_word = state_read_data;
+    end
+
+    if (s1_match_second) begin
+      merge_active = s3_active;
+      merge_generation = s3_generation;
+      merge_word = {stored_word[63:50], s3_received, s3_count, s3_remaining};
+      merge_bitmap = s3_bitmap;
+    end else begin
+      merge_active = lookup_active;
+      merge_generation = lookup_generation;
+      merge_word = stored_word;
+      if (s1_match_third) begin
+        merge_bitmap = s4_bitmap;
+      end else begin
+        merge_bitmap = bitmap_read_data;
+      end
+    end
+  end
+
+  // a sweep read is dropped when an operation ahead of it or beside it names its slot
+  assign sweep_conflict = (s1_valid && s1_slot == s1_sweep_slot)
+                        | (s2_valid && s2_slot == s1_sweep_slot)
+                        | (s3_valid && s3_slot == s1_sweep_slot)
+                        | (s4_valid && s4_slot == s1_sweep_slot)
+                        | (history_valid[0] && history_slot[0] == s1_sweep_slot);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_valid <= 1'b0;
+      s2_sweep_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_sweep_valid <= s1_sweep_valid & ~sweep_conflict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_trimmed <= s1_trimmed;
+    s2_scheduled <= s1_scheduled;
+    s2_slot <= s1_slot;
+    s2_packet <= s1_packet;
+    s2_payload <= s1_payload;
+    s2_length <= s1_length;
+    s2_count <= s1_count;
+    s2_granted_start <= s1_granted;
+    s2_generation <= s1_generation;
+    s2_length_bad <= s1_length_bad;
+    s2_match_first <= s1_match_first;
+    s2_position <= 128'd1 << s1_packet[6:0];
+    s2_held_active <= merge_active;
+    s2_held_generation <= merge_generation;
+    s2_held_remaining <= merge_word[23:0];
+    s2_held_count <= merge_word[36:24];
+    s2_held_received <= merge_word[49:37];
+    s2_held_granted <= merge_word[62:50];
+    s2_held_spent <= merge_word[63];
+    s2_held_bitmap <= merge_bitmap;
+    s2_sweep_slot <= s1_sweep_slot;
+    s2_sweep_word <= state_read_data;
+  end
+
+  // S2 merge with the previous operation
+  logic         current_active;
+  logic [3:0]   current_generation;
+  logic [23:0]  current_remaining;
+  logic [12:0]  current_count;
+  logic [12:0]  current_received;
+  logic [127:0] current_bitmap;
+
+  always_comb begin
+    if (s2_match_first) begin
+      current_active = s3_active;
+      current_generation = s3_generation;
+      current_remaining = s3_remaining;
+      current_count = s3_count;
+      current_received = s3_received;
+      current_bitmap = s3_bitmap;
+    end else begin
+      current_active = s2_held_active;
+      current_generation = s2_held_generation;
+      current_remaining = s2_held_remaining;
+      current_count = s2_held_count;
+      current_received = s2_held_received;
+      current_bitmap = s2_held_bitmap;
+    end
+  end
+
+  // checks
+  logic [3:0]   generation_step;
+  logic         generation_newer;
+  logic         generation_ok;
+  logic [12:0]  message_count;
+  logic         packet_ok;
+  logic         accepted;
+  logic         opening;
+  logic         dropped_length;
+  logic         dropped_stale;
+
+  assign generation_step = s2_generation - current_generation;
+  assign generation_newer = (generation_step != 4'd0) && !generation_step[3];
+  assign generation_ok = current_active ? (s2_generation == current_generation) : generation_newer;
+  assign message_count = current_active ? current_count : s2_count;
+  assign packet_ok = s2_packet < message_count;
+  assign accepted = s2_valid & ~s2_length_bad & generation_ok & packet_ok;
+  assign opening = accepted & ~current_active;
+  assign dropped_length = s2_valid & (s2_length_bad | (generation_ok & ~packet_ok));
+  assign dropped_stale = s2_valid & ~s2_length_bad & ~generation_ok;
+
+  // packet against the window
+  logic [12:0]  base;
+  logic [127:0] bits;
+  logic [23:0]  remaining;
+  logic         below;
+  logic         in_window;
+  logic         bit_set;
+  logic         arrived;
+  logic         first;
+  logic         nack;
+  logic         advance;
+  logic [12:0]  next_base;
+  logic [127:0] passed;
+  logic [127:0] bits_set;
+  logic [127:0] next_bitmap;
+  logic [12:0]  next_received;
+  logic [23:0]  next_remaining;
+  logic         done;
+
+  assign base = opening ? 13'd0 : current_received;
+  assign bits = opening ? 128'd0 : current_bitmap;
+  assign remaining = opening ? s2_length : current_remaining;
+  assign below = s2_packet < base;
+  assign in_window = ~below & ((s2_packet - base) < 13'd128);
+  assign bit_set = |(bits & s2_position);
+  assign arrived = below | (in_window & bit_set);
+  assign first = accepted & ~s2_trimmed & ~arrived & in_window;
+  assign nack = accepted & ~arrived & (s2_trimmed | ~in_window);
+  assign advance = first & (s2_packet == base);
+
+  window_advance u_window_advance (
+    .arrived      (bits),
+    .base         (base),
+    .base_position(s2_position),
+    .next_base    (next_base),
+    .passed       (passed)
+  );
+
+  assign bits_set = bits | s2_position;
+
+  always_comb begin
+    if (advance) begin
+      next_bitmap = bits_set & ~passed;
+      next_received = next_base;
+    end else if (first) begin
+      next_bitmap = bits_set;
+      next_received = base;
+    end else begin
+      next_bitmap = bits;
+      next_received = base;
+    end
+
+    if (!first) begin
+      next_remaining = remaining;
+    end else if (remaining > 24'(s2_payload)) begin
+      next_remaining = remaining - 24'(s2_payload);
+    end else begin
+      next_remaining = 24'd0;
+    end
+  end
+
+  assign done = advance & (next_base == message_count);
+
+  // S3 result
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s3_valid <= 1'b0;
+      s3_sweep_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_sweep_valid <= s2_sweep_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_slot <= s2_slot;
+    s3_generation <= opening ? s2_generation : current_generation;
+    s3_active <= accepted ? ~done : current_active;
+    s3_opened <= opening;
+    s3_done <= done;
+    s3_first <= first;
+    s3_changed <= opening | first;
+    s3_nack <= nack;
+    s3_budget <= first & s2_scheduled;
+    s3_duplicate <= accepted & arrived;
+    s3_dropped_length <= dropped_length;
+    s3_dropped_stale <= dropped_stale;
+    s3_packet <= s2_packet;
+    s3_remaining <= next_remaining;
+    s3_count <= message_count;
+    s3_received <= next_received;
+    s3_granted <= opening ? s2_granted_start : s2_held_granted;
+    s3_spent <= opening ? (s2_granted_start == s2_count) : s2_held_spent;
+    s3_bitmap <= next_bitmap;
+    s3_write_low <= opening | (first & ~done & (next_bitmap[63:0] != bits[63:0]));
+    s3_write_high <= opening | (first & ~done & (next_bitmap[127:64] != bits[127:64]));
+    s3_sweep_slot <= s2_sweep_slot;
+    s3_sweep_word <= s2_sweep_word;
+  end
+
+  // bitmap writes
+  assign bitmap_write_low = s3_valid & s3_write_low & s3_active;
+  assign bitmap_write_high = s3_valid & s3_write_high & s3_active;
+  assign bitmap_write_slot = s3_slot;
+  assign bitmap_write_data = s3_bitmap;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_slot <= s3_slot;
+    s4_bitmap <= s3_bitmap;
+  end
+
+  // state write history
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < 3; i++) begin
+        history_valid[i] <= 1'b0;
+      end
+    end else begin
+      history_valid[0] <= state_write_valid;
+      history_valid[1] <= history_valid[0];
+      history_valid[2] <= history_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_slot[0] <= state_write_slot;
+    history_granted[0] <= state_write_word[62:50];
+    history_spent[0] <= state_write_word[63];
+    history_fields <= state_write_word[49:0];
+    for (int i = 1; i < 3; i++) begin
+      history_slot[i] <= history_slot[i-1];
+      history_granted[i] <= history_granted[i-1];
+      history_spent[i] <= history_spent[i-1];
+    end
+  end
+
+  // granted offset of an unranked message, newest write first
+  logic [12:0] fixed_granted;
+  logic        fixed_spent;
+
+  always_comb begin
+    fixed_granted = s3_granted;
+    fixed_spent = s3_spent;
+    if (!s3_opened) begin
+      for (int i = 2; i >= 0; i--) begin
+        if (history_valid[i] && history_slot[i] == s3_slot) begin
+          fixed_granted = history_granted[i];
+          fixed_spent = history_spent[i];
+        end
+      end
+    end
+  end
+
+  assign op_valid = s3_valid;
+  assign op_slot = s3_slot;
+  assign op_generation = s3_generation;
+  assign op_active = s3_active;
+  assign op_opened = s3_opened;
+  assign op_done = s3_done;
+  assign op_first = s3_first;
+  assign op_changed = s3_changed;
+  assign op_word = {fixed_spent, fixed_granted, s3_received, s3_count, s3_remaining};
+  assign op_packet = s3_packet;
+  assign op_nack = s3_valid & s3_nack;
+  assign op_budget = s3_valid & s3_budget;
+  assign op_duplicate = s3_valid & s3_duplicate;
+  assign op_dropped_length = s3_valid & s3_dropped_length;
+  assign op_dropped_stale = s3_valid & s3_dropped_stale;
+
+  // sweep read at S3
+  assign sweep_slot = s3_sweep_slot;
+  assign sweep_valid = s3_sweep_valid & sweep_active & ~sweep_ranked & ~s3_sweep_word[63];
+  assign sweep_word = s3_sweep_word;
+
+endmodule
