@@ -1,0 +1,1754 @@
+module clownfish_gs_tb;
+
+  import clownfish_gs_model_pkg::*;
+
+  localparam int WHEEL = 4096;
+  localparam int RING_NODES = 5;
+
+  typedef struct {
+    int        index;
+    bit [47:0] word;
+  } ring_item_t;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         hdr_valid;
+  logic         hdr_ready;
+  logic [127:0] hdr_data;
+  logic         crd_valid;
+  logic         crd_ready;
+  logic [63:0]  crd_data;
+  logic         ring_in_valid;
+  logic         ring_in_ready;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_ready;
+  logic [47:0]  ring_out_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  clownfish_gs dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .hdr_valid     (hdr_valid),
+    .hdr_ready     (hdr_ready),
+    .hdr_data      (hdr_data),
+    .crd_valid     (crd_valid),
+    .crd_ready     (crd_ready),
+    .crd_data      (crd_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_ready (ring_in_ready),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  clownfish_gs_model model;
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint cycle;
+  longint ring_cycle;
+  event   tick_event;
+  event   ring_event;
+
+  // clocks
+  initial begin
+    real ring_phase;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.12;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(seed));
+    ring_phase = 0.13 + 0.29 * (seed % 11);
+    clk = 0;
+    ring_clk = 0;
+    fork
+      forever #(period_ns / 2.0 * 1ns) clk = ~clk;
+      begin
+        #(ring_phase * 1ns);
+        forever #(2.0 * 1ns) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // knobs of the traffic and of the credit link
+  bit     fill_enable;
+  int     fill_slices;
+  int     fill_max_active;
+  int     length_min;
+  int     length_max;
+  int     unscheduled_min;
+  int     unscheduled_max;
+  int     trim_permille;
+  int     duplicate_permille;
+  int     delay_min;
+  int     delay_max;
+  bit     hold_sends;
+  bit     react;
+  int     crd_mode;
+  bit     offer_in_reset;
+  int     repeat_trim_slot;
+  int     repeat_trim_packet;
+  int     repeat_trim_left;
+  bit     ignore_requests[SLOTS];
+
+  // senders, one per slot
+  bit     sender_busy[SLOTS];
+  int     sender_generation[SLOTS];
+  int     sender_length[SLOTS];
+  int     sender_count[SLOTS];
+  int     sender_unscheduled[SLOTS];
+  longint sender_free_at[SLOTS];
+  int     sender_messages;
+  int     sender_active;
+
+  bit [127:0] wheel[WHEEL][$];
+  bit [127:0] ready_queue[$];
+  bit [127:0] direct_queue[$];
+  bit [127:0] held_queue[$];
+  int         wheel_entries;
+
+  // header and credit port state
+  bit         offer_valid;
+  bit [127:0] offer_data;
+  bit         core_judge;
+  bit         core_in_reset;
+  int         core_reset_age;
+  int         core_release_age;
+  int         hdr_ready_rise_max;
+  bit         credit_pending;
+  bit [63:0]  credit_pending_data;
+  longint     headers_taken;
+  longint     credits_taken;
+  longint     window_headers;
+  longint     window_credits;
+  longint     window_cycles;
+  bit         window_on;
+  int         hdr_stall;
+  int         late_copies;
+
+  // ring host state
+  bit         ring_judge;
+  bit         ring_in_reset;
+  int         ring_reset_age;
+  int         ring_release_age;
+  int         ring_ready_rise_max;
+  int         ring_out_mode;
+  bit         ring_offer_valid;
+  ring_item_t ring_offer;
+  ring_item_t ring_queue[$];
+  ring_item_t ring_flight[$];
+  bit [47:0]  ring_result[int];
+  bit         ring_lost[int];
+  int         ring_issued;
+  int         ring_words_out;
+  bit         ring_out_pending;
+  bit [47:0]  ring_out_pending_data;
+  int         ring_words_in;
+  int         crd_data_slice_last;
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom_range(high - low, 0));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return int'($urandom_range(999, 0)) < permille;
+  endfunction
+
+  // header of a packet, reserved bits random
+  function automatic bit [127:0] make_header(int kind, bit scheduled, int slot, int packet, int payload,
+                                             int length, int unscheduled, int message_generation);
+    bit [127:0] header;
+    header = {$urandom, $urandom, $urandom, $urandom};
+    header[1:0] = kind[1:0];
+    header[2] = scheduled;
+    header[12:4] = slot[8:0];
+    header[25:13] = packet[12:0];
+    header[37:26] = payload[11:0];
+    header[61:38] = length[23:0];
+    header[69:62] = unscheduled[7:0];
+    header[73:70] = message_generation[3:0];
+    return header;
+  endfunction
+
+  function automatic int unscheduled_packets(int slot);
+    int packets;
+    packets = (sender_unscheduled[slot] >= 128) ? 128 : sender_unscheduled[slot];
+    return (packets > sender_count[slot]) ? sender_count[slot] : packets;
+  endfunction
+
+  function automatic int packet_payload(int length, int packet);
+    int rest;
+    rest = length - 2048 * packet;
+    return (rest > 2048) ? 2048 : rest;
+  endfunction
+
+  function automatic bit [127:0] packet_header(int slot, int packet, bit trimmed);
+    int payload;
+    payload = packet_payload(sender_length[slot], packet);
+    if (trimmed && chance(500))
+      payload = 0;
+    return make_header(trimmed ? 1 : 0, packet >= unscheduled_packets(slot), slot, packet, payload,
+                       sender_length[slot], sender_unscheduled[slot], sender_generation[slot]);
+  endfunction
+
+  function automatic void schedule(bit [127:0] header, int delay);
+    wheel[(cycle + delay) % WHEEL].push_back(header);
+    wheel_entries++;
+  endfunction
+
+  // one packet onto the network: it may be trimmed or duplicated on the way
+  function automatic void send(int slot, int packet, int delay);
+    bit [127:0] header;
+    bit trimmed;
+    trimmed = chance(trim_permille);
+    if (slot == repeat_trim_slot && packet == repeat_trim_packet && repeat_trim_left > 0) begin
+      trimmed = 1;
+      repeat_trim_left--;
+    end
+    header = packet_header(slot, packet, trimmed);
+    if (delay == 0)
+      ready_queue.push_back(header);
+    else
+      schedule(header, delay);
+    if (chance(duplicate_permille)) begin
+      header[1:0] = 0;
+      schedule(header, delay + random_range(1, 300));
+    end
+  endfunction
+
+  // a host opens a message in a slot
+  function automatic void open_message(int slot, int packets, int unscheduled, bit direct);
+    int step;
+    step = random_range(1, 7);
+    sender_generation[slot] = (sender_generation[slot] + step) & 15;
+    sender_busy[slot] = 1;
+    sender_count[slot] = packets;
+    sender_length[slot] = 2048 * (packets - 1) + random_range(1, 2048);
+    sender_unscheduled[slot] = unscheduled;
+    sender_messages++;
+    sender_active++;
+    for (int p = 0; p < unscheduled_packets(slot); p++)
+      if (direct)
+        direct_queue.push_back(packet_header(slot, p, 0));
+      else
+        send(slot, p, 0);
+  endfunction
+
+  function automatic int free_slot();
+    for (int s = 0; s < SLOTS; s++)
+      if (fill_slices[s & 3] && !sender_busy[s] && sender_free_at[s] <= cycle)
+        return s;
+    return -1;
+  endfunction
+
+  function automatic void fill();
+    int slot;
+    int unscheduled;
+    if (sender_active >= fill_max_active)
+      return;
+    slot = free_slot();
+    if (slot < 0)
+      return;
+    unscheduled = random_range(unscheduled_min, unscheduled_max);
+    open_message(slot, random_range(length_min, length_max), unscheduled, 0);
+  endfunction
+
+  // senders react to credits like the transport
+  function automatic void sender_credit(bit [63:0] data);
+    int kind;
+    int slot;
+    int packet;
+    int range;
+    int message_generation;
+    bit [127:0] header;
+    kind = data[1:0];
+    slot = data[10:2];
+    packet = data[23:11];
+    range = data[28:24];
+    message_generation = data[32:29];
+    if (!sender_busy[slot] || sender_generation[slot] != message_generation)
+      return;
+    case (kind)
+      0: begin
+        if (hold_sends)
+          held_queue.push_back(packet_header(slot, packet, 0));
+        else
+          send(slot, packet, random_range(delay_min, delay_max));
+      end
+      1: begin
+        if (ignore_requests[slot])
+          return;
+        for (int i = 0; i < range; i++)
+          if (packet + i < sender_count[slot])
+            send(slot, packet + i, random_range(delay_min, delay_max));
+      end
+      2: begin
+        sender_busy[slot] = 0;
+        sender_active--;
+        sender_free_at[slot] = cycle + random_range(0, 40);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // held grant sends leave when the hold ends
+  function automatic void release_held();
+    while (held_queue.size() > 0) begin
+      bit [127:0] header;
+      header = held_queue.pop_front();
+      if (chance(trim_permille))
+        header[1:0] = 1;
+      schedule(header, random_range(delay_min, delay_max));
+    end
+  endfunction
+
+  // a core reset loses every message; late copies from before it arrive after it
+  function automatic void sender_reset();
+    bit [127:0] header;
+    bit [127:0] late[$];
+    for (int i = 0; i < WHEEL; i++) begin
+      foreach (wheel[i][k]) begin
+        header = wheel[i][k];
+        if (header[73:70] >= 8 && late.size() < 6)
+          late.push_back(header);
+      end
+      wheel[i].delete();
+    end
+    ready_queue.delete();
+    direct_queue.delete();
+    held_queue.delete();
+    wheel_entries = 0;
+    foreach (late[k])
+      direct_queue.push_back(late[k]);
+    late_copies += late.size();
+    for (int s = 0; s < SLOTS; s++) begin
+      sender_busy[s] = 0;
+      sender_generation[s] = 0;
+      sender_free_at[s] = 0;
+    end
+    sender_active = 0;
+  endfunction
+
+  function automatic bit traffic_idle();
+    return sender_active == 0 && wheel_entries == 0 && ready_queue.size() == 0 &&
+           direct_queue.size() == 0 && held_queue.size() == 0 && !offer_valid;
+  endfunction
+
+  // clk domain: monitor, model and drivers
+  always @(posedge clk) begin
+    cycle++;
+    clock_tick();
+    -> tick_event;
+  end
+
+  task automatic clock_tick();
+    bit header_taken;
+    bit credit_taken;
+
+    if (!rst_n) begin
+      core_reset_age++;
+      core_release_age = 0;
+    end else if (core_in_reset) begin
+      core_in_reset = 0;
+      core_judge = 1;
+      core_release_age = 1;
+    end else if (core_release_age > 0) begin
+      core_release_age++;
+    end
+
+    // outputs held low in reset
+    if (!rst_n && core_reset_age >= 5) begin
+      if (hdr_ready !== 1'b0)
+        model.fail(cycle, "hdr_ready is not low during core reset");
+      if (crd_valid !== 1'b0)
+        model.fail(cycle, "crd_valid is not low during core reset");
+    end
+    if (!rst_n && core_reset_age == 4) begin
+      core_judge = 0;
+      credit_pending = 0;
+      model.reset(cycle);
+      sender_reset();
+    end
+    if (core_release_age > 0 && core_judge) begin
+      if (hdr_ready === 1'b1) begin
+        if (core_release_age - 1 > hdr_ready_rise_max)
+          hdr_ready_rise_max = core_release_age - 1;
+        core_release_age = 0;
+      end else if (core_release_age == 10) begin
+        model.fail(cycle, "hdr_ready did not rise within 8 cycles of the core reset release");
+      end
+    end
+
+    credit_taken = core_judge && crd_valid === 1'b1 && crd_ready === 1'b1;
+    header_taken = core_judge && offer_valid && hdr_ready === 1'b1;
+
+    // credit link rules
+    if (core_judge && rst_n) begin
+      if (crd_valid !== 1'b0 && crd_valid !== 1'b1)
+        model.fail(cycle, "crd_valid is unknown");
+      if (credit_pending && (crd_valid !== 1'b1 || crd_data !== credit_pending_data))
+        model.fail(cycle, $sformatf("credit %h was withdrawn or changed before its transfer", credit_pending_data));
+      credit_pending = crd_valid === 1'b1 && crd_ready !== 1'b1;
+      credit_pending_data = crd_data;
+      if (hdr_ready !== 1'b0 && hdr_ready !== 1'b1)
+        model.fail(cycle, "hdr_ready is unknown");
+    end
+
+    if (credit_taken) begin
+      model.credit(crd_data, cycle);
+      sender_credit(crd_data);
+      crd_data_slice_last = crd_data[3:2];
+      credits_taken++;
+      if (window_on)
+        window_credits++;
+    end
+    if (header_taken) begin
+      void'(model.header(offer_data, cycle));
+      headers_taken++;
+      if (window_on)
+        window_headers++;
+      offer_valid = 0;
+      hdr_stall = 0;
+    end
+    if (window_on)
+      window_cycles++;
+    if (core_judge && rst_n)
+      model.tick(cycle, crd_ready === 1'b1);
+
+    // a header that waits a long time with the credit link open means a hang
+    if (offer_valid && core_judge && rst_n) begin
+      hdr_stall++;
+      if (hdr_stall == 3000)
+        model.fail(cycle, "hdr_ready has been low for 3000 cycles");
+    end
+
+    // network delivery
+    while (wheel[cycle % WHEEL].size() > 0) begin
+      ready_queue.push_back(wheel[cycle % WHEEL].pop_front());
+      wheel_entries--;
+    end
+
+    // next header
+    if (!offer_valid && (rst_n || offer_in_reset)) begin
+      if (direct_queue.size() > 0) begin
+        offer_valid = 1;
+        offer_data = direct_queue.pop_front();
+      end else if (rst_n && core_judge) begin
+        if (ready_queue.size() == 0 && fill_enable)
+          fill();
+        if (ready_queue.size() > 0) begin
+          offer_valid = 1;
+          offer_data = ready_queue.pop_front();
+        end
+      end
+    end
+    if (!rst_n && !offer_in_reset)
+      offer_valid = 0;
+    hdr_valid <= offer_valid;
+    hdr_data <= offer_valid ? offer_data : {$urandom, $urandom, $urandom, $urandom};
+
+    case (crd_mode)
+      0: crd_ready <= 1'b1;
+      1: crd_ready <= ~crd_ready;
+      2: crd_ready <= chance(500);
+      default: crd_ready <= 1'b0;
+    endcase
+  endtask
+
+  // ring_clk domain: ring host before ring_in and after ring_out
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    ring_tick();
+    -> ring_event;
+  end
+
+  task automatic ring_tick();
+    bit in_taken;
+    bit out_taken;
+    ring_item_t item;
+
+    if (!ring_rst_n) begin
+      ring_reset_age++;
+      ring_release_age = 0;
+    end else if (ring_in_reset) begin
+      ring_in_reset = 0;
+      ring_judge = 1;
+      ring_release_age = 1;
+    end else if (ring_release_age > 0) begin
+      ring_release_age++;
+    end
+
+    if (!ring_rst_n && ring_reset_age >= 3) begin
+      if (ring_in_ready !== 1'b0)
+        model.fail(cycle, "ring_in_ready is not low during ring reset");
+      if (ring_out_valid !== 1'b0)
+        model.fail(cycle, "ring_out_valid is not low during ring reset");
+    end
+    if (!ring_rst_n && ring_reset_age == 2) begin
+      ring_judge = 0;
+      ring_out_pending = 0;
+      foreach (ring_flight[k])
+        ring_lost[ring_flight[k].index] = 1;
+      ring_flight.delete();
+    end
+    if (ring_release_age > 0 && ring_judge) begin
+      if (ring_in_ready === 1'b1) begin
+        if (ring_release_age - 1 > ring_ready_rise_max)
+          ring_ready_rise_max = ring_release_age - 1;
+        ring_release_age = 0;
+      end else if (ring_release_age == 8) begin
+        model.fail(cycle, "ring_in_ready did not rise within 6 ring_clk cycles of the ring reset release");
+      end
+    end
+
+    in_taken = ring_judge && ring_offer_valid && ring_in_ready === 1'b1;
+    out_taken = ring_judge && ring_out_valid === 1'b1 && ring_out_ready === 1'b1;
+
+    if (ring_judge && ring_rst_n) begin
+      if (ring_out_pending && (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_pending_data))
+        model.fail(cycle, $sformatf("ring word %h was withdrawn or changed before its transfer", ring_out_pending_data));
+      ring_out_pending = ring_out_valid === 1'b1 && ring_out_ready !== 1'b1;
+      ring_out_pending_data = ring_out_data;
+    end
+
+    if (out_taken) begin
+      ring_words_out++;
+      if (ring_flight.size() == 0) begin
+        model.fail(cycle, $sformatf("ring word %h left ring_out with no word in the ring", ring_out_data));
+      end else begin
+        item = ring_flight.pop_front();
+        ring_word_check(item.word, ring_out_data);
+        ring_result[item.index] = ring_out_data;
+      end
+    end
+    if (in_taken) begin
+      ring_words_in++;
+      ring_flight.push_back(ring_offer);
+      ring_offer_valid = 0;
+    end
+
+    if (!ring_offer_valid && ring_queue.size() > 0) begin
+      ring_offer_valid = 1;
+      ring_offer = ring_queue.pop_front();
+    end
+    ring_in_valid <= ring_offer_valid;
+    ring_in_data <= ring_offer_valid ? ring_offer.word : {$urandom, $urandom};
+    case (ring_out_mode)
+      0: ring_out_ready <= 1'b1;
+      1: ring_out_ready <= chance(500);
+      default: ring_out_ready <= 1'b0;
+    endcase
+  endtask
+
+  // a word leaves the ring as it entered, answered by its own node
+  function automatic void ring_word_check(bit [47:0] sent, bit [47:0] seen);
+    bit is_request;
+    is_request = !sent[44] && sent[42:40] < RING_NODES;
+    if (!is_request) begin
+      if (seen !== sent)
+        model.fail(cycle, $sformatf("ring word %h passed through as %h", sent, seen));
+      return;
+    end
+    if (seen[43:32] !== sent[43:32] || seen[47:46] !== sent[47:46] || seen[44] !== 1'b1)
+      model.fail(cycle, $sformatf("ring request %h answered as %h", sent, seen));
+  endfunction
+
+  function automatic bit [47:0] ring_word(bit write, int node, int address, bit [31:0] data);
+    bit [47:0] word;
+    word = 0;
+    word[31:0] = data;
+    word[39:32] = address[7:0];
+    word[42:40] = node[2:0];
+    word[43] = write;
+    return word;
+  endfunction
+
+  function automatic int ring_post(bit [47:0] word);
+    ring_item_t item;
+    item.index = ring_issued++;
+    item.word = word;
+    ring_queue.push_back(item);
+    return item.index;
+  endfunction
+
+  // waits for the answer of one posted word; returns 0 if the word was lost
+  task automatic ring_wait(int index, output bit [47:0] answer, output bit answered);
+    answered = 0;
+    answer = 0;
+    for (int i = 0; i < 400; i++) begin
+      if (ring_result.exists(index)) begin
+        answer = ring_result[index];
+        answered = 1;
+        return;
+      end
+      if (ring_lost.exists(index))
+        return;
+      @(ring_event);
+    end
+    model.fail(cycle, $sformatf("ring word %0d got no answer in 400 ring_clk cycles", index));
+  endtask
+
+  task automatic ring_access(bit write, int node, int address, bit [31:0] data, output bit [31:0] value, output bit error);
+    bit [47:0] answer;
+    bit answered;
+    ring_wait(ring_post(ring_word(write, node, address, data)), answer, answered);
+    value = answer[31:0];
+    error = answer[45];
+    if (!answered)
+      error = 1;
+  endtask
+
+  task automatic step(int cycles);
+    repeat (cycles) @(tick_event);
+  endtask
+
+  task automatic ring_step(int cycles);
+    repeat (cycles) @(ring_event);
+  endtask
+
+  // register access checked against the model, in a quiet state
+  task automatic check_register(int node, int address);
+    bit [31:0] expected;
+    bit [31:0] value;
+    bit writable;
+    bit mapped;
+    bit error;
+    mapped = model.register(node, address, expected, writable);
+    ring_access(0, node, address, 0, value, error);
+    if (!mapped) begin
+      if (!error)
+        model.fail(cycle, $sformatf("read of unmapped node %0d address %0h gave no error", node, address));
+      return;
+    end
+    if (error)
+      model.fail(cycle, $sformatf("read of node %0d address %0h gave an error", node, address));
+    else if (value !== expected)
+      model.fail(cycle, $sformatf("node %0d address %0h reads %0d, expected %0d", node, address, value, expected));
+  endtask
+
+  task automatic check_registers();
+    for (int address = 0; address < 6; address++)
+      check_register(0, address);
+    for (int node = 1; node < RING_NODES; node++)
+      for (int address = 0; address < 8; address++)
+        check_register(node, address);
+  endtask
+
+  task automatic write_register(int node, int address, bit [31:0] data, output bit [31:0] value, output bit error);
+    ring_access(1, node, address, data, value, error);
+    if (!error && node == 0 && address == 1)
+      model.set_limit(data[12:0], cycle);
+    if (!error && node == 0 && address == 2)
+      model.outstanding = data[12:0];
+    if (!error && node > 0 && address == 0)
+      model.set_hold(node - 1, data[3:0], cycle);
+  endtask
+
+  task automatic set_limit(int limit);
+    bit [31:0] value;
+    bit error;
+    write_register(0, 1, limit, value, error);
+    if (error || value != limit)
+      model.fail(cycle, $sformatf("GRANT_LIMIT write of %0d answered %0d error %0d", limit, value, error));
+  endtask
+
+  task automatic set_hold(int slice, int hold);
+    bit [31:0] value;
+    bit error;
+    write_register(slice + 1, 0, hold, value, error);
+    if (error || value != hold)
+      model.fail(cycle, $sformatf("COALESCE_HOLD write of %0d to slice %0d answered %0d error %0d", hold, slice, value, error));
+  endtask
+
+  task automatic read_register(int node, int address, output bit [31:0] value);
+    bit error;
+    ring_access(0, node, address, 0, value, error);
+    if (error)
+      model.fail(cycle, $sformatf("read of node %0d address %0h gave an error", node, address));
+  endtask
+
+  // every message completes, every asked packet is requested
+  task automatic drain(int limit);
+    int waited;
+    fill_enable = 0;
+    trim_permille = 0;
+    duplicate_permille = 0;
+    hold_sends = 0;
+    crd_mode = 0;
+    release_held();
+    waited = 0;
+    while (!(traffic_idle() && model.active_total() == 0 && model.pending_asks() == 0 && model.pending_dones() == 0) && waited < limit) begin
+      step(16);
+      waited += 16;
+    end
+    if (waited >= limit) begin
+      model.fail(cycle, $sformatf("traffic did not drain in %0d cycles: %0d sender messages, %0d active slots, %0d asks, %0d dones owed",
+                                  limit, sender_active, model.active_total(), model.pending_asks(), model.pending_dones()));
+      for (int s = 0; s < SLOTS; s++)
+        if (model.active[s] && model.errors < 25)
+          $display("  slot %0d count %0d base %0d granted %0d remaining %0d sender %0d",
+                   s, model.count[s], model.base[s], model.granted[s], model.remaining[s], sender_busy[s]);
+    end
+    step(40);
+    model.final_check(cycle);
+  endtask
+
+  task automatic core_reset(int cycles);
+    rst_n <= 1'b0;
+    core_in_reset = 1;
+    core_reset_age = 0;
+    step(cycles);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    ring_rst_n <= 1'b0;
+    ring_in_reset = 1;
+    ring_reset_age = 0;
+    ring_step(cycles);
+    ring_rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    while (core_in_reset || core_release_age > 0)
+      step(1);
+  endtask
+
+  task automatic wait_ring_ready();
+    while (ring_in_reset || ring_release_age > 0)
+      ring_step(1);
+  endtask
+
+  task automatic default_traffic();
+    fill_enable = 1;
+    fill_slices = 4'b1111;
+    fill_max_active = 120;
+    length_min = 1;
+    length_max = 24;
+    unscheduled_min = 1;
+    unscheduled_max = 1;
+    trim_permille = 0;
+    duplicate_permille = 0;
+    delay_min = 20;
+    delay_max = 40;
+    hold_sends = 0;
+    react = 1;
+    crd_mode = 0;
+  endtask
+
+  task automatic rate_window(int cycles, output real header_rate, output real credit_rate);
+    window_headers = 0;
+    window_credits = 0;
+    window_cycles = 0;
+    window_on = 1;
+    step(cycles);
+    window_on = 0;
+    header_rate = real'(window_headers) / real'(window_cycles);
+    credit_rate = real'(window_credits) / real'(window_cycles);
+  endtask
+
+  // start-up: both resets from power-up
+  task automatic start_up(int core_cycles, int ring_cycles);
+    fork
+      begin
+        step(core_cycles);
+        rst_n <= 1'b1;
+      end
+      begin
+        ring_step(ring_cycles);
+        ring_rst_n <= 1'b1;
+      end
+    join
+    wait_core_ready();
+    wait_ring_ready();
+  endtask
+
+  // a message whose packets the test sends itself
+  task automatic prepare_message(int slot, int packets, int unscheduled, int tail_bytes);
+    sender_generation[slot] = (sender_generation[slot] + random_range(1, 7)) & 15;
+    sender_busy[slot] = 1;
+    sender_count[slot] = packets;
+    sender_length[slot] = 2048 * (packets - 1) + tail_bytes;
+    sender_unscheduled[slot] = unscheduled;
+    sender_messages++;
+    sender_active++;
+  endtask
+
+  function automatic void direct(int slot, int packet, bit trimmed);
+    direct_queue.push_back(packet_header(slot, packet, trimmed));
+  endfunction
+
+  task automatic wait_direct();
+    while (direct_queue.size() > 0 || offer_valid)
+      step(1);
+  endtask
+
+  task automatic expect_equal(string what, longint seen, longint expected);
+    if (seen != expected)
+      model.fail(cycle, $sformatf("%s is %0d, expected %0d", what, seen, expected));
+  endtask
+
+  task automatic print_rates(string name, real header_rate, real credit_rate);
+    $display("run %s: header rate %0.4f, credit rate %0.4f over %0d cycles", name, header_rate, credit_rate, window_cycles);
+    if (header_rate < 1.0)
+      model.fail(cycle, $sformatf("header rate %0.4f is below 1.0", header_rate));
+    if (credit_rate < 1.0)
+      model.fail(cycle, $sformatf("credit rate %0.4f is below 1.0", credit_rate));
+  endtask
+
+  // sustained traffic over all slices
+  task automatic test_workload();
+    real header_rate;
+    real credit_rate;
+    default_traffic();
+    trim_permille = 12;
+    duplicate_permille = 2;
+    step(700);
+    rate_window(2500, header_rate, credit_rate);
+    $display("FIGURE header_rate %0.4f", header_rate);
+    $display("FIGURE credit_rate %0.4f", credit_rate);
+    print_rates("workload", header_rate, credit_rate);
+    drain(8000);
+    check_registers();
+    $display("FIGURE nack_latency %0d", model.nack_latency_max);
+    if (model.nack_latency_count < 10)
+      model.fail(cycle, $sformatf("only %0d retransmit requests were measured without contention", model.nack_latency_count));
+  endtask
+
+  // every message in one slice, short messages, one header a cycle
+  task automatic test_one_slice();
+    real header_rate;
+    real credit_rate;
+    default_traffic();
+    fill_slices = 4'b0001;
+    length_min = 2;
+    length_max = 6;
+    trim_permille = 8;
+    step(600);
+    rate_window(1500, header_rate, credit_rate);
+    print_rates("one_slice", header_rate, credit_rate);
+    drain(6000);
+    check_registers();
+  endtask
+
+  // more active messages than list entries, and spent messages filling the list
+  task automatic test_list();
+    int slots[$];
+    int packets;
+    bit [31:0] value;
+    set_limit(0);
+
+    // 40 messages in slice 1
+    for (int i = 0; i < 40; i++) begin
+      int slot;
+      slot = 1 + 4 * i;
+      packets = random_range(12, 40);
+      prepare_message(slot, packets, 2, random_range(1, 2048));
+      direct(slot, 0, 0);
+      direct(slot, 1, 0);
+      slots.push_back(slot);
+    end
+    wait_direct();
+    step(SETTLE_CYCLES + 60);
+    check_register(2, 1);
+    check_register(2, 2);
+    read_register(2, 2, value);
+    expect_equal("MESSAGES_RANKED of slice 1 with 40 grantable messages", value, RANK_DEPTH);
+    hold_sends = 1;
+    set_limit(4000);
+    while (model.any_grantable())
+      step(50);
+    step(40);
+    $display("run list: 40 messages granted, longest run of grants behind a smaller message %0d", model.order_streak_max);
+    hold_sends = 0;
+    release_held();
+    drain(6000);
+
+    // 32 short messages that become fully granted, 8 longer ones behind them
+    set_limit(0);
+    for (int i = 0; i < 32; i++)
+      begin
+        prepare_message(2 + 4 * i, 3, 1, 100 + 10 * i);
+        direct(2 + 4 * i, 0, 0);
+      end
+    for (int i = 32; i < 40; i++)
+      begin
+        prepare_message(2 + 4 * i, random_range(20, 30), 1, 1000);
+        direct(2 + 4 * i, 0, 0);
+      end
+    wait_direct();
+    step(SETTLE_CYCLES + 60);
+    hold_sends = 1;
+    set_limit(4000);
+    step(600);
+    for (int i = 0; i < 40; i++)
+      if (model.granted[2 + 4 * i] != model.count[2 + 4 * i])
+        model.fail(cycle, $sformatf("slot %0d has %0d of %0d packets granted after the short messages were fully granted",
+                                    2 + 4 * i, model.granted[2 + 4 * i], model.count[2 + 4 * i]));
+    hold_sends = 0;
+    release_held();
+    drain(4000);
+    set_limit(122);
+    check_registers();
+  endtask
+
+  // a message moves from the tail of the list to the head and back
+  task automatic test_update();
+    int slot[4];
+    int earlier;
+    int switched;
+    set_limit(0);
+    model.order_strict = 1;
+    for (int i = 0; i < 4; i++) begin
+      slot[i] = 3 + 4 * (i + 2);
+      prepare_message(slot[i], 60, 4, 100 + 500 * i);
+      direct(slot[i], 0, 0);
+      direct(slot[i], 1, 0);
+    end
+    wait_direct();
+    step(SETTLE_CYCLES + 40);
+    hold_sends = 1;
+    set_limit(4000);
+    step(20);
+
+    // the tail message receives two packets and becomes the smallest
+    earlier = model.granted[slot[3]];
+    direct(slot[3], 2, 0);
+    direct(slot[3], 3, 0);
+    wait_direct();
+    step(60);
+    switched = model.granted[slot[3]] - earlier;
+    $display("run update: %0d grants of the updated tail message in the 60 cycles after its update", switched);
+    if (switched < 20)
+      model.fail(cycle, $sformatf("the message moved to the head got only %0d grants", switched));
+
+    // the others receive packets and it returns to the tail
+    for (int i = 0; i < 3; i++) begin
+      direct(slot[i], 2, 0);
+      direct(slot[i], 3, 0);
+    end
+    earlier = model.granted[slot[3]];
+    wait_direct();
+    step(60);
+    if (model.granted[slot[3]] - earlier > 30)
+      model.fail(cycle, $sformatf("the message moved back to the tail got %0d more grants", model.granted[slot[3]] - earlier));
+    while (model.any_grantable())
+      step(20);
+    $display("run update: longest run of grants behind a smaller message %0d", model.order_streak_max);
+    model.order_strict = 0;
+    hold_sends = 0;
+    release_held();
+    drain(4000);
+    set_limit(122);
+    check_registers();
+  endtask
+
+  // window, field widths and grant start
+  task automatic test_window();
+    int slot;
+    bit [127:0] header;
+    default_traffic();
+    fill_enable = 0;
+    delay_min = 10;
+    delay_max = 20;
+
+    // repeated trim at the window base
+    slot = 0;
+    prepare_message(slot, 400, 1, 7);
+    repeat_trim_slot = slot;
+    repeat_trim_packet = 1;
+    repeat_trim_left = 4;
+    direct(slot, 0, 0);
+    step(600);
+    drain(4000);
+    if (repeat_trim_left > 0)
+      model.fail(cycle, "the packet at the window base was not asked for again often enough");
+    repeat_trim_slot = -1;
+
+    // first packet to grant is the smaller of unscheduled and packet count
+    prepare_message(5, 4, 10, 300);
+    for (int p = 0; p < 4; p++)
+      direct(5, p, 0);
+    prepare_message(9, 130, 200, 2048);
+    for (int p = 0; p < 128; p++)
+      direct(9, p, p % 17 == 3);
+    prepare_message(13, 20, 8, 1);
+    for (int p = 0; p < 8; p++)
+      direct(13, p, p < 3);
+    drain(3000);
+
+    // a late copy after message done is dropped
+    header = packet_header(13, 0, 0);
+    direct_queue.push_back(header);
+    header[1:0] = 1;
+    direct_queue.push_back(header);
+    wait_direct();
+    step(30);
+    if (model.active[13])
+      model.fail(cycle, "a late copy reopened a finished message");
+
+    // length and packet number checks
+    direct_queue.push_back(make_header(0, 0, 17, 0, 2048, 8192 * 2048 - 2047, 0, 1));
+    direct_queue.push_back(make_header(0, 0, 17, 0, 0, 0, 0, 1));
+    direct_queue.push_back(make_header(1, 0, 17, 5, 2048, 4 * 2048, 0, 1));
+    direct_queue.push_back(make_header(2, 0, 17, 0, 2048, 2048, 1, 1));
+    direct_queue.push_back(make_header(3, 1, 18, 0, 2048, 2048, 1, 1));
+    wait_direct();
+    step(30);
+    check_registers();
+
+    // the largest message, with sparse packets at the top of its range
+    slot = 21;
+    prepare_message(slot, 8191, 128, 2048);
+    ignore_requests[slot] = 1;
+    hold_sends = 1;
+    direct(slot, 0, 0);
+    direct(slot, 8190, 1);
+    direct(slot, 8189, 0);
+    direct(slot, 4095, 1);
+    direct(slot, 4096, 0);
+    wait_direct();
+    step(40);
+    expect_equal("packet count of the largest message", model.count[slot], 8191);
+    expect_equal("asks of the largest message still owed", model.pending_asks(), 0);
+    hold_sends = 0;
+    release_held();
+    for (int p = 1; p < 128; p++)
+      direct(slot, p, 0);
+    drain(14000);
+    ignore_requests[slot] = 0;
+    check_registers();
+  endtask
+
+  // budget with trims, duplicates, writes and a core reset
+  task automatic test_budget();
+    bit [31:0] value;
+    default_traffic();
+    trim_permille = 80;
+    duplicate_permille = 40;
+    step(1500);
+    drain(6000);
+    read_register(0, 2, value);
+    expect_equal("GRANT_OUTSTANDING after trims and duplicates", value, model.outstanding);
+    expect_equal("outstanding grants after drain", model.outstanding, 0);
+    check_registers();
+
+    // grants stop exactly at the limit
+    set_limit(0);
+    default_traffic();
+    fill_max_active = 24;
+    length_min = 8;
+    length_max = 30;
+    hold_sends = 1;
+    step(200);
+    fill_enable = 0;
+    step(60);
+    begin
+      bit error;
+      write_register(0, 2, 7, value, error);
+      if (error || value != 7)
+        model.fail(cycle, "GRANT_OUTSTANDING write failed");
+    end
+    set_limit(50);
+    step(400);
+    expect_equal("outstanding grants held at GRANT_LIMIT", model.outstanding, 50);
+    read_register(0, 2, value);
+    expect_equal("GRANT_OUTSTANDING at the limit", value, 50);
+    hold_sends = 0;
+    release_held();
+    set_limit(122);
+    drain(6000);
+    read_register(0, 2, value);
+    expect_equal("GRANT_OUTSTANDING after the written offset", value, 7);
+    expect_equal("model outstanding after the written offset", model.outstanding, 7);
+    check_registers();
+
+    // core reset in mid-traffic
+    default_traffic();
+    trim_permille = 50;
+    duplicate_permille = 20;
+    step(700 + random_range(0, 50));
+    core_reset(40);
+    wait_core_ready();
+    step(100);
+    $display("run budget: %0d late copies from before the core reset", late_copies);
+    step(600);
+    drain(6000);
+    read_register(0, 2, value);
+    expect_equal("GRANT_OUTSTANDING after a core reset", value, model.outstanding);
+    check_registers();
+  endtask
+
+  // same-slot headers at distances 1 to 4, and headers just after reset
+  task automatic test_same_slot();
+    int target;
+    int filler[3];
+    int next_filler[3];
+    int p;
+    int distance;
+    int shape;
+
+    // headers to every slice in the first cycles after a core reset
+    for (int round = 0; round < 2; round++) begin
+      offer_in_reset = 1;
+      fork
+        core_reset(40);
+        begin
+          step(8);
+          for (int s = 0; s < 4; s++) begin
+            prepare_message(s, 1, 1, 64);
+            direct(s, 0, 0);
+          end
+        end
+      join
+      wait_core_ready();
+      wait_direct();
+      offer_in_reset = 0;
+      step(30);
+      expect_equal("messages done after the first headers", model.done_credits, 4 * (round + 1));
+    end
+    model.done_credits = 0;
+
+    default_traffic();
+    fill_enable = 0;
+    target = 0;
+    prepare_message(target, 120, 128, 999);
+    for (int i = 0; i < 3; i++) begin
+      filler[i] = 4 * (i + 1);
+      prepare_message(filler[i], 120, 128, 1500);
+      next_filler[i] = 0;
+    end
+    p = 0;
+    distance = 1;
+    while (p < 118) begin
+      shape = random_range(0, 4);
+      case (shape)
+        0: begin direct(target, p, 0); end
+        1: begin direct(target, p + 1, 0); end
+        2: begin direct(target, p, 1); end
+        3: begin direct(target, p, 0); end
+        default: begin direct(target, p, 0); end
+      endcase
+      for (int i = 0; i < distance - 1; i++) begin
+        int which;
+        which = i % 3;
+        if (next_filler[which] < 120)
+          direct(filler[which], next_filler[which]++, 0);
+      end
+      case (shape)
+        0: begin direct(target, p + 1, 0); end
+        1: begin direct(target, p, 0); end
+        2: begin direct(target, p, 0); direct(target, p + 1, 0); end
+        3: begin direct(target, p, 0); direct(target, p + 1, 0); end
+        default: begin direct(target, p, 1); direct(target, p + 1, 0); end
+      endcase
+      p += 2;
+      distance = (distance % 4) + 1;
+    end
+    for (int q = p; q < 120; q++)
+      direct(target, q, 0);
+    for (int i = 0; i < 3; i++)
+      while (next_filler[i] < 120)
+        direct(filler[i], next_filler[i]++, 0);
+    wait_direct();
+    step(60);
+
+    // a full window: packets 1 to 127, then the base packet, back to back
+    target = 16;
+    prepare_message(target, 300, 128, 2048);
+    for (int q = 127; q >= 1; q--)
+      direct(target, q, 0);
+    direct(target, 0, 0);
+    direct(target, 127, 0);
+    direct(target, 128, 1);
+    wait_direct();
+    step(20);
+    if (model.base[target] < 128)
+      model.fail(cycle, $sformatf("window base is %0d after a full window, expected at least 128", model.base[target]));
+    drain(4000);
+    check_registers();
+  endtask
+
+  // credit link backpressure
+  task automatic test_backpressure();
+    int low_run;
+    int waited;
+    int log_type[$];
+    int log_slice[$];
+    int leading;
+    int per_slice[4];
+    int done_owed;
+    int done_before_grant;
+    bit grant_seen;
+    int first_log;
+
+    default_traffic();
+    length_min = 1;
+    length_max = 3;
+    unscheduled_min = 1;
+    unscheduled_max = 3;
+    trim_permille = 120;
+    step(300);
+
+    // held low until the queues fill and hdr_ready falls
+    crd_mode = 3;
+    low_run = 0;
+    waited = 0;
+    while (low_run < 60 && waited < 5000) begin
+      step(1);
+      waited++;
+      if (hdr_ready === 1'b0)
+        low_run++;
+      else
+        low_run = 0;
+    end
+    if (low_run < 60)
+      model.fail(cycle, "hdr_ready did not fall with crd_ready held low for 5000 cycles");
+    fill_enable = 0;
+    trim_permille = 0;
+    done_owed = 0;
+    for (int s = 0; s < 4; s++)
+      done_owed += (model.dones[s].size() < 4) ? model.dones[s].size() : 4;
+    first_log = int'(model.requests + model.grants + model.done_credits);
+    crd_mode = 0;
+    grant_seen = 0;
+    done_before_grant = 0;
+    for (int i = 0; i < 60; i++) begin
+      int before_requests;
+      int before_dones;
+      int before_grants;
+      before_requests = model.requests;
+      before_dones = model.done_credits;
+      before_grants = model.grants;
+      step(1);
+      if (model.requests != before_requests) begin
+        log_type.push_back(1);
+        log_slice.push_back(crd_data_slice_last);
+      end else if (model.done_credits != before_dones) begin
+        log_type.push_back(2);
+        log_slice.push_back(crd_data_slice_last);
+        if (!grant_seen)
+          done_before_grant++;
+      end else if (model.grants != before_grants) begin
+        log_type.push_back(0);
+        log_slice.push_back(crd_data_slice_last);
+        grant_seen = 1;
+      end
+    end
+    leading = 0;
+    per_slice = '{0, 0, 0, 0};
+    while (leading < log_type.size() && log_type[leading] == 1) begin
+      per_slice[log_slice[leading]]++;
+      leading++;
+    end
+    $display("run backpressure: held %0d cycles, %0d requests lead after release (%0d %0d %0d %0d), %0d of %0d queued dones before the first grant",
+             waited, leading, per_slice[0], per_slice[1], per_slice[2], per_slice[3], done_before_grant, done_owed);
+    if (per_slice[0] >= 4 && per_slice[1] >= 4 && per_slice[2] >= 4 && per_slice[3] >= 4)
+      for (int i = 1; i < 16; i++)
+        if (log_slice[i] != (log_slice[i - 1] + 1) % 4)
+          model.fail(cycle, $sformatf("retransmit request %0d after release came from slice %0d after slice %0d", i, log_slice[i], log_slice[i - 1]));
+    if (grant_seen && done_before_grant < done_owed)
+      model.fail(cycle, $sformatf("a grant left after %0d message done credits while %0d were queued", done_before_grant, done_owed));
+
+    // toggling every cycle, then random
+    fill_enable = 1;
+    trim_permille = 30;
+    length_max = 12;
+    unscheduled_max = 1;
+    crd_mode = 1;
+    step(1500);
+    crd_mode = 2;
+    step(1000);
+    drain(6000);
+    check_registers();
+  endtask
+
+  // every register of every node
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit error;
+    bit writable;
+    int index[$];
+    bit [47:0] answer;
+    bit answered;
+    int unmapped_spine[3] = '{6, 8'h7f, 8'hff};
+    int unmapped_slice[3] = '{8, 8'h40, 8'hff};
+
+    check_registers();
+
+    // writes of every register, in each node
+    for (int node = 0; node < RING_NODES; node++)
+      for (int address = 0; address < ((node == 0) ? 6 : 8); address++) begin
+        void'(model.register(node, address, expected, writable));
+        data = $urandom;
+        ring_access(1, node, address, data, value, error);
+        if (writable) begin
+          bit [31:0] masked;
+          masked = (node == 0) ? (data & 32'h1fff) : (data & 32'hf);
+          if (error || value !== masked)
+            model.fail(cycle, $sformatf("write of %h to node %0d address %0d answered %h error %0d", data, node, address, value, error));
+          if (node == 0 && address == 1)
+            model.set_limit(masked, cycle);
+          if (node == 0 && address == 2)
+            model.outstanding = masked;
+          if (node > 0)
+            model.set_hold(node - 1, masked, cycle);
+        end else if (!error) begin
+          model.fail(cycle, $sformatf("write to read-only node %0d address %0d gave no error", node, address));
+        end
+        check_register(node, address);
+      end
+
+    // unmapped addresses
+    for (int node = 0; node < RING_NODES; node++)
+      for (int i = 0; i < 3; i++) begin
+        int address;
+        address = (node == 0) ? unmapped_spine[i] : unmapped_slice[i];
+        ring_access(0, node, address, 0, value, error);
+        if (!error)
+          model.fail(cycle, $sformatf("read of unmapped node %0d address %0h gave no error", node, address));
+        ring_access(1, node, address, $urandom, value, error);
+        if (!error)
+          model.fail(cycle, $sformatf("write of unmapped node %0d address %0h gave no error", node, address));
+      end
+
+    // nodes that do not exist, responses and reserved bits pass unchanged
+    for (int node = RING_NODES; node < 8; node++)
+      index.push_back(ring_post(ring_word(node & 1, node, 0, $urandom)));
+    index.push_back(ring_post(ring_word(0, 1, 2, $urandom) | 48'h1000_0000_0000));
+    index.push_back(ring_post(ring_word(0, 0, 0, 0) | 48'hc000_0000_0000));
+    foreach (index[k]) begin
+      ring_wait(index[k], answer, answered);
+      if (!answered)
+        model.fail(cycle, $sformatf("ring word %0d was lost", index[k]));
+    end
+    index.delete();
+
+    // back to back writes to one slice, then read
+    ring_out_mode = 1;
+    for (int round = 0; round < 4; round++) begin
+      int node;
+      node = 1 + round;
+      index.push_back(ring_post(ring_word(1, node, 0, 5)));
+      index.push_back(ring_post(ring_word(1, node, 0, 9 + round)));
+      index.push_back(ring_post(ring_word(0, node, 0, 0)));
+      index.push_back(ring_post(ring_word(1, 0, 1, 100 + round)));
+      index.push_back(ring_post(ring_word(1, 0, 1, 60 + round)));
+      index.push_back(ring_post(ring_word(0, 0, 1, 0)));
+      foreach (index[k]) begin
+        ring_wait(index[k], answer, answered);
+        case (k)
+          0: expected = 5;
+          1: expected = 9 + round;
+          2: expected = 9 + round;
+          3: expected = 100 + round;
+          default: expected = 60 + round;
+        endcase
+        if (!answered || answer[45] || answer[31:0] !== expected)
+          model.fail(cycle, $sformatf("back to back access %0d to node %0d answered %h, expected data %0d", k, node, answer, expected));
+      end
+      index.delete();
+      model.set_hold(node - 1, 9 + round, cycle);
+      model.set_limit(60 + round, cycle);
+    end
+    ring_out_mode = 0;
+
+    // a ring word offered through a ring reset is taken in the first cycle
+    fork
+      ring_reset(8);
+      begin
+        ring_step(3);
+        index.push_back(ring_post(ring_word(0, 0, 0, 0)));
+        index.push_back(ring_post(ring_word(0, 3, 0, 0)));
+      end
+    join
+    wait_ring_ready();
+    foreach (index[k]) begin
+      ring_wait(index[k], answer, answered);
+      if (!answered || answer[45])
+        model.fail(cycle, $sformatf("ring word offered during ring reset answered %0d error %0d", answered, answer[45]));
+    end
+    index.delete();
+    $display("run registers: ring_in_ready rose %0d ring_clk cycles after the ring reset release", ring_ready_rise_max);
+    check_registers();
+
+    // traffic with the written settings, then counters against the model
+    for (int s = 0; s < 4; s++)
+      set_hold(s, s);
+    set_limit(122);
+    begin
+      bit [31:0] cleared;
+      bit refused;
+      write_register(0, 2, 0, cleared, refused);
+    end
+    default_traffic();
+    trim_permille = 40;
+    step(800);
+    drain(5000);
+    check_registers();
+  endtask
+
+  // each reset alone in mid-traffic, and accesses just after it
+  task automatic test_resets();
+    int index[$];
+    bit [47:0] answer;
+    bit answered;
+
+    default_traffic();
+    trim_permille = 30;
+    step(500);
+
+    // core reset alone: the ring answers with errors
+    offer_in_reset = 1;
+    fork
+      core_reset(300);
+      begin
+        step(10);
+        for (int node = 0; node < RING_NODES; node++)
+          index.push_back(ring_post(ring_word(node % 2, node, node % 2, 1)));
+        foreach (index[k]) begin
+          ring_wait(index[k], answer, answered);
+          if (!answered || !answer[45])
+            model.fail(cycle, $sformatf("ring access to node %0d during core reset answered %0d error %0d", k, answered, answer[45]));
+        end
+        index.delete();
+        for (int s = 0; s < 4; s++) begin
+          prepare_message(s + 40, 3, 1, 500);
+          direct(s + 40, 0, 0);
+        end
+      end
+    join
+    wait_core_ready();
+    for (int node = 0; node < RING_NODES; node++)
+      index.push_back(ring_post(ring_word(0, node, 0, 0)));
+    wait_direct();
+    offer_in_reset = 0;
+    foreach (index[k]) begin
+      ring_wait(index[k], answer, answered);
+      if (!answered || answer[45])
+        model.fail(cycle, $sformatf("ring access to node %0d just after core reset answered %0d error %0d", k, answered, answer[45]));
+    end
+    index.delete();
+    $display("run resets: hdr_ready rose %0d cycles after the core reset release", hdr_ready_rise_max);
+    step(400);
+
+    // ring reset alone: traffic goes on
+    for (int node = 0; node < RING_NODES; node++)
+      index.push_back(ring_post(ring_word(0, node, 3, 0)));
+    ring_step(2);
+    fork
+      ring_reset(12);
+      begin
+        ring_step(4);
+        index.push_back(ring_post(ring_word(0, 0, 0, 0)));
+      end
+    join
+    wait_ring_ready();
+    begin
+      int last;
+      last = index[index.size() - 1];
+      ring_wait(last, answer, answered);
+      if (!answered || answer[45] || answer[31:0] !== 32'h0C1F0001)
+        model.fail(cycle, $sformatf("ring read offered during ring reset answered %0d with %h", answered, answer));
+    end
+    index.delete();
+    step(300);
+    drain(6000);
+    check_registers();
+  endtask
+
+  // the shortest resets, alone and together, and in each cycle of a ring access
+  task automatic test_reset_min();
+    int index;
+    bit [47:0] answer;
+    bit answered;
+    bit [31:0] value;
+    int entered;
+
+    default_traffic();
+    trim_permille = 30;
+    step(300);
+    core_reset(32);
+    wait_core_ready();
+    step(200);
+    ring_reset(8);
+    wait_ring_ready();
+    step(200);
+    fork
+      core_reset(32);
+      ring_reset(8);
+    join
+    wait_core_ready();
+    wait_ring_ready();
+    step(200);
+
+    // core reset in each clk cycle of a write to a slice register
+    for (int offset = 0; offset < 28; offset++) begin
+      int node;
+      node = 1 + offset % 4;
+      entered = ring_words_in;
+      index = ring_post(ring_word(1, node, 0, 1 + offset % 15));
+      while (ring_words_in == entered)
+        step(1);
+      step(offset);
+      core_reset(32);
+      wait_core_ready();
+      ring_wait(index, answer, answered);
+      if (!answered)
+        model.fail(cycle, $sformatf("write offered %0d cycles before a core reset got no answer", offset));
+      read_register(node, 0, value);
+      if (answered && answer[45] && value != 0)
+        model.fail(cycle, $sformatf("refused write left COALESCE_HOLD at %0d", value));
+      if (value != 0 && value != 1 + offset % 15)
+        model.fail(cycle, $sformatf("COALESCE_HOLD is %0d after a write of %0d across a core reset", value, 1 + offset % 15));
+      model.set_hold(node - 1, value, cycle);
+      step(random_range(5, 60));
+    end
+
+    // ring reset, then both, in each ring_clk cycle of a write
+    for (int both = 0; both < 2; both++)
+      for (int offset = 0; offset < 8; offset++) begin
+        int node;
+        bit [31:0] old;
+        node = 1 + offset % 4;
+        read_register(node, 0, old);
+        entered = ring_words_in;
+        index = ring_post(ring_word(1, node, 0, 1 + (old + 3) % 15));
+        while (ring_words_in == entered)
+          ring_step(1);
+        ring_step(offset);
+        if (both)
+          fork
+            core_reset(32);
+            ring_reset(8);
+          join
+        else
+          ring_reset(8);
+        wait_core_ready();
+        wait_ring_ready();
+        ring_wait(index, answer, answered);
+        read_register(node, 0, value);
+        if (both) begin
+          if (value != 0 && value != 1 + (old + 3) % 15)
+            model.fail(cycle, $sformatf("COALESCE_HOLD is %0d after a write across both resets", value));
+        end else if (value != old && value != 1 + (old + 3) % 15) begin
+          model.fail(cycle, $sformatf("COALESCE_HOLD is %0d after a write of %0d across a ring reset, was %0d", value, 1 + (old + 3) % 15, old));
+        end
+        model.set_hold(node - 1, value, cycle);
+        step(random_range(5, 60));
+      end
+    for (int s = 0; s < 4; s++)
+      set_hold(s, 0);
+    drain(6000);
+    check_registers();
+  endtask
+
+  // retransmit ranges, the coalescing hold and a message done over an open range
+  task automatic test_coalesce();
+    int slot;
+    int earlier;
+    default_traffic();
+    fill_enable = 0;
+    delay_min = 200;
+    delay_max = 300;
+    slot = 0;
+    prepare_message(slot, 200, 128, 2048);
+
+    // isolated trims, hold 0
+    for (int p = 0; p < 8; p++) begin
+      direct(slot, 10 * p, 1);
+      wait_direct();
+      step(25);
+    end
+    expect_equal("retransmit requests for 8 isolated trims", model.requests, 8);
+
+    // consecutive trims merge up to 16
+    earlier = model.requests;
+    for (int p = 100; p < 103; p++)
+      direct(slot, p, 1);
+    wait_direct();
+    step(25);
+    expect_equal("retransmit requests for 3 consecutive trims", model.requests - earlier, 1);
+    earlier = model.requests;
+    for (int p = 103; p < 120; p++)
+      direct(slot, p, 1);
+    wait_direct();
+    step(25);
+    expect_equal("retransmit requests for 17 consecutive trims", model.requests - earlier, 2);
+    earlier = model.requests;
+    prepare_message(4, 1, 1, 100);
+    direct(slot, 1, 1);
+    direct(slot, 3, 1);
+    direct(4, 0, 1);
+    wait_direct();
+    step(25);
+    expect_equal("retransmit requests for 2 trims with a gap and one of another slot", model.requests - earlier, 3);
+    $display("run coalesce: largest retransmit latency with hold 0 is %0d cycles", model.nack_latency_max);
+
+    // hold 5 merges trims 3 cycles apart
+    set_hold(0, 5);
+    earlier = model.requests;
+    direct(slot, 121, 1);
+    direct(slot, 125, 0);
+    direct(slot, 126, 0);
+    direct(slot, 122, 1);
+    wait_direct();
+    step(40);
+    expect_equal("retransmit requests for 2 trims inside the hold", model.requests - earlier, 1);
+    earlier = model.requests;
+    direct(slot, 90, 1);
+    for (int i = 0; i < 8; i++)
+      direct(slot, 92 + i, 0);
+    direct(slot, 91, 1);
+    wait_direct();
+    step(40);
+    expect_equal("retransmit requests for 2 trims beyond the hold", model.requests - earlier, 2);
+
+    // a message completes while its range is open
+    set_hold(1, 15);
+    earlier = model.requests;
+    prepare_message(1, 3, 3, 80);
+    direct(1, 0, 0);
+    direct(1, 1, 0);
+    direct(1, 2, 1);
+    direct(1, 2, 0);
+    wait_direct();
+    step(40);
+    expect_equal("retransmit requests for a range open at message done", model.requests - earlier, 0);
+    if (model.active[1])
+      model.fail(cycle, "message with its last packet resent did not complete");
+
+    // 16 packets close a range at once, even with a hold
+    earlier = model.requests;
+    prepare_message(5, 40, 40, 80);
+    for (int p = 0; p < 16; p++)
+      direct(5, p, 1);
+    wait_direct();
+    step(14);
+    expect_equal("retransmit requests 14 cycles after a range of 16 with hold 15", model.requests - earlier, 1);
+    for (int s = 0; s < 4; s++)
+      set_hold(s, 0);
+    for (int p = 16; p < 40; p++)
+      direct(5, p, 0);
+    for (int p = 0; p < 128; p++)
+      direct(slot, p, 0);
+    drain(6000);
+    check_registers();
+  endtask
+
+  task automatic run_test();
+    if (test_name == "reset_min")
+      start_up(32, 8);
+    else
+      start_up(40, 10);
+    case (test_name)
+      "workload":     test_workload();
+      "one_slice":    test_one_slice();
+      "list":         test_list();
+      "update":       test_update();
+      "window":       test_window();
+      "budget":       test_budget();
+      "same_slot":    test_same_slot();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "resets":       test_resets();
+      "reset_min":    test_reset_min();
+      "coalesce":     test_coalesce();
+      default:        model.fail(cycle, $sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // watchdog
+  initial begin
+    #(200_000 * 1ns);
+    $display("BENCH FAIL watchdog: run %s did not finish by 200 us (cycle %0d)", test_name, cycle);
+    $finish;
+  end
+
+  initial begin
+    model = new;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    hdr_valid = 1'b0;
+    hdr_data = '0;
+    crd_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    ring_cycle = 0;
+    core_judge = 0;
+    core_in_reset = 1;
+    core_reset_age = 0;
+    core_release_age = 0;
+    ring_judge = 0;
+    ring_in_reset = 1;
+    ring_reset_age = 0;
+    ring_release_age = 0;
+    ring_out_mode = 0;
+    ring_offer_valid = 0;
+    ring_issued = 0;
+    ring_words_in = 0;
+    offer_valid = 0;
+    offer_in_reset = 0;
+    credit_pending = 0;
+    ring_out_pending = 0;
+    window_on = 0;
+    late_copies = 0;
+    hdr_stall = 0;
+    hdr_ready_rise_max = 0;
+    ring_ready_rise_max = 0;
+    wheel_entries = 0;
+    sender_messages = 0;
+    sender_active = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      sender_busy[s] = 0;
+      sender_generation[s] = 0;
+      sender_free_at[s] = 0;
+      ignore_requests[s] = 0;
+    end
+    repeat_trim_slot = -1;
+    repeat_trim_packet = 0;
+    repeat_trim_left = 0;
+    default_traffic();
+    fill_enable = 0;
+
+    run_test();
+
+    $display("run %s seed %0d: %0d cycles, %0d headers, %0d credits (%0d grants, %0d requests, %0d done)",
+             test_name, seed, cycle, headers_taken, credits_taken, model.grants, model.requests, model.done_credits);
+    $display("run %s: %0d messages opened, %0d completed, %0d asks, %0d ring words, largest retransmit latency %0d (%0d measured without contention, largest %0d)",
+             test_name, model.opened, model.completed, model.asked, ring_words_out, model.nack_latency_any,
+             model.nack_latency_count, model.nack_latency_max);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  end
+
+endmodule
