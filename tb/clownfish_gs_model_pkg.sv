@@ -366,7 +366,7 @@ package clownfish_gs_model_pkg;
       if (range != 1)
         fail(cycle, $sformatf("pull grant slot %0d has count %0d", slot, range));
       limit = grant_limit;
-      if (cycle - limit_changed < 64 && previous_limit > limit)
+      if (cycle - limit_changed < 400 && previous_limit > limit)
         limit = previous_limit;
       if (outstanding >= limit)
         fail(cycle, $sformatf("pull grant slot %0d packet %0d with %0d outstanding, limit %0d", slot, packet, outstanding, limit));

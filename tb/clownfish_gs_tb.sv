@@ -126,6 +126,8 @@ module clownfish_gs_tb;
 
   // header and credit port state
   bit         offer_valid;
+  bit         offer_direct;
+  int         direct_pending;
   bit [127:0] offer_data;
   bit         core_judge;
   bit         core_in_reset;
@@ -189,6 +191,11 @@ module clownfish_gs_tb;
     return header;
   endfunction
 
+  function automatic void push_direct(bit [127:0] header);
+    direct_queue.push_back(header);
+    direct_pending++;
+  endfunction
+
   function automatic int unscheduled_packets(int slot);
     int packets;
     packets = (sender_unscheduled[slot] >= 128) ? 128 : sender_unscheduled[slot];
@@ -248,7 +255,7 @@ module clownfish_gs_tb;
     sender_active++;
     for (int p = 0; p < unscheduled_packets(slot); p++)
       if (direct)
-        direct_queue.push_back(packet_header(slot, p, 0));
+        push_direct(packet_header(slot, p, 0));
       else
         send(slot, p, 0);
   endfunction
@@ -337,8 +344,11 @@ module clownfish_gs_tb;
     direct_queue.delete();
     held_queue.delete();
     wheel_entries = 0;
+    direct_pending = 0;
+    if (offer_direct)
+      offer_valid = 0;
     foreach (late[k])
-      direct_queue.push_back(late[k]);
+      push_direct(late[k]);
     late_copies += late.size();
     for (int s = 0; s < SLOTS; s++) begin
       sender_busy[s] = 0;
@@ -426,6 +436,8 @@ module clownfish_gs_tb;
       headers_taken++;
       if (window_on)
         window_headers++;
+      if (offer_direct)
+        direct_pending--;
       offer_valid = 0;
       hdr_stall = 0;
     end
@@ -451,12 +463,14 @@ module clownfish_gs_tb;
     if (!offer_valid && (rst_n || offer_in_reset)) begin
       if (direct_queue.size() > 0) begin
         offer_valid = 1;
+        offer_direct = 1;
         offer_data = direct_queue.pop_front();
       end else if (rst_n && core_judge) begin
         if (ready_queue.size() == 0 && fill_enable)
           fill();
         if (ready_queue.size() > 0) begin
           offer_valid = 1;
+          offer_direct = 0;
           offer_data = ready_queue.pop_front();
         end
       end
@@ -653,10 +667,11 @@ module clownfish_gs_tb;
         check_register(node, address);
   endtask
 
+  // a new limit is given to the model before the write, which may act before its answer
   task automatic write_register(int node, int address, bit [31:0] data, output bit [31:0] value, output bit error);
-    ring_access(1, node, address, data, value, error);
-    if (!error && node == 0 && address == 1)
+    if (node == 0 && address == 1)
       model.set_limit(data[12:0], cycle);
+    ring_access(1, node, address, data, value, error);
     if (!error && node == 0 && address == 2)
       model.outstanding = data[12:0];
     if (!error && node > 0 && address == 0)
@@ -794,11 +809,11 @@ module clownfish_gs_tb;
   endtask
 
   function automatic void direct(int slot, int packet, bit trimmed);
-    direct_queue.push_back(packet_header(slot, packet, trimmed));
+    push_direct(packet_header(slot, packet, trimmed));
   endfunction
 
   task automatic wait_direct();
-    while (direct_queue.size() > 0 || offer_valid)
+    while (direct_pending > 0)
       step(1);
   endtask
 
@@ -998,20 +1013,20 @@ module clownfish_gs_tb;
 
     // a late copy after message done is dropped
     header = packet_header(13, 0, 0);
-    direct_queue.push_back(header);
+    push_direct(header);
     header[1:0] = 1;
-    direct_queue.push_back(header);
+    push_direct(header);
     wait_direct();
     step(30);
     if (model.active[13])
       model.fail(cycle, "a late copy reopened a finished message");
 
     // length and packet number checks
-    direct_queue.push_back(make_header(0, 0, 17, 0, 2048, 8192 * 2048 - 2047, 0, 1));
-    direct_queue.push_back(make_header(0, 0, 17, 0, 0, 0, 0, 1));
-    direct_queue.push_back(make_header(1, 0, 17, 5, 2048, 4 * 2048, 0, 1));
-    direct_queue.push_back(make_header(2, 0, 17, 0, 2048, 2048, 1, 1));
-    direct_queue.push_back(make_header(3, 1, 18, 0, 2048, 2048, 1, 1));
+    push_direct(make_header(0, 0, 17, 0, 2048, 8192 * 2048 - 2047, 0, 1));
+    push_direct(make_header(0, 0, 17, 0, 0, 0, 0, 1));
+    push_direct(make_header(1, 0, 17, 5, 2048, 4 * 2048, 0, 1));
+    push_direct(make_header(2, 0, 17, 0, 2048, 2048, 1, 1));
+    push_direct(make_header(3, 1, 18, 0, 2048, 2048, 1, 1));
     wait_direct();
     step(30);
     check_registers();
@@ -1199,7 +1214,6 @@ module clownfish_gs_tb;
     int done_owed;
     int done_before_grant;
     bit grant_seen;
-    int first_log;
 
     default_traffic();
     length_min = 1;
@@ -1228,33 +1242,34 @@ module clownfish_gs_tb;
     done_owed = 0;
     for (int s = 0; s < 4; s++)
       done_owed += (model.dones[s].size() < 4) ? model.dones[s].size() : 4;
-    first_log = int'(model.requests + model.grants + model.done_credits);
     crd_mode = 0;
     grant_seen = 0;
     done_before_grant = 0;
     for (int i = 0; i < 60; i++) begin
-      int before_requests;
-      int before_dones;
-      int before_grants;
-      before_requests = model.requests;
-      before_dones = model.done_credits;
-      before_grants = model.grants;
+      int earlier_requests;
+      int earlier_dones;
+      int earlier_grants;
+      earlier_requests = model.requests;
+      earlier_dones = model.done_credits;
+      earlier_grants = model.grants;
       step(1);
-      if (model.requests != before_requests) begin
+      if (model.requests != earlier_requests) begin
         log_type.push_back(1);
         log_slice.push_back(crd_data_slice_last);
-      end else if (model.done_credits != before_dones) begin
+      end else if (model.done_credits != earlier_dones) begin
         log_type.push_back(2);
         log_slice.push_back(crd_data_slice_last);
-        if (!grant_seen)
+        if (!grant_seen && log_type.size() > 2)
           done_before_grant++;
-      end else if (model.grants != before_grants) begin
+      end else if (model.grants != earlier_grants) begin
         log_type.push_back(0);
         log_slice.push_back(crd_data_slice_last);
-        grant_seen = 1;
+        if (log_type.size() > 2)
+          grant_seen = 1;
       end
     end
-    leading = 0;
+    // the first two credits were picked before the release, into the port and skid registers
+    leading = 2;
     per_slice = '{0, 0, 0, 0};
     while (leading < log_type.size() && log_type[leading] == 1) begin
       per_slice[log_slice[leading]]++;
@@ -1263,7 +1278,7 @@ module clownfish_gs_tb;
     $display("run backpressure: held %0d cycles, %0d requests lead after release (%0d %0d %0d %0d), %0d of %0d queued dones before the first grant",
              waited, leading, per_slice[0], per_slice[1], per_slice[2], per_slice[3], done_before_grant, done_owed);
     if (per_slice[0] >= 4 && per_slice[1] >= 4 && per_slice[2] >= 4 && per_slice[3] >= 4)
-      for (int i = 1; i < 16; i++)
+      for (int i = 3; i < 18; i++)
         if (log_slice[i] != (log_slice[i - 1] + 1) % 4)
           model.fail(cycle, $sformatf("retransmit request %0d after release came from slice %0d after slice %0d", i, log_slice[i], log_slice[i - 1]));
     if (grant_seen && done_before_grant < done_owed)
@@ -1714,6 +1729,8 @@ module clownfish_gs_tb;
     ring_issued = 0;
     ring_words_in = 0;
     offer_valid = 0;
+    offer_direct = 0;
+    direct_pending = 0;
     offer_in_reset = 0;
     credit_pending = 0;
     ring_out_pending = 0;
