@@ -363,8 +363,10 @@ module rank_list #(
       for (int i = 0; i < Depth; i++) begin
         if (!item_valid || stays_before[i]) begin
           entry_valid[i] <= compact_valid[i];
-        end else begin
+        end else if (i == 0 || stays_before[(i + Depth - 1) % Depth]) begin
           entry_valid[i] <= 1'b1;
+        end else begin
+          entry_valid[i] <= compact_valid[(i + Depth - 1) % Depth];
         end
       end
     end
@@ -410,7 +412,8 @@ module rank_list #(
   assign reserve_keep = reserve_valid & ~reserve_insert & ~reserve_blocked;
   assign sweep_take = sweep_valid
                     & ~(op_valid && op_slot == sweep_slot)
-                    & ~(reserve_keep && reserve_slot == sweep_slot)
+                    & ~(reserve_valid && reserve_slot == sweep_slot)
+                    & ~(item_valid && item_slot == sweep_slot)
                     & (~reserve_keep | (sweep_word[23:0] < reserve_word[23:0]));
 
   always_ff @(posedge clk) begin
@@ -465,6 +468,9 @@ module rank_list #(
       for (int i = 0; i + 1 < Depth; i++) begin
         assert (entry_valid[i] || !entry_valid[i + 1]);
         assert (!entry_valid[i + 1] || entry_key[i] <= entry_key[i + 1]);
+        for (int j = i + 1; j < Depth; j++) begin
+          assert (!entry_valid[j] || entry_slot[i] != entry_slot[j]);
+        end
       end
     end
   end

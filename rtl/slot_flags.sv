@@ -69,11 +69,15 @@ module slot_flags (
         if (reset) begin
           group_active[index] <= 1'b0;
           group_generation[index] <= 4'd0;
-        end else if (open_valid && open_slot == 7'(Slot)) begin
-          group_active[index] <= 1'b1;
-          group_generation[index] <= open_generation;
-        end else if (close_valid && close_slot == 7'(Slot)) begin
-          group_active[index] <= 1'b0;
+        end else begin
+          // a one-packet message opens and finishes in one operation
+          if (open_valid && open_slot == 7'(Slot)) begin
+            group_active[index] <= 1'b1;
+            group_generation[index] <= open_generation;
+          end
+          if (close_valid && close_slot == 7'(Slot)) begin
+            group_active[index] <= 1'b0;
+          end
         end
       end
 
