@@ -251,6 +251,8 @@ Reset          Minimum low time   Effect
                cycles             a register access in flight is either done or not done
 =============  =================  ====================================================================
 
+A reset takes effect at the fourth rising edge of its own clock after its assertion, because the assertion is synchronized too, and from then on the ports behind it take no transfer and offer none until it has been released.
+A transfer in the cycles before that edge may be lost.
 The memories are not cleared: a slot's memory words are ignored until a header opens its message.
 ``hdr_ready`` rises within 8 ``clk`` cycles, and ``ring_in_ready`` within 6 ``ring_clk`` cycles, after the release of its reset, and a transfer in the first cycle in which it is high is taken.
 During a core reset alone the ring keeps running, and requests to every node return error responses.
