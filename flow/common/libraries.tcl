@@ -1,0 +1,45 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set level_dir [file dirname [file normalize [info script]]]/../$::env(FLOW_LEVEL)
+source $level_dir/settings.tcl
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+
+# slow corner for setup, fast corner for hold
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach flavour {L R SL} {
+    foreach file {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list % ${flavour}VT_${kit_corner}_nldm] $file]
+    }
+  }
+
+  # The register file has one typical view for both corners. OpenSTA skips a library that it has
+  # read once, so the fast corner gets a run-time copy under another library name.
+  set view $::env(FLOW_RESULTS)/fakeregfile_128x64_$corner.lib
+  set text [read [set channel [open $lib_dir/fakeregfile_128x64.lib]]]
+  close $channel
+  regsub {library\s*\(\s*fakeregfile_128x64\s*\)} $text "library(fakeregfile_128x64_$corner)" text
+  set channel [open $view w]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty -corner $corner $view
+  foreach {block_name block_view} $block_views {
+    read_liberty -corner $corner [dict get $block_view $corner]
+  }
+}
+
+proc prepare_timing {} {
+  global level_dir platform
+
+  read_sdc $level_dir/func.sdc
+  source $platform/setRC.tcl
+
+  # kept out of repair as out of synthesis: weak and slow cells, and the flop without a scan twin
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+proc open_stage {name} {
+  read_db $::env(FLOW_RESULTS)/$name.odb
+  prepare_timing
+}

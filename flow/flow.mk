@@ -1,0 +1,74 @@
+PROJECT_ROOT := $(CURDIR)
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+ORFS_WORK := $(FLOW_BUILD)/orfs
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+# the platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+design_files = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(1)))
+SLICE_VERILOG_FILES ?= $(call design_files,designs/message_slice.json)
+TOP_VERILOG_FILES ?= $(call design_files,design.json)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+	PROJECT_ROOT=$(PROJECT_ROOT) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(NUM_CORES) -exit -no_init
+
+SLICE_BUILD := $(FLOW_BUILD)/message_slice
+SLICE_SYNTH := $(ORFS_WORK)/results/asap7/message_slice/base/1_2_yosys.v
+SLICE_ENV = FLOW_LEVEL=message_slice FLOW_RESULTS=$(SLICE_BUILD) FLOW_NETLIST=$(SLICE_SYNTH)
+
+TOP_BUILD := $(FLOW_BUILD)/clownfish_gs
+TOP_SYNTH := $(ORFS_WORK)/results/asap7/clownfish_gs/base/1_2_yosys.v
+TOP_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(SLICE_BUILD)
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-flow \
+	top-synth top-floorplan top-pdn top-scan top-global-place top-place top-flow \
+	ci-flow check-floorplan check-floorplan-fails flow-early clean-flow
+
+# message_slice
+
+$(SLICE_SYNTH): $(SLICE_VERILOG_FILES) flow/message_slice/config.mk flow/message_slice/func.sdc
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/message_slice/config.mk SLICE_VERILOG_FILES="$(SLICE_VERILOG_FILES)" $(SLICE_SYNTH)
+
+slice-synth: $(SLICE_SYNTH)
+
+$(SLICE_BUILD)/01_floorplan.odb: $(SLICE_SYNTH) flow/message_slice/floorplan.tcl flow/message_slice/settings.tcl flow/message_slice/func.sdc
+	mkdir -p $(SLICE_BUILD)
+	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/01_floorplan.log flow/message_slice/floorplan.tcl
+
+$(SLICE_BUILD)/02_pdn.odb: $(SLICE_BUILD)/01_floorplan.odb flow/message_slice/pdn.tcl
+	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/02_pdn.log flow/message_slice/pdn.tcl
+
+$(SLICE_BUILD)/03_scan.odb: $(SLICE_BUILD)/02_pdn.odb flow/common/scan_swap.tcl
+	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/03_scan.log flow/common/scan_swap.tcl
+
+$(SLICE_BUILD)/04_global_place.odb: $(SLICE_BUILD)/03_scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl
+	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/04_global_place.log flow/common/global_place.tcl
+
+$(SLICE_BUILD)/05_detail_place.odb: $(SLICE_BUILD)/04_global_place.odb flow/common/detail_place.tcl
+	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/05_detail_place.log flow/common/detail_place.tcl
+
+slice-floorplan: $(SLICE_BUILD)/01_floorplan.odb
+slice-pdn: $(SLICE_BUILD)/02_pdn.odb
+slice-scan: $(SLICE_BUILD)/03_scan.odb
+slice-global-place: $(SLICE_BUILD)/04_global_place.odb
+slice-place: $(SLICE_BUILD)/05_detail_place.odb
+slice-flow: slice-synth slice-place
+
+# CI: the slice through global placement, held to its constraints, macros, supplies, floorplan and scan targets
+ci-flow: slice-global-place
+	$(SLICE_ENV) FLOW_STAGE=04_global_place FLOW_MODE=func $(STAGE) -log $(SLICE_BUILD)/ci_func.log flow/common/ci_checks.tcl
+	$(SLICE_ENV) FLOW_STAGE=04_global_place FLOW_MODE=shift $(STAGE) -log $(SLICE_BUILD)/ci_shift.log flow/common/ci_checks.tcl
+	CHECK_LEVEL=message_slice CHECK_DB=$(SLICE_BUILD)/04_global_place.odb CHECK_UNLEGALIZED=1 openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: slice-place
+	CHECK_LEVEL=message_slice CHECK_DB=$(SLICE_BUILD)/05_detail_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the check must fail on a database with a turned macro and a pin on the wrong edge
+check-floorplan-fails: slice-global-place
+	mkdir -p $(FLOW_BUILD)/cases
+	CASE_IN=$(SLICE_BUILD)/04_global_place.odb CASE_OUT=$(FLOW_BUILD)/cases/floorplan_bad.odb \
+		openroad -exit -no_init tests/cases/floorplan_bad.tcl
+	! CHECK_LEVEL=message_slice CHECK_DB=$(FLOW_BUILD)/cases/floorplan_bad.odb CHECK_UNLEGALIZED=1 openroad -exit -no_init scripts/check_floorplan.tcl

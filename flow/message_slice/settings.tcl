@@ -1,0 +1,41 @@
+set design message_slice
+
+# outline: fixed height from the top's plan, width from the cell area
+set die_height 108.0
+set core_margin 1.08
+set utilization 0.56
+set utilization_tolerance 0.03
+
+# register files in one column on the east edge, away from the spine
+set macro_master fakeregfile_128x64
+set macro_orientation R0
+set macro_halo 2.0
+set macro_halo_y 0.54
+
+# every port on the spine-facing edge
+set pin_edge west
+set pin_layer M4
+
+# routing and supply layers
+set min_routing_layer M2
+set max_routing_layer M5
+set supply_pin_layer M5
+
+# scan chains: clock, scan port bits
+set chains {
+  clk      {0 1 2 3 4 5 6}
+  ring_clk {7}
+}
+
+set block_views {}
+
+# pin groups on the edge, south to north, with the share of the edge that each spans;
+# a pin belongs to the first group that names it
+set pin_groups {
+  ring   {0.02 0.22}   {ring_clk ring_reset ring_in_* ring_out_* scan_in?7? scan_out?7?}
+  test   {0.23 0.31}   {scan_in* scan_out* scan_en test_mode node_id* core_reset}
+  intake {0.32 0.49}   {hdr_* nack_pop done_pop grant_pop intake_ready}
+  clock  {0.495 0.505} {clk}
+  credit {0.52 0.98}   {nack_* done_* grant_* budget_return}
+}
+set clock_pin clk

@@ -1,0 +1,194 @@
+# Holds a placed database and the flow's settings to the floorplan and scan targets.
+# Usage: CHECK_LEVEL=message_slice CHECK_DB=build/flow/message_slice/05_detail_place.odb openroad -exit check_floorplan.tcl
+# CHECK_UNLEGALIZED=1 judges a global placement, whose cells have no legal place yet, by its rows alone.
+set level $::env(CHECK_LEVEL)
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/$level/settings.tcl
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures {}
+proc fail {text} { lappend ::failures $text }
+proc um {value} { expr {$value / double($::dbu)} }
+
+# utilization: cells, taps and macros over the core
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} { lappend macros $inst }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization_found [expr {$used / $core_area}]
+if {abs($utilization_found - $utilization) > $utilization_tolerance} {
+  fail [format "utilization %.3f, target %.2f within %.2f" $utilization_found $utilization $utilization_tolerance]
+}
+
+# macros: orientation, one column flush with the core edge away from the pins, state word in the middle
+foreach inst $macros {
+  if {[$inst getOrient] ne $macro_orientation} { fail "macro [$inst getName] is [$inst getOrient], not $macro_orientation" }
+}
+if {[llength $macros] && $macro_master eq "fakeregfile_128x64"} {
+  set column [lsort -integer -index 1 [lmap m $macros {list [$m getName] [[$m getBBox] yMin] [[$m getBBox] xMax]}]]
+  foreach entry $column {
+    if {[lindex $entry 2] != [$core xMax]} { fail "macro [lindex $entry 0] is not flush with the core's east edge" }
+  }
+  if {![string match -nocase *state* [lindex $column 1 0]]} { fail "the middle macro is [lindex $column 1 0], not the state word" }
+}
+
+# keep-outs: no row, and once legalized no cell centre, inside a macro's halo
+proc in_keep_out {x y macro} {
+  global dbu macro_halo macro_halo_y
+  set m [$macro getBBox]
+  expr {$x > [$m xMin] - $macro_halo * $dbu && $x < [$m xMax] + $macro_halo * $dbu &&
+        $y > [$m yMin] - $macro_halo_y * $dbu && $y < [$m yMax] + $macro_halo_y * $dbu}
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {[$box xMin] < [$m xMax] + $macro_halo * $dbu && [$box xMax] > [$m xMin] - $macro_halo * $dbu &&
+        [$box yMin] < [$m yMax] + $macro_halo_y * $dbu && [$box yMax] > [$m yMin] - $macro_halo_y * $dbu} {
+      fail "row [$row getName] enters the keep-out of [$macro getName]"
+    }
+  }
+}
+if {![info exists ::env(CHECK_UNLEGALIZED)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+      if {[in_keep_out [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $macro]} {
+        fail "cell [$inst getName] lies in the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+
+# pins: signal pins on the planned edge and layer, supply pins on the supply layer
+set pin_y {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        if {$layer ne $supply_pin_layer} { fail "supply pin $name on $layer, not $supply_pin_layer" }
+        continue
+      }
+      if {$layer ne $pin_layer} { fail "pin $name on $layer, not $pin_layer" }
+      set edge_found [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" :
+                            [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
+      if {$edge_found ni $pin_edge} { fail "pin $name on the $edge_found edge, not $pin_edge" }
+      dict lappend pin_y $name [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+
+# pin order: each group lies above the one before it, and the clock pin sits at the edge's midpoint
+set group_of {}
+dict for {name ys} $pin_y {
+  foreach {group span patterns} $pin_groups {
+    if {[llength [lmap p $patterns {expr {[string match $p $name] ? 1 : [continue]}}]]} {
+      dict lappend group_of $group {*}$ys
+      break
+    }
+  }
+}
+set previous ""
+foreach {group span patterns} $pin_groups {
+  if {![dict exists $group_of $group]} { fail "pin group $group has no pins"; continue }
+  set values [dict get $group_of $group]
+  set low [tcl::mathfunc::min {*}$values]
+  if {$previous ne "" && $low <= $previous} { fail "pin group $group overlaps or lies below the group before it" }
+  set previous [tcl::mathfunc::max {*}$values]
+}
+if {[dict exists $pin_y $clock_pin]} {
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  if {abs([lindex [dict get $pin_y $clock_pin] 0] - $middle) > 0.01 * [$die dy]} { fail "clock pin $clock_pin is not at the edge's midpoint" }
+}
+
+# routing layers: the flow's top layer is the specification's
+set limits [read [set channel [open $root/signoff/$level.limits.toml]]]
+close $channel
+if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] || $top_layer ne $max_routing_layer} {
+  fail "the flow routes up to $max_routing_layer, the specification's top layer is [expr {[info exists top_layer] ? $top_layer : {missing}}]"
+}
+
+# scan chains: traced from each scan input to its scan output
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set input [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
+    if {[$inst findITerm $input] eq "NULL"} { return "" }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+set in_chain {}
+set lengths {}
+set chain_total 0
+dict for {clock bits} $chains {
+  foreach bit $bits {
+    set scan_in [$block findBTerm "scan_in\[$bit\]"]
+    set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} { fail "chain $bit has no scan ports"; continue }
+    set net [$scan_in getNet]
+    set length 0
+    set last ""
+    while {$net ne "NULL" && $length < 100000} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+      }
+      if {$next eq ""} break
+      if {[dict exists $in_chain $next]} { fail "chain $bit reaches [$next getName] a second time"; break }
+      dict set in_chain $next $bit
+      set root_found [clock_root [[$next findITerm CLK] getNet]]
+      if {$root_found ne $clock} { fail "chain $bit on $clock holds [$next getName], clocked from $root_found" }
+      set last $next
+      set net [[$next findITerm QN] getNet]
+      incr length
+    }
+    if {$net eq "NULL" || [lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$bit\]"] < 0} {
+      fail "chain $bit does not end at scan_out\[$bit\]"
+    }
+    if {$last ne ""} {
+      # a synchronizer's first stage samples a flop of the other clock
+      set source [[[$last findITerm D] getNet] getFirstOutput]
+      if {$source ne "NULL" && [string match SDF* [[[$source getInst] getMaster] getName]] &&
+          [clock_root [[[$source getInst] findITerm CLK] getNet]] ne $clock} {
+        fail "chain $bit ends on [$last getName], a synchronizer's first stage"
+      }
+    }
+    dict lappend lengths $clock $length
+    incr chain_total
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match DFFASR* [[$inst getMaster] getName]]} {
+    fail "flop [$inst getName] was not swapped for a scan flop"
+  }
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $in_chain $inst]} {
+    fail "scan flop [$inst getName] is on no chain"
+  }
+}
+dict for {clock values} $lengths {
+  set longest [tcl::mathfunc::max {*}$values]
+  if {$longest - [tcl::mathfunc::min {*}$values] > 0.05 * $longest + 2} { fail "chains on $clock are unbalanced: $values" }
+}
+
+foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }
+if {[llength $failures]} {
+  puts "check_floorplan: $level, [llength $failures] failures"
+  exit 1
+}
+puts [format "check_floorplan: %s passes (utilization %.3f, %d macros, %d chains, %d scan flops)" \
+  $level $utilization_found [llength $macros] $chain_total [dict size $in_chain]]
