@@ -434,7 +434,8 @@ package clownfish_gs_model_pkg;
         if (latency > nack_latency_max)
           nack_latency_max = latency;
         if (latency > 12)
-          fail(cycle, $sformatf("retransmit request slot %0d packets %0d+%0d took %0d cycles", slot, packet, range, latency));
+          fail(cycle, $sformatf("retransmit request slot %0d packets %0d+%0d took %0d cycles from cycle %0d (hold 0 since cycle %0d)",
+                                slot, packet, range, latency, asks[slice][range - 1].cycle, hold_changed[slice]));
       end
       for (int i = 0; i < range; i++)
         void'(asks[slice].pop_front());

@@ -5,6 +5,11 @@ module clownfish_gs_tb;
   localparam int WHEEL = 4096;
   localparam int RING_NODES = 5;
 
+  // The resets assert through a synchronizer and a distribution register, so the bench gives each reset this many
+  // cycles of its clock before it requires the outputs low and drops what was in flight.
+  localparam int CORE_RESET_SETTLE = 6;
+  localparam int RING_RESET_SETTLE = 4;
+
   typedef struct {
     int        index;
     bit [47:0] word;
@@ -61,6 +66,8 @@ module clownfish_gs_tb;
   int     seed;
   real    period_ns;
   longint cycle;
+  longint trace_from;
+  longint trace_to;
   longint ring_cycle;
   event   tick_event;
   event   ring_event;
@@ -72,6 +79,10 @@ module clownfish_gs_tb;
       period_ns = 1.12;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to))
+      trace_to = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($urandom(seed));
@@ -134,6 +145,10 @@ module clownfish_gs_tb;
   int         core_reset_age;
   int         core_release_age;
   int         hdr_ready_rise_max;
+  bit         core_fall_pending;
+  int         core_fall_max;
+  bit         ring_fall_pending;
+  int         ring_fall_max;
   bit         credit_pending;
   bit [63:0]  credit_pending_data;
   longint     headers_taken;
@@ -377,6 +392,11 @@ module clownfish_gs_tb;
     if (!rst_n) begin
       core_reset_age++;
       core_release_age = 0;
+      if (core_fall_pending && hdr_ready === 1'b0 && crd_valid === 1'b0) begin
+        core_fall_pending = 0;
+        if (core_reset_age > core_fall_max)
+          core_fall_max = core_reset_age;
+      end
     end else if (core_in_reset) begin
       core_in_reset = 0;
       core_judge = 1;
@@ -386,13 +406,13 @@ module clownfish_gs_tb;
     end
 
     // outputs held low in reset
-    if (!rst_n && core_reset_age >= 5) begin
+    if (!rst_n && core_reset_age >= CORE_RESET_SETTLE) begin
       if (hdr_ready !== 1'b0)
         model.fail(cycle, "hdr_ready is not low during core reset");
       if (crd_valid !== 1'b0)
         model.fail(cycle, "crd_valid is not low during core reset");
     end
-    if (!rst_n && core_reset_age == 4) begin
+    if (!rst_n && core_reset_age == CORE_RESET_SETTLE - 1) begin
       core_judge = 0;
       credit_pending = 0;
       model.reset(cycle);
@@ -423,6 +443,14 @@ module clownfish_gs_tb;
         model.fail(cycle, "hdr_ready is unknown");
     end
 
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      if (credit_taken)
+        $display("trace %0d credit type %0d slot %0d packet %0d count %0d", cycle, crd_data[1:0], crd_data[10:2], crd_data[23:11], crd_data[28:24]);
+      if (header_taken)
+        $display("trace %0d header kind %0d slot %0d packet %0d", cycle, offer_data[1:0], offer_data[12:4], offer_data[25:13]);
+      if (crd_ready !== 1'b1 || crd_valid !== 1'b1)
+        $display("trace %0d crd_valid %b crd_ready %b hdr_ready %b", cycle, crd_valid, crd_ready, hdr_ready);
+    end
     if (credit_taken) begin
       model.credit(crd_data, cycle);
       sender_credit(crd_data);
@@ -503,6 +531,11 @@ module clownfish_gs_tb;
     if (!ring_rst_n) begin
       ring_reset_age++;
       ring_release_age = 0;
+      if (ring_fall_pending && ring_in_ready === 1'b0 && ring_out_valid === 1'b0) begin
+        ring_fall_pending = 0;
+        if (ring_reset_age > ring_fall_max)
+          ring_fall_max = ring_reset_age;
+      end
     end else if (ring_in_reset) begin
       ring_in_reset = 0;
       ring_judge = 1;
@@ -511,13 +544,13 @@ module clownfish_gs_tb;
       ring_release_age++;
     end
 
-    if (!ring_rst_n && ring_reset_age >= 3) begin
+    if (!ring_rst_n && ring_reset_age >= RING_RESET_SETTLE) begin
       if (ring_in_ready !== 1'b0)
         model.fail(cycle, "ring_in_ready is not low during ring reset");
       if (ring_out_valid !== 1'b0)
         model.fail(cycle, "ring_out_valid is not low during ring reset");
     end
-    if (!ring_rst_n && ring_reset_age == 2) begin
+    if (!ring_rst_n && ring_reset_age == RING_RESET_SETTLE - 1) begin
       ring_judge = 0;
       ring_out_pending = 0;
       foreach (ring_flight[k])
@@ -671,6 +704,8 @@ module clownfish_gs_tb;
   task automatic write_register(int node, int address, bit [31:0] data, output bit [31:0] value, output bit error);
     if (node == 0 && address == 1)
       model.set_limit(data[12:0], cycle);
+    if (node > 0 && address == 0 && data[3:0] != 0)
+      model.set_hold(node - 1, data[3:0], cycle);
     ring_access(1, node, address, data, value, error);
     if (!error && node == 0 && address == 2)
       model.outstanding = data[12:0];
@@ -731,6 +766,7 @@ module clownfish_gs_tb;
     rst_n <= 1'b0;
     core_in_reset = 1;
     core_reset_age = 0;
+    core_fall_pending = 1;
     step(cycles);
     rst_n <= 1'b1;
   endtask
@@ -739,6 +775,7 @@ module clownfish_gs_tb;
     ring_rst_n <= 1'b0;
     ring_in_reset = 1;
     ring_reset_age = 0;
+    ring_fall_pending = 1;
     ring_step(cycles);
     ring_rst_n <= 1'b1;
   endtask
@@ -1061,6 +1098,18 @@ module clownfish_gs_tb;
     trim_permille = 80;
     duplicate_permille = 40;
     step(1500);
+
+    // senders stop: grants must stop at the limit, counted without trims and duplicates
+    hold_sends = 1;
+    fill_enable = 0;
+    step(500);
+    read_register(0, 2, value);
+    expect_equal("GRANT_OUTSTANDING with the senders stopped", value, model.outstanding);
+    $display("run budget: %0d grants outstanding with the senders stopped, limit %0d", model.outstanding, model.grant_limit);
+    hold_sends = 0;
+    release_held();
+    fill_enable = 1;
+    step(300);
     drain(6000);
     read_register(0, 2, value);
     expect_equal("GRANT_OUTSTANDING after trims and duplicates", value, model.outstanding);
@@ -1393,7 +1442,7 @@ module clownfish_gs_tb;
     fork
       ring_reset(8);
       begin
-        ring_step(3);
+        ring_step(RING_RESET_SETTLE + 1);
         index.push_back(ring_post(ring_word(0, 0, 0, 0)));
         index.push_back(ring_post(ring_word(0, 3, 0, 0)));
       end
@@ -1475,7 +1524,7 @@ module clownfish_gs_tb;
     fork
       ring_reset(12);
       begin
-        ring_step(4);
+        ring_step(RING_RESET_SETTLE + 1);
         index.push_back(ring_post(ring_word(0, 0, 0, 0)));
       end
     join
@@ -1519,10 +1568,12 @@ module clownfish_gs_tb;
     step(200);
 
     // core reset in each clk cycle of a write to a slice register
+    $display("run reset_min: core resets in a ring write from cycle %0d", cycle);
     for (int offset = 0; offset < 28; offset++) begin
       int node;
       node = 1 + offset % 4;
       entered = ring_words_in;
+      model.set_hold(node - 1, 1 + offset % 15, cycle);
       index = ring_post(ring_word(1, node, 0, 1 + offset % 15));
       while (ring_words_in == entered)
         step(1);
@@ -1542,6 +1593,7 @@ module clownfish_gs_tb;
     end
 
     // ring reset, then both, in each ring_clk cycle of a write
+    $display("run reset_min: ring resets in a ring write from cycle %0d", cycle);
     for (int both = 0; both < 2; both++)
       for (int offset = 0; offset < 8; offset++) begin
         int node;
@@ -1549,6 +1601,7 @@ module clownfish_gs_tb;
         node = 1 + offset % 4;
         read_register(node, 0, old);
         entered = ring_words_in;
+        model.set_hold(node - 1, 1 + (old + 3) % 15, cycle);
         index = ring_post(ring_word(1, node, 0, 1 + (old + 3) % 15));
         while (ring_words_in == entered)
           ring_step(1);
@@ -1719,6 +1772,10 @@ module clownfish_gs_tb;
     core_judge = 0;
     core_in_reset = 1;
     core_reset_age = 0;
+    core_fall_pending = 1;
+    core_fall_max = 0;
+    ring_fall_pending = 1;
+    ring_fall_max = 0;
     core_release_age = 0;
     ring_judge = 0;
     ring_in_reset = 1;
@@ -1758,6 +1815,8 @@ module clownfish_gs_tb;
 
     $display("run %s seed %0d: %0d cycles, %0d headers, %0d credits (%0d grants, %0d requests, %0d done)",
              test_name, seed, cycle, headers_taken, credits_taken, model.grants, model.requests, model.done_credits);
+    $display("run %s: outputs low %0d clk cycles after rst_n fell and %0d ring_clk cycles after ring_rst_n fell, ready %0d clk and %0d ring_clk cycles after release",
+             test_name, core_fall_max, ring_fall_max, hdr_ready_rise_max, ring_ready_rise_max);
     $display("run %s: %0d messages opened, %0d completed, %0d asks, %0d ring words, largest retransmit latency %0d (%0d measured without contention, largest %0d)",
              test_name, model.opened, model.completed, model.asked, ring_words_out, model.nack_latency_any,
              model.nack_latency_count, model.nack_latency_max);

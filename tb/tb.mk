@@ -1,0 +1,26 @@
+PYTHON ?= python3
+TB_BUILD := build/tb/bench
+TB_BINARY := $(TB_BUILD)/Vclownfish_gs_tb
+
+bench_field = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("design.json")); print(" ".join($(1)))')
+TB_SOURCES = $(call bench_field,d["files"] + d["bench"]["files"])
+
+.PHONY: test bench-build
+
+bench-build: $(TB_BINARY)
+
+$(TB_BINARY): design.json $(wildcard rtl/*.sv) $(wildcard models/*.v) $(wildcard tb/*.sv)
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module clownfish_gs_tb -Mdir $(TB_BUILD) $(TB_SOURCES)
+
+# every run of design.json, each with the core clock period appended
+test: $(TB_BINARY)
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+		$(TB_BINARY) $$plusargs +period_ns=1.12 > $(TB_BUILD)/run.log 2>&1; \
+		grep -E "^FIGURE|^run " $(TB_BUILD)/run.log; \
+		if [ "$$(grep -v '^- ' $(TB_BUILD)/run.log | tail -1)" != "BENCH PASS" ]; then \
+			grep "BENCH FAIL" $(TB_BUILD)/run.log | head -5; echo "FAIL $$plusargs"; exit 1; \
+		fi; \
+		echo "PASS $$plusargs"; \
+	done
