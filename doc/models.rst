@@ -83,10 +83,13 @@ generation wrap                    Slot 0 is reused three times while a late cop
                                    the stored one and it opens the slot as a new message.
                                    Changed: a rule for the host on how far a slot's generation may advance while
                                    packets of an earlier generation can still be delivered.
-                                   Bench case: a late copy delivered after generations that sum to 8 and to 9.
-forwarding three ahead             With the write of the operation three ahead not forwarded, a header of slot 0 at
-                                   distance 3 from the header that completed slot 0 reads the old word and is taken as
-                                   a first arrival of an open message.
+                                   Bench case: a late copy of generation *g* delivered to an inactive slot whose stored
+                                   generation is *g* + 8 (dropped and counted in ``DROPPED_STALE``) and *g* + 9 (opens
+                                   a message, as the interface chapter states).
+forwarding three ahead             With the write of the operation three ahead not forwarded, a duplicate header of
+                                   slot 0 at distance 3 from the header that completed slot 0 reads the word from
+                                   before that header, finds the message still open, and writes that stale word back,
+                                   so the finished message is open again.
                                    Changed: nothing, the slice chapter already forwards this write; the variant keeps
                                    the check honest.
                                    Bench case: same-slot headers at distance 3 with other slots between them.
@@ -100,4 +103,5 @@ The writer of the models had to decide the following, and each needs a sentence 
 * The transmit side matches retransmit requests and pull grants to messages by slot and generation, and discards a retransmit request for a message that has finished, because credits of different types can reach it in either order.
 * Every message has at least one unscheduled packet.
 * A host must not open generation *n* of a slot while a packet of an earlier generation *g* of that slot can still be delivered and ``(g - n) mod 16`` is 1 to 7.
-* A trimmed duplicate of a packet that is already in the open range closes that range and opens a new one, so the packet can be asked for twice. The second resend arrives as a duplicate.
+* A trimmed duplicate of a packet that is already in the open range closes that range and opens a new one, so the packet can be asked for twice. The model accepts this, because the second resend arrives as a duplicate and returns no budget.
+* The outstanding grant count never reaches its floor of 0 in the model, because resets and ring writes are left out. The floor is covered only by the bench.
