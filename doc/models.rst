@@ -4,7 +4,7 @@ Protocol models
 Two Murphi models check the replay rules of Clownfish-GS before and beside the RTL.
 ``make model`` builds each model with rumur, compiles the verifier with ``cc -O2 -mcx16`` and runs it with two threads.
 The target is not part of CI.
-It also runs four variants, each with one rule broken, and fails unless every variant fails with its expected error, so the models are seen to find faults.
+It also runs five variants, each with one rule broken, and fails unless every variant fails with its expected error, so the models are seen to find faults.
 Figures below are from ``make model`` with rumur 2025.02.02.
 
 =======================  ==========  =============  ==============  ====================================
@@ -60,6 +60,9 @@ The model follows the forwarding table of the message slice chapter as it stood 
 
 Counterexamples
 ---------------
+
+The fifth variant returns budget for a trimmed scheduled arrival, the leak that the design review found, and fails the budget invariant in 255 states.
+It is a check of the model, not a new finding.
 
 Each counterexample is kept in ``tests/cases`` as the rule sequence that rumur printed, and becomes a testbench case.
 

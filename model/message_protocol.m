@@ -19,6 +19,7 @@ const
   DUPLICATES: 1;
   PACKET_BYTES: 2;
   REQUESTS_AFTER_DONE: true;
+  TRIM_RETURNS_BUDGET: false;
 
 type
   SlotId: 0..SLOTS-1;
@@ -369,6 +370,9 @@ begin
   if h.trimmed | p >= base + WINDOW then
     if h.scheduled & p >= base + WINDOW then
       error "a scheduled packet arrived outside its window";
+    end;
+    if TRIM_RETURNS_BUDGET & h.scheduled & outstanding > 0 then
+      outstanding := outstanding - 1;
     end;
     ask_again(s, h.generation, p);
     return;

@@ -8,6 +8,7 @@ MODEL_FAIL := \
 	message_protocol:REQUESTS_AFTER_DONE:true:false:a.retransmit.request.for.a.message.that.is.not.open \
 	message_protocol:MIN_UNSCHEDULED:1:0:liveness.property \
 	message_protocol:USES:2:4:a.late.copy.opened.a.slot \
+	message_protocol:TRIM_RETURNS_BUDGET:false:true:budget.count.equals \
 	slot_pipeline:FORWARD_THREE_AHEAD:true:false:a.header.missed.the.effect
 
 .PHONY: model model-tool
