@@ -75,6 +75,7 @@ A header for an inactive slot opens a message only if its generation is newer th
 A header for an inactive slot whose generation is not newer is a late copy of a finished message and is dropped and counted in ``DROPPED_STALE``.
 A header for an active slot whose generation differs from the stored one is dropped and counted in ``DROPPED_STALE``.
 A host must therefore advance a slot's generation by 1 to 7 each time it reuses the slot, and start with a generation of 1 to 7 after a core reset.
+A host must also not open generation *n* of a slot while a packet of an earlier generation *g* of that slot can still be delivered and ``(g - n) mod 16`` is 1 to 7, since such a late copy would look newer after the generation wraps.
 
 When a message opens, its state is:
 
@@ -88,6 +89,7 @@ granted offset         ``min(unscheduled, packet count)``; packets below it need
 =====================  ==============================================================================
 
 The header that opens the message is then processed as below.
+A sender must send at least the first packet of every message without a grant (unscheduled at least 1), because a slot opens only on a header.
 
 Header processing
 -----------------
@@ -120,6 +122,9 @@ A range is also closed when it holds 16 packets, and when ``COALESCE_HOLD`` cycl
 With ``COALESCE_HOLD`` at 0 a range is closed in the cycle after it was opened or extended unless the next header extends it.
 Each closed range leaves as one retransmit request credit.
 If a message completes while the coalescer holds an open range for it, that range is dropped.
+A request that has already left the coalescer can still reach the transmit scheduler after the message done credit of its message, because credits of different types are ordered by type.
+The transmit scheduler matches credits to messages by slot and generation and discards a retransmit request for a message that has finished.
+A trimmed copy of a packet that the open range already holds closes the range and opens a new one, so a packet can be asked for twice, and the second resend arrives as a duplicate.
 
 With ``COALESCE_HOLD`` at 0, no other credit waiting and ``crd_ready`` high, a retransmit request leaves at most 12 cycles after the acceptance of the last header that its range holds.
 A header is accepted at the edge at which ``hdr_valid`` and ``hdr_ready`` are high, and a credit leaves at the edge at which ``crd_valid`` and ``crd_ready`` are high.
