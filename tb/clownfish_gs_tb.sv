@@ -5,10 +5,10 @@ module clownfish_gs_tb;
   localparam int WHEEL = 4096;
   localparam int RING_NODES = 5;
 
-  // The resets assert through a synchronizer and a distribution register, so the bench gives each reset this many
-  // cycles of its clock before it requires the outputs low and drops what was in flight.
-  localparam int CORE_RESET_SETTLE = 6;
-  localparam int RING_RESET_SETTLE = 4;
+  // A reset takes effect at the fourth edge of its clock after its assertion, so the outputs are judged low from the
+  // fifth, and whatever was in flight is dropped at the fourth.
+  localparam int CORE_RESET_SETTLE = 5;
+  localparam int RING_RESET_SETTLE = 5;
 
   typedef struct {
     int        index;
@@ -126,6 +126,7 @@ module clownfish_gs_tb;
   int     sender_count[SLOTS];
   int     sender_unscheduled[SLOTS];
   longint sender_free_at[SLOTS];
+  longint sender_last_delivery[SLOTS];
   int     sender_messages;
   int     sender_active;
 
@@ -233,6 +234,10 @@ module clownfish_gs_tb;
   endfunction
 
   function automatic void schedule(bit [127:0] header, int delay);
+    int slot;
+    slot = header[12:4];
+    if (cycle + delay > sender_last_delivery[slot])
+      sender_last_delivery[slot] = cycle + delay;
     wheel[(cycle + delay) % WHEEL].push_back(header);
     wheel_entries++;
   endfunction
@@ -277,7 +282,7 @@ module clownfish_gs_tb;
 
   function automatic int free_slot();
     for (int s = 0; s < SLOTS; s++)
-      if (fill_slices[s & 3] && !sender_busy[s] && sender_free_at[s] <= cycle)
+      if (fill_slices[s & 3] && !sender_busy[s] && sender_free_at[s] <= cycle && sender_last_delivery[s] < cycle)
         return s;
     return -1;
   endfunction
@@ -369,6 +374,7 @@ module clownfish_gs_tb;
       sender_busy[s] = 0;
       sender_generation[s] = 0;
       sender_free_at[s] = 0;
+      sender_last_delivery[s] = 0;
     end
     sender_active = 0;
   endfunction
@@ -1274,6 +1280,7 @@ module clownfish_gs_tb;
 
     // held low until the queues fill and hdr_ready falls
     crd_mode = 3;
+    trim_permille = 300;
     low_run = 0;
     waited = 0;
     while (low_run < 60 && waited < 5000) begin
@@ -1308,17 +1315,17 @@ module clownfish_gs_tb;
       end else if (model.done_credits != earlier_dones) begin
         log_type.push_back(2);
         log_slice.push_back(crd_data_slice_last);
-        if (!grant_seen && log_type.size() > 2)
+        if (!grant_seen && log_type.size() > 4)
           done_before_grant++;
       end else if (model.grants != earlier_grants) begin
         log_type.push_back(0);
         log_slice.push_back(crd_data_slice_last);
-        if (log_type.size() > 2)
+        if (log_type.size() > 4)
           grant_seen = 1;
       end
     end
-    // the first two credits were picked before the release, into the port and skid registers
-    leading = 2;
+    // up to four credits were picked before the release: pick register, two skid entries and the port register
+    leading = 4;
     per_slice = '{0, 0, 0, 0};
     while (leading < log_type.size() && log_type[leading] == 1) begin
       per_slice[log_slice[leading]]++;
@@ -1327,7 +1334,7 @@ module clownfish_gs_tb;
     $display("run backpressure: held %0d cycles, %0d requests lead after release (%0d %0d %0d %0d), %0d of %0d queued dones before the first grant",
              waited, leading, per_slice[0], per_slice[1], per_slice[2], per_slice[3], done_before_grant, done_owed);
     if (per_slice[0] >= 4 && per_slice[1] >= 4 && per_slice[2] >= 4 && per_slice[3] >= 4)
-      for (int i = 3; i < 18; i++)
+      for (int i = 5; i < 20; i++)
         if (log_slice[i] != (log_slice[i - 1] + 1) % 4)
           model.fail(cycle, $sformatf("retransmit request %0d after release came from slice %0d after slice %0d", i, log_slice[i], log_slice[i - 1]));
     if (grant_seen && done_before_grant < done_owed)
@@ -1803,6 +1810,7 @@ module clownfish_gs_tb;
       sender_busy[s] = 0;
       sender_generation[s] = 0;
       sender_free_at[s] = 0;
+      sender_last_delivery[s] = 0;
       ignore_requests[s] = 0;
     end
     repeat_trim_slot = -1;
