@@ -42,8 +42,7 @@ module credit_output (
 
   // pick register and skid entries
   for (genvar e = 0; e < 3; e++) begin : g_entry
-    logic        entry_clock;
-    logic [32:0] word;
+    logic entry_clock;
 
     clock_gate u_entry_gate (
       .clk      (clk),
@@ -53,10 +52,8 @@ module credit_output (
     );
 
     always_ff @(posedge entry_clock) begin
-      word <= pick_credit;
+      storage[e] <= pick_credit;
     end
-
-    assign storage[e] = word;
   end
 
   always_ff @(posedge clk) begin

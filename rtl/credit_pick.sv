@@ -38,9 +38,15 @@ module credit_pick (
   logic [1:0] done_index;
   logic [1:0] grant_index;
 
-  // beats[i][j], i < j: the head of queue i goes before the head of queue j
-  logic [3:0][3:0] beats;
-  logic [3:0][3:0] beats_next;
+  logic [28:0] nack_entry;
+  logic [23:0] done_entry;
+  logic [47:0] grant_entry;
+  logic [95:0] stay_keys;
+  logic [95:0] after_keys;
+
+  // beats[4 * i + j], i < j: the head of queue i goes before the head of queue j
+  logic [15:0] beats;
+  logic [15:0] beats_next;
 
   function automatic logic [3:0] rotate_choice(input logic [3:0] request, input logic [1:0] last);
     logic [3:0] choice;
@@ -76,9 +82,9 @@ module credit_pick (
       grant_choice[i] = grant_valid[i];
       for (int j = 0; j < 4; j++) begin
         if (j < i) begin
-          grant_choice[i] = grant_choice[i] & (~grant_valid[j] | ~beats[j][i]);
+          grant_choice[i] = grant_choice[i] & (~grant_valid[j] | ~beats[4*j+i]);
         end else if (j > i) begin
-          grant_choice[i] = grant_choice[i] & (~grant_valid[j] | beats[i][j]);
+          grant_choice[i] = grant_choice[i] & (~grant_valid[j] | beats[4*i+j]);
         end
       end
     end
@@ -101,30 +107,36 @@ module credit_pick (
   assign grant_picked = pick_grant;
 
   // credit format
+  assign nack_entry = nack_data[nack_index];
+  assign done_entry = done_data[done_index];
+  assign grant_entry = grant_data[grant_index];
+
   always_comb begin
     if (|nack_valid) begin
-      pick_credit = {nack_data[nack_index][3:0], nack_data[nack_index][8:4], nack_data[nack_index][21:9],
-                     nack_data[nack_index][28:22], nack_index, TypeRetransmit};
+      pick_credit = {nack_entry[3:0], nack_entry[8:4], nack_entry[21:9], nack_entry[28:22], nack_index, TypeRetransmit};
     end else if (|done_valid) begin
-      pick_credit = {done_data[done_index][3:0], 5'd0, done_data[done_index][16:4],
-                     done_data[done_index][23:17], done_index, TypeDone};
+      pick_credit = {done_entry[3:0], 5'd0, done_entry[16:4], done_entry[23:17], done_index, TypeDone};
     end else begin
-      pick_credit = {grant_data[grant_index][3:0], 5'd1, grant_data[grant_index][16:4],
-                     grant_data[grant_index][23:17], grant_index, TypeGrant};
+      pick_credit = {grant_entry[3:0], 5'd1, grant_entry[16:4], grant_entry[23:17], grant_index, TypeGrant};
     end
   end
 
   // grant order for the next cycle, compared on both possible next heads of every queue
+  assign stay_keys = grant_stay_key;
+  assign after_keys = grant_after_key;
+
   always_comb begin
-    beats_next = '0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        if (grant_pop[i]) begin
-          beats_next[i][j] = grant_after_key[i] <= grant_stay_key[j];
-        end else if (grant_pop[j]) begin
-          beats_next[i][j] = grant_stay_key[i] <= grant_after_key[j];
-        end else begin
-          beats_next[i][j] = grant_stay_key[i] <= grant_stay_key[j];
+    beats_next = 16'd0;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 1; j < 4; j++) begin
+        if (j > i) begin
+          if (grant_pop[i]) begin
+            beats_next[4*i+j] = after_keys[24*i +: 24] <= stay_keys[24*j +: 24];
+          end else if (grant_pop[j]) begin
+            beats_next[4*i+j] = stay_keys[24*i +: 24] <= after_keys[24*j +: 24];
+          end else begin
+            beats_next[4*i+j] = stay_keys[24*i +: 24] <= stay_keys[24*j +: 24];
+          end
         end
       end
     end

@@ -39,8 +39,7 @@ module pick_queue #(
 
   // storage, one gated bank per entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic             entry_clock;
-    logic [WIDTH-1:0] word;
+    logic entry_clock;
 
     clock_gate u_entry_gate (
       .clk      (clk),
@@ -50,10 +49,8 @@ module pick_queue #(
     );
 
     always_ff @(posedge entry_clock) begin
-      word <= push_data;
+      storage[e] <= push_data;
     end
-
-    assign storage[e] = word;
   end
 
   always_ff @(posedge clk) begin
