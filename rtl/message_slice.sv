@@ -225,7 +225,9 @@ module message_slice #(
 
   // update engine
   logic        list_lookup_hit;
-  logic [63:0] list_lookup_word;
+  logic [49:0] list_lookup_fields;
+  logic        next_valid;
+  logic [6:0]  next_slot;
   logic        sweep_valid;
   logic [63:0] sweep_word;
 
@@ -251,7 +253,9 @@ module message_slice #(
     .lookup_active    (lookup_active),
     .lookup_generation(lookup_generation),
     .list_lookup_hit  (list_lookup_hit),
-    .list_lookup_word (list_lookup_word),
+    .list_lookup_fields(list_lookup_fields),
+    .next_valid       (next_valid),
+    .next_slot        (next_slot),
     .state_write_valid(state_write_valid),
     .state_write_slot (state_write_slot),
     .state_write_word (state_write_word),
@@ -296,7 +300,9 @@ module message_slice #(
     .reset            (reset),
     .lookup_slot      (lookup_slot),
     .lookup_hit       (list_lookup_hit),
-    .lookup_word      (list_lookup_word),
+    .lookup_fields    (list_lookup_fields),
+    .next_valid       (next_valid),
+    .next_slot        (next_slot),
     .op_valid         (op_valid),
     .op_slot          (op_slot),
     .op_generation    (op_generation),

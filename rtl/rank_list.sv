@@ -6,7 +6,10 @@ module rank_list #(
 
   input  logic [6:0]  lookup_slot,
   output logic        lookup_hit,
-  output logic [63:0] lookup_word,
+  output logic [49:0] lookup_fields,
+
+  input  logic        next_valid,
+  input  logic [6:0]  next_slot,
 
   input  logic        op_valid,
   input  logic [6:0]  op_slot,
@@ -42,45 +45,45 @@ module rank_list #(
 
   localparam int Depth = RANK_DEPTH;
 
-  // entries, smallest key first
-  logic        entry_valid [Depth];
-  logic [6:0]  entry_slot [Depth];
-  logic [3:0]  entry_generation [Depth];
-  logic [23:0] entry_key [Depth];
-  logic [12:0] entry_count [Depth];
-  logic [12:0] entry_received [Depth];
-  logic [12:0] entry_granted [Depth];
-  logic        entry_spent [Depth];
-  logic        entry_eligible [Depth];
+  // room is the grant cap less the granted offset, 0 to 128
+  typedef struct packed {
+    logic        valid;
+    logic [6:0]  slot;
+    logic [3:0]  generation;
+    logic [23:0] key;
+    logic [12:0] count;
+    logic [12:0] received;
+    logic [12:0] granted;
+    logic        spent;
+    logic [7:0]  room;
+    logic        cap_is_count;
+    logic        next_hit;
+  } entry_t;
 
-  // reserve
-  logic        reserve_valid;
-  logic [6:0]  reserve_slot;
-  logic [3:0]  reserve_generation;
-  logic [63:0] reserve_word;
+  entry_t entry [Depth];
 
-  function automatic logic [12:0] grant_cap(input logic [12:0] count, input logic [12:0] received);
-    logic [13:0] window_end;
-    window_end = {1'b0, received} + 14'd128;
-    if (window_end > {1'b0, count}) begin
-      return count;
+  function automatic logic [Depth-1:0] spread_up(input logic [Depth-1:0] bits);
+    logic [Depth-1:0] spread;
+    spread = bits;
+    for (int level = 1; level < Depth; level = level * 2) begin
+      spread = spread | (spread << level);
     end
-    return window_end[12:0];
+    return spread;
   endfunction
 
   // S1 lookup
   always_comb begin
     lookup_hit = 1'b0;
-    lookup_word = '0;
+    lookup_fields = '0;
     for (int i = 0; i < Depth; i++) begin
-      if (entry_valid[i] && entry_slot[i] == lookup_slot) begin
+      if (entry[i].valid && entry[i].slot == lookup_slot) begin
         lookup_hit = 1'b1;
-        lookup_word = lookup_word | {entry_spent[i], entry_granted[i], entry_received[i], entry_count[i], entry_key[i]};
+        lookup_fields = lookup_fields | {entry[i].received, entry[i].count, entry[i].key};
       end
     end
   end
 
-  // S3 lookup of the operation's slot
+  // S3 match, found one cycle early and moved with its entry
   logic [Depth-1:0] hit;
   logic             hit_any;
   logic [12:0]      hit_granted;
@@ -95,45 +98,34 @@ module rank_list #(
     hit_granted = '0;
     hit_spent = 1'b0;
     for (int i = 0; i < Depth; i++) begin
-      hit[i] = op_valid && entry_valid[i] && entry_slot[i] == op_slot;
-      spent_mask[i] = entry_valid[i] & entry_spent[i];
+      hit[i] = op_valid & entry[i].valid & entry[i].next_hit;
+      spent_mask[i] = entry[i].valid & entry[i].spent;
       if (hit[i]) begin
-        hit_granted = hit_granted | entry_granted[i];
-        hit_spent = hit_spent | entry_spent[i];
+        hit_granted = hit_granted | entry[i].granted;
+        hit_spent = hit_spent | entry[i].spent;
       end
     end
   end
 
   assign hit_any = |hit;
-  assign full = entry_valid[Depth-1];
-  assign tail_key = entry_key[Depth-1];
+  assign full = entry[Depth-1].valid;
+  assign tail_key = entry[Depth-1].key;
   assign spent_any = |spent_mask;
   assign spent_first = spent_mask & ~spread_up(spent_mask << 1);
 
-  function automatic logic [Depth-1:0] spread_up(input logic [Depth-1:0] bits);
-    logic [Depth-1:0] spread;
-    spread = bits;
-    for (int level = 1; level < Depth; level = level * 2) begin
-      spread = spread | (spread << level);
-    end
-    return spread;
-  endfunction
-
   // grant candidate and commit
-  logic [Depth-1:0] eligible_mask;
+  logic [Depth-1:0] eligible;
   logic [Depth-1:0] candidate;
   logic [Depth-1:0] commit;
-  logic [12:0]      granted_after [Depth];
-  logic             spent_after [Depth];
-  logic             eligible_after [Depth];
+  entry_t           updated [Depth];
 
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
-      eligible_mask[i] = entry_valid[i] & entry_eligible[i] & ~(hit[i] & op_done);
+      eligible[i] = entry[i].valid & (entry[i].room != 8'd0) & ~(hit[i] & op_done);
     end
   end
 
-  assign candidate = eligible_mask & ~spread_up(eligible_mask << 1);
+  assign candidate = eligible & ~spread_up(eligible << 1);
   assign commit = grant_credit ? candidate : '0;
   assign commit_valid = |commit;
 
@@ -144,28 +136,22 @@ module rank_list #(
     commit_generation = '0;
     for (int i = 0; i < Depth; i++) begin
       if (commit[i]) begin
-        commit_slot = commit_slot | entry_slot[i];
-        commit_packet = commit_packet | entry_granted[i];
-        commit_key = commit_key | entry_key[i];
-        commit_generation = commit_generation | entry_generation[i];
+        commit_slot = commit_slot | entry[i].slot;
+        commit_packet = commit_packet | entry[i].granted;
+        commit_key = commit_key | entry[i].key;
+        commit_generation = commit_generation | entry[i].generation;
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
-      logic [12:0] cap;
-      logic [12:0] next_granted;
-      cap = grant_cap(entry_count[i], entry_received[i]);
-      next_granted = entry_granted[i] + 13'd1;
+      updated[i] = entry[i];
+      updated[i].next_hit = next_valid && entry[i].slot == next_slot;
       if (commit[i]) begin
-        granted_after[i] = next_granted;
-        spent_after[i] = (next_granted == entry_count[i]);
-        eligible_after[i] = (next_granted < cap);
-      end else begin
-        granted_after[i] = entry_granted[i];
-        spent_after[i] = entry_spent[i];
-        eligible_after[i] = entry_eligible[i];
+        updated[i].granted = entry[i].granted + 13'd1;
+        updated[i].room = entry[i].room - 8'd1;
+        updated[i].spent = entry[i].cap_is_count & (entry[i].room == 8'd1);
       end
     end
   end
@@ -182,6 +168,12 @@ module rank_list #(
   logic reserve_evict;
   logic spent_leave;
   logic room_after_op;
+
+  // reserve
+  logic        reserve_valid;
+  logic [6:0]  reserve_slot;
+  logic [3:0]  reserve_generation;
+  logic [63:0] reserve_word;
 
   assign op_hit_done = hit_any & op_done;
   assign op_hit_leave = hit_any & ~op_done & hit_spent;
@@ -230,8 +222,8 @@ module rank_list #(
     for (int i = 0; i < Depth; i++) begin
       if (removal[i]) begin
         removal_word = removal_word
-                     | {spent_after[i], granted_after[i], entry_received[i], entry_count[i], entry_key[i]};
-        removal_slot = removal_slot | entry_slot[i];
+                     | {updated[i].spent, updated[i].granted, updated[i].received, updated[i].count, updated[i].key};
+        removal_slot = removal_slot | entry[i].slot;
       end
     end
   end
@@ -254,59 +246,66 @@ module rank_list #(
   end
 
   // item to insert
-  logic        item_valid;
-  logic [6:0]  item_slot;
-  logic [3:0]  item_generation;
-  logic [23:0] item_key;
-  logic [12:0] item_count;
-  logic [12:0] item_received;
-  logic [12:0] item_granted;
-  logic        item_spent;
-  logic        item_eligible;
+  entry_t      item;
   logic        hit_commit;
-  logic [12:0] hit_granted_after;
+  logic [13:0] item_window_end;
+  logic [12:0] item_cap;
+  logic [7:0]  item_room_before;
 
   assign hit_commit = |(hit & commit);
-  assign hit_granted_after = hit_granted + {12'd0, hit_commit};
 
   always_comb begin
-    item_valid = 1'b1;
-    item_slot = op_slot;
-    item_generation = op_generation;
-    item_key = op_word[23:0];
-    item_count = op_word[36:24];
-    item_received = op_word[49:37];
-    item_granted = op_word[62:50];
-    item_spent = op_word[63];
+    item.valid = 1'b1;
+    item.slot = op_slot;
+    item.generation = op_generation;
+    item.key = op_word[23:0];
+    item.count = op_word[36:24];
+    item.received = op_word[49:37];
+    item.granted = op_word[62:50];
+    item.spent = op_word[63];
     if (op_hit_update) begin
-      item_granted = hit_granted_after;
-      item_spent = (hit_granted_after == op_word[36:24]);
+      item.granted = hit_granted;
+      item.spent = 1'b0;
     end else if (op_insert) begin
-      item_granted = op_word[62:50];
+      item.granted = op_word[62:50];
     end else if (reserve_insert) begin
-      item_slot = reserve_slot;
-      item_generation = reserve_generation;
-      item_key = reserve_word[23:0];
-      item_count = reserve_word[36:24];
-      item_received = reserve_word[49:37];
-      item_granted = reserve_word[62:50];
-      item_spent = reserve_word[63];
+      item.slot = reserve_slot;
+      item.generation = reserve_generation;
+      item.key = reserve_word[23:0];
+      item.count = reserve_word[36:24];
+      item.received = reserve_word[49:37];
+      item.granted = reserve_word[62:50];
+      item.spent = reserve_word[63];
     end else begin
-      item_valid = 1'b0;
+      item.valid = 1'b0;
     end
-    item_eligible = item_granted < grant_cap(item_count, item_received);
+
+    item_window_end = {1'b0, item.received} + 14'd128;
+    item.cap_is_count = (item_window_end >= {1'b0, item.count});
+    item_cap = item.cap_is_count ? item.count : item_window_end[12:0];
+    item_room_before = 8'(item_cap - item.granted);
+    item.room = item_room_before;
+    item.next_hit = next_valid && item.slot == next_slot;
+
+    // a grant committed from the entry that is reinserted in the same cycle
+    if (op_hit_update && hit_commit) begin
+      item.granted = hit_granted + 13'd1;
+      item.room = item_room_before - 8'd1;
+      item.spent = item.cap_is_count & (item_room_before == 8'd1);
+    end
   end
 
   // one removal and one insertion per cycle
   logic [Depth-1:0] after_removal;
   logic [Depth-1:0] before_item;
   logic [Depth-1:0] stays_before;
+  entry_t           compact [Depth];
 
   assign after_removal = spread_up(removal);
 
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
-      before_item[i] = entry_valid[i] && entry_key[i] <= item_key;
+      before_item[i] = entry[i].valid && entry[i].key <= item.key;
     end
     for (int i = 0; i < Depth; i++) begin
       if (after_removal[i]) begin
@@ -317,90 +316,29 @@ module rank_list #(
     end
   end
 
-  logic        compact_valid [Depth];
-  logic [6:0]  compact_slot [Depth];
-  logic [3:0]  compact_generation [Depth];
-  logic [23:0] compact_key [Depth];
-  logic [12:0] compact_count [Depth];
-  logic [12:0] compact_received [Depth];
-  logic [12:0] compact_granted [Depth];
-  logic        compact_spent [Depth];
-  logic        compact_eligible [Depth];
-
   // entries below the removed one move up by one
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
       if (after_removal[i] && i + 1 < Depth) begin
-        compact_valid[i] = entry_valid[(i + 1) % Depth];
-        compact_slot[i] = entry_slot[(i + 1) % Depth];
-        compact_generation[i] = entry_generation[(i + 1) % Depth];
-        compact_key[i] = entry_key[(i + 1) % Depth];
-        compact_count[i] = entry_count[(i + 1) % Depth];
-        compact_received[i] = entry_received[(i + 1) % Depth];
-        compact_granted[i] = granted_after[(i + 1) % Depth];
-        compact_spent[i] = spent_after[(i + 1) % Depth];
-        compact_eligible[i] = eligible_after[(i + 1) % Depth];
+        compact[i] = updated[(i + 1) % Depth];
       end else begin
-        compact_valid[i] = entry_valid[i] & ~after_removal[i];
-        compact_slot[i] = entry_slot[i];
-        compact_generation[i] = entry_generation[i];
-        compact_key[i] = entry_key[i];
-        compact_count[i] = entry_count[i];
-        compact_received[i] = entry_received[i];
-        compact_granted[i] = granted_after[i];
-        compact_spent[i] = spent_after[i];
-        compact_eligible[i] = eligible_after[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int i = 0; i < Depth; i++) begin
-        entry_valid[i] <= 1'b0;
-      end
-    end else begin
-      for (int i = 0; i < Depth; i++) begin
-        if (!item_valid || stays_before[i]) begin
-          entry_valid[i] <= compact_valid[i];
-        end else if (i == 0 || stays_before[(i + Depth - 1) % Depth]) begin
-          entry_valid[i] <= 1'b1;
-        end else begin
-          entry_valid[i] <= compact_valid[(i + Depth - 1) % Depth];
-        end
+        compact[i] = updated[i];
+        compact[i].valid = entry[i].valid & ~after_removal[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < Depth; i++) begin
-      if (!item_valid || stays_before[i]) begin
-        entry_slot[i] <= compact_slot[i];
-        entry_generation[i] <= compact_generation[i];
-        entry_key[i] <= compact_key[i];
-        entry_count[i] <= compact_count[i];
-        entry_received[i] <= compact_received[i];
-        entry_granted[i] <= compact_granted[i];
-        entry_spent[i] <= compact_spent[i];
-        entry_eligible[i] <= compact_eligible[i];
+      if (!item.valid || stays_before[i]) begin
+        entry[i] <= compact[i];
       end else if (i == 0 || stays_before[(i + Depth - 1) % Depth]) begin
-        entry_slot[i] <= item_slot;
-        entry_generation[i] <= item_generation;
-        entry_key[i] <= item_key;
-        entry_count[i] <= item_count;
-        entry_received[i] <= item_received;
-        entry_granted[i] <= item_granted;
-        entry_spent[i] <= item_spent;
-        entry_eligible[i] <= item_eligible;
+        entry[i] <= item;
       end else begin
-        entry_slot[i] <= compact_slot[(i + Depth - 1) % Depth];
-        entry_generation[i] <= compact_generation[(i + Depth - 1) % Depth];
-        entry_key[i] <= compact_key[(i + Depth - 1) % Depth];
-        entry_count[i] <= compact_count[(i + Depth - 1) % Depth];
-        entry_received[i] <= compact_received[(i + Depth - 1) % Depth];
-        entry_granted[i] <= compact_granted[(i + Depth - 1) % Depth];
-        entry_spent[i] <= compact_spent[(i + Depth - 1) % Depth];
-        entry_eligible[i] <= compact_eligible[(i + Depth - 1) % Depth];
+        entry[i] <= compact[(i + Depth - 1) % Depth];
+      end
+      if (reset) begin
+        entry[i].valid <= 1'b0;
       end
     end
   end
@@ -413,7 +351,7 @@ module rank_list #(
   assign sweep_take = sweep_valid
                     & ~(op_valid && op_slot == sweep_slot)
                     & ~(reserve_valid && reserve_slot == sweep_slot)
-                    & ~(item_valid && item_slot == sweep_slot)
+                    & ~(item.valid && item.slot == sweep_slot)
                     & (~reserve_keep | (sweep_word[23:0] < reserve_word[23:0]));
 
   always_ff @(posedge clk) begin
@@ -433,17 +371,17 @@ module rank_list #(
   end
 
   // ranked flags and count
-  assign rank_valid = item_valid;
-  assign rank_slot = item_slot;
+  assign rank_valid = item.valid;
+  assign rank_slot = item.slot;
   assign unrank_valid = removal_any;
   assign unrank_slot = removal_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ranked_count <= '0;
-    end else if (item_valid && !removal_any) begin
+    end else if (item.valid && !removal_any) begin
       ranked_count <= ranked_count + 6'd1;
-    end else if (removal_any && !item_valid) begin
+    end else if (removal_any && !item.valid) begin
       ranked_count <= ranked_count - 6'd1;
     end
   end
@@ -452,43 +390,39 @@ module rank_list #(
   logic        checked_valid;
   logic [6:0]  checked_slot;
   logic [23:0] checked_key;
+  logic        checked_found;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       checked_valid <= 1'b0;
     end else begin
-      checked_valid <= item_valid;
+      checked_valid <= item.valid;
     end
-    checked_slot <= item_slot;
-    checked_key <= item_key;
+    checked_slot <= item.slot;
+    checked_key <= item.key;
   end
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      for (int i = 0; i + 1 < Depth; i++) begin
-        assert (entry_valid[i] || !entry_valid[i + 1]);
-        assert (!entry_valid[i + 1] || entry_key[i] <= entry_key[i + 1]);
-        for (int j = i + 1; j < Depth; j++) begin
-          assert (!entry_valid[j] || entry_slot[i] != entry_slot[j]);
-        end
-      end
-    end
-  end
-
-  logic checked_found;
 
   always_comb begin
     checked_found = 1'b0;
     for (int i = 0; i < Depth; i++) begin
-      if (entry_valid[i] && entry_slot[i] == checked_slot && entry_key[i] == checked_key) begin
+      if (entry[i].valid && entry[i].slot == checked_slot && entry[i].key == checked_key) begin
         checked_found = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && checked_valid) begin
-      assert (checked_found);
+    if (!reset) begin
+      for (int i = 0; i + 1 < Depth; i++) begin
+        assert (entry[i].valid || !entry[i + 1].valid);
+        assert (!entry[i + 1].valid || entry[i].key <= entry[i + 1].key);
+        for (int j = i + 1; j < Depth; j++) begin
+          assert (!entry[j].valid || entry[i].slot != entry[j].slot);
+        end
+      end
+      if (checked_valid) begin
+        assert (checked_found);
+      end
     end
   end
 

@@ -12,12 +12,11 @@ module refill_sweep (
   logic [6:0]   pick_slot;
   logic [127:0] candidates;
   logic [127:0] pick_position;
-  logic [127:0] from_pick;
   logic [127:0] after_pick;
-  logic         stay_valid;
-  logic [6:0]   stay_slot;
-  logic         move_valid;
-  logic [6:0]   move_slot;
+  logic [127:0] others;
+  logic         pick_current;
+  logic         any_other;
+  logic [6:0]   next_slot;
 
   function automatic logic [127:0] spread_up(input logic [127:0] bits);
     logic [127:0] spread;
@@ -49,28 +48,23 @@ module refill_sweep (
 
   assign candidates = active & ~ranked;
   assign pick_position = 128'd1 << pick_slot;
-  assign from_pick = spread_up(pick_position);
-  assign after_pick = from_pick & ~pick_position;
-
-  // both next picks are prepared, so the free read only steers a mux
-  assign stay_valid = |candidates;
-  assign stay_slot = first_from(candidates, from_pick);
-  assign move_valid = |(candidates & ~pick_position);
-  assign move_slot = first_from(candidates & ~pick_position, after_pick);
+  assign after_pick = spread_up(pick_position) & ~pick_position;
+  assign others = candidates & ~pick_position;
+  assign pick_current = |(candidates & pick_position);
+  assign any_other = |others;
+  assign next_slot = any_other ? first_from(others, after_pick) : pick_slot;
 
   assign read_valid = pick_valid & read_free;
   assign read_slot = pick_slot;
 
+  // a pick that went stale is still read once and dropped in S3
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
       pick_slot <= 7'd0;
-    end else if (read_valid) begin
-      pick_valid <= move_valid;
-      pick_slot <= move_valid ? move_slot : pick_slot + 7'd1;
-    end else begin
-      pick_valid <= stay_valid;
-      pick_slot <= stay_valid ? stay_slot : pick_slot;
+    end else if (read_valid || !pick_valid || !pick_current) begin
+      pick_valid <= any_other | pick_current;
+      pick_slot <= next_slot;
     end
   end
 

@@ -23,7 +23,9 @@ module update_engine (
   input  logic         lookup_active,
   input  logic [3:0]   lookup_generation,
   input  logic         list_lookup_hit,
-  input  logic [63:0]  list_lookup_word,
+  input  logic [49:0]  list_lookup_fields,
+  output logic         next_valid,
+  output logic [6:0]   next_slot,
 
   input  logic         state_write_valid,
   input  logic [6:0]   state_write_slot,
@@ -178,13 +180,15 @@ module update_engine (
 
   assign lookup_slot = s1_slot;
 
+  // a ranked slot's granted offset is taken from the list in S3, so S1 reads it only from memory
   always_comb begin
-    if (list_lookup_hit) begin
-      stored_word = list_lookup_word;
-    end else if (history_valid[0] && history_slot[0] == s1_slot) begin
+    if (history_valid[0] && history_slot[0] == s1_slot) begin
       stored_word = {history_spent[0], history_granted[0], history_fields};
     end else begin
       stored_word = state_read_data;
+    end
+    if (list_lookup_hit) begin
+      stored_word[49:0] = list_lookup_fields;
     end
 
     if (s1_match_second) begin
@@ -245,6 +249,9 @@ module update_engine (
     s2_sweep_slot <= s1_sweep_slot;
     s2_sweep_word <= state_read_data;
   end
+
+  assign next_valid = s2_valid;
+  assign next_slot = s2_slot;
 
   // S2 merge with the previous operation
   logic         current_active;
