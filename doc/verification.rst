@@ -1,0 +1,178 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``clownfish_gs_tb``, written from the interface chapter, the partition boundary chapter and the slice chapter.
+It instantiates ``clownfish_gs`` once as ``dut`` with its default parameters and drives nothing but the top-level ports.
+Every expected value comes from a transaction-level reference model of the specification, never from the RTL.
+The same bench runs on the RTL and on the netlists, so it judges no output before a reset has acted and its own state is set at time 0.
+
+Testbench
+---------
+
+The bench consists of two files.
+
+=====================================  ====================================================================================
+File                                   Contents
+=====================================  ====================================================================================
+``tb/clownfish_gs_model_pkg.sv``       the reference model and the credit checker (class ``clownfish_gs_model``)
+``tb/clownfish_gs_tb.sv``              clocks, resets, senders, header and credit port drivers, the ring host and the runs
+=====================================  ====================================================================================
+
+``clk`` runs at the period given by ``+period_ns`` and ``ring_clk`` at 4.0 ns with a phase that depends on the seed.
+All measurements are counted in ``clk`` cycles from transfers at the ports.
+
+Senders
+^^^^^^^
+
+Each receive slot has a sender that behaves like the transport.
+A host opens a message in the lowest free slot id that the run allows, advances the slot's generation by 1 to 7 and sends the unscheduled packets at once.
+It reuses a slot only after every copy of the slot's earlier packets has been delivered, so that no late copy can look newer after the generation wraps.
+A pull grant makes the sender send that packet after a round trip of a random number of cycles, with the scheduled flag set.
+A retransmit request makes it resend every packet of the range, each with the scheduled flag it had when first sent.
+A message done frees the slot.
+On the way to the block a packet may be trimmed or duplicated at a rate that the run sets, and a trimmed resend is trimmed again at the same rate.
+A run may hold granted packets back (the senders stop) and release them later, and it may send headers of its own in a fixed order, back to back.
+After a core reset the senders start again from generation 0 and deliver a few late copies of packets from before the reset, whose generation is 8 or more, so that they must be dropped as stale.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+The model processes every accepted header in order of acceptance with the rules of the interface chapter (header processing) and the check order of the slice chapter.
+For each slot it keeps the active flag, the generation, the packet count, the remaining bytes, the received offset, the granted offset and a bitmap of every packet number of the message.
+For the spine it keeps ``GRANT_LIMIT``, the outstanding grant count and the counters of both register maps.
+For each slice it keeps the packets asked for again and the completed messages, in order, as the credits that the block still owes.
+
+Credit checks
+^^^^^^^^^^^^^
+
+Every credit transfer is checked against the model when it happens.
+
+==========================  ====================================================================================================
+Credit                      Check
+==========================  ====================================================================================================
+any                         reserved bits 0, type not 3; valid and data held until the transfer
+pull grant                  count 1; the message is active with the credit's generation; the packet is the model's granted
+                            offset, so no packet is granted twice or skipped; the packet is below ``min(packet count, b + 128)``;
+                            the outstanding count before it is below ``GRANT_LIMIT``
+retransmit request          count 1 to 16; the range is the next packets asked for by that slice, of one slot and generation,
+                            consecutive; a range left open when its message completed may be missing, nothing else
+message done                count 0; the next message completed in that slice, with its slot, generation and packet count
+==========================  ====================================================================================================
+
+The model's outstanding count rises with each pull grant and falls, not below 0, with each first arrival of a scheduled packet.
+Because the block counts an arrival a few cycles after the model, the block's count is never below the model's, and the limit check is exact whenever the count reaches the limit.
+A new ``GRANT_LIMIT`` is given to the model before its ring write, and for 400 cycles the larger of the old and new limit applies.
+
+Further checks run in every cycle.
+
+* Credit order: no message done or pull grant leaves while a slice has had a packet asked for again for 24 cycles, with ``COALESCE_HOLD`` at 0 and ``crd_ready`` high, and sent no request in that time; no pull grant leaves while a message done has waited 24 cycles in the same way.
+* Grant order: once a slice has had no header for 128 + 4 x ``RANK_DEPTH`` + 24 cycles, its list is exact, and at most 20 of its grants in a row may go to a message while another of its messages with fewer remaining bytes can be granted (8 queued grants, the commits in flight and the two credit registers).
+* Progress: a pull grant must leave within 800 cycles whenever ``crd_ready`` is high, the budget allows and the model has a grantable message; an offered header must be taken within 3,000 cycles.
+* Retransmit latency: for each range that holds no packet asked for within 64 cycles of a ``COALESCE_HOLD`` change, with ``crd_ready`` high since its last packet's header and no request of another slice sent in between, the cycles from that header's acceptance to the request's transfer must be 12 or fewer.
+* Resets: a reset takes effect at the fourth edge of its clock after its assertion, so ``hdr_ready`` and ``crd_valid`` must be low from the fifth ``clk`` edge of a core reset and ``ring_in_ready`` and ``ring_out_valid`` from the fifth ``ring_clk`` edge of a ring reset; the model and the senders are reset, and ring words in flight are taken as lost, at the fourth; ``hdr_ready`` must be high within 8 cycles and ``ring_in_ready`` within 6 cycles of a release, and the transfer offered in that first cycle must be taken.
+* Ring: every word leaves ``ring_out`` in the order it entered, a request to nodes 0 to 4 as a response with its node, address, write and reserved bits, any other word unchanged; no word leaves that was not sent in, and a word sent in before a ring reset may be lost.
+
+At the end of every run the senders finish every message with no trims or duplicates.
+Every message must complete, every packet asked for must have been requested, every completed message must have had its message done, and every register of every node is read over the ring and compared with the model.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs in ``design.json``, with a seed.
+
+===============  =========================================================================================================
+Run              What it covers
+===============  =========================================================================================================
+``workload``     sustained traffic over all slices, one unscheduled packet a message, 1.2% trims, 0.2% duplicates;
+                 header rate and credit rate over 2,500 cycles after 700 cycles of fill; retransmit latency; the power activity
+``one_slice``    every message in slice 0, 2 to 6 packets each, one header a cycle of which about one in four opens a message;
+                 header and credit rates over 1,500 cycles must both be 1.0
+``list``         40 active messages in slice 1 with ``GRANT_LIMIT`` 0, ``MESSAGES_RANKED`` 32 once settled, then every grant in
+                 list order; 32 messages of slice 2 fully granted ahead of 8 larger ones, which must then be granted
+``update``       four ranked messages of slice 3; the tail message receives two packets and must take the grants within 20, then
+                 the other three receive packets and it must fall back to the tail
+``window``       a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
+                 unscheduled packets than their length, with 128 unscheduled packets of 130, with trimmed unscheduled packets;
+                 late copies after message done; zero length, 8,192 packets, a packet beyond the count, both reserved kinds;
+                 a message of 8,191 packets with asks for packets 8,190, 8,189, 4,095 and 4,096, carried to completion
+``budget``       15% trims and 4% duplicates, then the senders stop and grants must stop at the limit with the count read over
+                 the ring; a written ``GRANT_OUTSTANDING`` of 7 and a limit of 50; a core reset in mid-traffic with late copies
+``same_slot``    headers to all four slices in the first cycles after a core reset, twice; headers of one slot at distances 1 to
+                 4 in five shapes (in order, reversed, trim then data, duplicate, data then trim); a full window of packets
+                 1 to 127 followed by packet 0, back to back
+``backpressure`` ``crd_ready`` held low until ``hdr_ready`` has been low for 60 cycles, then released: the queued requests
+                 must lead in slice rotation and every queued message done must precede the first grant; then ``crd_ready``
+                 toggling every cycle for 1,500 cycles and random for 1,000
+``registers``    every register of every node read and written with random data, read-only writes, three unmapped addresses
+                 a node, nodes 5 to 7, response words and reserved bits passing through, back-to-back writes and reads
+                 to one node with ``ring_out_ready`` random, a ring word offered through a ring reset
+``resets``       a core reset alone in mid-traffic with a read of every node during it (error responses) and headers to every
+                 slice and reads of every node just after it; a ring reset alone in mid-traffic with a read offered during it
+``reset_min``    both resets at their minimum lengths from power-up, then a core reset alone, a ring reset alone and both
+                 together in mid-traffic; a core reset started in each of 28 ``clk`` cycles after a register write entered
+                 the ring, a ring reset and both resets in each of 8 ``ring_clk`` cycles of a write
+``coalesce``     isolated trims, 3 and 17 consecutive trims, trims with a gap and in two slots, ``COALESCE_HOLD`` 5 merging
+                 and not merging, a message that completes with its range open, 16 trims closing a range at once
+===============  =========================================================================================================
+
+The workload prints the figures that sign-off reads.
+
+=========================  ======================================================================================
+Line                       Meaning
+=========================  ======================================================================================
+``FIGURE header_rate R``   headers accepted per cycle over the steady window, which must be 1.0
+``FIGURE credit_rate R``   credits sent per cycle over the same window, which must be 1.0
+``FIGURE nack_latency N``  largest retransmit latency measured without contention, which must be 12 or fewer
+=========================  ======================================================================================
+
+Every run ends with summary lines: cycles, headers, credits of each type, messages, asks, ring words, the largest retransmit latency, and how many cycles the outputs took to fall and rise around each reset.
+
+Design review cases
+-------------------
+
+======================================================================  ==========================================
+Case of the design review                                               Run
+======================================================================  ==========================================
+one slice at one header a cycle with a full list                        ``one_slice``
+more active messages than list entries                                  ``list``
+repeated trim at the window base                                        ``window``
+budget leaks from trims, duplicates and a core reset                    ``budget``
+one slice alone must give one credit a cycle                            ``one_slice``
+memories not initialised: a header to each slice after reset            ``same_slot``
+registered ``crd_ready``: held low, then toggling                       ``backpressure``
+the largest message and one just over it                                ``window``
+credits name the receive slot id                                        every run (credit checks)
+same-slot headers at distances 1 to 4                                   ``same_slot``
+a late copy after message done                                          ``window``, ``budget``
+32 fully granted messages ahead of others                               ``list``
+first packet to grant is min(unscheduled, packet count)                 ``window``
+reset assertion and both resets together                                ``resets``, ``reset_min``
+ring words just after ring reset and back-to-back writes to one node    ``registers``, ``resets``
+======================================================================  ==========================================
+
+Running the bench
+-----------------
+
+``make test`` builds the bench with Verilator from the files in ``design.json`` and runs every entry of its plusargs, each with ``+period_ns=1.12``.
+A run passes when its last line is ``BENCH PASS``.
+``+trace_from=N +trace_to=M`` prints every transfer at the header and credit ports between those cycles.
+
+Results
+-------
+
+The RTL at commit 609187b passes all twelve runs, run by hand with ``+seed=1`` and ``+seed=2`` on Verilator 5.046, and ``signoff run signoff/message_slice.toml --only bench`` passes every run.
+The runs together took 7.1 s of simulation in that sign-off run.
+
+==============================  =======  ==========================================
+Figure (run ``workload``)       Value    Bound
+==============================  =======  ==========================================
+header rate                     1.0000   1.0
+credit rate                     1.0000   1.0
+retransmit latency (cycles)     10       12 or fewer
+==============================  =======  ==========================================
+
+Other figures seen in the same runs, with seed 1: ``one_slice`` holds a header rate and a credit rate of 1.0000 over 1,500 cycles.
+In ``list`` and ``update`` at most 4 and 14 grants in a row went to a message while a smaller one could be granted, against the bound of 20.
+The outputs fell by the fifth edge of each reset and ``hdr_ready`` rose 8 ``clk`` cycles, ``ring_in_ready`` 5 ``ring_clk`` cycles, after a release.
+
+Not run yet: the gate-level runs on the synthesized and final netlists, coverage and mutants.
