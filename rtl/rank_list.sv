@@ -245,14 +245,21 @@ module rank_list #(
     end
   end
 
-  // item to insert
+  // item to insert; each source's room is prepared before the select
   entry_t      item;
   logic        hit_commit;
-  logic [13:0] item_window_end;
-  logic [12:0] item_cap;
-  logic [7:0]  item_room_before;
+  logic        op_cap_is_count;
+  logic [12:0] op_cap;
+  logic [7:0]  op_room;
+  logic [7:0]  hit_room;
+  logic        reserve_cap_is_count;
+  logic [7:0]  reserve_room;
 
   assign hit_commit = |(hit & commit);
+  assign op_cap_is_count = ({1'b0, op_word[49:37]} + 14'd128) >= {1'b0, op_word[36:24]};
+  assign op_cap = op_cap_is_count ? op_word[36:24] : op_word[49:37] + 13'd128;
+  assign op_room = 8'(op_cap - op_word[62:50]);
+  assign hit_room = 8'(op_cap - hit_granted);
 
   always_comb begin
     item.valid = 1'b1;
@@ -263,9 +270,13 @@ module rank_list #(
     item.received = op_word[49:37];
     item.granted = op_word[62:50];
     item.spent = op_word[63];
+    item.room = op_room;
+    item.cap_is_count = op_cap_is_count;
     if (op_hit_update) begin
-      item.granted = hit_granted;
-      item.spent = 1'b0;
+      // a grant committed from the entry that is reinserted in the same cycle
+      item.granted = hit_granted + {12'd0, hit_commit};
+      item.room = hit_room - {7'd0, hit_commit};
+      item.spent = hit_commit & op_cap_is_count & (hit_room == 8'd1);
     end else if (op_insert) begin
       item.granted = op_word[62:50];
     end else if (reserve_insert) begin
@@ -276,23 +287,12 @@ module rank_list #(
       item.received = reserve_word[49:37];
       item.granted = reserve_word[62:50];
       item.spent = reserve_word[63];
+      item.room = reserve_room;
+      item.cap_is_count = reserve_cap_is_count;
     end else begin
       item.valid = 1'b0;
     end
-
-    item_window_end = {1'b0, item.received} + 14'd128;
-    item.cap_is_count = (item_window_end >= {1'b0, item.count});
-    item_cap = item.cap_is_count ? item.count : item_window_end[12:0];
-    item_room_before = 8'(item_cap - item.granted);
-    item.room = item_room_before;
     item.next_hit = next_valid && item.slot == next_slot;
-
-    // a grant committed from the entry that is reinserted in the same cycle
-    if (op_hit_update && hit_commit) begin
-      item.granted = hit_granted + 13'd1;
-      item.room = item_room_before - 8'd1;
-      item.spent = item.cap_is_count & (item_room_before == 8'd1);
-    end
   end
 
   // one removal and one insertion per cycle
@@ -362,11 +362,19 @@ module rank_list #(
     end
   end
 
+  logic        sweep_cap_is_count;
+  logic [12:0] sweep_cap;
+
+  assign sweep_cap_is_count = ({1'b0, sweep_word[49:37]} + 14'd128) >= {1'b0, sweep_word[36:24]};
+  assign sweep_cap = sweep_cap_is_count ? sweep_word[36:24] : sweep_word[49:37] + 13'd128;
+
   always_ff @(posedge clk) begin
     if (sweep_take) begin
       reserve_slot <= sweep_slot;
       reserve_generation <= sweep_generation;
       reserve_word <= sweep_word;
+      reserve_cap_is_count <= sweep_cap_is_count;
+      reserve_room <= 8'(sweep_cap - sweep_word[62:50]);
     end
   end
 

@@ -394,8 +394,8 @@ module update_engine (
     s3_granted <= opening ? s2_granted_start : s2_held_granted;
     s3_spent <= opening ? (s2_granted_start == s2_count) : s2_held_spent;
     s3_bitmap <= next_bitmap;
-    s3_write_low <= opening | (first & ~done & (next_bitmap[63:0] != bits[63:0]));
-    s3_write_high <= opening | (first & ~done & (next_bitmap[127:64] != bits[127:64]));
+    s3_write_low <= opening | (first & ~done & (advance | ~s2_packet[6]));
+    s3_write_high <= opening | (first & ~done & (advance | s2_packet[6]));
     s3_sweep_slot <= s2_sweep_slot;
     s3_sweep_word <= s2_sweep_word;
   end
