@@ -42,18 +42,24 @@ module credit_output (
 
   // pick register and skid entries
   for (genvar e = 0; e < 3; e++) begin : g_entry
-    logic entry_clock;
+    logic          entry_enable;
+    logic          entry_clock;
+    logic [32:0] word;
+
+    assign entry_enable = pick_valid & (write_pointer == e);
 
     clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (pick_valid & (write_pointer == e)),
+      .enable   (entry_enable),
       .scan_en  (scan_en),
       .gated_clk(entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      storage[e] <= pick_credit;
+      word <= pick_credit;
     end
+
+    assign storage[e] = word;
   end
 
   always_ff @(posedge clk) begin

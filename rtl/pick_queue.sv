@@ -39,18 +39,24 @@ module pick_queue #(
 
   // storage, one gated bank per entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clock;
+    logic          entry_enable;
+    logic          entry_clock;
+    logic [WIDTH-1:0] word;
+
+    assign entry_enable = write & (write_pointer == e);
 
     clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (write & (write_pointer == e)),
+      .enable   (entry_enable),
       .scan_en  (scan_en),
       .gated_clk(entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      storage[e] <= push_data;
+      word <= push_data;
     end
+
+    assign storage[e] = word;
   end
 
   always_ff @(posedge clk) begin
