@@ -37,6 +37,7 @@ Port                          Dir    Clock       Meaning
 A transfer takes place on a rising edge of its clock at which both valid and ready are high.
 A sender keeps valid and data unchanged until the transfer.
 Every output that is not a scan output is driven from a register.
+Bits [63:33] of ``crd_data`` are always 0, and header bits [127:74] and [3] are never read.
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
 The block takes one header and sends one credit every cycle, sustained.
@@ -146,8 +147,8 @@ Grant budget
 ------------
 
 The spine counts outstanding pull grants in packets.
-Each pull grant sent adds one.
-Each first arrival of a scheduled packet in an active slot takes one away, but the count never goes below 0.
+Each pull grant adds one when the spine picks it, one cycle before it is offered on the credit port.
+Each first arrival of a scheduled packet in an active slot takes one away, at the second edge after the slice reports it, and in each cycle the count becomes ``max(0, count + picked - returned)``.
 A ring write to ``GRANT_OUTSTANDING`` sets the count, and wins over the changes of that cycle.
 
 Credit format
@@ -202,8 +203,9 @@ A request to a node that does not exist leaves at ``ring_out`` unchanged, with t
 Words leave in the order in which they entered.
 While a node waits for its own core-side access, it takes no new word.
 
-Every register is in the ``clk`` domain, and an access crosses by a handshake, so a node takes up to about 3 ``ring_clk`` cycles for each of its own requests.
+Every register is in the ``clk`` domain, and an access crosses by a handshake, so a node takes about 4 ``ring_clk`` cycles for each of its own requests.
 A request to a node whose core is in reset returns a response with the error bit set, and has no effect.
+Bits [31:0] of an error response are 0.
 
 Spine registers (node 0)
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -259,7 +261,7 @@ Reset          Minimum low time   Effect
 A reset takes effect at the fourth rising edge of its own clock after its assertion, because the assertion is synchronized too, and from then on the ports behind it take no transfer and offer none until it has been released.
 A transfer in the cycles before that edge may be lost.
 The memories are not cleared: a slot's memory words are ignored until a header opens its message.
-``hdr_ready`` rises within 8 ``clk`` cycles, and ``ring_in_ready`` within 6 ``ring_clk`` cycles, after the release of its reset, and a transfer in the first cycle in which it is high is taken.
+``hdr_ready`` rises within 10 ``clk`` cycles, and ``ring_in_ready`` within 7 ``ring_clk`` cycles, after the release of its reset, and a transfer in the first cycle in which it is high is taken.
 During a core reset alone the ring keeps running, and requests to every node return error responses.
 During a ring reset alone the core keeps running, and headers and credits flow as usual.
 Packets granted before a core reset that arrive after it find their slots inactive and, unless a host reuses the generation, are dropped.

@@ -61,4 +61,6 @@ The slice keeps a credit count for each, starts it at the queue's depth when its
 Core resets of the spine and of all slices end in the same cycle, so the counts and the queues agree.
 
 ``intake_ready`` lets the header distributor stop in time: the slice asserts it only when it could take a header in each of the next 4 cycles, which covers the distributor's register stages.
-Each ring node is a two-entry buffer, so ``ring_in_ready`` is a register output and ``ring_out_ready`` is captured before it is used.
+Each ring node is a two-entry buffer, so ``ring_in_ready`` is a register output.
+``ring_out_ready`` drives only the load of the node's output register, as ``crd_ready`` does at the credit port, because a ready that is seen only through a register would repeat or drop words.
+The top's ``ring_out_ready`` is used in the same way at the ``ring_out`` port stage.
