@@ -300,68 +300,117 @@ module update_engine (
   assign dropped_length = s2_valid & (s2_length_bad | (generation_ok & ~packet_ok));
   assign dropped_stale = s2_valid & ~s2_length_bad & ~generation_ok;
 
-  // packet against the window
-  logic [12:0]  base;
-  logic [127:0] bits;
-  logic [23:0]  remaining;
+  // packet against the window of an open message
   logic         below;
   logic         in_window;
   logic         bit_set;
   logic         arrived;
-  logic         first;
-  logic         nack;
-  logic         advance;
+  logic         first_open;
+  logic         advance_open;
   logic [12:0]  next_base;
   logic [127:0] passed;
+  logic         completes;
   logic [127:0] bits_set;
-  logic [127:0] next_bitmap;
-  logic [12:0]  next_received;
-  logic [23:0]  next_remaining;
-  logic         done;
+  logic [127:0] kept_bitmap;
+  logic [12:0]  kept_received;
+  logic [23:0]  kept_remaining;
 
-  assign base = opening ? 13'd0 : current_received;
-  assign bits = opening ? 128'd0 : current_bitmap;
-  assign remaining = opening ? s2_length : current_remaining;
-  assign below = s2_packet < base;
-  assign in_window = ~below & ((s2_packet - base) < 13'd128);
-  assign bit_set = |(bits & s2_position);
+  assign below = s2_packet < current_received;
+  assign in_window = ~below & ((s2_packet - current_received) < 13'd128);
+  assign bit_set = |(current_bitmap & s2_position);
   assign arrived = below | (in_window & bit_set);
-  assign first = accepted & ~s2_trimmed & ~arrived & in_window;
-  assign nack = accepted & ~arrived & (s2_trimmed | ~in_window);
-  assign advance = first & (s2_packet == base);
+  assign first_open = ~s2_trimmed & ~arrived & in_window;
+  assign advance_open = first_open & (s2_packet == current_received);
 
   window_advance u_window_advance (
-    .arrived      (bits),
-    .base         (base),
+    .arrived      (current_bitmap),
+    .base         (current_received),
     .base_position(s2_position),
+    .count        (current_count),
     .next_base    (next_base),
-    .passed       (passed)
+    .passed       (passed),
+    .completes    (completes)
   );
 
-  assign bits_set = bits | s2_position;
+  assign bits_set = current_bitmap | s2_position;
 
   always_comb begin
-    if (advance) begin
-      next_bitmap = bits_set & ~passed;
-      next_received = next_base;
-    end else if (first) begin
-      next_bitmap = bits_set;
-      next_received = base;
+    if (advance_open) begin
+      kept_bitmap = bits_set & ~passed;
+      kept_received = next_base;
+    end else if (first_open) begin
+      kept_bitmap = bits_set;
+      kept_received = current_received;
     end else begin
-      next_bitmap = bits;
-      next_received = base;
+      kept_bitmap = current_bitmap;
+      kept_received = current_received;
     end
 
-    if (!first) begin
-      next_remaining = remaining;
-    end else if (remaining > 24'(s2_payload)) begin
-      next_remaining = remaining - 24'(s2_payload);
+    if (!first_open) begin
+      kept_remaining = current_remaining;
+    end else if (current_remaining > 24'(s2_payload)) begin
+      kept_remaining = current_remaining - 24'(s2_payload);
     end else begin
-      next_remaining = 24'd0;
+      kept_remaining = 24'd0;
     end
   end
 
-  assign done = advance & (next_base == message_count);
+  // the same on an empty window, for a header that opens its message
+  logic         in_window_new;
+  logic         first_new;
+  logic         advance_new;
+  logic [127:0] new_bitmap;
+  logic [23:0]  new_remaining;
+
+  assign in_window_new = (s2_packet[12:7] == 6'd0);
+  assign first_new = ~s2_trimmed & in_window_new;
+  assign advance_new = first_new & (s2_packet == 13'd0);
+  assign new_bitmap = (first_new & ~advance_new) ? s2_position : 128'd0;
+
+  always_comb begin
+    if (!first_new) begin
+      new_remaining = s2_length;
+    end else if (s2_length > 24'(s2_payload)) begin
+      new_remaining = s2_length - 24'(s2_payload);
+    end else begin
+      new_remaining = 24'd0;
+    end
+  end
+
+  // result
+  logic         first;
+  logic         nack;
+  logic         advance;
+  logic         done;
+  logic [127:0] next_bitmap;
+  logic [12:0]  next_received;
+  logic [23:0]  next_remaining;
+
+  always_comb begin
+    if (opening) begin
+      first = first_new;
+      nack = ~first_new;
+      advance = advance_new;
+      done = advance_new & (s2_count == 13'd1);
+      next_bitmap = new_bitmap;
+      next_received = {12'd0, advance_new};
+      next_remaining = new_remaining;
+    end else begin
+      first = accepted & first_open;
+      nack = accepted & ~arrived & (s2_trimmed | ~in_window);
+      advance = accepted & advance_open;
+      done = accepted & advance_open & completes;
+      if (accepted) begin
+        next_bitmap = kept_bitmap;
+        next_received = kept_received;
+        next_remaining = kept_remaining;
+      end else begin
+        next_bitmap = current_bitmap;
+        next_received = current_received;
+        next_remaining = current_remaining;
+      end
+    end
+  end
 
   // S3 result
   always_ff @(posedge clk) begin
@@ -384,7 +433,7 @@ module update_engine (
     s3_changed <= opening | first;
     s3_nack <= nack;
     s3_budget <= first & s2_scheduled;
-    s3_duplicate <= accepted & arrived;
+    s3_duplicate <= accepted & ~opening & arrived;
     s3_dropped_length <= dropped_length;
     s3_dropped_stale <= dropped_stale;
     s3_packet <= s2_packet;
@@ -394,8 +443,8 @@ module update_engine (
     s3_granted <= opening ? s2_granted_start : s2_held_granted;
     s3_spent <= opening ? (s2_granted_start == s2_count) : s2_held_spent;
     s3_bitmap <= next_bitmap;
-    s3_write_low <= opening | (first & ~done & (advance | ~s2_packet[6]));
-    s3_write_high <= opening | (first & ~done & (advance | s2_packet[6]));
+    s3_write_low <= opening | (first & (advance | ~s2_packet[6]));
+    s3_write_high <= opening | (first & (advance | s2_packet[6]));
     s3_sweep_slot <= s2_sweep_slot;
     s3_sweep_word <= s2_sweep_word;
   end

@@ -2,8 +2,10 @@ module window_advance (
   input  logic [127:0] arrived,
   input  logic [12:0]  base,
   input  logic [127:0] base_position,
+  input  logic [12:0]  count,
   output logic [12:0]  next_base,
-  output logic [127:0] passed
+  output logic [127:0] passed,
+  output logic         completes
 );
 
   // positions above and at or above the base, within one turn of the window
@@ -64,5 +66,22 @@ module window_advance (
       passed = '1;
     end
   end
+
+  // the message completes when nothing is missing between the base and the packet count;
+  // this is found beside the search, not from its result, to keep it off the S2 loop
+  logic [12:0]  span;
+  logic [127:0] below_count;
+  logic [127:0] between;
+
+  assign span = count - base;
+
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      below_count[i] = 7'(i) < count[6:0];
+    end
+  end
+
+  assign between = (count[6:0] <= base[6:0]) ? (above_base | below_count) : (above_base & below_count);
+  assign completes = (span <= 13'd128) & ~|(missing & between);
 
 endmodule
