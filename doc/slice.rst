@@ -9,25 +9,26 @@ What is seen at the block's ports and registers is specified in the interface ch
 Units
 -----
 
-============================  ========================  ==========================================================
-Unit                          Module                    Job
-============================  ========================  ==========================================================
-intake                        ``slice_intake``          S0 register of the header, packet count, length checks, same-slot compares, read addresses
-refill sweep                  ``refill_sweep``          chooses an active unranked slot for each free state read cycle
-slot flags                    ``slot_flags``            active, ranked and generation of every slot, in flops
-update engine                 ``update_engine``         S1 merge, S2 header processing, S3 result and bitmap writes
-window advance                ``window_advance``        first missing packet above the window base and the bits that the base passes
-ranked list                   ``rank_list``             sorted entries, reserve, grant commit, state write port
-NACK coalescer                ``nack_coalescer``        retransmit ranges of up to 16 packets
-output                        ``slice_output``          queues and credit counts toward the spine, ``intake_ready``
-output queue                  ``credit_queue``          one first-in first-out queue of the output unit
-slice registers               ``slice_registers``       register map of the slice node and its counters
-ring node                     ``ring_node``             ring hop and the crossing of register accesses to ``clk``
-memory wrapper                ``sram_2p_128x64``        one ``fakeregfile_128x64`` macro (instance ``u_macro``)
-============================  ========================  ==========================================================
+=================  ====================  =================================================================
+Unit               Module                Job
+=================  ====================  =================================================================
+intake             ``slice_intake``      S0 register of the header, packet count, length check, first granted offset
+slot flags         ``slot_flags``        active, ranked and generation of every slot, in flops
+refill sweep       ``refill_sweep``      picks an active unranked slot for each free state read cycle
+update engine      ``update_engine``     S0 compares, S1 merge, S2 header processing, S3 result and bitmap writes
+window advance     ``window_advance``    first missing packet above the window base, the bits that the base passes, completion
+ranked list        ``rank_list``         sorted entries, reserve, grant commit, state write port
+NACK coalescer     ``nack_coalescer``    retransmit ranges of up to 16 packets
+output             ``slice_output``      queues and credit counts toward the spine, ``intake_ready``, ``budget_return``
+output queue       ``credit_queue``      one first-in first-out queue of the output unit
+slice registers    ``slice_registers``   register map of the slice node and its counters
+ring node          ``ring_node``         ring hop and the crossing of register accesses to ``clk``
+memory wrapper     ``sram_2p_128x64``    one ``fakeregfile_128x64`` macro (instance ``u_macro``)
+=================  ====================  =================================================================
 
 The three memories are instances ``u_bitmap_low``, ``u_bitmap_high`` and ``u_state`` of ``sram_2p_128x64``.
 The wrapper holds both enables low while ``scan_en`` is high, so that scan shift never reads or writes an array.
+The project's own model of the macro (``models/fakeregfile_128x64.v``) has the pins of the kit's LEF, reads synchronously, keeps its read data while ``ren_in`` is low, applies the write mask bit by bit (1 writes the bit), and returns the old word when one address is read and written at the same edge.
 
 Memories and word layouts
 -------------------------
@@ -56,8 +57,8 @@ Bits     Field                 Meaning
 The memory copy of a state word is valid only while its message is active and not ranked.
 While a message is ranked, its list entry holds the valid copy, and the memory copy is stale until the entry leaves the list and writes it back.
 
-The macros are written with the mask all ones.
-A bitmap half is written only when its contents change.
+Every write uses a mask of all ones.
+A bitmap half is written when the header sets a bit in it or advances the window base, and both halves are written by the header that opens a message.
 
 Slot flags
 ----------
@@ -66,6 +67,7 @@ Three arrays of flops hold, for each slot, whether it is active, whether it is r
 Core reset clears all three.
 The arrays are written in groups of eight slots behind clock gates, and a core reset opens every gate.
 A flag change made by an operation in S3 is seen by an operation that is in S1 in the following cycle.
+A one-packet message opens and finishes in one operation, which leaves its slot inactive with the new generation.
 
 Pipeline
 --------
@@ -76,16 +78,25 @@ Stage S0 is the cycle in which the header sits in the slice's intake register, o
 =====  =======================================================================================================
 Stage  Work
 =====  =======================================================================================================
-S0     intake register; packet count and length checks; slot compares against the operations in S1, S2 and S3; read addresses to the three memories; the state read is given to the refill sweep when the slot is ranked
+S0     intake register; packet count and length check; slot compares against the operations in S1, S2 and S3; read addresses to the three memories; the state read is given to the refill sweep when the slot is ranked
 S1     memory read data about 0.24 ns after the edge; list lookup by slot; merge with the operation in S3, the operation after S3 and the last state write; decode of the packet's bitmap position
-S2     merge with the operation now in S3 (the previous header); generation check and opening; window check, duplicate check, remaining-bytes subtraction and window advance
+S2     merge with the operation now in S3 (the previous header); generation and packet checks; window check, duplicate check, remaining-bytes subtraction, window advance and completion
 S3     result register; bitmap writes; granted offset from the list or the state write history; list action and state write; inputs to the coalescer, the done queue and the budget return
-S4     list entries, slot flags and coalescer hold the operation's effect; the grant committed in S3 is in the grant output register
-S5     NACK and done output registers toward the spine
+S4     list entries, slot flags and the coalescer's open range hold the operation's effect; the grant committed in S3 is in the grant output register
+S5     NACK output register toward the spine
 =====  =======================================================================================================
 
-The header pins to ``nack_valid`` take 6 cycles with ``COALESCE_HOLD`` at 0 and a free NACK credit: a trimmed header on the pins in cycle *n* is in S0 in *n* + 1 and in S3 in *n* + 4, opens a range in the coalescer in *n* + 5, and the range is in the NACK output register in *n* + 6 unless the next operation extends it.
-The other outputs follow the same count: ``done_valid`` is high in *n* + 6 if a credit is free, and ``budget_return`` is high in *n* + 5.
+The following table counts from a header that is on the ``hdr_*`` pins in cycle *n*, with ``COALESCE_HOLD`` at 0 and every credit free.
+
+==================  =========  ==============================================================
+Output              Cycle      Path
+==================  =========  ==============================================================
+``budget_return``   *n* + 5    S3 in *n* + 4, output register
+``done_valid``      *n* + 5    S3 in *n* + 4, done output register (the queue is bypassed when empty)
+``nack_valid``      *n* + 6    S3 in *n* + 4, open range in *n* + 5, closed unless the next operation extends it, NACK output register
+==================  =========  ==============================================================
+
+A grant is committed in the cycle in which its list entry is the candidate and is on the ``grant_*`` pins in the next cycle.
 
 Forwarding
 ^^^^^^^^^^
@@ -94,22 +105,23 @@ A header that is in S0 in cycle *t* reads the memories at the edge that ends cyc
 An operation writes the memories from its S3 register, and the write is captured at the edge that ends its S3 cycle, so the read misses the writes of the three operations before it.
 Every source that a read cannot see is forwarded, newest first.
 
-=====================================  ========  ====================================================================
-Source                                 Where     Covers
-=====================================  ========  ====================================================================
-S3 result of the previous operation    S2        bitmap, remaining bytes, packet count, received offset, active, generation
-S3 result of the operation two ahead   S1        the same fields
-bitmap write after S3 (three ahead)    S1        bitmap
-state write of the previous cycle      S1        whole state word, whether written by an operation or by the list
-list entry of the slot                 S1        remaining bytes, packet count, received offset, granted offset, spent
-slot flags                             S1        active and generation, including the effect of the operation three ahead
-=====================================  ========  ====================================================================
+=====================================  =====  ===============================================================
+Source                                 Where  Fields
+=====================================  =====  ===============================================================
+S3 result of the previous operation    S2     bitmap, remaining bytes, packet count, received offset, active, generation
+S3 result of the operation two ahead   S1     the same fields
+bitmap write after S3 (three ahead)    S1     bitmap
+state write of the previous cycle      S1     whole state word, whether written by an operation or by the list
+list entry of the slot                 S1     remaining bytes, packet count, received offset
+slot flags                             S1     active and generation, including the effect of the operation three ahead
+=====================================  =====  ===============================================================
 
-A forwarded result is used only when it is from a header of the same slot.
-The list entry and the state write of the previous cycle can never both name the slot, because a slot leaves the list only by a state write and enters it only through the list's insert port.
+A forwarded result is used only when it is from a header of the same slot, and a dropped header's result equals the state that it read.
+The list entry and the state write of the previous cycle can never both name the slot, because a slot leaves the list only by a state write or by finishing, and enters it only through the list's insert port.
+A header for a ranked slot does not read the state memory, and it always finds its fields in one of these sources.
 
 The granted offset and the spent bit are not forwarded in S1 and S2, because headers never change them.
-In S3 they are taken from the list entry if the slot is ranked at that time, else from the newest of the last three state writes to the slot, else from the value read in S1.
+In S3 they are taken from the list entry if the slot is ranked at that time, else from the newest of the last three state writes to the slot, else from the value read from memory in S1.
 This covers a message that leaves the list while its header is in flight.
 
 Header processing
@@ -122,9 +134,9 @@ The checks are made in this order, and the first that fails drops the header.
 3. A packet number at or beyond the packet count (the header's own for an inactive slot, the stored one for an active slot): dropped, counted in ``DROPPED_LENGTH``.
 
 A header that passes for an inactive slot opens the message with the state of the interface chapter and an empty bitmap, and is then processed on that state.
-A header for a ranked slot takes its state from the list and needs no state read.
+The update engine processes such a header on the empty window beside the processing of the forwarded state and selects the result at the end of S2, so that opening adds no logic to the same-slot loop.
 
-With *b* the received offset, *p* the packet number and *M* the bitmap, the header is processed as follows.
+With *b* the received offset, *p* the packet number and *M* the bitmap, a header is processed as follows.
 
 * A data header with ``b <= p < b + 128`` and its bit clear is a first arrival.
   Its bit is set and its payload is subtracted from the remaining bytes, not below 0.
@@ -134,6 +146,7 @@ With *b* the received offset, *p* the packet number and *M* the bitmap, the head
   The positions from the old base up to the new base are cleared.
   Because no bit at or above the packet count is ever set, the base never passes the packet count.
 * When the new base equals the packet count, the message is done.
+  This is found beside the search, as "no packet between *b* + 1 and the packet count is missing", so the count compare does not follow the search.
   The slot becomes inactive, a message done entry (slot, packet count, generation) enters the done queue, and the message's list entry and any open coalescer range of the message are dropped.
 * A data header with ``p < b``, or with its bit set, is a duplicate, counted in ``DUPLICATES``.
   A trimmed header for a packet that has arrived is also a duplicate.
@@ -142,61 +155,67 @@ With *b* the received offset, *p* the packet number and *M* the bitmap, the head
 Refill sweep
 ------------
 
-The sweep keeps a pointer to a slot.
-In each cycle in which the header in S0 is for a ranked slot, or there is no header, the state read port is free, and the sweep reads the first slot at or after the pointer, wrapping, that is active, not ranked and not spent.
-The pointer then moves past that slot.
-The sweep's read goes through S1 to S3 beside the header operation and is discarded if any operation ahead of it, or the header beside it, is for the same slot, or if the slot is ranked or inactive when it reaches S3.
+The sweep holds a picked slot, chosen from the slots that are active and not ranked.
+In each cycle in which the header in S0 is for a ranked slot, or there is no header, the state read port is free, and the sweep reads its picked slot.
+After a read, or when the picked slot is no longer a candidate, the next candidate after it, wrapping, is picked.
+The pick is one cycle old, so a read of a slot that has just been ranked or has finished is possible, and is dropped in S3.
 
-A sweep read that survives and is smaller than the reserve, or finds the reserve empty, replaces the reserve.
-The reserve is one register with a slot's whole state word.
+The sweep's read goes through S1 to S3 beside the header operations.
+It is dropped if the operation beside it or any operation ahead of it that has not yet written the memory names the same slot, if the state write of the previous cycle named it, or if in S3 the slot is ranked, inactive or spent.
+A surviving read enters the reserve if the reserve is empty or holds a larger key, and if neither the reserve nor the list's insertion of that cycle already holds the slot.
+
+The reserve is one register with a slot's whole state word and its grant room.
 It is emptied when an operation in S3 names its slot, so it never holds a stale word.
 
 Ranked list
 -----------
 
-The list has ``RANK_DEPTH`` entries (16 to 48, 32 by default), each with a valid bit, the slot, the generation and the whole state word.
+The list has ``RANK_DEPTH`` entries (16 to 48, 32 by default), each with a valid bit, the slot, the generation, the whole state word, its grant room (the grant cap less the granted offset, 0 to 128) and whether its cap is the packet count.
 Valid entries form a prefix, sorted by remaining bytes, smallest first.
 An entry that is inserted or reinserted goes after every other entry with the same or a smaller key, so among equal keys the entry whose key was set earlier comes first.
 
-Only messages that are active, not spent and have packets left to grant enter the list.
-In each cycle the list takes at most one removal and one insertion at its edge, which gives these actions for the operation in S3.
+Only messages that are active and not spent enter the list.
+In each cycle the list takes at most one removal and one insertion at its edge.
+The slot compare for the operation in S3 is made while the operation is in S2 and moves with the entries, so S3 starts from a registered match.
+The list's action for the operation in S3 is as follows.
 
-=========================================  ======================================================================
-Operation in S3                            List action
-=========================================  ======================================================================
-header of a ranked slot, first arrival     the entry is reinserted with its new key and received offset in the same cycle
-header of a ranked slot, message done      the entry is removed
-header of a ranked slot whose entry        the entry is removed and its word is written back by the header's own state write
-is spent
-header of an unranked slot that can be     inserted; if the list is full, the first spent entry, else the tail, is evicted and
-ranked, with the list not full or a key    written back by the header's state write
-below the tail's key
-other header of an unranked slot           the header writes its own state word if it changed the state
-=========================================  ======================================================================
+============================================  ======================================================================
+Operation in S3                               List action
+============================================  ======================================================================
+header of a ranked slot, first arrival        the entry is reinserted with its new key and received offset in the same cycle
+header of a ranked slot, message done         the entry is removed
+header of a ranked slot whose entry is spent  the entry is removed and its word is written back by the header's own state write
+header of an unranked active slot that is     inserted; if the list is full, the first spent entry, else the tail, is evicted and written
+not spent, with the list not full, a spent    back by the header's state write
+entry present or a key below the tail's
+other header of an unranked slot              the header writes its own state word if it opened the message or was a first arrival
+============================================  ======================================================================
 
-When the operation does not use the insertion, the reserve is inserted if the list has a free entry, or if its key is below the tail's and the state write port is free for the evicted entry.
+When the operation does not use the insertion, the reserve is inserted if the list has a free entry after the operation's removal, or if a spent entry is present or its key is below the tail's and the state write port is free for the evicted entry.
 When neither uses the removal and the state write port is free, the first spent entry leaves the list and is written back.
 
-The list is checked by assertions in every simulation: valid entries are sorted and form a prefix, and an entry inserted or reinserted in one cycle is in the list with its new key in the next.
+Assertions in the list check every cycle of every simulation that valid entries form a prefix, are sorted and name distinct slots, and that an entry inserted or reinserted in one cycle is in the list with its new key in the next.
 
 Grant issue
 -----------
 
 The grant cap of an entry is ``min(packet count, b + 128)``.
-The candidate is the first entry whose granted offset *g* is below its cap and that is not being removed by a done message in the same cycle.
+The candidate is the first entry whose grant room is not 0 and that is not being removed by a done message in the same cycle.
 A grant is committed from the candidate when the slice holds a grant queue credit, and at most one grant is committed a cycle.
-The commit advances the entry's granted offset by one, and the grant (slot, packet *g*, remaining bytes, generation) is in the grant output register in the next cycle.
+The commit advances the entry's granted offset by one and lowers its room by one, and the grant (slot, packet *g*, remaining bytes, generation) is in the grant output register in the next cycle.
 An entry whose granted offset reaches its packet count becomes spent and commits nothing more.
 Because only the list advances granted offsets and the memory copy is written back whenever an entry leaves, no packet is granted twice.
-The received offset only grows, so a cap computed one cycle late never lets a grant land outside the loss window.
+The received offset only grows, and the room is recomputed from the new received offset on every reinsertion, so no grant lands outside the loss window.
 
 When the list is exact
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The list holds exactly the ``RANK_DEPTH`` smallest active, grantable messages of the slice, or all of them, once no operation has changed any message's remaining bytes, opened or finished a message, or made an entry spent, for a span that contains 130 free state read cycles and ends 4 cycles later.
-In that span the sweep visits every active, unranked, grantable slot at least once, and each visit puts the slot into the reserve if it is smaller than the reserve, from which it enters the list in the next cycle in which the insertion is free.
-Ranked headers that do not change a key leave the insertion free, so with no key changes the reserve enters at once.
-A message that leaves the list (done or spent) frees an entry that the reserve can fill in the same cycle.
+The list holds exactly the ``RANK_DEPTH`` smallest active messages of the slice that are not spent, or all of them, after 135 consecutive cycles in which no header was for an unranked slot, no header changed a message's remaining bytes or opened or finished a message, and no entry became spent.
+In that span every state read cycle is free, and the sweep visits every active, unranked slot within 130 reads, which covers a full turn of 128 slots and a stale pick.
+Each visit of a message that belongs in the list passes through the reserve into the list in the next cycle, because nothing else uses the list's insertion or the state write port.
+The last visit takes 5 cycles to reach the list.
+An entry that is evicted is never one of the messages that belong in the list, and a spent entry is evicted first or leaves in a free write cycle.
+Outside such spans the list is kept close to exact: a header of an unranked message enters when its key is below the tail's, and a message that finishes or becomes spent frees an entry that the reserve fills in the same cycle.
 
 Grant queue order
 ^^^^^^^^^^^^^^^^^
@@ -207,7 +226,7 @@ A message that becomes the candidate later is granted after at most 8 grants of 
 NACK coalescer
 --------------
 
-The coalescer holds at most one open range (slot, generation, first packet, count, hold count).
+The coalescer holds at most one open range (slot, generation, first packet, count, age).
 A packet asked for again extends the open range if it is of the same slot and generation, is the packet just after the range, and the range holds fewer than 16 packets.
 A range that reaches 16 packets is closed at once.
 Otherwise the open range is closed and the packet opens a new range.
@@ -221,29 +240,31 @@ Outputs and credits
 The NACK and done queues are 16 entries each.
 The output unit keeps a credit count for each of the spine's queues (NACK 4, done 4, grant 8), which is set to the queue depth while the slice is in reset, spent with each entry sent, and returned with each pop.
 An entry bypasses an empty queue into its output register, so a queue adds no cycle when credits are free.
+Grants need no queue in the slice, because a grant is only committed while a grant credit is held.
 
 ``intake_ready`` is a register that is high only when both queues have at least 10 free entries and the slice is out of reset.
 From the cycle in which the register is loaded, at most 10 more entries can arrive at a queue: one from the open range, four from the operations in S0 to S3, and five from headers that the distributor may still deliver.
 
-``budget_return`` is one registered pulse per first arrival of a scheduled packet in an active slot, one cycle after the operation's S3 cycle.
+``budget_return`` is one registered pulse per first arrival of a scheduled packet in an active slot, in the cycle after the operation's S3 cycle.
 
 Registers
 ---------
 
-The slice's ring node answers for node numbers 1 to 4 (the ``node_id`` pins), and the register block answers accesses in the cycle in which the node presents them.
+The slice's ring node answers for the node number on the ``node_id`` pins, and the register block answers an access in the cycle in which the node presents it.
 The map is the one of the interface chapter (slice registers).
-``MESSAGES_ACTIVE`` and ``MESSAGES_RANKED`` count active slots and valid list entries.
+``MESSAGES_ACTIVE`` counts active slots and ``MESSAGES_RANKED`` valid list entries, spent ones included.
 The five event counters saturate at 65,535.
+``COALESCE_HOLD`` and each counter sit behind their own clock gate, which a core reset opens.
 
 Resets
 ------
 
 ``core_reset`` is captured by one register in the slice, and that register resets every ``clk`` register of the slice, so the slice leaves reset one cycle after ``core_reset`` falls.
 While it is in reset the slice drives ``intake_ready``, ``nack_valid``, ``done_valid``, ``grant_valid`` and ``budget_return`` low, and holds every credit count at its queue's depth.
-A core reset empties the list, the reserve, the queues and the coalescer, clears every slot flag, sets ``COALESCE_HOLD`` and every counter to 0, and returns the sweep pointer to slot 0.
+A core reset empties the list, the reserve, the queues and the coalescer, clears every slot flag, sets ``COALESCE_HOLD`` and every counter to 0, and returns the sweep's pick to slot 0.
 Operations in flight are discarded.
 The memories keep their contents, which are ignored because every slot is inactive.
-``ring_reset`` resets the ring node alone, and the ring node answers with an error while ``core_reset`` is high.
+The ring node takes ``core_reset`` and ``ring_reset`` from the pins, and answers with an error while the core is in reset.
 
 Scan
 ----
@@ -251,3 +272,11 @@ Scan
 The slice has 8 scan chains, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``.
 The RTL ties ``scan_out`` to 0, and the chains are stitched after synthesis.
 ``scan_en`` blocks the memory enables and is the test enable of every clock gate.
+
+Timing-critical paths
+---------------------
+
+Two paths set the slice's cycle.
+The same-slot loop runs from the S3 result register through the S2 forwarding mux, the window search and the bitmap update back into the S3 register.
+The list insertion runs from the entries through the operation's classification, the removal and insertion positions and the three-way entry select back into the entries.
+The S1 merge starts from the macro's read data and has about half a cycle left after the macro's clock-to-output time.
