@@ -25,7 +25,7 @@ Senders
 ^^^^^^^
 
 Each receive slot has a sender that behaves like the transport.
-A host opens a message in the lowest free slot id that the run allows, advances the slot's generation by 1 to 7 and sends the unscheduled packets at once.
+A host opens a message in the lowest free slot id that the run allows (in some runs a random free slot, so that every group of slot flags is used), advances the slot's generation by 1 to 7 and sends the unscheduled packets at once.
 It reuses a slot only after every copy of the slot's earlier packets has been delivered, so that no late copy can look newer after the generation wraps.
 A pull grant makes the sender send that packet after a round trip of a random number of cycles, with the scheduled flag set.
 A retransmit request makes it resend every packet of the range, each with the scheduled flag it had when first sent.
@@ -87,10 +87,11 @@ Run              What it covers
                  header rate and credit rate over 2,500 cycles after 700 cycles of fill; retransmit latency; the power activity
 ``one_slice``    every message in slice 0, 2 to 6 packets each, one header a cycle of which about one in four opens a message;
                  header and credit rates over 1,500 cycles must both be 1.0
-``list``         40 active messages in slice 1 with ``GRANT_LIMIT`` 0, ``MESSAGES_RANKED`` 32 once settled, then every grant in
-                 list order; 32 messages of slice 2 fully granted ahead of 8 larger ones, which must then be granted
-``update``       four ranked messages of slice 3; the tail message receives two packets and must take the grants within 20, then
-                 the other three receive packets and it must fall back to the tail
+``list``         40 active messages in random slots of slice 1 with ``GRANT_LIMIT`` 0, ``MESSAGES_RANKED`` 32 once
+                 settled, then every grant in list order and ``MESSAGES_RANKED`` 0 once all are granted; 32 messages of
+                 slice 2 fully granted ahead of 8 larger ones, which must then be granted
+``update``       four ranked messages of 100 packets in slice 3; the tail message receives two packets and must take the
+                 grants within 20, then the other three receive packets and it must fall back to the tail
 ``window``       a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
                  unscheduled packets than their length, with 128 unscheduled packets of 130, with trimmed unscheduled packets;
                  late copies after message done; zero length, 8,192 packets, a packet beyond the count, both reserved kinds;
@@ -112,7 +113,8 @@ Run              What it covers
                  together in mid-traffic; a core reset started in each of 28 ``clk`` cycles after a register write entered
                  the ring, a ring reset and both resets in each of 8 ``ring_clk`` cycles of a write
 ``coalesce``     isolated trims, 3 and 17 consecutive trims, trims with a gap and in two slots, ``COALESCE_HOLD`` 5 merging
-                 and not merging, a message that completes with its range open, 16 trims closing a range at once
+                 and not merging, trims *H* + 1 and *H* + 2 cycles apart with ``COALESCE_HOLD`` *H* of 2 and 6 (one range,
+                 then two), a message that completes with its range open, 16 trims closing a range at once
 ===============  =========================================================================================================
 
 The workload prints the figures that sign-off reads.

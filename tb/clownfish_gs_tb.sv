@@ -100,6 +100,7 @@ module clownfish_gs_tb;
 
   // knobs of the traffic and of the credit link
   bit     fill_enable;
+  bit     fill_random;
   int     fill_slices;
   int     fill_max_active;
   int     length_min;
@@ -281,6 +282,13 @@ module clownfish_gs_tb;
   endfunction
 
   function automatic int free_slot();
+    if (fill_random)
+      for (int i = 0; i < 16; i++) begin
+        int s;
+        s = random_range(0, SLOTS - 1);
+        if (fill_slices[s & 3] && !sender_busy[s] && sender_free_at[s] <= cycle && sender_last_delivery[s] < cycle)
+          return s;
+      end
     for (int s = 0; s < SLOTS; s++)
       if (fill_slices[s & 3] && !sender_busy[s] && sender_free_at[s] <= cycle && sender_last_delivery[s] < cycle)
         return s;
@@ -798,6 +806,7 @@ module clownfish_gs_tb;
 
   task automatic default_traffic();
     fill_enable = 1;
+    fill_random = 0;
     fill_slices = 4'b1111;
     fill_max_active = 120;
     length_min = 1;
@@ -897,6 +906,7 @@ module clownfish_gs_tb;
     real header_rate;
     real credit_rate;
     default_traffic();
+    fill_random = 1;
     fill_slices = 4'b0001;
     length_min = 2;
     length_max = 6;
@@ -912,13 +922,17 @@ module clownfish_gs_tb;
   task automatic test_list();
     int slots[$];
     int packets;
+    int order[128];
     bit [31:0] value;
     set_limit(0);
 
-    // 40 messages in slice 1
+    // 40 messages in slice 1, in slots spread over the whole slice
+    for (int i = 0; i < 128; i++)
+      order[i] = i;
+    order.shuffle();
     for (int i = 0; i < 40; i++) begin
       int slot;
-      slot = 1 + 4 * i;
+      slot = 1 + 4 * order[i];
       packets = random_range(12, 40);
       prepare_message(slot, packets, 2, random_range(1, 2048));
       direct(slot, 0, 0);
@@ -935,7 +949,8 @@ module clownfish_gs_tb;
     set_limit(4000);
     while (model.any_grantable())
       step(50);
-    step(40);
+    step(200);
+    check_register(2, 2);
     $display("run list: 40 messages granted, longest run of grants behind a smaller message %0d", model.order_streak_max);
     hold_sends = 0;
     release_held();
@@ -943,15 +958,16 @@ module clownfish_gs_tb;
 
     // 32 short messages that become fully granted, 8 longer ones behind them
     set_limit(0);
+    order.shuffle();
     for (int i = 0; i < 32; i++)
       begin
-        prepare_message(2 + 4 * i, 3, 1, 100 + 10 * i);
-        direct(2 + 4 * i, 0, 0);
+        prepare_message(2 + 4 * order[i], 3, 1, 100 + 10 * i);
+        direct(2 + 4 * order[i], 0, 0);
       end
     for (int i = 32; i < 40; i++)
       begin
-        prepare_message(2 + 4 * i, random_range(20, 30), 1, 1000);
-        direct(2 + 4 * i, 0, 0);
+        prepare_message(2 + 4 * order[i], random_range(20, 30), 1, 1000);
+        direct(2 + 4 * order[i], 0, 0);
       end
     wait_direct();
     step(SETTLE_CYCLES + 60);
@@ -959,9 +975,10 @@ module clownfish_gs_tb;
     set_limit(4000);
     step(600);
     for (int i = 0; i < 40; i++)
-      if (model.granted[2 + 4 * i] != model.count[2 + 4 * i])
+      if (model.granted[2 + 4 * order[i]] != model.count[2 + 4 * order[i]])
         model.fail(cycle, $sformatf("slot %0d has %0d of %0d packets granted after the short messages were fully granted",
-                                    2 + 4 * i, model.granted[2 + 4 * i], model.count[2 + 4 * i]));
+                                    2 + 4 * order[i], model.granted[2 + 4 * order[i]], model.count[2 + 4 * order[i]]));
+    check_register(3, 2);
     hold_sends = 0;
     release_held();
     drain(4000);
@@ -978,7 +995,7 @@ module clownfish_gs_tb;
     model.order_strict = 1;
     for (int i = 0; i < 4; i++) begin
       slot[i] = 3 + 4 * (i + 2);
-      prepare_message(slot[i], 60, 4, 100 + 500 * i);
+      prepare_message(slot[i], 100, 4, 100 + 500 * i);
       direct(slot[i], 0, 0);
       direct(slot[i], 1, 0);
     end
@@ -1101,6 +1118,7 @@ module clownfish_gs_tb;
   task automatic test_budget();
     bit [31:0] value;
     default_traffic();
+    fill_random = 1;
     trim_permille = 80;
     duplicate_permille = 40;
     step(1500);
@@ -1271,6 +1289,7 @@ module clownfish_gs_tb;
     bit grant_seen;
 
     default_traffic();
+    fill_random = 1;
     length_min = 1;
     length_max = 3;
     unscheduled_min = 1;
@@ -1487,6 +1506,7 @@ module clownfish_gs_tb;
     bit answered;
 
     default_traffic();
+    fill_random = 1;
     trim_permille = 30;
     step(500);
 
@@ -1558,6 +1578,7 @@ module clownfish_gs_tb;
     int entered;
 
     default_traffic();
+    fill_random = 1;
     trim_permille = 30;
     step(300);
     core_reset(32);
@@ -1699,6 +1720,24 @@ module clownfish_gs_tb;
     wait_direct();
     step(40);
     expect_equal("retransmit requests for 2 trims beyond the hold", model.requests - earlier, 2);
+
+    // with hold H a trim H + 1 cycles after the last still extends the range, H + 2 cycles after does not
+    for (int round = 0; round < 4; round++) begin
+      int hold;
+      int first;
+      hold = (round < 2) ? 2 : 6;
+      first = 11 + 2 * round + 6 * (round / 2);
+      set_hold(0, hold);
+      earlier = model.requests;
+      direct(slot, first, 1);
+      for (int i = 0; i < hold + round % 2; i++)
+        push_direct(make_header(2, 0, 2, 0, 0, 0, 0, 0));
+      direct(slot, first + 1, 1);
+      wait_direct();
+      step(40);
+      expect_equal($sformatf("retransmit requests for 2 trims %0d cycles apart with hold %0d", hold + 1 + round % 2, hold),
+                   model.requests - earlier, 1 + round % 2);
+    end
 
     // a message completes while its range is open
     set_hold(1, 15);
