@@ -303,9 +303,15 @@ module rank_list #(
 
   assign after_removal = spread_up(removal);
 
+  // both possible keys are compared before the item is chosen
+  logic [Depth-1:0] before_op;
+  logic [Depth-1:0] before_reserve;
+
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
-      before_item[i] = entry[i].valid && entry[i].key <= item.key;
+      before_op[i] = entry[i].valid && entry[i].key <= op_word[23:0];
+      before_reserve[i] = entry[i].valid && entry[i].key <= reserve_word[23:0];
+      before_item[i] = reserve_insert ? before_reserve[i] : before_op[i];
     end
     for (int i = 0; i < Depth; i++) begin
       if (after_removal[i]) begin
