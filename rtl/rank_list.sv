@@ -45,22 +45,18 @@ module rank_list #(
 
   localparam int Depth = RANK_DEPTH;
 
-  // room is the grant cap less the granted offset, 0 to 128
-  typedef struct packed {
-    logic        valid;
-    logic [6:0]  slot;
-    logic [3:0]  generation;
-    logic [23:0] key;
-    logic [12:0] count;
-    logic [12:0] received;
-    logic [12:0] granted;
-    logic        spent;
-    logic [7:0]  room;
-    logic        cap_is_count;
-    logic        next_hit;
-  } entry_t;
-
-  entry_t entry [Depth];
+  // entries; room is the grant cap less the granted offset, 0 to 128
+  logic        entry_valid [Depth];
+  logic [6:0]  entry_slot [Depth];
+  logic [3:0]  entry_generation [Depth];
+  logic [23:0] entry_key [Depth];
+  logic [12:0] entry_count [Depth];
+  logic [12:0] entry_received [Depth];
+  logic [12:0] entry_granted [Depth];
+  logic        entry_spent [Depth];
+  logic [7:0]  entry_room [Depth];
+  logic        entry_cap_is_count [Depth];
+  logic        entry_next_hit [Depth];
 
   function automatic logic [Depth-1:0] spread_up(input logic [Depth-1:0] bits);
     logic [Depth-1:0] spread;
@@ -76,9 +72,9 @@ module rank_list #(
     lookup_hit = 1'b0;
     lookup_fields = '0;
     for (int i = 0; i < Depth; i++) begin
-      if (entry[i].valid && entry[i].slot == lookup_slot) begin
+      if (entry_valid[i] && entry_slot[i] == lookup_slot) begin
         lookup_hit = 1'b1;
-        lookup_fields = lookup_fields | {entry[i].received, entry[i].count, entry[i].key};
+        lookup_fields = lookup_fields | {entry_received[i], entry_count[i], entry_key[i]};
       end
     end
   end
@@ -98,18 +94,18 @@ module rank_list #(
     hit_granted = '0;
     hit_spent = 1'b0;
     for (int i = 0; i < Depth; i++) begin
-      hit[i] = op_valid & entry[i].valid & entry[i].next_hit;
-      spent_mask[i] = entry[i].valid & entry[i].spent;
+      hit[i] = op_valid & entry_valid[i] & entry_next_hit[i];
+      spent_mask[i] = entry_valid[i] & entry_spent[i];
       if (hit[i]) begin
-        hit_granted = hit_granted | entry[i].granted;
-        hit_spent = hit_spent | entry[i].spent;
+        hit_granted = hit_granted | entry_granted[i];
+        hit_spent = hit_spent | entry_spent[i];
       end
     end
   end
 
   assign hit_any = |hit;
-  assign full = entry[Depth-1].valid;
-  assign tail_key = entry[Depth-1].key;
+  assign full = entry_valid[Depth-1];
+  assign tail_key = entry_key[Depth-1];
   assign spent_any = |spent_mask;
   assign spent_first = spent_mask & ~spread_up(spent_mask << 1);
 
@@ -117,11 +113,21 @@ module rank_list #(
   logic [Depth-1:0] eligible;
   logic [Depth-1:0] candidate;
   logic [Depth-1:0] commit;
-  entry_t           updated [Depth];
+  logic        updated_valid [Depth];
+  logic [6:0]  updated_slot [Depth];
+  logic [3:0]  updated_generation [Depth];
+  logic [23:0] updated_key [Depth];
+  logic [12:0] updated_count [Depth];
+  logic [12:0] updated_received [Depth];
+  logic [12:0] updated_granted [Depth];
+  logic        updated_spent [Depth];
+  logic [7:0]  updated_room [Depth];
+  logic        updated_cap_is_count [Depth];
+  logic        updated_next_hit [Depth];
 
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
-      eligible[i] = entry[i].valid & (entry[i].room != 8'd0) & ~(hit[i] & op_done);
+      eligible[i] = entry_valid[i] & (entry_room[i] != 8'd0) & ~(hit[i] & op_done);
     end
   end
 
@@ -136,22 +142,32 @@ module rank_list #(
     commit_generation = '0;
     for (int i = 0; i < Depth; i++) begin
       if (commit[i]) begin
-        commit_slot = commit_slot | entry[i].slot;
-        commit_packet = commit_packet | entry[i].granted;
-        commit_key = commit_key | entry[i].key;
-        commit_generation = commit_generation | entry[i].generation;
+        commit_slot = commit_slot | entry_slot[i];
+        commit_packet = commit_packet | entry_granted[i];
+        commit_key = commit_key | entry_key[i];
+        commit_generation = commit_generation | entry_generation[i];
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
-      updated[i] = entry[i];
-      updated[i].next_hit = next_valid && entry[i].slot == next_slot;
+      updated_valid[i] = entry_valid[i];
+      updated_slot[i] = entry_slot[i];
+      updated_generation[i] = entry_generation[i];
+      updated_key[i] = entry_key[i];
+      updated_count[i] = entry_count[i];
+      updated_received[i] = entry_received[i];
+      updated_granted[i] = entry_granted[i];
+      updated_spent[i] = entry_spent[i];
+      updated_room[i] = entry_room[i];
+      updated_cap_is_count[i] = entry_cap_is_count[i];
+      updated_next_hit[i] = entry_next_hit[i];
+      updated_next_hit[i] = next_valid && entry_slot[i] == next_slot;
       if (commit[i]) begin
-        updated[i].granted = entry[i].granted + 13'd1;
-        updated[i].room = entry[i].room - 8'd1;
-        updated[i].spent = entry[i].cap_is_count & (entry[i].room == 8'd1);
+        updated_granted[i] = entry_granted[i] + 13'd1;
+        updated_room[i] = entry_room[i] - 8'd1;
+        updated_spent[i] = entry_cap_is_count[i] & (entry_room[i] == 8'd1);
       end
     end
   end
@@ -222,8 +238,8 @@ module rank_list #(
     for (int i = 0; i < Depth; i++) begin
       if (removal[i]) begin
         removal_word = removal_word
-                     | {updated[i].spent, updated[i].granted, updated[i].received, updated[i].count, updated[i].key};
-        removal_slot = removal_slot | entry[i].slot;
+                     | {updated_spent[i], updated_granted[i], updated_received[i], updated_count[i], updated_key[i]};
+        removal_slot = removal_slot | entry_slot[i];
       end
     end
   end
@@ -246,7 +262,17 @@ module rank_list #(
   end
 
   // item to insert; each source's room is prepared before the select
-  entry_t      item;
+  logic        item_valid;
+  logic [6:0]  item_slot;
+  logic [3:0]  item_generation;
+  logic [23:0] item_key;
+  logic [12:0] item_count;
+  logic [12:0] item_received;
+  logic [12:0] item_granted;
+  logic        item_spent;
+  logic [7:0]  item_room;
+  logic        item_cap_is_count;
+  logic        item_next_hit;
   logic        hit_commit;
   logic        op_cap_is_count;
   logic [12:0] op_cap;
@@ -262,44 +288,54 @@ module rank_list #(
   assign hit_room = 8'(op_cap - hit_granted);
 
   always_comb begin
-    item.valid = 1'b1;
-    item.slot = op_slot;
-    item.generation = op_generation;
-    item.key = op_word[23:0];
-    item.count = op_word[36:24];
-    item.received = op_word[49:37];
-    item.granted = op_word[62:50];
-    item.spent = op_word[63];
-    item.room = op_room;
-    item.cap_is_count = op_cap_is_count;
+    item_valid = 1'b1;
+    item_slot = op_slot;
+    item_generation = op_generation;
+    item_key = op_word[23:0];
+    item_count = op_word[36:24];
+    item_received = op_word[49:37];
+    item_granted = op_word[62:50];
+    item_spent = op_word[63];
+    item_room = op_room;
+    item_cap_is_count = op_cap_is_count;
     if (op_hit_update) begin
       // a grant committed from the entry that is reinserted in the same cycle
-      item.granted = hit_granted + {12'd0, hit_commit};
-      item.room = hit_room - {7'd0, hit_commit};
-      item.spent = hit_commit & op_cap_is_count & (hit_room == 8'd1);
+      item_granted = hit_granted + {12'd0, hit_commit};
+      item_room = hit_room - {7'd0, hit_commit};
+      item_spent = hit_commit & op_cap_is_count & (hit_room == 8'd1);
     end else if (op_insert) begin
-      item.granted = op_word[62:50];
+      item_granted = op_word[62:50];
     end else if (reserve_insert) begin
-      item.slot = reserve_slot;
-      item.generation = reserve_generation;
-      item.key = reserve_word[23:0];
-      item.count = reserve_word[36:24];
-      item.received = reserve_word[49:37];
-      item.granted = reserve_word[62:50];
-      item.spent = reserve_word[63];
-      item.room = reserve_room;
-      item.cap_is_count = reserve_cap_is_count;
+      item_slot = reserve_slot;
+      item_generation = reserve_generation;
+      item_key = reserve_word[23:0];
+      item_count = reserve_word[36:24];
+      item_received = reserve_word[49:37];
+      item_granted = reserve_word[62:50];
+      item_spent = reserve_word[63];
+      item_room = reserve_room;
+      item_cap_is_count = reserve_cap_is_count;
     end else begin
-      item.valid = 1'b0;
+      item_valid = 1'b0;
     end
-    item.next_hit = next_valid && item.slot == next_slot;
+    item_next_hit = next_valid && item_slot == next_slot;
   end
 
   // one removal and one insertion per cycle
   logic [Depth-1:0] after_removal;
   logic [Depth-1:0] before_item;
   logic [Depth-1:0] stays_before;
-  entry_t           compact [Depth];
+  logic        compact_valid [Depth];
+  logic [6:0]  compact_slot [Depth];
+  logic [3:0]  compact_generation [Depth];
+  logic [23:0] compact_key [Depth];
+  logic [12:0] compact_count [Depth];
+  logic [12:0] compact_received [Depth];
+  logic [12:0] compact_granted [Depth];
+  logic        compact_spent [Depth];
+  logic [7:0]  compact_room [Depth];
+  logic        compact_cap_is_count [Depth];
+  logic        compact_next_hit [Depth];
 
   assign after_removal = spread_up(removal);
 
@@ -309,8 +345,8 @@ module rank_list #(
 
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
-      before_op[i] = entry[i].valid && entry[i].key <= op_word[23:0];
-      before_reserve[i] = entry[i].valid && entry[i].key <= reserve_word[23:0];
+      before_op[i] = entry_valid[i] && entry_key[i] <= op_word[23:0];
+      before_reserve[i] = entry_valid[i] && entry_key[i] <= reserve_word[23:0];
       before_item[i] = reserve_insert ? before_reserve[i] : before_op[i];
     end
     for (int i = 0; i < Depth; i++) begin
@@ -326,25 +362,75 @@ module rank_list #(
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
       if (after_removal[i] && i + 1 < Depth) begin
-        compact[i] = updated[(i + 1) % Depth];
+        compact_valid[i] = updated_valid[(i + 1) % Depth];
+        compact_slot[i] = updated_slot[(i + 1) % Depth];
+        compact_generation[i] = updated_generation[(i + 1) % Depth];
+        compact_key[i] = updated_key[(i + 1) % Depth];
+        compact_count[i] = updated_count[(i + 1) % Depth];
+        compact_received[i] = updated_received[(i + 1) % Depth];
+        compact_granted[i] = updated_granted[(i + 1) % Depth];
+        compact_spent[i] = updated_spent[(i + 1) % Depth];
+        compact_room[i] = updated_room[(i + 1) % Depth];
+        compact_cap_is_count[i] = updated_cap_is_count[(i + 1) % Depth];
+        compact_next_hit[i] = updated_next_hit[(i + 1) % Depth];
       end else begin
-        compact[i] = updated[i];
-        compact[i].valid = entry[i].valid & ~after_removal[i];
+        compact_valid[i] = updated_valid[i];
+        compact_slot[i] = updated_slot[i];
+        compact_generation[i] = updated_generation[i];
+        compact_key[i] = updated_key[i];
+        compact_count[i] = updated_count[i];
+        compact_received[i] = updated_received[i];
+        compact_granted[i] = updated_granted[i];
+        compact_spent[i] = updated_spent[i];
+        compact_room[i] = updated_room[i];
+        compact_cap_is_count[i] = updated_cap_is_count[i];
+        compact_next_hit[i] = updated_next_hit[i];
+        compact_valid[i] = entry_valid[i] & ~after_removal[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < Depth; i++) begin
-      if (!item.valid || stays_before[i]) begin
-        entry[i] <= compact[i];
+      if (!item_valid || stays_before[i]) begin
+        entry_valid[i] <= compact_valid[i];
+        entry_slot[i] <= compact_slot[i];
+        entry_generation[i] <= compact_generation[i];
+        entry_key[i] <= compact_key[i];
+        entry_count[i] <= compact_count[i];
+        entry_received[i] <= compact_received[i];
+        entry_granted[i] <= compact_granted[i];
+        entry_spent[i] <= compact_spent[i];
+        entry_room[i] <= compact_room[i];
+        entry_cap_is_count[i] <= compact_cap_is_count[i];
+        entry_next_hit[i] <= compact_next_hit[i];
       end else if (i == 0 || stays_before[(i + Depth - 1) % Depth]) begin
-        entry[i] <= item;
+        entry_valid[i] <= item_valid;
+        entry_slot[i] <= item_slot;
+        entry_generation[i] <= item_generation;
+        entry_key[i] <= item_key;
+        entry_count[i] <= item_count;
+        entry_received[i] <= item_received;
+        entry_granted[i] <= item_granted;
+        entry_spent[i] <= item_spent;
+        entry_room[i] <= item_room;
+        entry_cap_is_count[i] <= item_cap_is_count;
+        entry_next_hit[i] <= item_next_hit;
       end else begin
-        entry[i] <= compact[(i + Depth - 1) % Depth];
+        entry_valid[i] <= compact_valid[(i + Depth - 1) % Depth];
+        entry_slot[i] <= compact_slot[(i + Depth - 1) % Depth];
+        entry_generation[i] <= compact_generation[(i + Depth - 1) % Depth];
+        entry_key[i] <= compact_key[(i + Depth - 1) % Depth];
+        entry_count[i] <= compact_count[(i + Depth - 1) % Depth];
+        entry_received[i] <= compact_received[(i + Depth - 1) % Depth];
+        entry_granted[i] <= compact_granted[(i + Depth - 1) % Depth];
+        entry_spent[i] <= compact_spent[(i + Depth - 1) % Depth];
+        entry_room[i] <= compact_room[(i + Depth - 1) % Depth];
+        entry_cap_is_count[i] <= compact_cap_is_count[(i + Depth - 1) % Depth];
+        entry_next_hit[i] <= compact_next_hit[(i + Depth - 1) % Depth];
       end
       if (reset) begin
-        entry[i].valid <= 1'b0;
+        entry_valid[i] <= 1'b0;
       end
     end
   end
@@ -357,7 +443,7 @@ module rank_list #(
   assign sweep_take = sweep_valid
                     & ~(op_valid && op_slot == sweep_slot)
                     & ~(reserve_valid && reserve_slot == sweep_slot)
-                    & ~(item.valid && item.slot == sweep_slot)
+                    & ~(item_valid && item_slot == sweep_slot)
                     & (~reserve_keep | (sweep_word[23:0] < reserve_word[23:0]));
 
   always_ff @(posedge clk) begin
@@ -385,17 +471,17 @@ module rank_list #(
   end
 
   // ranked flags and count
-  assign rank_valid = item.valid;
-  assign rank_slot = item.slot;
+  assign rank_valid = item_valid;
+  assign rank_slot = item_slot;
   assign unrank_valid = removal_any;
   assign unrank_slot = removal_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ranked_count <= '0;
-    end else if (item.valid && !removal_any) begin
+    end else if (item_valid && !removal_any) begin
       ranked_count <= ranked_count + 6'd1;
-    end else if (removal_any && !item.valid) begin
+    end else if (removal_any && !item_valid) begin
       ranked_count <= ranked_count - 6'd1;
     end
   end
@@ -410,16 +496,16 @@ module rank_list #(
     if (reset) begin
       checked_valid <= 1'b0;
     end else begin
-      checked_valid <= item.valid;
+      checked_valid <= item_valid;
     end
-    checked_slot <= item.slot;
-    checked_key <= item.key;
+    checked_slot <= item_slot;
+    checked_key <= item_key;
   end
 
   always_comb begin
     checked_found = 1'b0;
     for (int i = 0; i < Depth; i++) begin
-      if (entry[i].valid && entry[i].slot == checked_slot && entry[i].key == checked_key) begin
+      if (entry_valid[i] && entry_slot[i] == checked_slot && entry_key[i] == checked_key) begin
         checked_found = 1'b1;
       end
     end
@@ -428,10 +514,10 @@ module rank_list #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int i = 0; i + 1 < Depth; i++) begin
-        assert (entry[i].valid || !entry[i + 1].valid);
-        assert (!entry[i + 1].valid || entry[i].key <= entry[i + 1].key);
+        assert (entry_valid[i] || !entry_valid[i + 1]);
+        assert (!entry_valid[i + 1] || entry_key[i] <= entry_key[i + 1]);
         for (int j = i + 1; j < Depth; j++) begin
-          assert (!entry[j].valid || entry[i].slot != entry[j].slot);
+          assert (!entry_valid[j] || entry_slot[i] != entry_slot[j]);
         end
       end
       if (checked_valid) begin
