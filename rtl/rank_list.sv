@@ -238,9 +238,16 @@ module rank_list #(
     for (int i = 0; i < Depth; i++) begin
       if (removal[i]) begin
         removal_word = removal_word
-                     | {updated_spent[i], updated_granted[i], updated_received[i], updated_count[i], updated_key[i]};
+                     | {entry_spent[i], entry_granted[i], entry_received[i], entry_count[i], entry_key[i]};
         removal_slot = removal_slot | entry_slot[i];
       end
+    end
+
+    // only an evicted tail can take a grant in the cycle that it leaves, so its
+    // commit is added after the select instead of ahead of it
+    if (removal[Depth-1] && commit[Depth-1]) begin
+      removal_word[63] = updated_spent[Depth-1];
+      removal_word[62:50] = updated_granted[Depth-1];
     end
   end
 
