@@ -162,8 +162,8 @@ A run passes when its last line is ``BENCH PASS``.
 Results
 -------
 
-The RTL at commit 609187b passes all twelve runs, run by hand with ``+seed=1`` and ``+seed=2`` on Verilator 5.046, and ``signoff run signoff/message_slice.toml --only bench`` passes every run.
-The runs together took 7.1 s of simulation in that sign-off run.
+The RTL at commit da98279 passes all twelve runs, run by hand with ``+seed=1``, ``+seed=2`` and ``+seed=3`` on Verilator 5.046.
+``signoff run signoff/message_slice.toml --only bench`` (on commit 609187b) passed every run, with 7.1 s of simulation for the twelve runs together.
 
 ==============================  =======  ==========================================
 Figure (run ``workload``)       Value    Bound
@@ -173,8 +173,27 @@ credit rate                     1.0000   1.0
 retransmit latency (cycles)     10       12 or fewer
 ==============================  =======  ==========================================
 
-Other figures seen in the same runs, with seed 1: ``one_slice`` holds a header rate and a credit rate of 1.0000 over 1,500 cycles.
-In ``list`` and ``update`` at most 4 and 14 grants in a row went to a message while a smaller one could be granted, against the bound of 20.
-The outputs fell by the fifth edge of each reset and ``hdr_ready`` rose 8 ``clk`` cycles, ``ring_in_ready`` 5 ``ring_clk`` cycles, after a release.
+The same figures came out for all three seeds.
+``one_slice`` holds a header rate and a credit rate of 1.0000 over 1,500 cycles.
+In ``list`` and ``update`` with seed 1 at most 4 and 14 grants in a row went to a message while a smaller one could be granted, against the bound of 20.
+The outputs fell by the fifth edge of each reset, and ``hdr_ready`` rose 8 ``clk`` cycles and ``ring_in_ready`` 5 ``ring_clk`` cycles after a release.
 
-Not run yet: the gate-level runs on the synthesized and final netlists, coverage and mutants.
+Mutants
+^^^^^^^
+
+``signoff run signoff/message_slice.toml --only mutants`` on commit 3a4c753 caught 25 of the 30 mutants drawn over all modules, one short of the bar, and 16 of the 20 in control logic, which meets it.
+The surviving mutants of the first draw are these.
+
+=====================================================================  ==========================================================
+Mutant                                                                 Why no run fails
+=====================================================================  ==========================================================
+``done_generation[1]`` held at 1 between message done pulses           the spine reads the slice's done fields only with
+(``slice_output``)                                                     ``done_valid``, so no top-level port shows it
+grant room of one list entry seen as empty at exactly 64               needs a message with 64 packets of room at that entry's
+(``rank_list``)                                                        position while it is the candidate
+ranked flag of one slot group stuck (``slot_flags``, two mutants)      the list lookup by slot covers the flag in the runs so far
+one bit of the sweep's slot search (``refill_sweep``)                  the sweep still finds every unranked slot within the runs'
+                                                                       settling times
+=====================================================================  ==========================================================
+
+Not run yet: the gate-level runs on the synthesized and final netlists, and coverage.
