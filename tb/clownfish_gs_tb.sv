@@ -982,6 +982,27 @@ module clownfish_gs_tb;
     hold_sends = 0;
     release_held();
     drain(4000);
+
+    // 32 messages that each stop at their window cap and stay ranked, so the candidate moves down the list
+    set_limit(0);
+    order.shuffle();
+    for (int i = 0; i < RANK_DEPTH; i++) begin
+      prepare_message(4 * order[i], 140, 1, 100 + 50 * i);
+      direct(4 * order[i], 0, 0);
+    end
+    wait_direct();
+    step(SETTLE_CYCLES + 60);
+    hold_sends = 1;
+    set_limit(8000);
+    step(RANK_DEPTH * 128 + 200);
+    for (int i = 0; i < RANK_DEPTH; i++)
+      if (model.granted[4 * order[i]] != 129)
+        model.fail(cycle, $sformatf("slot %0d was granted up to packet %0d, expected its window cap 129",
+                                    4 * order[i], model.granted[4 * order[i]]));
+    $display("run list: 32 messages granted to their window caps, longest run of grants behind a smaller message %0d", model.order_streak_max);
+    hold_sends = 0;
+    release_held();
+    drain(6000);
     set_limit(122);
     check_registers();
   endtask
