@@ -186,6 +186,9 @@ module message_slice #(
   logic         state_write_valid;
   logic [6:0]   state_write_slot;
   logic [63:0]  state_write_word;
+  logic         state_store_valid;
+  logic [6:0]   state_store_slot;
+  logic [63:0]  state_store_word;
 
   sram_2p_128x64 u_bitmap_low (
     .clk          (clk),
@@ -217,9 +220,9 @@ module message_slice #(
     .read_enable  (header_reads_state | sweep_read_valid),
     .read_address (header_reads_state ? intake_slot : sweep_read_slot),
     .read_data    (state_read_data),
-    .write_enable (state_write_valid),
-    .write_address(state_write_slot),
-    .write_data   (state_write_word),
+    .write_enable (state_store_valid),
+    .write_address(state_store_slot),
+    .write_data   (state_store_word),
     .write_mask   ({64{1'b1}})
   );
 
@@ -259,6 +262,9 @@ module message_slice #(
     .state_write_valid(state_write_valid),
     .state_write_slot (state_write_slot),
     .state_write_word (state_write_word),
+    .state_store_valid(state_store_valid),
+    .state_store_slot (state_store_slot),
+    .state_store_word (state_store_word),
     .bitmap_write_low (bitmap_write_low),
     .bitmap_write_high(bitmap_write_high),
     .bitmap_write_slot(bitmap_write_slot),

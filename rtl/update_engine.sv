@@ -31,6 +31,10 @@ module update_engine (
   input  logic [6:0]   state_write_slot,
   input  logic [63:0]  state_write_word,
 
+  output logic         state_store_valid,
+  output logic [6:0]   state_store_slot,
+  output logic [63:0]  state_store_word,
+
   output logic         bitmap_write_low,
   output logic         bitmap_write_high,
   output logic [6:0]   bitmap_write_slot,
@@ -135,12 +139,13 @@ module update_engine (
   logic [6:0]   s4_slot;
   logic [127:0] s4_bitmap;
 
-  // state writes of the last three cycles, newest first
-  logic         history_valid [3];
-  logic [6:0]   history_slot [3];
-  logic [12:0]  history_granted [3];
-  logic         history_spent [3];
-  logic [49:0]  history_fields;
+  // state writes decided in the last two cycles, newest first; the newest is
+  // the one that the memory takes in this cycle
+  logic         history_valid [2];
+  logic [6:0]   history_slot [2];
+  logic [12:0]  history_granted [2];
+  logic         history_spent [2];
+  logic [49:0]  history_fields [2];
 
   // S0 slot compares
   always_ff @(posedge clk) begin
@@ -181,13 +186,21 @@ module update_engine (
   assign lookup_slot = s1_slot;
 
   // a ranked slot's granted offset is taken from the list in S3, so S1 reads it only from memory
+  logic newest_write;
+  logic older_write;
+
+  assign newest_write = history_valid[0] && history_slot[0] == s1_slot;
+  assign older_write = history_valid[1] && history_slot[1] == s1_slot;
+
   always_comb begin
-    if (history_valid[0] && history_slot[0] == s1_slot) begin
-      stored_word = {history_spent[0], history_granted[0], history_fields};
+    if (newest_write) begin
+      stored_word = {history_spent[0], history_granted[0], history_fields[0]};
+    end else if (older_write) begin
+      stored_word = {history_spent[1], history_granted[1], history_fields[1]};
     end else begin
       stored_word = state_read_data;
     end
-    if (list_lookup_hit) begin
+    if (list_lookup_hit && !newest_write) begin
       stored_word[49:0] = list_lookup_fields;
     end
 
@@ -213,7 +226,8 @@ module update_engine (
                         | (s2_valid && s2_slot == s1_sweep_slot)
                         | (s3_valid && s3_slot == s1_sweep_slot)
                         | (s4_valid && s4_slot == s1_sweep_slot)
-                        | (history_valid[0] && history_slot[0] == s1_sweep_slot);
+                        | (history_valid[0] && history_slot[0] == s1_sweep_slot)
+                        | (history_valid[1] && history_slot[1] == s1_sweep_slot);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -471,13 +485,11 @@ module update_engine (
   // state write history
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int i = 0; i < 3; i++) begin
-        history_valid[i] <= 1'b0;
-      end
+      history_valid[0] <= 1'b0;
+      history_valid[1] <= 1'b0;
     end else begin
       history_valid[0] <= state_write_valid;
       history_valid[1] <= history_valid[0];
-      history_valid[2] <= history_valid[1];
     end
   end
 
@@ -485,13 +497,16 @@ module update_engine (
     history_slot[0] <= state_write_slot;
     history_granted[0] <= state_write_word[62:50];
     history_spent[0] <= state_write_word[63];
-    history_fields <= state_write_word[49:0];
-    for (int i = 1; i < 3; i++) begin
-      history_slot[i] <= history_slot[i-1];
-      history_granted[i] <= history_granted[i-1];
-      history_spent[i] <= history_spent[i-1];
-    end
+    history_fields[0] <= state_write_word[49:0];
+    history_fields[1] <= history_fields[0];
+    history_slot[1] <= history_slot[0];
+    history_granted[1] <= history_granted[0];
+    history_spent[1] <= history_spent[0];
   end
+
+  assign state_store_valid = history_valid[0];
+  assign state_store_slot = history_slot[0];
+  assign state_store_word = {history_spent[0], history_granted[0], history_fields[0]};
 
   // granted offset of an unranked message, newest write first
   logic [12:0] fixed_granted;
@@ -501,7 +516,7 @@ module update_engine (
     fixed_granted = s3_granted;
     fixed_spent = s3_spent;
     if (!s3_opened) begin
-      for (int i = 2; i >= 0; i--) begin
+      for (int i = 1; i >= 0; i--) begin
         if (history_valid[i] && history_slot[i] == s3_slot) begin
           fixed_granted = history_granted[i];
           fixed_spent = history_spent[i];
