@@ -137,8 +137,8 @@ def trace_chain(design, bit, scan_in_bits, clock_memo):
             named = ', '.join(f'{driver[1]} {driver[2] or ""}'.strip() for driver in pin)
             return None, f'chain {bit}: net {name} has {len(pin)} drivers ({named})'
         if kind != 'cell':
-            where = f'after flop {flops[-1]}' if flops else f'at scan_out[{bit}]'
-            return None, f'chain {bit}: broken {where}: net {name} is {kind}'
+            where = f'SI of flop {flops[-1]}' if flops else f'scan_out[{bit}]'
+            return None, f'chain {bit}: broken, the path into {where} ends at a {kind} net ({name})'
         cell_name, pins = design.instances[name]
         cell = design.cells.get(cell_name)
         scan = liberty_models.scan_polarity(cell) if cell else None
