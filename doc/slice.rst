@@ -81,8 +81,8 @@ Stage  Work
 S0     intake register; packet count and length check; slot compares against the operations in S1, S2 and S3; read addresses to the three memories; the state read is given to the refill sweep when the slot is ranked
 S1     memory read data about 0.24 ns after the edge; list lookup by slot; merge with the operation in S3, the operation after S3 and the last state write; decode of the packet's bitmap position
 S2     merge with the operation now in S3 (the previous header); generation and packet checks; window check, duplicate check, remaining-bytes subtraction, window advance and completion
-S3     result register; bitmap writes; granted offset from the list or the state write history; list action and state write; inputs to the coalescer, the done queue and the budget return
-S4     list entries, slot flags and the coalescer's open range hold the operation's effect; the grant committed in S3 is in the grant output register
+S3     result register; bitmap writes; granted offset from the list or the state write history; list action and the decision of the state write; inputs to the coalescer, the done queue and the budget return
+S4     state write register to the state memory; list entries, slot flags and the coalescer's open range hold the operation's effect; the grant committed in S3 is in the grant output register
 S5     NACK output register toward the spine
 =====  =======================================================================================================
 
@@ -102,7 +102,9 @@ Forwarding
 ^^^^^^^^^^
 
 A header that is in S0 in cycle *t* reads the memories at the edge that ends cycle *t*.
-An operation writes the memories from its S3 register, and the write is captured at the edge that ends its S3 cycle, so the read misses the writes of the three operations before it.
+An operation writes the bitmap memories from its S3 register, and the write is captured at the edge that ends its S3 cycle, so a bitmap read misses the writes of the three operations before it.
+The state write is decided in S3 and held for one cycle in a register, from which the state memory takes it at the edge that ends S4.
+A state read therefore misses the state writes decided in the two cycles before it, besides the results of the headers ahead of it.
 Every source that a read cannot see is forwarded, newest first.
 
 =====================================  =====  ===============================================================
@@ -111,17 +113,20 @@ Source                                 Where  Fields
 S3 result of the previous operation    S2     bitmap, remaining bytes, packet count, received offset, active, generation
 S3 result of the operation two ahead   S1     the same fields
 bitmap write after S3 (three ahead)    S1     bitmap
-state write of the previous cycle      S1     whole state word, whether written by an operation or by the list
+state write decided in the last cycle  S1     whole state word, whether written by an operation or by the list
 list entry of the slot                 S1     remaining bytes, packet count, received offset
+state write decided two cycles ago     S1     whole state word; the list entry takes precedence
 slot flags                             S1     active and generation, including the effect of the operation three ahead
 =====================================  =====  ===============================================================
 
 A forwarded result is used only when it is from a header of the same slot, and a dropped header's result equals the state that it read.
-The list entry and the state write of the previous cycle can never both name the slot, because a slot leaves the list only by a state write or by finishing, and enters it only through the list's insert port.
+The list entry and the state write decided in the last cycle can never both name the slot, because a slot leaves the list only by a state write or by finishing, and enters it only through the list's insert port.
+A slot written two cycles ago may have entered the list since, so the list entry is newer than that write.
 A header for a ranked slot does not read the state memory, and it always finds its fields in one of these sources.
 
 The granted offset and the spent bit are not forwarded in S1 and S2, because headers never change them.
-In S3 they are taken from the list entry if the slot is ranked at that time, else from the newest of the last three state writes to the slot, else from the value read from memory in S1.
+In S1 they are taken from the two newest decided state writes or from memory.
+In S3 they are taken from the list entry if the slot is ranked at that time, else from the state writes decided while the header was in S1 and S2, else from the S1 value.
 This covers a message that leaves the list while its header is in flight.
 
 Header processing
@@ -161,7 +166,7 @@ After a read, or when the picked slot is no longer a candidate, the next candida
 The pick is one cycle old, so a read of a slot that has just been ranked or has finished is possible, and is dropped in S3.
 
 The sweep's read goes through S1 to S3 beside the header operations.
-It is dropped if the operation beside it or any operation ahead of it that has not yet written the memory names the same slot, if the state write of the previous cycle named it, or if in S3 the slot is ranked, inactive or spent.
+It is dropped if the operation beside it or any operation ahead of it that has not yet written the memory names the same slot, if a state write decided in the last two cycles named it, or if in S3 the slot is ranked, inactive or spent.
 A surviving read enters the reserve if the reserve is empty or holds a larger key, and if neither the reserve nor the list's insertion of that cycle already holds the slot.
 
 The reserve is one register with a slot's whole state word and its grant room.
@@ -279,4 +284,5 @@ Timing-critical paths
 Two paths set the slice's cycle.
 The same-slot loop runs from the S3 result register through the S2 forwarding mux, the window search and the bitmap update back into the S3 register.
 The list insertion runs from the entries through the operation's classification, the removal and insertion positions and the three-way entry select back into the entries.
+The list's write-back select ends in the state write register, not at the macro, because the macro's write pins need 50 ps of setup after a long route.
 The S1 merge starts from the macro's read data and has about half a cycle left after the macro's clock-to-output time.
