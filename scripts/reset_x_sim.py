@@ -211,8 +211,12 @@ def main():
         fail(f'iverilog cannot compile the {options.source} sources (exit {compiled.returncode}): '
              + ('; '.join(problems[:3]) or f'see {options.work}/iverilog.log'))
         return 1
-    run = subprocess.run(['vvp', '-n', image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                         timeout=600)
+    try:
+        run = subprocess.run(['vvp', '-n', image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                             timeout=600)
+    except subprocess.TimeoutExpired:
+        fail('the simulation ran past 600 s')
+        return 1
     with open(os.path.join(options.work, 'simulation.log'), 'w') as log:
         log.write(run.stdout)
     if run.returncode != 0 or 'DONE' not in run.stdout.split():

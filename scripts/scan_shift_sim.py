@@ -116,7 +116,7 @@ def trace_clock(design, net, memo):
     return memo[key]
 
 
-def trace_chain(design, bit, scan_in_bits, clock_memo):
+def trace_chain(design, bit, clock_memo):
     """Walk from scan_out[bit] back along SI pins to a scan input: flops, inversions, clocks and findings."""
     flops = []
     inversions = 0
@@ -411,8 +411,7 @@ def main():
     # the bad case edits a copy of the netlist and reads it again
     if options.break_pin:
         flat = netlist.Flat(modules, options.top)
-        chain, problem = trace_chain(Design(flat, cells, macros), options.break_chain,
-                                     None, {})
+        chain, problem = trace_chain(Design(flat, cells, macros), options.break_chain, {})
         if not chain:
             fail(f'cannot break chain {options.break_chain}: {problem}')
             return 1
@@ -441,7 +440,7 @@ def main():
     chains = []
     clock_memo = {}
     for bit in sorted(scan_outputs):
-        chain, problem = trace_chain(design, bit, None, clock_memo)
+        chain, problem = trace_chain(design, bit, clock_memo)
         if problem:
             fail(problem)
             findings += 1
@@ -521,9 +520,13 @@ def main():
     if built.returncode != 0:
         fail(f'verilator could not build the bench (see {options.work}/verilator.log)')
         return 1
-    run = subprocess.run([os.path.join(build, 'scan_shift_tb'), f'+verilator+seed+{options.seed}',
-                          '+verilator+rand+reset+2'], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                         timeout=600)
+    try:
+        run = subprocess.run([os.path.join(build, 'scan_shift_tb'), f'+verilator+seed+{options.seed}',
+                              '+verilator+rand+reset+2'], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                             timeout=600)
+    except subprocess.TimeoutExpired:
+        fail('the simulation ran past 600 s')
+        return 1
     with open(os.path.join(options.work, 'simulation.log'), 'w') as log:
         log.write(run.stdout)
     results = {}
