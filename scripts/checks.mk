@@ -14,6 +14,7 @@ SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py $(addprefix --db ,$(SCAN_DB)) --t
 RESET_X_DESIGNS ?= design.json designs/message_slice.json
 RESET_X_NETLIST_DESIGN ?= designs/message_slice.json
 RESET_X_DB ?=
+RESET_X_NETLIST ?=
 RESET_X_MODELS ?= models/fakeregfile_128x64.v
 RESET_X_SIM = $(PYTHON) scripts/reset_x_sim.py $(addprefix --model ,$(RESET_X_MODELS))
 
@@ -40,9 +41,9 @@ check-reset-x:
 	for design in $(RESET_X_DESIGNS); do \
 	  $(RESET_X_SIM) --design $$design --work $(CHECKS_BUILD)/reset_x/$$(basename $$design .json) || status=1; \
 	done; \
-	if [ -n "$(RESET_X_DB)" ]; then \
+	if [ -n "$(strip $(RESET_X_DB) $(RESET_X_NETLIST))" ]; then \
 	  $(RESET_X_SIM) --design $(RESET_X_NETLIST_DESIGN) --source netlist $(addprefix --db ,$(RESET_X_DB)) \
-	    --work $(CHECKS_BUILD)/reset_x/netlist || status=1; \
+	    $(addprefix --netlist ,$(RESET_X_NETLIST)) --work $(CHECKS_BUILD)/reset_x/netlist || status=1; \
 	fi; \
 	exit $$status
 

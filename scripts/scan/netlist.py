@@ -2,7 +2,7 @@ import re
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
-  | (?P<comment>//[^\n]*|/\*.*?\*/)
+  | (?P<comment>//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
   | (?P<escaped>\\\S+)
   | (?P<constant>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)
   | (?P<number>\d+)
