@@ -23,7 +23,8 @@ RESET_X_SIM = $(PYTHON) scripts/reset_x_sim.py $(addprefix --model ,$(RESET_X_MO
 check-scan:
 	$(SCAN_SIM) --report $(SCAN_REPORT) --work $(CHECKS_BUILD)/scan
 
-# the check must fail on a chain cut at one SI pin and on a flop whose SE pin is tied low
+# the check must fail on a chain cut at one SI pin, on a flop whose SE pin is tied low and on a
+# chain behind a clock gate that ignores scan_en
 check-scan-bad:
 	mkdir -p $(CHECKS_BUILD)
 	@for pin in si se; do \
@@ -34,7 +35,14 @@ check-scan-bad:
 	    echo "check-scan-bad: the $$pin break of chain $(SCAN_BREAK_CHAIN) was not found"; exit 1; \
 	  fi; \
 	done
-	@echo "check-scan-bad: both broken chains found"
+	@$(PYTHON) scripts/scan_shift_sim.py --netlist tests/cases/scan_gated_clock.v --top scan_case_top \
+	  --cycles 50 --work $(CHECKS_BUILD)/scan_bad_gate > $(CHECKS_BUILD)/scan_bad_gate.log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/scan_bad_gate.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL chain 0:' $(CHECKS_BUILD)/scan_bad_gate.log \
+	    || ! grep -q '^pass chain 1:' $(CHECKS_BUILD)/scan_bad_gate.log; then \
+	  echo "check-scan-bad: the gated clock of chain 0 was not found"; exit 1; \
+	fi
+	@echo "check-scan-bad: every broken chain found"
 
 check-reset-x:
 	@status=0; \

@@ -242,7 +242,8 @@ def shift_netlist(design, top, chains, path):
         body.append(f'  {cell_name} \\{name} ({", ".join(connections)});')
 
     inputs = {root for root, ports in port_of.items() if any(direction == 'input' for _, direction in ports)}
-    free = {root: index for index, root in enumerate(sorted(read - driven - inputs))}
+    free_roots = sorted(root for root in read - driven - inputs if not root.startswith("1'b"))
+    free = {root: index for index, root in enumerate(free_roots)}
 
     lines = [f'module {top.name} ({", ".join(top.ports + ["shift_free"])});']
     for port in top.ports:
