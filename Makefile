@@ -5,3 +5,4 @@ all: test
 -include flow/flow.mk
 -include model/model.mk
 -include tb/tb.mk
+-include scripts/checks.mk
