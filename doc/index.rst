@@ -94,7 +94,19 @@ Sizes
 
 The first estimate was about 24,000 cells a slice and 14,000 at the top, with the ranked list at ``RANK_DEPTH`` 32 taking about 9,000 of a slice's cells.
 ``RANK_DEPTH`` may lie between 16 and 48, and it is set from the first synthesis to come nearest 24,000 cells a slice.
-The measured counts and the outline that follows from them are in the floorplan chapter.
+A slice came out much larger than that estimate, because every list entry holds a whole state word and is compared in parallel for the one-cycle reinsertion, which costs about 1,000 cells an entry.
+A flat Yosys run with the flow's ABC script at the SS corner, with the macros as black boxes, gave these counts.
+
+==========  =======  =======
+Depth       Cells    Flops
+==========  =======  =======
+16          37,404   4,729
+32          53,693   6,105
+48          69,094
+==========  =======  =======
+
+``RANK_DEPTH`` is therefore 16, the depth nearest to 24,000 cells.
+The counts of the flow's own synthesis, and the outline that follows from them, are in the floorplan chapter.
 
 At about 0.11 um2 a cell, 24,000 cells take about 2,700 um2, and three macros of 8.36 x 33.6 um take 843 um2.
 At 56% utilization a slice therefore needs about 6,300 um2, which a 60 x 108 um outline holds with the macros stacked in one column.

@@ -41,7 +41,7 @@ Bits [63:33] of ``crd_data`` are always 0, and header bits [127:74] and [3] are 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
 The block takes one header and sends one credit every cycle, sustained.
-``hdr_ready`` falls only when the queue of credits waiting for the transmit scheduler is full in some slice, which needs ``crd_ready`` to have been low.
+``hdr_ready`` falls only when some slice's retransmit-request or message-done queue holds more than 6 entries, which needs ``crd_ready`` to have been low.
 ``crd_ready`` may change in any cycle, including every cycle.
 
 Header format
@@ -96,6 +96,7 @@ Header processing
 -----------------
 
 Headers are processed one at a time, in order of acceptance.
+A header is checked for its length first, then for its generation, then for its packet number, and is counted once, under the first check that it fails.
 Each header of an active message sees every effect of every header accepted before it.
 Let *b* be the received offset, *p* the packet number and *g* the granted offset.
 
@@ -137,11 +138,11 @@ A message can be granted packet *g* (its granted offset) while ``g`` is below it
 Every pull grant credit names exactly one packet and advances the message's granted offset by one.
 No packet is ever granted twice, and no packet is granted at or beyond its grant cap.
 
-Each slice ranks up to ``RANK_DEPTH`` (32) active messages that still have packets to grant, by remaining bytes, smallest first (equal remaining bytes: the message ranked earlier first).
+Each slice ranks up to ``RANK_DEPTH`` (16) active messages that still have packets to grant, by remaining bytes, smallest first (equal remaining bytes: the message whose remaining bytes were set earlier first).
 The first ranked message whose granted offset is below its cap is the slice's candidate, and the slice commits one grant a cycle from it into its grant queue at the spine, which holds 8 entries.
 The spine sends a pull grant only while the outstanding grant count is below ``GRANT_LIMIT``.
 A pull grant that waits in a queue keeps the remaining bytes with which it was committed, so a smaller message that becomes ranked later in the same slice is granted after at most 8 grants of others that were already queued.
-The list holds exactly the ``RANK_DEPTH`` smallest grantable messages of the slice, or all of them, once no header has changed any message's remaining bytes or opened or finished a message for ``128 + 4 * RANK_DEPTH`` cycles in which at least one state read port cycle in two was free.
+The list holds exactly the ``RANK_DEPTH`` smallest active messages of the slice that still have packets to grant, or all of them, after 135 consecutive cycles in which no header was for an unranked slot of that slice, no header changed a message's remaining bytes or opened or finished a message, and no message took its last grant.
 
 Grant budget
 ------------
@@ -231,7 +232,7 @@ Address  Name                   Access  Reset   Meaning
 =======  =====================  ======  ======  ==================================================
 0x00     ``COALESCE_HOLD``      RW      0       [3:0] cycles that an open range waits for an extension
 0x01     ``MESSAGES_ACTIVE``    RO      0       [7:0] active slots
-0x02     ``MESSAGES_RANKED``    RO      0       [5:0] ranked messages
+0x02     ``MESSAGES_RANKED``    RO      0       [5:0] list entries, including fully granted ones that wait to leave
 0x03     ``DROPPED_LENGTH``     RO      0       [15:0] headers with a bad length or packet number, saturating
 0x04     ``DROPPED_STALE``      RO      0       [15:0] headers of an old or unexpected generation, saturating
 0x05     ``DUPLICATES``         RO      0       [15:0] duplicate arrivals, saturating

@@ -175,7 +175,7 @@ It is emptied when an operation in S3 names its slot, so it never holds a stale 
 Ranked list
 -----------
 
-The list has ``RANK_DEPTH`` entries (16 to 48, 32 by default), each with a valid bit, the slot, the generation, the whole state word, its grant room (the grant cap less the granted offset, 0 to 128) and whether its cap is the packet count.
+The list has ``RANK_DEPTH`` entries (16 to 48; 16 in this design, see the sizes in the specification overview), each with a valid bit, the slot, the generation, the whole state word, its grant room (the grant cap less the granted offset, 0 to 128) and whether its cap is the packet count.
 Valid entries form a prefix, sorted by remaining bytes, smallest first.
 An entry that is inserted or reinserted goes after every other entry with the same or a smaller key, so among equal keys the entry whose key was set earlier comes first.
 

@@ -1,5 +1,5 @@
 module message_slice #(
-  parameter int RANK_DEPTH = 32
+  parameter int RANK_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        ring_clk,

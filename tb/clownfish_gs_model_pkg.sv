@@ -1,7 +1,7 @@
 package clownfish_gs_model_pkg;
 
   localparam int SLOTS = 512;
-  localparam int RANK_DEPTH = 32;
+  localparam int RANK_DEPTH = 16;
   localparam int WINDOW = 128;
   localparam int MAX_PACKETS = 8191;
   localparam int SETTLE_CYCLES = 128 + 4 * RANK_DEPTH;
