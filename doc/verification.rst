@@ -66,7 +66,7 @@ A new ``GRANT_LIMIT`` is given to the model before its ring write, and for 400 c
 Further checks run in every cycle.
 
 * Credit order: no message done or pull grant leaves while a slice has had a packet asked for again for 24 cycles, with ``COALESCE_HOLD`` at 0 and ``crd_ready`` high, and sent no request in that time; no pull grant leaves while a message done has waited 24 cycles in the same way.
-* Grant order: once a slice has had no header for 128 + 4 x ``RANK_DEPTH`` + 24 cycles, its list is exact, and at most 20 of its grants in a row may go to a message while another of its messages with fewer remaining bytes can be granted (8 queued grants, the commits in flight and the two credit registers).
+* Grant order: once a slice has had no header and no message that took its last grant for 135 + 24 cycles, its list is exact, and at most 20 of its grants in a row may go to a message while another of its messages with fewer remaining bytes can be granted (8 queued grants, the commits in flight and the credit registers).
 * Progress: a pull grant must leave within 800 cycles whenever ``crd_ready`` is high, the budget allows and the model has a grantable message; an offered header must be taken within 3,000 cycles.
 * Retransmit latency: for each range that holds no packet asked for within 64 cycles of a ``COALESCE_HOLD`` change, with ``crd_ready`` high since its last packet's header and no request of another slice sent in between, the cycles from that header's acceptance to the request's transfer must be 12 or fewer.
 * Resets: a reset takes effect at the fourth edge of its clock after its assertion, so ``hdr_ready`` and ``crd_valid`` must be low from the fifth ``clk`` edge of a core reset and ``ring_in_ready`` and ``ring_out_valid`` from the fifth ``ring_clk`` edge of a ring reset; the model and the senders are reset, and ring words in flight are taken as lost, at the fourth; ``hdr_ready`` must be high within 8 cycles and ``ring_in_ready`` within 6 cycles of a release, and the transfer offered in that first cycle must be taken.
@@ -87,9 +87,11 @@ Run              What it covers
                  header rate and credit rate over 2,500 cycles after 700 cycles of fill; retransmit latency; the power activity
 ``one_slice``    every message in slice 0, 2 to 6 packets each, one header a cycle of which about one in four opens a message;
                  header and credit rates over 1,500 cycles must both be 1.0
-``list``         40 active messages in random slots of slice 1 with ``GRANT_LIMIT`` 0, ``MESSAGES_RANKED`` 32 once
+``list``         40 active messages in random slots of slice 1 with ``GRANT_LIMIT`` 0, ``MESSAGES_RANKED`` 16 once
                  settled, then every grant in list order and ``MESSAGES_RANKED`` 0 once all are granted; 32 messages of
-                 slice 2 fully granted ahead of 8 larger ones, which must then be granted
+                 slice 2 fully granted ahead of 8 larger ones, which must then be granted; 16 messages of 140 packets in
+                 slice 0 with the senders stopped, each granted up to its window cap of 129 and kept in the list, so that
+                 the candidate moves through every list position
 ``update``       four ranked messages of 100 packets in slice 3; the tail message receives two packets and must take the
                  grants within 20, then the other three receive packets and it must fall back to the tail
 ``window``       a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
@@ -162,8 +164,9 @@ A run passes when its last line is ``BENCH PASS``.
 Results
 -------
 
-The RTL at commit da98279 passes all twelve runs, run by hand with ``+seed=1``, ``+seed=2`` and ``+seed=3`` on Verilator 5.046.
-``signoff run signoff/message_slice.toml --only bench`` (on commit 609187b) passed every run, with 7.1 s of simulation for the twelve runs together.
+The RTL at commit 8159f07 (``RANK_DEPTH`` 16) passes all twelve runs, run by hand with ``+seed=1``, ``+seed=2`` and ``+seed=3`` on Verilator 5.046.
+``signoff run signoff/message_slice.toml --only bench`` on commit 3c9e527 passed every run, with 9.2 s of simulation for the twelve runs together.
+Its one failing item is the instance name of the slices, which that configuration expects as ``dut.u_slice0``.
 
 ==============================  =======  ==========================================
 Figure (run ``workload``)       Value    Bound
@@ -175,25 +178,28 @@ retransmit latency (cycles)     10       12 or fewer
 
 The same figures came out for all three seeds.
 ``one_slice`` holds a header rate and a credit rate of 1.0000 over 1,500 cycles.
-In ``list`` and ``update`` with seed 1 at most 4 and 14 grants in a row went to a message while a smaller one could be granted, against the bound of 20.
+In ``list`` and ``update`` with seed 1 at most 8 and 14 grants in a row went to a message while a smaller one could be granted, against the bound of 20.
 The outputs fell by the fifth edge of each reset, and ``hdr_ready`` rose 8 ``clk`` cycles and ``ring_in_ready`` 5 ``ring_clk`` cycles after a release.
 
 Mutants
 ^^^^^^^
 
-``signoff run signoff/message_slice.toml --only mutants`` on commit 3a4c753 caught 25 of the 30 mutants drawn over all modules, one short of the bar, and 16 of the 20 in control logic, which meets it.
-The surviving mutants of the first draw are these.
+``signoff run signoff/message_slice.toml --only mutants`` on commit 3c9e527 caught 24 of the 30 mutants drawn over all modules, two short of the bar, and enough of the 20 in control logic to meet that bar.
+An earlier draw on commit 3a4c753 caught 25 of 30; the list rework of the RTL between the two changed the draw.
+The surviving mutants are these.
 
 =====================================================================  ==========================================================
 Mutant                                                                 Why no run fails
 =====================================================================  ==========================================================
 ``done_generation[1]`` held at 1 between message done pulses           the spine reads the slice's done fields only with
 (``slice_output``)                                                     ``done_valid``, so no top-level port shows it
-grant room of one list entry seen as empty at exactly 64               needs a message with 64 packets of room at that entry's
-(``rank_list``)                                                        position while it is the candidate
 ranked flag of one slot group stuck (``slot_flags``, two mutants)      the list lookup by slot covers the flag in the runs so far
 one bit of the sweep's slot search (``refill_sweep``)                  the sweep still finds every unranked slot within the runs'
                                                                        settling times
+bit 9 of the granted offset of an item inserted from a header          needs a message granted past packet 512 that leaves the
+(``rank_list``)                                                        list and enters it again on a header
+one address bit of the granted offset read at a removal                needs a removal at a list position that the runs do not
+(``rank_list``)                                                        reach with a granted offset that matters
 =====================================================================  ==========================================================
 
 Not run yet: the gate-level runs on the synthesized and final netlists, and coverage.

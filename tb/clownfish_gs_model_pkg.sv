@@ -4,7 +4,7 @@ package clownfish_gs_model_pkg;
   localparam int RANK_DEPTH = 16;
   localparam int WINDOW = 128;
   localparam int MAX_PACKETS = 8191;
-  localparam int SETTLE_CYCLES = 128 + 4 * RANK_DEPTH;
+  localparam int SETTLE_CYCLES = 135;
 
   typedef struct {
     int     slot;
@@ -64,6 +64,7 @@ package clownfish_gs_model_pkg;
 
     // timing of port events
     longint last_header[4];
+    longint last_spent[4];
     longint last_request[4];
     longint last_done[4];
     longint last_grant;
@@ -144,6 +145,7 @@ package clownfish_gs_model_pkg;
         asks[i].delete();
         dones[i].delete();
         last_header[i] = cycle;
+        last_spent[i] = cycle;
         last_request[i] = cycle;
         last_done[i] = cycle;
         hold_changed[i] = cycle;
@@ -387,6 +389,8 @@ package clownfish_gs_model_pkg;
                               slot, packet, cap(slot), count[slot], base[slot]));
       order_check(slot, cycle);
       granted[slot] = packet + 1;
+      if (granted[slot] == count[slot])
+        last_spent[slice] = cycle;
     endfunction
 
     function void request(int slot, int packet, int range, int message_generation, longint cycle);
@@ -493,7 +497,7 @@ package clownfish_gs_model_pkg;
       int best;
       bit exact;
       slice = slot & 3;
-      exact = order_strict || (cycle - last_header[slice] > SETTLE_CYCLES + 24);
+      exact = order_strict || (cycle - last_header[slice] > SETTLE_CYCLES + 24 && cycle - last_spent[slice] > SETTLE_CYCLES + 24);
       if (!exact) begin
         order_streak[slice] = 0;
         return;
