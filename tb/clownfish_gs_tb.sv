@@ -1130,6 +1130,15 @@ module clownfish_gs_tb;
     release_held();
     for (int p = 1; p < 128; p++)
       direct(slot, p, 0);
+
+    // smaller messages fill the list and evict it, then it enters again past packet 512
+    while (model.granted[slot] < 700 && model.active[slot])
+      step(20);
+    for (int i = 0; i < RANK_DEPTH + 2; i++)
+      if (1 + 4 * (i + 10) != slot) begin
+        prepare_message(1 + 4 * (i + 10), 4, 1, 100 + 16 * i);
+        direct(1 + 4 * (i + 10), 0, 0);
+      end
     drain(14000);
     ignore_requests[slot] = 0;
     check_registers();
