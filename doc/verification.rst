@@ -97,7 +97,8 @@ Run              What it covers
 ``window``       a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
                  unscheduled packets than their length, with 128 unscheduled packets of 130, with trimmed unscheduled packets;
                  late copies after message done; zero length, 8,192 packets, a packet beyond the count, both reserved kinds;
-                 a message of 8,191 packets with asks for packets 8,190, 8,189, 4,095 and 4,096, carried to completion
+                 a message of 8,191 packets with asks for packets 8,190, 8,189, 4,095 and 4,096, carried to completion,
+                 evicted from the list by 18 smaller messages after packet 700 is granted and ranked again after them
 ``budget``       15% trims and 4% duplicates, then the senders stop and grants must stop at the limit with the count read over
                  the ring; a written ``GRANT_OUTSTANDING`` of 7 and a limit of 50; a core reset in mid-traffic with late copies
 ``same_slot``    headers to all four slices in the first cycles after a core reset, twice; headers of one slot at distances 1 to
