@@ -1,0 +1,58 @@
+BACKEND_THREADS ?= 5
+BACKEND_BUILD := $(PROJECT_ROOT)/build/backend
+BACKEND_SLICE := $(BACKEND_BUILD)/message_slice
+BACKEND_ENV = FLOW_LEVEL=message_slice FLOW_RESULTS=$(BACKEND_SLICE) FLOW_NETLIST=$(SLICE_SYNTH)
+BACKEND_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(BACKEND_THREADS) -exit -no_init
+BACKEND_KLAYOUT = $(BACKEND_SLICE)/klayout
+
+.PHONY: slice-cts slice-route slice-final slice-views slice-backend
+
+# message_slice back end, from the placed database of the slice's flow
+
+$(BACKEND_SLICE)/05_detail_place.odb: $(SLICE_BUILD)/05_detail_place.odb
+	mkdir -p $(BACKEND_SLICE)
+	cp $< $@
+
+$(BACKEND_SLICE)/06_cts.odb: $(BACKEND_SLICE)/05_detail_place.odb flow/backend/cts.tcl flow/backend/reports.tcl
+	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts.log flow/backend/cts.tcl
+
+$(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/06_cts.odb flow/backend/global_route.tcl
+	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/07_global_route.log flow/backend/global_route.tcl
+
+$(BACKEND_SLICE)/08_route.odb: $(BACKEND_SLICE)/07_global_route.odb flow/backend/detail_route.tcl
+	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/08_route.log flow/backend/detail_route.tcl
+
+$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route.odb flow/backend/final.tcl
+	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/final.log flow/backend/final.tcl
+
+# GDS: the cells' layouts merged into the final DEF, with the LEF paths of the technology file
+# counted from the DEF's folder
+$(BACKEND_SLICE)/final.gds: $(BACKEND_SLICE)/final.odb
+	mkdir -p $(BACKEND_KLAYOUT)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(BACKEND_KLAYOUT)/asap7.lyt \
+		--lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+		--reference-dir $(BACKEND_SLICE)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=message_slice \
+		-rd in_def=$(BACKEND_SLICE)/final.def \
+		-rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(BACKEND_KLAYOUT)/asap7.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_SLICE)/final_gds.log 2>&1 || \
+		(tail -20 $(BACKEND_SLICE)/final_gds.log; rm -f $@; false)
+
+# abstract for the top: LEF, and one timing model a corner, each in a session of its own
+$(BACKEND_SLICE)/views/message_slice.lef: $(BACKEND_SLICE)/final.odb flow/backend/views.tcl
+	$(BACKEND_ENV) FLOW_CORNER=slow $(BACKEND_STAGE) -log $(BACKEND_SLICE)/views_slow.log flow/backend/views.tcl
+	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/views_fast.log flow/backend/views.tcl
+
+slice-cts: $(BACKEND_SLICE)/06_cts.odb
+slice-route: $(BACKEND_SLICE)/08_route.odb
+slice-final: $(BACKEND_SLICE)/final.odb $(BACKEND_SLICE)/final.gds
+slice-views: $(BACKEND_SLICE)/views/message_slice.lef
+slice-backend: slice-final slice-views

@@ -1,0 +1,21 @@
+source [file dirname [info script]]/../common/libraries.tcl
+set ::clock_tree_built 1
+read_db $::env(FLOW_RESULTS)/final.odb
+set views $::env(FLOW_RESULTS)/views
+file mkdir $views
+
+# write_timing_model counts the clock port's driving cell into every arc, so the views are
+# written from the functional SDC without set_driving_cell
+set text [read [set channel [open $level_dir/func.sdc]]]
+close $channel
+set views_sdc $views/views.sdc
+set channel [open $views_sdc w]
+puts $channel [regsub -all -line {^set_driving_cell .*$} $text {}]
+close $channel
+prepare_timing $views_sdc
+read_spef -corner $corners $::env(FLOW_RESULTS)/final.spef
+
+write_timing_model -scene $corners -library_name ${design}_$corners -cell_name $design $views/${design}_$corners.lib
+if {$corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
