@@ -185,8 +185,8 @@ The outputs fell by the fifth edge of each reset, and ``hdr_ready`` rose 8 ``clk
 Mutants
 ^^^^^^^
 
-``signoff run signoff/message_slice.toml --only mutants`` on commit 3c9e527 caught 24 of the 30 mutants drawn over all modules, two short of the bar, and enough of the 20 in control logic to meet that bar.
-An earlier draw on commit 3a4c753 caught 25 of 30; the list rework of the RTL between the two changed the draw.
+``signoff run signoff/message_slice.toml --only mutants`` on commit 8159f07 caught 25 of the 30 mutants drawn over all modules, one short of the bar, and enough of the 20 in control logic to meet that bar.
+Earlier draws caught 25 of 30 on commit 3a4c753 and 24 of 30 on commit 3c9e527, before the runs with every list position as the candidate and with the largest message evicted were added.
 The surviving mutants are these.
 
 =====================================================================  ==========================================================
@@ -199,8 +199,6 @@ one bit of the sweep's slot search (``refill_sweep``)                  the sweep
                                                                        settling times
 bit 9 of the granted offset of an item inserted from a header          needs a message granted past packet 512 that leaves the
 (``rank_list``)                                                        list and enters it again on a header
-one address bit of the granted offset read at a removal                needs a removal at a list position that the runs do not
-(``rank_list``)                                                        reach with a granted offset that matters
 =====================================================================  ==========================================================
 
 Not run yet: the gate-level runs on the synthesized and final netlists, and coverage.

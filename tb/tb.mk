@@ -9,9 +9,19 @@ TB_SOURCES = $(call bench_field,d["files"] + d["bench"]["files"])
 
 bench-build: $(TB_BINARY)
 
-$(TB_BINARY): design.json $(wildcard rtl/*.sv) $(wildcard models/*.v) $(wildcard tb/*.sv)
+# the clock gate cell needs a model; sign-off supplies its own, so this one is written under build/ only
+TB_CELLS := $(TB_BUILD)/clock_gate_cell.v
+
+$(TB_CELLS):
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal --top-module clownfish_gs_tb -Mdir $(TB_BUILD) $(TB_SOURCES)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
+		'  reg enable_latch;' \
+		'  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' \
+		'  assign GCLK = CLK & enable_latch;' 'endmodule' > $@
+
+$(TB_BINARY): design.json $(TB_CELLS) $(wildcard rtl/*.sv) $(wildcard models/*.v) $(wildcard tb/*.sv)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module clownfish_gs_tb -Mdir $(TB_BUILD) \
+		$(TB_SOURCES) $(wildcard models/*.v) $(TB_CELLS)
 
 # every run of design.json, each with the core clock period appended
 test: $(TB_BINARY)
