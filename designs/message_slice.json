@@ -62,18 +62,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=one_slice",
-      "+test=list",
-      "+test=update",
-      "+test=window",
-      "+test=budget",
-      "+test=same_slot",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=coalesce"
+      "+test=workload +seed=1",
+      "+test=one_slice +seed=2",
+      "+test=list +seed=3",
+      "+test=update +seed=4",
+      "+test=window +seed=5",
+      "+test=budget +seed=6",
+      "+test=same_slot +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=registers +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_min +seed=11",
+      "+test=coalesce +seed=12"
     ],
     "instance": "dut.u_slice0"
   },
