@@ -24,11 +24,11 @@ Plan review
    * - With more active messages than list entries, nothing records which unranked message is smallest, so the list shrinks after completions and stops holding the smallest messages.
      - high
      - Active and ranked vectors in flops, a refill sweep over free read cycles with a reserve, and the tail compare for headers of unranked messages. The slice chapter states when the list is exact.
-     - ``many_messages``; the message protocol model
+     - ``list``; the message protocol model
    * - A trimmed packet at the window base, trimmed again on resend, lets grants run past the 128-packet window, and those packets can never be recorded.
      - high
      - Grant cap of ``min(packet count, b + 128)``; a data packet beyond the window is asked for again.
-     - ``window_base``; the message protocol model
+     - ``window``; the message protocol model
    * - A trimmed scheduled packet and its resend each return budget, duplicates return twice, and a core reset restarts the count under packets still in flight.
      - high
      - Budget returns only for the first untrimmed in-window arrival of a scheduled packet in an active slot; saturating count; ring write sets it.
@@ -36,19 +36,19 @@ Plan review
    * - One slice alone gives 0.57 credits per cycle, because the spine waits for each candidate to come back.
      - medium
      - Each slice commits grants into its own queue at the spine against queue credits.
-     - ``workload_one_slice`` (credit rate)
+     - ``one_slice`` (credit rate)
    * - The memories are never initialised, so after reset a header reads random words and may be taken as a duplicate.
      - high
      - Active flags in flops cleared by reset; an inactive slot ignores what it reads and writes whole words; scan blocks the memory enables.
-     - ``first_cycle``; gate-level runs from random and all-ones starts
+     - ``same_slot``; gate-level runs from random and all-ones starts (not run yet); the four-state reset check
    * - A registered ``crd_ready`` either sends a credit twice or one every other cycle.
      - high
      - ``crd_ready`` drives the load enable of the credit port register; a registered copy feeds the pick.
-     - ``crd_backpressure``
+     - ``backpressure``
    * - A 4,096-packet message wraps 12-bit packet fields, and packet 0 is granted again.
      - medium
      - 13-bit length, received and granted offsets; a longer message is dropped and counted.
-     - ``largest_message``
+     - ``window``
    * - A pull grant is issued long after its header, and nothing stores the sender or peer that it must name.
      - high
      - Credits name the receive slot id, which the transmit scheduler resolves; unused header bits are reserved.
@@ -76,23 +76,23 @@ Second review
    * - A delayed original of a packet arrives after its resend completed the message, and reopens the inactive slot as a false message that never completes.
      - high
      - A 4-bit generation in each header and in flops for each slot; a header of a finished or older generation is dropped and counted.
-     - ``late_copy``; the message protocol model
+     - ``window``; the message protocol model
    * - Thirty-two messages that are fully granted fill the list, so the slice has no candidate while others wait for grants.
      - high
      - Only messages with packets left to grant are ranked; a fully granted entry leaves the list and never re-enters.
-     - ``spent_messages``
+     - ``list``
    * - The first packet to grant is undefined, so resent unscheduled packets come back as duplicates and leak budget.
      - high
      - The header carries the unscheduled packet count, and the granted offset starts at ``min(unscheduled, packet count)``.
-     - ``unscheduled``; the message protocol model
+     - ``window``; the message protocol model
    * - The asynchronous assertion of a reset synchronizer reaches the data inputs of synchronous-reset flops inside their setup window.
      - high
      - Two plain flops follow each synchronizer, and every synchronous reset is driven from the second.
-     - ``reset_core``, ``reset_both``; crossings check at sign-off (not run yet)
+     - ``resets``, ``reset_min``; the four-state reset check; crossings check at sign-off (not run yet)
    * - The register ring has no ready, so a word sent just after ring reset, or a second write to a busy node, is lost.
      - high
      - Ready on the ring ports and every hop, low in reset and while a node waits for its core-side access; error response for a slice whose core is in reset.
-     - ``ring_registers``, ``reset_ring``
+     - ``registers``, ``resets``
    * - Port budgets taken from the clock port leave out the 595 ps insertion delay, so every port register is clocked after its budget has passed.
      - high
      - Port delays count from the mean arrival of ``clk`` at the registers (signoff's ``at_mean_arrival``), and the interface chapter states the alignment that neighbours must meet.

@@ -41,7 +41,7 @@ Bits [63:33] of ``crd_data`` are always 0, and header bits [127:74] and [3] are 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
 The block takes one header and sends one credit every cycle, sustained.
-``hdr_ready`` falls only when some slice's retransmit-request or message-done queue holds more than 6 entries, which needs ``crd_ready`` to have been low.
+``hdr_ready`` falls only when some slice's retransmit-request or message-done queue holds more than 6 entries, which happens only when credits are made faster than the credit port takes them, for example while ``crd_ready`` is low.
 ``crd_ready`` may change in any cycle, including every cycle.
 
 Header format
@@ -96,6 +96,7 @@ Header processing
 -----------------
 
 Headers are processed one at a time, in order of acceptance.
+A dropped header changes nothing but its counter.
 A header is checked for its length first, then for its generation, then for its packet number, and is counted once, under the first check that it fails.
 Each header of an active message sees every effect of every header accepted before it.
 Let *b* be the received offset, *p* the packet number and *g* the granted offset.
@@ -121,6 +122,7 @@ Each slice has one NACK coalescer, which holds at most one open range (slot, fir
 A packet asked for again extends the open range if it is of the same slot and generation and is the packet just after the range, and the range holds fewer than 16 packets.
 Otherwise the open range is closed and the packet opens a new one.
 A range is also closed when it holds 16 packets, and when ``COALESCE_HOLD`` cycles have passed since it was opened or last extended.
+With ``COALESCE_HOLD`` at *H*, a packet accepted *H* + 1 cycles after the last packet of the range still extends it, and one accepted *H* + 2 cycles after it does not.
 With ``COALESCE_HOLD`` at 0 a range is closed in the cycle after it was opened or extended unless the next header extends it.
 Each closed range leaves as one retransmit request credit.
 If a message completes while the coalescer holds an open range for it, that range is dropped.
@@ -178,6 +180,8 @@ In each cycle the spine picks one credit, in this order:
 3. the pull grant at the head of a slice's grant queue with the smallest remaining bytes, if the budget allows; on equal remaining bytes, the lower slice index.
 
 Credits of one slice and one type leave in the order in which the slice made them.
+Up to four credits picked before ``crd_ready`` fell (the pick register, the skid buffer and the port register) leave before any credit picked later, whatever their type.
+A change of a slice's grant order reaches the credit port after at most 20 further grants of that slice: the 8 queued ones, the commits in flight and the credit registers.
 
 Register ring
 -------------
@@ -217,7 +221,7 @@ Address  Name                   Access  Reset       Meaning
 0x00     ``BLOCK_ID``           RO      0x0C1F0001  identity and revision
 0x01     ``GRANT_LIMIT``        RW      122         [12:0] budget of outstanding pull grants, in packets
 0x02     ``GRANT_OUTSTANDING``  RW      0           [12:0] outstanding pull grants; a write sets the count
-0x03     ``HEADERS_IN``         RO      0           headers accepted, modulo 2^32
+0x03     ``HEADERS_IN``         RO      0           headers accepted, of every kind, modulo 2^32
 0x04     ``CREDITS_OUT``        RO      0           credits sent, modulo 2^32
 0x05     ``HEADERS_DROPPED``    RO      0           [15:0] headers of a reserved kind, saturating
 =======  =====================  ======  ==========  ==================================================
@@ -265,7 +269,8 @@ The memories are not cleared: a slot's memory words are ignored until a header o
 ``hdr_ready`` rises within 10 ``clk`` cycles, and ``ring_in_ready`` within 7 ``ring_clk`` cycles, after the release of its reset, and a transfer in the first cycle in which it is high is taken.
 During a core reset alone the ring keeps running, and requests to every node return error responses.
 During a ring reset alone the core keeps running, and headers and credits flow as usual.
-Packets granted before a core reset that arrive after it find their slots inactive and, unless a host reuses the generation, are dropped.
+A packet from before a core reset that arrives after it finds its slot inactive with generation 0, so it opens a new message if its generation is 1 to 7.
+The transport must therefore discard packets from before a core reset, for example by restarting its connections, before they reach the block.
 
 Scan shift always needs a core reset before functional traffic, because shifting leaves the registers in any state.
 In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` drive the resets directly.
