@@ -5,7 +5,7 @@ TB_BINARY := $(TB_BUILD)/Vclownfish_gs_tb
 bench_field = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("design.json")); print(" ".join($(1)))')
 TB_SOURCES = $(call bench_field,d["files"] + d["bench"]["files"])
 
-.PHONY: test bench-build
+.PHONY: bench bench-build
 
 bench-build: $(TB_BINARY)
 
@@ -24,7 +24,7 @@ $(TB_BINARY): design.json $(TB_CELLS) $(wildcard rtl/*.sv) $(wildcard models/*.v
 		$(TB_SOURCES) $(wildcard models/*.v) $(TB_CELLS)
 
 # every run of design.json, each with the core clock period appended
-test: $(TB_BINARY)
+bench: $(TB_BINARY)
 	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
 		$(TB_BINARY) $$plusargs +period_ns=1.12 > $(TB_BUILD)/run.log 2>&1; \
