@@ -23,7 +23,7 @@ TOP_BUILD := $(FLOW_BUILD)/clownfish_gs
 TOP_SYNTH := $(ORFS_WORK)/results/asap7/clownfish_gs/base/1_2_yosys.v
 TOP_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(SLICE_BUILD)
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-flow \
+.PHONY: slice-abstract slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-flow \
 	top-synth top-floorplan top-pdn top-scan top-global-place top-place top-flow \
 	ci-flow check-floorplan check-floorplan-fails flow-early clean-flow
 
@@ -72,3 +72,42 @@ check-floorplan-fails: slice-global-place
 	CASE_IN=$(SLICE_BUILD)/04_global_place.odb CASE_OUT=$(FLOW_BUILD)/cases/floorplan_bad.odb \
 		openroad -exit -no_init tests/cases/floorplan_bad.tcl
 	! CHECK_LEVEL=message_slice CHECK_DB=$(FLOW_BUILD)/cases/floorplan_bad.odb CHECK_UNLEGALIZED=1 openroad -exit -no_init scripts/check_floorplan.tcl
+
+# abstract of the placed slice for the top: LEF and one timing model a corner, each in its own session
+$(SLICE_BUILD)/message_slice.lef $(SLICE_BUILD)/message_slice_slow.lib $(SLICE_BUILD)/message_slice_fast.lib: $(SLICE_BUILD)/05_detail_place.odb flow/common/abstract.tcl
+	$(SLICE_ENV) FLOW_STAGE=05_detail_place FLOW_CORNER=slow $(STAGE) -log $(SLICE_BUILD)/abstract_slow.log flow/common/abstract.tcl
+	$(SLICE_ENV) FLOW_STAGE=05_detail_place FLOW_CORNER=fast $(STAGE) -log $(SLICE_BUILD)/abstract_fast.log flow/common/abstract.tcl
+
+slice-abstract: $(SLICE_BUILD)/message_slice.lef
+
+# clownfish_gs, with the slices placed from their abstract
+
+$(TOP_SYNTH): $(TOP_VERILOG_FILES) flow/clownfish_gs/config.mk flow/clownfish_gs/func.sdc
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/clownfish_gs/config.mk TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" $(TOP_SYNTH)
+
+top-synth: $(TOP_SYNTH)
+
+# the slice's abstract is taken as it stands, so that the top does not rebuild the slice; slice-abstract renews it
+$(TOP_BUILD)/01_floorplan.odb: $(TOP_SYNTH) flow/clownfish_gs/floorplan.tcl flow/clownfish_gs/settings.tcl flow/clownfish_gs/func.sdc
+	test -f $(SLICE_BUILD)/message_slice.lef
+	mkdir -p $(TOP_BUILD)
+	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/01_floorplan.log flow/clownfish_gs/floorplan.tcl
+
+$(TOP_BUILD)/02_pdn.odb: $(TOP_BUILD)/01_floorplan.odb flow/clownfish_gs/pdn.tcl
+	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/02_pdn.log flow/clownfish_gs/pdn.tcl
+
+$(TOP_BUILD)/03_scan.odb: $(TOP_BUILD)/02_pdn.odb flow/common/scan_swap.tcl
+	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/03_scan.log flow/common/scan_swap.tcl
+
+$(TOP_BUILD)/04_global_place.odb: $(TOP_BUILD)/03_scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl
+	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/04_global_place.log flow/common/global_place.tcl
+
+$(TOP_BUILD)/05_detail_place.odb: $(TOP_BUILD)/04_global_place.odb flow/common/detail_place.tcl
+	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/05_detail_place.log flow/common/detail_place.tcl
+
+top-floorplan: $(TOP_BUILD)/01_floorplan.odb
+top-pdn: $(TOP_BUILD)/02_pdn.odb
+top-scan: $(TOP_BUILD)/03_scan.odb
+top-global-place: $(TOP_BUILD)/04_global_place.odb
+top-place: $(TOP_BUILD)/05_detail_place.odb
+top-flow: top-synth top-place

@@ -5,9 +5,11 @@ source $level_dir/settings.tcl
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
 
-# slow corner for setup, fast corner for hold
-define_corners slow fast
-foreach {corner kit_corner} {slow SS fast FF} {
+# slow corner for setup, fast corner for hold; a view of the block is written with one corner alone
+set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set kit_corner [dict get {slow SS fast FF} $corner]
   foreach flavour {L R SL} {
     foreach file {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list % ${flavour}VT_${kit_corner}_nldm] $file]
@@ -29,10 +31,10 @@ foreach {corner kit_corner} {slow SS fast FF} {
   }
 }
 
-proc prepare_timing {} {
+proc prepare_timing {{sdc ""}} {
   global level_dir platform
 
-  read_sdc $level_dir/func.sdc
+  read_sdc [expr {$sdc eq "" ? "$level_dir/func.sdc" : $sdc}]
   source $platform/setRC.tcl
 
   # kept out of repair as out of synthesis: weak and slow cells, and the flop without a scan twin

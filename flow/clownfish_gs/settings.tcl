@@ -1,0 +1,50 @@
+set design clownfish_gs
+
+# outline: a vertical spine at the centre, two slices on each side with a channel between them
+set spine_width 31.104
+set channel_height 10.0
+set core_margin 0.0
+set utilization 0.56
+set utilization_tolerance 1.0
+
+# slices from their abstract: east R0, west mirrored, so that every slice's pins face the spine
+set macro_master message_slice
+set macro_orientation {R0 MY}
+set macro_halo 0.0
+set macro_halo_y 0.0
+set slice_places {
+  0 {east south R0}
+  1 {east north R0}
+  2 {west south MY}
+  3 {west north MY}
+}
+
+# ports at the spine's ends: header, ring, clock, reset and test at the south, credits at the north
+set pin_edge {south north}
+set pin_layer M5
+set pin_pitch 0.096
+
+# routing and supply layers: M8 and M9 carry power only
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# the spine's own scan chains
+set chains {
+  clk      {32 33 34}
+  ring_clk {35}
+}
+
+# pin groups along each end, west to east; a pin belongs to the first group that names it
+set pin_groups {
+  ring   south {ring_clk ring_rst_n ring_in_* ring_out_*}
+  test   south {scan_in* scan_out* scan_en test_mode rst_n}
+  clock  south {clk}
+  header south {hdr_*}
+  credit north {crd_*}
+}
+set clock_pin clk
+
+set block_views [list message_slice [dict create \
+  slow $::env(SLICE_RESULTS)/message_slice_slow.lib \
+  fast $::env(SLICE_RESULTS)/message_slice_fast.lib]]

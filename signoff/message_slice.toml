@@ -1,0 +1,73 @@
+include = "signoff/message_slice.limits.toml"
+design = "designs/message_slice.json"
+
+[files]
+synth = "build/flow/orfs/results/asap7/message_slice/base/1_2_yosys.v"
+odb = "build/flow/message_slice/final.odb"
+gds = "build/flow/message_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/message_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/message_slice/shift.sdc"]
+
+# port budgets from the floorplan (budgets.tcl); the hold side allows for the tap spread
+[[timing.port]]
+name = ["hdr_*", "nack_*", "done_*", "grant_*", "intake_ready", "budget_return"]
+modes = ["func"]
+input_ns = [-0.020, 0.280]
+output_ns = [-0.020, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_reset"]
+modes = ["func"]
+input_ns = [-0.020, 1.0]
+output_ns = [-0.020, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.020, 0.280]
+output_ns = [-0.020, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.020, 2.0]
+output_ns = [-0.020, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode only bypasses the reset synchronizers, which sit at the top level; the slice keeps the port so that every level has the same test interface"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.ack", "core_reset"]
+reason = "ring access handshake: the request and acknowledge levels, and the core reset seen by the ring node, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.head_data", "u_ring_node.answer_data", "u_ring_node.answer_error"]
+reason = "the request word and the answer are held while the handshake level that qualifies them crosses"
