@@ -23,7 +23,8 @@ TOP_BUILD := $(FLOW_BUILD)/clownfish_gs
 TOP_SYNTH := $(ORFS_WORK)/results/asap7/clownfish_gs/base/1_2_yosys.v
 TOP_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(SLICE_BUILD)
 
-.PHONY: slice-abstract slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-flow \
+
+.PHONY: ci-checks-fail slice-abstract slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-flow \
 	top-synth top-floorplan top-pdn top-scan top-global-place top-place top-flow \
 	ci-flow check-floorplan check-floorplan-fails flow-early clean-flow
 
@@ -111,3 +112,16 @@ top-scan: $(TOP_BUILD)/03_scan.odb
 top-global-place: $(TOP_BUILD)/04_global_place.odb
 top-place: $(TOP_BUILD)/05_detail_place.odb
 top-flow: top-synth top-place
+
+# the CI checks must fail on an SDC with a pattern that matches nothing and unconstrained inputs
+ci-checks-fail: slice-global-place
+	! $(SLICE_ENV) FLOW_STAGE=04_global_place FLOW_MODE=func FLOW_SDC=tests/cases/func_unconstrained.sdc \
+		$(STAGE) -log $(SLICE_BUILD)/ci_case.log flow/common/ci_checks.tcl
+
+# sign-off's early checks (constraints and taps) on each level's placed database
+flow-early: slice-place top-place
+	signoff run signoff/message_slice.toml -j $(NUM_CORES) --out build/flow/signoff/message_slice.early --early $(SLICE_BUILD)/05_detail_place.odb
+	signoff run signoff/clownfish_gs.toml -j $(NUM_CORES) --out build/flow/signoff/clownfish_gs.early --early $(TOP_BUILD)/05_detail_place.odb
+
+clean-flow:
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD) $(FLOW_BUILD)/cases $(FLOW_BUILD)/signoff

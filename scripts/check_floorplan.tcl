@@ -132,6 +132,25 @@ proc clock_root {net} {
   }
   return ""
 }
+# the next scan input on a net, through the buffers and inverters that repair may have put on it;
+# else the net that reaches a scan output
+proc follow_scan {net} {
+  set queue [list $net]
+  set ends {}
+  for {set index 0} {$index < [llength $queue] && $index < 64} {incr index} {
+    set current [lindex $queue $index]
+    if {[llength [$current getBTerms]]} { lappend ends $current }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] $current] }
+      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return [list "" [expr {[llength $ends] ? [lindex $ends 0] : $net}]]
+}
 set in_chain {}
 set lengths {}
 set chain_total 0
@@ -144,11 +163,8 @@ dict for {clock bits} $chains {
     set length 0
     set last ""
     while {$net ne "NULL" && $length < 100000} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-      }
-      if {$next eq ""} break
+      lassign [follow_scan $net] next net_end
+      if {$next eq ""} { set net $net_end; break }
       if {[dict exists $in_chain $next]} { fail "chain $bit reaches [$next getName] a second time"; break }
       dict set in_chain $next $bit
       set root_found [clock_root [[$next findITerm CLK] getNet]]

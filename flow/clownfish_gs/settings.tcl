@@ -48,3 +48,6 @@ set clock_pin clk
 set block_views [list message_slice [dict create \
   slow $::env(SLICE_RESULTS)/message_slice_slow.lib \
   fast $::env(SLICE_RESULTS)/message_slice_fast.lib]]
+
+# repair may fill the core up to this share; the core spans the slices, which take 86% of it
+set repair_utilization 95

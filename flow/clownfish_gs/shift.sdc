@@ -4,7 +4,7 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 34 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan shift
+# shift mode holds the scan enable and test mode high
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -8,7 +8,7 @@ set failures {}
 
 # constraints: every command matches something, so no warning while reading
 set mode $::env(FLOW_MODE)
-set ::sdc_file $level_dir/$mode.sdc
+set ::sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$level_dir/$mode.sdc"}]
 with_output_to_variable messages { set ::sdc_failed [catch {read_sdc $::sdc_file} ::sdc_message] }
 if {$::sdc_failed} { lappend failures "$mode.sdc: $::sdc_message" }
 foreach line [split $messages \n] {

@@ -5,8 +5,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 estimate_parasitics -placement
 
 # electrical repair, then setup repair on the slow corner with the clock still ideal
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization $repair_utilization
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $repair_utilization
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

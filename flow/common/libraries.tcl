@@ -39,6 +39,10 @@ proc prepare_timing {{sdc ""}} {
 
   # kept out of repair as out of synthesis: weak and slow cells, and the flop without a scan twin
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+  # Without a fanout limit the resizer repairs scan_en (6,000 loads) for slew alone and strings
+  # its buffers into one chain 50 deep (2.3 ns); with it, the net gets a tree. Flow only, not sign-off.
+  set_max_fanout 24 [current_design]
 }
 
 proc open_stage {name} {

@@ -39,3 +39,6 @@ set pin_groups {
   credit {0.52 0.98}   {nack_* done_* grant_* budget_return}
 }
 set clock_pin clk
+
+# repair may fill the core up to this share
+set repair_utilization 75

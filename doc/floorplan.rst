@@ -1,0 +1,153 @@
+Floorplan
+=========
+
+The block is a rectangle with a vertical spine at its centre and two slices on each side.
+The east slices are placed as drawn (R0) and the west slices are mirrored about the vertical axis (MY), so that every slice's pins face the spine in the same order from south to north.
+Every size below follows from the synthesized netlists, and the flow derives it again in each run.
+The figures in this chapter come from the runs named in the run records, on the RTL of that day, and rest on the register file's typical view, so the timing figures are estimates.
+
+Slice
+-----
+
+The slice's height is fixed at 108 um by the top's plan, and its width follows from its cell area at 56% utilization.
+The flow counts every flop at the area of its scan twin (``SDFHx1`` for ``DFFHQNx1``), because the flops are swapped after the floorplan.
+
+=====================================  ===================  =============================================
+Quantity                               Value                Source
+=====================================  ===================  =============================================
+cells after synthesis                  56,347               synthesis of the slice (run 02)
+flops                                  6,105                as above
+cell area with scan twins              7,209 um2            as above
+macro area                             843 um2              three ``fakeregfile_128x64`` of 8.36 x 33.6 um
+core area at 56%                       14,378 um2           (7,209 + 843) / 0.56
+core height                            105.84 um            108 um less a 1.08 um margin on each side
+core width                             135.85 um            core area over core height
+die                                    138.24 x 108.00 um   width rounded up to 1.728 um
+=====================================  ===================  =============================================
+
+The width is rounded to a multiple of 1.728 um, which is a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um), so that a slice can be placed on track at the top.
+The first estimate of the plan was 60 x 108 um for 24,000 cells, and the slice holds more than twice that.
+
+The three register files stand in one column, flush with the east edge of the core, away from the spine.
+The state word's macro is in the middle and the two bitmap halves are below and above it.
+The macros abut, so the column is 100.8 um tall and leaves rows above and below it.
+Each macro is in orientation R0, so its pins, which are all on its west edge on M4, face the logic and the spine.
+Each macro's y is on a 48 nm step, which puts its pins on the M4 tracks.
+
+A hard placement blockage keeps cells 2 um west of the column and 0.54 um above and below it, so that the macros' pins can be reached.
+The rows are cut around the column with the same margins, and well taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row, with one at each row end.
+
+Slice pins
+~~~~~~~~~~
+
+Every port is on the west edge on M4, in groups that follow the data flow from south to north.
+Within a group the pins are in name order and spaced evenly, each on an M4 track.
+
+============  ===============  ===================================================================================
+Group         Edge share       Ports
+============  ===============  ===================================================================================
+ring          0.02 to 0.22     ``ring_clk``, ``ring_reset``, ``ring_in_*``, ``ring_out_*``, ``scan_in[7]``, ``scan_out[7]``
+test          0.23 to 0.31     other scan bits, ``scan_en``, ``test_mode``, ``node_id``, ``core_reset``
+intake        0.32 to 0.49     ``hdr_*``, ``nack_pop``, ``done_pop``, ``grant_pop``, ``intake_ready``
+clock         0.50             ``clk``, at the midpoint of the edge
+credit        0.52 to 0.98     ``nack_*``, ``done_*``, ``grant_*``, ``budget_return``
+============  ===============  ===================================================================================
+
+The header inputs and the queue credits sit beside the intake, and the request and grant outputs sit beside the ranked list, which the placer pulls toward the spine edge.
+The ring pins are at the south end, nearest to the ring's path along the spine.
+
+Slice power grid
+~~~~~~~~~~~~~~~~
+
+============  ===========================================================================
+Layer         Use
+============  ===========================================================================
+M1, M2        rails along the rows, 18 nm wide
+M5            straps 0.12 um wide, VDD and VSS 0.192 um apart, every 2.16 um, over the whole slice
+============  ===========================================================================
+
+The M5 straps are the slice's supply pins.
+Over the macros they cross the macros' M4 supply bars, and vias join them there.
+The M2 rails in the rows above and below the macro column tie those straps to the rest of the grid, so each supply is one connected grid within the slice.
+The slice routes signals on M2 to M5.
+
+Top level
+---------
+
+=====================================  ===================  ================================================
+Quantity                               Value                Source
+=====================================  ===================  ================================================
+cells after synthesis (spine)          14,244               synthesis of the top (run 03), slices as black boxes
+spine width                            31.104 um            about 30 um, 18 x 1.728 um
+channel between north and south        10.032 um            10 um, rounded to the M4 pitch for the north slices
+die                                    307.58 x 226.26 um   2 slices and the spine wide, 2 slices and the channel tall
+=====================================  ===================  ================================================
+
+The die's height is rounded up to whole rows (0.27 um).
+The north slices stand at y = 118.032 um, a multiple of 48 nm, so their M4 pins are on the top's tracks.
+The channels carry no rows and no cells.
+Rows exist only in the spine, and two rows are left free at its south and north ends, under the ports.
+
+================  ==========  ===========  ==============
+Instance          Side        Level        Orientation
+================  ==========  ===========  ==============
+``u_slice0``      east        south        R0
+``u_slice1``      east        north        R0
+``u_slice2``      west        south        MY
+``u_slice3``      west        north        MY
+================  ==========  ===========  ==============
+
+Top-level ports
+~~~~~~~~~~~~~~~
+
+The ports are on M5 at the spine's ends, on every second M5 track (96 nm apart).
+At the south end they run from west to east as ring ports, test and reset ports, ``clk``, and the header link.
+At the north end are the credit ports, centred on the spine.
+The south end holds 308 ports in about 29.6 um, which sets the spine's width at a little over 30 um.
+
+Top-level power grid
+~~~~~~~~~~~~~~~~~~~~
+
+============  =========================================================================================
+Layer         Use
+============  =========================================================================================
+M1, M2        rails along the spine's rows
+M5            straps 0.12 um wide every 2.16 um, in the spine
+M6            straps 0.288 um wide every 4.32 um, across the whole die; over a slice they land on its M5 pins
+M7            straps 0.544 um wide every 8.64 um, across the whole die
+M8, M9        mesh of 1.6 um straps every 25 um, power only, fed from the bumps
+============  =========================================================================================
+
+The M6 to M7 vias use a cut pitch of 78 nm and the M8 to M9 vias one of 114 nm, because the kit's rules reject pdngen's default arrays there.
+The top routes signals on M2 to M7.
+The static drop is shared as 1% in a slice and 2% at the top.
+
+Clocking plan
+-------------
+
+The ``clk`` port is at the spine's south end, about 2 um east of the die's centre line.
+The H-tree trunk runs north along the centre line to the die's centre, crosses the spine, and runs along both spine edges to one tap for each slice at the midpoint of its spine-facing edge.
+The taps are therefore at the slices' ``clk`` pins, at y = 54 um for the south slices and y = 172 um for the north slices, on the spine's two edges.
+The spine's registers that face a slice are clocked from that slice's leg, and the rest of the spine gets a conventional tree from the trunk.
+Inside a slice the tree starts at its ``clk`` pin, in the middle of its west edge.
+``ring_clk`` enters beside ``clk`` and gets a conventional tree to each slice's ``ring_clk`` pin at the south end of its edge.
+
+Scan chains
+-----------
+
+Flops are swapped for their scan twins after the floorplan and stitched by location after global placement.
+Each chain holds flops of one clock, and the flops of a clock are ordered along 10 um bands in alternating directions and cut into chains of equal length.
+A synchronizer's first and second stage stay together in that order, so no chain ends on a first stage.
+``SDFH`` has only ``QN``, so every stage inverts.
+The order of each chain is written to ``scan_chains.txt`` beside the placed database.
+
+===========  =============  =================  ================================
+Level        Clock          Chains             Flops each (runs 02 and 04)
+===========  =============  =================  ================================
+slice        ``clk``        bits 0 to 6        857
+slice        ring_clk       bit 7              106
+top          ``clk``        bits 32 to 34      1,051
+top          ring_clk       bit 35             208
+===========  =============  =================  ================================
+
+The reset synchronizers' flops have an asynchronous clear, have no scan twin, and stay out of the chains.
