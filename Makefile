@@ -1,4 +1,4 @@
-.PHONY: all test model
+.PHONY: all test test-function test-flow test-early test-checks model
 
 all: test
 
@@ -6,3 +6,25 @@ all: test
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/checks.mk
+-include flow/backend/backend.mk
+
+CI_OUT := build/ci
+SIGNOFF_CORES ?= 4
+
+# the landing check: function at both levels, the slice through global placement,
+# early constraint checks at both levels and the floorplan and scan targets
+test: test-function test-flow test-early test-checks
+
+test-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/clownfish_gs.toml --only lock,design,bench,mutants --out $(CI_OUT)/clownfish_gs -j $(SIGNOFF_CORES)
+	signoff run signoff/message_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/message_slice -j $(SIGNOFF_CORES)
+
+test-flow: ci-flow check-floorplan-fails
+
+test-early: slice-global-place top-synth
+	signoff run signoff/message_slice.toml --early $(SLICE_BUILD)/04_global_place.odb --out $(CI_OUT)/message_slice.early -j $(SIGNOFF_CORES)
+	signoff run signoff/clownfish_gs.toml --early $(TOP_SYNTH) --out $(CI_OUT)/clownfish_gs.early -j $(SIGNOFF_CORES)
+
+test-checks: slice-global-place
+	$(MAKE) check-reset-x
