@@ -30,7 +30,7 @@ if {abs($utilization_found - $utilization) > $utilization_tolerance} {
 
 # macros: orientation, one column flush with the core edge away from the pins, state word in the middle
 foreach inst $macros {
-  if {[$inst getOrient] ne $macro_orientation} { fail "macro [$inst getName] is [$inst getOrient], not $macro_orientation" }
+  if {[$inst getOrient] ni $macro_orientation} { fail "macro [$inst getName] is [$inst getOrient], not $macro_orientation" }
 }
 if {[llength $macros] && $macro_master eq "fakeregfile_128x64"} {
   set column [lsort -integer -index 1 [lmap m $macros {list [$m getName] [[$m getBBox] yMin] [[$m getBBox] xMax]}]]
@@ -71,25 +71,32 @@ if {![info exists ::env(CHECK_UNLEGALIZED)]} {
 
 # pins: signal pins on the planned edge and layer, supply pins on the supply layer
 set pin_y {}
+set supply_layers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
       if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-        if {$layer ne $supply_pin_layer} { fail "supply pin $name on $layer, not $supply_pin_layer" }
+        set top_level [[[[ord::get_db] getTech] findLayer $supply_pin_layer] getRoutingLevel]
+        if {[[$box getTechLayer] getRoutingLevel] > $top_level} { fail "supply pin $name on $layer, above $supply_pin_layer" }
+        dict set supply_layers $layer 1
         continue
       }
       if {$layer ne $pin_layer} { fail "pin $name on $layer, not $pin_layer" }
       set edge_found [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" :
                             [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
       if {$edge_found ni $pin_edge} { fail "pin $name on the $edge_found edge, not $pin_edge" }
-      dict lappend pin_y $name [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend pin_y $name [expr {$edge_found in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
     }
   }
 }
 
+if {![dict exists $supply_layers $supply_pin_layer]} { fail "no supply pin on $supply_pin_layer" }
+
 # pin order: each group lies above the one before it, and the clock pin sits at the edge's midpoint
+# At the slice each group spans a share of the west edge, south to north; at the top each group
+# names an end of the spine and the groups run west to east along it.
 set group_of {}
 dict for {name ys} $pin_y {
   foreach {group span patterns} $pin_groups {
@@ -99,17 +106,24 @@ dict for {name ys} $pin_y {
     }
   }
 }
-set previous ""
+set previous {}
 foreach {group span patterns} $pin_groups {
+  set key [expr {$span in {south north} ? $span : "edge"}]
   if {![dict exists $group_of $group]} { fail "pin group $group has no pins"; continue }
   set values [dict get $group_of $group]
   set low [tcl::mathfunc::min {*}$values]
-  if {$previous ne "" && $low <= $previous} { fail "pin group $group overlaps or lies below the group before it" }
-  set previous [tcl::mathfunc::max {*}$values]
+  if {[dict exists $previous $key] && $low <= [dict get $previous $key]} { fail "pin group $group overlaps or lies before the group before it" }
+  dict set previous $key [tcl::mathfunc::max {*}$values]
 }
 if {[dict exists $pin_y $clock_pin]} {
-  set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
-  if {abs([lindex [dict get $pin_y $clock_pin] 0] - $middle) > 0.01 * [$die dy]} { fail "clock pin $clock_pin is not at the edge's midpoint" }
+  set clock_at [lindex [dict get $pin_y $clock_pin] 0]
+  if {$pin_edge eq "west"} {
+    set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+    if {abs($clock_at - $middle) > 0.01 * [$die dy]} { fail "clock pin $clock_pin is not at the edge's midpoint" }
+  } else {
+    set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    if {abs($clock_at - $middle) > $spine_width * $dbu / 2} { fail "clock pin $clock_pin is not at the spine's end" }
+  }
 }
 
 # routing layers: the flow's top layer is the specification's
@@ -149,7 +163,7 @@ proc follow_scan {net} {
       }
     }
   }
-  return [list "" [expr {[llength $ends] ? [lindex $ends 0] : $net}]]
+  return [list "" $ends]
 }
 set in_chain {}
 set lengths {}
@@ -161,10 +175,11 @@ dict for {clock bits} $chains {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} { fail "chain $bit has no scan ports"; continue }
     set net [$scan_in getNet]
     set length 0
+    set ends {}
     set last ""
     while {$net ne "NULL" && $length < 100000} {
       lassign [follow_scan $net] next net_end
-      if {$next eq ""} { set net $net_end; break }
+      if {$next eq ""} { set ends $net_end; break }
       if {[dict exists $in_chain $next]} { fail "chain $bit reaches [$next getName] a second time"; break }
       dict set in_chain $next $bit
       set root_found [clock_root [[$next findITerm CLK] getNet]]
@@ -173,7 +188,9 @@ dict for {clock bits} $chains {
       set net [[$next findITerm QN] getNet]
       incr length
     }
-    if {$net eq "NULL" || [lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$bit\]"] < 0} {
+    set names {}
+    foreach end $ends { lappend names {*}[lmap b [$end getBTerms] {$b getName}] }
+    if {"scan_out\[$bit\]" ni $names} {
       fail "chain $bit does not end at scan_out\[$bit\]"
     }
     if {$last ne ""} {
@@ -201,7 +218,7 @@ dict for {clock values} $lengths {
   if {$longest - [tcl::mathfunc::min {*}$values] > 0.05 * $longest + 2} { fail "chains on $clock are unbalanced: $values" }
 }
 
-foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }
+foreach failure [lrange $failures 0 199] { puts "FAIL $failure" }
 if {[llength $failures]} {
   puts "check_floorplan: $level, [llength $failures] failures"
   exit 1
