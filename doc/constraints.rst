@@ -8,12 +8,12 @@ Both are written for the layout as it will be signed off: port delays count from
 Modes and clocks
 ----------------
 
-=====  ==================  ======================  ==========================================
-Mode   ``clk``             ``ring_clk``            Held by case analysis
-=====  ==================  ======================  ==========================================
-func   1120 ps (892.86 MHz)  4000 ps (250 MHz)     nothing
-shift  5000 ps             5000 ps                 ``scan_en`` = 1, ``test_mode`` = 1
-=====  ==================  ======================  ==========================================
+=====  ======================  ======================  ==========================================
+Mode   ``clk``                 ``ring_clk``            Held by case analysis
+=====  ======================  ======================  ==========================================
+func   1120 ps (892.86 MHz)    4000 ps (250 MHz)       nothing
+shift  5000 ps                 5000 ps                 ``scan_en`` = 1, ``test_mode`` = 1
+=====  ======================  ======================  ==========================================
 
 Both clocks have an uncertainty of 34 ps for setup and 8 ps for hold in both modes.
 On-chip variation is modelled by derates of 0.95 (early) and 1.05 (late) on every cell and net delay.
@@ -47,16 +47,16 @@ A slice talks to the spine only through registers on both sides of its edge, so 
 The spine's part is derived from the floorplan.
 The header distributor's last register stage and the spine's queues for each slice sit in the spine opposite that slice's pins, so the wire from a spine register to a slice pin is at most half the spine's width plus the spread of the pin group along the edge, about 30 um.
 
-===============================================  ===========  ============================================================
-Path (spine side, at SS with 5% late derate)     Estimate     Basis
-===============================================  ===========  ============================================================
-spine register clock to output                   about 60 ps  LVT scan flop, small load
-buffer and 30 um of M4 or M5                     about 35 ps  one BUFx4, wire at the platform's estimate of about 0.03 ohm/um
-queue write mux and register setup (outputs)     about 70 ps  one AO cell level, scan flop setup
-tap spread between the spine's leg and the slice  20 ps       clock target
-===============================================  ===========  ============================================================
+================================================  ===========  ===================================================
+Path (spine side, at SS with 5% late derate)      Estimate     Basis
+================================================  ===========  ===================================================
+spine register clock to output                    about 65 ps  LVT scan flop, small load (63 to 65 ps in run 02)
+buffer and 30 um of M4 or M5                      about 35 ps  one BUFx4 to BUFx6, wire at the platform's estimate
+queue write mux and register setup (outputs)      about 70 ps  one AO cell level, scan flop setup of 22 to 57 ps
+tap spread between the spine's leg and the slice  20 ps        clock target
+================================================  ===========  ===================================================
 
-An input of the slice therefore settles about 115 ps after the mean clock edge, and an output must be valid about 125 ps before the next edge.
+An input of the slice therefore settles about 120 ps after the mean clock edge, and an output must be valid about 125 ps before the next edge.
 The slice's budgets are set at 280 ps (25% of the period) for both, which leaves the spine more than twice its estimate and still gives the slice 806 ps from its input pin to its first register and from its last register to its output pin, where it needs only a flop and a buffer.
 Ring ports have 1000 ps, 25% of the ring clock period.
 
@@ -65,7 +65,7 @@ Slice ports                                                                     
 ==============================================================================  ==========  =========  ===========
 ``hdr_*``, ``nack_pop``, ``done_pop``, ``grant_pop``                            ``clk``     280        -20
 ``intake_ready``, ``nack_*``, ``done_*``, ``grant_*``, ``budget_return``        ``clk``     280        -20
-``core_reset``, ``node_id``, ``scan_en``, ``test_mode``, scan bits 0 to 6      ``clk``     280        -20
+``core_reset``, ``node_id``, ``scan_en``, ``test_mode``, scan bits 0 to 6       ``clk``     280        -20
 ``ring_in_*``, ``ring_out_*``, ``ring_reset``, scan bit 7                       ring_clk    1000       -20
 every port in shift                                                             as above    2000       -20
 ==============================================================================  ==========  =========  ===========

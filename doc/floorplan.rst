@@ -15,7 +15,7 @@ The flow counts every flop at the area of its scan twin (``SDFHx1`` for ``DFFHQN
 =====================================  ===================  =============================================
 Quantity                               Value                Source
 =====================================  ===================  =============================================
-cells after synthesis                  56,347               synthesis of the slice (run 02)
+cells after synthesis                  56,347               synthesis of the slice (run 02c)
 flops                                  6,105                as above
 cell area with scan twins              7,209 um2            as above
 macro area                             843 um2              three ``fakeregfile_128x64`` of 8.36 x 33.6 um
@@ -142,7 +142,7 @@ A synchronizer's first and second stage stay together in that order, so no chain
 The order of each chain is written to ``scan_chains.txt`` beside the placed database.
 
 ===========  =============  =================  ================================
-Level        Clock          Chains             Flops each (runs 02 and 04)
+Level        Clock          Chains             Flops each (runs 02c and 03)
 ===========  =============  =================  ================================
 slice        ``clk``        bits 0 to 6        857
 slice        ring_clk       bit 7              106

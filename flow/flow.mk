@@ -75,8 +75,9 @@ check-floorplan-fails: slice-global-place
 	! CHECK_LEVEL=message_slice CHECK_DB=$(FLOW_BUILD)/cases/floorplan_bad.odb CHECK_UNLEGALIZED=1 openroad -exit -no_init scripts/check_floorplan.tcl
 
 # abstract of the placed slice for the top: LEF and one timing model a corner, each in its own session
-$(SLICE_BUILD)/message_slice.lef $(SLICE_BUILD)/message_slice_slow.lib $(SLICE_BUILD)/message_slice_fast.lib: $(SLICE_BUILD)/05_detail_place.odb flow/common/abstract.tcl
+$(SLICE_BUILD)/message_slice.lef: $(SLICE_BUILD)/05_detail_place.odb flow/common/abstract.tcl
 	$(SLICE_ENV) FLOW_STAGE=05_detail_place FLOW_CORNER=slow $(STAGE) -log $(SLICE_BUILD)/abstract_slow.log flow/common/abstract.tcl
+	$(SLICE_ENV) FLOW_STAGE=05_detail_place FLOW_CORNER=typical $(STAGE) -log $(SLICE_BUILD)/abstract_typical.log flow/common/abstract.tcl
 	$(SLICE_ENV) FLOW_STAGE=05_detail_place FLOW_CORNER=fast $(STAGE) -log $(SLICE_BUILD)/abstract_fast.log flow/common/abstract.tcl
 
 slice-abstract: $(SLICE_BUILD)/message_slice.lef

@@ -22,7 +22,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "message_slice"
 lef = "build/flow/message_slice/message_slice.lef"
 gds = "build/flow/message_slice/final.gds"
-lib = { slow = "build/flow/message_slice/message_slice_slow.lib", fast = "build/flow/message_slice/message_slice_fast.lib" }
+lib = { slow = "build/flow/message_slice/message_slice_slow.lib", typical = "build/flow/message_slice/message_slice_typical.lib", fast = "build/flow/message_slice/message_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

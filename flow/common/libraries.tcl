@@ -9,7 +9,7 @@ suppress_message STA 1111
 set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   foreach flavour {L R SL} {
     foreach file {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list % ${flavour}VT_${kit_corner}_nldm] $file]

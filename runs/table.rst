@@ -1,0 +1,18 @@
+Runs
+====
+
+Timing is at SS with ideal clocks and placement parasitics, on the register file's typical view (estimates).
+Hold, global-route overflow and DRC are given once routing has been run, and are not yet run for any entry here.
+
+===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
+Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hold     Overflow  DRC      Cell area
+===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
+01   message_slice  first slice units  synthesis         not run   not run   not run  not run   not run  7,821 um2, 59,548 cells
+02a  message_slice  first slice units  detail placement  -169.9    -446.5    not run  not run   not run  7,969 um2, 63,974 cells
+02b  message_slice  second             detail placement  -56.7     -75.1     not run  not run   not run  7,295 um2, 56,538 cells
+02c  message_slice  third              detail placement  +18.4     0.0       not run  not run   not run  7,490 um2, 56,930 cells
+03   clownfish_gs   third, slice 02c   detail placement  -340.1    -4.9      not run  not run   not run  2,262 um2, 14,251 cells
+===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
+
+Cell areas of the slice include the three macros at synthesis and leave them out after placement.
+Run 03's failing endpoints are all on ``scan_en`` (run record 03).
