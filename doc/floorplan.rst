@@ -15,18 +15,18 @@ The flow counts every flop at the area of its scan twin (``SDFHx1`` for ``DFFHQN
 =====================================  ===================  =============================================
 Quantity                               Value                Source
 =====================================  ===================  =============================================
-cells after synthesis                  56,347               synthesis of the slice (run 02c)
-flops                                  6,105                as above
-cell area with scan twins              7,209 um2            as above
+cells after synthesis                  39,870               synthesis of the slice (run 04)
+flops                                  4,729                as above
+cell area with scan twins              5,118 um2            as above
 macro area                             843 um2              three ``fakeregfile_128x64`` of 8.36 x 33.6 um
-core area at 56%                       14,378 um2           (7,209 + 843) / 0.56
+core area at 56%                       10,643 um2           (5,118 + 843) / 0.56
 core height                            105.84 um            108 um less a 1.08 um margin on each side
-core width                             135.85 um            core area over core height
-die                                    138.24 x 108.00 um   width rounded up to 1.728 um
+core width                             100.56 um            core area over core height
+die                                    103.68 x 108.00 um   width rounded up to 1.728 um
 =====================================  ===================  =============================================
 
 The width is rounded to a multiple of 1.728 um, which is a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um), so that a slice can be placed on track at the top.
-The first estimate of the plan was 60 x 108 um for 24,000 cells, and the slice holds more than twice that.
+The first estimate of the plan was 60 x 108 um for 24,000 cells. With ``RANK_DEPTH`` at 16 the slice holds 39,870 cells, and at 32 it held 56,347 (138.24 um wide, run 02c).
 
 The three register files stand in one column, flush with the east edge of the core, away from the spine.
 The state word's macro is in the middle and the two bitmap halves are below and above it.
@@ -82,6 +82,9 @@ spine width                            31.104 um            about 30 um, 18 x 1.
 channel between north and south        10.032 um            10 um, rounded to the M4 pitch for the north slices
 die                                    307.58 x 226.26 um   2 slices and the spine wide, 2 slices and the channel tall
 =====================================  ===================  ================================================
+
+These top-level figures come from run 03, which placed the 138.24 um slice of run 02c.
+With the slice of run 04 the same derivation gives a die of 238.46 x 226.26 um.
 
 The die's height is rounded up to whole rows (0.27 um).
 The north slices stand at y = 118.032 um, a multiple of 48 nm, so their M4 pins are on the top's tracks.
@@ -142,9 +145,9 @@ A synchronizer's first and second stage stay together in that order, so no chain
 The order of each chain is written to ``scan_chains.txt`` beside the placed database.
 
 ===========  =============  =================  ================================
-Level        Clock          Chains             Flops each (runs 02c and 03)
+Level        Clock          Chains             Flops each (runs 04 and 03)
 ===========  =============  =================  ================================
-slice        ``clk``        bits 0 to 6        857
+slice        ``clk``        bits 0 to 6        660 or 661
 slice        ring_clk       bit 7              106
 top          ``clk``        bits 32 to 34      1,051
 top          ring_clk       bit 35             208
