@@ -13,6 +13,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 02c  message_slice  third              detail placement  +18.4     0.0       not run  not run   not run  7,490 um2, 56,930 cells
 03   clownfish_gs   third, slice 02c   detail placement  -340.1    -4.9      not run  not run   not run  2,262 um2, 14,251 cells
 04   message_slice  RANK_DEPTH 16      global placement  not run   not run   not run  not run   not run  5,598 um2, 39,870 cells
+05   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run  not run   not run  5,000 um2, 37,983 cells
 ===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
