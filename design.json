@@ -79,7 +79,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/clownfish_gs_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "message_slice"
   ],
   "platform": "asap7",
   "flow": {
