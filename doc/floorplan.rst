@@ -77,14 +77,13 @@ Top level
 =====================================  ===================  ================================================
 Quantity                               Value                Source
 =====================================  ===================  ================================================
-cells after synthesis (spine)          14,244               synthesis of the top (run 03), slices as black boxes
+cells after synthesis (spine)          14,244               synthesis of the top (runs 03 and 06), slices as black boxes
 spine width                            31.104 um            about 30 um, 18 x 1.728 um
 channel between north and south        10.032 um            10 um, rounded to the M4 pitch for the north slices
-die                                    307.58 x 226.26 um   2 slices and the spine wide, 2 slices and the channel tall
+die                                    238.46 x 226.26 um   2 slices and the spine wide, 2 slices and the channel tall (run 06)
 =====================================  ===================  ================================================
 
-These top-level figures come from run 03, which placed the 138.24 um slice of run 02c.
-With the slice of run 04 the same derivation gives a die of 238.46 x 226.26 um.
+Run 03 placed the 138.24 um slice of run 02c in a die of 307.58 x 226.26 um.
 
 The die's height is rounded up to whole rows (0.27 um).
 The north slices stand at y = 118.032 um, a multiple of 48 nm, so their M4 pins are on the top's tracks.

@@ -14,8 +14,9 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 03   clownfish_gs   third, slice 02c   detail placement  -340.1    -4.9      not run  not run   not run  2,262 um2, 14,251 cells
 04   message_slice  RANK_DEPTH 16      global placement  not run   not run   not run  not run   not run  5,598 um2, 39,870 cells
 05   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run  not run   not run  5,000 um2, 37,983 cells
+06   clownfish_gs   RANK_DEPTH 16      detail placement  -315.5    -1.3      not run  not run   not run  2,259 um2, 14,213 cells
 ===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
-Run 03's failing endpoints are all on ``scan_en`` (run record 03).
+The top's failing endpoints in runs 03 and 06 are all on ``scan_en`` (run records 03 and 06).
 
