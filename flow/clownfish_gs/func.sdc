@@ -60,6 +60,13 @@ set_input_delay {*}$ring_edge -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring_edge -max 560 [get_ports $ring_scan_out]
 set_output_delay {*}$ring_edge -min 0 [get_ports $ring_scan_out]
 
+# functional operation
+# scan_en and test_mode are held low whenever the block runs functionally, so this mode takes them
+# as constants; the shift mode holds both high. Their own transitions between shift and capture
+# are not timed in either mode, and have a whole 5 ns test clock period.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # asynchronous resets
 # rst_n and ring_rst_n are asserted at any time and released through the reset synchronizers,
 # so their paths are only bounded (one core period) and not checked for hold.
