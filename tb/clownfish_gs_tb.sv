@@ -1003,8 +1003,112 @@ module clownfish_gs_tb;
     hold_sends = 0;
     release_held();
     drain(6000);
+
+    list_flag_groups();
+    list_sweep_positions();
     set_limit(122);
     check_registers();
+  endtask
+
+  // Every slot of a slot flag group is ranked through the sweep while the other slots of its group enter and leave
+  // the list. Each message opens behind 16 smaller ones, so its state word is in memory before it is ranked, and a
+  // slot whose ranked flag were lost would be read by the sweep and ranked a second time.
+  task automatic list_flag_groups();
+    for (int round = 0; round < 2; round++) begin
+      set_limit(0);
+
+      // 16 small messages fill the list of each slice
+      for (int slice = 0; slice < 4; slice++)
+        for (int i = 0; i < 16; i++) begin
+          int slot;
+          slot = 4 * (8 * ((slice + 8 * round + 1 + i / 8) % 16) + i % 8) + slice;
+          prepare_message(slot, 2, 1, 1 + 6 * i);
+          direct(slot, 0, 0);
+        end
+      wait_direct();
+      step(10);
+
+      // two whole groups of each slice wait outside the list
+      for (int slice = 0; slice < 4; slice++)
+        for (int i = 0; i < 16; i++) begin
+          int slot;
+          slot = 4 * (8 * ((slice + 8 * round + 4 * (i / 8)) % 16) + i % 8) + slice;
+          prepare_message(slot, 20, 1, 500 + 90 * i);
+          direct(slot, 0, 0);
+        end
+      wait_direct();
+      step(20);
+
+      // the small messages finish first and the groups come in behind them
+      set_limit(122);
+      drain(8000);
+    end
+  endtask
+
+  // In each slice s, a grantable message waits outside the full list at each position p = s mod 4 in turn, with
+  // fully granted messages at p + 1 and near the top of the slice, which the sweep visits but never ranks, so that
+  // the sweep wraps to find it. One entry is then freed, and the sweep must fill it with the waiting message.
+  // GRANT_LIMIT stays 0, and the first entry of each slice takes the 8 grants that its slice commits into the grant
+  // queue anyway, so that no other entry is spent. An entry is freed by sending every packet of its message.
+  task automatic list_sweep_positions();
+    int ranked_slots[4][$];
+    set_limit(0);
+
+    // the first entry, and 15 more that fill the list, at positions s + 2 mod 4; the top candidate at s + 3 mod 4
+    for (int slice = 0; slice < 4; slice++) begin
+      prepare_message(4 * (124 + (slice + 3) % 4) + slice, 2, 2, 2047);
+      direct(4 * (124 + (slice + 3) % 4) + slice, 0, 0);
+      prepare_message(4 * (64 + (slice + 2) % 4) + slice, 11, 1, 1);
+      direct(4 * (64 + (slice + 2) % 4) + slice, 0, 0);
+      for (int i = 0; i < RANK_DEPTH - 1; i++) begin
+        ranked_slots[slice].push_back(4 * (4 * i + (slice + 2) % 4) + slice);
+        prepare_message(ranked_slots[slice][i], 12, 11, 1 + i);
+        direct(ranked_slots[slice][i], 0, 0);
+      end
+    end
+    wait_direct();
+    step(20);
+
+    for (int round = 0; round < 32; round++) begin
+      // the fully granted message, and the waiting one with its key above every entry
+      for (int slice = 0; slice < 4; slice++)
+        if (4 * round + slice < 127) begin
+          prepare_message(4 * (4 * round + slice + 1) + slice, 2, 2, 2047);
+          direct(4 * (4 * round + slice + 1) + slice, 0, 0);
+          prepare_message(4 * (4 * round + slice) + slice, 12, 11, 100 + 50 * round);
+          direct(4 * (4 * round + slice) + slice, 0, 0);
+        end
+      wait_direct();
+      step(10);
+
+      // the oldest entry finishes and the waiting message takes its place
+      for (int slice = 0; slice < 4; slice++)
+        if (4 * round + slice < 127) begin
+          int slot;
+          slot = ranked_slots[slice].pop_front();
+          for (int packet = 1; packet < 12; packet++)
+            direct(slot, packet, 0);
+          ranked_slots[slice].push_back(4 * (4 * round + slice) + slice);
+        end
+      wait_direct();
+      step(30);
+      for (int slice = 0; slice < 4; slice++)
+        check_register(slice + 1, 2);
+
+      for (int slice = 0; slice < 4; slice++)
+        if (4 * round + slice < 127)
+          direct(4 * (4 * round + slice + 1) + slice, 1, 0);
+    end
+
+    // the rest finish through grants
+    for (int slice = 0; slice < 4; slice++)
+      direct(4 * (124 + (slice + 3) % 4) + slice, 1, 0);
+    foreach (ranked_slots[slice, i])
+      for (int packet = 1; packet < 11; packet++)
+        direct(ranked_slots[slice][i], packet, 0);
+    wait_direct();
+    set_limit(122);
+    drain(4000);
   endtask
 
   // a message moves from the tail of the list to the head and back
@@ -1131,14 +1235,21 @@ module clownfish_gs_tb;
     for (int p = 1; p < 128; p++)
       direct(slot, p, 0);
 
-    // smaller messages fill the list and evict it, then it enters again past packet 512
+    // smaller messages fill the list and evict it, then it enters again past packet 512. The grants stop first, so
+    // that none of them is spent when the last is inserted and the largest message returns through the sweep with no
+    // packet of its own in flight; the first header after its return then reads its list entry.
     while (model.granted[slot] < 700 && model.active[slot])
       step(20);
+    set_limit(0);
+    step(60);
     for (int i = 0; i < RANK_DEPTH + 2; i++)
       if (1 + 4 * (i + 10) != slot) begin
         prepare_message(1 + 4 * (i + 10), 4, 1, 100 + 16 * i);
         direct(1 + 4 * (i + 10), 0, 0);
       end
+    wait_direct();
+    step(20);
+    set_limit(122);
     drain(14000);
     ignore_requests[slot] = 0;
     check_registers();
