@@ -5,7 +5,7 @@ It takes one packet header per cycle from the receive parser, records each messa
 Everything it asks of a sender leaves as a 64-bit credit to the transmit scheduler.
 The top level `clownfish_gs` holds the spine logic and four copies of the hardened partition `message_slice`, each with 128 message slots and three 128x64 register-file macros.
 
-![message_slice after detailed placement: macros (grey) on the east edge away from the spine, pins (red) on the spine-facing west edge, registers blue, logic green](doc/images/message_slice_placed.png)
+![clownfish_gs after detailed placement: four slices (grey) around the vertical spine, spine registers blue and logic green](doc/images/clownfish_gs_placed.png)
 
 The design is **not signed off**.
 The RTL, the testbench and both levels through placement exist at full size; clock trees, routing, GDS and the whole sign-off run are still to come.
@@ -19,12 +19,12 @@ The RTL, the testbench and both levels through placement exist at full size; clo
 | trimmed header to retransmit request | 12 cycles | 10 | as above |
 | throughput and latency on the netlist | measured | not run | gate-level runs not yet made |
 | cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 39,870 at `RANK_DEPTH` 16 | run 04 (synthesis) |
-| cells at the top | about 14,000 | 14,244 | run 03 (synthesis) |
+| cells at the top | about 14,000 | 14,063 after placement | run 07 |
 | slice placed setup slack at SS, ideal clocks | -56 ps or better | +38.0 ps | run 05 |
-| top placed setup slack at SS, ideal clocks | -56 ps or better | -340.1 ps, all on `scan_en` | run 03 (slice at `RANK_DEPTH` 32) |
+| top placed setup slack at SS, ideal clocks | -56 ps or better | +110.5 ps | run 07 |
 | slice utilization | 56% | 54.8% after placement | run 05 |
-| channel between slices | 12 um or less | 10.03 um | run 03 floorplan |
-| SLVT share of cells | 35% or less | 16.9% slice, 11.0% top | runs 05 and 03 |
+| channel between slices | 12 um or less | 10.03 um | run 06 floorplan |
+| SLVT share of cells | 35% or less | 16.9% slice, 10.6% top | runs 05 and 07 |
 | flat setup and hold, both modes, SS and FF | met | not run | needs clock trees and routing |
 | insertion delay, flat skew, tap spread | 595 ps, 100 ps, 20 ps | not run | needs the H-tree |
 | hold buffers | under 8% of cell area | not run | needs hold repair after the clock tree |
