@@ -13,8 +13,11 @@ $(BACKEND_SLICE)/05_detail_place.odb: $(SLICE_BUILD)/05_detail_place.odb
 	mkdir -p $(BACKEND_SLICE)
 	cp $< $@
 
-$(BACKEND_SLICE)/06_cts.odb: $(BACKEND_SLICE)/05_detail_place.odb flow/backend/cts.tcl flow/backend/reports.tcl
+$(BACKEND_SLICE)/06_cts_tree.odb: $(BACKEND_SLICE)/05_detail_place.odb flow/backend/cts.tcl flow/backend/reports.tcl
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts.log flow/backend/cts.tcl
+
+$(BACKEND_SLICE)/06_cts.odb: $(BACKEND_SLICE)/06_cts_tree.odb flow/backend/cts_repair.tcl
+	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_repair.log flow/backend/cts_repair.tcl
 
 $(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/06_cts.odb flow/backend/global_route.tcl
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/07_global_route.log flow/backend/global_route.tcl

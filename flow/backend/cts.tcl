@@ -54,22 +54,3 @@ report_stage_timing cts_built
 report_clock_tree cts_built
 write_db $::env(FLOW_RESULTS)/06_cts_tree.odb
 
-# timing repair at both corners
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 75
-
-# The platform bars every *xp* cell, the kit's hold delay cells among them. They are freed for
-# hold repair alone, so that the register file inputs get their delay in few cells.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10 -max_utilization 75
-set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-check_placement -verbose
-global_connect
-write_db $::env(FLOW_RESULTS)/06_cts.odb
-
-estimate_parasitics -placement
-report_stage_timing cts
-report_clock_tree cts
-report_hold_buffers
