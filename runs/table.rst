@@ -16,6 +16,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 05   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run  not run   not run  5,000 um2, 37,983 cells
 06   clownfish_gs   RANK_DEPTH 16      detail placement  -315.5    -1.3      not run  not run   not run  2,259 um2, 14,213 cells
 07   clownfish_gs   RANK_DEPTH 16      detail placement  +110.5    0.0       not run  not run   not run  2,246 um2, 14,063 cells
+08   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run  not run   not run  4,999 um2, 37,975 cells
 ===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.

@@ -1,3 +1,25 @@
+# The tie-off that drove a scan output in the RTL, and any buffer that synthesis put behind it,
+# is left without a load once the port moves to the chain; a kept driver would give the port's
+# net a second driver in the written netlist, so the dead cone is removed here.
+proc remove_dead_driver {net} {
+  if {$net eq "NULL"} return
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dead_driver $input }
+  }
+}
+
 # Chains are stitched by location once the cells are placed. Each chain stays in one clock
 # domain. A synchronizer's stages are kept in order as one unit, so that a first stage feeds
 # only its second stage (D and SI) and no chain ends on it. SDFH has only QN, so every stage inverts.
@@ -136,7 +158,7 @@ dict for {root bits} $chains {
     }
     set tied [$scan_out getNet]
     $scan_out disconnect
-    if {$tied ne "NULL" && ![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} { odb::dbNet_destroy $tied }
+    remove_dead_driver $tied
     $scan_out connect $net
     puts "scan: chain $bit on $root holds [llength $flops] flops"
   }

@@ -24,12 +24,13 @@ The RTL, the testbench and both levels through placement exist at full size; clo
 | top placed setup slack at SS, ideal clocks | -56 ps or better | +110.5 ps | run 07 |
 | slice utilization | 56% | 54.8% after placement | run 05 |
 | channel between slices | 12 um or less | 10.03 um | run 06 floorplan |
+| outline | plan: slice 60 x 108 um, die 150 x 226 um | slice 103.68 x 108 um, die 238.46 x 226.26 um | run 06 floorplan |
 | SLVT share of cells | 35% or less | 16.9% slice, 10.6% top | runs 05 and 07 |
 | flat setup and hold, both modes, SS and FF | met | not run | needs clock trees and routing |
 | insertion delay, flat skew, tap spread | 595 ps, 100 ps, 20 ps | not run | needs the H-tree |
 | hold buffers | under 8% of cell area | not run | needs hold repair after the clock tree |
 | static IR drop | 1% slice, 2% top | not run | needs routed levels |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, control met | `signoff --only mutants`, listed in `tb/pending` |
+| mutants caught | 26 of 30, 14 of 20 in control | both bars met at both levels | `signoff --only mutants` on a clean checkout of commit dea0887 |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 `runs/table.rst` lists every run and `runs/` keeps a record of each run that decided something.
