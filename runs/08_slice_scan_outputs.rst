@@ -3,7 +3,8 @@ Slice: scan outputs with one driver
 
 The scan shift check on run 05's database found every chain's output with two drivers::
 
-    FAIL chain 0: net scan_out[0] has 2 drivers (_73747_ Y, ...)
+    FAIL chain 4: net scan_out[4] has 2 drivers (_73751_ Y, wire4355 Y)
+    FAIL chain 7: net scan_out[7] has 2 drivers (_73754_ Y, u_ring_node.out_data[43]$_DFFE_PN_ QN)
     scan shift: FAIL, 8 findings, no chain to simulate
 
 The RTL ties each ``scan_out`` bit low, and synthesis put a buffer between the tie cell and the port.
