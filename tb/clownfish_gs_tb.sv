@@ -1006,6 +1006,8 @@ module clownfish_gs_tb;
 
     list_flag_groups();
     list_sweep_positions();
+    list_reserve_hold();
+    list_sweep_busy();
     set_limit(122);
     check_registers();
   endtask
@@ -1106,6 +1108,109 @@ module clownfish_gs_tb;
     foreach (ranked_slots[slice, i])
       for (int packet = 1; packet < 11; packet++)
         direct(ranked_slots[slice][i], packet, 0);
+    wait_direct();
+    set_limit(122);
+    drain(4000);
+  endtask
+
+  // The reserve keeps a waiting message through a long run of headers that leave the sweep no state read, and puts it
+  // in the list as soon as an entry becomes spent. The headers are stale copies for an inactive slot of slice 2. The
+  // first entry takes the 8 grants that the slice commits with GRANT_LIMIT at 0, and a limit of 1 lets one of them
+  // leave, so that the slice commits the last grant of the first entry in the middle of the run.
+  task automatic list_reserve_hold();
+    int first;
+    int waiting;
+    int stale;
+    int entries[$];
+    set_limit(0);
+    first = 2;
+    waiting = 66;
+    stale = 82;
+    prepare_message(first, 10, 1, 1);
+    direct(first, 0, 0);
+    for (int i = 0; i < RANK_DEPTH - 1; i++) begin
+      entries.push_back(4 * (1 + i) + 2);
+      prepare_message(entries[i], 12, 11, 1 + i);
+      direct(entries[i], 0, 0);
+    end
+    wait_direct();
+    step(10);
+    prepare_message(waiting, 12, 11, 500);
+    direct(waiting, 0, 0);
+    wait_direct();
+    step(20);
+
+    hold_sends = 1;
+    for (int i = 0; i < 400; i++)
+      push_direct(make_header(0, 0, stale, 0, 2048, 4096, 1, sender_generation[stale]));
+    step(20);
+    set_limit(1);
+    step(20);
+    check_register(3, 2);
+    wait_direct();
+
+    hold_sends = 0;
+    release_held();
+    entries.push_back(waiting);
+    foreach (entries[i])
+      for (int packet = 1; packet < 11; packet++)
+        direct(entries[i], packet, 0);
+    wait_direct();
+    set_limit(122);
+    drain(4000);
+  endtask
+
+  // The sweep reads only in cycles that leave the state read port free, and must keep its pick until it has read it.
+  // Slice 2 has 16 sweep candidates, a waiting message and 15 fully granted ones, and takes headers in a pattern of
+  // 15 stale copies for an inactive slot and one header of a ranked slot. A sweep that moved on in busy cycles would
+  // read the same candidate in every free cycle. The ranked headers finish one entry, whose place the waiting
+  // message must take.
+  task automatic list_sweep_busy();
+    int first;
+    int waiting;
+    int stale;
+    int entries[$];
+    int spent[$];
+    set_limit(0);
+    first = 2;
+    waiting = 66;
+    stale = 82;
+    prepare_message(first, 10, 1, 1);
+    direct(first, 0, 0);
+    for (int i = 0; i < RANK_DEPTH - 1; i++) begin
+      entries.push_back(4 * (1 + i) + 2);
+      prepare_message(entries[i], 12, 11, 1 + i);
+      direct(entries[i], 0, 0);
+    end
+    for (int i = 0; i < 15; i++) begin
+      spent.push_back(4 * (24 + i) + 2);
+      prepare_message(spent[i], 2, 2, 2047);
+      direct(spent[i], 0, 0);
+    end
+    wait_direct();
+    step(20);
+
+    for (int period = 0; period < 32; period++)
+      for (int i = 0; i < 16; i++)
+        if (i == 15 && period < 11)
+          direct(entries[0], period + 1, 0);
+        else if (i == 15)
+          direct(entries[1], 0, 0);
+        else if (period == 0 && i == 0)
+          direct(waiting, 0, 0);
+        else
+          push_direct(make_header(0, 0, stale, 0, 2048, 4096, 1, sender_generation[stale]));
+    step(420);
+    check_register(3, 2);
+    wait_direct();
+
+    void'(entries.pop_front());
+    entries.push_back(waiting);
+    foreach (entries[i])
+      for (int packet = 1; packet < 11; packet++)
+        direct(entries[i], packet, 0);
+    foreach (spent[i])
+      direct(spent[i], 1, 0);
     wait_direct();
     set_limit(122);
     drain(4000);
