@@ -58,7 +58,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 ## Test
 
 ```
-make test
+make -j 3 test
 ```
 
 This runs `signoff run --only lock,design,bench,mutants` on both levels, the slice through global placement with checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early` on both levels, the floorplan and scan target check with its failing case, and the four-state reset check.
