@@ -185,20 +185,37 @@ The outputs fell by the fifth edge of each reset, and ``hdr_ready`` rose 8 ``clk
 Mutants
 ^^^^^^^
 
-``signoff run signoff/message_slice.toml --only mutants`` on commit 8159f07 caught 25 of the 30 mutants drawn over all modules, one short of the bar, and enough of the 20 in control logic to meet that bar.
-Earlier draws caught 25 of 30 on commit 3a4c753 and 24 of 30 on commit 3c9e527, before the runs with every list position as the candidate and with the largest message evicted were added.
-The surviving mutants are these.
+``signoff run --only mutants`` with the slice's configuration on commit dea0887 caught 29 of the 30 mutants drawn over all modules and 18 of the 20 in control logic (2 more proved equivalent), which meets both bars.
+Earlier draws caught 25 of 30 on commits 8159f07 and 3a4c753 and 24 of 30 on commit 3c9e527.
+The runs added since commit 8159f07 catch these mutants.
+
+=====================================================================  ==========================================================
+Mutant                                                                 What fails
+=====================================================================  ==========================================================
+ranked flag of one slot cleared when another slot of its group is      ``list``: every slot of every flag group is ranked
+ranked or leaves the list (``slot_flags``, two mutants)                through the sweep while its group changes; the sweep ranks
+                                                                       the slot a second time and a packet is granted twice
+one bit of the sweep's wrapped slot search (``refill_sweep``)          ``list``: the sweep wraps to a waiting message at each
+                                                                       position beside a fully granted one; ``MESSAGES_RANKED``
+                                                                       stays one short
+bit 9 of the received offset of an item inserted from a header or      ``window``: the largest message leaves the list past packet
+the reserve (``rank_list``)                                            512 and returns through the sweep; its next packet is
+                                                                       asked for again
+reserve never kept (``rank_list``, control)                            ``list``: an entry is spent during a run of stale headers
+                                                                       that leave the sweep no read; ``MESSAGES_RANKED`` stays
+                                                                       one short
+=====================================================================  ==========================================================
+
+The last row was found with the mutant switched on in the same bench, after the draw on commit dea0887, not by a new draw.
+Two mutants still survive.
 
 =====================================================================  ==========================================================
 Mutant                                                                 Why no run fails
 =====================================================================  ==========================================================
 ``done_generation[1]`` held at 1 between message done pulses           the spine reads the slice's done fields only with
 (``slice_output``)                                                     ``done_valid``, so no top-level port shows it
-ranked flag of one slot group stuck (``slot_flags``, two mutants)      the list lookup by slot covers the flag in the runs so far
-one bit of the sweep's slot search (``refill_sweep``)                  the sweep still finds every unranked slot within the runs'
-                                                                       settling times
-bit 9 of the granted offset of an item inserted from a header          needs a message granted past packet 512 that leaves the
-(``rank_list``)                                                        list and enters it again on a header
+sweep pick moved on in cycles without a read (``refill_sweep``,        the sweep still reads the waiting message in the run of
+control)                                                               stale and ranked headers of the ``list`` run
 =====================================================================  ==========================================================
 
 Not run yet: the gate-level runs on the synthesized and final netlists, and coverage.

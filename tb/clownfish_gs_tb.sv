@@ -1160,11 +1160,9 @@ module clownfish_gs_tb;
     drain(4000);
   endtask
 
-  // The sweep reads only in cycles that leave the state read port free, and must keep its pick until it has read it.
-  // Slice 2 has 16 sweep candidates, a waiting message and 15 fully granted ones, and takes headers in a pattern of
-  // 15 stale copies for an inactive slot and one header of a ranked slot. A sweep that moved on in busy cycles would
-  // read the same candidate in every free cycle. The ranked headers finish one entry, whose place the waiting
-  // message must take.
+  // The sweep reads only in cycles that leave the state read port free. Slice 2 has 16 sweep candidates, a waiting
+  // message and 15 fully granted ones, and takes headers in a pattern of 15 stale copies for an inactive slot and one
+  // header of a ranked slot. The ranked headers finish one entry, whose place the waiting message must take.
   task automatic list_sweep_busy();
     int first;
     int waiting;
