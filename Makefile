@@ -22,9 +22,12 @@ test-function:
 
 test-flow: ci-flow check-floorplan-fails
 
+# Yosys writes the slice's default parameter on each black-box instance, which OpenSTA's reader
+# rejects, so the top's early check reads a copy of the netlist without it.
 test-early: slice-global-place top-synth
 	signoff run signoff/message_slice.toml --early $(SLICE_BUILD)/04_global_place.odb --out $(CI_OUT)/message_slice.early -j $(SIGNOFF_CORES)
-	signoff run signoff/clownfish_gs.toml --early $(TOP_SYNTH) --out $(CI_OUT)/clownfish_gs.early -j $(SIGNOFF_CORES)
+	perl -0pe 's/message_slice\s*#\(\s*\.RANK_DEPTH\([^)]*\)\s*\)/message_slice/g' $(TOP_SYNTH) > $(CI_OUT)/clownfish_gs_synth.v
+	signoff run signoff/clownfish_gs.toml --early $(CI_OUT)/clownfish_gs_synth.v --out $(CI_OUT)/clownfish_gs.early -j $(SIGNOFF_CORES)
 
 test-checks: slice-global-place
 	$(MAKE) check-reset-x
