@@ -4,8 +4,7 @@ set ::clock_tree_built 1
 open_stage 07_global_route
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
 
 # fill every row; decaps first, then plain fillers
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L

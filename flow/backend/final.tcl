@@ -29,4 +29,4 @@ report_stage_timing final
 report_clock_tree final
 report_hold_buffers
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
