@@ -30,7 +30,7 @@ The RTL, the testbench and both levels through placement exist at full size; clo
 | insertion delay, flat skew, tap spread | 595 ps, 100 ps, 20 ps | not run | needs the H-tree |
 | hold buffers | under 8% of cell area | not run | needs hold repair after the clock tree |
 | static IR drop | 1% slice, 2% top | not run | needs routed levels |
-| mutants caught | 26 of 30, 14 of 20 in control | both bars met at both levels | `signoff --only mutants` on a clean checkout of commit dea0887 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (slice configuration); both bars met at the top | `signoff --only mutants` on clean checkouts of commit dea0887 |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 `runs/table.rst` lists every run and `runs/` keeps a record of each run that decided something.
