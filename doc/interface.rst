@@ -9,30 +9,30 @@ This chapter gives what is seen at the ports and registers, fully enough to veri
 Ports
 -----
 
-============================  =====  ==========  ===========================================
-Port                          Dir    Clock       Meaning
-============================  =====  ==========  ===========================================
-``clk``                       in                 core clock, 892.86 MHz (1.12 ns)
-``rst_n``                     in     async       core reset, active low
-``ring_clk``                  in                 ring clock, 250 MHz, asynchronous to ``clk``
-``ring_rst_n``                in     async       ring reset, active low
-``hdr_valid``                 in     ``clk``     a header is offered
-``hdr_ready``                 out    ``clk``     the block takes a header this cycle
-``hdr_data[127:0]``           in     ``clk``     header, format below
-``crd_valid``                 out    ``clk``     a credit is offered
-``crd_ready``                 in     ``clk``     the transmit scheduler takes it this cycle
-``crd_data[63:0]``            out    ``clk``     credit, format below
-``ring_in_valid``             in     ``ring_clk`` a ring word is offered to the block
-``ring_in_ready``             out    ``ring_clk`` the block takes it this cycle
-``ring_in_data[47:0]``        in     ``ring_clk`` ring word
-``ring_out_valid``            out    ``ring_clk`` a ring word is offered by the block
-``ring_out_ready``            in     ``ring_clk`` the next ring node takes it this cycle
-``ring_out_data[47:0]``       out    ``ring_clk`` ring word
-``scan_en``                   in     static      scan shift enable, 0 in functional mode
-``test_mode``                 in     static      test mode, 0 in functional mode
-``scan_in[35:0]``             in     shift       scan chain inputs
-``scan_out[35:0]``            out    shift       scan chain outputs
-============================  =====  ==========  ===========================================
+==============================  =======  ============  ===========================================
+Port                            Dir      Clock         Meaning
+==============================  =======  ============  ===========================================
+``clk``                         in                     core clock, 892.86 MHz (1.12 ns)
+``rst_n``                       in       async         core reset, active low
+``ring_clk``                    in                     ring clock, 250 MHz, asynchronous to ``clk``
+``ring_rst_n``                  in       async         ring reset, active low
+``hdr_valid``                   in       ``clk``       a header is offered
+``hdr_ready``                   out      ``clk``       the block takes a header this cycle
+``hdr_data[127:0]``             in       ``clk``       header, format below
+``crd_valid``                   out      ``clk``       a credit is offered
+``crd_ready``                   in       ``clk``       the transmit scheduler takes it this cycle
+``crd_data[63:0]``              out      ``clk``       credit, format below
+``ring_in_valid``               in       ``ring_clk``  a ring word is offered to the block
+``ring_in_ready``               out      ``ring_clk``  the block takes it this cycle
+``ring_in_data[47:0]``          in       ``ring_clk``  ring word
+``ring_out_valid``              out      ``ring_clk``  a ring word is offered by the block
+``ring_out_ready``              in       ``ring_clk``  the next ring node takes it this cycle
+``ring_out_data[47:0]``         out      ``ring_clk``  ring word
+``scan_en``                     in       static        scan shift enable, 0 in functional mode
+``test_mode``                   in       static        test mode, 0 in functional mode
+``scan_in[35:0]``               in       shift         scan chain inputs
+``scan_out[35:0]``              out      shift         scan chain outputs
+==============================  =======  ============  ===========================================
 
 A transfer takes place on a rising edge of its clock at which both valid and ready are high.
 A sender keeps valid and data unchanged until the transfer.
@@ -253,15 +253,12 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and may be asserted and released in any cycle, alone or together.
 Each is synchronized inside the block, so its release takes effect a few cycles later.
 
-=============  =================  ====================================================================
-Reset          Minimum low time   Effect
-=============  =================  ====================================================================
-``rst_n``      32 ``clk`` cycles  every slot inactive, generations 0, ranked lists, queues and coalescers empty,
-                                  outstanding count 0, core registers at their reset values;
-                                  ``hdr_ready`` and ``crd_valid`` low
-``ring_rst_n`` 8 ``ring_clk``     every ring stage empty; ``ring_in_ready`` and ``ring_out_valid`` low;
-               cycles             a register access in flight is either done or not done
-=============  =================  ====================================================================
+==============  ===========================  =================================================================
+Reset           Minimum low time             Effect
+==============  ===========================  =================================================================
+``rst_n``       32 ``clk`` cycles            Every slot is inactive with generation 0, the ranked lists, queues and coalescers are empty, the outstanding count is 0, the core registers hold their reset values, and ``hdr_ready`` and ``crd_valid`` are low.
+``ring_rst_n``  8 ``ring_clk`` cycles        Every ring stage is empty, ``ring_in_ready`` and ``ring_out_valid`` are low, and a register access in flight is either done or not done.
+==============  ===========================  =================================================================
 
 A reset takes effect at the fourth rising edge of its own clock after its assertion, because the assertion is synchronized too, and from then on the ports behind it take no transfer and offer none until it has been released.
 A transfer in the cycles before that edge may be lost.

@@ -80,45 +80,45 @@ Runs
 
 Each run is one entry of the bench's plusargs in ``design.json``, with a seed.
 
-===============  =========================================================================================================
-Run              What it covers
-===============  =========================================================================================================
-``workload``     sustained traffic over all slices, one unscheduled packet a message, 1.2% trims, 0.2% duplicates;
-                 header rate and credit rate over 2,500 cycles after 700 cycles of fill; retransmit latency; the power activity
-``one_slice``    every message in slice 0, 2 to 6 packets each, one header a cycle of which about one in four opens a message;
-                 header and credit rates over 1,500 cycles must both be 1.0
-``list``         40 active messages in random slots of slice 1 with ``GRANT_LIMIT`` 0, ``MESSAGES_RANKED`` 16 once
-                 settled, then every grant in list order and ``MESSAGES_RANKED`` 0 once all are granted; 32 messages of
-                 slice 2 fully granted ahead of 8 larger ones, which must then be granted; 16 messages of 140 packets in
-                 slice 0 with the senders stopped, each granted up to its window cap of 129 and kept in the list, so that
-                 the candidate moves through every list position
-``update``       four ranked messages of 100 packets in slice 3; the tail message receives two packets and must take the
-                 grants within 20, then the other three receive packets and it must fall back to the tail
-``window``       a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
-                 unscheduled packets than their length, with 128 unscheduled packets of 130, with trimmed unscheduled packets;
-                 late copies after message done; zero length, 8,192 packets, a packet beyond the count, both reserved kinds;
-                 a message of 8,191 packets with asks for packets 8,190, 8,189, 4,095 and 4,096, carried to completion,
-                 evicted from the list by 18 smaller messages after packet 700 is granted and ranked again after them
-``budget``       15% trims and 4% duplicates, then the senders stop and grants must stop at the limit with the count read over
-                 the ring; a written ``GRANT_OUTSTANDING`` of 7 and a limit of 50; a core reset in mid-traffic with late copies
-``same_slot``    headers to all four slices in the first cycles after a core reset, twice; headers of one slot at distances 1 to
-                 4 in five shapes (in order, reversed, trim then data, duplicate, data then trim); a full window of packets
-                 1 to 127 followed by packet 0, back to back
-``backpressure`` ``crd_ready`` held low until ``hdr_ready`` has been low for 60 cycles, then released: the queued requests
-                 must lead in slice rotation and every queued message done must precede the first grant; then ``crd_ready``
-                 toggling every cycle for 1,500 cycles and random for 1,000
-``registers``    every register of every node read and written with random data, read-only writes, three unmapped addresses
-                 a node, nodes 5 to 7, response words and reserved bits passing through, back-to-back writes and reads
-                 to one node with ``ring_out_ready`` random, a ring word offered through a ring reset
-``resets``       a core reset alone in mid-traffic with a read of every node during it (error responses) and headers to every
-                 slice and reads of every node just after it; a ring reset alone in mid-traffic with a read offered during it
-``reset_min``    both resets at their minimum lengths from power-up, then a core reset alone, a ring reset alone and both
-                 together in mid-traffic; a core reset started in each of 28 ``clk`` cycles after a register write entered
-                 the ring, a ring reset and both resets in each of 8 ``ring_clk`` cycles of a write
-``coalesce``     isolated trims, 3 and 17 consecutive trims, trims with a gap and in two slots, ``COALESCE_HOLD`` 5 merging
-                 and not merging, trims *H* + 1 and *H* + 2 cycles apart with ``COALESCE_HOLD`` *H* of 2 and 6 (one range,
-                 then two), a message that completes with its range open, 16 trims closing a range at once
-===============  =========================================================================================================
+================  =========================================================================================================
+Run               What it covers
+================  =========================================================================================================
+``workload``      sustained traffic over all slices, one unscheduled packet a message, 1.2% trims, 0.2% duplicates;
+                  header rate and credit rate over 2,500 cycles after 700 cycles of fill; retransmit latency; the power activity
+``one_slice``     every message in slice 0, 2 to 6 packets each, one header a cycle of which about one in four opens a message;
+                  header and credit rates over 1,500 cycles must both be 1.0
+``list``          40 active messages in random slots of slice 1 with ``GRANT_LIMIT`` 0, ``MESSAGES_RANKED`` 16 once
+                  settled, then every grant in list order and ``MESSAGES_RANKED`` 0 once all are granted; 32 messages of
+                  slice 2 fully granted ahead of 8 larger ones, which must then be granted; 16 messages of 140 packets in
+                  slice 0 with the senders stopped, each granted up to its window cap of 129 and kept in the list, so that
+                  the candidate moves through every list position
+``update``        four ranked messages of 100 packets in slice 3; the tail message receives two packets and must take the
+                  grants within 20, then the other three receive packets and it must fall back to the tail
+``window``        a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
+                  unscheduled packets than their length, with 128 unscheduled packets of 130, with trimmed unscheduled packets;
+                  late copies after message done; zero length, 8,192 packets, a packet beyond the count, both reserved kinds;
+                  a message of 8,191 packets with asks for packets 8,190, 8,189, 4,095 and 4,096, carried to completion,
+                  evicted from the list by 18 smaller messages after packet 700 is granted and ranked again after them
+``budget``        15% trims and 4% duplicates, then the senders stop and grants must stop at the limit with the count read over
+                  the ring; a written ``GRANT_OUTSTANDING`` of 7 and a limit of 50; a core reset in mid-traffic with late copies
+``same_slot``     headers to all four slices in the first cycles after a core reset, twice; headers of one slot at distances 1 to
+                  4 in five shapes (in order, reversed, trim then data, duplicate, data then trim); a full window of packets
+                  1 to 127 followed by packet 0, back to back
+``backpressure``  ``crd_ready`` held low until ``hdr_ready`` has been low for 60 cycles, then released: the queued requests
+                  must lead in slice rotation and every queued message done must precede the first grant; then ``crd_ready``
+                  toggling every cycle for 1,500 cycles and random for 1,000
+``registers``     every register of every node read and written with random data, read-only writes, three unmapped addresses
+                  a node, nodes 5 to 7, response words and reserved bits passing through, back-to-back writes and reads
+                  to one node with ``ring_out_ready`` random, a ring word offered through a ring reset
+``resets``        a core reset alone in mid-traffic with a read of every node during it (error responses) and headers to every
+                  slice and reads of every node just after it; a ring reset alone in mid-traffic with a read offered during it
+``reset_min``     both resets at their minimum lengths from power-up, then a core reset alone, a ring reset alone and both
+                  together in mid-traffic; a core reset started in each of 28 ``clk`` cycles after a register write entered
+                  the ring, a ring reset and both resets in each of 8 ``ring_clk`` cycles of a write
+``coalesce``      isolated trims, 3 and 17 consecutive trims, trims with a gap and in two slots, ``COALESCE_HOLD`` 5 merging
+                  and not merging, trims *H* + 1 and *H* + 2 cycles apart with ``COALESCE_HOLD`` *H* of 2 and 6 (one range,
+                  then two), a message that completes with its range open, 16 trims closing a range at once
+================  =========================================================================================================
 
 The workload prints the figures that sign-off reads.
 
