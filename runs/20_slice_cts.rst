@@ -1,8 +1,9 @@
 Run 20: slice clock tree
 ========================
 
-Database: ``05_detail_place.odb`` of the slice's flow, written at 22:40 from the RANK_DEPTH 16 netlist
+Database: ``05_detail_place.odb`` of the slice's flow as it stood at 22:40, which was still run 02c's placement of the third slice RTL at ``RANK_DEPTH`` 32
 (56,930 cells, 7,490 um2, SLVT 17.8%, worst placed slack 18.4 ps with ideal clocks).
+The file's date was later than the ``RANK_DEPTH`` 16 commit, but its contents were not, so runs 20 to 22 try out the back-end stages on the earlier netlist and give no figure for the current one.
 Stage: ``flow/backend/cts.tcl`` (tree) and ``flow/backend/cts_repair.tcl`` (repair), 5 threads.
 
 Tree

@@ -17,8 +17,13 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 06   clownfish_gs   RANK_DEPTH 16      detail placement  -315.5    -1.3      not run  not run   not run  2,259 um2, 14,213 cells
 07   clownfish_gs   RANK_DEPTH 16      detail placement  +110.5    0.0       not run  not run   not run  2,246 um2, 14,063 cells
 08   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run  not run   not run  4,999 um2, 37,975 cells
+20   message_slice  third (depth 32)   clock tree        -68.2     -2.4      +4.2 SS  not run   not run  7,790 um2 with 913 hold buffers
+21   message_slice  third (depth 32)   global route      -138.8    -155.8    -17 FF   0         not run  as run 20
+22   message_slice  third (depth 32)   detailed route    stopped   stopped   not run  0         22,630*  as run 20
 ===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
 The top's failing endpoints in runs 03 and 06 are all on ``scan_en`` (run records 03 and 06).
 
+Runs 20 to 22 tried the back-end stages on run 02c's database, which still held the slice at ``RANK_DEPTH`` 32, so they give no figure for the current design.
+Hold in runs 20 and 21 is the worst of SS and FF as marked; run 22 was stopped 70% through the router's first pass, and its violation count (marked with an asterisk) is that pass's, not a final DRC count.

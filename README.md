@@ -8,7 +8,8 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 ![clownfish_gs after detailed placement: four slices (grey) around the vertical spine, spine registers blue and logic green](doc/images/clownfish_gs_placed.png)
 
 The design is **not signed off**.
-The RTL, the testbench and both levels through placement exist at full size; clock trees, routing, GDS and the whole sign-off run are still to come.
+The RTL, the testbench and both levels through placement exist at full size.
+The slice's clock tree and global route have been tried only on an earlier placement of the slice at `RANK_DEPTH` 32 (runs 20 to 22), and routing, GDS, the H-tree and the whole sign-off run are still to come.
 
 ## Targets and results
 
