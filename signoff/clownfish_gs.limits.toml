@@ -81,3 +81,7 @@ min = 1.0
 [[goal]]
 figure = "bench_nack_latency"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 54400
