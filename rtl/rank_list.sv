@@ -494,6 +494,9 @@ module rank_list #(
   end
 
   // list checks, every cycle of every simulation
+  // The checks arm at the first cycle of this slice's own reset. Before it, the list holds the
+  // simulator's start state, which at the top stays until the spine's reset reaches the slice.
+  logic        checks_armed = 1'b0;
   logic        checked_valid;
   logic [6:0]  checked_slot;
   logic [23:0] checked_key;
@@ -519,7 +522,13 @@ module rank_list #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       for (int i = 0; i + 1 < Depth; i++) begin
         assert (entry_valid[i] || !entry_valid[i + 1]);
         assert (!entry_valid[i + 1] || entry_key[i] <= entry_key[i + 1]);
