@@ -56,7 +56,7 @@ $(SLICE_BUILD)/03_scan.odb: $(SLICE_BUILD)/02_pdn.odb $(call content,flow/common
 $(SLICE_BUILD)/04_global_place.odb: $(SLICE_BUILD)/03_scan.odb $(call content,flow/common/global_place.tcl flow/common/scan_stitch.tcl)
 	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/04_global_place.log flow/common/global_place.tcl
 
-$(SLICE_BUILD)/05_detail_place.odb: $(SLICE_BUILD)/04_global_place.odb $(call content,flow/common/detail_place.tcl)
+$(SLICE_BUILD)/05_detail_place.odb: $(SLICE_BUILD)/04_global_place.odb $(call content,flow/common/detail_place.tcl flow/common/port_buffers.tcl)
 	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/05_detail_place.log flow/common/detail_place.tcl
 
 slice-floorplan: $(SLICE_BUILD)/01_floorplan.odb
@@ -112,7 +112,7 @@ $(TOP_BUILD)/03_scan.odb: $(TOP_BUILD)/02_pdn.odb $(call content,flow/common/sca
 $(TOP_BUILD)/04_global_place.odb: $(TOP_BUILD)/03_scan.odb $(call content,flow/common/global_place.tcl flow/common/scan_stitch.tcl)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/04_global_place.log flow/common/global_place.tcl
 
-$(TOP_BUILD)/05_detail_place.odb: $(TOP_BUILD)/04_global_place.odb $(call content,flow/common/detail_place.tcl)
+$(TOP_BUILD)/05_detail_place.odb: $(TOP_BUILD)/04_global_place.odb $(call content,flow/common/detail_place.tcl flow/common/port_buffers.tcl)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/05_detail_place.log flow/common/detail_place.tcl
 
 top-floorplan: $(TOP_BUILD)/01_floorplan.odb

@@ -2,6 +2,7 @@ source [file dirname [info script]]/libraries.tcl
 open_stage 04_global_place
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+source [file dirname [info script]]/port_buffers.tcl
 estimate_parasitics -placement
 
 # electrical repair, then setup repair on the slow corner with the clock still ideal
