@@ -187,7 +187,8 @@ check-shares:
 	  grep -q "^shares: $$level PASS" $$log || status=1; \
 	done; exit $$status
 
-# the check must fail on hold buffers, SLVT cells and channels each over their limit at the top
+# the check must fail on hold buffers, SLVT cells and channels each over their limit at the top,
+# and on the slice's utilization once the same hold buffers fill its core
 check-shares-bad:
 	mkdir -p $(CHECKS_BUILD)/shares
 	@log=$(CHECKS_BUILD)/shares/bad.log; \
@@ -197,6 +198,11 @@ check-shares-bad:
 	for name in hold_buffer_area slvt_cells channel_east channel_west; do \
 	  grep -qE "^FAIL +clownfish_gs +$$name " $$log || { echo "check-shares-bad: $$name was not found over its limit"; exit 1; }; \
 	done
+	@log=$(CHECKS_BUILD)/shares/bad_slice.log; \
+	if $(call SHARES_SESSION,message_slice,$(SHARES_SLICE_DB),tests/cases/share_overrun.tcl,$$log); then \
+	  $(call SHARES_LINES,$$log); echo "check-shares-bad: the slice's overrun passed"; exit 1; fi; \
+	$(call SHARES_LINES,$$log); \
+	grep -qE "^FAIL +message_slice +utilization " $$log || { echo "check-shares-bad: utilization was not found off its target"; exit 1; }
 	@echo "check-shares-bad: every overrun found"
 
 # the project's own checks on the final layout, for make signoff: each runs to its end,

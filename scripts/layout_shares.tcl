@@ -12,16 +12,17 @@ if {[$block getName] ne $level} {
 
 set failed 0
 proc figure {name value limit relation unit} {
-  set met [dict get [list below [expr {$value < $limit}] max [expr {$value <= $limit}] report 1] $relation]
-  set bound [dict get {below "limit under" max "limit at most" report "target"} $relation]
-  set note [expr {$relation eq "report" ? ", reported only" : ""}]
-  puts [format "%-4s %-13s %-18s %8.2f %s (%s %.2f %s%s)" \
-    [expr {$met ? "pass" : "FAIL"}] $::level $name $value $unit $bound $limit $unit $note]
+  set met [dict get [list below [expr {$value < $limit}] max [expr {$value <= $limit}] \
+    within [expr {abs($value - $limit) <= 1.0}]] $relation]
+  set bound [dict get {below "limit under" max "limit at most" within "within 1.00 of"} $relation]
+  puts [format "%-4s %-13s %-18s %8.2f %s (%s %.2f %s)" \
+    [expr {$met ? "pass" : "FAIL"}] $::level $name $value $unit $bound $limit $unit]
   if {!$met} { incr ::failed }
 }
 
 # standard cells: macros, fill, decaps and taps left out
 set macros {}
+set placed_area 0.0
 set cell_area 0.0
 set cell_count 0
 set hold_area 0.0
@@ -33,9 +34,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  if {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
-      || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} continue
+  set placed_area [expr {$placed_area + $area}]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}
+      || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
   if {[string match hold* [$inst getName]]} {
@@ -52,7 +55,8 @@ puts [format "note: %s: %d cells, %.1f um2, %d hold buffers, %d SLVT cells, %d m
 figure hold_buffer_area [expr {100.0 * $hold_area / $cell_area}] 8.0 below %
 figure slvt_cells [expr {100.0 * $slvt_count / $cell_count}] 35.0 max %
 
-# slice utilization: cell area over the core that the macros leave
+# slice utilization: cells, taps and macros over the core, as the floorplan sizes it, held
+# within a point of the specification's 56% so that the outline stays at its die cost
 if {$level eq "message_slice"} {
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
@@ -61,7 +65,9 @@ if {$level eq "message_slice"} {
     set box [$inst getBBox]
     set macro_area [expr {$macro_area + [$box getDX] * double([$box getDY]) / ($dbu * $dbu)}]
   }
-  figure utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}] 56.0 report %
+  puts [format "note: %s: core %.1f um2, cells and taps %.1f um2, macros %.1f um2" \
+    $level $core_area $placed_area $macro_area]
+  figure utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}] 56.0 within %
 }
 
 # channels between the north and the south slice on each side of the spine
