@@ -42,11 +42,11 @@ test-checks: slice-global-place
 # the full build: both levels from the RTL to GDS, sign-off at each level, then the project's own checks
 # Each step runs to its end and the target fails if any failed, since those failures are the next work.
 # The levels are built by separate make runs, so that the top reads the slice's views as they now stand.
+# The slice's sign-off runs beside the top's back end, which reads only the slice's views.
 signoff:
 	$(MAKE) slice-backend
-	$(MAKE) top-backend
 	@status=0; \
-	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) -k -j 2 signoff-slice top-backend || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) check-signoff || status=1; \
 	exit $$status
