@@ -21,6 +21,7 @@ The NIC carries two instances, one for each port.
    verification
    design_review
    integration
+   release
 
 Structure
 ---------

@@ -1,34 +1,303 @@
 Integration notes
 =================
 
+Clownfish-GS is integrated as one hard block, ``clownfish_gs``, for each port of the NIC.
+It holds four instances of the hardened partition ``message_slice``, which chip integration never sees apart from the top's views.
+The receive parser drives the header link, the transmit scheduler takes the credit link, and the host's register ring passes through the block once.
+This chapter gives what chip integration must provide and what it receives: views, clocks, resets, test access and power.
+The ports themselves are specified in the interface chapter.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views that chip integration takes, from a clean checkout, and collects them in ``build/handoff``.
-The SDCs source ``sdc.tcl`` of the installed sign-off package for ``at_mean_arrival``, which sets each port delay against the mean clock arrival at the level's registers.
+``make handoff`` builds the views from a clean checkout and collects them in ``build/handoff``.
+Each level's SDCs set the port delays against the mean clock arrival at that level's own registers (``at_mean_arrival`` of the installed sign-off package's ``sdc.tcl``), and the slice's SDCs read the slice's port budgets from ``budgets.tcl``.
 
 =======================  ===============================================  ==========================================
 View                     Level                                            Notes
 =======================  ===============================================  ==========================================
-GDS                      ``message_slice`` and ``clownfish_gs``           streamed with the kit's layer map
-LEF abstract             ``message_slice`` and ``clownfish_gs``           pins on the spine-facing edge (slice)
-Liberty                  ``message_slice`` and ``clownfish_gs``           one file for each corner, each written in a session of its own
-netlist                  both levels                                      after routing, with scan
-SPEF                     both levels                                      one file for each corner
+GDS                      ``message_slice`` and ``clownfish_gs``           streamed with the kit's layer map, the register file as an empty cell
+LEF abstract             ``message_slice`` and ``clownfish_gs``           pins on the spine-facing edge (slice), at the spine's ends (top)
+Liberty                  ``message_slice`` and ``clownfish_gs``           slow, typical and fast, each written in a session of its own
+netlist                  both levels                                      after routing, with scan, without fill and tap cells
+SPEF                     both levels                                      the slice's one file serves both corners, the top has one for each
 SDC                      both levels, each mode                           the files that sign-off reads
 H-tree script            ``clownfish_gs``                                 rebuilds the clock tree from the placed top database
 port budgets             ``message_slice``                                derived in the constraints chapter
 =======================  ===============================================  ==========================================
 
-Every timing, power and IR figure that rests on the ``fakeregfile_128x64`` macros is an estimate, because the kit gives the macro a single typical view.
+The kit has one extraction rule set, so the slow and fast parasitics of a level come from the same extraction.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` and ``ring_clk`` are asynchronous, and every crossing between them goes through a two-flop synchronizer or a handshake whose data is held while it crosses.
-Port delays count from the mean arrival of ``clk`` at the block's own registers, so the neighbouring parser and transmit scheduler must be clocked to meet that edge.
-``rst_n`` must stay low for at least 32 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with both clocks running.
-A core reset must follow every scan shift before functional traffic, because the macros and registers keep whatever shifting left in them.
+Alignment at the ports
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every port delay of ``clk`` counts from the mean arrival of ``clk`` at the block's own registers, and every ``ring_clk`` port delay from the mean arrival of ``ring_clk`` at the block's ring registers.
+The neighbouring parser, transmit scheduler and ring host must therefore be clocked so that their registers see the same edge at that time.
+The block's insertion delay in the table below is therefore part of the chip's clock plan, and the neighbours' clock paths must be balanced to it.
+
+Any difference between the two arrivals comes out of the neighbour's share of the cycle.
+A neighbour whose clock arrives *x* ps after the block's mean has *x* ps less of its 560 ps (headers) or 504 ps (``crd_ready``).
+A neighbour whose clock arrives *x* ps earlier must hold its outputs *x* ps past its own edge, since the block's inputs are checked for hold against 0 ps.
+``crd_ready`` drives the load enable of the credit port register directly, so it should come straight from a register of the transmit scheduler with nothing but wire behind it.
+
+Clock figures
+^^^^^^^^^^^^^
+
+The figures below come from the runs named in the last column, on the final databases of the slice (run 28) and of the top (run 32, re-timed on the routed slice's views).
+The slice's own tree is given by its final stage (run 27), since the ECO of run 28 left the tree as built.
+They rest on the register file's typical view and will be replaced by those of the release build.
+
+================================================================  ====================  ====================  ====
+Figure                                                            SS                    FF                    Run
+================================================================  ====================  ====================  ====
+``clk`` at the four slice taps, earliest to latest                329.9 to 335.0 ps     205.3 to 209.6 ps     32
+tap spread (target 20 ps)                                         5.4 ps                4.5 ps                44
+``clk`` at the spine's registers, mean                            577.0 ps              348.2 ps              32
+``clk`` at the spine's registers, earliest to latest              561.3 to 592.8 ps     337.8 to 360.1 ps     32
+slice's own tree from its ``clk`` pin, mean                       274.0 ps              157.5 ps              27
+slice's own tree, earliest to latest                              257.6 to 307.6 ps     145.3 to 176.5 ps     27
+every ``clk`` register of the block, mean                         607.4 ps              not reported          44
+insertion to the latest register (target 595 ps)                  644.0 ps              394.6 ps              44
+flat skew (target 100 ps)                                         55.9 ps               37.4 ps               44
+``ring_clk`` at the spine's ring registers, mean                  225.8 ps              127.4 ps              32
+``ring_clk`` at the spine's ring registers, earliest to latest    216.8 to 232.7 ps     not reported          32
+================================================================  ====================  ====================  ====
+
+The insertion delay misses its target of 595 ps at SS by 49 ps, and stands in the open items.
+The H-tree reaches the taps in about 330 ps, and the slice's own tree adds 258 to 308 ps behind each tap (run 44).
+
+Core clock
+^^^^^^^^^^
+
+``clk`` runs at 892.86 MHz (1.12 ns) in functional operation and at 200 MHz in scan shift.
+It enters at the ``clk`` port at the spine's south end, and a symmetric H-tree on M6 and M7 carries it to one tap at the middle of each slice's spine-facing edge.
+The spine's registers that face a slice are clocked from that slice's leg of the tree, and the rest of the spine from the trunk, all balanced to the slices' own insertion.
+The H-tree script rebuilds the tree from the placed top database, so the tree is rebuilt whenever the top is placed again.
+
+Ring clock
+^^^^^^^^^^
+
+``ring_clk`` runs at 250 MHz and is asynchronous to ``clk``, with any phase.
+It enters beside ``clk`` at the spine's south end and gets a conventional tree to the spine's ring registers and to each slice's ``ring_clk`` pin at the south end of its edge.
+Every crossing between the two clocks passes a two-flop synchronizer or a handshake whose data is held while it crosses, and sign-off bounds each crossing's delay to one core period.
+Both clocks must run whenever either reset is applied, and the ring clock must run whenever the host uses the ring.
+
+Resets
+------
+
+``rst_n`` resets the core logic of the spine and of all four slices together, and ``ring_rst_n`` resets every ring node and the ring port stage.
+Each is asserted asynchronously, active low, and released through a synchronizer of its own clock, so either may change in any cycle.
+
+==============  =====================  ====================================================================
+Reset           Minimum low time       Clears
+==============  =====================  ====================================================================
+``rst_n``       32 ``clk`` cycles      slot flags, ranked lists, queues, coalescers, the grant count and every register of the register map
+``ring_rst_n``  8 ``ring_clk`` cycles  every ring stage and the ring side of each register access
+==============  =====================  ====================================================================
+
+Both lengths hold with both clocks running at their functional frequencies.
+The core reset is the longer because each ring node must see it through a synchronizer on ``ring_clk`` to refuse requests and to abandon a request in flight, which takes about 12 ns.
+The memories are not cleared by either reset, and none needs to be.
+
+Ports during reset
+^^^^^^^^^^^^^^^^^^
+
+A reset acts by the fourth rising edge of its own clock after its assertion, because the assertion is synchronized too.
+From then on no port behind it takes or offers a transfer until the reset has been released.
+
+=======================================  ===========================================  ===========================================
+Ports                                    During ``rst_n``                             During ``ring_rst_n``
+=======================================  ===========================================  ===========================================
+``hdr_ready``                            low                                          as in operation
+``hdr_valid``, ``hdr_data``              ignored                                      as in operation
+``crd_valid``                            low                                          as in operation
+``crd_data``                             holds its last value, not meaningful         as in operation
+``crd_ready``                            ignored                                      as in operation
+``ring_in_ready``, ``ring_out_valid``    as in operation                              low
+``ring_out_data``                        as in operation                              holds its last value, not meaningful
+ring requests                            answered with the error bit, no effect       not taken; words in flight are lost
+=======================================  ===========================================  ===========================================
+
+A header can still be accepted up to the fourth ``clk`` edge after ``rst_n`` falls, and the reset discards it like every credit that has not yet left.
+A core reset therefore loses the grants, retransmit requests and message done credits that were queued, and the transport must discard packets from before it, as the interface chapter states.
+
+Release
+^^^^^^^
+
+After ``rst_n`` rises, the spine and the slices leave reset in a fixed order.
+Edges count from the first ``clk`` edge after ``rst_n`` rises, and a metastable synchronizer flop can add one edge to each.
+
+====  ==============================================================================
+Edge  Event
+====  ==============================================================================
+2     synchronizer released
+5     last reset edge of the spine's logic
+6     first functional edge of the spine; last reset edge of the slices
+7     first functional edge of the slices; each slice may raise ``intake_ready``
+8     ``hdr_ready`` high after this edge
+9     first header can be accepted
+====  ==============================================================================
+
+The bench on the RTL of commit 8159f07 saw ``hdr_ready`` rise 8 ``clk`` cycles after the release, against the bound of 10 in the interface chapter.
+``crd_valid`` stays low until the first credit has been made.
+The ring nodes see the release through their synchronizers, and a request may still be refused with the error bit for up to 3 ``ring_clk`` cycles after ``hdr_ready`` rises, so a host retries a refused request.
+
+After ``ring_rst_n`` rises, the spine's ring node takes words after the fifth ``ring_clk`` edge and the slices' nodes one edge later.
+The same bench runs saw ``ring_in_ready`` rise 5 ``ring_clk`` cycles after the release, against the bound of 7.
+
+A core reset sets ``GRANT_LIMIT`` back to 122 and every ``COALESCE_HOLD`` to 0, so the host writes them again after each core reset.
+A ring reset alone leaves every register as it was, because the registers are in the ``clk`` domain.
+
+One reset alone and both together
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+During a core reset alone the ring keeps running, and every node answers requests with the error bit.
+During a ring reset alone headers and credits flow as usual, and the ring words in flight are lost.
+A register access that meets a ring reset is either done or not done, never done in part.
+Both resets may be asserted and released in any order and in any cycle relative to each other, and each then behaves as it does alone.
+
+Test
+----
+
+Modes
+^^^^^
+
+The block has full scan with clock gating.
+The clock gates take ``scan_en`` as their test enable, the memory wrappers block both enables while ``scan_en`` is high, and ``test_mode`` bypasses both reset synchronizers so that ``rst_n`` and ``ring_rst_n`` act directly.
+
+=========================  ===========  =============  ==============================  ===================================
+Operation                  ``scan_en``  ``test_mode``  Clocks                          Timed by
+=========================  ===========  =============  ==============================  ===================================
+functional                 0            0              1.12 ns and 4.0 ns              ``func.sdc``
+scan shift                 1            1              5.0 ns on both                  ``shift.sdc``
+capture                    0            1              the tester's pulses             no mode of its own
+=========================  ===========  =============  ==============================  ===================================
+
+The functional mode holds ``scan_en``, ``test_mode`` and all 36 ``scan_in`` bits at 0 by case analysis, at both levels, so chip integration must tie them low in functional operation.
+The shift mode holds ``scan_en`` and ``test_mode`` at 1.
+The transitions of ``scan_en`` between shift and capture are therefore timed in neither mode, and the tester must give each a whole 5 ns test clock period.
+Capture paths within one clock are the functional paths, which the functional mode times at the shorter period.
+Captures from one clock into the other are not checked for hold in any mode, so a pattern generator must mask them.
+``rst_n`` and ``ring_rst_n`` must be held steady while shifting.
+In functional operation each ``scan_out`` bit follows the last flop of its chain, which changes with traffic, so it carries no meaning.
+
+After scan, both resets must be applied before functional traffic, and ``ring_rst_n`` must have been low for its minimum length before ``rst_n`` is released.
+Shifting leaves every register in any state, and a word that it leaves in a ring node could otherwise write a register once the core is out of reset.
+
+Scan chains
+^^^^^^^^^^^
+
+The block has 36 chains, and each holds the flops of one clock.
+Slice *s* uses ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]``, chains 0 to 6 of each slice on ``clk`` and chain 7 on ``ring_clk``.
+Bits 32 to 34 are the spine's chains on ``clk`` and bit 35 the spine's chain on ``ring_clk``.
+The scan flops (``SDFH``) have only an inverted output, so a chain of odd length inverts its data between input and output.
+The reset synchronizers' four flops have an asynchronous clear and no scan twin, and stay out of the chains.
+The longest chain holds 1,051 flops, so one load takes 1,051 shift cycles (5.3 us at 200 MHz).
+
+The flow orders each chain by placement and writes the order to ``scan_chains.txt`` beside the placed database, position 0 being next to ``scan_in``.
+The table gives the chains of the final databases, from the placements of runs 08 (slice) and 07 (top) as the scan shift checks of run 44 shifted them.
+Flop names are instance names of the placed database, and a slice's names carry the prefix ``u_slice0/`` to ``u_slice3/`` at the top.
+A new placement orders the chains again, so the release build's ``scan_chains.txt`` replaces this table.
+
+=======  ==========  =====  ========  ===================================================================  ===================================================================
+Chain    Clock       Flops  Inverts   First flop                                                           Last flop
+=======  ==========  =====  ========  ===================================================================  ===================================================================
+8s+0     ``clk``     661    yes       ``u_slot_flags.g_group[1].group_generation[0][8]$_SDFFCE_PN0P_``     ``u_slot_flags.g_group[3].group_generation[0][7]$_SDFFCE_PN0P_``
+8s+1     ``clk``     660    no        ``u_slot_flags.g_group[0].group_generation[1][6]$_SDFFCE_PN0P_``     ``u_slot_flags.g_group[12].group_generation[1][6]$_SDFFCE_PN0P_``
+8s+2     ``clk``     661    yes       ``u_update_engine.s2_length[2]$_DFF_P_``                             ``u_rank_list.reserve_word[31]$_DFFE_PP_``
+8s+3     ``clk``     660    no        ``u_rank_list.reserve_word[0]$_DFFE_PP_``                            ``u_output.u_done_queue.storage[3][23]$_DFFE_PP_``
+8s+4     ``clk``     661    yes       ``u_output.u_done_queue.storage[2][21]$_DFFE_PP_``                   ``u_rank_list.entry_granted[1][38]$_DFFE_PP_``
+8s+5     ``clk``     660    no        ``u_rank_list.entry_granted[1][51]$_DFFE_PP_``                       ``u_rank_list.entry_received[1][6]$_DFFE_PP_``
+8s+6     ``clk``     660    no        ``u_rank_list.entry_received[1][45]$_DFFE_PP_``                      ``u_rank_list.entry_count[0][33]$_DFFE_PP_``
+8s+7     ring_clk    106    no        ``u_ring_node.skid_data[16]$_DFF_P_``                                ``u_ring_node.out_data[43]$_DFFE_PN_``
+32       ``clk``     1,051  yes       ``u_spine_registers.credits_out[20]$_SDFF_PP0_``                     ``g_queue[2].u_grant_queue.g_entry[6].word[4]$_DFF_P_``
+33       ``clk``     1,051  yes       ``g_queue[2].u_grant_queue.g_entry[0].word[4]$_DFF_P_``              ``g_queue[1].u_nack_queue.g_entry[2].word[17]$_DFF_P_``
+34       ``clk``     1,051  yes       ``g_queue[1].u_nack_queue.read_pointer[1]$_SDFFE_PP0P_``             ``u_credit_output.port_data[20]$_DFF_P_``
+35       ring_clk    208    no        ``u_ring_node.skid_data[4]$_DFF_P_``                                 ``u_ring_port.out_data[45]$_DFF_P_``
+=======  ==========  =====  ========  ===================================================================  ===================================================================
+
+The four slices are instances of one placed master, so their chains are the same for every *s* from 0 to 3.
+The scan shift check of run 44 shifted all 36 chains through the final netlists of both levels and saw every chain pass 200 pattern bits.
+
+Power
+-----
+
+Pins and layers
+^^^^^^^^^^^^^^^
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no other domain.
+
+=================  ======================================  =========================================================================
+Level              Supply pins                             Grid
+=================  ======================================  =========================================================================
+``message_slice``  M5 straps, 0.12 um wide every 2.16 um   M1 and M2 rails along the rows, and the M5 straps over the whole slice, which also cross the register files' M4 supply bars
+``clownfish_gs``   M9 straps, 1.6 um wide every 25 um      M1 and M2 rails and M5 straps in the spine, M6 and M7 straps across the whole die that land on the slices' M5 pins, and the M8 and M9 mesh
+=================  ======================================  =========================================================================
+
+The top routes signals on M2 to M7, and M8 and M9 carry only power.
+The slices route on M2 to M5.
+
+Bump plan
+^^^^^^^^^
+
+The top's IR analysis feeds the M9 mesh from an array of 16 um bumps, and the chip's bump map must supply the block at least as well.
+Coordinates are in um from the south-west corner of the block.
+
+======  =====  ===========================  ======================================  ===============
+Rail    Bumps  x of the columns (um)        y of the rows (um)                      Pitch
+======  =====  ===========================  ======================================  ===============
+VDD     25     32, 82, 132, 182, 232        13.13, 63.13, 113.13, 163.13, 213.13    50 um both ways
+VSS     20     5, 55, 105, 155, 205         38.13, 88.13, 138.13, 188.13            50 um both ways
+======  =====  ===========================  ======================================  ===============
+
+Each bump sits on an M9 strap of its own rail and feeds it at five points 3.5 um apart, the length that the pad covers.
+The VSS array is offset from the VDD array by about half a pitch in each direction.
+
+IR drop
+^^^^^^^
+
+The specification allows 3% static drop of the supply from the bumps to any cell.
+A slice's drop adds to the drop of the top's grid that feeds it, so the limit is shared as 1% in the slice and 2% at the top.
+
+==================  =======  =====================  ====
+Level               Limit    Measured               Run
+==================  =======  =====================  ====
+``message_slice``   1%       0.15% (1.0 mV)         42
+``clownfish_gs``    2%       0.20% (1.4 mV)         43
+both together       3%       0.35%
+==================  =======  =====================  ====
+
+The slice's drop was measured from ideal supplies on its M5 pins.
+The top's drop was measured from ideal supplies at the bumps' points, and in that run the slices' abstracts drew no current, so the 0.20% covers the spine's own 1.93 mW only.
+The drop of the top's grid under the four slices' current has not been measured yet, and the sum in the last row is valid only once it has.
+
+Power at the workload
+^^^^^^^^^^^^^^^^^^^^^
+
+Power was measured on the final netlists with their parasitics at TT, with the activity of the bench's sustained workload, which takes one header and sends one credit every cycle.
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+==============================================  =========  ==========
+Part                                            Power      Run
+==============================================  =========  ==========
+one slice                                       26.7 mW    42
+of which the slice's three register files       19.3 mW    42
+the spine's own cells                           1.93 mW    43
+the block, four slices and the spine            108.7 mW   42 and 43
+==============================================  =========  ==========
+
+The block's figure is the sum of four slices at the figure of run 42 and the spine, since no run has measured the whole block at once.
+In run 42 the register files' 19.3 mW are the 14.8 mW that their typical Liberty view gives at this activity and the specification's 1.5 mW for each macro, added to it.
+
+Estimates
+---------
+
+The kit gives the ``fakeregfile_128x64`` register file a single typical view, and every figure that rests on it is an estimate.
+That covers the macro's timing, on which the constraints place a derate of 10% instead of 5%, the power of the twelve macros, and the IR drop that follows from that power.
+The specification takes 1.5 mW for each macro, and the power analysis of run 42 counts that on top of the 4.9 mW for each that the Liberty view gives, so the macros' share of the power and of the slice's IR drop is likely high rather than low.
 
 Host software
 -------------
@@ -36,14 +305,4 @@ Host software
 The host allocates receive slots lowest id first, so that messages spread over the four slices.
 It advances a slot's generation by 1 to 7 each time the slot is reused, and starts from a generation of 1 to 7 after a core reset.
 ``GRANT_LIMIT`` should be set to the port's bandwidth-delay product in packets of 2,048 bytes if the round trip differs from 5 us.
-``COALESCE_HOLD`` trades retransmit-request credits against latency: each cycle of hold adds a cycle to a request's latency.
-
-Test
-----
-
-Scan shift runs at 200 MHz with ``scan_en`` and ``test_mode`` high.
-In functional operation ``scan_en``, ``test_mode`` and every ``scan_in`` bit must be held low, as the functional constraints assume.
-Chains 0 to 6 of each slice and chains 32 to 34 of the spine are on ``clk``, and chain 7 of each slice and chain 35 of the spine are on ``ring_clk``.
-Slice *s* uses scan ports 8 *s* to 8 *s* + 7.
-The scan flops have only an inverted output, so each chain may invert its data between input and output.
-The memories are not on any chain, and their enables are blocked while ``scan_en`` is high.
+``COALESCE_HOLD`` trades retransmit-request credits against latency, since each cycle of hold adds a cycle to a request's latency.

@@ -269,8 +269,121 @@ During a ring reset alone the core keeps running, and headers and credits flow a
 A packet from before a core reset that arrives after it finds its slot inactive with generation 0, so it opens a new message if its generation is 1 to 7.
 The transport must therefore discard packets from before a core reset, for example by restarting its connections, before they reach the block.
 
-Scan shift always needs a core reset before functional traffic, because shifting leaves the registers in any state.
+Scan shift always needs both resets before functional traffic, because shifting leaves the registers in any state.
+``ring_rst_n`` must have been low for its minimum length before ``rst_n`` is released, since a word that shifting left in a ring node could otherwise write a register once the core is out of reset.
 In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` drive the resets directly.
+
+Requests that meet
+------------------
+
+Two requests meet when they act on one slot, list entry, queue, counter or register in one cycle, or so close together that the later one must see the earlier one.
+This section gives the outcome of every such case, or states that their order is free.
+Distances count ``clk`` edges between the acceptances of two headers at the header port.
+The distributor and the slice add the same latency to every header, so two headers meet in their slice at the distance at which they were accepted.
+
+Headers of one slot
+^^^^^^^^^^^^^^^^^^^
+
+Headers of one slot are processed exactly as if one at a time in order of acceptance, at every distance, back to back included.
+No header waits for another, and every latency of this chapter holds at every distance.
+The slice forwards each effect that the memories cannot yet return, from the source that the table names, and the slice chapter gives the stages.
+
+==========  ======================================================================
+Distance    Where the later header finds the earlier one's effect
+==========  ======================================================================
+1           the earlier header's result, from its result register, in the cycle in which the later header is processed
+2           the earlier header's result, from its result register, one cycle earlier, beside the memory data
+3           for the bitmap, the write that the memory takes at the edge of the later header's read, held for one more cycle in a register; for the state, the list entry or the earlier header's state write, which the memory has not yet taken; the slot flags, which it has already updated
+4           the bitmap memory; for the state, the list entry or the earlier header's state write, which the memory takes at the edge of the later header's read
+5 and more  the memories, the list and the slot flags
+==========  ======================================================================
+
+==============================================================================  ======================================================================
+Headers of one slot                                                             Outcome
+==============================================================================  ======================================================================
+two data headers for one packet                                                 the first is a first arrival, the later one a duplicate counted in ``DUPLICATES``
+a trimmed header, then a data header for its packet                             the packet is asked for again and the request is sent, although the packet has arrived since; its resend arrives as a duplicate
+a data header, then a trimmed header for its packet                             the trimmed header is a duplicate counted in ``DUPLICATES``, and nothing is asked for
+a header that completes its message, then a header of the same generation       the later header is a late copy, dropped and counted in ``DROPPED_STALE``
+a header that completes its message, then a header of a newer generation        the later header opens the new message on an empty window
+a header that opens a message, then more headers of it                          each later header sees the message open, with the first header's packet recorded
+a header, and the refill sweep's read of the same slot                          the sweep's read is discarded and the slot is read on a later pass; the header is not affected
+==============================================================================  ======================================================================
+
+Headers and the register ring
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No register holds a setting or the state of one slot, so a ring access never meets a header on a slot.
+The ring writes only ``COALESCE_HOLD`` of each slice and ``GRANT_LIMIT`` and ``GRANT_OUTSTANDING`` of the spine, and the register cases below give their outcomes.
+A register access takes effect at one ``clk`` edge that the crossing chooses, between the edge at which its node takes the request and the edge at which the node offers the answer.
+Its order against headers and credits within that span is free, so a header whose range is open while ``COALESCE_HOLD`` changes may be closed against the old or the new value.
+
+Grants, list entries and message done
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================================================================================  ======================================================================
+Case                                                                                              Outcome
+================================================================================================  ======================================================================
+a grant committed from a list entry in the cycle in which a first arrival reinserts that entry    both take effect: the entry is reinserted with its new key and the advanced granted offset, so no packet is granted twice or skipped
+a grant that would be committed from a message in the cycle in which the message completes        no grant is committed from it; the next candidate of the list commits instead
+a grant committed from the list's last entry in the cycle in which the entry is evicted           the state word written back includes the commit
+a message done credit and a pull grant of one slot, both waiting at the pick                      the message done credit goes first (credit order)
+a pull grant committed for a packet that has already arrived                                      sent as any other grant, possibly after its message's done credit
+================================================================================================  ======================================================================
+
+A grant can only be committed for a packet that has already arrived if the sender sent that packet without its grant, since a sender sends every packet beyond its unscheduled ones only under a grant.
+The block accepts such a packet as a first arrival, which returns budget only if the packet carries the scheduled flag, and the grant that follows takes one unit that no arrival returns.
+The transmit scheduler discards a pull grant for a finished message as it does a retransmit request.
+
+Queues and credits
+^^^^^^^^^^^^^^^^^^
+
+================================================================================  ======================================================================
+Case                                                                              Outcome
+================================================================================  ======================================================================
+a push and a pop of an empty NACK or done queue of the spine in one cycle         the entry passes straight to the pick and is never stored; its queue credit returns as for a stored entry
+a push and a pop of a NACK or done queue that holds entries                       the head leaves and the new entry is stored behind the others, so order is kept
+a push into an empty grant queue                                                  the grant can be picked from the next cycle; a push and a pop of a grant queue that holds entries both take effect
+a queue credit spent by a slice and returned to it in one cycle                   the slice's count for that queue does not change
+a credit returned to a slice that has spent all of them                           the slice can spend it in the second cycle after the pick that popped the queue
+a closed range and a request sent from the slice's NACK queue in one cycle        the queue's head is sent and the range is stored behind it; message done entries behave the same
+a pick into the credit buffer at the edge at which the port takes a credit        both take effect; with ``crd_ready`` high a credit leaves at every edge, with no gap
+a pull grant picked in a cycle in which budget returns reach the count            the count becomes ``max(0, count + 1 - returned)``; returns of several slices in one cycle all count
+retransmit requests, or message done credits, of several slices in one cycle      taken in rotation (credit order)
+================================================================================  ======================================================================
+
+Registers
+^^^^^^^^^
+
+====================================================================================  ======================================================================
+Case                                                                                  Outcome
+====================================================================================  ======================================================================
+a ring write to ``GRANT_OUTSTANDING`` in a cycle with a pull grant pick or returns    the written value wins, and the pick and the returns of that cycle are not counted
+a ring write to ``GRANT_LIMIT`` in a cycle with a pick                                the pick of that cycle is allowed by the old limit, and the new limit applies from the next cycle
+a ring write to ``COALESCE_HOLD`` while a range is open                               from the next cycle the open range is closed against the new value, with its age counted from its opening or last extension, so a range whose age has reached the new value closes at once
+a read of a counter or of ``GRANT_OUTSTANDING`` in a cycle with an event              the value before that cycle's count
+a write and then a read of one register                                               answered in ring order; the read returns the written value unless traffic or a reset has changed the register since
+requests to one node, or to several nodes                                             each node serves its own requests one at a time, and every word leaves the ring in the order in which it entered
+a write that meets a core reset                                                       answered normally, after taking effect before the reset, or with the error bit and no effect; after the reset the register holds its reset value either way
+a write that meets a ring reset                                                       done or not done, never in part; its answer may be lost, and ``COALESCE_HOLD`` then holds the old or the new value
+====================================================================================  ======================================================================
+
+Resets
+^^^^^^
+
+The core reset is common to the spine and all four slices, so no slice is ever in core reset alone, and a ring access meets the reset of every node at once.
+
+============================================================  ======================================================================
+Case                                                          Outcome
+============================================================  ======================================================================
+a ring request to any node while ``rst_n`` is applied         answered with the error bit, with bits [31:0] at 0, and no effect
+a ring request that meets the assertion of ``rst_n``          either done and answered normally or refused with the error bit, never done in part
+a ring request just after the release of ``rst_n``            may still be refused for up to 3 ``ring_clk`` cycles after ``hdr_ready`` rises
+a header offered while ``rst_n`` falls                        one accepted up to the fourth ``clk`` edge after ``rst_n`` falls is discarded by the reset
+credits waiting when ``rst_n`` falls                          discarded; a credit that leaves up to the fourth edge has left
+packets granted before a core reset that arrive after it      they find their slots inactive with generation 0; one of generation 8 to 15 is dropped as stale, and one of generation 1 to 7 opens a new message like any first header, returning a unit if it carries the scheduled flag
+ring words in flight when ``ring_rst_n`` falls                lost; a request that its node is serving is done or not done
+============================================================  ======================================================================
 
 Timing at the ports
 -------------------
