@@ -38,7 +38,9 @@ TOP_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(TOP_S
 
 # message_slice
 
-$(SLICE_SYNTH): $(call content,$(SLICE_VERILOG_FILES) flow/message_slice/config.mk flow/message_slice/func.sdc)
+# ORFS follows only the Verilog, libraries and SDC, so its synthesis results go first
+$(SLICE_SYNTH): $(call content,$(SLICE_VERILOG_FILES) flow/message_slice/config.mk flow/message_slice/func.sdc flow/common/synth_memories.tcl)
+	rm -f $(dir $(SLICE_SYNTH))1_*
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/message_slice/config.mk SLICE_VERILOG_FILES="$(SLICE_VERILOG_FILES)" $(SLICE_SYNTH)
 
 slice-synth: $(SLICE_SYNTH)
@@ -92,7 +94,8 @@ slice-abstract: $(SLICE_BUILD)/message_slice.lef
 
 # clownfish_gs, with the slices placed from their abstract
 
-$(TOP_SYNTH): $(call content,$(TOP_VERILOG_FILES) flow/clownfish_gs/config.mk flow/clownfish_gs/func.sdc)
+$(TOP_SYNTH): $(call content,$(TOP_VERILOG_FILES) flow/clownfish_gs/config.mk flow/clownfish_gs/func.sdc flow/common/synth_memories.tcl)
+	rm -f $(dir $(TOP_SYNTH))1_*
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/clownfish_gs/config.mk TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" $(TOP_SYNTH)
 
 top-synth: $(TOP_SYNTH)

@@ -5,6 +5,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/flow/clownfish_gs/func.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/synth_memories.tcl
 
 # the slices are hardened on their own and placed from their abstract
 export SYNTH_BLACKBOXES = message_slice

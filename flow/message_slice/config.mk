@@ -5,6 +5,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(SLICE_VERILOG_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/flow/message_slice/func.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/synth_memories.tcl
 
 # synthesis maps for the slow corner with the three flavours; LVT comes first, so flops and clock buffers are LVT
 export CORNER = WC
