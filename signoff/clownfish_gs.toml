@@ -69,53 +69,46 @@ from = ["u_ring_node.out_data", "u_ring_node.answer_data", "u_ring_node.answer_e
 reason = "the request word (the spine node's head register, which drives the ring output) and the answer are held while the handshake level that qualifies them crosses"
 
 [power]
+# each slice draws its own sign-off run's power through its M5 supply pins
+macro_mw.message_slice = 26.7
 # A bump array of 16 um pads on the M9 mesh: VDD pads every 50 um from (32, 13.13), VSS pads every
-# 50 um from (5, 38.13), each pad centred on a strap of its own rail (kept 8 um inside the die).
+# 50 um from (55, 38.13), each pad centred on a strap of its own rail and wholly inside the die.
 # Each pad feeds its strap at five points 3.5 um apart, the length that the pad covers.
 sources.VDD = [
   ["M9", 32.000, 6.13], ["M9", 32.000, 9.63], ["M9", 32.000, 13.13], ["M9", 32.000, 16.63], ["M9", 32.000, 20.13],
   ["M9", 82.000, 6.13], ["M9", 82.000, 9.63], ["M9", 82.000, 13.13], ["M9", 82.000, 16.63], ["M9", 82.000, 20.13],
   ["M9", 132.000, 6.13], ["M9", 132.000, 9.63], ["M9", 132.000, 13.13], ["M9", 132.000, 16.63], ["M9", 132.000, 20.13],
   ["M9", 182.000, 6.13], ["M9", 182.000, 9.63], ["M9", 182.000, 13.13], ["M9", 182.000, 16.63], ["M9", 182.000, 20.13],
-  ["M9", 232.000, 6.13], ["M9", 232.000, 9.63], ["M9", 232.000, 13.13], ["M9", 232.000, 16.63], ["M9", 232.000, 20.13],
   ["M9", 32.000, 56.13], ["M9", 32.000, 59.63], ["M9", 32.000, 63.13], ["M9", 32.000, 66.63], ["M9", 32.000, 70.13],
   ["M9", 82.000, 56.13], ["M9", 82.000, 59.63], ["M9", 82.000, 63.13], ["M9", 82.000, 66.63], ["M9", 82.000, 70.13],
   ["M9", 132.000, 56.13], ["M9", 132.000, 59.63], ["M9", 132.000, 63.13], ["M9", 132.000, 66.63], ["M9", 132.000, 70.13],
   ["M9", 182.000, 56.13], ["M9", 182.000, 59.63], ["M9", 182.000, 63.13], ["M9", 182.000, 66.63], ["M9", 182.000, 70.13],
-  ["M9", 232.000, 56.13], ["M9", 232.000, 59.63], ["M9", 232.000, 63.13], ["M9", 232.000, 66.63], ["M9", 232.000, 70.13],
   ["M9", 32.000, 106.13], ["M9", 32.000, 109.63], ["M9", 32.000, 113.13], ["M9", 32.000, 116.63], ["M9", 32.000, 120.13],
   ["M9", 82.000, 106.13], ["M9", 82.000, 109.63], ["M9", 82.000, 113.13], ["M9", 82.000, 116.63], ["M9", 82.000, 120.13],
   ["M9", 132.000, 106.13], ["M9", 132.000, 109.63], ["M9", 132.000, 113.13], ["M9", 132.000, 116.63], ["M9", 132.000, 120.13],
   ["M9", 182.000, 106.13], ["M9", 182.000, 109.63], ["M9", 182.000, 113.13], ["M9", 182.000, 116.63], ["M9", 182.000, 120.13],
-  ["M9", 232.000, 106.13], ["M9", 232.000, 109.63], ["M9", 232.000, 113.13], ["M9", 232.000, 116.63], ["M9", 232.000, 120.13],
   ["M9", 32.000, 156.13], ["M9", 32.000, 159.63], ["M9", 32.000, 163.13], ["M9", 32.000, 166.63], ["M9", 32.000, 170.13],
   ["M9", 82.000, 156.13], ["M9", 82.000, 159.63], ["M9", 82.000, 163.13], ["M9", 82.000, 166.63], ["M9", 82.000, 170.13],
   ["M9", 132.000, 156.13], ["M9", 132.000, 159.63], ["M9", 132.000, 163.13], ["M9", 132.000, 166.63], ["M9", 132.000, 170.13],
   ["M9", 182.000, 156.13], ["M9", 182.000, 159.63], ["M9", 182.000, 163.13], ["M9", 182.000, 166.63], ["M9", 182.000, 170.13],
-  ["M9", 232.000, 156.13], ["M9", 232.000, 159.63], ["M9", 232.000, 163.13], ["M9", 232.000, 166.63], ["M9", 232.000, 170.13],
   ["M9", 32.000, 206.13], ["M9", 32.000, 209.63], ["M9", 32.000, 213.13], ["M9", 32.000, 216.63], ["M9", 32.000, 220.13],
   ["M9", 82.000, 206.13], ["M9", 82.000, 209.63], ["M9", 82.000, 213.13], ["M9", 82.000, 216.63], ["M9", 82.000, 220.13],
   ["M9", 132.000, 206.13], ["M9", 132.000, 209.63], ["M9", 132.000, 213.13], ["M9", 132.000, 216.63], ["M9", 132.000, 220.13],
   ["M9", 182.000, 206.13], ["M9", 182.000, 209.63], ["M9", 182.000, 213.13], ["M9", 182.000, 216.63], ["M9", 182.000, 220.13],
-  ["M9", 232.000, 206.13], ["M9", 232.000, 209.63], ["M9", 232.000, 213.13], ["M9", 232.000, 216.63], ["M9", 232.000, 220.13],
 ]
 sources.VSS = [
-  ["M9", 5.000, 31.13], ["M9", 5.000, 34.63], ["M9", 5.000, 38.13], ["M9", 5.000, 41.63], ["M9", 5.000, 45.13],
   ["M9", 55.000, 31.13], ["M9", 55.000, 34.63], ["M9", 55.000, 38.13], ["M9", 55.000, 41.63], ["M9", 55.000, 45.13],
   ["M9", 105.000, 31.13], ["M9", 105.000, 34.63], ["M9", 105.000, 38.13], ["M9", 105.000, 41.63], ["M9", 105.000, 45.13],
   ["M9", 155.000, 31.13], ["M9", 155.000, 34.63], ["M9", 155.000, 38.13], ["M9", 155.000, 41.63], ["M9", 155.000, 45.13],
   ["M9", 205.000, 31.13], ["M9", 205.000, 34.63], ["M9", 205.000, 38.13], ["M9", 205.000, 41.63], ["M9", 205.000, 45.13],
-  ["M9", 5.000, 81.13], ["M9", 5.000, 84.63], ["M9", 5.000, 88.13], ["M9", 5.000, 91.63], ["M9", 5.000, 95.13],
   ["M9", 55.000, 81.13], ["M9", 55.000, 84.63], ["M9", 55.000, 88.13], ["M9", 55.000, 91.63], ["M9", 55.000, 95.13],
   ["M9", 105.000, 81.13], ["M9", 105.000, 84.63], ["M9", 105.000, 88.13], ["M9", 105.000, 91.63], ["M9", 105.000, 95.13],
   ["M9", 155.000, 81.13], ["M9", 155.000, 84.63], ["M9", 155.000, 88.13], ["M9", 155.000, 91.63], ["M9", 155.000, 95.13],
   ["M9", 205.000, 81.13], ["M9", 205.000, 84.63], ["M9", 205.000, 88.13], ["M9", 205.000, 91.63], ["M9", 205.000, 95.13],
-  ["M9", 5.000, 131.13], ["M9", 5.000, 134.63], ["M9", 5.000, 138.13], ["M9", 5.000, 141.63], ["M9", 5.000, 145.13],
   ["M9", 55.000, 131.13], ["M9", 55.000, 134.63], ["M9", 55.000, 138.13], ["M9", 55.000, 141.63], ["M9", 55.000, 145.13],
   ["M9", 105.000, 131.13], ["M9", 105.000, 134.63], ["M9", 105.000, 138.13], ["M9", 105.000, 141.63], ["M9", 105.000, 145.13],
   ["M9", 155.000, 131.13], ["M9", 155.000, 134.63], ["M9", 155.000, 138.13], ["M9", 155.000, 141.63], ["M9", 155.000, 145.13],
   ["M9", 205.000, 131.13], ["M9", 205.000, 134.63], ["M9", 205.000, 138.13], ["M9", 205.000, 141.63], ["M9", 205.000, 145.13],
-  ["M9", 5.000, 181.13], ["M9", 5.000, 184.63], ["M9", 5.000, 188.13], ["M9", 5.000, 191.63], ["M9", 5.000, 195.13],
   ["M9", 55.000, 181.13], ["M9", 55.000, 184.63], ["M9", 55.000, 188.13], ["M9", 55.000, 191.63], ["M9", 55.000, 195.13],
   ["M9", 105.000, 181.13], ["M9", 105.000, 184.63], ["M9", 105.000, 188.13], ["M9", 105.000, 191.63], ["M9", 105.000, 195.13],
   ["M9", 155.000, 181.13], ["M9", 155.000, 184.63], ["M9", 155.000, 188.13], ["M9", 155.000, 191.63], ["M9", 155.000, 195.13],
