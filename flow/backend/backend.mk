@@ -5,7 +5,7 @@ BACKEND_ENV = FLOW_LEVEL=message_slice FLOW_RESULTS=$(BACKEND_SLICE) FLOW_NETLIS
 BACKEND_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(BACKEND_THREADS) -exit -no_init
 BACKEND_KLAYOUT = $(BACKEND_SLICE)/klayout
 
-.PHONY: slice-cts slice-route slice-final slice-views slice-backend top-views handoff
+.PHONY: slice-cts slice-route slice-final slice-views slice-backend top-views
 
 # message_slice back end, from the placed database of the slice's flow
 
@@ -79,16 +79,3 @@ $(TOP_BACKEND_RESULTS)/views/clownfish_gs.lef: $(TOP_BACKEND_RESULTS)/final.odb 
 	$(TOP_VIEWS_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(TOP_BACKEND_RESULTS)/views_fast.log flow/backend/views.tcl
 
 top-views: $(TOP_BACKEND_RESULTS)/views/clownfish_gs.lef
-
-# hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the slice's budgets and the H-tree script
-HANDOFF := $(PROJECT_ROOT)/build/handoff
-
-handoff: slice-backend top-backend top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/message_slice $(HANDOFF)/clownfish_gs
-	cp $(BACKEND_SLICE)/final.gds $(BACKEND_SLICE)/final.v $(BACKEND_SLICE)/final.spef $(BACKEND_SLICE)/views/*.lef \
-		$(BACKEND_SLICE)/views/*.lib flow/message_slice/func.sdc flow/message_slice/shift.sdc \
-		flow/message_slice/budgets.tcl $(HANDOFF)/message_slice
-	cp $(TOP_BACKEND_RESULTS)/final.gds $(TOP_BACKEND_RESULTS)/final.v $(TOP_BACKEND_RESULTS)/final_*.spef \
-		$(TOP_BACKEND_RESULTS)/views/*.lef $(TOP_BACKEND_RESULTS)/views/*.lib flow/clownfish_gs/func.sdc \
-		flow/clownfish_gs/shift.sdc flow/backend_top/htree.tcl $(HANDOFF)/clownfish_gs

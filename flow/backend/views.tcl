@@ -18,6 +18,8 @@ close $channel
 prepare_timing $views_sdc
 set spef $::env(FLOW_RESULTS)/final_$corners.spef
 if {![file exists $spef]} { set spef $::env(FLOW_RESULTS)/final.spef }
+# the kit has one extraction rule set, so a corner without its own file reads the slow one's
+if {![file exists $spef]} { set spef $::env(FLOW_RESULTS)/final_slow.spef }
 read_spef -corner $corners $spef
 
 write_timing_model -scene $corners -library_name ${design}_$corners -cell_name $design $views/${design}_$corners.lib

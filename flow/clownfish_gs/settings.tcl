@@ -48,6 +48,7 @@ set clock_pin clk
 set slice_results [expr {[info exists ::env(SLICE_RESULTS)] ? $::env(SLICE_RESULTS) : "build/flow/message_slice"}]
 set block_views [list message_slice [dict create \
   slow $slice_results/message_slice_slow.lib \
+  typical $slice_results/message_slice_typical.lib \
   fast $slice_results/message_slice_fast.lib]]
 
 # repair may fill the core up to this share; the core spans the slices, which take 86% of it

@@ -1,0 +1,80 @@
+HANDOFF ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_SLICE ?= $(BACKEND_SLICE)
+HANDOFF_TOP ?= $(TOP_BACKEND_RESULTS)
+HANDOFF_SLICE_VIEWS ?= $(HANDOFF_SLICE)/views
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP)/views
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_THREADS ?= 1
+HANDOFF_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(HANDOFF_THREADS) -exit -no_init
+HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PYTHON_EXE) flow/handoff/check_handoff.py
+
+.PHONY: handoff handoff-files handoff-update check-handoff check-handoff-fails
+
+# hand-off to chip integration: both levels built, then their files gathered from the build
+handoff: slice-backend top-backend top-views
+	$(MAKE) --no-print-directory handoff-files
+
+# the hand-off set from whatever the build holds
+handoff-files:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/message_slice $(HANDOFF)/clownfish_gs/htree $(HANDOFF_WORK)/message_slice $(HANDOFF_WORK)/clownfish_gs
+
+# layouts, netlists and parasitics as built
+	cp $(HANDOFF_SLICE)/final.gds $(HANDOFF)/message_slice/message_slice.gds
+	cp $(HANDOFF_SLICE)/final.v $(HANDOFF)/message_slice/message_slice.v
+	for spef in $(HANDOFF_SLICE)/final*.spef; do \
+		cp $$spef $(HANDOFF)/message_slice/$$(basename $$spef | sed 's/^final/message_slice/'); done
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/clownfish_gs/clownfish_gs.gds
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/clownfish_gs/clownfish_gs.v
+	for spef in $(HANDOFF_TOP)/final*.spef; do \
+		cp $$spef $(HANDOFF)/clownfish_gs/$$(basename $$spef | sed 's/^final/clownfish_gs/'); done
+
+# abstracts and timing models, each with the script that wrote it
+	sed '1i # written by flow/backend/views.tcl' $(HANDOFF_SLICE_VIEWS)/message_slice.lef > $(HANDOFF)/message_slice/message_slice.lef
+	sed '1i # written by flow/backend/views.tcl' $(HANDOFF_TOP_VIEWS)/clownfish_gs.lef > $(HANDOFF)/clownfish_gs/clownfish_gs.lef
+	for corner in slow typical fast; do \
+		sed '1i /* written by flow/backend/views.tcl */' $(HANDOFF_SLICE_VIEWS)/message_slice_$$corner.lib \
+			> $(HANDOFF)/message_slice/message_slice_$$corner.lib && \
+		sed '1i /* written by flow/backend/views.tcl */' $(HANDOFF_TOP_VIEWS)/clownfish_gs_$$corner.lib \
+			> $(HANDOFF)/clownfish_gs/clownfish_gs_$$corner.lib || exit 1; done
+
+# stand-alone constraints by mode and the port budgets, resolved on the final databases
+	for mode in func shift; do \
+		FLOW_LEVEL=message_slice FLOW_RESULTS=$(HANDOFF_WORK)/message_slice HANDOFF_RESULTS=$(HANDOFF_SLICE) \
+			HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/message_slice \
+			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/message_slice_$$mode.log flow/handoff/resolve_sdc.tcl && \
+		FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(HANDOFF_WORK)/clownfish_gs HANDOFF_RESULTS=$(HANDOFF_TOP) \
+			SLICE_RESULTS=$(HANDOFF_SLICE_VIEWS) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/clownfish_gs \
+			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/clownfish_gs_$$mode.log flow/handoff/resolve_sdc.tcl || exit 1; done
+
+# the H-tree scripts, how to run them and what the last run printed
+	cp flow/backend_top/htree.tcl flow/backend_top/tree.tcl flow/handoff/htree.rst $(HANDOFF)/clownfish_gs/htree/
+	grep '^htree:' $(HANDOFF_TOP)/06_htree.log > $(HANDOFF)/clownfish_gs/htree/htree_printed.txt
+
+# checksums and sizes for the release notes
+	$(PYTHON) flow/handoff/checksums.py $(HANDOFF) | tee $(HANDOFF)/checksums.txt
+
+# the text views that the release fixes, copied into the repository for commit
+handoff-update:
+	for level in message_slice clownfish_gs; do \
+		mkdir -p handoff/$$level && \
+		cp $(HANDOFF)/$$level/*.lef $(HANDOFF)/$$level/*.lib $(HANDOFF)/$$level/*.sdc handoff/$$level/ || exit 1; done
+
+# read-back: every file present, the abstracts and layouts opened, the top linked on the slice's
+# views, and every constraint file read against its netlist with nothing unmatched
+check-handoff:
+	$(HANDOFF_CHECK) $(HANDOFF)
+
+# the read-back must fail on constraints that name a port and a register that do not exist, and on
+# a copy of the set with a pin off its edge, a timing model missing, a net without parasitics and
+# the slice's cell emptied
+check-handoff-fails:
+	mkdir -p $(HANDOFF_WORK)
+	! $(HANDOFF_CHECK) --sdc message_slice tests/cases/handoff_unmatched.sdc $(HANDOFF) > $(HANDOFF_WORK)/unmatched.txt 2>&1
+	grep 'not found' $(HANDOFF_WORK)/unmatched.txt
+	$(PYTHON_EXE) tests/cases/handoff_damaged.py $(HANDOFF) $(HANDOFF_WORK)/damaged
+	! $(HANDOFF_CHECK) $(HANDOFF_WORK)/damaged > $(HANDOFF_WORK)/damaged.txt 2>&1
+	grep 'pin clk is not on the west edge' $(HANDOFF_WORK)/damaged.txt
+	grep 'missing message_slice/message_slice_typical.lib' $(HANDOFF_WORK)/damaged.txt
+	grep 'loaded drivers have no parasitics' $(HANDOFF_WORK)/damaged.txt
+	grep 'message_slice in clownfish_gs.gds is' $(HANDOFF_WORK)/damaged.txt
