@@ -5,6 +5,7 @@ all: test
 -include flow/flow.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/list_checks.mk
 -include scripts/checks.mk
 -include flow/backend/backend.mk
 -include flow/backend_top/backend_top.mk
