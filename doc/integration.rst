@@ -11,7 +11,13 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from a clean checkout and collects them in ``build/handoff``.
-Each level's SDCs set the port delays against the mean clock arrival at that level's own registers (``at_mean_arrival`` of the installed sign-off package's ``sdc.tcl``), and the slice's SDCs read the slice's port budgets from ``budgets.tcl``.
+The SDCs in the hand-off read without the sign-off package.
+They are written from the project's constraints on the final database.
+The slice's budget file is written in place, and each query for the mean clock arrival becomes a ``-reference_pin`` on the clock pin of the register nearest that mean at both the slow and the fast corner, with the mean at each corner given in a comment.
+Because the tree is built, the clocks are propagated.
+Each level's ``LEVEL_budgets.sdc`` holds its port budgets with resolved values, one line for each port and side, and is read after the clocks of ``LEVEL_func.sdc``.
+``make check-handoff`` reads each hand-off SDC into a fresh session against the hand-off netlist and views, fails on any object that is not found, and checks that the timer then holds the same constraints as from the project's file.
+The same check opens every LEF and GDS in KLayout and OpenROAD, links the top on the slice's LEF and Liberty, reads every SPEF, and checks that the top's GDS holds the slice's layout four times.
 
 =======================  ===============================================  ==========================================
 View                     Level                                            Notes
@@ -20,10 +26,10 @@ GDS                      ``message_slice`` and ``clownfish_gs``           stream
 LEF abstract             ``message_slice`` and ``clownfish_gs``           pins on the spine-facing edge (slice), at the spine's ends (top)
 Liberty                  ``message_slice`` and ``clownfish_gs``           slow, typical and fast, each written in a session of its own
 netlist                  both levels                                      after routing, with scan, without fill and tap cells
-SPEF                     both levels                                      the slice's one file serves both corners, the top has one for each
-SDC                      both levels, each mode                           the files that sign-off reads
+SPEF                     both levels                                      one extraction rule set: the slice's one file serves every corner, the top's slow and fast files hold the same extraction
+SDC                      both levels, each mode                           stand-alone, with the mean arrivals resolved
 H-tree script            ``clownfish_gs``                                 rebuilds the clock tree from the placed top database
-port budgets             ``message_slice``                                derived in the constraints chapter
+port budgets             both levels                                      ``LEVEL_budgets.sdc``, derived in the constraints chapter
 =======================  ===============================================  ==========================================
 
 The kit has one extraction rule set, so the slow and fast parasitics of a level come from the same extraction.
