@@ -29,7 +29,7 @@ $(BACKEND_SLICE)/08_route.odb: $(BACKEND_SLICE)/07_global_route.odb $(call conte
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/08_route.log flow/backend/detail_route.tcl
 
 # threshold swaps on the routed database, for the setup that extraction shows
-$(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,flow/backend/eco.tcl flow/backend/eco_apply.tcl)
+$(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,flow/backend/eco.tcl flow/backend/eco_common.tcl flow/backend/eco_apply.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/eco.log flow/backend/eco.tcl
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/eco_apply.log flow/backend/eco_apply.tcl
 

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/../common/libraries.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
-open_stage 08_route
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "08_route"}]
+open_stage $stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -16,9 +17,15 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "eco: $swapped swaps applied"
 
-# fill again, since the fillers beside a swapped cell follow its flavour
-remove_fillers
-fill_rows
+# fill again where the rows are filled, since the fillers beside a swapped cell follow its flavour
+set filled 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} { set filled 1; break }
+}
+if {$filled} {
+  remove_fillers
+  fill_rows
+}
 global_connect
 check_placement -verbose
-write_db $::env(FLOW_RESULTS)/08_route_eco.odb
+write_db $::env(FLOW_RESULTS)/${stage}_eco.odb

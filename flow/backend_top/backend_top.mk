@@ -12,7 +12,7 @@ TOP_KLAYOUT = $(TOP_BACKEND)/klayout
 TOP_SLICE_GDS ?= $(wildcard $(ROUTED_SLICE)/final.gds)
 TOP_GDS_EMPTY = fake.*$(if $(TOP_SLICE_GDS),,|message_slice)
 
-.PHONY: top-htree top-cts top-route top-final top-backend top-slice-tree-views
+.PHONY: top-htree top-htree-repeat top-cts top-route top-final top-backend top-slice-tree-views
 
 # clownfish_gs back end, from the placed database of the top's flow
 
@@ -34,7 +34,12 @@ $(TOP_BACKEND)/08_global_route.odb: $(TOP_BACKEND)/07_hold.odb $(call content,fl
 $(TOP_BACKEND)/09_route.odb: $(TOP_BACKEND)/08_global_route.odb $(call content,flow/backend_top/detail_route.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/09_route.log flow/backend_top/detail_route.tcl
 
-$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route.odb $(call content,flow/backend_top/final.tcl)
+# hold ECO on the routed database: flavour swaps chosen on extracted timing, then applied to the routed wires
+$(TOP_BACKEND)/09_route_eco.odb: $(TOP_BACKEND)/09_route.odb $(call content,flow/backend_top/eco.tcl flow/backend/eco_common.tcl flow/backend/eco_apply.tcl)
+	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/eco.log flow/backend_top/eco.tcl
+	$(TOP_BACKEND_ENV) ECO_STAGE=09_route $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/eco_apply.log flow/backend/eco_apply.tcl
+
+$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content,flow/backend_top/final.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/final.log flow/backend_top/final.tcl
 
 # GDS: the cells' and the slice's layouts merged into the final DEF, with the LEF paths of the
@@ -67,6 +72,20 @@ $(TOP_BACKEND)/slice_tree_views/message_slice_slow.lib: $(ROUTED_SLICE)/06_cts_t
 		SLICE_TREE_DB=$(TOP_BACKEND)/slice_tree_views/06_cts_tree.odb $(TOP_BACKEND_STAGE) \
 		-log $(TOP_BACKEND)/slice_tree_views/views_$(corner).log flow/backend_top/slice_tree_views.tcl &&) true
 	cp $(SLICE_BUILD)/message_slice.lef $(TOP_BACKEND)/slice_tree_views/
+
+# The tree built a second time from the same placed database, in a folder of its own. Each build stops
+# if it misses a target; the two must give the same figures and list the same cells at the same places.
+TOP_HTREE_REPEAT := $(TOP_BACKEND)/htree_repeat
+top-htree-repeat: $(TOP_BACKEND)/06_htree.odb
+	mkdir -p $(TOP_HTREE_REPEAT)
+	cp $(TOP_BACKEND)/05_detail_place.odb $(TOP_HTREE_REPEAT)/
+	FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_HTREE_REPEAT) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(TOP_SLICE_VIEWS) \
+		$(TOP_BACKEND_STAGE) -log $(TOP_HTREE_REPEAT)/06_htree.log flow/backend_top/htree.tcl
+	for build in $(TOP_BACKEND) $(TOP_HTREE_REPEAT); do \
+		echo "$$build:"; awk '{ printf "  %s at %s: %s ps, limit %s ps\n", $$1, $$2, $$3, $$4 }' $$build/06_htree_figures.txt; done
+	diff $(TOP_BACKEND)/06_htree_figures.txt $(TOP_HTREE_REPEAT)/06_htree_figures.txt
+	diff $(TOP_BACKEND)/06_htree_cells.txt $(TOP_HTREE_REPEAT)/06_htree_cells.txt
+	@echo "top-htree-repeat: both builds place the same $$(wc -l < $(TOP_HTREE_REPEAT)/06_htree_cells.txt) tree cells at the same places"
 
 top-slice-tree-views: $(TOP_BACKEND)/slice_tree_views/message_slice_slow.lib
 top-htree: $(TOP_BACKEND)/06_htree.odb

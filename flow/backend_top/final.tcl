@@ -2,7 +2,7 @@ source [file dirname [info script]]/../common/libraries.tcl
 source [file dirname [info script]]/../backend/reports.tcl
 source [file dirname [info script]]/tree.tcl
 set ::clock_tree_built 1
-open_stage 09_route
+open_stage 09_route_eco
 
 fill_rows
 check_placement -verbose
@@ -29,16 +29,21 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_RESULTS)/final_$corner.spef
 }
 
-# routed length of each H-tree net by layer: the legs' pairs must match
+# routed length of each net of the H by layer, and any wire of it below M6 away from its pins
 set block [ord::get_db_block]
-foreach net [concat $clock_pin [lsort [lmap net [$block getNets] {expr {[regexp {^clknet_htree_(root|trunk_\d+|centre|west|east|tap_\d)$} [$net getName]] ? [$net getName] : [continue]}}]]] {
-  report_wire_length -net $net -detailed_route -verbose
-}
+set stray [check_tree_layers final]
 
 set tree_groups [lmap net [$block getNets] {expr {[regexp {^clknet_htree_(core|face\d)_(direct|gated)$} [$net getName]] ? [$net getName] : [continue]}}]
-report_tree_arrivals final [slice_clock_latency] $tree_groups
+report_tree_arrivals final [slice_clock_latency] $tree_groups $::env(FLOW_RESULTS)/final_figures.txt
 report_stage_timing final
 report_clock_tree final
 report_hold_buffers
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the stage fails on a wire of the H off M6 and M7, and on any pin over its slew limit
+set slew_misses [sta::max_slew_violation_count]
+puts "final: $slew_misses pins over their slew limit"
+if {[llength $stray] || $slew_misses} {
+  error "final: [llength $stray] shapes of the H below M6 away from its pins, $slew_misses pins over their slew limit"
+}

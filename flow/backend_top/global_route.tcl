@@ -8,6 +8,7 @@ open_stage 07_hold
 # takes a clock net with no register clock pin as inner, so the leaf nets stay on the signal layers.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+block_tree_corridors
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
@@ -19,7 +20,7 @@ report_stage_timing global_route
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
 global_route -start_incremental
-repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 3 -max_utilization $repair_utilization \
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 -max_buffer_percent 5 -max_utilization $repair_utilization \
   -max_passes 10 -max_iterations 500
 set_dont_use $hold_cells
 detailed_placement

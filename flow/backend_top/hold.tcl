@@ -21,12 +21,12 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 # setup first, then hold; the platform bars every *xp* cell, the kit's hold delay cells among them,
-# so they are freed for hold repair alone. The margin is small: at FF about 1,900 scan inputs lie
-# within 10 ps of their hold limit, and a 10 ps margin spent the whole buffer budget (run 30).
+# so they are freed for hold repair alone. At FF about 1,900 scan inputs lie within 10 ps of their
+# hold limit, and a 10 ps margin spent the whole buffer budget (run 30).
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $repair_utilization
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 10 -max_utilization $repair_utilization \
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10 -max_utilization $repair_utilization \
   -max_passes 10 -max_iterations 2000
 
 # Repair stops (RSZ-0064) with the header inputs about 20 ps short, one delay cell in front of each
@@ -39,7 +39,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin $short {
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_patch_${round}_[incr index]
   }
-  repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 10 -max_utilization $repair_utilization \
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10 -max_utilization $repair_utilization \
     -max_passes 10 -max_iterations 2000
 }
 set_dont_use $hold_cells

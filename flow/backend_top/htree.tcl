@@ -29,8 +29,8 @@ set port_y [expr {[$port_box yMin] / double($dbu)}]
 puts [format "htree: port at (%.3f, %.3f), centre at (%.3f, %.3f), taps at x %s and y %s" \
   $port_x $port_y $centre_x $centre_y $tap_xs $tap_ys]
 
-# leg geometry: buffers stand inside the spine, clear of the rows' ends and, with their legs' wires,
-# of the M7 straps, which the global router would otherwise share with M4 and M5 (run 31)
+# leg geometry: the legs' buffers and M7 wires stand clear of the M7 straps, which the global router
+# would otherwise share with M4 and M5 (run 31)
 set inset [leg_inset [lindex $tap_xs 0] [lindex $tap_xs 1] 1.0]
 set west_x [expr {[lindex $tap_xs 0] + $inset}]
 set east_x [expr {[lindex $tap_xs 1] - $inset}]
@@ -43,11 +43,15 @@ dict for {index tap} $taps {
   dict set legs $index [list $inst $side [expr {$side eq "west" ? $west_x : $east_x}] $y]
 }
 
-# trunk and H: root at the port, repeaters up the centre line, centre, one buffer at each spine edge,
-# one buffer at each tap; every leg has the same stages and, by symmetry, the same wire
+# Trunk and H: root at the port, one net up the centre line to the centre, one buffer at each spine
+# edge at the centre's height, and one buffer at each tap. Every leg has the same stages and, by
+# symmetry, the same wire. The tap buffers stand at the rows' ends, so that each tap net only crosses
+# the strip without rows to the slice's pin.
 create_trunk_ndr
 set clock_net [$block findNet $clock_pin]
 set sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set tap_master [[ord::get_db] findMaster $trunk_buffer]
+set tap_half [expr {[$tap_master getWidth] / 2.0 / $dbu}]
 
 set root_y [expr {$port_y + $edge_clearance}]
 add_tree_buffer htree_root $trunk_buffer $centre_x $root_y $clock_net
@@ -57,16 +61,24 @@ foreach side {west east} {
 }
 dict for {index leg} $legs {
   lassign $leg inst side x y
-  add_tree_buffer htree_tap_$index $trunk_buffer $x $y [tree_net htree_$side]
+  lassign [row_span $y $centre_x] row_start row_end
+  set tap_x [expr {$side eq "west" ? $row_start + $tap_half : $row_end - $tap_half}]
+  add_tree_buffer htree_tap_$index $trunk_buffer $tap_x $y [tree_net htree_$side]
   set slice_clock [[$block findInst $inst] findITerm $clock_pin]
   $slice_clock disconnect
   $slice_clock connect [tree_net htree_tap_$index]
 }
 puts [format "htree: legs %.3f um inside the taps, at x %.3f and %.3f" $inset $west_x $east_x]
-foreach net [$block getNets] {
-  if {[string match clknet_htree_* [$net getName]] || [$net getName] eq $clock_pin} {
-    assign_ndr -ndr $trunk_ndr -net [$net getName]
-  }
+foreach net [htree_nets] {
+  assign_ndr -ndr $trunk_ndr -net [$net getName]
+}
+
+# feeders of the spine's groups: a buffer beside the centre on the trunk and one under each leg at its
+# tap's height, so that no group hangs on a net of the H itself
+add_tree_buffer htree_core $trunk_buffer $centre_x $centre_y [tree_net htree_root]
+dict for {index leg} $legs {
+  lassign $leg inst side x y
+  add_tree_buffer htree_face_$index $trunk_buffer $x $y [tree_net htree_$side]
 }
 
 # groups: a spine sink faces a slice when it lies in that slice's quarter of the spine and within
@@ -101,7 +113,7 @@ foreach name [lsort [dict keys $groups]] {
     $iterm disconnect
   }
   regexp {^(core|face(\d))_} $name -> group index
-  set source [expr {$group eq "core" ? "htree_centre" : "htree_tap_$index"}]
+  set source [expr {$group eq "core" ? "htree_core" : "htree_face_$index"}]
   add_group_root htree_$name [tree_net $source] \
     [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]
   foreach iterm $members { $iterm connect [tree_net htree_$name] }
@@ -132,26 +144,13 @@ estimate_parasitics -placement
 set slice_latency [slice_clock_latency]
 puts "htree: slice clock latency (ps) $slice_latency"
 
-# trunk depth: repeaters on the centre line until the taps reach the insertion target less the
-# slices' own latency; they delay every leg alike
-set tap_target [expr {$insertion_target - [dict get $slice_latency slow] * 1e-12}]
-set step 25e-12
-set before ""
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set now [tap_mean [tree_arrivals {}] slow]
-  if {$before ne "" && $trunk_repeaters != [lindex $before 0]} {
-    set measured [expr {($now - [lindex $before 1]) / ($trunk_repeaters - [lindex $before 0])}]
-    if {$measured > 5e-12} { set step $measured }
-  }
-  set count [expr {max(0, $trunk_repeaters + round(($tap_target - $now) / $step))}]
-  puts [format "htree: round %d, taps at %.1f ps against %.1f ps, trunk repeaters %d -> %d" \
-    $round [expr {$now * 1e12}] [expr {$tap_target * 1e12}] $trunk_repeaters $count]
-  if {$count == $trunk_repeaters} break
-  set before [list $trunk_repeaters $now]
-  set_trunk_repeaters $count
-  set trunk_repeaters $count
-}
+# The trunk needs no repeater: one BUFx12 drives its 111 um of wide M7 with a slew of a few tens of ps,
+# and a repeater would only add insertion and clock path that the taps do not share. The taps must reach
+# the insertion target less the slices' latest register and a margin for the estimate.
+set tap_limit [expr {($insertion_target - $insertion_margin) * 1e12 - [slice_latest_path slow]}]
+set tap_latest [tcl::mathfunc::max {*}[lmap {slice corners} [dict get [tree_arrivals {}] taps] {dict get $corners slow}]]
+puts [format "htree: taps at SS up to %.1f ps, limit %.1f ps (%.1f ps target, %.1f ps margin, %.1f ps in the slice)" \
+  [expr {$tap_latest * 1e12}] $tap_limit [expr {$insertion_target * 1e12}] [expr {$insertion_margin * 1e12}] [slice_latest_path slow]]
 
 # balance: each group's delay line takes its registers to the taps' arrival plus the slice's latency
 balance_groups $group_nets $slice_latency
@@ -160,7 +159,13 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-report_tree_arrivals htree $slice_latency $group_nets
+set figures [report_tree_arrivals htree $slice_latency $group_nets $::env(FLOW_RESULTS)/06_htree_figures.txt]
 report_stage_timing htree
 report_clock_tree htree
+write_tree_cells $::env(FLOW_RESULTS)/06_htree_cells.txt
+
+# the database is written only when the tree meets its targets
+set missed [lmap figure $figures {expr {[lindex $figure 2] > [lindex $figure 3] ? [join $figure " "] : [continue]}}]
+if {$tap_latest * 1e12 > $tap_limit} { lappend missed "taps [format %.1f [expr {$tap_latest * 1e12}]] $tap_limit" }
+if {[llength $missed]} { error "htree: targets missed: [join $missed {, }]" }
 write_db $::env(FLOW_RESULTS)/06_htree.odb

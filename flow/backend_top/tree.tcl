@@ -1,17 +1,38 @@
 set trunk_layers M6-M7
-set trunk_ndr htree_2w2s
+set trunk_ndr htree_3w3s
 set trunk_buffer BUFx12_ASAP7_75t_L
 set tree_buffers {BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx2_ASAP7_75t_L
 set tap_inset 3.0
 set edge_clearance 0.54
 set face_reach 40.0
-set trunk_repeaters 0
 set insertion_target 595e-12
 
-# Double width and spacing on M6 and M7. The detailed router then took the 111 um trunk from its M7
-# guide to M5, where it routes at the default width (run 32); the rule on every layer kept it from
-# converging (run 33), so the trunk's layer is still open.
+# The slice's budget for its latest register at SS. Its views' longest clock tree path reads about 30 ps
+# early (276.7 ps, where flat timing found 308 ps), so the tree is budgeted against this figure.
+set slice_latest 290e-12
+
+# the placement estimate read the taps 9 ps later than extraction (run 32)
+set insertion_margin 15e-12
+
+# Hold margins (ps) for repair on estimated parasitics. Extraction took 5.9 ps at FF off the worst hold
+# slack that the hold stage had left, and 4.9 ps off the global route's (run 32: +2.4 and +1.4 to -3.5 ps).
+# The hold stage keeps 3 ps, since 8 ps ran out of buffers at 1,730 with the header inputs still 23 ps
+# short, and the global route's repair works to the measured gap. The ECO on the routed database mends
+# what extraction still finds.
+set hold_margin 3
+set route_hold_margin 5
+
+# setup (ps) that the hold ECO's swaps must leave at SS
+set eco_setup_margin 10
+
+# routing blockages along the H: distance kept from its pins, and half widths (um)
+set corridor_window 1.0
+set corridor_half 1.0
+set trunk_m3_half 0.3
+
+# Three times the minimum width and spacing on M6 and M7. The deck forbids an even multiple of the
+# minimum width (M6.W.3, M7.W.3), which twice the width was.
 proc create_trunk_ndr {} {
   global trunk_ndr
   set block [ord::get_db_block]
@@ -21,7 +42,7 @@ proc create_trunk_ndr {} {
   set spacings {}
   foreach name {M6 M7} {
     set layer [$tech findLayer $name]
-    set width [expr {2 * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+    set width [expr {3 * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
     lappend widths $name $width
     lappend spacings $name $width
   }
@@ -157,6 +178,183 @@ proc add_group_root {name source x y} {
   new_buffer $name [lindex $tree_buffers end] $x $y $source PLACED
 }
 
+# the H's own nets, from the port to the slices' clock pins
+proc htree_nets {} {
+  global clock_pin
+  set block [ord::get_db_block]
+  set nets [list [$block findNet $clock_pin]]
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_htree_(root|centre|west|east|tap_\d+)$} [$net getName]]} { lappend nets $net }
+  }
+  return $nets
+}
+
+# x extent (um) of the row segment at height y that holds x
+proc row_span {y x} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y * $dbu && [$box yMax] > $y * $dbu && [$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu} {
+      return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+  }
+  error "no row at ($x, $y)"
+}
+
+# every cell of the tree with its master and place, one a line, for comparing two builds
+proc write_tree_cells {file_name} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![tree_cell [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set input [[input_iterm $inst] getNet]
+    lappend lines [format "%s %s %d %d %s %s" [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
+      [expr {$input eq "NULL" ? "-" : [$input getName]}]]
+  }
+  set channel [open $file_name w]
+  puts $channel [join [lsort $lines] "\n"]
+  close $channel
+  puts "htree: [llength $lines] tree cells listed in $file_name"
+}
+
+# centre (um) of an instance's pin, or of a port
+proc pin_centre {inst_name pin_name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+proc block_layers {layers x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  foreach name $layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] [expr {round(min($x0, $x1) * $dbu)}] \
+      [expr {round(min($y0, $y1) * $dbu)}] [expr {round(max($x0, $x1) * $dbu)}] [expr {round(max($y0, $y1) * $dbu)}]
+  }
+}
+
+# Routing blockages below M6 along the H's wires keep them on M6 and M7: the detailed router left the
+# trunk's M7 guide for M5 (run 32) and took the short tap nets to M2 to M4. Each blockage stops
+# corridor_window short of the pins, where the via stacks come down. Along the trunk M5 is blocked
+# corridor_half to either side and M3 only trunk_m3_half, since M3 over the cells is their pin access:
+# bands of 1 um on M3 along the trunk and the legs left the router with 3,805 markers after its third
+# pass, against 593 without any (run 31). The legs stayed on M7 without blockages (run 32). The crossbar blocks M4, and the strip between the rows' ends and a slice, which holds no
+# cell, is blocked on M2 to M5 up to a short stub at the slice's M4 pin.
+proc block_tree_corridors {} {
+  global corridor_window corridor_half trunk_m3_half
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set w $corridor_window
+  set h $corridor_half
+  set count [llength [$block getObstructions]]
+
+  # trunk, from the root up to the centre and the core feeder
+  lassign [pin_centre htree_root Y] root_x root_y
+  lassign [pin_centre htree_centre A] centre_x centre_y
+  lassign [pin_centre htree_core A] core_x core_y
+  foreach {layer half} [list M5 $h M3 $trunk_m3_half] {
+    block_layers $layer [expr {min($root_x, $centre_x) - $half}] [expr {$root_y + $w}] \
+      [expr {max($root_x, $centre_x) + $half}] [expr {min($centre_y, $core_y) - $w}]
+  }
+
+  # crossbar, either side of the centre's output
+  lassign [pin_centre htree_centre Y] middle_x middle_y
+  foreach side {west east} {
+    lassign [pin_centre htree_$side A] x y
+    set towards [expr {$x < $middle_x ? 1 : -1}]
+    block_layers M4 [expr {$x + $towards * $w}] [expr {$y - $h}] [expr {$middle_x - $towards * $w}] [expr {$y + $h}]
+  }
+
+  # tap nets: the strip from the rows' end to each slice
+  foreach inst [$block getInsts] {
+    if {![regexp {^htree_tap_\d+$} [$inst getName]]} continue
+    lassign [pin_centre [$inst getName] A] tap_x tap_y
+    set slice_pin [lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] \
+      {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}] 0]
+    set box [[$slice_pin getInst] getBBox]
+    lassign [$slice_pin getAvgXY] found pin_x pin_y
+    set pin_y [expr {$pin_y / double($dbu)}]
+    set slice_edge [expr {($tap_x < [expr {$pin_x / double($dbu)}] ? [$box xMin] : [$box xMax]) / double($dbu)}]
+    lassign [row_span $tap_y $centre_x] row_start row_end
+    set row_edge [expr {$tap_x < $slice_edge ? $row_end : $row_start}]
+    set towards [expr {$slice_edge > $row_edge ? 1 : -1}]
+    block_layers {M2 M3} $row_edge [expr {$pin_y - $h}] $slice_edge [expr {$pin_y + $h}]
+    block_layers {M4 M5} $row_edge [expr {$pin_y - $h}] [expr {$slice_edge - $towards * 0.4}] [expr {$pin_y + $h}]
+  }
+  puts "route: [expr {[llength [$block getObstructions]] - $count}] blockages along the H"
+}
+
+# Routed length of each net of the H by layer. A wire or via below M6 is allowed only where it lies
+# wholly within corridor_window of one of the net's pins (a cell pin, a slice's clock pin or the port):
+# the via stacks and access stubs at the pins. Returns the shapes found anywhere else.
+proc check_tree_layers {stage} {
+  global corridor_window
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set window [expr {round($corridor_window * $dbu)}]
+  set lowest_allowed [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+  set outside {}
+  foreach net [htree_nets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set lengths {}
+    set stray 0.0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend outside "[$net getName] (not routed)"
+      puts "$stage: [$net getName] has no routed wire"
+      continue
+    }
+    set shapes [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        set layer [$shape cget -layer]
+        set via [$rect isVia]
+        if {!$via} {
+          set length [expr {max([$rect xMax] - [$rect xMin], [$rect yMax] - [$rect yMin]) / double($dbu)}]
+          dict incr lengths [$layer getName] 0
+          dict set lengths [$layer getName] [expr {[dict get $lengths [$layer getName]] + $length}]
+        }
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_allowed} continue
+        set near 0
+        foreach pin $pins {
+          lassign $pin x0 y0 x1 y1
+          if {[$rect xMin] >= $x0 - $window && [$rect yMin] >= $y0 - $window && [$rect xMax] <= $x1 + $window && [$rect yMax] <= $y1 + $window} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} {
+          if {!$via} { set stray [expr {$stray + $length}] }
+          lappend outside [format "%s %s (%.3f %.3f %.3f %.3f)" [$net getName] [$layer getName] \
+            [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] \
+            [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
+        }
+      }
+    }
+    set total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
+    puts [format "%s: %s %.1f um, %s; %.1f um below M6 away from the pins" $stage [$net getName] $total \
+      [join [lmap name [lsort [dict keys $lengths]] {format "%s %.1f" $name [dict get $lengths $name]}] ", "] $stray]
+  }
+  puts "$stage: [llength $outside] shapes of the H below M6 away from its pins"
+  foreach item [lrange $outside 0 19] { puts "$stage:   $item" }
+  return $outside
+}
+
 # legs' distance from the taps: the first, from tap_inset on, that keeps both legs' M7 wires
 # clearance away from the M7 supply straps, which stand at the same pitch over the whole die
 proc leg_inset {west_tap east_tap clearance} {
@@ -186,34 +384,6 @@ proc leg_inset {west_tap east_tap clearance} {
   error "no leg position clear of the M7 straps"
 }
 
-# trunk repeaters: a delay line beside the root, so that the trunk above it is one long net. Spread
-# up the centre line, each 13 um net was routed on M3 in detail despite its M7 guide (run 31).
-proc set_trunk_repeaters {count} {
-  global trunk_buffer centre_x centre_y root_y trunk_ndr
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![string match htree_trunk_* [$inst getName]]} continue
-    set net [[output_iterm $inst] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-  set source htree_root
-  for {set stage 1} {$stage <= $count} {incr stage} {
-    add_tree_buffer htree_trunk_$stage $trunk_buffer $centre_x [expr {$root_y + 0.27 * $stage}] [tree_net $source]
-    set source htree_trunk_$stage
-  }
-  set centre_in [input_iterm [$block findInst htree_centre]]
-  $centre_in disconnect
-  $centre_in connect [tree_net $source]
-
-  # the wide rule goes with the trunk, the net into the centre
-  set rule [$block findNonDefaultRule $trunk_ndr]
-  foreach net [$block getNets] {
-    if {[regexp {^clknet_htree_(root|trunk_\d+)$} [$net getName]]} { $net setNonDefaultRule NULL }
-  }
-  [tree_net $source] setNonDefaultRule $rule
-}
-
 # a group's delay line: count buffers in series between its source net and its root, placed at the
 # root, so that the long wire from the source stays on the trunk's strong buffer
 proc set_delay_line {group count} {
@@ -239,11 +409,10 @@ proc set_delay_line {group count} {
   $root_in connect $source
 }
 
-# the slices' clock latency at each corner (ps): midway between the earliest and the latest
-# register, from the clock tree paths of their Liberty views
-proc slice_clock_latency {} {
+# the slices' clock tree paths at each corner (ps), earliest and latest register, from their Liberty views
+proc slice_clock_paths {} {
   global block_views clock_pin
-  set latency {}
+  set found {}
   dict for {corner view} [lindex $block_views 1] {
     set text [read [set channel [open $view]]]
     close $channel
@@ -258,9 +427,26 @@ proc slice_clock_latency {} {
       }
       lappend paths $value
     }
+    dict set found $corner $paths
+  }
+  return $found
+}
+
+# the slices' clock latency at each corner (ps): midway between the earliest and the latest register
+proc slice_clock_latency {} {
+  set latency {}
+  dict for {corner paths} [slice_clock_paths] {
     dict set latency $corner [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
   }
   return $latency
+}
+
+# the slices' latest register (ps): the view's path, and at SS not below the flat figure
+proc slice_latest_path {corner} {
+  global slice_latest
+  set latest [lindex [dict get [slice_clock_paths] $corner] 1]
+  if {$corner eq "slow"} { set latest [expr {max($latest, $slice_latest * 1e12)}] }
+  return $latest
 }
 
 # the group root above a register's clock pin, found by walking up its clock nets
@@ -352,25 +538,49 @@ proc balance_groups {groups latency} {
   return $counts
 }
 
-proc report_tree_arrivals {stage latency groups} {
+# The flat skew runs from the earliest tap plus the slices' earliest register to the latest tap plus their
+# latest, with the spine's registers. A figures file, when named, gets each figure with its limit.
+proc report_tree_arrivals {stage latency groups {figures_file ""}} {
+  global insertion_target
   set arrivals [tree_arrivals $groups]
+  set paths [slice_clock_paths]
+  set figures {}
   foreach corner {slow fast} {
     set taps [lmap {slice corners} [dict get $arrivals taps] {expr {[dict get $corners $corner] * 1e12}}]
+    set first [tcl::mathfunc::min {*}$taps]
+    set last [tcl::mathfunc::max {*}$taps]
     puts [format "%s: %s tap arrivals %s ps, spread %.1f ps" $stage $corner \
       [join [lmap {slice corners} [dict get $arrivals taps] {format "%s %.1f" $slice [expr {[dict get $corners $corner] * 1e12}]}] ", "] \
-      [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
+      [expr {$last - $first}]]
     set slice_insertion [expr {[mean $taps] + [dict get $latency $corner]}]
+    set latest_path [slice_latest_path $corner]
+    set latest [expr {$last + $latest_path}]
+    set earliest [expr {$first + [lindex [dict get $paths $corner] 0]}]
     set spine [lmap time [dict get $arrivals spine $corner] {expr {$time * 1e12}}]
-    puts [format "%s: %s insertion at the slices' registers %.1f ps (taps %.1f ps, latency %.1f ps); spine registers mean %.1f, earliest %.1f, latest %.1f ps" \
-      $stage $corner $slice_insertion [mean $taps] [dict get $latency $corner] [mean $spine] \
-      [tcl::mathfunc::min {*}$spine] [tcl::mathfunc::max {*}$spine]]
-    set all [concat $spine $slice_insertion]
-    puts [format "%s: %s skew over the spine's registers and the slices' mean %.1f ps" $stage $corner \
-      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    puts [format "%s: %s insertion at the slices' latest register %.1f ps (tap %.1f ps, slice %.1f ps), slices' mean %.1f ps" \
+      $stage $corner $latest $last $latest_path $slice_insertion]
+    puts [format "%s: %s spine registers mean %.1f, earliest %.1f, latest %.1f ps" $stage $corner \
+      [mean $spine] [tcl::mathfunc::min {*}$spine] [tcl::mathfunc::max {*}$spine]]
+    set flat_skew [expr {max($latest, [tcl::mathfunc::max {*}$spine]) - min($earliest, [tcl::mathfunc::min {*}$spine])}]
+    puts [format "%s: %s flat skew %.1f ps, from %.1f to %.1f ps" $stage $corner $flat_skew \
+      [expr {min($earliest, [tcl::mathfunc::min {*}$spine])}] [expr {max($latest, [tcl::mathfunc::max {*}$spine])}]]
     dict for {group corners} [dict get $arrivals groups] {
       set times [lmap time [dict get $corners $corner] {expr {$time * 1e12}}]
       puts [format "%s: %s group %s, %d registers, mean %.1f, earliest %.1f, latest %.1f ps" $stage $corner $group \
         [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
+    lappend figures [list tap_spread $corner [expr {$last - $first}] 20.0]
+    lappend figures [list flat_skew $corner $flat_skew 100.0]
+    if {$corner eq "slow"} {
+      lappend figures [list insertion $corner $latest [expr {$insertion_target * 1e12}]]
+    }
   }
+  if {$figures_file ne ""} {
+    set channel [open $figures_file w]
+    foreach figure $figures {
+      puts $channel [format "%s %s %.1f %.1f" {*}$figure]
+    }
+    close $channel
+  }
+  return $figures
 }
