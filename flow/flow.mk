@@ -100,9 +100,10 @@ $(TOP_SYNTH): $(call content,$(TOP_VERILOG_FILES) flow/clownfish_gs/config.mk fl
 
 top-synth: $(TOP_SYNTH)
 
-# the slice's abstract is taken as it stands, so that the top does not rebuild the slice; slice-abstract renews it
-$(TOP_BUILD)/01_floorplan.odb: $(TOP_SYNTH) $(call content,flow/clownfish_gs/floorplan.tcl flow/clownfish_gs/settings.tcl flow/clownfish_gs/func.sdc)
-	test -f $(SLICE_BUILD)/message_slice.lef
+# the slice's abstract is made when missing and otherwise taken as it stands, so that a newer
+# abstract does not replace the top; slice-abstract renews it
+$(TOP_BUILD)/01_floorplan.odb: $(TOP_SYNTH) $(call content,flow/clownfish_gs/floorplan.tcl flow/clownfish_gs/settings.tcl flow/clownfish_gs/func.sdc) \
+		| $(SLICE_BUILD)/message_slice.lef
 	mkdir -p $(TOP_BUILD)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/01_floorplan.log flow/clownfish_gs/floorplan.tcl
 
