@@ -45,5 +45,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set slew_misses [sta::max_slew_violation_count]
 puts "final: $slew_misses pins over their slew limit"
 if {[llength $stray] || $slew_misses} {
+  file delete $::env(FLOW_RESULTS)/final.odb
   error "final: [llength $stray] shapes of the H below M6 away from its pins, $slew_misses pins over their slew limit"
 }
