@@ -56,8 +56,11 @@ signoff:
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
+# the release build runs with SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
+
 signoff-slice:
-	signoff run signoff/message_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/message_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/clownfish_gs.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/clownfish_gs.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
