@@ -135,6 +135,30 @@ The spine's rows stop 2.05 um short of its edges beside the slices (the tap cell
 Inside a slice the tree starts at its ``clk`` pin, in the middle of its west edge.
 ``ring_clk`` enters beside ``clk`` and gets a conventional tree to each slice's ``ring_clk`` pin at the south end of its edge.
 
+Insertion delay budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 595 ps at SS from the ``clk`` port to the latest register of the block.
+Every slice register lies behind two trees in series, the H-tree from the port to the slice's tap and the slice's own tree from its ``clk`` pin, so the budget is split between them.
+
+The H-tree has four stages of ``BUFx12``: the root beside the port, the centre, one at each spine edge and one at each tap.
+Its nets are on M6 and M7 at three times the minimum width, where the 111 um trunk and the 118 um legs add little wire delay, so each stage costs about 35 to 40 ps at SS.
+The slice's tree is built by the tree builder from the slice's ``clk`` pin with ``BUFx12`` only, and spans a slice of 104 by 108 um in six to seven levels.
+Its latest register depends on the farthest corner from the pin, which is the register-file column on the east edge.
+
+====================================  ===========  ========================================================
+Part                                  Budget (SS)  Basis
+====================================  ===========  ========================================================
+H-tree, port to tap                   290 ps       four ``BUFx12`` stages on M6 and M7
+slice tree, pin to latest register    290 ps       the slice's tree after routing, with the register files on leaf buffers of their own
+margin                                15 ps        the step from the estimate before routing to extraction
+total                                 595 ps       the specification's insertion delay
+====================================  ===========  ========================================================
+
+The H-tree stage fails when the taps arrive later than 595 ps less the margin and less the slice's latest register, so the split is held in every build.
+With the tree on M6 and M7 the taps came in at 157 to 158 ps at SS at global route, and the latest slice register at 448 ps (run record 54), well inside the split, so no trunk repeater is needed.
+The spine registers that face a slice are balanced to that slice's own insertion, so they move with the slice's tree.
+
 Scan chains
 -----------
 
