@@ -1,4 +1,4 @@
-TOP_BACKEND_THREADS ?= 4
+TOP_BACKEND_THREADS ?= 8
 TOP_BACKEND := $(PROJECT_ROOT)/build/backend/clownfish_gs
 ROUTED_SLICE := $(PROJECT_ROOT)/build/backend/message_slice
 
