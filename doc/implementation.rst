@@ -9,11 +9,21 @@ A stage is redone when the content of one of its scripts or inputs changes.
 Slice
 -----
 
+Placement repair
+~~~~~~~~~~~~~~~~
+
+The functional constraints hold ``scan_en`` and ``test_mode`` low, and the resizer leaves a net that case analysis holds constant alone.
+The first electrical repair after global placement therefore runs with that case analysis lifted, so that ``scan_en`` (4,776 scan flops and the register files' enable gating) gets its buffer tree (run record 53).
+Every port that switches then gets a ``BUFx2_ASAP7_75t_R`` beside its pin: ``buffer_ports`` for most, and ``insert_buffer`` for the inputs under case analysis, which ``buffer_ports`` skips.
+A port without a load, or one driven by a tie cell, gets none.
+The same stage serves the top.
+
 Clock tree
 ~~~~~~~~~~
 
 The slice's tree starts at its ``clk`` pin in the middle of the spine-facing edge and uses ``BUFx12_ASAP7_75t_L`` alone, with the clock wires estimated on M5.
-The tree builder would put the register files on a macro tree of their own, clocked well ahead of the flops, so their six clock pins are taken off the net before the tree is built and joined to the nearest register leaf afterwards.
+The tree builder would put the register files on a macro tree of their own, clocked well ahead of the flops, so their six clock pins are taken off the net before the tree is built.
+Afterwards each register file gets a ``BUFx12`` of its own beside its clock pins, fed from the same net as the nearest register leaf, so that it sits at a leaf's depth without loading one (run record 51).
 ``ring_clk`` gets its own small tree.
 
 The tree builder puts the 40 clock gates on its macro tree, balanced so that the gated registers arrive with the rest.
@@ -54,9 +64,11 @@ H-tree
 ~~~~~~
 
 ``flow/backend_top/htree.tcl`` builds the clock tree of the top from its placed database, and first removes any tree that an earlier run built.
-It finds the ``clk`` port and the four slices' clock pins by query, puts a root buffer beside the port, a column of repeaters beside the root, one buffer at the die's centre, one at each spine edge and one at each tap, and routes the trunk and the H on M6 and M7 with a rule of twice the default width and spacing.
+It finds the ``clk`` port and the four slices' clock pins by query, puts a root buffer beside the port, one buffer at the die's centre, one at each spine edge and one at each tap, all ``BUFx12``, and gives the trunk and the H a rule of three times the minimum width and spacing on M6 and M7 (0.096 um, since the deck forbids even multiples of 32 nm).
+The detailed router has no layer range for a net, so routing blockages below M6 along the trunk, the crossbar and the tap nets, each stopping 1 um short of the nets' pins, keep the H on M6 and M7.
 Every leg from the centre to a tap has the same buffers and, by symmetry, the same wire.
 The legs stand clear of the M7 supply straps, which the global router would otherwise share with M4 and M5.
+The stage fails when the taps arrive later than the insertion budget of the floorplan chapter leaves them, and writes the tree's cells and figures beside the database; ``make top-htree-repeat`` builds the tree a second time from the same placed database and compares the two.
 
 The spine's registers are grouped by place: a register faces a slice when it lies on that slice's side of the centre line and of the centre's height, within 40 um of its tap.
 Each facing group hangs on its slice's tap and the rest on the centre, each behind a delay line of ``BUFx2`` cells that the script sets so that the group's mean arrival meets the taps' mean plus the slice's own insertion delay.
@@ -67,8 +79,10 @@ Routing and final stage
 
 Signals route on M2 to M7, and the clock's inner nets on M6 and M7 alone.
 M8 and M9 carry only the supply mesh.
-Hold is repaired after the tree and again on the global route's parasitics.
-The final stage fills the rows, writes the database, DEF, netlist and one SPEF for each corner, and the GDS merges the slices' layout into the top's.
+Hold is repaired after the tree with a 3 ps margin and again on the global route's parasitics with 5 ps, the gap between those estimates and the extraction in run 32.
+Paths that the extraction still finds short of hold are slowed on the routed database by ``flow/backend_top/eco.tcl``, which swaps their data cells to a slower flavour (SLVT to LVT, LVT to RVT) as long as setup at SS keeps 10 ps; the swaps are applied by the same ``eco_apply.tcl`` as the slice's.
+The final stage fills the rows, writes the database, DEF, netlist and one SPEF for each corner, reports each H-tree net's length by layer, and fails on H-tree wire below M6 away from its pins or on a pin over its slew limit.
+The GDS merges the slices' layout into the top's.
 
 Checks
 ------
@@ -76,13 +90,15 @@ Checks
 Sign-off runs at each level on the final database, GDS and netlist.
 The project's own checks cover what sign-off does not measure, each in a make target that fails on a miss and each seen to fail once on a bad input (``make check-signoff`` runs them all).
 
-=======================  ==========================================================================================================================
-Target                   Check
-=======================  ==========================================================================================================================
-``check-scan``           shifts a pattern through every chain of the slice's netlist
-``check-scan-top``       shifts a pattern through the top's 36 chains, through the spine and the four slices
-``check-reset-x``        four-state simulation in Icarus: no control output is unknown after reset
-``check-flat-timing``    flat timing of both levels in OpenSTA, each slice's SPEF by its instance path, both modes, SS and FF, one corner a session
-``check-clock-targets``  insertion delay, flat skew over every register and the taps' arrival spread at SS and FF
-``check-shares``         hold-buffer share of cell area and SLVT share of cells at each level, slice utilization and channel widths
-=======================  ==========================================================================================================================
+=========================  ==========================================================================================================================
+Target                     Check
+=========================  ==========================================================================================================================
+``check-scan``             shifts a pattern through every chain of the slice's netlist
+``check-scan-top``         shifts a pattern through the top's 36 chains, through the spine and the four slices
+``check-reset-x``          four-state simulation in Icarus: no control output is unknown after reset
+``check-flat-timing``      flat timing of both levels in OpenSTA, each slice's SPEF by its instance path, both modes, SS and FF, one corner a session
+``check-clock-targets``    insertion delay, flat skew over every register and the taps' arrival spread at SS and FF
+``check-shares``           hold-buffer share of cell area and SLVT share of cells at each level, slice utilization (cells, taps and macros over the core, 56% within a point) and channel widths
+``check-list-assertions``  the ranked list's checks from a random start, and on a broken list (``-bad``), outside ``check-signoff``
+``check-handoff``          reads every hand-off view back, and each hand-off SDC against its netlist with nothing unmatched
+=========================  ==========================================================================================================================
