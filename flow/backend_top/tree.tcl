@@ -326,8 +326,9 @@ proc check_tree_layers {stage} {
         set via [$rect isVia]
         if {!$via} {
           set length [expr {max([$rect xMax] - [$rect xMin], [$rect yMax] - [$rect yMin]) / double($dbu)}]
-          dict incr lengths [$layer getName] 0
-          dict set lengths [$layer getName] [expr {[dict get $lengths [$layer getName]] + $length}]
+          set name [$layer getName]
+          set before [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
+          dict set lengths $name [expr {$before + $length}]
         }
         if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_allowed} continue
         set near 0
