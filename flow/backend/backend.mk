@@ -33,7 +33,12 @@ $(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/eco.log flow/backend/eco.tcl
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/eco_apply.log flow/backend/eco_apply.tcl
 
-$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/final.tcl)
+# delay cells on the routed database where the shift mode's extracted hold is short, timed with the
+# fast corner alone
+$(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/hold_eco.tcl)
+	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/hold_eco.log flow/backend/hold_eco.tcl
+
+$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/final.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/final.log flow/backend/final.tcl
 
 # GDS: the cells' layouts merged into the final DEF, with the LEF paths of the technology file
