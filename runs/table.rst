@@ -34,6 +34,12 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 40   message_slice  RANK_DEPTH 16      sign-off (whole)  -12.0     -0.1      +0.7 FF  0         0        final of run 27, OPEN
 42   message_slice  RANK_DEPTH 16      sign-off (whole)  +4.9      0.0       +0.7 FF  0         0        final of run 28, OPEN
 43   clownfish_gs   RANK_DEPTH 16      sign-off (whole)  +74.8     0.0       -2.4 FF  0         8        final of run 32, FAIL
+50   message_slice  register names     synthesis         not run   not run   not run  not run   not run  39,731 cells, rtl pass
+51   message_slice  RANK_DEPTH 16      clock tree        -58.4     -0.5      not run  not run   not run  run 27's placement, latest 302.4 ps
+52   clownfish_gs   RANK_DEPTH 16      power, IR         +74.8     0.0       -2.4 FF  0         not run  run 32's layout, 108.7 mW, 1.91%
+53   message_slice  register names     final, ECO        +4.9      0.0       +6.8 FF  0         0        5,398 um2 with 925 hold buffers
+54   clownfish_gs   RANK_DEPTH 16      global route      +70.2*    0.0*      +4.4 FF  0         stopped  2,520 um2 with 1,271 hold buffers
+57   message_slice  register names     sign-off (whole)  +4.9      0.0       -33.1 TT 0         0        final of run 53, FAIL on shift hold
 ===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
