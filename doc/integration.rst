@@ -52,28 +52,27 @@ A neighbour whose clock arrives *x* ps earlier must hold its outputs *x* ps past
 Clock figures
 ^^^^^^^^^^^^^
 
-The figures below come from the runs named in the last column, on the final databases of the slice (run 28) and of the top (run 32, re-timed on the routed slice's views).
+The figures below come from the runs named in the last column: the rebuilt slice's final database (run 58) and the rebuilt top at its global route (run 59).
 The slice's own tree is given by its final stage (run 27), since the ECO of run 28 left the tree as built.
-They rest on the register file's typical view and will be replaced by those of the release build.
+They rest on the register file's typical view.
 
 ================================================================  ====================  ====================  ====
 Figure                                                            SS                    FF                    Run
 ================================================================  ====================  ====================  ====
-``clk`` at the four slice taps, earliest to latest                329.9 to 335.0 ps     205.3 to 209.6 ps     32
-tap spread (target 20 ps)                                         5.4 ps                4.5 ps                44
-``clk`` at the spine's registers, mean                            577.0 ps              348.2 ps              32
-``clk`` at the spine's registers, earliest to latest              561.3 to 592.8 ps     337.8 to 360.1 ps     32
-slice's own tree from its ``clk`` pin, mean                       274.0 ps              157.5 ps              27
-slice's own tree, earliest to latest                              257.6 to 307.6 ps     145.3 to 176.5 ps     27
-every ``clk`` register of the block, mean                         607.4 ps              not reported          44
-insertion to the latest register (target 595 ps)                  644.0 ps              394.6 ps              44
-flat skew (target 100 ps)                                         55.9 ps               37.4 ps               44
-``ring_clk`` at the spine's ring registers, mean                  225.8 ps              127.4 ps              32
-``ring_clk`` at the spine's ring registers, earliest to latest    216.8 to 232.7 ps     not reported          32
+``clk`` at the four slice taps (global route)                     154.9 to 155.8 ps     91.8 to 92.5 ps       59, 54
+tap spread (target 20 ps)                                         0.9 ps                0.7 ps                59
+``clk`` at the spine's registers, mean (global route)             397.0 ps              229.9 ps              59
+``clk`` at the spine's registers, earliest to latest              380.7 to 410.9 ps     219.7 to 239.1 ps     59
+slice's own tree from its ``clk`` pin, mean                       275.5 ps              157.4 ps              58
+slice's own tree, earliest to latest                              261.9 to 287.6 ps     147.2 to 167.5 ps     58
+insertion to the latest register (target 595 ps)                  443.4 ps              not reported          58, 59
+flat skew (target 100 ps)                                         80.6 ps               38.1 ps               59
+``ring_clk`` at the spine's ring registers, mean                  247.9 ps              138.1 ps              59
+``ring_clk`` at the spine's ring registers, earliest to latest    232.8 to 251.9 ps     127.2 to 140.4 ps     59
 ================================================================  ====================  ====================  ====
 
-The insertion delay misses its target of 595 ps at SS by 49 ps, and stands in the open items.
-The H-tree reaches the taps in about 330 ps, and the slice's own tree adds 258 to 308 ps behind each tap (run 44).
+The rebuilt H-tree reaches the taps in about 155 ps at SS at its global route (run 59), and the slice's own tree adds 262 to 288 ps behind each tap (run 58), so the latest slice register is expected at about 443 ps against 595 ps.
+The figures of run 59 are from the top's global route, since its detailed route did not converge, and no flat measurement of the rebuilt design exists yet.
 
 Core clock
 ^^^^^^^^^^

@@ -18,6 +18,7 @@ placed database and gave the same 751 cells at the same places and the same figu
   global_route: slow flat skew 80.6 ps, from 365.2 to 445.8 ps
   global_route: fast hold worst slack -4.0 ps, total negative slack -10.2 ps
   [INFO DRT-0199]   Number of violations = 11.     (49th iteration)
+      Completing 100% with 10 violations.            (53rd iteration, stopped)
 
 =========================================  ==================  ==================
 Figure (SS unless marked)                  run 32 and 44       run 59
@@ -30,7 +31,7 @@ flat skew SS / FF                          55.9 / 37.4 ps      80.6 / 38.1 ps (G
 setup                                      +74.8 ps            +47.8 ps (GR)
 hold at FF                                 -2.4 ps (final)     -4.0 ps (GR, before the ECO)
 hold buffers                               3.84%               3.07%
-router markers                             0                   11 at iteration 49
+router markers                             0                   10 at iteration 53, stopped
 =========================================  ==================  ==================
 
 ==================================  ==========
@@ -41,12 +42,12 @@ floorplan to detailed placement     4 min 20 s
 H-tree                              1 min 34 s
 hold repair                         1 min 27 s
 global route                        4 min 58 s
-detailed route                      over 103 min, not finished
+detailed route                      118 min, stopped at the 53rd iteration
 ==================================  ==========
 
 The detailed router went from 8,931 markers to 11 (10 M2 shorts, one M3 short) by its 49th
-iteration and then moved between 11 and 28 without converging, near the blockages that keep the
-H-tree on M6 and M7. The release build stopped there, so the top has no final database in this
+iteration and then moved between 10 and 28 without converging, near the blockages that keep the
+H-tree on M6 and M7, so it was stopped at its 53rd iteration with 10. The release build ended there, so the top has no final database in this
 build: the ECO, the final stage with its layer report, the views, the hand-off set, the top's
 whole sign-off run and the flat checks did not run on the rebuilt design. The blockages' margin
 around the pins (1 um) and the narrow M3 band along the trunk are the first suspects.

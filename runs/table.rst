@@ -41,7 +41,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 54   clownfish_gs   RANK_DEPTH 16      global route      +70.2*    0.0*      +4.4 FF  0         stopped  2,520 um2 with 1,271 hold buffers
 57   message_slice  register names     sign-off (whole)  +4.9      0.0       -33.1 TT 0         0        final of run 53, FAIL on shift hold
 58   message_slice  register names     hold ECO, final   +4.7      0.0       +9.4 FF  0         0        74 delay cells, 5,403 um2
-59   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF  0         11*      2,521 um2 with 758 hold buffers
+59   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF  0         10*      2,521 um2 with 758 hold buffers
 60   message_slice  register names     sign-off (whole)  +4.7      0.0       +9.4 FF  0         0        final of run 58, PASS
 ===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
 
@@ -53,5 +53,5 @@ Hold in runs 20 and 21 is the worst of SS and FF as marked; run 22 was stopped 7
 The DRC count of a sign-off run is the kit deck's, in the rules that it judges. Runs 41 (stopped) and 44 (the project's own checks) have records but no row.
 Top runs with an asterisk give their global route's timing. Run 32's final row is its layout timed on the routed slice's views; run 33, on those views from the tree on, was stopped in detailed routing.
 Run 25 routed clean and was lost at the fill that followed (run record 25). The timing of run 26 (asterisks) is that of its layer-balanced global route; run 27 gives its extracted figures.
-Run 59's DRC count (asterisk) is its router's markers at the 49th iteration; the run had not finished when the release build stopped, and its timing is that of its global route.
+Run 59's DRC count (asterisk) is its router's markers at the 53rd iteration, where the run was stopped as not converging, and its timing is that of its global route.
 Runs 55 and 56 (list checks, hand-off set) have records but no row.
