@@ -235,4 +235,14 @@ Coverage
 One expression is excluded: the clamp at 0 of the grant budget's count plus a grant, which needs two budget returns in one cycle, for the reason in the row above.
 Coverage runs in CI from the RTL freeze on.
 
-The gate-level runs on the synthesized and final netlists are made by the whole sign-off runs (run records 40 to 43).
+The gate-level runs on the synthesized and final netlists are made by the whole sign-off runs.
+On the slice's release build all 24 runs passed on both netlists (run 60), and at the top they passed on run 43's netlists once the ranked list's checks were armed (run 55); the rebuilt top's netlists have not been simulated, because its detailed route did not finish (run 59).
+The slice's bench and coverage moved to 729 lines and 229 branches with the armed checks.
+
+Ranked-list checks
+^^^^^^^^^^^^^^^^^^
+
+The ranked list's order, uniqueness and membership checks are assertions in ``rank_list``, armed at the first cycle of the slice's own reset and judged in every cycle after it.
+Before that the list holds the simulator's start state, which at the top stays until the spine's reset reaches the slice.
+``make check-list-assertions`` runs the list test from a random start in Verilator on the RTL and must pass, and ``make check-list-assertions-bad`` applies ``tests/cases/rank_list_duplicate_slot.patch`` to a copy, so that a reinserted message keeps its old entry, and must see the duplicate-slot check fire (run 55).
+The checks arm after any one cycle of reset, so a random one-cycle pulse at the top's reset stages could arm them early; the random starts of the gate-level runs have not shown it.
