@@ -246,3 +246,13 @@ The ranked list's order, uniqueness and membership checks are assertions in ``ra
 Before that the list holds the simulator's start state, which at the top stays until the spine's reset reaches the slice.
 ``make check-list-assertions`` runs the list test from a random start in Verilator on the RTL and must pass, and ``make check-list-assertions-bad`` applies ``tests/cases/rank_list_duplicate_slot.patch`` to a copy, so that a reinserted message keeps its old entry, and must see the duplicate-slot check fire (run 55).
 The checks arm after any one cycle of reset, so a random one-cycle pulse at the top's reset stages could arm them early; the random starts of the gate-level runs have not shown it.
+
+Known weaknesses
+----------------
+
+These were found by reading the RTL and the flow against the specification and are not yet settled.
+
+* A scheduled header that opens an inactive slot returns a budget unit (``update_engine``, the first arrival that opens the slot), while the slice chapter returns budget only for arrivals in an active slot. A late packet from before a core reset, with a generation of 1 to 7, therefore returns a unit. The interface chapter describes what the RTL does; which of the two is meant is open.
+* No check holds a packet against the granted offset, so a packet sent without its grant is taken as a first arrival, and the grant committed later can leave after the message-done credit and take a budget unit that nothing returns.
+* The clock-tree stage's shift-mode hold repair times no register behind a clock gate, since the timer passes no edge through a gate whose SE is held at 1 (run 57). The hold ECO on the routed slice covers it (run 58); the stage itself is still to be corrected.
+* The slice's power counts the register files' Liberty power and the specification's 1.5 mW for each macro on top of it, so the power and the IR drop that follows are pessimistic estimates.
