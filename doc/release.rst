@@ -12,7 +12,7 @@ Item                   Value
 =====================  ==========================================
 version                1.0
 commit                 not cut; the release build ran at commits 962d3a2 to 56c9249
-sign-off state         ``message_slice`` SIGNOFF PASS (run 60); ``clownfish_gs`` not run
+sign-off state         ``message_slice`` SIGNOFF PASS, also with the release bars (run 60); ``clownfish_gs`` not run
 ``RANK_DEPTH``         16
 =====================  ==========================================
 

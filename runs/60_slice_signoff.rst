@@ -35,3 +35,11 @@ SLVT 15.28% of cells and utilization 58.50% against 56% within a point, which fa
 
 The worst drop sits at the new macro clock buffer beside the state word's register file. The
 clock tree's port skew at SS was 11.5 ps against 56 ps.
+
+A second whole run on the same database with ``--release`` (own output folder, 31 minutes) applied
+the release bars and compared the figures with this run's record:
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS message_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

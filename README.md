@@ -8,7 +8,7 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 ![clownfish_gs after routing in run 32, on the earlier H-tree: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
 
 The design is **not signed off**.
-Both levels were rebuilt from a clean checkout in this release build, to GDS at the slice and through routing at the top; the open items stand in `signoff/pending` and in the table below.
+Both levels were rebuilt from a clean checkout in this release build: the slice to GDS and sign-off, which it passes, and the top through global route, with a detailed route that did not converge. The open items stand in `signoff/pending` and in the table below.
 The RTL is frozen at commit 3f70b64; since then only the ranked list's simulation checks changed (commit 571b786, armed by the slice's reset), and no logic.
 
 ## Targets and results
@@ -40,7 +40,7 @@ Figures from the release build in a clean checkout (runs 53 to 60, built at comm
 | scan shift through every chain | all chains | slice: 8 chains pass | run 60 (`check-scan`) |
 | four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 60 (`check-reset-x`) |
 | mutants caught | 85% overall, 70% in control | 29 of 30 and 20 of 20 at each level | run 60 (slice), CI trial (both levels) |
-| coverage | 90% of lines and branches | 100% and 100% at each level, one expression excluded with its reason | run 60 (slice), CI trial (both levels) |
+| coverage | 90% of lines and branches | 100% and 100% at each level (top 972 lines and 326 branches, slice 729 and 229), one expression excluded with its reason | run 60 (slice), CI trial (both levels) |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
@@ -48,13 +48,14 @@ That covers the macro's timing at every corner, which the constraints derate by 
 
 ## Closed and open
 
-Closed in this release build: the slice is signed off (run 60, SIGNOFF PASS with 28 checks on a clean checkout, rtl proved register by register now that synthesis keeps the array elements' names), every port at both levels has its buffer, the H-tree's nets have an allowed width and blockages that hold them on M6 and M7, its taps meet the insertion budget with 150 ps to spare, and the H-tree script rebuilds the same tree.
+Closed in this release build: the slice is signed off (run 60, and the release bars in a second whole run, SIGNOFF PASS with 28 checks on a clean checkout, rtl proved register by register now that synthesis keeps the array elements' names, every port buffered), and the H-tree script rebuilds the same tree from the placed top.
+The top's ports have their buffers, its H-tree's nets have an allowed width and routing blockages meant to hold them on M6 and M7, and its taps meet the insertion budget with about 150 ps to spare at global route; none of this has been judged on a routed top yet.
 
 Open, each in `signoff/pending` with its figure:
 
 - The rebuilt top's detailed route did not converge (10 M2 and M3 shorts at the 53rd iteration, run 59), so the top has no final database in this build, and its whole sign-off run, the flat timing, the final H-tree layer report and the top's hand-off views did not run on it. The last whole top run is run 43, on the earlier tree.
 - The slice's utilization is 58.50% against 56% within a point; the die-area goal fixes the outline.
-- `signoff run --release` at the slice: @@RELEASE@@. It did not run at the top.
+- `signoff run --release` passed at the slice (SIGNOFF PASS, 29 checks, its figures within 2% of run 60's record); it did not run at the top.
 
 The release notes are in `doc/release.rst`.
 
