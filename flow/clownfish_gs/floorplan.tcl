@@ -66,6 +66,24 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
+# placement blockage under the trunk: the centre line midway between the slices' clock pins, as the
+# H-tree stage finds it, up to just below their midpoint
+set clock_xs {}
+set clock_ys {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  lassign [[$inst findITerm $clock_pin] getAvgXY] found x y
+  lappend clock_xs [expr {$x / double($dbu)}]
+  lappend clock_ys [expr {$y / double($dbu)}]
+}
+set trunk_x [expr {([tcl::mathfunc::min {*}$clock_xs] + [tcl::mathfunc::max {*}$clock_xs]) / 2}]
+set trunk_top [expr {([tcl::mathfunc::min {*}$clock_ys] + [tcl::mathfunc::max {*}$clock_ys]) / 2 - $trunk_keepout_end}]
+set keepout [odb::dbBlockage_create $block [expr {round(($trunk_x - $trunk_keepout_half) * $dbu)}] \
+  [expr {round($trunk_keepout_start * $dbu)}] [expr {round(($trunk_x + $trunk_keepout_half) * $dbu)}] \
+  [expr {round($trunk_top * $dbu)}]]
+puts [format "outline: no cell under the trunk from (%.3f, %.3f) to (%.3f, %.3f)" \
+  [expr {$trunk_x - $trunk_keepout_half}] $trunk_keepout_start [expr {$trunk_x + $trunk_keepout_half}] $trunk_top]
+
 # ports in groups across each end of the spine, west to east, on every second M5 track
 proc place_pin_row {edge names} {
   global die_width die_height pin_layer pin_pitch

@@ -45,6 +45,16 @@ set pin_groups {
 }
 set clock_pin clk
 
+# No cell stands under the H-tree's trunk, which runs up the spine's centre line from the clock port
+# to the H's centre: the router's blockages below M6 along it (flow/backend_top/tree.tcl, M5 a micron
+# to either side and M3 over the trunk's width) take the pin access of any cell beneath. With cells
+# there, the detailed router kept 10 to 16 M2 shorts within 0.7 um of the M3 blockage (run 61).
+# A placement blockage this far to either side of the centre line, from the third row to 1.5 um
+# below the H's centre, keeps that band clear.
+set trunk_keepout_half 1.2
+set trunk_keepout_start 1.35
+set trunk_keepout_end 1.5
+
 set slice_results [expr {[info exists ::env(SLICE_RESULTS)] ? $::env(SLICE_RESULTS) : "build/flow/message_slice"}]
 set block_views [list message_slice [dict create \
   slow $slice_results/message_slice_slow.lib \
