@@ -45,12 +45,13 @@ test-checks: slice-global-place
 # Each step runs to its end and the target fails if any failed, since those failures are the next work.
 # The levels are built by separate make runs, so that the top reads the slice's views as they now stand.
 # The slice's sign-off runs beside the top's back end, which reads only the slice's views.
-# The hand-off views come before the top's sign-off, which compares them with the committed ones.
+# Each level's hand-off views come before its sign-off, which compares them with the committed ones.
 signoff:
 	$(MAKE) slice-backend
 	@status=0; \
+	$(MAKE) handoff-slice-files || status=1; \
 	$(MAKE) -k -j 2 signoff-slice top-backend || status=1; \
-	$(MAKE) top-views handoff-files || status=1; \
+	$(MAKE) top-views handoff-top-files || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) check-signoff || status=1; \
 	$(MAKE) check-handoff || status=1; \

@@ -8,41 +8,58 @@ HANDOFF_THREADS ?= 1
 HANDOFF_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(HANDOFF_THREADS) -exit -no_init
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PYTHON_EXE) flow/handoff/check_handoff.py
 
-.PHONY: handoff handoff-files handoff-update check-handoff check-handoff-fails
+.PHONY: handoff handoff-files handoff-slice-files handoff-top-files handoff-update check-handoff check-handoff-fails
 
 # hand-off to chip integration: both levels built, then their files gathered from the build
 handoff: slice-backend top-backend top-views
 	$(MAKE) --no-print-directory handoff-files
 
-# the hand-off set from whatever the build holds
+# the hand-off set from whatever the build holds; the slice's part comes first, since the slice's
+# sign-off compares its committed views with it before the top is built
 handoff-files:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/message_slice $(HANDOFF)/clownfish_gs/htree $(HANDOFF_WORK)/message_slice $(HANDOFF_WORK)/clownfish_gs
+	$(MAKE) --no-print-directory handoff-slice-files
+	$(MAKE) --no-print-directory handoff-top-files
 
-# layouts, netlists and parasitics as built
+handoff-slice-files:
+	rm -rf $(HANDOFF)/message_slice $(HANDOFF_WORK)/message_slice
+	mkdir -p $(HANDOFF)/message_slice $(HANDOFF_WORK)/message_slice
+
+# layout, netlist and parasitics as built
 	cp $(HANDOFF_SLICE)/final.gds $(HANDOFF)/message_slice/message_slice.gds
 	cp $(HANDOFF_SLICE)/final.v $(HANDOFF)/message_slice/message_slice.v
 	for spef in $(HANDOFF_SLICE)/final*.spef; do \
 		cp $$spef $(HANDOFF)/message_slice/$$(basename $$spef | sed 's/^final/message_slice/'); done
+
+# abstract and timing models, each with the script that wrote it
+	sed '1i # written by flow/backend/views.tcl' $(HANDOFF_SLICE_VIEWS)/message_slice.lef > $(HANDOFF)/message_slice/message_slice.lef
+	for corner in slow typical fast; do \
+		sed '1i /* written by flow/backend/views.tcl */' $(HANDOFF_SLICE_VIEWS)/message_slice_$$corner.lib \
+			> $(HANDOFF)/message_slice/message_slice_$$corner.lib || exit 1; done
+
+# stand-alone constraints by mode and the port budgets, resolved on the final database
+	for mode in func shift; do \
+		FLOW_LEVEL=message_slice FLOW_RESULTS=$(HANDOFF_WORK)/message_slice HANDOFF_RESULTS=$(HANDOFF_SLICE) \
+			HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/message_slice \
+			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/message_slice_$$mode.log flow/handoff/resolve_sdc.tcl || exit 1; done
+
+handoff-top-files:
+	rm -rf $(HANDOFF)/clownfish_gs $(HANDOFF_WORK)/clownfish_gs
+	mkdir -p $(HANDOFF)/clownfish_gs/htree $(HANDOFF_WORK)/clownfish_gs
+
+# layout, netlist and parasitics as built
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/clownfish_gs/clownfish_gs.gds
 	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/clownfish_gs/clownfish_gs.v
 	for spef in $(HANDOFF_TOP)/final*.spef; do \
 		cp $$spef $(HANDOFF)/clownfish_gs/$$(basename $$spef | sed 's/^final/clownfish_gs/'); done
 
-# abstracts and timing models, each with the script that wrote it
-	sed '1i # written by flow/backend/views.tcl' $(HANDOFF_SLICE_VIEWS)/message_slice.lef > $(HANDOFF)/message_slice/message_slice.lef
+# abstract and timing models, each with the script that wrote it
 	sed '1i # written by flow/backend/views.tcl' $(HANDOFF_TOP_VIEWS)/clownfish_gs.lef > $(HANDOFF)/clownfish_gs/clownfish_gs.lef
 	for corner in slow typical fast; do \
-		sed '1i /* written by flow/backend/views.tcl */' $(HANDOFF_SLICE_VIEWS)/message_slice_$$corner.lib \
-			> $(HANDOFF)/message_slice/message_slice_$$corner.lib && \
 		sed '1i /* written by flow/backend/views.tcl */' $(HANDOFF_TOP_VIEWS)/clownfish_gs_$$corner.lib \
 			> $(HANDOFF)/clownfish_gs/clownfish_gs_$$corner.lib || exit 1; done
 
-# stand-alone constraints by mode and the port budgets, resolved on the final databases
+# stand-alone constraints by mode and the port budgets, resolved on the final database
 	for mode in func shift; do \
-		FLOW_LEVEL=message_slice FLOW_RESULTS=$(HANDOFF_WORK)/message_slice HANDOFF_RESULTS=$(HANDOFF_SLICE) \
-			HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/message_slice \
-			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/message_slice_$$mode.log flow/handoff/resolve_sdc.tcl && \
 		FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(HANDOFF_WORK)/clownfish_gs HANDOFF_RESULTS=$(HANDOFF_TOP) \
 			SLICE_RESULTS=$(HANDOFF_SLICE_VIEWS) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/clownfish_gs \
 			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/clownfish_gs_$$mode.log flow/handoff/resolve_sdc.tcl || exit 1; done
@@ -51,7 +68,7 @@ handoff-files:
 	cp flow/backend_top/htree.tcl flow/backend_top/tree.tcl flow/handoff/htree.rst $(HANDOFF)/clownfish_gs/htree/
 	grep '^htree:' $(HANDOFF_TOP)/06_htree.log > $(HANDOFF)/clownfish_gs/htree/htree_printed.txt
 
-# checksums and sizes for the release notes
+# checksums and sizes of both levels for the release notes
 	$(PYTHON) flow/handoff/checksums.py $(HANDOFF) | tee $(HANDOFF)/checksums.txt
 
 # the text views that the release fixes, copied into the repository for commit
