@@ -88,3 +88,16 @@ reason = "the request word (the ring node's head register, which drives ring_out
 scheme = "static"
 from = ["node_id"]
 reason = "the node number is tied at the top and never changes while the block runs"
+
+# the text views that the release fixes, against the hand-off set just built (make handoff-slice-files)
+[[rebuilt]]
+committed = "handoff/message_slice/*.lef"
+built = "build/handoff/message_slice/*.lef"
+
+[[rebuilt]]
+committed = "handoff/message_slice/*.lib"
+built = "build/handoff/message_slice/*.lib"
+
+[[rebuilt]]
+committed = "handoff/message_slice/*.sdc"
+built = "build/handoff/message_slice/*.sdc"
