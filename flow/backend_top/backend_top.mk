@@ -39,7 +39,7 @@ $(TOP_BACKEND)/09_route_eco.odb: $(TOP_BACKEND)/09_route.odb $(call content,flow
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/eco.log flow/backend_top/eco.tcl
 	$(TOP_BACKEND_ENV) ECO_STAGE=09_route $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/eco_apply.log flow/backend/eco_apply.tcl
 
-$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content,flow/backend_top/final.tcl)
+$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/final.log flow/backend_top/final.tcl
 
 # GDS: the cells' and the slice's layouts merged into the final DEF, with the LEF paths of the

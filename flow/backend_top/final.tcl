@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/libraries.tcl
 source [file dirname [info script]]/../backend/reports.tcl
 source [file dirname [info script]]/tree.tcl
+source [file dirname [info script]]/tree_layers.tcl
 set ::clock_tree_built 1
 open_stage 09_route_eco
 
