@@ -119,3 +119,16 @@ sources.VSS = [
 module = "grant_budget"
 text = ["kept_plus_one[13] ? 13'd0"]
 reason = "every slice returns budget at the same fixed latency from the header port, which takes one header a cycle, so at most one return arrives in a cycle, the count less the returns is never below -1, and the count plus a grant never needs the clamp at 0"
+
+# the text views that the release fixes, against the hand-off set just built (make handoff-top-files)
+[[rebuilt]]
+committed = "handoff/clownfish_gs/*.lef"
+built = "build/handoff/clownfish_gs/*.lef"
+
+[[rebuilt]]
+committed = "handoff/clownfish_gs/*.lib"
+built = "build/handoff/clownfish_gs/*.lib"
+
+[[rebuilt]]
+committed = "handoff/clownfish_gs/*.sdc"
+built = "build/handoff/clownfish_gs/*.sdc"
