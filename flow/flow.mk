@@ -29,7 +29,12 @@ SLICE_ENV = FLOW_LEVEL=message_slice FLOW_RESULTS=$(SLICE_BUILD) FLOW_NETLIST=$(
 
 TOP_BUILD := $(FLOW_BUILD)/clownfish_gs
 TOP_SYNTH := $(ORFS_WORK)/results/asap7/clownfish_gs/base/1_2_yosys.v
-TOP_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(SLICE_BUILD)
+# The slice as the top sees it: the routed slice's views once they exist, else the placed slice's
+# abstract. Sign-off compares the slice's LEF in the top's layout with the routed slice's, so a top
+# for release is floorplanned on the routed views.
+ROUTED_SLICE_VIEWS := $(PROJECT_ROOT)/build/backend/message_slice/views
+TOP_SLICE_VIEWS ?= $(if $(wildcard $(ROUTED_SLICE_VIEWS)/message_slice.lef),$(ROUTED_SLICE_VIEWS),$(SLICE_BUILD))
+TOP_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(TOP_SLICE_VIEWS)
 
 
 .PHONY: ci-checks-fail slice-abstract slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-flow \
@@ -100,10 +105,14 @@ $(TOP_SYNTH): $(call content,$(TOP_VERILOG_FILES) flow/clownfish_gs/config.mk fl
 
 top-synth: $(TOP_SYNTH)
 
-# the slice's abstract is made when missing and otherwise taken as it stands, so that a newer
-# abstract does not replace the top; slice-abstract renews it
+# On the routed slice's views, the floorplan follows their content. The placed slice's abstract is
+# made when missing and otherwise taken as it stands, so that a newer abstract does not replace the
+# top; slice-abstract renews it.
+TOP_SLICE_INPUTS = $(if $(filter $(ROUTED_SLICE_VIEWS),$(TOP_SLICE_VIEWS)), \
+	$(call content,$(addprefix $(TOP_SLICE_VIEWS)/message_slice,.lef _slow.lib _typical.lib _fast.lib)), \
+	| $(SLICE_BUILD)/message_slice.lef)
 $(TOP_BUILD)/01_floorplan.odb: $(TOP_SYNTH) $(call content,flow/clownfish_gs/floorplan.tcl flow/clownfish_gs/settings.tcl flow/clownfish_gs/func.sdc) \
-		| $(SLICE_BUILD)/message_slice.lef
+		$(TOP_SLICE_INPUTS)
 	mkdir -p $(TOP_BUILD)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/01_floorplan.log flow/clownfish_gs/floorplan.tcl
 

@@ -2,8 +2,7 @@ TOP_BACKEND_THREADS ?= 8
 TOP_BACKEND := $(PROJECT_ROOT)/build/backend/clownfish_gs
 ROUTED_SLICE := $(PROJECT_ROOT)/build/backend/message_slice
 
-# the slice as the top sees it: the routed slice's views once they exist, else the placed abstract
-TOP_SLICE_VIEWS ?= $(if $(wildcard $(ROUTED_SLICE)/views/message_slice_slow.lib),$(ROUTED_SLICE)/views,$(SLICE_BUILD))
+# the slice as the top sees it (TOP_SLICE_VIEWS) is set in flow/flow.mk
 TOP_BACKEND_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BACKEND) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(TOP_SLICE_VIEWS)
 TOP_BACKEND_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(TOP_BACKEND_THREADS) -exit -no_init
 TOP_KLAYOUT = $(TOP_BACKEND)/klayout
