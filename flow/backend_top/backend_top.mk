@@ -38,7 +38,22 @@ $(TOP_BACKEND)/09_route_eco.odb: $(TOP_BACKEND)/09_route.odb $(call content,flow
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/eco.log flow/backend_top/eco.tcl
 	$(TOP_BACKEND_ENV) ECO_STAGE=09_route $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/eco_apply.log flow/backend/eco_apply.tcl
 
-$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
+# Shift-mode hold on the routed top: the slice's stage (flow/backend/hold_eco.tcl), which times the
+# shift mode with the case analysis on scan_en lifted and gives each endpoint under 10 ps a delay
+# cell. The flow's hold repair never timed the chain heads behind clock gates, since OpenSTA passes
+# no edge through a gate whose SE is held at 1 (run 62: scan_in[32] -36.3 ps at SS, -28.1 ps at FF).
+# The stage reads and writes the slice's stage names in a folder of its own.
+TOP_HOLD_ECO = $(TOP_BACKEND)/hold_eco
+$(TOP_BACKEND)/09_route_hold.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content,flow/backend/hold_eco.tcl)
+	rm -rf $(TOP_HOLD_ECO)
+	mkdir -p $(TOP_HOLD_ECO)
+	cp $(TOP_BACKEND)/09_route_eco.odb $(TOP_HOLD_ECO)/08_route_eco.odb
+	cp $(TOP_BACKEND)/eco_before.spef $(TOP_HOLD_ECO)/eco_before.spef
+	$(TOP_BACKEND_ENV) FLOW_RESULTS=$(TOP_HOLD_ECO) FLOW_CORNER=fast $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/hold_eco.log \
+		flow/backend/hold_eco.tcl
+	cp $(TOP_HOLD_ECO)/08_route_hold.odb $@
+
+$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/final.log flow/backend_top/final.tcl
 
 # GDS: the cells' and the slice's layouts merged into the final DEF, with the LEF paths of the
