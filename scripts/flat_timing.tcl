@@ -43,6 +43,15 @@ foreach slice $slices {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so with the shift mode's case
+# analysis on scan_en every register behind a gate would go untimed here, chain heads among them,
+# while sign-off times them (scan_in[32] 36.3 ps short at SS in run 62, which this session read as
+# met). The case analysis is lifted, which also times the D paths, as in the functional mode.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "note: shift mode timed with the case analysis on scan_en lifted, so that gated registers are clocked"
+}
 foreach case [expr {[info exists ::env(FLAT_CASE)] ? $::env(FLAT_CASE) : {}}] {
   puts "note: bad case $case read after the constraints"
   source $case
