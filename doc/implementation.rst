@@ -66,6 +66,8 @@ H-tree
 ``flow/backend_top/htree.tcl`` builds the clock tree of the top from its placed database, and first removes any tree that an earlier run built.
 It finds the ``clk`` port and the four slices' clock pins by query, puts a root buffer beside the port, one buffer at the die's centre, one at each spine edge and one at each tap, all ``BUFx12``, and gives the trunk and the H a rule of three times the minimum width and spacing on M6 and M7 (0.096 um, since the deck forbids even multiples of 32 nm).
 The detailed router has no layer range for a net, so routing blockages below M6 along the trunk, the crossbar and the tap nets, each stopping 1 um short of the nets' pins, keep the H on M6 and M7.
+Along the trunk they block M5 a micron to either side and M3 over the trunk's width, which takes the pin access of any cell beneath: with cells there the detailed router kept 10 to 16 M2 shorts for 45 iterations (runs 59 and 61).
+The floorplan therefore places a placement blockage 2.4 um wide under the trunk, from the third row to 1.5 um below the H's centre, and the top then routed clean in eight iterations (run 62).
 Every leg from the centre to a tap has the same buffers and, by symmetry, the same wire.
 The legs stand clear of the M7 supply straps, which the global router would otherwise share with M4 and M5.
 The stage fails when the taps arrive later than the insertion budget of the floorplan chapter leaves them, and writes the tree's cells and figures beside the database; ``make top-htree-repeat`` builds the tree a second time from the same placed database and compares the two.
@@ -81,8 +83,12 @@ Signals route on M2 to M7, and the clock's inner nets on M6 and M7 alone.
 M8 and M9 carry only the supply mesh.
 Hold is repaired after the tree with a 3 ps margin and again on the global route's parasitics with 5 ps, the gap between those estimates and the extraction in run 32.
 Paths that the extraction still finds short of hold are slowed on the routed database by ``flow/backend_top/eco.tcl``, which swaps their data cells to a slower flavour (SLVT to LVT, LVT to RVT) as long as setup at SS keeps 10 ps; the swaps are applied by the same ``eco_apply.tcl`` as the slice's.
+The shift mode then gets the slice's hold ECO (``flow/backend/hold_eco.tcl``) on the routed top: the top's hold repair times only the functional mode, and OpenSTA leaves the chain heads behind clock gates unclocked in the shift mode, so sign-off found ``scan_in[32]`` 36.3 ps short at SS on run 62's layout.
+The stage lifts the case analysis on ``scan_en``, gives each endpoint under 10 ps at FF a delay cell beside it and routes the changed nets again incrementally.
 The final stage fills the rows, writes the database, DEF, netlist and one SPEF for each corner, reports each H-tree net's length by layer, and fails on H-tree wire below M6 away from its pins or on a pin over its slew limit.
+A shape below M6 may lie only within 1 um of the outline of a tree cell that its net joins, of a slice's clock pin or of the port: the via stacks and access stubs.
 The GDS merges the slices' layout into the top's.
+The top is floorplanned on the routed slice's views once they exist, so that the slice's LEF in the top's layout is the one that sign-off and integration read; before the slice is routed it is floorplanned on the placed slice's abstract.
 
 Checks
 ------

@@ -254,5 +254,6 @@ These were found by reading the RTL and the flow against the specification and a
 
 * A scheduled header that opens an inactive slot returns a budget unit (``update_engine``, the first arrival that opens the slot), while the slice chapter returns budget only for arrivals in an active slot. A late packet from before a core reset, with a generation of 1 to 7, therefore returns a unit. The interface chapter describes what the RTL does; which of the two is meant is open.
 * No check holds a packet against the granted offset, so a packet sent without its grant is taken as a first arrival, and the grant committed later can leave after the message-done credit and take a budget unit that nothing returns.
-* The clock-tree stage's shift-mode hold repair times no register behind a clock gate, since the timer passes no edge through a gate whose SE is held at 1 (run 57). The hold ECO on the routed slice covers it (run 58); the stage itself is still to be corrected.
+* The clock-tree stage's shift-mode hold repair times no register behind a clock gate, since the timer passes no edge through a gate whose SE is held at 1 (run 57), and the top's hold stage times only the functional mode. The hold ECO on the routed database covers both levels (runs 58 and 63); the stages before routing are still to be corrected.
+* Until run 62 the project's flat timing check had the same blind spot in the shift mode, and read the top's ``scan_in[32]`` path, 36.3 ps short at SS in sign-off, as met. It now lifts the case analysis on ``scan_en`` in that mode and reads -33.6 ps at SS and -19.8 ps at FF on that layout. Its figures differ from sign-off's by up to 8 ps there, since the mean register arrival from which the port delays count includes the gated registers once they are clocked.
 * The slice's power counts the register files' Liberty power and the specification's 1.5 mW for each macro on top of it, so the power and the IR drop that follows are pessimistic estimates.
