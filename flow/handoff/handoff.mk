@@ -20,49 +20,33 @@ handoff-files:
 	$(MAKE) --no-print-directory handoff-slice-files
 	$(MAKE) --no-print-directory handoff-top-files
 
-handoff-slice-files:
-	rm -rf $(HANDOFF)/message_slice $(HANDOFF_WORK)/message_slice
-	mkdir -p $(HANDOFF)/message_slice $(HANDOFF_WORK)/message_slice
-
-# layout, netlist and parasitics as built
-	cp $(HANDOFF_SLICE)/final.gds $(HANDOFF)/message_slice/message_slice.gds
-	cp $(HANDOFF_SLICE)/final.v $(HANDOFF)/message_slice/message_slice.v
-	for spef in $(HANDOFF_SLICE)/final*.spef; do \
-		cp $$spef $(HANDOFF)/message_slice/$$(basename $$spef | sed 's/^final/message_slice/'); done
-
-# abstract and timing models, each with the script that wrote it
-	sed '1i # written by flow/backend/views.tcl' $(HANDOFF_SLICE_VIEWS)/message_slice.lef > $(HANDOFF)/message_slice/message_slice.lef
+# One level's part of the set: $(1) the level, $(2) its final build, $(3) its views, $(4) what its
+# constraints' session needs besides. It copies the layout, netlist and parasitics as built, the
+# abstract and timing models, each marked with the script that wrote it, and writes the stand-alone
+# constraints by mode and the port budgets, resolved on the final database.
+define handoff_level
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+	for spef in $(2)/final*.spef; do \
+		cp $$spef $(HANDOFF)/$(1)/$$(basename $$spef | sed 's/^final/$(1)/'); done
+	sed '1i # written by flow/backend/views.tcl' $(3)/$(1).lef > $(HANDOFF)/$(1)/$(1).lef
 	for corner in slow typical fast; do \
-		sed '1i /* written by flow/backend/views.tcl */' $(HANDOFF_SLICE_VIEWS)/message_slice_$$corner.lib \
-			> $(HANDOFF)/message_slice/message_slice_$$corner.lib || exit 1; done
-
-# stand-alone constraints by mode and the port budgets, resolved on the final database
+		sed '1i /* written by flow/backend/views.tcl */' $(3)/$(1)_$$corner.lib \
+			> $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; done
 	for mode in func shift; do \
-		FLOW_LEVEL=message_slice FLOW_RESULTS=$(HANDOFF_WORK)/message_slice HANDOFF_RESULTS=$(HANDOFF_SLICE) \
-			HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/message_slice \
-			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/message_slice_$$mode.log flow/handoff/resolve_sdc.tcl || exit 1; done
+		FLOW_LEVEL=$(1) FLOW_RESULTS=$(HANDOFF_WORK)/$(1) HANDOFF_RESULTS=$(2) $(4) \
+			HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/$(1) \
+			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/$(1)_$$mode.log flow/handoff/resolve_sdc.tcl || exit 1; done
+endef
+
+handoff-slice-files:
+	$(call handoff_level,message_slice,$(HANDOFF_SLICE),$(HANDOFF_SLICE_VIEWS))
 
 handoff-top-files:
-	rm -rf $(HANDOFF)/clownfish_gs $(HANDOFF_WORK)/clownfish_gs
-	mkdir -p $(HANDOFF)/clownfish_gs/htree $(HANDOFF_WORK)/clownfish_gs
-
-# layout, netlist and parasitics as built
-	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/clownfish_gs/clownfish_gs.gds
-	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/clownfish_gs/clownfish_gs.v
-	for spef in $(HANDOFF_TOP)/final*.spef; do \
-		cp $$spef $(HANDOFF)/clownfish_gs/$$(basename $$spef | sed 's/^final/clownfish_gs/'); done
-
-# abstract and timing models, each with the script that wrote it
-	sed '1i # written by flow/backend/views.tcl' $(HANDOFF_TOP_VIEWS)/clownfish_gs.lef > $(HANDOFF)/clownfish_gs/clownfish_gs.lef
-	for corner in slow typical fast; do \
-		sed '1i /* written by flow/backend/views.tcl */' $(HANDOFF_TOP_VIEWS)/clownfish_gs_$$corner.lib \
-			> $(HANDOFF)/clownfish_gs/clownfish_gs_$$corner.lib || exit 1; done
-
-# stand-alone constraints by mode and the port budgets, resolved on the final database
-	for mode in func shift; do \
-		FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(HANDOFF_WORK)/clownfish_gs HANDOFF_RESULTS=$(HANDOFF_TOP) \
-			SLICE_RESULTS=$(HANDOFF_SLICE_VIEWS) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/clownfish_gs \
-			$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/clownfish_gs_$$mode.log flow/handoff/resolve_sdc.tcl || exit 1; done
+	$(call handoff_level,clownfish_gs,$(HANDOFF_TOP),$(HANDOFF_TOP_VIEWS),SLICE_RESULTS=$(HANDOFF_SLICE_VIEWS))
+	mkdir -p $(HANDOFF)/clownfish_gs/htree
 
 # the H-tree scripts, how to run them and what the last run printed
 	cp flow/backend_top/htree.tcl flow/backend_top/tree.tcl flow/handoff/htree.rst $(HANDOFF)/clownfish_gs/htree/
