@@ -52,27 +52,27 @@ A neighbour whose clock arrives *x* ps earlier must hold its outputs *x* ps past
 Clock figures
 ^^^^^^^^^^^^^
 
-The figures below come from the runs named in the last column: the rebuilt slice's final database (run 58) and the rebuilt top at its global route (run 59).
-The slice's own tree is given by its final stage (run 27), since the ECO of run 28 left the tree as built.
+The figures below come from the runs named in the last column: the slice's final database (run 58) and the top's final database (run 63), each from its final stage without derating, and the flat check of both levels (``check-clock-targets``, run 63), which reads late arrivals with the on-chip variation derate of the constraints.
+The slice's own tree is given by its final stage.
 They rest on the register file's typical view.
 
 ================================================================  ====================  ====================  ====
 Figure                                                            SS                    FF                    Run
 ================================================================  ====================  ====================  ====
-``clk`` at the four slice taps (global route)                     154.9 to 155.8 ps     91.8 to 92.5 ps       59, 54
-tap spread (target 20 ps)                                         0.9 ps                0.7 ps                59
-``clk`` at the spine's registers, mean (global route)             397.0 ps              229.9 ps              59
-``clk`` at the spine's registers, earliest to latest              380.7 to 410.9 ps     219.7 to 239.1 ps     59
+``clk`` at the four slice taps                                    158.4 to 161.0 ps     98.5 to 100.4 ps      63
+tap spread (target 20 ps), flat                                   2.7 ps                1.9 ps                63
+``clk`` at the spine's registers, mean                            398.4 ps              236.8 ps              63
+``clk`` at the spine's registers, earliest to latest              383.4 to 422.8 ps     226.5 to 250.8 ps     63
 slice's own tree from its ``clk`` pin, mean                       275.5 ps              157.4 ps              58
 slice's own tree, earliest to latest                              261.9 to 287.6 ps     147.2 to 167.5 ps     58
-insertion to the latest register (target 595 ps)                  443.4 ps              not reported          58, 59
-flat skew (target 100 ps)                                         80.6 ps               38.1 ps               59
-``ring_clk`` at the spine's ring registers, mean                  247.9 ps              138.1 ps              59
-``ring_clk`` at the spine's ring registers, earliest to latest    232.8 to 251.9 ps     127.2 to 140.4 ps     59
+insertion to the latest register (target 595 ps), flat            450.8 ps              269.2 ps              63
+skew over every register of both levels (target 100 ps), flat     41.7 ps              27.4 ps               63
+``ring_clk`` at the spine's ring registers, mean                  239.3 ps              133.3 ps              63
+``ring_clk`` at the spine's ring registers, earliest to latest    227.5 to 242.8 ps     124.4 to 137.9 ps     63
 ================================================================  ====================  ====================  ====
 
-The rebuilt H-tree reaches the taps in about 155 ps at SS at its global route (run 59), and the slice's own tree adds 262 to 288 ps behind each tap (run 58), so the latest slice register is expected at about 443 ps against 595 ps.
-The figures of run 59 are from the top's global route, since its detailed route did not converge, and no flat measurement of the rebuilt design exists yet.
+The H-tree reaches the taps in about 160 ps at SS, and the slice's own tree adds 262 to 288 ps behind each tap, so the latest register of the block arrives 144 ps inside the 595 ps budget (flat, run 63).
+Sign-off reads the top's own registers at a mean of 398.4 ps at SS, with 39.4 ps of skew among them and 19.5 ps of port skew (run 63).
 
 Core clock
 ^^^^^^^^^^
@@ -270,14 +270,14 @@ A slice's drop adds to the drop of the top's grid that feeds it, so the limit is
 ==================  =======  =====================  ====
 Level               Limit    Measured               Run
 ==================  =======  =====================  ====
-``message_slice``   1%       0.15% (1.0 mV)         42
-``clownfish_gs``    2%       0.20% (1.4 mV)         43
-both together       3%       0.35%
+``message_slice``   1%       0.33% (2.3 mV)         60
+``clownfish_gs``    2%       1.91% (13.4 mV)        63
+both together       3%       2.24%
 ==================  =======  =====================  ====
 
 The slice's drop was measured from ideal supplies on its M5 pins.
-The top's drop was measured from ideal supplies at the bumps' points, and in that run the slices' abstracts drew no current, so the 0.20% covers the spine's own 1.93 mW only.
-The drop of the top's grid under the four slices' current has not been measured yet, and the sum in the last row is valid only once it has.
+The top's drop was measured from ideal supplies at the bumps' points, with each slice counted at its own power (26.7 mW, entered as the macro's power in the top's sign-off configuration) and the spine's cells at theirs.
+Both figures rest on the register file's power, an estimate (see below).
 
 Power at the workload
 ^^^^^^^^^^^^^^^^^^^^^
@@ -288,13 +288,13 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 ==============================================  =========  ==========
 Part                                            Power      Run
 ==============================================  =========  ==========
-one slice                                       26.7 mW    42
+one slice                                       26.71 mW   60
 of which the slice's three register files       19.3 mW    42
-the spine's own cells                           1.93 mW    43
-the block, four slices and the spine            108.7 mW   42 and 43
+the spine's own cells                           1.94 mW    63
+the block, four slices and the spine            108.74 mW  63
 ==============================================  =========  ==========
 
-The block's figure is the sum of four slices at the figure of run 42 and the spine, since no run has measured the whole block at once.
+The block's figure is the top's sign-off run (run 63), which adds the slice's own figure, entered as 26.7 mW for each copy, to the spine's cells, since no run measures the whole block at once.
 In run 42 the register files' 19.3 mW are the 14.8 mW that their typical Liberty view gives at this activity and the specification's 1.5 mW for each macro, added to it.
 
 Estimates

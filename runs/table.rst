@@ -43,6 +43,9 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 58   message_slice  register names     hold ECO, final   +4.7      0.0       +9.4 FF  0         0        74 delay cells, 5,403 um2
 59   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF  0         10*      2,521 um2 with 758 hold buffers
 60   message_slice  register names     sign-off (whole)  +4.7      0.0       +9.4 FF  0         0        final of run 58, PASS
+61   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF  0         15*      run 59's global route, 9 iterations
+62   clownfish_gs   register names     sign-off (whole)  +97.2     0.0       -36.3 SS 0         0        2,524 um2, shift hold and macros FAIL
+63   clownfish_gs   register names     sign-off (whole)  +54.2     0.0       +3.0 FF  0         0        2,532 um2 with 947 hold buffers, PASS
 ===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
@@ -55,3 +58,5 @@ Top runs with an asterisk give their global route's timing. Run 32's final row i
 Run 25 routed clean and was lost at the fill that followed (run record 25). The timing of run 26 (asterisks) is that of its layer-balanced global route; run 27 gives its extracted figures.
 Run 59's DRC count (asterisk) is its router's markers at the 53rd iteration, where the run was stopped as not converging, and its timing is that of its global route.
 Runs 55 and 56 (list checks, hand-off set) have records but no row.
+Run 61's DRC count (asterisk) is its router's markers after nine iterations, stopped there to write them out, and its timing is run 59's global route.
+Run 62's figures are the flow's final stage's, except its hold, which is sign-off's in the shift mode; run 63's are sign-off's.
