@@ -4,17 +4,18 @@ Release 1.0
 Release 1.0 hands Clownfish-GS to chip integration as one hard block, ``clownfish_gs``, with its partition ``message_slice``.
 The views are built by ``make handoff`` from a clean checkout of the release commit and collected in ``build/handoff``.
 
-Release 1.0 has not been cut.
-The release build in a clean checkout (runs 53 to 60) signed off the slice, and stopped at the top's detailed route, which did not converge (run 59), so the top has no final database, GDS or views in that build.
+The release build ran in clean checkouts: the slice's stages in runs 53 to 58, and the top's stages on a copy of that routed slice in runs 62 and 63, where both levels were judged whole, with the release bars as well.
 
-=====================  ==========================================
+=====================  ==========================================================================================
 Item                   Value
-=====================  ==========================================
+=====================  ==========================================================================================
 version                1.0
-commit                 not cut; the release build ran at commits 962d3a2 to 56c9249
-sign-off state         ``message_slice`` SIGNOFF PASS, also with the release bars (run 60); ``clownfish_gs`` not run
+commit                 the commit that carries these notes; its layouts were built at commits 962d3a2 to 9702ec6,
+                       and the hand-off views at 19d5b82, and no file that builds them has changed since
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, 30 checks each, also with
+                       ``--release`` (runs 60 and 63)
 ``RANK_DEPTH``         16
-=====================  ==========================================
+=====================  ==========================================================================================
 
 Contents
 --------
@@ -42,7 +43,10 @@ Checksums
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
 ``message_slice.gds`` (run 58)              61,626,490            546b382af86932ef37c6f4b576a8ef7155ebef82faf6ba55229ce99327f1a491
-``clownfish_gs.gds``                        not built             not built
+``message_slice.spef`` (run 58)             73,706,331            2bbeee0cf12bc36553390cfe94fdb80c369550e3877da205bf456a4b4eaf2317
+``clownfish_gs.gds`` (run 63)               89,375,180            3972d0814f2b2aced396d423ca4fb31276fafad06de87605dc27a3be451c14b0
+``clownfish_gs_slow.spef`` (run 63)         27,247,801            33a5d4673890868b7806e121a25ee3cca9ca0db78c11941395f4e08a23d07c43
+``clownfish_gs_fast.spef`` (run 63)         27,247,801            88b08369809fc1aca5f45d5991160abc958e322e3e9f83da2088e0b457b91722
 ==========================================  ====================  ================================================================
 
 ``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
@@ -50,5 +54,6 @@ File                                        Size (bytes)          SHA-256
 Open items
 ----------
 
-The open items are those of ``signoff/pending``, each with its figure and its run.
-At the release build they were the top's detailed route and everything that follows it (sign-off, flat timing, the final H-tree layer report, the top's views), and the slice's utilization (58.50% against 56% within a point).
+The open items are those of ``signoff/pending``, each with its figure and its run, and the known weaknesses of the verification chapter.
+At release 1.0 they are the slice's utilization (58.50% against 56% within a point, which the project's ``check-shares`` fails on), and the end-to-end runs of ``make signoff`` and ``make handoff`` from one clean checkout, which the release build ran target by target in two clean clones.
+The stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels.

@@ -11,7 +11,7 @@ routed slice's views (run 62's fix for ``macros``) and ran it to the ECO stage t
 * ``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``: 15:05 to 15:34,
 * ``make check-signoff`` and ``make check-handoff`` beside it: 15:05 to 15:19,
 * ``signoff run signoff/message_slice.toml --release -j 4``: 15:05 to 15:33,
-* ``signoff run signoff/clownfish_gs.toml --release -j 10``: from 15:38 (see the end).
+* ``signoff run signoff/clownfish_gs.toml --release -j 10`` on the record just written: 15:38 to 16:03.
 
 The slice's whole run with its committed views under ``[[rebuilt]]`` ran before, at commit d56ab60
 in the release build: SIGNOFF PASS, 30 checks, 13:29 to 14:01 (release build).
@@ -27,7 +27,8 @@ in the release build: SIGNOFF PASS, 30 checks, 13:29 to 14:01 (release build).
   final: slow setup worst slack 51.8 ps, total negative slack 0.0 ps
   final: fast hold worst slack 3.0 ps, total negative slack 0.0 ps
   SIGNOFF PASS clownfish_gs: 30 passed; not applicable: frozen, antenna, faults, record
-  SIGNOFF PASS message_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS message_slice: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
+  SIGNOFF PASS clownfish_gs: 31 passed; not applicable: frozen, antenna, faults            (--release)
   HANDOFF CHECK PASS: 19 of 19 passed
 
 The placement reads its worst slack at 69.3 ps on the routed slice's views, against 197.3 ps on
@@ -77,5 +78,5 @@ The flat worst setup (4.7 ps) is the slice's own, inside ``u_rank_list``; the sl
 reads the same. Only the slice's utilization misses, as it did in run 60; it stays in
 ``signoff/pending``.
 
-``runs/signoff.csv`` holds the top's figures of this ``--record`` run and the slice's of run 60,
-which the slice's ``--release`` run compared (18 of 18 within 2%).
+``runs/signoff.csv`` holds the top's figures of this ``--record`` run and the slice's of run 60.
+Each level's ``--release`` run compared its figures with them: 18 of 18 within 2% at each level.

@@ -5,42 +5,45 @@ It takes one packet header per cycle from the receive parser, records each messa
 Everything it asks of a sender leaves as a 64-bit credit to the transmit scheduler.
 The top level `clownfish_gs` holds the spine logic and four copies of the hardened partition `message_slice`, each with 128 message slots and three 128x64 register-file macros.
 
-![clownfish_gs after routing in run 32, on the earlier H-tree: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
+![clownfish_gs after routing in run 63: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, the channels and the strip kept free under the H-tree's trunk hatched, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
 
-The design is **not signed off**.
-Both levels were rebuilt from a clean checkout in this release build: the slice to GDS and sign-off, which it passes, and the top through global route, with a detailed route that did not converge. The open items stand in `signoff/pending` and in the table below.
+This is release 1.0 (release notes in `doc/release.rst`).
+Both levels pass sign-off: `signoff run` says SIGNOFF PASS at `message_slice` (30 checks) and at `clownfish_gs` (30 checks), and again with the release bars (`--release`: 30 and 31 checks), with every recorded figure within 2% of `runs/signoff.csv` (runs 60 and 63).
+One target of the project's own checks is still missed, the slice's utilization; it stands in `signoff/pending` and in the table below.
 The RTL is frozen at commit 3f70b64; since then only the ranked list's simulation checks changed (commit 571b786, armed by the slice's reset), and no logic.
 
 ## Targets and results
 
-Figures from the release build in a clean checkout (runs 53 to 60, built at commits 962d3a2 to 56c9249), unless the run column names an earlier run.
+Figures from the release build in clean checkouts: the slice in runs 53 to 60 (commits 962d3a2 to 56c9249), the top and the sign-off runs of both levels in runs 62 and 63 (commits 417d0f0 to 19d5b82).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| header rate, sustained | 1.0 per cycle | 1.0 | slice bench and gatesim on the slice's synthesized and final netlists, run 60; top gatesim on run 43's netlists, run 55 |
+| header rate, sustained | 1.0 per cycle | 1.0 | slice bench and gatesim, run 60; top bench and gatesim (24 of 24 runs on the top's netlists), run 63 |
 | credit rate, sustained | 1.0 per cycle | 1.0 | as above |
 | trimmed header to retransmit request | 12 cycles | 10 | as above |
 | cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 39,728 synthesized, 41,022 placed after routing, at `RANK_DEPTH` 16 | run 60 |
-| cells at the top | about 14,000 | 14,579 placed before the tree (spine only) | run 59 |
-| slice setup and hold, SS and FF, extracted, both modes | met | setup +4.7 ps, hold +9.4 ps; SIGNOFF PASS | run 60 |
-| top setup and hold, extracted | met | not measured on the rebuilt top; +47.8 ps setup and -4.0 ps hold at FF at its global route | run 59 |
-| flat setup and hold, both modes, SS and FF | met | not measured on the rebuilt design | pending |
-| insertion delay | 595 ps | 443.4 ps to the latest slice register at SS (taps at global route, slice extracted) | runs 58 and 59 |
-| flat skew | 100 ps | 80.6 ps SS, 38.1 ps FF (top at global route and after the tree) | run 59 |
-| tap arrival spread | 20 ps | 0.9 ps SS, 0.7 ps FF | run 59 |
-| H-tree regenerated from the placed database | same tree | the same 751 cells at the same places, same figures, in a second build | run 59 |
-| hold buffers | under 8% of cell area | 1.83% slice, 3.07% top | run 60 (`check-shares`), run 59 |
-| SLVT share of cells | 35% or less | 15.28% slice | run 60 (`check-shares`) |
-| slice utilization | 56% | 58.50% of the core (cells, taps and macros) | run 60, open |
+| cells at the top | about 14,000 | 14,240 synthesized, 16,298 placed after routing (spine only); 154,462 in the whole block | run 63 |
+| slice setup and hold, SS and FF, extracted, both modes | met | setup +4.7 ps, hold +9.4 ps; SIGNOFF PASS | run 60, `--release` in run 63 |
+| top setup and hold, extracted, both modes | met | setup +54.2 ps SS, hold +3.0 ps FF (shift: +17.6 ps SS, +3.0 ps FF); SIGNOFF PASS | run 63 |
+| flat setup and hold, both modes, SS and FF | met | setup +4.7 ps SS (inside the slice), hold +3.0 ps FF in both modes (`check-flat-timing`) | run 63 |
+| insertion delay | 595 ps | 450.8 ps SS, 269.2 ps FF at the latest register, flat | run 63 (`check-clock-targets`) |
+| flat skew | 100 ps | 41.7 ps SS, 27.4 ps FF | run 63 |
+| tap arrival spread | 20 ps | 2.7 ps SS, 1.9 ps FF | run 63 |
+| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes; trunk 112.3 um on M7, each leg about 118 um on M7 | run 63 (final stage) |
+| H-tree regenerated from the placed database | same tree | the same 752 cells at the same places, same figures, in a second build | run 62 (`make top-htree-repeat`) |
+| hold buffers | under 8% of cell area | 1.83% slice, 3.62% top | run 63 (`check-shares`) |
+| SLVT share of cells | 35% or less | 15.28% slice, 9.92% top | run 63 (`check-shares`) |
+| slice utilization | 56% | 58.50% of the core (cells, taps and macros) | run 63 (`check-shares`), open |
 | slice outline | at most 11,200 um2 | 103.68 x 108 um, 11,197 um2 | run 60 |
-| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,954 um2 | run 43 floorplan, unchanged in run 59 |
-| channel between slices | 12 um or less | 10.03 um | run 44, same floorplan in run 59 |
-| static IR drop | 1% slice, 2% top | slice 0.33%; top 1.91% with the slices' power, on run 43's layout | run 60, run 52 |
-| power at the workload | none | 26.71 mW a slice (estimate: register files from a typical view) | run 60 |
-| scan shift through every chain | all chains | slice: 8 chains pass | run 60 (`check-scan`) |
-| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 60 (`check-reset-x`) |
-| mutants caught | 85% overall, 70% in control | 29 of 30 and 20 of 20 at each level | run 60 (slice), CI trial (both levels) |
-| coverage | 90% of lines and branches | 100% and 100% at each level (top 972 lines and 326 branches, slice 729 and 229), one expression excluded with its reason | run 60 (slice), CI trial (both levels) |
+| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2 | run 63 |
+| channel between slices | 12 um or less | 10.03 um | run 63 (`check-shares`) |
+| static IR drop | 1% slice, 2% top | slice 0.33%, top 1.91% | runs 60 and 63 |
+| power at the workload | none | 26.71 mW a slice, 108.74 mW the block (estimates: register files from a typical view) | runs 60 and 63 |
+| DRC, kit deck | 0 | 0 at each level | runs 60 and 63 |
+| scan shift through every chain | all chains | slice 8 chains, top 36 chains through the spine and the slices: pass | run 63 (`check-scan`, `check-scan-top`) |
+| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 63 (`check-reset-x`) |
+| mutants caught | 85% overall, 70% in control | slice 29 of 30 and 20 of 20; top 96.7% and 100% | runs 60 and 63 |
+| coverage | 90% of lines and branches | 100% and 100% at each level (top 972 lines and 326 branches, slice 729 and 229), one expression excluded with its reason | runs 60 and 63 |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
@@ -48,16 +51,14 @@ That covers the macro's timing at every corner, which the constraints derate by 
 
 ## Closed and open
 
-Closed in this release build: the slice is signed off (run 60, and the release bars in a second whole run, SIGNOFF PASS with 28 checks on a clean checkout, rtl proved register by register now that synthesis keeps the array elements' names, every port buffered), and the H-tree script rebuilds the same tree from the placed top.
-The top's ports have their buffers, its H-tree's nets have an allowed width and routing blockages meant to hold them on M6 and M7, and its taps meet the insertion budget with about 150 ps to spare at global route; none of this has been judged on a routed top yet.
+Closed in the release build: both levels are signed off from their final databases, with the release bars; the top's detailed route converges (0 markers in eight iterations, run 62) once no cell stands under the blockages that keep the trunk on M6 and M7; the H-tree has no wire below M6 away from its pins and meets insertion, skew and spread flat; the shift mode's hold at the top's chain heads is repaired by the same routed-database ECO as the slice's; the hand-off views are committed and match the ones rebuilt (`[[rebuilt]]`, 7 views at each level), and the hand-off set reads back (19 of 19, `check-handoff`).
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` or listed in the verification chapter:
 
-- The rebuilt top's detailed route did not converge (10 M2 and M3 shorts at the 53rd iteration, run 59), so the top has no final database in this build, and its whole sign-off run, the flat timing, the final H-tree layer report and the top's hand-off views did not run on it. The last whole top run is run 43, on the earlier tree.
-- The slice's utilization is 58.50% against 56% within a point; the die-area goal fixes the outline.
-- `signoff run --release` passed at the slice (SIGNOFF PASS, 29 checks, its figures within 2% of run 60's record); it did not run at the top.
-
-The release notes are in `doc/release.rst`.
+- The slice's utilization is 58.50% against 56% within a point (`check-shares` fails on it). The die-area goal fixes the outline at 11,197 um2, and the port buffers (302), the scan-enable tree (502) and the hold ECO's delay cells (74) added the area after the outline was set. No attempt to bring it down has been made.
+- `make signoff` and `make handoff` have not run end to end from one clean checkout. The release build ran their targets in two clean clones: the slice's stages in one (runs 53 to 60), and the top's stages on a copy of that routed slice in the other (run 63), with the sign-off runs at both levels there.
+- The stages before routing do not time the shift mode at registers behind clock gates (verification chapter, known weaknesses); the hold ECO on the routed database repairs those paths at both levels.
+- Two behaviours of the RTL found by reading it are open questions for the specification (verification chapter).
 
 ## Layout of the repository
 
@@ -89,5 +90,5 @@ This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 CI runs it from `.ci/run` on a clean checkout.
 
 Other targets: `make slice-place` and `make top-place` (the flow through detailed placement), `make slice-backend` and `make top-backend` (clock trees, routing, ECOs, GDS and views), `make top-htree-repeat` (the H-tree built a second time from the same placed database and compared), `make handoff` (both levels, then `make handoff-files`, which gathers the views for integration in `build/handoff` with stand-alone SDCs and budget files), `make check-handoff` (reads the hand-off set back; `check-handoff-fails` must see it fail), `make signoff` (both levels from a clean checkout to GDS, the slice's whole sign-off run beside the top's back end, the hand-off set, the top's whole run, `make check-signoff` and `make check-handoff`; `SIGNOFF_FLAGS="--record"` or `"--release"` go to both runs), `make check-signoff` (the project's own checks: scan shift at both levels, four-state reset, flat timing, clock targets, hold-buffer and SLVT shares, utilization and channels, each with a `-bad` target that must see it fail), `make check-list-assertions` and its `-bad` twin (the ranked list's checks from a random start and on a broken list, 17 minutes each), `make model` and `make bench`.
-`make signoff` has not run end to end: the release build ran its targets step by step in a clean checkout (runs 53 to 60) and ended at the top's detailed route.
+`make signoff` has not run end to end from one clean checkout: the release build ran its targets step by step in clean clones (runs 53 to 63).
 Where `signoff` cannot measure a target, the own check stands in: flat timing across the levels, insertion delay, flat skew and tap spread, the shares and the scan shift. No SDC limits the slew on clock paths, so no clock-pin slew script is needed.
