@@ -203,29 +203,29 @@ The reset synchronizers' four flops have an asynchronous clear and no scan twin,
 The longest chain holds 1,051 flops, so one load takes 1,051 shift cycles (5.3 us at 200 MHz).
 
 The flow orders each chain by placement and writes the order to ``scan_chains.txt`` beside the placed database, position 0 being next to ``scan_in``.
-The table gives the chains of the final databases, from the placements of runs 08 (slice) and 07 (top) as the scan shift checks of run 44 shifted them.
+The table gives the chains of the release build's final databases, from the placements of runs 53 (slice) and 63 (top), as the scan shift checks of run 63 shifted them.
 Flop names are instance names of the placed database, and a slice's names carry the prefix ``u_slice0/`` to ``u_slice3/`` at the top.
-A new placement orders the chains again, so the release build's ``scan_chains.txt`` replaces this table.
+A new placement orders the chains again, and its ``scan_chains.txt`` then replaces this table.
 
 =======  ==========  =====  ========  ===================================================================  ===================================================================
 Chain    Clock       Flops  Inverts   First flop                                                           Last flop
 =======  ==========  =====  ========  ===================================================================  ===================================================================
-8s+0     ``clk``     661    yes       ``u_slot_flags.g_group[1].group_generation[0][8]$_SDFFCE_PN0P_``     ``u_slot_flags.g_group[3].group_generation[0][7]$_SDFFCE_PN0P_``
-8s+1     ``clk``     660    no        ``u_slot_flags.g_group[0].group_generation[1][6]$_SDFFCE_PN0P_``     ``u_slot_flags.g_group[12].group_generation[1][6]$_SDFFCE_PN0P_``
-8s+2     ``clk``     661    yes       ``u_update_engine.s2_length[2]$_DFF_P_``                             ``u_rank_list.reserve_word[31]$_DFFE_PP_``
-8s+3     ``clk``     660    no        ``u_rank_list.reserve_word[0]$_DFFE_PP_``                            ``u_output.u_done_queue.storage[3][23]$_DFFE_PP_``
-8s+4     ``clk``     661    yes       ``u_output.u_done_queue.storage[2][21]$_DFFE_PP_``                   ``u_rank_list.entry_granted[1][38]$_DFFE_PP_``
-8s+5     ``clk``     660    no        ``u_rank_list.entry_granted[1][51]$_DFFE_PP_``                       ``u_rank_list.entry_received[1][6]$_DFFE_PP_``
-8s+6     ``clk``     660    no        ``u_rank_list.entry_received[1][45]$_DFFE_PP_``                      ``u_rank_list.entry_count[0][33]$_DFFE_PP_``
-8s+7     ring_clk    106    no        ``u_ring_node.skid_data[16]$_DFF_P_``                                ``u_ring_node.out_data[43]$_DFFE_PN_``
-32       ``clk``     1,051  yes       ``u_spine_registers.credits_out[20]$_SDFF_PP0_``                     ``g_queue[2].u_grant_queue.g_entry[6].word[4]$_DFF_P_``
-33       ``clk``     1,051  yes       ``g_queue[2].u_grant_queue.g_entry[0].word[4]$_DFF_P_``              ``g_queue[1].u_nack_queue.g_entry[2].word[17]$_DFF_P_``
-34       ``clk``     1,051  yes       ``g_queue[1].u_nack_queue.read_pointer[1]$_SDFFE_PP0P_``             ``u_credit_output.port_data[20]$_DFF_P_``
-35       ring_clk    208    no        ``u_ring_node.skid_data[4]$_DFF_P_``                                 ``u_ring_port.out_data[45]$_DFF_P_``
+8s+0     ``clk``     661    yes       ``u_ring_node.u_req_sync.stage1$_DFF_P_``                            ``u_slot_flags.active_count[6]$_SDFFE_PP0P_``
+8s+1     ``clk``     660    no        ``u_registers.g_counter[3].count[11]$_SDFFE_PP0P_``                  ``u_update_engine.s4_slot[2]$_DFF_P_``
+8s+2     ``clk``     661    yes       ``u_update_engine.s4_slot[1]$_DFF_P_``                               ``u_update_engine.s2_payload[8]$_DFF_P_``
+8s+3     ``clk``     660    no        ``u_rank_list.reserve_word[54]$_DFFE_PP_``                           ``u_rank_list.entry_spent[3]$_DFFE_PP_``
+8s+4     ``clk``     661    yes       ``u_rank_list.entry_room[3][7]$_DFFE_PP_``                           ``u_rank_list.entry_room[7][1]$_DFFE_PP_``
+8s+5     ``clk``     660    no        ``u_rank_list.entry_room[8][2]$_DFFE_PP_``                           ``u_rank_list.entry_received[10][7]$_DFFE_PP_``
+8s+6     ``clk``     660    no        ``u_rank_list.entry_count[9][2]$_DFFE_PP_``                          ``u_rank_list.entry_key[11][15]$_DFFE_PP_``
+8s+7     ring_clk    106    no        ``u_ring_node.skid_data[10]$_DFF_P_``                                ``u_ring_node.out_data[45]$_DFF_P_``
+32       ``clk``     1,051  yes       ``u_ring_node.answer_data[18]$_SDFF_PP0_``                           ``g_queue[2].u_grant_queue.g_entry[3].word[11]$_DFF_P_``
+33       ``clk``     1,051  yes       ``g_queue[2].u_grant_queue.g_entry[5].word[5]$_DFF_P_``              ``g_queue[1].u_grant_queue.g_entry[4].word[33]$_DFF_P_``
+34       ``clk``     1,051  yes       ``u_header_distributor.g_slice[1].packet[4]$_DFF_P_``                ``g_queue[1].u_grant_queue.g_entry[4].word[16]$_DFF_P_``
+35       ring_clk    208    no        ``u_ring_node.skid_data[1]$_DFF_P_``                                 ``u_ring_port.out_data[44]$_DFF_P_``
 =======  ==========  =====  ========  ===================================================================  ===================================================================
 
 The four slices are instances of one placed master, so their chains are the same for every *s* from 0 to 3.
-The scan shift check of run 44 shifted all 36 chains through the final netlists of both levels and saw every chain pass 200 pattern bits.
+The scan shift checks of run 63 (``check-scan`` on the slice's netlist, ``check-scan-top`` on both levels' netlists) shifted all 36 chains and saw every chain pass.
 
 Power
 -----
