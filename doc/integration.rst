@@ -66,7 +66,7 @@ tap spread (target 20 ps), flat                                   2.7 ps        
 slice's own tree from its ``clk`` pin, mean                       275.5 ps              157.4 ps              58
 slice's own tree, earliest to latest                              261.9 to 287.6 ps     147.2 to 167.5 ps     58
 insertion to the latest register (target 595 ps), flat            450.8 ps              269.2 ps              63
-skew over every register of both levels (target 100 ps), flat     41.7 ps              27.4 ps               63
+skew over every register of both levels (target 100 ps), flat     41.7 ps               27.4 ps               63
 ``ring_clk`` at the spine's ring registers, mean                  239.3 ps              133.3 ps              63
 ``ring_clk`` at the spine's ring registers, earliest to latest    227.5 to 242.8 ps     124.4 to 137.9 ps     63
 ================================================================  ====================  ====================  ====

@@ -1,5 +1,5 @@
 Run 62: the top routed clean, and its first whole sign-off run on the rebuilt layout
-===================================================================================
+====================================================================================
 
 Checkout: the clean clone of run 53 at commit 417d0f0 (floorplan with no cell under the trunk,
 run 61), ``make top-place`` and ``make top-backend`` on the routed slice of run 58; eight threads a

@@ -5,48 +5,51 @@ Timing is at SS with ideal clocks and placement parasitics, on the register file
 From run 23 on, timing is on propagated clocks: on placement estimates after the tree, on global-route estimates after global route, and on extracted parasitics from the final stage on.
 Hold is the worse of SS and FF, marked with the corner. DRC is the router's own count; the kit's deck runs in the sign-off runs (40 to 43).
 
-===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
-Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hold     Overflow  DRC      Cell area
-===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
-01   message_slice  first slice units  synthesis         not run   not run   not run  not run   not run  7,821 um2, 59,548 cells
-02a  message_slice  first slice units  detail placement  -169.9    -446.5    not run  not run   not run  7,969 um2, 63,974 cells
-02b  message_slice  second             detail placement  -56.7     -75.1     not run  not run   not run  7,295 um2, 56,538 cells
-02c  message_slice  third              detail placement  +18.4     0.0       not run  not run   not run  7,490 um2, 56,930 cells
-03   clownfish_gs   third, slice 02c   detail placement  -340.1    -4.9      not run  not run   not run  2,262 um2, 14,251 cells
-04   message_slice  RANK_DEPTH 16      global placement  not run   not run   not run  not run   not run  5,598 um2, 39,870 cells
-05   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run  not run   not run  5,000 um2, 37,983 cells
-06   clownfish_gs   RANK_DEPTH 16      detail placement  -315.5    -1.3      not run  not run   not run  2,259 um2, 14,213 cells
-07   clownfish_gs   RANK_DEPTH 16      detail placement  +110.5    0.0       not run  not run   not run  2,246 um2, 14,063 cells
-08   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run  not run   not run  4,999 um2, 37,975 cells
-20   message_slice  third (depth 32)   clock tree        -68.2     -2.4      +4.2 SS  not run   not run  7,790 um2 with 913 hold buffers
-21   message_slice  third (depth 32)   global route      -138.8    -155.8    -17 FF   0         not run  as run 20
-22   message_slice  third (depth 32)   detailed route    stopped   stopped   not run  0         22,630*  as run 20
-23   message_slice  RANK_DEPTH 16      clock tree        +14.4     0.0       +0.5 FF  not run   not run  5,264 um2 with 907 hold buffers
-24   message_slice  RANK_DEPTH 16      global route      -15.6     -0.2      +0.3 FF  0         not run  as run 23
-25   message_slice  RANK_DEPTH 16      detailed route    lost      lost      not run  0         lost     as run 23
-26   message_slice  RANK_DEPTH 16      detailed route    -32.5*    -0.4*     -0.5 FF  0         0        as run 23
-27   message_slice  RANK_DEPTH 16      final             -12.0     -0.1      -0.1 FF  0         0        as run 23
-28   message_slice  RANK_DEPTH 16      ECO               +4.9      0.0       +3.5 FF  0         0        as run 23, 37 cells to SLVT
-30   clownfish_gs   RANK_DEPTH 16      clock tree, hold  +39.2     0.0       +3.0 FF  not run   not run  2,456 um2 with 810 hold buffers
-31   clownfish_gs   RANK_DEPTH 16      detailed route    +50.7*    0.0*      +3.0 FF  0         0        2,470 um2 with 945 hold buffers
-32   clownfish_gs   RANK_DEPTH 16      final             +74.8     0.0       -2.4 FF  0         0        2,529 um2 with 955 hold buffers
-33   clownfish_gs   RANK_DEPTH 16      detailed route    +39.4*    0.0*      +2.8 FF  0         stopped  2,527 um2 with 912 hold buffers
-40   message_slice  RANK_DEPTH 16      sign-off (whole)  -12.0     -0.1      +0.7 FF  0         0        final of run 27, OPEN
-42   message_slice  RANK_DEPTH 16      sign-off (whole)  +4.9      0.0       +0.7 FF  0         0        final of run 28, OPEN
-43   clownfish_gs   RANK_DEPTH 16      sign-off (whole)  +74.8     0.0       -2.4 FF  0         8        final of run 32, FAIL
-50   message_slice  register names     synthesis         not run   not run   not run  not run   not run  39,731 cells, rtl pass
-51   message_slice  RANK_DEPTH 16      clock tree        -58.4     -0.5      not run  not run   not run  run 27's placement, latest 302.4 ps
-52   clownfish_gs   RANK_DEPTH 16      power, IR         +74.8     0.0       -2.4 FF  0         not run  run 32's layout, 108.7 mW, 1.91%
-53   message_slice  register names     final, ECO        +4.9      0.0       +6.8 FF  0         0        5,398 um2 with 925 hold buffers
-54   clownfish_gs   RANK_DEPTH 16      global route      +70.2*    0.0*      +4.4 FF  0         stopped  2,520 um2 with 1,271 hold buffers
-57   message_slice  register names     sign-off (whole)  +4.9      0.0       -33.1 TT 0         0        final of run 53, FAIL on shift hold
-58   message_slice  register names     hold ECO, final   +4.7      0.0       +9.4 FF  0         0        74 delay cells, 5,403 um2
-59   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF  0         10*      2,521 um2 with 758 hold buffers
-60   message_slice  register names     sign-off (whole)  +4.7      0.0       +9.4 FF  0         0        final of run 58, PASS
-61   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF  0         15*      run 59's global route, 9 iterations
-62   clownfish_gs   register names     sign-off (whole)  +97.2     0.0       -36.3 SS 0         0        2,524 um2, shift hold and macros FAIL
-63   clownfish_gs   register names     sign-off (whole)  +54.2     0.0       +3.0 FF  0         0        2,532 um2 with 947 hold buffers, PASS
-===  =============  =================  ================  ========  ========  =======  ========  =======  =======================
+===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
+Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hold      Overflow  DRC      Cell area
+===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
+01   message_slice  first slice units  synthesis         not run   not run   not run   not run   not run  7,821 um2, 59,548 cells
+02a  message_slice  first slice units  detail placement  -169.9    -446.5    not run   not run   not run  7,969 um2, 63,974 cells
+02b  message_slice  second             detail placement  -56.7     -75.1     not run   not run   not run  7,295 um2, 56,538 cells
+02c  message_slice  third              detail placement  +18.4     0.0       not run   not run   not run  7,490 um2, 56,930 cells
+03   clownfish_gs   third, slice 02c   detail placement  -340.1    -4.9      not run   not run   not run  2,262 um2, 14,251 cells
+04   message_slice  RANK_DEPTH 16      global placement  not run   not run   not run   not run   not run  5,598 um2, 39,870 cells
+05   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run   not run   not run  5,000 um2, 37,983 cells
+06   clownfish_gs   RANK_DEPTH 16      detail placement  -315.5    -1.3      not run   not run   not run  2,259 um2, 14,213 cells
+07   clownfish_gs   RANK_DEPTH 16      detail placement  +110.5    0.0       not run   not run   not run  2,246 um2, 14,063 cells
+08   message_slice  RANK_DEPTH 16      detail placement  +38.0     0.0       not run   not run   not run  4,999 um2, 37,975 cells
+20   message_slice  third (depth 32)   clock tree        -68.2     -2.4      +4.2 SS   not run   not run  7,790 um2 with 913 hold buffers
+21   message_slice  third (depth 32)   global route      -138.8    -155.8    -17 FF    0         not run  as run 20
+22   message_slice  third (depth 32)   detailed route    stopped   stopped   not run   0         22,630*  as run 20
+23   message_slice  RANK_DEPTH 16      clock tree        +14.4     0.0       +0.5 FF   not run   not run  5,264 um2 with 907 hold buffers
+24   message_slice  RANK_DEPTH 16      global route      -15.6     -0.2      +0.3 FF   0         not run  as run 23
+25   message_slice  RANK_DEPTH 16      detailed route    lost      lost      not run   0         lost     as run 23
+26   message_slice  RANK_DEPTH 16      detailed route    -32.5*    -0.4*     -0.5 FF   0         0        as run 23
+27   message_slice  RANK_DEPTH 16      final             -12.0     -0.1      -0.1 FF   0         0        as run 23
+28   message_slice  RANK_DEPTH 16      ECO               +4.9      0.0       +3.5 FF   0         0        as run 23, 37 cells to SLVT
+30   clownfish_gs   RANK_DEPTH 16      clock tree, hold  +39.2     0.0       +3.0 FF   not run   not run  2,456 um2 with 810 hold buffers
+31   clownfish_gs   RANK_DEPTH 16      detailed route    +50.7*    0.0*      +3.0 FF   0         0        2,470 um2 with 945 hold buffers
+32   clownfish_gs   RANK_DEPTH 16      final             +74.8     0.0       -2.4 FF   0         0        2,529 um2 with 955 hold buffers
+33   clownfish_gs   RANK_DEPTH 16      detailed route    +39.4*    0.0*      +2.8 FF   0         stopped  2,527 um2 with 912 hold buffers
+40   message_slice  RANK_DEPTH 16      sign-off (whole)  -12.0     -0.1      +0.7 FF   0         0        final of run 27, OPEN
+42   message_slice  RANK_DEPTH 16      sign-off (whole)  +4.9      0.0       +0.7 FF   0         0        final of run 28, OPEN
+43   clownfish_gs   RANK_DEPTH 16      sign-off (whole)  +74.8     0.0       -2.4 FF   0         8        final of run 32, FAIL
+50   message_slice  register names     synthesis         not run   not run   not run   not run   not run  39,731 cells, rtl pass
+51   message_slice  RANK_DEPTH 16      clock tree        -58.4     -0.5      not run   not run   not run  run 27's placement, latest 302.4 ps
+52   clownfish_gs   RANK_DEPTH 16      power, IR         +74.8     0.0       -2.4 FF   0         not run  run 32's layout, 108.7 mW, 1.91%
+53   message_slice  register names     final, ECO        +4.9      0.0       +6.8 FF   0         0        5,398 um2 with 925 hold buffers
+54   clownfish_gs   RANK_DEPTH 16      global route      +70.2*    0.0*      +4.4 FF   0         stopped  2,520 um2 with 1,271 hold buffers
+57   message_slice  register names     sign-off (whole)  +4.9      0.0       -33.1 TT  0         0        final of run 53, FAIL on shift hold
+58   message_slice  register names     hold ECO, final   +4.7      0.0       +9.4 FF   0         0        74 delay cells, 5,403 um2
+59   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF   0         10*      2,521 um2 with 758 hold buffers
+60   message_slice  register names     sign-off (whole)  +4.7      0.0       +9.4 FF   0         0        final of run 58, PASS
+61   clownfish_gs   register names     detailed route    +47.8*    0.0*      -4.0 FF   0         15*      run 59's global route, 9 iterations
+62   clownfish_gs   register names     sign-off (whole)  +97.2     0.0       -36.3 SS  0         0        2,524 um2, shift hold and macros FAIL
+63   clownfish_gs   register names     sign-off (whole)  +54.2     0.0       +3.0 FF   0         0        2,532 um2 with 947 hold buffers, PASS
+64   both           register names     sign-off (whole)  +4.7      0.0       +3.0 FF   0         0        clean make signoff, same figures as 60 and 63
+65   message_slice  register names     sign-off (whole)  +14.1     0.0       +9.8 FF   0         0        5,390 um2, utilization 56.31%, PASS
+65   clownfish_gs   register names     final stage       +41.9     0.0       +2.5 FF   0         0        H-tree layer rule FAIL (M5 jog), not taken in
+===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
 The top's failing endpoints in runs 03 and 06 are all on ``scan_en`` (run records 03 and 06).
@@ -60,3 +63,4 @@ Run 59's DRC count (asterisk) is its router's markers at the 53rd iteration, whe
 Runs 55 and 56 (list checks, hand-off set) have records but no row.
 Run 61's DRC count (asterisk) is its router's markers after nine iterations, stopped there to write them out, and its timing is run 59's global route.
 Run 62's figures are the flow's final stage's, except its hold, which is sign-off's in the shift mode; run 63's are sign-off's.
+Run 64's WNS is the slice's and its hold the top's, both sign-off's; each level's figures equal those of runs 60 and 63. Run 65's top row gives its flow's final-stage figures.
