@@ -5,6 +5,7 @@ Release 1.0 hands Clownfish-GS to chip integration as one hard block, ``clownfis
 The views are built by ``make handoff`` from a clean checkout of the release commit and collected in ``build/handoff``.
 
 The release build ran in clean checkouts: the slice's stages in runs 53 to 58, and the top's stages on a copy of that routed slice in runs 62 and 63, where both levels were judged whole, with the release bars as well.
+Run 64 rebuilt both levels with ``make signoff`` from one clean checkout of commit 43ed160, on a new machine, and gave the same figures stage for stage; the files listed below are that build's.
 
 =====================  ==========================================================================================
 Item                   Value
@@ -42,12 +43,15 @@ Checksums
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
-``message_slice.gds`` (run 58)              61,626,490            546b382af86932ef37c6f4b576a8ef7155ebef82faf6ba55229ce99327f1a491
-``message_slice.spef`` (run 58)             73,706,331            2bbeee0cf12bc36553390cfe94fdb80c369550e3877da205bf456a4b4eaf2317
-``clownfish_gs.gds`` (run 63)               89,375,180            3972d0814f2b2aced396d423ca4fb31276fafad06de87605dc27a3be451c14b0
-``clownfish_gs_slow.spef`` (run 63)         27,247,801            33a5d4673890868b7806e121a25ee3cca9ca0db78c11941395f4e08a23d07c43
-``clownfish_gs_fast.spef`` (run 63)         27,247,801            88b08369809fc1aca5f45d5991160abc958e322e3e9f83da2088e0b457b91722
+``message_slice.gds`` (run 64)              61,626,490            a4e5d9d7a401f482f89cd7dfca69e45abab535289288ce8f72eaa15fe3faabce
+``message_slice.spef`` (run 64)             73,706,331            c2820212be4ac2f6fdd5b783eb62801b62b20dacd3b519f88d15ef7ff9da4597
+``clownfish_gs.gds`` (run 64)               89,375,180            1cafa317c6d7d18b549607fce9bf91c27970d9309f458a0e772273392c3e27d8
+``clownfish_gs_slow.spef`` (run 64)         27,247,801            98b7358b77489de1a283ee74e4810e6afb5ae2d77c2d1a1376827e69b0e7c31f
+``clownfish_gs_fast.spef`` (run 64)         27,247,801            5e998b8c6a05a5f710ea1cc394a8a44d2d27f6d21805867fff68014c890a974d
 ==========================================  ====================  ================================================================
+
+Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums: the top's slow and fast SPEF differ only in that line's seconds.
+The sizes equal those of the first release build (runs 58 and 63) to the byte; those files were not kept, so whether anything besides the dates differs was not checked.
 
 ``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
 
@@ -55,5 +59,5 @@ Open items
 ----------
 
 The open items are those of ``signoff/pending``, each with its figure and its run, and the known weaknesses of the verification chapter.
-At release 1.0 they are the slice's utilization (58.50% against 56% within a point, which the project's ``check-shares`` fails on), and the end-to-end runs of ``make signoff`` and ``make handoff`` from one clean checkout, which the release build ran target by target in two clean clones.
+At release 1.0 it is the slice's utilization (58.50% against 56% within a point, which the project's ``check-shares`` fails on); a first attempt at it (run 65) is described there.
 The stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels.

@@ -9,12 +9,14 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 
 This is release 1.0 (release notes in `doc/release.rst`).
 Both levels pass sign-off: `signoff run` says SIGNOFF PASS at `message_slice` (30 checks) and at `clownfish_gs` (30 checks), and again with the release bars (`--release`: 30 and 31 checks), with every recorded figure within 2% of `runs/signoff.csv` (runs 60 and 63).
+`make signoff` from a clean checkout rebuilt both levels on a new machine with the same figures and the same verdicts (run 64), and `make handoff` then gathered the hand-off set from that build.
 One target of the project's own checks is still missed, the slice's utilization; it stands in `signoff/pending` and in the table below.
 The RTL is frozen at commit 3f70b64; since then only the ranked list's simulation checks changed (commit 571b786, armed by the slice's reset), and no logic.
 
 ## Targets and results
 
 Figures from the release build in clean checkouts: the slice in runs 53 to 60 (commits 962d3a2 to 56c9249), the top and the sign-off runs of both levels in runs 62 and 63 (commits 417d0f0 to 19d5b82).
+Run 64, `make signoff` from a clean checkout of commit 43ed160, gave again every sign-off and own-check figure below, to the last digit that the reports print; it does not run the H-tree's repeat build (run 62), and the H-tree's lengths by layer are given from its final stage.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -29,7 +31,7 @@ Figures from the release build in clean checkouts: the slice in runs 53 to 60 (c
 | insertion delay | 595 ps | 450.8 ps SS, 269.2 ps FF at the latest register, flat | run 63 (`check-clock-targets`) |
 | flat skew | 100 ps | 41.7 ps SS, 27.4 ps FF | run 63 |
 | tap arrival spread | 20 ps | 2.7 ps SS, 1.9 ps FF | run 63 |
-| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes; trunk 112.3 um on M7, each leg about 118 um on M7 | run 63 (final stage) |
+| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes; trunk 112.5 um on M7, each leg 118.2 um on M7 | run 64 (final stage) |
 | H-tree regenerated from the placed database | same tree | the same 752 cells at the same places, same figures, in a second build | run 62 (`make top-htree-repeat`) |
 | hold buffers | under 8% of cell area | 1.83% slice, 3.62% top | run 63 (`check-shares`) |
 | SLVT share of cells | 35% or less | 15.28% slice, 9.92% top | run 63 (`check-shares`) |
@@ -52,11 +54,11 @@ That covers the macro's timing at every corner, which the constraints derate by 
 ## Closed and open
 
 Closed in the release build: both levels are signed off from their final databases, with the release bars; the top's detailed route converges (0 markers in eight iterations, run 62) once no cell stands under the blockages that keep the trunk on M6 and M7; the H-tree has no wire below M6 away from its pins and meets insertion, skew and spread flat; the shift mode's hold at the top's chain heads is repaired by the same routed-database ECO as the slice's; the hand-off views are committed and match the ones rebuilt (`[[rebuilt]]`, 7 views at each level), and the hand-off set reads back (19 of 19, `check-handoff`).
+`make signoff` ran end to end from a clean checkout (run 64): both levels SIGNOFF PASS, `check-handoff` 19 of 19, and `make check-signoff` passing every check but the slice's utilization, which fails as in run 63.
 
 Open, each in `signoff/pending` or listed in the verification chapter:
 
-- The slice's utilization is 58.50% against 56% within a point (`check-shares` fails on it). The die-area goal fixes the outline at 11,197 um2, and the port buffers (302), the scan-enable tree (502) and the hold ECO's delay cells (74) added the area after the outline was set. No attempt to bring it down has been made.
-- `make signoff` and `make handoff` have not run end to end from one clean checkout. The release build ran their targets in two clean clones: the slice's stages in one (runs 53 to 60), and the top's stages on a copy of that routed slice in the other (run 63), with the sign-off runs at both levels there.
+- The slice's utilization is 58.50% against 56% within a point (`check-shares` fails on it). The die-area goal fixes the outline at 11,197 um2, and the clock tree, the port buffers (302), the buffers on the test controls (502), repair and the hold buffers (999) add 6.6% to the synthesized cell area after the outline is set. One attempt (run 65) widened the core to the outline's west and east edges and sized it for the routed area: the slice came to 56.31% and signed off, but the top built on it then failed the H-tree's layer rule on a 0.22 um M5 jog where the crossbar changes M6 track beside the centre buffer, so the change was not taken in. Putting the crossbar on one M6 track is the next step.
 - The stages before routing do not time the shift mode at registers behind clock gates (verification chapter, known weaknesses); the hold ECO on the routed database repairs those paths at both levels.
 - Two behaviours of the RTL found by reading it are open questions for the specification (verification chapter).
 
@@ -90,5 +92,5 @@ This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 CI runs it from `.ci/run` on a clean checkout.
 
 Other targets: `make slice-place` and `make top-place` (the flow through detailed placement), `make slice-backend` and `make top-backend` (clock trees, routing, ECOs, GDS and views), `make top-htree-repeat` (the H-tree built a second time from the same placed database and compared), `make handoff` (both levels, then `make handoff-files`, which gathers the views for integration in `build/handoff` with stand-alone SDCs and budget files, the slice's part by `handoff-slice-files` and the top's by `handoff-top-files`; `make handoff-update` copies the text views into `handoff/` for commit), `make check-handoff` (reads the hand-off set back; `check-handoff-fails` must see it fail), `make signoff` (both levels from a clean checkout to GDS, the slice's hand-off part, its whole sign-off run beside the top's back end, the top's hand-off part and whole run, `make check-signoff` and `make check-handoff`; `SIGNOFF_FLAGS="--record"` or `"--release"` go to both runs, one per build, since `signoff` takes the two flags only in separate runs), `make check-signoff` (the project's own checks: scan shift at both levels, four-state reset, flat timing, clock targets, hold-buffer and SLVT shares, utilization and channels, each with a `-bad` target that must see it fail), `make check-list-assertions` and its `-bad` twin (the ranked list's checks from a random start and on a broken list, 17 minutes each), `make model` and `make bench`.
-`make signoff` has not run end to end from one clean checkout: the release build ran its targets step by step in clean clones (runs 53 to 63).
+`make signoff SIGNOFF_FLAGS=--record` ran end to end from a clean checkout of commit 43ed160 in run 64, in 4 h 12 min on eight threads a stage, beside run 65 on the same machine, and rebuilt the release's figures (`runs/64_clean_signoff.rst`).
 Where `signoff` cannot measure a target, the own check stands in: flat timing across the levels, insertion delay, flat skew and tap spread, the shares and the scan shift. No SDC limits the slew on clock paths, so no clock-pin slew script is needed.
