@@ -59,5 +59,5 @@ Open items
 ----------
 
 The open items are those of ``signoff/pending``, each with its figure and its run, and the known weaknesses of the verification chapter.
-At release 1.0 it is the slice's utilization (58.50% against 56% within a point, which the project's ``check-shares`` fails on); a first attempt at it (run 65) is described there.
+At release 1.0 it is the slice's utilization (58.50% against 56% within a point, which the project's ``check-shares`` fails on); a first attempt at it (runs 65 and 66) is described there.
 The stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels.

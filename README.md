@@ -58,7 +58,7 @@ Closed in the release build: both levels are signed off from their final databas
 
 Open, each in `signoff/pending` or listed in the verification chapter:
 
-- The slice's utilization is 58.50% against 56% within a point (`check-shares` fails on it). The die-area goal fixes the outline at 11,197 um2, and the clock tree, the port buffers (302), the buffers on the test controls (502), repair and the hold buffers (999) add 6.6% to the synthesized cell area after the outline is set. One attempt (run 65) widened the core to the outline's west and east edges and sized it for the routed area: the slice came to 56.31% and signed off, but the top built on it then failed the H-tree's layer rule on a 0.22 um M5 jog where the crossbar changes M6 track beside the centre buffer, so the change was not taken in. Putting the crossbar on one M6 track is the next step.
+- The slice's utilization is 58.50% against 56% within a point (`check-shares` fails on it). The die-area goal fixes the outline at 11,197 um2, and the clock tree, the port buffers (302), the buffers on the test controls (502), repair and the hold buffers (999) add 6.6% to the synthesized cell area after the outline is set. One attempt (run 65) widened the core to the outline's west and east edges and sized it for the routed area: the slice came to 56.31% and signed off, but the top built on it then failed the H-tree's layer rule on a 0.22 um M5 jog where the crossbar changes M6 track beside the centre buffer, so the change was not taken in. Run 66 held the crossbar to one M6 track with M6 blockages beside it, and the top's final stage then passed on that slice (0 shapes below M6, setup +40.3 ps, hold +3.0 ps). Neither change is in the release build: taking them in needs both levels rebuilt, the text views committed again and both levels judged whole (about 4 h 15 min, run 64).
 - The stages before routing do not time the shift mode at registers behind clock gates (verification chapter, known weaknesses); the hold ECO on the routed database repairs those paths at both levels.
 - Two behaviours of the RTL found by reading it are open questions for the specification (verification chapter).
 
