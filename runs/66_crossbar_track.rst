@@ -42,7 +42,11 @@ insertion at the latest register, SS      447.9 ps             450.6 ps
 hold buffers                              3.44%                3.59%
 ========================================  ===================  ===================
 
-With this change the top built on the widened slice passes its final stage. Both changes are
+With this change the top built on the widened slice passes its final stage. Its text views were
+committed in that clone and a whole sign-off run of the top (``--record``, eight cores) started at
+21:50. At 22:29, when this record was written, 27 checks had passed, ``slack``, ``electrical``,
+``rebuilt``, ``gatesim`` (24 of 24) and ``ir`` among them, none had failed, and
+``drc`` was still running, so the run has no verdict here. Both changes are
 outside the release, whose build (runs 53 to 64) has neither. To take them in, both levels have to
 be rebuilt, the text views committed again, and both levels judged whole, as ``make signoff`` does
 from a clean checkout. That is about 4 h 15 min (run 64). The slice settings' comment below gives
