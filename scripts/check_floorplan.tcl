@@ -14,13 +14,20 @@ set failures {}
 proc fail {text} { lappend ::failures $text }
 proc um {value} { expr {$value / double($::dbu)} }
 
-# utilization: cells, taps and macros over the core
+# utilization: cells and taps, grown by the share that the level's settings expect from here to
+# routing, and macros, over the core
+set growth [expr {[info exists area_growth] ? $area_growth : 1.0}]
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
-  if {[$master isBlock]} { lappend macros $inst }
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set used [expr {$used + $area}]
+  } else {
+    set used [expr {$used + $area * $growth}]
+  }
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
 set utilization_found [expr {$used / $core_area}]

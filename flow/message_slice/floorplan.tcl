@@ -32,16 +32,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline: the height is fixed, the width gives the utilization; x snaps to the site and the M5 pitch
-set core_height [expr {$die_height - 2 * $core_margin}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / 1.728) * 1.728}]
+# outline: the height is fixed, the width gives the utilization after routing; x snaps to the
+# nearest multiple of the site and the M5 pitch, which moves utilization by half a point at most
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set core_width [expr {($cell_area * $area_growth + $macro_area) / $utilization / $core_height}]
+set die_width [expr {round(($core_width + 2 * $core_margin_x) / 1.728) * 1.728}]
 puts [format "outline: %d cells, %d flops, cell area %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
   [llength [$block getInsts]] $flop_count $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 
 # register files: state word in the middle, bitmap halves below and above, pins facing the spine

@@ -1,8 +1,16 @@
 set design message_slice
 
-# outline: fixed height from the top's plan, width from the cell area
+# outline: fixed height from the top's plan, width from the cell area. The core reaches the west
+# and east edges, since the slice's pins and supply straps need no ring; it keeps one row's height
+# from the north and south edges, where the outer M1 rails would otherwise lie half outside the
+# outline and lose their vias. The cell area grows from synthesis to routing by the clock tree, the
+# port and test-control buffers, repair and hold buffers and the taps: 5,118 um2 synthesized (flops
+# as their scan twins) became 5,443 um2 routed in the release build (runs 53 and 58), a growth of
+# 6.3%, and the core is sized for that.
 set die_height 108.0
-set core_margin 1.08
+set core_margin_x 0.0
+set core_margin_y 0.27
+set area_growth 1.06
 set utilization 0.56
 set utilization_tolerance 0.03
 
