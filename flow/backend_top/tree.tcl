@@ -269,6 +269,24 @@ proc block_tree_corridors {} {
     block_layers M4 [expr {$x + $towards * $w}] [expr {$y - $h}] [expr {$middle_x - $towards * $w}] [expr {$y + $h}]
   }
 
+  # crossbar on one M6 track: M6 is blocked on both sides of the track nearest the centre's output,
+  # a spacing of the tree's rule away from the crossbar's wire, so that its halves and the centre's
+  # stack cannot land on different tracks, whose change needs a jog on M5 or M7 (run 65)
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set tracks [[$block findTrackGrid $m6] getGridY]
+  set target [expr {round($middle_y * $dbu)}]
+  set track [lindex [lsort -integer -index 1 [lmap t $tracks {list $t [expr {abs($t - $target)}]}]] 0 0]
+  set track [expr {$track / double($dbu)}]
+  set half_wire [expr {3 * [$m6 getWidth] / 2.0 / $dbu}]
+  set space [expr {3 * [$m6 getSpacing] / double($dbu)}]
+  lassign [pin_centre htree_west A] west_x west_y
+  lassign [pin_centre htree_east A] east_x east_y
+  foreach {x0 x1} [list [expr {$west_x + $w}] [expr {$middle_x - $w}] [expr {$middle_x + $w}] [expr {$east_x - $w}]] {
+    block_layers M6 $x0 [expr {$track - $half_wire - $space - 0.5}] $x1 [expr {$track - $half_wire - $space}]
+    block_layers M6 $x0 [expr {$track + $half_wire + $space}] $x1 [expr {$track + $half_wire + $space + 0.5}]
+  }
+  puts [format "route: crossbar held to the M6 track at %.3f um" $track]
+
   # tap nets: the strip from the rows' end to each slice
   foreach inst [$block getInsts] {
     if {![regexp {^htree_tap_\d+$} [$inst getName]]} continue
