@@ -15,16 +15,20 @@ The flow counts every flop at the area of its scan twin (``SDFHx1`` for ``DFFHQN
 =====================================  ===================  =============================================
 Quantity                               Value                Source
 =====================================  ===================  =============================================
-cells after synthesis                  39,870               synthesis of the slice (run 04)
+cells after synthesis                  39,731               synthesis of the slice (run 64)
 flops                                  4,729                as above
-cell area with scan twins              5,118 um2            as above
-macro area                             843 um2              three ``fakeregfile_128x64`` of 8.36 x 33.6 um
-core area at 56%                       10,643 um2           (5,118 + 843) / 0.56
-core height                            105.84 um            108 um less a 1.08 um margin on each side
-core width                             100.56 um            core area over core height
-die                                    103.68 x 108.00 um   width rounded up to 1.728 um
+cell area with scan twins              5,103.5 um2          as above
+growth to the routed area              6%                   5,443 um2 routed in run 64, 6.6% above synthesis
+macro area                             842.7 um2            three ``fakeregfile_128x64`` of 8.36 x 33.6 um
+core area at 56%                       11,165 um2           (5,103.5 x 1.06 + 842.7) / 0.56
+core height                            107.46 um            108 um less one row (0.27 um) at the north and south edges
+core width                             103.90 um            core area over core height
+die                                    103.68 x 108.00 um   width rounded to the nearest 1.728 um; the core spans it
 =====================================  ===================  =============================================
 
+The core runs to the west and east edges, since the slice's pins and M5 supply pins need no ring, and keeps one row's height at the north and south edges; with no margin there the outer M1 rails lie half outside the outline and the grid stage stops (run 65).
+The core is sized for the routed cell area rather than the synthesized one, so that utilization after routing, cells and macros over the core, lands near 56%.
+Rounding the width to the nearest step keeps the die at 103.68 um, so the core is 103.68 x 107.46 um (11,141.5 um2), and run 65 measured 56.31% after routing.
 The width is rounded to a multiple of 1.728 um, which is a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um), so that a slice can be placed on track at the top.
 The first estimate of the plan was 60 x 108 um for 24,000 cells. With ``RANK_DEPTH`` at 16 the slice holds 39,870 cells, and at 32 it held 56,347 (138.24 um wide, run 02c).
 
@@ -63,7 +67,7 @@ Slice power grid
 Layer         Use
 ============  ===========================================================================
 M1, M2        rails along the rows, 18 nm wide
-M5            straps 0.12 um wide, VDD and VSS 0.192 um apart, every 2.16 um, over the whole slice
+M5            straps 0.12 um wide, VDD and VSS 0.192 um apart, every 2.16 um from 1.62 um off the west edge, over the whole slice
 ============  ===========================================================================
 
 The M5 straps are the slice's supply pins.

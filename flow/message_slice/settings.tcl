@@ -4,9 +4,9 @@ set design message_slice
 # and east edges, since the slice's pins and supply straps need no ring; it keeps one row's height
 # from the north and south edges, where the outer M1 rails would otherwise lie half outside the
 # outline and lose their vias. The cell area grows from synthesis to routing by the clock tree, the
-# port and test-control buffers, repair and hold buffers and the taps: 5,118 um2 synthesized (flops
-# as their scan twins) became 5,443 um2 routed in the release build (runs 53 and 58), a growth of
-# 6.3%, and the core is sized for that.
+# port and test-control buffers, repair and hold buffers and the taps: 5,103.5 um2 synthesized (flops
+# as their scan twins) became 5,443 um2 routed in the release build (run 64), a growth of 6.6%, and
+# the core is sized for 6% of it.
 set die_height 108.0
 set core_margin_x 0.0
 set core_margin_y 0.27
