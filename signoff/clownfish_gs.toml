@@ -70,7 +70,7 @@ reason = "the request word (the spine node's head register, which drives the rin
 
 [power]
 # each slice draws its own sign-off run's power through its M5 supply pins
-macro_mw.message_slice = 26.7
+macro_mw.message_slice = 26.9
 # A bump array of 16 um pads on the M9 mesh: VDD pads every 50 um from (32, 13.13), VSS pads every
 # 50 um from (55, 38.13), each pad centred on a strap of its own rail and wholly inside the die.
 # Each pad feeds its strap at five points 3.5 um apart, the length that the pad covers.
