@@ -51,7 +51,20 @@ outside the release, whose build (runs 53 to 64) has neither. To take them in, b
 be rebuilt, the text views committed again, and both levels judged whole, as ``make signoff`` does
 from a clean checkout. That is about 4 h 15 min (run 64). The slice settings' comment below gives
 run 04's synthesized area (5,118 um2); the release build synthesized 5,103.5 um2, a growth of 6.6%
-(run 65). The two changes, as run (against commit 43ed160):
+(run 65).
+
+That run ended with the session, so the same clone's top was judged whole again in the next one:
+``signoff run signoff/clownfish_gs.toml -j 4 --out build/signoff/clownfish_gs.r2`` (22:49 to
+23:48) and ``make check-signoff`` (22:50 to 23:03, beside it) on the same databases. The whole run
+said ``SIGNOFF PASS clownfish_gs: 31 passed; not applicable: frozen, antenna, faults``, with ``drc``
+3 of 3 (0 violations, 3,576 s), ``lock`` and ``record`` (18 of 18) among the passed; setup +40.3 ps
+SS, hold +3.0 ps FF, shift hold +18.1 / +3.0 ps, clock latency 396.3 ps, skew 35.3 ps, port skew
+14.7 ps, IR drop 1.91%, 108.75 mW. ``make check-signoff`` passed every check, the slice's
+utilization at 56.31% among them (flat setup +20.7 ps SS, flat hold +3.0 ps FF in both modes,
+insertion 444.0 ps SS, flat skew 42.4 ps SS, tap spread 1.4 ps, hold buffers 1.79% and 3.59%, SLVT
+15.38% and 9.95%, channels 10.03 um). Both changes then went into run 67.
+
+The two changes, as run (against commit 43ed160):
 
 ::
 
