@@ -28,7 +28,7 @@ die                                    103.68 x 108.00 um   width rounded to the
 
 The core runs to the west and east edges, since the slice's pins and M5 supply pins need no ring, and keeps one row's height at the north and south edges; with no margin there the outer M1 rails lie half outside the outline and the grid stage stops (run 65).
 The core is sized for the routed cell area rather than the synthesized one, so that utilization after routing, cells and macros over the core, lands near 56%.
-Rounding the width to the nearest step keeps the die at 103.68 um, so the core is 103.68 x 107.46 um (11,141.5 um2), and run 65 measured 56.31% after routing.
+Rounding the width to the nearest step keeps the die at 103.68 um, so the core is 103.68 x 107.46 um (11,141.5 um2), and runs 65 and 67 measured 56.31% after routing.
 The width is rounded to a multiple of 1.728 um, which is a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um), so that a slice can be placed on track at the top.
 The first estimate of the plan was 60 x 108 um for 24,000 cells. With ``RANK_DEPTH`` at 16 the slice holds 39,870 cells, and at 32 it held 56,347 (138.24 um wide, run 02c).
 
@@ -162,7 +162,7 @@ total                                 595 ps       the specification's insertion
 
 The H-tree stage fails when the taps arrive later than 595 ps less the margin and less the slice's latest register, so the split is held in every build.
 With the tree on M6 and M7 the taps came in at 157 to 158 ps at SS at global route, and the latest slice register at 448 ps (run record 54), well inside the split, so no trunk repeater is needed.
-On the routed and extracted top the taps arrive at 158.4 to 161.0 ps at SS, and the latest register of the block at 450.8 ps, flat (run 63).
+On the routed and extracted top the taps arrive at 161.7 to 163.0 ps at SS, and the latest register of the block at 446.5 ps, flat (run 68).
 The spine registers that face a slice are balanced to that slice's own insertion, so they move with the slice's tree.
 
 Scan chains

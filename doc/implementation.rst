@@ -56,6 +56,7 @@ The GDS is streamed by KLayout from the final DEF with the cells' layouts, and t
 The views for the top are a LEF abstract and one Liberty model for each corner, each written in an OpenROAD session that has only that corner loaded.
 With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the top.
 The views are written from the functional SDC without ``set_driving_cell``, which the timing model would otherwise add into every arc, and without the case analysis of the scan enable, so that they keep the scan arcs that the top's shift mode times.
+The abstract's supply pins keep only their shapes on the supply pin layer (M5 at the slice): the grid generator puts every supply shape that touches the outline into the supply pin, and at the slice's west and east edges, which the core reaches, those are the ends of the M1 and M2 rails, which lie under the abstract's obstructions instead (run record 68).
 
 Top level
 ---------

@@ -1,22 +1,33 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 hands Clownfish-GS to chip integration as one hard block, ``clownfish_gs``, with its partition ``message_slice``.
+Release 1.1 hands Clownfish-GS to chip integration as one hard block, ``clownfish_gs``, with its partition ``message_slice``.
 The views are built by ``make handoff`` from a clean checkout of the release commit and collected in ``build/handoff``.
 
-The release build ran in clean checkouts: the slice's stages in runs 53 to 58, and the top's stages on a copy of that routed slice in runs 62 and 63, where both levels were judged whole, with the release bars as well.
-Run 64 rebuilt both levels with ``make signoff`` from one clean checkout of commit 43ed160, on a new machine, and gave the same figures stage for stage; the files listed below are that build's.
+The release build is run 67, ``make signoff`` from one clean checkout of commit 4fc6b0c, which built both levels from the RTL, with run 68 on the same build.
+Run 68 wrote the slice's abstract with its supply pins on M5 alone and rebuilt the top from its floorplan on it, and judged both levels whole and with the release bars, with the project's own checks and the hand-off read-back.
+The slice's layout is run 67's and the top's is run 68's; the files listed below are that build's.
 
 =====================  ==========================================================================================
 Item                   Value
 =====================  ==========================================================================================
-version                1.0
-commit                 the commit that carries these notes; its layouts were built at commits 962d3a2 to 9702ec6,
-                       and the hand-off views at 19d5b82, and no file that builds them has changed since
-sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, 30 checks each, also with
-                       ``--release`` (runs 60 and 63)
+version                1.1
+commit                 the commit that carries these notes; its layouts and hand-off views were built at commits
+                       4fc6b0c (the slice's layout), 5c91527 and 22ff388 (the rest), and no file that builds
+                       them has changed since
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 68)
 ``RANK_DEPTH``         16
 =====================  ==========================================================================================
+
+Changes from release 1.0
+------------------------
+
+The RTL, the ports, both outlines and the top's abstract are those of release 1.0.
+
+- The slice's core reaches its outline's west and east edges and is sized for the routed cell area, so that utilization after routing is 56.31% (58.50% in release 1.0) in the same 103.68 x 108 um outline.
+  The slice's LEF gains one M5 strap of each supply at its east edge, and its obstructions reach that edge; its pins are as before.
+- The H-tree's crossbar is held to one M6 track, so that its route needs no track change.
+- Every layout, netlist, parasitic file and timing view is rebuilt. The stand-alone SDCs and budget files differ from release 1.0 only in the register that each names as the reference of a mean clock arrival, and in the arrival given in its comment.
 
 Contents
 --------
@@ -43,21 +54,20 @@ Checksums
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
-``message_slice.gds`` (run 64)              61,626,490            a4e5d9d7a401f482f89cd7dfca69e45abab535289288ce8f72eaa15fe3faabce
-``message_slice.spef`` (run 64)             73,706,331            c2820212be4ac2f6fdd5b783eb62801b62b20dacd3b519f88d15ef7ff9da4597
-``clownfish_gs.gds`` (run 64)               89,375,180            1cafa317c6d7d18b549607fce9bf91c27970d9309f458a0e772273392c3e27d8
-``clownfish_gs_slow.spef`` (run 64)         27,247,801            98b7358b77489de1a283ee74e4810e6afb5ae2d77c2d1a1376827e69b0e7c31f
-``clownfish_gs_fast.spef`` (run 64)         27,247,801            5e998b8c6a05a5f710ea1cc394a8a44d2d27f6d21805867fff68014c890a974d
+``message_slice.gds`` (run 67)              61,780,594            6cc8973921dd004f7ec41f589254b84a4de54f91851eb09418e47eb5508cf5be
+``message_slice.spef`` (run 67)             73,142,208            12abae68e9a1b4fb7f668b364285bc1f18015b0e86ebdbb0649a47aa9c221de2
+``clownfish_gs.gds`` (run 68)               89,574,710            bba5f7948c28e52449b428c0385b5c06d7537dad429c5aaf7b764b281871cf23
+``clownfish_gs_slow.spef`` (run 68)         27,240,843            51c9a0d3dd84a2020349de648e30c3094386968cfafbca8a66d53a350c36c726
+``clownfish_gs_fast.spef`` (run 68)         27,240,843            0937d6bff47546978cf9bd260173fa9d8dda29f008eb5dafbb749093acd1ce75
 ==========================================  ====================  ================================================================
 
 Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums: the top's slow and fast SPEF differ only in that line's seconds.
-The sizes equal those of the first release build (runs 58 and 63) to the byte; those files were not kept, so whether anything besides the dates differs was not checked.
+The slice's files are those that run 67 wrote, which run 68 gathered again unchanged.
 
 ``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
 
 Open items
 ----------
 
-The open items are those of ``signoff/pending``, each with its figure and its run, and the known weaknesses of the verification chapter.
-At release 1.0 it is the slice's utilization (58.50% against 56% within a point, which the project's ``check-shares`` fails on); a first attempt at it (runs 65 and 66) is described there.
-The stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels.
+``signoff/pending`` is empty at release 1.1.
+The known weaknesses of the verification chapter stand: the stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels, and two behaviours of the RTL are open questions for the specification.

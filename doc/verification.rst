@@ -237,6 +237,7 @@ Coverage runs in CI from the RTL freeze on.
 
 The gate-level runs on the synthesized and final netlists are made by the whole sign-off runs.
 On the slice's release build all 24 runs passed on both netlists (run 60), and at the top they passed on run 43's netlists once the ranked list's checks were armed (run 55), and on the release build's netlists in the top's sign-off run (24 of 24, run 63).
+On release 1.1's build all 24 passed at each level again (runs 67 and 68).
 The slice's bench and coverage moved to 729 lines and 229 branches with the armed checks.
 
 Ranked-list checks

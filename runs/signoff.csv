@@ -2,32 +2,32 @@ name,figure,value
 clownfish_gs,bench_credit_rate,1
 clownfish_gs,bench_header_rate,1
 clownfish_gs,bench_nack_latency,10
-clownfish_gs,cell_area_um2,2531.67
+clownfish_gs,cell_area_um2,2530.55
 clownfish_gs,core_area_um2,53954.9
 clownfish_gs,die_area_um2,53954.9
 clownfish_gs,excepted_endpoints,428
 clownfish_gs,exceptions,17
-clownfish_gs,hold_slack_ns,0.002996
+clownfish_gs,hold_slack_ns,0.002986
 clownfish_gs,max_delays_ns,1.12
 clownfish_gs,period_ns,1.12
-clownfish_gs,power_mw,108.741
-clownfish_gs,setup_slack_ns,0.054204
+clownfish_gs,power_mw,109.549
+clownfish_gs,setup_slack_ns,0.028749
 clownfish_gs,synth_cells,14240
 clownfish_gs,timed_endpoints,14900
-clownfish_gs,wire_length_um,155967
+clownfish_gs,wire_length_um,156438
 message_slice,bench_credit_rate,1
 message_slice,bench_header_rate,1
 message_slice,bench_nack_latency,10
-message_slice,cell_area_um2,5402.81
-message_slice,core_area_um2,10744.9
+message_slice,cell_area_um2,5390.42
+message_slice,core_area_um2,11141.5
 message_slice,die_area_um2,11197.4
 message_slice,excepted_endpoints,180
 message_slice,exceptions,13
-message_slice,hold_slack_ns,0.009442
+message_slice,hold_slack_ns,0.009779
 message_slice,max_delays_ns,1.12
 message_slice,period_ns,1.12
-message_slice,power_mw,26.7126
-message_slice,setup_slack_ns,0.004657
+message_slice,power_mw,26.8558
+message_slice,setup_slack_ns,0.014054
 message_slice,synth_cells,39728
 message_slice,timed_endpoints,19786
-message_slice,wire_length_um,261010
+message_slice,wire_length_um,263061

@@ -50,6 +50,8 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 65   message_slice  register names     sign-off (whole)  +14.1     0.0       +9.8 FF   0         0        5,390 um2, utilization 56.31%, PASS
 65   clownfish_gs   register names     final stage       +41.9     0.0       +2.5 FF   0         0        H-tree layer rule FAIL (M5 jog), not taken in
 66   clownfish_gs   register names     final stage       +40.3     0.0       +3.0 FF   0         0        crossbar on one M6 track, layer rule passes
+67   both           register names     sign-off (whole)  +14.1     0.0       +3.0 FF   0         0        clean make signoff, utilization 56.31%, PASS
+68   both           register names     sign-off (whole)  +14.1     0.0       +3.0 FF   0         0        slice abstract fixed, top rebuilt, PASS
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
@@ -65,3 +67,4 @@ Runs 55 and 56 (list checks, hand-off set) have records but no row.
 Run 61's DRC count (asterisk) is its router's markers after nine iterations, stopped there to write them out, and its timing is run 59's global route.
 Run 62's figures are the flow's final stage's, except its hold, which is sign-off's in the shift mode; run 63's are sign-off's.
 Run 64's WNS is the slice's and its hold the top's, both sign-off's; each level's figures equal those of runs 60 and 63. Run 65's top row and run 66 give the flow's final-stage figures.
+Runs 67 and 68: WNS is the slice's and hold the top's, both sign-off's; run 68 is release 1.1's build, run 67's check-handoff failed 1 of 19.
