@@ -41,7 +41,8 @@ Results
   message_slice views: handoff: FAIL supply pin VDD has a shape on M2
   HANDOFF CHECK FAIL: 18 of 19 passed
 
-Every stage gave the figures of runs 65 and 66 to the last digit that its log prints, and the 14 text
+Every stage of the slice's back end and the top's final stage gave the figures of runs 65 and 66 to
+the last digit that their logs print (the top's other stage logs were not compared), and the 14 text
 views that the target wrote (LEF, three Liberty views and three SDCs at each level) are
 byte-identical to the committed ones, which run 66's build wrote. Both whole runs passed ``lock``,
 ``rebuilt`` (7 views), ``drc`` (0 violations), ``gatesim`` (24 of 24) and every other check that
