@@ -97,3 +97,38 @@ Second review
      - high
      - Port delays count from the mean arrival of ``clk`` at the registers (signoff's ``at_mean_arrival``), and the interface chapter states the alignment that neighbours must meet.
      - timing sign-off after the clock tree (not run yet)
+
+Review of the release 1.2 change
+--------------------------------
+
+The change that keeps the outstanding grant count exact (the grant check of the slice chapter and the grant budget rule of the interface chapter) was reviewed before its RTL was written, against the requirements, the interface, slice and spine chapters and the plan of the change.
+The review worked resets, full queues, the list at ``RANK_DEPTH``, one-packet messages, the window edge and generation wrap through the plan, and one case on the release 1.1 RTL in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The refill sweep reads a slot with its one-cycle-old pick just after the slot entered the list; the list commits from the entry and evicts it with a commit while the read is in flight. The read's memory word is older than the written-back one, passes the S3 checks and enters the reserve, so packets 2 and 3 of the message are granted twice and a resend of an arrived packet is taken as a first arrival (release 1.1 RTL, in simulation).
+     - high
+     - A sweep read is also dropped when a state write decided in its S1 or S2 cycle names its slot, so it misses no write from two cycles before its S0 to the cycle before its S3.
+     - the slice's sweep bench (``message_slice_sweep_tb``, fails on release 1.1); mutant ``sweep_written_unchecked`` of ``make check-grant-mutants``
+   * - The budget return takes *g0* from each header's own length and unscheduled fields, because the state word has no room for the message's. A header whose fields differ from its message's returns a unit that no pick added, or keeps one.
+     - medium
+     - None in the RTL: storing *g0* for 128 slots costs 1,024 flops. The interface chapter states that the count is exact only while every header of a message carries the same fields, as the header format requires.
+     - stated limit (interface chapter, grant budget)
+   * - A ring read of ``GRANT_OUTSTANDING`` was said to miss at most two returns per slice; three registers lie between the S2 decision and the count.
+     - low
+     - The interface chapter gives the bound at the ports: a first arrival accepted at edge *a* is in the count from edge *a* + 8, up to three returns per slice.
+     - ``grants`` (reads in traffic)
+   * - The plan counted the grant check's cycles from the slice's pins and the grant's departure from the pick register, which mixes two numberings.
+     - low
+     - The interface chapter gives the rule once at the block's ports: a header accepted at the edge that ends cycle *n* is taken if its grant was picked in cycle *n* + 2 or earlier.
+     - ``grants`` (senders that run ahead, and senders that answer at once)
+   * - A message with unscheduled 0 can no longer open its slot; every header of it is dropped, and the message never completes.
+     - low
+     - A row of the interface chapter's table of requests that meet; the header format already requires unscheduled of at least 1.
+     - ``grants`` (one-packet message with no unscheduled packet)

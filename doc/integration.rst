@@ -7,6 +7,28 @@ The receive parser drives the header link, the transmit scheduler takes the cred
 This chapter gives what chip integration must provide and what it receives: views, clocks, resets, test access and power.
 The ports themselves are specified in the interface chapter.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 keeps the ports, the pins and outlines of both levels and the addresses and fields of every register of release 1.1.
+It changes how the block treats packets that need a pull grant, so that ``GRANT_OUTSTANDING`` stays exact whatever the senders do.
+
+=================================================  ==================================================  ==================================================
+Item                                               Release 1.1                                         Release 1.2
+=================================================  ==================================================  ==================================================
+budget returned by                                 a first arrival with the scheduled flag set,        a first arrival of a packet at or above the first
+                                                   a header that opens a slot included                 granted offset; header bit 2 is not read
+data packet sent before its grant was picked       taken; its grant is sent later and its unit is      dropped and counted in ``DROPPED_STALE``; taken
+                                                   never returned                                      when it is sent again under the grant
+header for an inactive slot whose packet needs     opens the message                                   dropped and counted in ``DROPPED_STALE``
+a grant (a late packet after a core reset)
+``BLOCK_ID``                                       0x0C1F0001                                          0x0C1F0002
+``DROPPED_STALE``                                  old or unexpected generations                       also packets sent ahead of their grant
+=================================================  ==================================================  ==================================================
+
+A transport whose senders send each scheduled packet only after its grant has left the block sees no change in the credits.
+Host software no longer needs to rewrite ``GRANT_OUTSTANDING`` to win back units that faulty senders have taken, and a rising ``DROPPED_STALE`` outside core resets points at a sender that runs ahead of its grants.
+
 Hand-off views
 --------------
 

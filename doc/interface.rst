@@ -37,7 +37,7 @@ Port                            Dir      Clock         Meaning
 A transfer takes place on a rising edge of its clock at which both valid and ready are high.
 A sender keeps valid and data unchanged until the transfer.
 Every output that is not a scan output is driven from a register.
-Bits [63:33] of ``crd_data`` are always 0, and header bits [127:74] and [3] are never read.
+Bits [63:33] of ``crd_data`` are always 0, and header bits [127:74], [3] and [2] are never read.
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
 The block takes one header and sends one credit every cycle, sustained.
@@ -51,7 +51,7 @@ Header format
 Bits        Field                   Meaning
 ==========  ======================  ===============================================================
 [1:0]       kind                    0 data, 1 trimmed data (payload removed by the network), 2 and 3 reserved
-[2]         scheduled               the packet was sent under a pull grant; a resend keeps the flag
+[2]         scheduled               the packet was sent under a pull grant; a resend keeps the flag; not read by the block
 [3]         reserved
 [12:4]      slot                    receive slot id; bits [5:4] select the slice, bits [12:6] the slot within it
 [25:13]     packet                  packet number within the message, 0 to 8,190
@@ -90,21 +90,27 @@ granted offset         ``min(unscheduled, packet count)``; packets below it need
 =====================  ==============================================================================
 
 The header that opens the message is then processed as below.
-A sender must send at least the first packet of every message without a grant (unscheduled at least 1), because a slot opens only on a header.
+Packets below the first granted offset are unscheduled, and every other packet needs a pull grant.
+A sender must send at least the first packet of every message without a grant (unscheduled at least 1), because a slot opens only on a header of an unscheduled packet.
 
 Header processing
 -----------------
 
 Headers are processed one at a time, in order of acceptance.
 A dropped header changes nothing but its counter.
-A header is checked for its length first, then for its generation, then for its packet number, and is counted once, under the first check that it fails.
+A header is checked for its length first, then for its generation, then for its packet number, then for its grant, and is counted once, under the first check that it fails.
 Each header of an active message sees every effect of every header accepted before it.
-Let *b* be the received offset, *p* the packet number and *g* the granted offset.
+Let *b* be the received offset, *p* the packet number, *g* the granted offset and *g0* the first granted offset, ``min(unscheduled, packet count)``.
 
+* A header for an inactive slot that passes the generation and packet checks opens its message only if ``p < g0``.
+  A header of a packet that needs a grant cannot open a message, so it is dropped and counted in ``DROPPED_STALE``.
 * A packet is in the window if ``b <= p < b + 128``.
-* A data header for a packet in the window that has not arrived before is a first arrival.
+* A data header for a packet in the window that has not arrived before is taken only if ``p < g`` and the pull grant for *p*, if it has one, is no longer waiting to be picked (see Grant budget).
+  Otherwise the packet was sent ahead of its grant, and the header is dropped and counted in ``DROPPED_STALE``.
+  Nothing is recorded and nothing is asked for again, and the grant is sent in its turn, so the packet's resend under it is taken.
+* A data header that is taken is a first arrival.
   Its bit is set, its payload is subtracted from the remaining bytes (not below 0), and the received offset advances to the lowest packet number at or above *b* that has not arrived (up to the packet count).
-  If the packet is scheduled, one unit of grant budget is returned to the spine.
+  If ``p >= g0``, one unit of grant budget is returned to the spine.
 * A data header for a packet below *b*, or one whose bit is already set, is a duplicate.
   It changes nothing and is counted in ``DUPLICATES``.
 * A trimmed header for a packet that has not arrived, or a data header for a packet at or beyond ``b + 128``, asks for the packet again.
@@ -113,7 +119,7 @@ Let *b* be the received offset, *p* the packet number and *g* the granted offset
 * When the received offset reaches the packet count, the message is done.
   The slot becomes inactive, the slice sends a message done credit, and no grant for the message is committed afterwards.
 
-Trimmed and duplicate arrivals never return budget.
+Trimmed, duplicate and dropped headers never return budget.
 
 Retransmit requests
 -------------------
@@ -150,9 +156,34 @@ Grant budget
 ------------
 
 The spine counts outstanding pull grants in packets.
-Each pull grant adds one when the spine picks it, one cycle before it is offered on the credit port.
-Each first arrival of a scheduled packet in an active slot takes one away, at the second edge after the slice reports it, and in each cycle the count becomes ``max(0, count + picked - returned)``.
+Each pull grant adds one unit when the spine picks it, one cycle before it is offered on the credit port.
+Each first arrival with ``p >= g0`` takes one away, at the second edge after the slice reports it, and in each cycle the count becomes ``max(0, count + picked - returned)``.
 A ring write to ``GRANT_OUTSTANDING`` sets the count, and wins over the changes of that cycle.
+
+The count is exact.
+Unless a ring write has set it since the last core reset, it equals the number of pull grants that have been picked and whose packets have not yet been taken, less the returns still on their way to the count.
+Every unit that a pick adds is taken away by exactly one later event:
+
+=========================================  ==============================================================
+Event                                      Units that it takes away
+=========================================  ==============================================================
+first arrival of a packet with p >= g0     the unit of that packet's grant, which was picked before the packet was taken
+core reset                                 every unit, together with every grant, message and queue
+ring write to ``GRANT_OUTSTANDING``        the count is replaced; later returns are taken from the written value
+=========================================  ==============================================================
+
+No other event takes a unit away, and the count saturates at 0 only after a ring write has set it below the number of grants in flight.
+A packet that needs a grant is taken only after its grant has been picked, so a grant is never committed for a packet that has already arrived, and every grant of a message has been picked before the message is done.
+No grant is ever dropped or skipped once it has been committed.
+
+The block takes *g0* from each header, because the state word holds no copy of it.
+The count is exact as long as every header of a message carries the same length and unscheduled fields, as the header format requires.
+A header that breaks this can return a unit that no pick added, or keep one until a ring write or a core reset.
+
+A grant is waiting from its commit in the slice until the slice learns that the spine has picked it.
+A data header that is accepted at the edge that ends cycle *n* is taken if the spine picked its grant in cycle *n* + 2 or earlier, and dropped if it picked the grant later or has not yet received it.
+A grant that leaves the credit port at the edge that ends cycle *m* was picked in cycle *m* - 1 or earlier, so a packet sent after its grant has left the block is always taken.
+A header whose grant has been picked but has not yet left the credit port (``crd_ready`` low) may be taken or dropped, and the count stays exact either way.
 
 Credit format
 -------------
@@ -218,7 +249,7 @@ Spine registers (node 0)
 =======  =====================  ======  ==========  ==================================================
 Address  Name                   Access  Reset       Meaning
 =======  =====================  ======  ==========  ==================================================
-0x00     ``BLOCK_ID``           RO      0x0C1F0001  identity and revision
+0x00     ``BLOCK_ID``           RO      0x0C1F0002  identity and revision (revision 2 since release 1.2)
 0x01     ``GRANT_LIMIT``        RW      122         [12:0] budget of outstanding pull grants, in packets
 0x02     ``GRANT_OUTSTANDING``  RW      0           [12:0] outstanding pull grants; a write sets the count
 0x03     ``HEADERS_IN``         RO      0           headers accepted, of every kind, modulo 2^32
@@ -238,7 +269,7 @@ Address  Name                   Access  Reset   Meaning
 0x01     ``MESSAGES_ACTIVE``    RO      0       [7:0] active slots
 0x02     ``MESSAGES_RANKED``    RO      0       [5:0] list entries, including fully granted ones that wait to leave
 0x03     ``DROPPED_LENGTH``     RO      0       [15:0] headers with a bad length or packet number, saturating
-0x04     ``DROPPED_STALE``      RO      0       [15:0] headers of an old or unexpected generation, saturating
+0x04     ``DROPPED_STALE``      RO      0       [15:0] headers of an old or unexpected generation, or sent ahead of their grant, saturating
 0x05     ``DUPLICATES``         RO      0       [15:0] duplicate arrivals, saturating
 0x06     ``TRIMMED``            RO      0       [15:0] packets asked for again, saturating
 0x07     ``NACK_RANGES``        RO      0       [15:0] retransmit requests made, saturating
@@ -266,7 +297,7 @@ The memories are not cleared: a slot's memory words are ignored until a header o
 ``hdr_ready`` rises within 10 ``clk`` cycles, and ``ring_in_ready`` within 7 ``ring_clk`` cycles, after the release of its reset, and a transfer in the first cycle in which it is high is taken.
 During a core reset alone the ring keeps running, and requests to every node return error responses.
 During a ring reset alone the core keeps running, and headers and credits flow as usual.
-A packet from before a core reset that arrives after it finds its slot inactive with generation 0, so it opens a new message if its generation is 1 to 7.
+A packet from before a core reset that arrives after it finds its slot inactive with generation 0, so it opens a new message if its generation is 1 to 7 and it is unscheduled.
 The transport must therefore discard packets from before a core reset, for example by restarting its connections, before they reach the block.
 
 Scan shift always needs both resets before functional traffic, because shifting leaves the registers in any state.
@@ -327,13 +358,16 @@ Case                                                                            
 a grant committed from a list entry in the cycle in which a first arrival reinserts that entry    both take effect: the entry is reinserted with its new key and the advanced granted offset, so no packet is granted twice or skipped
 a grant that would be committed from a message in the cycle in which the message completes        no grant is committed from it; the next candidate of the list commits instead
 a grant committed from the list's last entry in the cycle in which the entry is evicted           the state word written back includes the commit
-a message done credit and a pull grant of one slot, both waiting at the pick                      the message done credit goes first (credit order)
-a pull grant committed for a packet that has already arrived                                      sent as any other grant, possibly after its message's done credit
+a pull grant and the message done credit of one slot, made in one cycle or 1 to 4 cycles apart    cannot occur in that order: every grant of a message is picked before its last packet is taken, so its done credit is made later and leaves after it; the message is then spent, so no grant is committed in the cycle of the done or later
+a data packet in the window at or above the granted offset (sent without its grant)               dropped and counted in ``DROPPED_STALE``; the grant is committed and sent in its turn, and the resend under it is the first arrival that takes its unit away
+a data packet at or beyond ``b + 128``                                                            asked for again, as any packet beyond the window; nothing is recorded, so nothing is returned
+a data packet whose grant waits in the spine's grant queue (0 to 8 grants ahead of it)            dropped and counted in ``DROPPED_STALE``; the grant leaves in its turn and adds its unit, which the resend under it takes away
+a data packet whose grant has been picked but not yet sent (``crd_ready`` low)                    taken or dropped (order free); either way the count stays exact
+a message with unscheduled 0                                                                      never opens: every header of it needs a grant, so each is dropped and counted in ``DROPPED_STALE``, and no credit is made for it
 ================================================================================================  ======================================================================
 
-A grant can only be committed for a packet that has already arrived if the sender sent that packet without its grant, since a sender sends every packet beyond its unscheduled ones only under a grant.
-The block accepts such a packet as a first arrival, which returns budget only if the packet carries the scheduled flag, and the grant that follows takes one unit that no arrival returns.
-The transmit scheduler discards a pull grant for a finished message as it does a retransmit request.
+A message done credit and a pull grant of one slot are never both waiting at the pick, because a message is done only after every one of its grants has been picked.
+A sender that follows this chapter never adds to ``DROPPED_STALE`` except through a core reset or a generation fault.
 
 Queues and credits
 ^^^^^^^^^^^^^^^^^^
@@ -349,6 +383,7 @@ a credit returned to a slice that has spent all of them                         
 a closed range and a request sent from the slice's NACK queue in one cycle        the queue's head is sent and the range is stored behind it; message done entries behave the same
 a pick into the credit buffer at the edge at which the port takes a credit        both take effect; with ``crd_ready`` high a credit leaves at every edge, with no gap
 a pull grant picked in a cycle in which budget returns reach the count            the count becomes ``max(0, count + 1 - returned)``; returns of several slices in one cycle all count
+a budget return of a slice in each cycle, back to back                            every return counts; each slice reports at most one a cycle, since it takes at most one header a cycle
 retransmit requests, or message done credits, of several slices in one cycle      taken in rotation (credit order)
 ================================================================================  ======================================================================
 
@@ -362,6 +397,7 @@ a ring write to ``GRANT_OUTSTANDING`` in a cycle with a pull grant pick or retur
 a ring write to ``GRANT_LIMIT`` in a cycle with a pick                                the pick of that cycle is allowed by the old limit, and the new limit applies from the next cycle
 a ring write to ``COALESCE_HOLD`` while a range is open                               from the next cycle the open range is closed against the new value, with its age counted from its opening or last extension, so a range whose age has reached the new value closes at once
 a read of a counter or of ``GRANT_OUTSTANDING`` in a cycle with an event              the value before that cycle's count
+a read of ``GRANT_OUTSTANDING`` while budget returns are on their way to the spine      the count without them; a first arrival accepted at the edge that ends cycle *a* is in the count from the edge that ends cycle *a* + 8, so the value may exceed the number of picked grants whose packets have not been taken by up to three returns per slice
 a write and then a read of one register                                               answered in ring order; the read returns the written value unless traffic or a reset has changed the register since
 requests to one node, or to several nodes                                             each node serves its own requests one at a time, and every word leaves the ring in the order in which it entered
 a write that meets a core reset                                                       answered normally, after taking effect before the reset, or with the error bit and no effect; after the reset the register holds its reset value either way
@@ -381,7 +417,7 @@ a ring request that meets the assertion of ``rst_n``          either done and an
 a ring request just after the release of ``rst_n``            may still be refused for up to 3 ``ring_clk`` cycles after ``hdr_ready`` rises
 a header offered while ``rst_n`` falls                        one accepted up to the fourth ``clk`` edge after ``rst_n`` falls is discarded by the reset
 credits waiting when ``rst_n`` falls                          discarded; a credit that leaves up to the fourth edge has left
-packets granted before a core reset that arrive after it      they find their slots inactive with generation 0; one of generation 8 to 15 is dropped as stale, and one of generation 1 to 7 opens a new message like any first header, returning a unit if it carries the scheduled flag
+packets granted before a core reset that arrive after it      they find their slots inactive with generation 0; one of generation 8 to 15 or 0 is dropped as stale; one of generation 1 to 7 is dropped as stale if ``p >= g0`` and otherwise opens a new message like any first header; none of them returns a unit
 ring words in flight when ``ring_rst_n`` falls                lost; a request that its node is serving is done or not done
 ============================================================  ======================================================================
 

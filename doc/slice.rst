@@ -79,8 +79,8 @@ Stage S0 is the cycle in which the header sits in the slice's intake register, o
 Stage  Work
 =====  =======================================================================================================
 S0     intake register; packet count and length check; slot compares against the operations in S1, S2 and S3; read addresses to the three memories; the state read is given to the refill sweep when the slot is ranked
-S1     memory read data about 0.24 ns after the edge; list lookup by slot; merge with the operation in S3, the operation after S3 and the last state write; decode of the packet's bitmap position
-S2     merge with the operation now in S3 (the previous header); generation and packet checks; window check, duplicate check, remaining-bytes subtraction, window advance and completion
+S1     memory read data about 0.24 ns after the edge; list lookup by slot; merge with the operation in S3, the operation after S3 and the last state write; decode of the packet's bitmap position; compare with the waiting grants
+S2     merge with the operation now in S3 (the previous header); generation, packet and grant checks; window check, duplicate check, remaining-bytes subtraction, window advance and completion
 S3     result register; bitmap writes; granted offset from the list or the state write history; list action and the decision of the state write; inputs to the coalescer, the done queue and the budget return
 S4     state write register to the state memory; list entries, slot flags and the coalescer's open range hold the operation's effect; the grant committed in S3 is in the grant output register
 S5     NACK output register toward the spine
@@ -125,7 +125,7 @@ A slot written two cycles ago may have entered the list since, so the list entry
 A header for a ranked slot does not read the state memory, and it always finds its fields in one of these sources.
 
 The granted offset and the spent bit are not forwarded in S1 and S2, because headers never change them.
-In S1 they are taken from the two newest decided state writes or from memory.
+In S1 the granted offset is taken from the same source as the other fields (the list entry, the two newest decided state writes or memory), and the spent bit from the state writes or memory.
 In S3 they are taken from the list entry if the slot is ranked at that time, else from the state writes decided while the header was in S1 and S2, else from the S1 value.
 This covers a message that leaves the list while its header is in flight.
 
@@ -137,15 +137,16 @@ The checks are made in this order, and the first that fails drops the header.
 1. Length 0, or a length that gives more than 8,191 packets: dropped, counted in ``DROPPED_LENGTH``.
 2. An inactive slot and a generation that is not newer (``(generation - stored) mod 16`` not 1 to 7), or an active slot and a different generation: dropped, counted in ``DROPPED_STALE``.
 3. A packet number at or beyond the packet count (the header's own for an inactive slot, the stored one for an active slot): dropped, counted in ``DROPPED_LENGTH``.
+4. An inactive slot and a packet number at or above the header's first granted offset *g0*: dropped, counted in ``DROPPED_STALE``.
 
 A header that passes for an inactive slot opens the message with the state of the interface chapter and an empty bitmap, and is then processed on that state.
 The update engine processes such a header on the empty window beside the processing of the forwarded state and selects the result at the end of S2, so that opening adds no logic to the same-slot loop.
 
 With *b* the received offset, *p* the packet number and *M* the bitmap, a header is processed as follows.
 
-* A data header with ``b <= p < b + 128`` and its bit clear is a first arrival.
+* A data header with ``b <= p < b + 128`` and its bit clear is a first arrival if its grant check passes, and is dropped and counted in ``DROPPED_STALE`` if it fails (below).
   Its bit is set and its payload is subtracted from the remaining bytes, not below 0.
-  If it is scheduled, ``budget_return`` pulses once.
+  If ``p >= g0``, ``budget_return`` pulses once.
 * A first arrival with ``p = b`` advances the window base to the first clear position above *b*, searched upward from ``b + 1`` and wrapping once around the 128 positions.
   If every position is set, the base advances by 128.
   The positions from the old base up to the new base are cleared.
@@ -157,6 +158,19 @@ With *b* the received offset, *p* the packet number and *M* the bitmap, a header
   A trimmed header for a packet that has arrived is also a duplicate.
 * A trimmed header for a packet that has not arrived, and a data header with ``p >= b + 128``, go to the coalescer and are counted in ``TRIMMED``.
 
+Grant check
+^^^^^^^^^^^
+
+A packet that needs a grant is taken only once the spine has picked its grant, which keeps the outstanding count exact (interface chapter, grant budget).
+The output unit keeps the slot of every grant that it has committed and holds no queue credit for, at most 8, in commit order.
+Grants of one message are committed in packet order, so the *q* waiting grants of a message are its packets ``g - q`` to ``g - 1``.
+The check passes when ``g - p > q``, where *g* is the granted offset that S1 found and *q* the number of entries that hold the slot.
+Both are taken in S1 from the list, the state writes and the copy as they stand in that cycle, so a commit or a pop is seen by both or by neither.
+A grant enters the copy at the edge at which the list advances its granted offset, and leaves it at the edge that ends the cycle in which ``grant_pop`` is high.
+The result is registered into S2.
+For a message that an operation still in S2 or S3 has opened, the memory and the list do not hold the new message yet and no grant of it can have been committed, so S2 takes the header's own test ``p < g0`` instead.
+The check therefore adds one gate, fed by registers, to the first-arrival term of the same-slot loop.
+
 Refill sweep
 ------------
 
@@ -166,7 +180,8 @@ After a read, or when the picked slot is no longer a candidate, the next candida
 The pick is one cycle old, so a read of a slot that has just been ranked or has finished is possible, and is dropped in S3.
 
 The sweep's read goes through S1 to S3 beside the header operations.
-It is dropped if the operation beside it or any operation ahead of it that has not yet written the memory names the same slot, if a state write decided in the last two cycles named it, or if in S3 the slot is ranked, inactive or spent.
+It is dropped if the operation beside it or any operation ahead of it that has not yet written the memory names the same slot, if a state write decided between the second cycle before its S0 and the cycle before its S3 named it, or if in S3 the slot is ranked, inactive or spent.
+The state writes are checked in S1 (the two before S0), S2 and S3, because a slot that the one-cycle-old pick names may have entered the list and been evicted again while its read was in flight, and the word that the read returns would then be older than the written-back one.
 A surviving read enters the reserve if the reserve is empty or holds a larger key, and if neither the reserve nor the list's insertion of that cycle already holds the slot.
 
 The reserve is one register with a slot's whole state word and its grant room.
@@ -250,7 +265,9 @@ Grants need no queue in the slice, because a grant is only committed while a gra
 ``intake_ready`` is a register that is high only when both queues have at least 10 free entries and the slice is out of reset.
 From the cycle in which the register is loaded, at most 10 more entries can arrive at a queue: one from the open range, four from the operations in S0 to S3, and five from headers that the distributor may still deliver.
 
-``budget_return`` is one registered pulse per first arrival of a scheduled packet in an active slot, in the cycle after the operation's S3 cycle.
+``budget_return`` is one registered pulse per first arrival with ``p >= g0``, in the cycle after the operation's S3 cycle.
+A header that opens a message is for a packet below *g0*, so it never returns budget.
+The ``hdr_scheduled`` pin is kept from release 1.1 and is not read.
 
 Registers
 ---------

@@ -37,7 +37,7 @@ Bits [127:74] and bit [3] of ``hdr_data`` are reserved and connect to nothing.
 
 In the cycle after acceptance, the header moves into the register of the slice selected by slot id bits [1:0] (header bits [5:4]).
 That register is placed beside the slice's header pins and drives them, with ``hdr_valid`` of the slice high for exactly one cycle.
-The slice receives the slot within the slice (slot id bits [8:2]), the trimmed flag (kind 1), the scheduled flag, and the packet, payload, length, unscheduled and generation fields.
+The slice receives the slot within the slice (slot id bits [8:2]), the trimmed flag (kind 1), the scheduled flag (which the slice does not read), and the packet, payload, length, unscheduled and generation fields.
 A header of kind 2 or 3 is not sent to any slice and is counted in ``HEADERS_DROPPED``.
 Every accepted header, dropped or not, is counted in ``HEADERS_IN``.
 
