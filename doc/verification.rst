@@ -59,7 +59,9 @@ retransmit request          count 1 to 16; the range is the next packets asked f
 message done                count 0; the next message completed in that slice, with its slot, generation and packet count
 ==========================  ====================================================================================================
 
-The model's outstanding count rises with each pull grant and falls, not below 0, with each first arrival of a scheduled packet.
+The model's outstanding count rises with each pull grant and falls, not below 0, with each first arrival of a packet at or above its message's first granted offset.
+A data packet whose grant has not left the credit port is dropped and counted as stale, and a packet for an inactive slot opens it only below the first granted offset.
+A grant can be picked up to four credits before it leaves the port, and a packet that meets such a grant may be taken or dropped, so the runs never send a packet fewer than four grants ahead of the port unless ``GRANT_LIMIT`` has been 0 for 8 cycles, and the model fails any that arrives.
 Because the block counts an arrival a few cycles after the model, the block's count is never below the model's, and the limit check is exact whenever the count reaches the limit.
 A new ``GRANT_LIMIT`` is given to the model before its ring write, and for 400 cycles the larger of the old and new limit applies.
 
@@ -68,12 +70,13 @@ Further checks run in every cycle.
 * Credit order: no message done or pull grant leaves while a slice has had a packet asked for again for 24 cycles, with ``COALESCE_HOLD`` at 0 and ``crd_ready`` high, and sent no request in that time; no pull grant leaves while a message done has waited 24 cycles in the same way.
 * Grant order: once a slice has had no header and no message that took its last grant for 135 + 24 cycles, its list is exact, and at most 20 of its grants in a row may go to a message while another of its messages with fewer remaining bytes can be granted (8 queued grants, the commits in flight and the credit registers).
 * Progress: a pull grant must leave within 800 cycles whenever ``crd_ready`` is high, the budget allows and the model has a grantable message; an offered header must be taken within 3,000 cycles.
+* Grant count: the bench reads the grant budget's count register (``u_grant_budget.outstanding``), its only internal signal. The count must not exceed ``GRANT_LIMIT``, or a higher value that a ring write set, and must lie between the model's count and that count plus 4 picked grants and the returns accepted in the last 7 cycles. The band is not judged from a write of ``GRANT_OUTSTANDING`` until the next drain.
 * Retransmit latency: for each range that holds no packet asked for within 64 cycles of a ``COALESCE_HOLD`` change, with ``crd_ready`` high since its last packet's header and no request of another slice sent in between, the cycles from that header's acceptance to the request's transfer must be 12 or fewer.
 * Resets: a reset takes effect at the fourth edge of its clock after its assertion, so ``hdr_ready`` and ``crd_valid`` must be low from the fifth ``clk`` edge of a core reset and ``ring_in_ready`` and ``ring_out_valid`` from the fifth ``ring_clk`` edge of a ring reset; the model and the senders are reset, and ring words in flight are taken as lost, at the fourth; ``hdr_ready`` must be high within 8 cycles and ``ring_in_ready`` within 6 cycles of a release, and the transfer offered in that first cycle must be taken.
 * Ring: every word leaves ``ring_out`` in the order it entered, a request to nodes 0 to 4 as a response with its node, address, write and reserved bits, any other word unchanged; no word leaves that was not sent in, and a word sent in before a ring reset may be lost.
 
 At the end of every run the senders finish every message with no trims or duplicates.
-Every message must complete, every packet asked for must have been requested, every completed message must have had its message done, and every register of every node is read over the ring and compared with the model.
+Every message must complete, every packet asked for must have been requested, every completed message must have had its message done, ``GRANT_OUTSTANDING`` read over the ring must equal the model's count after every drain, and every register of every node is read over the ring and compared with the model.
 
 Runs
 ----
@@ -115,6 +118,13 @@ Run               What it covers
 ``reset_min``     both resets at their minimum lengths from power-up, then a core reset alone, a ring reset alone and both
                   together in mid-traffic; a core reset started in each of 28 ``clk`` cycles after a register write entered
                   the ring, a ring reset and both resets in each of 8 ``ring_clk`` cycles of a write
+``grants``        senders 1 to 9 packets ahead of their grants with ``GRANT_LIMIT`` 0, so that their packets meet grants 0 to 8
+                  deep in the grant queue and packets not yet committed, in five rounds; senders 8 to 10 ahead in sustained
+                  traffic; one-packet messages, one with no unscheduled packet; a 200-packet message at its window edge;
+                  the last grant of 3-packet messages answered in the next cycle, for the closest message done; late
+                  packets of generations 0 to 15 after a core reset, above and below the first granted offset, with grants
+                  out; reads of ``GRANT_OUTSTANDING`` in traffic within the count's bounds; a write of 200 in traffic, after
+                  which the drained count must be 200 less the count that the write replaced
 ``coalesce``      isolated trims, 3 and 17 consecutive trims, trims with a gap and in two slots, ``COALESCE_HOLD`` 5 merging
                   and not merging, trims *H* + 1 and *H* + 2 cycles apart with ``COALESCE_HOLD`` *H* of 2 and 6 (one range,
                   then two), a message that completes with its range open, 16 trims closing a range at once

@@ -5,6 +5,9 @@ package clownfish_gs_model_pkg;
   localparam int WINDOW = 128;
   localparam int MAX_PACKETS = 8191;
   localparam int SETTLE_CYCLES = 135;
+  localparam int PICK_DEPTH = 4;
+  localparam int RETURN_LATENCY = 7;
+  localparam int FREEZE_CYCLES = 8;
 
   typedef struct {
     int     slot;
@@ -42,11 +45,20 @@ package clownfish_gs_model_pkg;
     int         remaining[SLOTS];
     int         base[SLOTS];
     int         granted[SLOTS];
+    int         first_granted[SLOTS];
+    longint     last_grant_at[SLOTS];
+    int         message_grants[SLOTS];
     bit [8191:0] arrived[SLOTS];
 
     // registers
     int grant_limit;
     int outstanding;
+    longint limit_zero_at;
+    longint return_cycles[$];
+    bit     count_settled;
+    int     count_ceiling;
+    int     count_low;
+    int     count_high;
     int headers_in;
     int credits_out;
     int headers_dropped;
@@ -92,6 +104,10 @@ package clownfish_gs_model_pkg;
     int     first_arrivals;
     int     asked;
     int     dropped_asks;
+    int     grant_drops;
+    int     free_window;
+    int     done_distance_min;
+    int     count_checks;
 
     function new();
       errors = 0;
@@ -109,6 +125,10 @@ package clownfish_gs_model_pkg;
       first_arrivals = 0;
       asked = 0;
       dropped_asks = 0;
+      grant_drops = 0;
+      free_window = 0;
+      done_distance_min = 1 << 30;
+      count_checks = 0;
       reset(0);
     endfunction
 
@@ -127,10 +147,16 @@ package clownfish_gs_model_pkg;
         remaining[s] = 0;
         base[s] = 0;
         granted[s] = 0;
+        first_granted[s] = 0;
+        message_grants[s] = 0;
       end
       grant_limit = 122;
       previous_limit = 122;
       outstanding = 0;
+      limit_zero_at = -1;
+      return_cycles.delete();
+      count_settled = 1;
+      count_ceiling = 122;
       headers_in = 0;
       credits_out = 0;
       headers_dropped = 0;
@@ -222,7 +248,7 @@ package clownfish_gs_model_pkg;
     // header processing, in order of acceptance
     function header_outcome_t header(bit [127:0] data, longint cycle);
       int kind;
-      bit scheduled;
+      int opening;
       int slot;
       int packet;
       int payload;
@@ -237,7 +263,6 @@ package clownfish_gs_model_pkg;
       done_t finished;
 
       kind = data[1:0];
-      scheduled = data[2];
       slot = data[12:4];
       packet = data[25:13];
       payload = data[37:26];
@@ -270,14 +295,24 @@ package clownfish_gs_model_pkg;
           dropped_length[slice] = saturate(dropped_length[slice] + 1);
           return HEADER_DROPPED_LENGTH;
         end
+
+        // only a packet below the first granted offset opens a message
+        opening = (unscheduled >= 128) ? 128 : unscheduled;
+        if (opening > packets)
+          opening = packets;
+        if (packet >= opening) begin
+          dropped_stale[slice] = saturate(dropped_stale[slice] + 1);
+          grant_drops++;
+          return HEADER_DROPPED_STALE;
+        end
         active[slot] = 1;
         generation[slot] = message_generation;
         count[slot] = packets;
         remaining[slot] = length;
         base[slot] = 0;
-        granted[slot] = (unscheduled >= 128) ? 128 : unscheduled;
-        if (granted[slot] > packets)
-          granted[slot] = packets;
+        granted[slot] = opening;
+        first_granted[slot] = granted[slot];
+        message_grants[slot] = 0;
         arrived[slot] = '0;
         opened++;
       end else begin
@@ -308,12 +343,28 @@ package clownfish_gs_model_pkg;
         return HEADER_ASKED;
       end
 
+      // A packet whose grant has not left the port is dropped. The grant may already have been picked, up to
+      // PICK_DEPTH credits ahead of the port, and then either outcome is allowed, so the runs keep out of that window.
+      if (packet >= granted[slot]) begin
+        if (!picks_stopped(cycle) && packet - granted[slot] < PICK_DEPTH) begin
+          free_window++;
+          fail(cycle, $sformatf("slot %0d packet %0d arrived %0d grants ahead of the port while its grant may be picked (outcome free, run must avoid it)",
+                                slot, packet, packet - granted[slot]));
+        end
+        dropped_stale[slice] = saturate(dropped_stale[slice] + 1);
+        grant_drops++;
+        return HEADER_DROPPED_STALE;
+      end
+
       // first arrival
       arrived[slot][packet] = 1;
       first_arrivals++;
       remaining[slot] = (payload > remaining[slot]) ? 0 : remaining[slot] - payload;
-      if (scheduled && outstanding > 0)
-        outstanding--;
+      if (packet >= first_granted[slot]) begin
+        return_cycles.push_back(cycle);
+        if (outstanding > 0)
+          outstanding--;
+      end
       while (base[slot] < count[slot] && arrived[slot][base[slot]])
         base[slot]++;
       if (base[slot] < count[slot])
@@ -388,6 +439,8 @@ package clownfish_gs_model_pkg;
         fail(cycle, $sformatf("pull grant slot %0d packet %0d at or beyond its cap %0d (count %0d, base %0d)",
                               slot, packet, cap(slot), count[slot], base[slot]));
       order_check(slot, cycle);
+      last_grant_at[slot] = cycle;
+      message_grants[slot]++;
       granted[slot] = packet + 1;
       if (granted[slot] == count[slot])
         last_spent[slice] = cycle;
@@ -465,6 +518,8 @@ package clownfish_gs_model_pkg;
                               slot, message_generation, packet));
         return;
       end
+      if (message_grants[slot] > 0 && cycle - last_grant_at[slot] < done_distance_min)
+        done_distance_min = int'(cycle - last_grant_at[slot]);
       if (dones[slice][0].slot != slot || dones[slice][0].generation != message_generation || dones[slice][0].count != packet)
         fail(cycle, $sformatf("message done slot %0d generation %0d count %0d, expected slot %0d generation %0d count %0d",
                               slot, message_generation, packet, dones[slice][0].slot, dones[slice][0].generation, dones[slice][0].count));
@@ -549,9 +604,57 @@ package clownfish_gs_model_pkg;
       end
     endfunction
 
+    // no grant can be picked: GRANT_LIMIT 0 for long enough that the credit registers have drained
+    function bit picks_stopped(longint cycle);
+      return grant_limit == 0 && limit_zero_at >= 0 && cycle - limit_zero_at >= FREEZE_CYCLES && crd_ready_low < limit_zero_at;
+    endfunction
+
+    // returns accepted within RETURN_LATENCY cycles have not reached the count yet
+    function int returns_in_flight(longint cycle);
+      while (return_cycles.size() > 0 && return_cycles[0] <= cycle - RETURN_LATENCY)
+        void'(return_cycles.pop_front());
+      return return_cycles.size();
+    endfunction
+
+    // bounds of the block's count in this cycle: grants out and not taken, plus picks not yet out and returns in flight
+    function void count_bounds(longint cycle, output int low, output int high);
+      low = outstanding;
+      high = outstanding + PICK_DEPTH + returns_in_flight(cycle);
+    endfunction
+
+    // the count register, once a cycle
+    function void count_check(longint cycle, int value);
+      int limit;
+      int low;
+      int high;
+      count_checks++;
+      limit = grant_limit;
+      if (cycle - limit_changed < 400 && previous_limit > limit)
+        limit = previous_limit;
+      if (value > count_ceiling)
+        fail(cycle, $sformatf("GRANT_OUTSTANDING count %0d is above GRANT_LIMIT %0d (ceiling %0d)", value, grant_limit, count_ceiling));
+      if (count_settled)
+        count_ceiling = (value < count_ceiling) ? value : count_ceiling;
+      if (count_ceiling < limit)
+        count_ceiling = limit;
+      count_bounds(cycle, low, high);
+      if (low < count_low)
+        count_low = low;
+      if (high > count_high)
+        count_high = high;
+      if (!count_settled)
+        return;
+      if (value < low)
+        fail(cycle, $sformatf("GRANT_OUTSTANDING count %0d is below the %0d grants sent and not taken", value, low));
+      if (value > high)
+        fail(cycle, $sformatf("GRANT_OUTSTANDING count %0d is above %0d (%0d sent and not taken, %0d returns in flight, %0d picks)",
+                              value, high, low, high - low - PICK_DEPTH, PICK_DEPTH));
+    endfunction
+
     function void set_limit(int value, longint cycle);
       previous_limit = grant_limit;
       grant_limit = value;
+      limit_zero_at = -1;
       limit_changed = cycle;
     endfunction
 
@@ -567,7 +670,7 @@ package clownfish_gs_model_pkg;
       writable = 0;
       if (node == 0) begin
         case (address)
-          0: value = 32'h0C1F0001;
+          0: value = 32'h0C1F0002;
           1: begin value = grant_limit; writable = 1; end
           2: begin value = outstanding; writable = 1; end
           3: value = headers_in;

@@ -5,6 +5,9 @@ module clownfish_gs_tb;
   localparam int WHEEL = 4096;
   localparam int RING_NODES = 5;
 
+  // an ahead packet is offered only this far beyond the grants at the port, so that its grant cannot be picked yet
+  localparam int AHEAD_MARGIN = 7;
+
   // A reset takes effect at the fourth edge of its clock after its assertion, so the outputs are judged low from the
   // fifth, and whatever was in flight is dropped at the fourth.
   localparam int CORE_RESET_SETTLE = 5;
@@ -59,6 +62,11 @@ module clownfish_gs_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  // The count register of the grant budget is read in every cycle for the bounds check. It is the only internal
+  // signal that the bench reads.
+  logic [12:0] count_register;
+  assign count_register = dut.u_grant_budget.outstanding;
 
   clownfish_gs_model model;
 
@@ -119,6 +127,16 @@ module clownfish_gs_tb;
   int     repeat_trim_packet;
   int     repeat_trim_left;
   bit     ignore_requests[SLOTS];
+  int     runner_permille;
+  int     ahead_lead[SLOTS];
+  bit [127:0] ahead_queue[$];
+  int     ahead_offered;
+  int     ahead_discarded;
+  bit     count_span_pending;
+  int     count_span_written;
+  int     count_span_low;
+  int     count_span_high;
+  int     count_span_reads;
 
   // senders, one per slot
   bit     sender_busy[SLOTS];
@@ -305,6 +323,7 @@ module clownfish_gs_tb;
       return;
     unscheduled = random_range(unscheduled_min, unscheduled_max);
     open_message(slot, random_range(length_min, length_max), unscheduled, 0);
+    ahead_lead[slot] = chance(runner_permille) ? random_range(AHEAD_MARGIN + 1, AHEAD_MARGIN + 3) : 0;
   endfunction
 
   // senders react to credits like the transport
@@ -328,6 +347,8 @@ module clownfish_gs_tb;
           held_queue.push_back(packet_header(slot, packet, 0));
         else
           send(slot, packet, random_range(delay_min, delay_max));
+        if (ahead_lead[slot] > 0 && packet + ahead_lead[slot] < sender_count[slot])
+          ahead_queue.push_back(packet_header(slot, packet + ahead_lead[slot], 0));
       end
       1: begin
         if (ignore_requests[slot])
@@ -338,6 +359,7 @@ module clownfish_gs_tb;
       end
       2: begin
         sender_busy[slot] = 0;
+        ahead_lead[slot] = 0;
         sender_active--;
         sender_free_at[slot] = cycle + random_range(0, 40);
       end
@@ -371,6 +393,7 @@ module clownfish_gs_tb;
     ready_queue.delete();
     direct_queue.delete();
     held_queue.delete();
+    ahead_queue.delete();
     wheel_entries = 0;
     direct_pending = 0;
     if (offer_direct)
@@ -383,12 +406,13 @@ module clownfish_gs_tb;
       sender_generation[s] = 0;
       sender_free_at[s] = 0;
       sender_last_delivery[s] = 0;
+      ahead_lead[s] = 0;
     end
     sender_active = 0;
   endfunction
 
   function automatic bit traffic_idle();
-    return sender_active == 0 && wheel_entries == 0 && ready_queue.size() == 0 &&
+    return sender_active == 0 && wheel_entries == 0 && ready_queue.size() == 0 && ahead_queue.size() == 0 &&
            direct_queue.size() == 0 && held_queue.size() == 0 && !offer_valid;
   endfunction
 
@@ -485,8 +509,10 @@ module clownfish_gs_tb;
     end
     if (window_on)
       window_cycles++;
-    if (core_judge && rst_n)
+    if (core_judge && rst_n) begin
       model.tick(cycle, crd_ready === 1'b1);
+      model.count_check(cycle, count_register);
+    end
 
     // a header that waits a long time with the credit link open means a hang
     if (offer_valid && core_judge && rst_n) begin
@@ -508,9 +534,10 @@ module clownfish_gs_tb;
         offer_direct = 1;
         offer_data = direct_queue.pop_front();
       end else if (rst_n && core_judge) begin
-        if (ready_queue.size() == 0 && fill_enable)
+        offer_ahead();
+        if (!offer_valid && ready_queue.size() == 0 && fill_enable)
           fill();
-        if (ready_queue.size() > 0) begin
+        if (!offer_valid && ready_queue.size() > 0) begin
           offer_valid = 1;
           offer_direct = 0;
           offer_data = ready_queue.pop_front();
@@ -529,6 +556,28 @@ module clownfish_gs_tb;
       default: crd_ready <= 1'b0;
     endcase
   endtask
+
+  // A packet sent ahead of its grant is offered only while its grant is far enough from the port and the packet is in
+  // the window; otherwise the sender drops it.
+  function automatic void offer_ahead();
+    while (!offer_valid && ahead_queue.size() > 0) begin
+      bit [127:0] header;
+      int slot;
+      int packet;
+      header = ahead_queue.pop_front();
+      slot = header[12:4];
+      packet = header[25:13];
+      if (model.active[slot] && model.generation[slot] == header[73:70] &&
+          packet >= model.granted[slot] + AHEAD_MARGIN && packet < model.base[slot] + WINDOW) begin
+        offer_valid = 1;
+        offer_direct = 0;
+        offer_data = header;
+        ahead_offered++;
+      end else begin
+        ahead_discarded++;
+      end
+    end
+  endfunction
 
   // ring_clk domain: ring host before ring_in and after ring_out
   always @(posedge ring_clk) begin
@@ -720,7 +769,14 @@ module clownfish_gs_tb;
       model.set_limit(data[12:0], cycle);
     if (node > 0 && address == 0 && data[3:0] != 0)
       model.set_hold(node - 1, data[3:0], cycle);
+    if (node == 0 && address == 2) begin
+      model.count_settled = 0;
+      if (data[12:0] > model.count_ceiling)
+        model.count_ceiling = data[12:0];
+    end
     ring_access(1, node, address, data, value, error);
+    if (!error && node == 0 && address == 1 && data[12:0] == 0)
+      model.limit_zero_at = cycle;
     if (!error && node == 0 && address == 2)
       model.outstanding = data[12:0];
     if (!error && node > 0 && address == 0)
@@ -757,6 +813,7 @@ module clownfish_gs_tb;
     trim_permille = 0;
     duplicate_permille = 0;
     hold_sends = 0;
+    runner_permille = 0;
     crd_mode = 0;
     release_held();
     waited = 0;
@@ -774,6 +831,36 @@ module clownfish_gs_tb;
     end
     step(40);
     model.final_check(cycle);
+    drained_count_check();
+  endtask
+
+  // once drained, the count over the ring is the model's; after a write in traffic it is the written value less the
+  // count that the write replaced
+  task automatic drained_count_check();
+    bit [31:0] value;
+    read_register(0, 2, value);
+    if (count_span_pending) begin
+      count_span_pending = 0;
+      if (count_span_written - int'(value) < count_span_low || count_span_written - int'(value) > count_span_high)
+        model.fail(cycle, $sformatf("GRANT_OUTSTANDING is %0d after a write of %0d in traffic, expected the write less %0d to %0d",
+                                    value, count_span_written, count_span_low, count_span_high));
+      model.outstanding = value;
+    end else begin
+      expect_equal("GRANT_OUTSTANDING after the drain", value, model.outstanding);
+    end
+    model.count_settled = 1;
+  endtask
+
+  // a read of the count in traffic lies within the count's bounds over the access
+  task automatic read_count_in_flight();
+    bit [31:0] value;
+    model.count_low = 1 << 30;
+    model.count_high = -1;
+    read_register(0, 2, value);
+    count_span_reads++;
+    if (int'(value) < model.count_low || int'(value) > model.count_high)
+      model.fail(cycle, $sformatf("GRANT_OUTSTANDING read in traffic is %0d, outside %0d to %0d over the access",
+                                  value, model.count_low, model.count_high));
   endtask
 
   task automatic core_reset(int cycles);
@@ -820,6 +907,7 @@ module clownfish_gs_tb;
     hold_sends = 0;
     react = 1;
     crd_mode = 0;
+    runner_permille = 0;
   endtask
 
   task automatic rate_window(int cycles, output real header_rate, output real credit_rate);
@@ -1827,6 +1915,11 @@ module clownfish_gs_tb;
       for (int address = 0; address < ((node == 0) ? 6 : 8); address++) begin
         void'(model.register(node, address, expected, writable));
         data = $urandom;
+        if (node == 0 && address == 2) begin
+          model.count_settled = 0;
+          if (data[12:0] > model.count_ceiling)
+            model.count_ceiling = data[12:0];
+        end
         ring_access(1, node, address, data, value, error);
         if (writable) begin
           bit [31:0] masked;
@@ -1835,8 +1928,10 @@ module clownfish_gs_tb;
             model.fail(cycle, $sformatf("write of %h to node %0d address %0d answered %h error %0d", data, node, address, value, error));
           if (node == 0 && address == 1)
             model.set_limit(masked, cycle);
-          if (node == 0 && address == 2)
+          if (node == 0 && address == 2) begin
             model.outstanding = masked;
+            model.count_settled = 0;
+          end
           if (node > 0)
             model.set_hold(node - 1, masked, cycle);
         end else if (!error) begin
@@ -1995,7 +2090,7 @@ module clownfish_gs_tb;
       int last;
       last = index[index.size() - 1];
       ring_wait(last, answer, answered);
-      if (!answered || answer[45] || answer[31:0] !== 32'h0C1F0001)
+      if (!answered || answer[45] || answer[31:0] !== 32'h0C1F0002)
         model.fail(cycle, $sformatf("ring read offered during ring reset answered %0d with %h", answered, answer));
     end
     index.delete();
@@ -2255,6 +2350,169 @@ module clownfish_gs_tb;
     check_registers();
   endtask
 
+  // sender state for a message whose headers the run writes itself
+  task automatic own_message(int slot, int message_generation, int packets, int unscheduled);
+    sender_generation[slot] = message_generation;
+    sender_busy[slot] = 1;
+    sender_count[slot] = packets;
+    sender_length[slot] = 2048 * packets;
+    sender_unscheduled[slot] = unscheduled;
+    sender_messages++;
+    sender_active++;
+  endtask
+
+  // packets ahead of their grants, late packets after a core reset, and the grant count against the model
+  task automatic test_grants();
+    int runners[$];
+    int slot;
+    int lead;
+    int closest;
+    bit [31:0] value;
+    bit error;
+    default_traffic();
+    fill_enable = 0;
+    delay_min = 10;
+    delay_max = 20;
+
+    // Grants are frozen with GRANT_LIMIT 0, so each slice queues 8 grants of its candidate and holds a ninth. The
+    // runners then send 1 to 9 packets from the granted offset, which meet grants 0 to 8 deep in the queue and
+    // packets not yet committed. Every one is dropped, and the resend under its grant is the first arrival.
+    set_limit(0);
+    for (int i = 0; i < 12; i++) begin
+      slot = 300 + i;
+      prepare_message(slot, 60, 2, random_range(1, 2048));
+      direct(slot, 0, 0);
+      direct(slot, 1, 0);
+      runners.push_back(slot);
+    end
+    wait_direct();
+    for (int round = 0; round < 5; round++) begin
+      if (round > 0)
+        set_limit(0);
+      step(20);
+      foreach (runners[i]) begin
+        slot = runners[i];
+        lead = (round == 0) ? 9 : 1 + (i + round) % 8;
+        for (int p = model.granted[slot]; p < model.granted[slot] + lead; p++)
+          if (model.active[slot] && p < model.count[slot] && p < model.base[slot] + WINDOW)
+            direct(slot, p, 0);
+      end
+      wait_direct();
+      step(10);
+      set_limit(random_range(4, 24));
+      step(80);
+    end
+    set_limit(122);
+    drain(6000);
+
+    // one-packet messages, one of them with no unscheduled packet, which cannot open its slot
+    for (int i = 0; i < 6; i++) begin
+      prepare_message(320 + i, 1, 1, random_range(1, 2048));
+      direct(320 + i, 0, i == 5);
+    end
+    push_direct(make_header(0, 1, 326, 0, 700, 700, 0, 3));
+    prepare_message(327, 1, 1, 5);
+    direct(327, 0, 0);
+    wait_direct();
+    step(40);
+    expect_equal("slot 326 active after a one-packet header with no unscheduled packet", model.active[326], 0);
+    drain(2000);
+
+    // the window edge: 127 packets of 200 arrive without packet 0, so the cap is 128; packets 128 and 129 are
+    // beyond the window and asked for again, and the sender waits for their grants
+    slot = 340;
+    prepare_message(slot, 200, 128, 2048);
+    ignore_requests[slot] = 1;
+    for (int p = 1; p < 128; p++)
+      direct(slot, p, 0);
+    direct(slot, 128, 0);
+    direct(slot, 129, 0);
+    wait_direct();
+    step(40);
+    expect_equal("granted offset at the window edge", model.granted[slot], 128);
+    direct(slot, 0, 0);
+    drain(4000);
+    ignore_requests[slot] = 0;
+
+    // the last granted packet sent in the cycle after its grant, so that its message done follows as closely as
+    // the grant rule lets it
+    delay_min = 0;
+    delay_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      prepare_message(350 + i, 3, 2, random_range(1, 2048));
+      direct(350 + i, 0, 0);
+      direct(350 + i, 1, 0);
+      wait_direct();
+      step(random_range(0, 6));
+    end
+    drain(2000);
+    closest = model.done_distance_min;
+    $display("run grants: closest message done after the last grant of its message %0d cycles", closest);
+
+    // late packets after a core reset: every generation, with packets above and below the first granted offset,
+    // while grants are out, so that a unit returned by a late packet would show in the count
+    default_traffic();
+    trim_permille = 20;
+    step(300);
+    core_reset(40);
+    wait_core_ready();
+    fill_enable = 0;
+    hold_sends = 1;
+    for (int s = 0; s < 4; s++) begin
+      prepare_message(400 + s, 30, 1, 1000);
+      direct(400 + s, 0, 0);
+    end
+    wait_direct();
+    step(120);
+    for (int message_generation = 0; message_generation < 16; message_generation++) begin
+      push_direct(make_header(0, 1, 200 + 2 * message_generation, 4, 2048, 6 * 2048, 3, message_generation));
+      if (message_generation >= 1 && message_generation <= 7) begin
+        slot = 201 + 2 * message_generation;
+        own_message(slot, message_generation, 6, 3);
+        push_direct(make_header(0, 1, slot, 1, 2048, 6 * 2048, 3, message_generation));
+        direct(slot, 0, 0);
+        direct(slot, 2, 0);
+      end
+    end
+    wait_direct();
+    step(40);
+    for (int message_generation = 0; message_generation < 16; message_generation++)
+      expect_equal($sformatf("slot %0d active after a late packet 4 of generation %0d", 200 + 2 * message_generation, message_generation),
+                   model.active[200 + 2 * message_generation], 0);
+    read_count_in_flight();
+    hold_sends = 0;
+    release_held();
+    drain(6000);
+
+    // runners 8 ahead in sustained traffic, reads of the count while returns are in flight, and a write of the
+    // count in a cycle with picks and returns
+    default_traffic();
+    fill_random = 1;
+    trim_permille = 20;
+    runner_permille = 300;
+    length_min = 4;
+    length_max = 40;
+    step(500);
+    for (int i = 0; i < 6; i++) begin
+      read_count_in_flight();
+      step(random_range(5, 60));
+    end
+    model.count_low = 1 << 30;
+    model.count_high = -1;
+    count_span_written = 200;
+    write_register(0, 2, count_span_written, value, error);
+    if (error || value != count_span_written)
+      model.fail(cycle, $sformatf("GRANT_OUTSTANDING write of %0d in traffic answered %0d error %0d", count_span_written, value, error));
+    count_span_low = model.count_low;
+    count_span_high = model.count_high;
+    count_span_pending = 1;
+    step(300);
+    drain(6000);
+    write_register(0, 2, 0, value, error);
+    drain(200);
+    check_registers();
+  endtask
+
   task automatic run_test();
     if (test_name == "reset_min")
       start_up(32, 8);
@@ -2273,6 +2531,7 @@ module clownfish_gs_tb;
       "resets":       test_resets();
       "reset_min":    test_reset_min();
       "coalesce":     test_coalesce();
+      "grants":       test_grants();
       default:        model.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2339,6 +2598,13 @@ module clownfish_gs_tb;
     repeat_trim_slot = -1;
     repeat_trim_packet = 0;
     repeat_trim_left = 0;
+    runner_permille = 0;
+    ahead_offered = 0;
+    ahead_discarded = 0;
+    count_span_pending = 0;
+    count_span_reads = 0;
+    for (int s = 0; s < SLOTS; s++)
+      ahead_lead[s] = 0;
     default_traffic();
     fill_enable = 0;
 
@@ -2351,6 +2617,8 @@ module clownfish_gs_tb;
     $display("run %s: %0d messages opened, %0d completed, %0d asks, %0d ring words, largest retransmit latency %0d (%0d measured without contention, largest %0d)",
              test_name, model.opened, model.completed, model.asked, ring_words_out, model.nack_latency_any,
              model.nack_latency_count, model.nack_latency_max);
+    $display("run %s: %0d headers dropped by the grant rule, %0d ahead packets offered and %0d withheld, %0d count checks, %0d count reads in traffic, closest message done after a grant %0d cycles",
+             test_name, model.grant_drops, ahead_offered, ahead_discarded, model.count_checks, count_span_reads, model.done_distance_min);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
