@@ -426,6 +426,15 @@ module update_engine (
     end
   end
 
+  // The memory word that a sweep read returns misses the state writes decided from two cycles before its
+  // S0 to one cycle before its S3. S1 checks the first two; these catch the rest, which an eviction of a
+  // slot that the stale pick read can make.
+  logic sweep_written_s2;
+  logic sweep_written_s3;
+
+  assign sweep_written_s2 = history_valid[0] && history_slot[0] == s2_sweep_slot;
+  assign sweep_written_s3 = history_valid[0] && history_slot[0] == s3_sweep_slot;
+
   // S3 result
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -433,7 +442,7 @@ module update_engine (
       s3_sweep_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s3_sweep_valid <= s2_sweep_valid;
+      s3_sweep_valid <= s2_sweep_valid & ~sweep_written_s2;
     end
   end
 
@@ -543,7 +552,7 @@ module update_engine (
 
   // sweep read at S3
   assign sweep_slot = s3_sweep_slot;
-  assign sweep_valid = s3_sweep_valid & sweep_active & ~sweep_ranked & ~s3_sweep_word[63];
+  assign sweep_valid = s3_sweep_valid & ~sweep_written_s3 & sweep_active & ~sweep_ranked & ~s3_sweep_word[63];
   assign sweep_word = s3_sweep_word;
 
 endmodule

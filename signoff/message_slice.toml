@@ -53,6 +53,12 @@ output_ns = [-0.020, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# a directed case at the slice's pins that the top-level bench cannot time
+[[extra_bench]]
+top = "message_slice_sweep_tb"
+files = ["tb/message_slice_sweep_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
