@@ -62,7 +62,6 @@ module message_slice #(
   // intake
   logic        intake_valid;
   logic        intake_trimmed;
-  logic        intake_scheduled;
   logic [6:0]  intake_slot;
   logic [12:0] intake_packet;
   logic [11:0] intake_payload;
@@ -77,7 +76,6 @@ module message_slice #(
     .reset            (reset),
     .hdr_valid        (hdr_valid),
     .hdr_trimmed      (hdr_trimmed),
-    .hdr_scheduled    (hdr_scheduled),
     .hdr_slot         (hdr_slot),
     .hdr_packet       (hdr_packet),
     .hdr_payload      (hdr_payload),
@@ -86,7 +84,6 @@ module message_slice #(
     .hdr_generation   (hdr_generation),
     .intake_valid     (intake_valid),
     .intake_trimmed   (intake_trimmed),
-    .intake_scheduled (intake_scheduled),
     .intake_slot      (intake_slot),
     .intake_packet    (intake_packet),
     .intake_payload   (intake_payload),
@@ -229,6 +226,8 @@ module message_slice #(
   // update engine
   logic        list_lookup_hit;
   logic [49:0] list_lookup_fields;
+  logic [12:0] list_lookup_granted;
+  logic [3:0]  waiting_count;
   logic        next_valid;
   logic [6:0]  next_slot;
   logic        sweep_valid;
@@ -239,7 +238,6 @@ module message_slice #(
     .reset            (reset),
     .intake_valid     (intake_valid),
     .intake_trimmed   (intake_trimmed),
-    .intake_scheduled (intake_scheduled),
     .intake_slot      (intake_slot),
     .intake_packet    (intake_packet),
     .intake_payload   (intake_payload),
@@ -257,6 +255,8 @@ module message_slice #(
     .lookup_generation(lookup_generation),
     .list_lookup_hit  (list_lookup_hit),
     .list_lookup_fields(list_lookup_fields),
+    .list_lookup_granted(list_lookup_granted),
+    .waiting_count    (waiting_count),
     .next_valid       (next_valid),
     .next_slot        (next_slot),
     .state_write_valid(state_write_valid),
@@ -307,6 +307,7 @@ module message_slice #(
     .lookup_slot      (lookup_slot),
     .lookup_hit       (list_lookup_hit),
     .lookup_fields    (list_lookup_fields),
+    .lookup_granted   (list_lookup_granted),
     .next_valid       (next_valid),
     .next_slot        (next_slot),
     .op_valid         (op_valid),
@@ -402,6 +403,8 @@ module message_slice #(
     .grant_key          (grant_key),
     .grant_generation   (grant_generation),
     .grant_pop          (grant_pop),
+    .waiting_slot       (lookup_slot),
+    .waiting_count      (waiting_count),
     .budget_return      (budget_return)
   );
 

@@ -7,6 +7,7 @@ module rank_list #(
   input  logic [6:0]  lookup_slot,
   output logic        lookup_hit,
   output logic [49:0] lookup_fields,
+  output logic [12:0] lookup_granted,
 
   input  logic        next_valid,
   input  logic [6:0]  next_slot,
@@ -71,10 +72,12 @@ module rank_list #(
   always_comb begin
     lookup_hit = 1'b0;
     lookup_fields = '0;
+    lookup_granted = '0;
     for (int i = 0; i < Depth; i++) begin
       if (entry_valid[i] && entry_slot[i] == lookup_slot) begin
         lookup_hit = 1'b1;
         lookup_fields = lookup_fields | {entry_received[i], entry_count[i], entry_key[i]};
+        lookup_granted = lookup_granted | entry_granted[i];
       end
     end
   end

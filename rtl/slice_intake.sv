@@ -4,7 +4,6 @@ module slice_intake (
 
   input  logic        hdr_valid,
   input  logic        hdr_trimmed,
-  input  logic        hdr_scheduled,
   input  logic [6:0]  hdr_slot,
   input  logic [12:0] hdr_packet,
   input  logic [11:0] hdr_payload,
@@ -14,7 +13,6 @@ module slice_intake (
 
   output logic        intake_valid,
   output logic        intake_trimmed,
-  output logic        intake_scheduled,
   output logic [6:0]  intake_slot,
   output logic [12:0] intake_packet,
   output logic [11:0] intake_payload,
@@ -40,7 +38,6 @@ module slice_intake (
 
   always_ff @(posedge clk) begin
     intake_trimmed <= hdr_trimmed;
-    intake_scheduled <= hdr_scheduled;
     intake_slot <= hdr_slot;
     intake_packet <= hdr_packet;
     intake_payload <= hdr_payload;

@@ -38,6 +38,8 @@ module slice_output (
   output logic [23:0] grant_key,
   output logic [3:0]  grant_generation,
   input  logic        grant_pop,
+  input  logic [6:0]  waiting_slot,
+  output logic [3:0]  waiting_count,
   output logic        budget_return
 );
 
@@ -153,6 +155,46 @@ module slice_output (
       grant_packet <= commit_packet;
       grant_key <= commit_key;
       grant_generation <= commit_generation;
+    end
+  end
+
+  // slots of the grants committed and not yet popped, oldest at the head; a message's waiting grants
+  // are its last granted packets, so their number tells which they are
+  logic [6:0] waiting_slots [8];
+  logic [2:0] waiting_head;
+  logic [2:0] waiting_tail;
+  logic [3:0] waiting_used;
+  logic [7:0] waiting_match;
+
+  assign waiting_used = 4'd8 - grant_credits;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting_head <= 3'd0;
+      waiting_tail <= 3'd0;
+    end else begin
+      waiting_head <= waiting_head + {2'd0, grant_pop};
+      waiting_tail <= waiting_tail + {2'd0, commit_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      waiting_slots[waiting_tail] <= commit_slot;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      waiting_match[i] = ({1'b0, 3'(i) - waiting_head} < waiting_used)
+                       & (waiting_slots[i] == waiting_slot);
+    end
+  end
+
+  always_comb begin
+    waiting_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      waiting_count = waiting_count + {3'd0, waiting_match[i]};
     end
   end
 

@@ -4,7 +4,6 @@ module update_engine (
 
   input  logic         intake_valid,
   input  logic         intake_trimmed,
-  input  logic         intake_scheduled,
   input  logic [6:0]   intake_slot,
   input  logic [12:0]  intake_packet,
   input  logic [11:0]  intake_payload,
@@ -24,6 +23,8 @@ module update_engine (
   input  logic [3:0]   lookup_generation,
   input  logic         list_lookup_hit,
   input  logic [49:0]  list_lookup_fields,
+  input  logic [12:0]  list_lookup_granted,
+  input  logic [3:0]   waiting_count,
   output logic         next_valid,
   output logic [6:0]   next_slot,
 
@@ -66,7 +67,6 @@ module update_engine (
   // S1 registers
   logic         s1_valid;
   logic         s1_trimmed;
-  logic         s1_scheduled;
   logic [6:0]   s1_slot;
   logic [12:0]  s1_packet;
   logic [11:0]  s1_payload;
@@ -84,7 +84,6 @@ module update_engine (
   // S2 registers
   logic         s2_valid;
   logic         s2_trimmed;
-  logic         s2_scheduled;
   logic [6:0]   s2_slot;
   logic [12:0]  s2_packet;
   logic [11:0]  s2_payload;
@@ -94,6 +93,9 @@ module update_engine (
   logic [3:0]   s2_generation;
   logic         s2_length_bad;
   logic         s2_match_first;
+  logic         s2_opened_second;
+  logic         s2_unscheduled;
+  logic         s2_taken;
   logic [127:0] s2_position;
   logic         s2_held_active;
   logic [3:0]   s2_held_generation;
@@ -160,7 +162,6 @@ module update_engine (
 
   always_ff @(posedge clk) begin
     s1_trimmed <= intake_trimmed;
-    s1_scheduled <= intake_scheduled;
     s1_slot <= intake_slot;
     s1_packet <= intake_packet;
     s1_payload <= intake_payload;
@@ -185,7 +186,7 @@ module update_engine (
 
   assign lookup_slot = s1_slot;
 
-  // a ranked slot's granted offset is taken from the list in S3, so S1 reads it only from memory
+  // the list's granted offset serves the grant check; S3 takes it again from the list
   logic newest_write;
   logic older_write;
 
@@ -201,7 +202,7 @@ module update_engine (
       stored_word = state_read_data;
     end
     if (list_lookup_hit && !newest_write) begin
-      stored_word[49:0] = list_lookup_fields;
+      stored_word[62:0] = {list_lookup_granted, list_lookup_fields};
     end
 
     if (s1_match_second) begin
@@ -220,6 +221,15 @@ module update_engine (
       end
     end
   end
+
+  // A packet that needs a grant is taken below the granted offset once its grant is no longer waiting.
+  // The waiting grants of a message are the packets just below its granted offset, so the packet must
+  // lie below the offset by more than their number; the sum is ready before the memory data.
+  logic [13:0]  waiting_bound;
+  logic         take_stored;
+
+  assign waiting_bound = {1'b0, s1_packet} + {10'd0, waiting_count};
+  assign take_stored = waiting_bound < {1'b0, stored_word[62:50]};
 
   // a sweep read is dropped when an operation ahead of it or beside it names its slot
   assign sweep_conflict = (s1_valid && s1_slot == s1_sweep_slot)
@@ -241,7 +251,6 @@ module update_engine (
 
   always_ff @(posedge clk) begin
     s2_trimmed <= s1_trimmed;
-    s2_scheduled <= s1_scheduled;
     s2_slot <= s1_slot;
     s2_packet <= s1_packet;
     s2_payload <= s1_payload;
@@ -251,6 +260,9 @@ module update_engine (
     s2_generation <= s1_generation;
     s2_length_bad <= s1_length_bad;
     s2_match_first <= s1_match_first;
+    s2_opened_second <= s1_match_second & s3_opened;
+    s2_unscheduled <= s1_packet < s1_granted;
+    s2_taken <= take_stored;
     s2_position <= 128'd1 << s1_packet[6:0];
     s2_held_active <= merge_active;
     s2_held_generation <= merge_generation;
@@ -304,21 +316,32 @@ module update_engine (
   logic         dropped_length;
   logic         dropped_stale;
 
+  // grant check, decided in S1; a message that an operation in S2 or S3 has just opened is not in the
+  // sources that S1 reads, and no grant of it can have been picked, so it takes its packets below g0
+  logic         unscheduled;
+  logic         fresh_message;
+  logic         granted;
+
+  assign unscheduled = s2_unscheduled;
+  assign fresh_message = s2_opened_second | (s2_match_first & s3_opened);
+  assign granted = fresh_message ? s2_unscheduled : s2_taken;
+
   assign generation_step = s2_generation - current_generation;
   assign generation_newer = (generation_step != 4'd0) && !generation_step[3];
   assign generation_ok = current_active ? (s2_generation == current_generation) : generation_newer;
   assign message_count = current_active ? current_count : s2_count;
   assign packet_ok = s2_packet < message_count;
-  assign accepted = s2_valid & ~s2_length_bad & generation_ok & packet_ok;
+  assign accepted = s2_valid & ~s2_length_bad & generation_ok & packet_ok & (current_active | unscheduled);
   assign opening = accepted & ~current_active;
   assign dropped_length = s2_valid & (s2_length_bad | (generation_ok & ~packet_ok));
-  assign dropped_stale = s2_valid & ~s2_length_bad & ~generation_ok;
+  assign dropped_stale = s2_valid & ~s2_length_bad & (~generation_ok | (packet_ok & ~current_active & ~unscheduled));
 
   // packet against the window of an open message
   logic         below;
   logic         in_window;
   logic         bit_set;
   logic         arrived;
+  logic         candidate_open;
   logic         first_open;
   logic         advance_open;
   logic [12:0]  next_base;
@@ -333,7 +356,8 @@ module update_engine (
   assign in_window = ~below & ((s2_packet - current_received) < 13'd128);
   assign bit_set = |(current_bitmap & s2_position);
   assign arrived = below | (in_window & bit_set);
-  assign first_open = ~s2_trimmed & ~arrived & in_window;
+  assign candidate_open = ~s2_trimmed & ~arrived & in_window;
+  assign first_open = candidate_open & granted;
   assign advance_open = first_open & (s2_packet == current_received);
 
   window_advance u_window_advance (
@@ -455,10 +479,10 @@ module update_engine (
     s3_first <= first;
     s3_changed <= opening | first;
     s3_nack <= nack;
-    s3_budget <= first & s2_scheduled;
+    s3_budget <= first & ~unscheduled;
     s3_duplicate <= accepted & ~opening & arrived;
     s3_dropped_length <= dropped_length;
-    s3_dropped_stale <= dropped_stale;
+    s3_dropped_stale <= dropped_stale | (accepted & current_active & candidate_open & ~granted);
     s3_packet <= s2_packet;
     s3_remaining <= next_remaining;
     s3_count <= message_count;

@@ -74,6 +74,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test mode only bypasses the reset synchronizers, which sit at the top level; the slice keeps the port so that every level has the same test interface"
 
+[[allow]]
+what = "unread_input"
+names = ["hdr_scheduled"]
+reason = "budget returns follow from the packet number since release 1.2, so the scheduled flag is no longer read; the pin stays so that the slice's pins equal release 1.1's"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.ack"]
