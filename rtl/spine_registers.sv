@@ -17,7 +17,7 @@ module spine_registers (
   output logic [12:0] outstanding_write_data
 );
 
-  localparam logic [31:0] BlockId = 32'h0C1F0001;
+  localparam logic [31:0] BlockId = 32'h0C1F0002;
   localparam logic [12:0] GrantLimitReset = 13'd122;
 
   localparam logic [7:0] AddressBlockId = 8'h00;
