@@ -32,13 +32,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline: the height is fixed, the width gives the utilization after routing; x snaps to the
-# nearest multiple of the site and the M5 pitch, which moves utilization by half a point at most
+# outline: fixed; the estimate is the utilization after routing at the growth of 1.1
 set core_height [expr {$die_height - 2 * $core_margin_y}]
-set core_width [expr {($cell_area * $area_growth + $macro_area) / $utilization / $core_height}]
-set die_width [expr {round(($core_width + 2 * $core_margin_x) / 1.728) * 1.728}]
-puts [format "outline: %d cells, %d flops, cell area %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-  [llength [$block getInsts]] $flop_count $cell_area $macro_area $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set estimate [expr {($cell_area * $area_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: %d cells, %d flops, cell area %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization after routing about %.1f%%" \
+  [llength [$block getInsts]] $flop_count $cell_area $macro_area $die_width $die_height [expr {100.0 * $estimate}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

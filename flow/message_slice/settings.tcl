@@ -1,12 +1,12 @@
 set design message_slice
 
-# outline: fixed height from the top's plan, width from the cell area. The core reaches the west
-# and east edges, since the slice's pins and supply straps need no ring; it keeps one row's height
-# from the north and south edges, where the outer M1 rails would otherwise lie half outside the
-# outline and lose their vias. The cell area grows from synthesis to routing by the clock tree, the
-# port and test-control buffers, repair and hold buffers and the taps: 5,103.5 um2 synthesized (flops
-# as their scan twins) became 5,443 um2 routed in the release build (run 64), a growth of 6.6%, and
-# the core is sized for 6% of it.
+# outline: the one released in 1.1, which the top and the chip place by its pins. Its height comes
+# from the top's plan and its width was sized from the cell area of 1.1: 5,103.5 um2 synthesized
+# (flops as their scan twins) became 5,443 um2 routed (run 64), a growth of 6.6%, and the core was
+# sized for 6% of it at 56%. The core reaches the west and east edges, since the slice's pins and
+# supply straps need no ring; it keeps one row's height from the north and south edges, where the
+# outer M1 rails would otherwise lie half outside the outline and lose their vias.
+set die_width 103.68
 set die_height 108.0
 set core_margin_x 0.0
 set core_margin_y 0.27
