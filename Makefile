@@ -6,6 +6,7 @@ all: test
 -include model/model.mk
 -include tb/tb.mk
 -include tb/list_checks.mk
+-include tb/grant_mutants.mk
 -include scripts/checks.mk
 -include flow/backend/backend.mk
 -include flow/backend_top/backend_top.mk
