@@ -183,7 +183,7 @@ A header that breaks this can return a unit that no pick added, or keep one unti
 A grant is waiting from its commit in the slice until the slice learns that the spine has picked it.
 A data header that is accepted at the edge that ends cycle *n* is taken if the spine picked its grant in cycle *n* + 2 or earlier, and dropped if it picked the grant later or has not yet received it.
 A grant that leaves the credit port at the edge that ends cycle *m* was picked in cycle *m* - 1 or earlier, so a packet sent after its grant has left the block is always taken.
-A header whose grant has been picked but has not yet left the credit port (``crd_ready`` low) may be taken or dropped, and the count stays exact either way.
+A header whose grant has been picked but has not yet left the credit port may be taken or dropped, and the count stays exact either way.
 
 Credit format
 -------------
@@ -362,7 +362,7 @@ a pull grant and the message done credit of one slot, made in one cycle or 1 to 
 a data packet in the window at or above the granted offset (sent without its grant)               dropped and counted in ``DROPPED_STALE``; the grant is committed and sent in its turn, and the resend under it is the first arrival that takes its unit away
 a data packet at or beyond ``b + 128``                                                            asked for again, as any packet beyond the window; nothing is recorded, so nothing is returned
 a data packet whose grant waits in the spine's grant queue (0 to 8 grants ahead of it)            dropped and counted in ``DROPPED_STALE``; the grant leaves in its turn and adds its unit, which the resend under it takes away
-a data packet whose grant has been picked but not yet sent (``crd_ready`` low)                    taken or dropped (order free); either way the count stays exact
+a data packet whose grant has been picked but has not yet left the credit port                    taken or dropped (order free); either way the count stays exact, and if it is taken, the copy sent under the grant arrives as a duplicate
 a message with unscheduled 0                                                                      never opens: every header of it needs a grant, so each is dropped and counted in ``DROPPED_STALE``, and no credit is made for it
 ================================================================================================  ======================================================================
 
