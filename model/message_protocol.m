@@ -1,7 +1,8 @@
 -- Sender and receiver of Clownfish-GS: data, trim, retransmit request, pull
--- grant, message done and the grant budget, for two receive slots that are
--- reused with new generations. Sizes are scaled down with the rule shapes kept:
--- window 2 for 128, range 2 for 16, generations mod 4 for mod 16.
+-- grant, message done, the grant queue, the grant budget and the core reset,
+-- for two receive slots that are reused with new generations. Sizes are scaled
+-- down with the rule shapes kept: window 2 for 128, range 2 for 16, queue 2
+-- for 8, generations mod 4 for mod 16.
 
 const
   SLOTS: 2;
@@ -16,10 +17,17 @@ const
   MIN_UNSCHEDULED: 1;
   NETWORK_SIZE: 3;
   CREDIT_SIZE: 3;
-  DUPLICATES: 1;
+  -- one extra copy of a packet: a send ahead of its grant on slot 1, or a
+  -- duplicate from the network; both in one run go far past five minutes
+  DUPLICATES: 0;
+  EARLY_SENDS: 1 - DUPLICATES;
+  EARLY_SLOT: 1;
+  RESETS: 1;
+  QUEUE_DEPTH: 2;
   PACKET_BYTES: 2;
   REQUESTS_AFTER_DONE: true;
   TRIM_RETURNS_BUDGET: false;
+  TAKE_ONLY_PICKED: true;
 
 type
   SlotId: 0..SLOTS-1;
@@ -33,6 +41,7 @@ type
   PacketSet: array [PacketNum] of boolean;
   NetworkIndex: 0..NETWORK_SIZE-1;
   CreditIndex: 0..CREDIT_SIZE-1;
+  QueueIndex: 0..QUEUE_DEPTH-1;
 
   Header: record
     valid: boolean;
@@ -67,6 +76,13 @@ type
     arrived: PacketSet;
   end;
 
+  QueuedGrant: record
+    valid: boolean;
+    slot: SlotId;
+    generation: Generation;
+    packet: PacketNum;
+  end;
+
   Coalescer: record
     open: boolean;
     slot: SlotId;
@@ -91,9 +107,12 @@ var
   credits: array [CreditIndex] of Credit;
   receivers: array [SlotId] of Receiver;
   coalescer: Coalescer;
+  queue: array [QueueIndex] of QueuedGrant;
   outstanding: Budget;
   senders: array [SlotId] of Sender;
   duplicates_left: 0..DUPLICATES;
+  early_left: 0..EARLY_SENDS;
+  resets_left: 0..RESETS;
 
 -- helpers
 
@@ -124,6 +143,22 @@ var
 begin
   difference := (generation - stored + GENERATIONS) % GENERATIONS;
   return difference >= 1 & difference <= NEWER_MAX;
+end;
+
+function first_granted(h: Header): PacketCount;
+begin
+  return min(h.unscheduled, h.count);
+end;
+
+-- committed but not yet picked
+function waiting(s: SlotId; generation: Generation; packet: PacketNum): boolean;
+begin
+  for q: QueueIndex do
+    if queue[q].valid & queue[q].slot = s & queue[q].generation = generation & queue[q].packet = packet then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function grant_cap(s: SlotId): PacketCount;
@@ -327,6 +362,11 @@ var
   generation: Generation;
 begin
   generation := receivers[s].generation;
+  for p: PacketNum do
+    if TAKE_ONLY_PICKED & waiting(s, generation, p) then
+      error "a grant waits in the queue for a finished message";
+    end;
+  end;
   if coalescer.open & coalescer.slot = s & coalescer.generation = generation then
     undefine coalescer;
     coalescer.open := false;
@@ -350,6 +390,9 @@ begin
     if !newer(h.generation, receivers[s].generation) then
       return;
     end;
+    if TAKE_ONLY_PICKED & p >= first_granted(h) then
+      return;
+    end;
     open_message(h);
   elsif receivers[s].generation != h.generation then
     if senders[s].busy & senders[s].generation = h.generation then
@@ -367,14 +410,19 @@ begin
     return;
   end;
 
+  -- an early copy may lie beyond the window, a granted one never
   if h.trimmed | p >= base + WINDOW then
-    if h.scheduled & p >= base + WINDOW then
-      error "a scheduled packet arrived outside its window";
+    if p >= base + WINDOW & senders[s].busy & senders[s].generation = h.generation & senders[s].granted[p] then
+      error "a granted packet arrived outside its window";
     end;
-    if TRIM_RETURNS_BUDGET & h.scheduled & outstanding > 0 then
+    if TRIM_RETURNS_BUDGET & p >= first_granted(h) & outstanding > 0 then
       outstanding := outstanding - 1;
     end;
     ask_again(s, h.generation, p);
+    return;
+  end;
+
+  if TAKE_ONLY_PICKED & (p >= receivers[s].granted | waiting(s, h.generation, p)) then
     return;
   end;
 
@@ -384,13 +432,29 @@ begin
     base := base + 1;
   end;
   receivers[s].base := base;
-  if h.scheduled & outstanding > 0 then
+  if TAKE_ONLY_PICKED then
+    if p >= first_granted(h) & outstanding > 0 then
+      outstanding := outstanding - 1;
+    end;
+  elsif h.scheduled & outstanding > 0 then
     outstanding := outstanding - 1;
   end;
 
   if base = receivers[s].count then
     finish_message(s);
   end;
+end;
+
+-- a host reuses no generation while a packet of it from before a core reset
+-- can still be delivered
+function late_copy(s: SlotId; generation: Generation): boolean;
+begin
+  for n: NetworkIndex do
+    if network[n].valid & network[n].slot = s & network[n].generation = generation then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- sender
@@ -401,6 +465,7 @@ ruleset s: SlotId; advance: 1..ADVANCE_MAX; count: 2..MAX_PACKETS; unscheduled: 
     & (s = 0 | count = MAX_PACKETS - 1)
     & (s = 0 | unscheduled = MIN_UNSCHEDULED)
     & (s = 1 | senders[s].uses = USES | count = MAX_PACKETS)
+    & !late_copy(s, (senders[s].generation + advance) % GENERATIONS)
   ==>
   begin
     senders[s].busy := true;
@@ -435,11 +500,47 @@ ruleset s: SlotId; p: PacketNum do
     senders[s].pending[p] := false;
     senders[s].sent[p] := true;
   end;
+
+  rule "sender sends a packet ahead of its grant"
+    senders[s].busy & early_left > 0 & s = EARLY_SLOT
+    & p >= min(senders[s].unscheduled, senders[s].count) & p < senders[s].count
+    & !senders[s].granted[p] & !senders[s].pending[p]
+    & headers_in_flight() < NETWORK_SIZE
+  ==>
+  var
+    h: Header;
+  begin
+    h.valid := true;
+    h.slot := s;
+    h.generation := senders[s].generation;
+    h.packet := p;
+    h.count := senders[s].count;
+    h.unscheduled := senders[s].unscheduled;
+    h.trimmed := false;
+    h.scheduled := true;
+    add_header(h);
+    senders[s].sent[p] := true;
+    early_left := early_left - 1;
+  end;
+end;
+
+-- a message done is made after every pick of its message, so it leaves after
+-- them; other credits may pass each other
+function grant_ahead(done: Credit): boolean;
+begin
+  for c: CreditIndex do
+    if credits[c].valid & credits[c].kind = PULL_GRANT
+       & credits[c].slot = done.slot & credits[c].generation = done.generation then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 ruleset c: CreditIndex do
   rule "sender takes a credit"
     credits[c].valid
+    & !(credits[c].kind = MESSAGE_DONE & grant_ahead(credits[c]))
   ==>
   var
     credit: Credit;
@@ -535,20 +636,44 @@ ruleset n: NetworkIndex do
   end;
 end;
 
--- slice and spine: grant commit and issue, range hold
+-- slice and spine: grant commit and pick, range hold, core reset
 
 ruleset s: SlotId do
-  rule "spine issues a pull grant"
+  rule "slice commits a pull grant"
     receivers[s].active
     & receivers[s].granted < grant_cap(s)
-    & outstanding < GRANT_LIMIT
-    & credit_room(1)
+    & !queue[QUEUE_DEPTH - 1].valid
   ==>
+  var
+    entry: QueuedGrant;
   begin
-    send_credit(PULL_GRANT, s, receivers[s].generation, receivers[s].granted, 0);
+    entry.valid := true;
+    entry.slot := s;
+    entry.generation := receivers[s].generation;
+    entry.packet := receivers[s].granted;
+    for q: QueueIndex do
+      if entry.valid & !queue[q].valid then
+        queue[q] := entry;
+        entry.valid := false;
+      end;
+    end;
     receivers[s].granted := receivers[s].granted + 1;
-    outstanding := outstanding + 1;
   end;
+end;
+
+rule "spine picks a pull grant"
+  queue[0].valid & outstanding < GRANT_LIMIT & credit_room(1)
+==>
+begin
+  send_credit(PULL_GRANT, queue[0].slot, queue[0].generation, queue[0].packet, 0);
+  outstanding := outstanding + 1;
+  for q: QueueIndex do
+    if q < QUEUE_DEPTH - 1 then
+      queue[q] := queue[q + 1];
+    end;
+  end;
+  undefine queue[QUEUE_DEPTH - 1];
+  queue[QUEUE_DEPTH - 1].valid := false;
 end;
 
 rule "coalescing hold ends"
@@ -556,6 +681,50 @@ rule "coalescing hold ends"
 ==>
 begin
   close_range();
+end;
+
+-- The transport restarts its connections, which ends every open message and
+-- discards every credit from before the reset. Headers that would open a
+-- message are discarded too, as the transport must: under the release 1.1 rule
+-- every one, under 1.2 those below their first granted offset. The others stay
+-- and arrive late.
+rule "core reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  for s: SlotId do
+    undefine receivers[s];
+    receivers[s].active := false;
+    receivers[s].generation := 0;
+    if senders[s].busy then
+      senders[s].busy := false;
+      undefine senders[s].count;
+      undefine senders[s].unscheduled;
+      undefine senders[s].pending;
+      undefine senders[s].sent;
+      undefine senders[s].granted;
+    end;
+    senders[s].generation := 0;
+  end;
+  undefine coalescer;
+  coalescer.open := false;
+  for q: QueueIndex do
+    undefine queue[q];
+    queue[q].valid := false;
+  end;
+  outstanding := 0;
+  for c: CreditIndex do
+    undefine credits[c];
+    credits[c].valid := false;
+  end;
+  for n: NetworkIndex do
+    if network[n].valid & (!TAKE_ONLY_PICKED | network[n].packet < first_granted(network[n])) then
+      undefine network[n];
+      network[n].valid := false;
+    end;
+  end;
+  sort_network();
 end;
 
 startstate
@@ -579,8 +748,14 @@ begin
   end;
   undefine coalescer;
   coalescer.open := false;
+  for q: QueueIndex do
+    undefine queue[q];
+    queue[q].valid := false;
+  end;
   outstanding := 0;
   duplicates_left := DUPLICATES;
+  early_left := EARLY_SENDS;
+  resets_left := RESETS;
 end;
 
 -- properties
@@ -598,14 +773,15 @@ begin
   return total;
 end;
 
-function granted_not_arrived(s: SlotId): Budget;
+function picked_not_taken(s: SlotId): 0..MAX_PACKETS;
 var
-  total: 0..SLOTS*MAX_PACKETS;
+  total: 0..MAX_PACKETS;
 begin
   total := 0;
   for p: PacketNum do
     if p >= min(receivers[s].unscheduled, receivers[s].count)
        & p < receivers[s].granted
+       & !waiting(s, receivers[s].generation, p)
        & !receivers[s].arrived[p] then
       total := total + 1;
     end;
@@ -620,7 +796,7 @@ begin
   total := 0;
   for s: SlotId do
     if receivers[s].active then
-      total := total + granted_not_arrived(s);
+      total := total + picked_not_taken(s);
     end;
   end;
   return total;
@@ -654,6 +830,9 @@ begin
       return true;
     end;
   end;
+  if waiting(s, generation, p) then
+    return true;
+  end;
   if coalescer.open & coalescer.slot = s & coalescer.generation = generation
      & p >= coalescer.first & p < coalescer.first + coalescer.count then
     return true;
@@ -676,7 +855,7 @@ invariant "no packet counted twice"
     receivers[s].active -> receivers[s].remaining + arrived_bytes(s) = length(receivers[s].count)
   end;
 
-invariant "budget count equals issued grants less first scheduled arrivals"
+invariant "outstanding count equals picked grants whose packet is not taken"
   outstanding = budget_owed();
 
 invariant "no grant outside the window"

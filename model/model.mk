@@ -2,13 +2,18 @@ MODEL_BUILD := build/model
 MODEL_THREADS ?= 2
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --value-type int32_t --deadlock-detection off
 
-# each model must pass; each variant breaks one rule and must fail with the named error
-MODEL_PASS := message_protocol slot_pipeline
+# a configuration is a model with one constant changed
+MODEL_CONFIGS := \
+	message_protocol_duplicates:message_protocol:DUPLICATES:0:1
+
+# each model and configuration must pass; each variant breaks one rule and must fail with the named error
+MODEL_PASS := message_protocol message_protocol_duplicates slot_pipeline
 MODEL_FAIL := \
-	message_protocol:REQUESTS_AFTER_DONE:true:false:a.retransmit.request.for.a.message.that.is.not.open \
+	message_protocol_duplicates:REQUESTS_AFTER_DONE:true:false:a.retransmit.request.for.a.message.that.is.not.open \
 	message_protocol:MIN_UNSCHEDULED:1:0:liveness.property \
-	message_protocol:USES:2:4:a.late.copy.opened.a.slot \
-	message_protocol:TRIM_RETURNS_BUDGET:false:true:budget.count.equals \
+	message_protocol_duplicates:USES:2:4:a.late.copy.opened.a.slot \
+	message_protocol:TRIM_RETURNS_BUDGET:false:true:outstanding.count.equals \
+	message_protocol:TAKE_ONLY_PICKED:true:false:outstanding.count.equals \
 	slot_pipeline:FORWARD_THREE_AHEAD:true:false:a.header.missed.the.effect
 
 .PHONY: model model-tool
@@ -18,8 +23,15 @@ model-tool:
 
 model: model-tool
 	@mkdir -p $(MODEL_BUILD)
+	@cp model/*.m $(MODEL_BUILD)/
+	@set -e; for entry in $(MODEL_CONFIGS); do \
+	  name=$$(echo $$entry | cut -d: -f1); base=$$(echo $$entry | cut -d: -f2); key=$$(echo $$entry | cut -d: -f3); \
+	  good=$$(echo $$entry | cut -d: -f4); new=$$(echo $$entry | cut -d: -f5); \
+	  sed "s/^  $$key: $$good;/  $$key: $$new;/" model/$$base.m > $(MODEL_BUILD)/$$name.m; \
+	  ! cmp -s model/$$base.m $(MODEL_BUILD)/$$name.m || { echo "model: $$name did not change $$key"; exit 1; }; \
+	done
 	@set -e; for name in $(MODEL_PASS); do \
-	  rumur $(RUMUR_FLAGS) -o $(MODEL_BUILD)/$$name.c model/$$name.m; \
+	  rumur $(RUMUR_FLAGS) -o $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m; \
 	  cc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
 	  timeout 300 $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || true; \
 	  grep -q "No error found" $(MODEL_BUILD)/$$name.log || { echo "model: $$name FAIL"; exit 1; }; \
@@ -29,8 +41,8 @@ model: model-tool
 	  name=$$(echo $$entry | cut -d: -f1); key=$$(echo $$entry | cut -d: -f2); \
 	  good=$$(echo $$entry | cut -d: -f3); bad=$$(echo $$entry | cut -d: -f4); \
 	  expect=$$(echo $$entry | cut -d: -f5 | tr . ' '); variant=$${name}_$$key; \
-	  sed "s/^  $$key: $$good;/  $$key: $$bad;/" model/$$name.m > $(MODEL_BUILD)/$$variant.m; \
-	  ! cmp -s model/$$name.m $(MODEL_BUILD)/$$variant.m || { echo "model: $$variant did not change $$key"; exit 1; }; \
+	  sed "s/^  $$key: $$good;/  $$key: $$bad;/" $(MODEL_BUILD)/$$name.m > $(MODEL_BUILD)/$$variant.m; \
+	  ! cmp -s $(MODEL_BUILD)/$$name.m $(MODEL_BUILD)/$$variant.m || { echo "model: $$variant did not change $$key"; exit 1; }; \
 	  rumur $(RUMUR_FLAGS) -o $(MODEL_BUILD)/$$variant.c $(MODEL_BUILD)/$$variant.m; \
 	  cc -O2 -mcx16 -o $(MODEL_BUILD)/$$variant $(MODEL_BUILD)/$$variant.c -lpthread; \
 	  timeout 300 $(MODEL_BUILD)/$$variant > $(MODEL_BUILD)/$$variant.log 2>&1 || true; \

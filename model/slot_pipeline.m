@@ -1,8 +1,9 @@
 -- One slice, cycle by cycle: operations in S0 to S3, the memory with a
 -- synchronous read and a write captured at the end of S3 (a read and a write
 -- of one address at one edge return the old word), the forwarding sources of
--- the slice chapter, a ranked list of two entries, and the grant loop to a
--- queue at the spine with queue credits. Window 2 for 128, 2 packets a message.
+-- the slice chapter, a ranked list of two entries, the grant loop to a queue
+-- at the spine with queue credits, and the grant check in S1 against the
+-- granted offset and the waiting grants. Window 2 for 128, 2 packets a message.
 
 const
   SLOTS: 2;
@@ -36,6 +37,8 @@ type
     trimmed: boolean;
     word: Word;
     first: boolean;
+    picked: boolean;
+    granted: boolean;
   end;
 
   LastWrite: record
@@ -71,6 +74,8 @@ var
   queue: array [QueueIndex] of Grant;
   queue_credits: 0..QUEUE_DEPTH;
   credit_return: boolean;
+  last_pop: Grant;
+  outstanding: 0..SLOTS*PACKETS;
   issued: array [SlotId] of array [PacketNum] of boolean;
 
 -- header processing, shared by the pipeline and the sequential reference
@@ -83,17 +88,17 @@ begin
   return PACKET_BYTES;
 end;
 
-function first_arrival(w: Word; packet: PacketNum; trimmed: boolean): boolean;
+function first_arrival(w: Word; packet: PacketNum; trimmed: boolean; granted: boolean): boolean;
 begin
-  return w.active & !trimmed & packet >= w.base & packet < w.base + WINDOW & !w.bitmap[packet % WINDOW];
+  return w.active & !trimmed & granted & packet >= w.base & packet < w.base + WINDOW & !w.bitmap[packet % WINDOW];
 end;
 
-function process(w: Word; packet: PacketNum; trimmed: boolean): Word;
+function process(w: Word; packet: PacketNum; trimmed: boolean; granted: boolean): Word;
 var
   result: Word;
 begin
   result := w;
-  if !first_arrival(w, packet, trimmed) then
+  if !first_arrival(w, packet, trimmed, granted) then
     return result;
   end;
 
@@ -165,6 +170,13 @@ ruleset header: 0..SLOTS*PACKETS; pop: boolean do
     old_s2: Operation;
     old_s3: Operation;
     old_list: array [ListIndex] of Entry;
+    old_queue: array [QueueIndex] of Grant;
+    old_grant_register: Grant;
+    old_credit_return: boolean;
+    old_last_pop: Grant;
+    granted_offset: PacketCount;
+    listed: boolean;
+    waiting: boolean;
     incoming: Operation;
     memory_before: array [SlotId] of Word;
     last_write_before: LastWrite;
@@ -175,13 +187,21 @@ ruleset header: 0..SLOTS*PACKETS; pop: boolean do
     old_s2 := s2;
     old_s3 := s3;
     old_list := list;
+    old_queue := queue;
+    old_grant_register := grant_register;
+    old_credit_return := credit_return;
+    old_last_pop := last_pop;
 
     -- spine: pop the queue head and issue it
+    undefine last_pop;
+    last_pop.valid := false;
     if pop then
       if issued[queue[0].slot][queue[0].packet] then
         error "a packet was granted twice";
       end;
       issued[queue[0].slot][queue[0].packet] := true;
+      outstanding := outstanding + 1;
+      last_pop := queue[0];
       queue[0] := queue[1];
       undefine queue[1];
       queue[1].valid := false;
@@ -230,9 +250,15 @@ ruleset header: 0..SLOTS*PACKETS; pop: boolean do
 
     -- S3: check against the sequential reference, list action, memory write
     if old_s3.valid then
-      reference[old_s3.slot] := process(reference[old_s3.slot], old_s3.packet, old_s3.trimmed);
+      reference[old_s3.slot] := process(reference[old_s3.slot], old_s3.packet, old_s3.trimmed, old_s3.picked);
       if !same_word(old_s3.word, reference[old_s3.slot]) then
         error "a header missed the effect of an earlier header of its slot";
+      end;
+      if old_s3.first & old_s3.packet >= UNSCHEDULED then
+        if outstanding = 0 then
+          error "a budget return with no grant outstanding";
+        end;
+        outstanding := outstanding - 1;
       end;
       for i: ListIndex do
         if list[i].valid & list[i].slot = old_s3.slot then
@@ -262,8 +288,8 @@ ruleset header: 0..SLOTS*PACKETS; pop: boolean do
         merged := old_s3.word;
       end;
       s3 := old_s2;
-      s3.first := first_arrival(merged, old_s2.packet, old_s2.trimmed);
-      s3.word := process(merged, old_s2.packet, old_s2.trimmed);
+      s3.first := first_arrival(merged, old_s2.packet, old_s2.trimmed, old_s2.granted);
+      s3.word := process(merged, old_s2.packet, old_s2.trimmed, old_s2.granted);
     else
       clear_operation(s3);
     end;
@@ -279,6 +305,33 @@ ruleset header: 0..SLOTS*PACKETS; pop: boolean do
       end;
       s2 := old_s1;
       s2.word := merged;
+
+      -- grant check: offset and waiting copy as they stand in this cycle; the
+      -- copy holds a popped grant until the cycle in which the pop reaches it
+      granted_offset := 0;
+      listed := false;
+      for i: ListIndex do
+        if old_list[i].valid & old_list[i].slot = old_s1.slot then
+          granted_offset := old_list[i].granted;
+          listed := true;
+        end;
+      end;
+      waiting := old_grant_register.valid & old_grant_register.slot = old_s1.slot
+        & old_grant_register.packet = old_s1.packet;
+      for q: QueueIndex do
+        if old_queue[q].valid & old_queue[q].slot = old_s1.slot & old_queue[q].packet = old_s1.packet then
+          waiting := true;
+        end;
+      end;
+      if old_credit_return & old_last_pop.valid & old_last_pop.slot = old_s1.slot
+         & old_last_pop.packet = old_s1.packet then
+        waiting := true;
+      end;
+      s2.granted := old_s1.packet < granted_offset & !waiting;
+      -- a slot without a list entry has finished; the reference check covers it
+      if listed & merged.active & s2.granted != old_s1.picked then
+        error "the grant check disagrees with the picks at acceptance";
+      end;
     else
       clear_operation(s2);
     end;
@@ -298,6 +351,8 @@ ruleset header: 0..SLOTS*PACKETS; pop: boolean do
       incoming.slot := header / PACKETS;
       incoming.packet := header % PACKETS;
       incoming.trimmed := false;
+      incoming.picked := incoming.packet < UNSCHEDULED | issued[incoming.slot][incoming.packet];
+      incoming.granted := false;
     end;
     if incoming.valid then
       s0 := incoming;
@@ -340,6 +395,9 @@ begin
   end;
   queue_credits := QUEUE_DEPTH;
   credit_return := false;
+  undefine last_pop;
+  last_pop.valid := false;
+  outstanding := 0;
 end;
 
 -- properties
@@ -393,6 +451,29 @@ invariant "no grant both issued and queued"
       !(issued[s][p] & queued(s, p))
     end
   end;
+
+function taken(s: SlotId; p: PacketNum): boolean;
+begin
+  return !reference[s].active | p < reference[s].base | reference[s].bitmap[p % WINDOW];
+end;
+
+function picked_not_taken(): 0..SLOTS*PACKETS;
+var
+  total: 0..SLOTS*PACKETS;
+begin
+  total := 0;
+  for s: SlotId do
+    for p: PacketNum do
+      if p >= UNSCHEDULED & issued[s][p] & !taken(s, p) then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+invariant "outstanding count equals picked grants whose packet is not taken"
+  outstanding = picked_not_taken();
 
 invariant "list entries sorted"
   list[1].valid -> (list[0].valid & list[0].remaining <= list[1].remaining);
