@@ -6,13 +6,13 @@ Two Murphi models check the replay rules of Clownfish-GS before and beside the R
 The target is not part of CI.
 The message model runs in two configurations, because a run with both kinds of extra packet copy does not finish in five minutes.
 ``make model`` also runs six variants, each with one rule broken, and fails unless every variant fails with its expected error, so the models are seen to find faults.
-Figures below are from one ``make model`` run with rumur 2025.02.02 on the model files of release 1.2 (8 min 13 s with the variants).
+Figures below are from one ``make model`` run with rumur 2025.02.02 on the model files of release 1.2.
 
 ==============================  ==========  =============  ==============  ====================================
 Model                           States      Rules fired    Time            Result
 ==============================  ==========  =============  ==============  ====================================
-message protocol, early send    445,898     2,126,575      40 s            no error, liveness proved
-message protocol, duplicate     1,703,752   8,626,557      132 s           no error, liveness proved
+message protocol, early send    445,898     2,126,575      33 s            no error, liveness proved
+message protocol, duplicate     1,703,752   8,626,557      139 s           no error, liveness proved
 slot pipeline                   131,156     889,280        5 s             no error
 ==============================  ==========  =============  ==============  ====================================
 

@@ -481,22 +481,28 @@ ruleset s: SlotId; advance: 1..ADVANCE_MAX; count: 2..MAX_PACKETS; unscheduled: 
   end;
 end;
 
+-- a header as the sender sends it
+procedure send_packet(s: SlotId; p: PacketNum; scheduled: boolean);
+var
+  h: Header;
+begin
+  h.valid := true;
+  h.slot := s;
+  h.generation := senders[s].generation;
+  h.packet := p;
+  h.count := senders[s].count;
+  h.unscheduled := senders[s].unscheduled;
+  h.trimmed := false;
+  h.scheduled := scheduled;
+  add_header(h);
+end;
+
 ruleset s: SlotId; p: PacketNum do
   rule "sender sends a packet"
     senders[s].busy & senders[s].pending[p] & headers_in_flight() < NETWORK_SIZE
   ==>
-  var
-    h: Header;
   begin
-    h.valid := true;
-    h.slot := s;
-    h.generation := senders[s].generation;
-    h.packet := p;
-    h.count := senders[s].count;
-    h.unscheduled := senders[s].unscheduled;
-    h.trimmed := false;
-    h.scheduled := p >= senders[s].unscheduled;
-    add_header(h);
+    send_packet(s, p, p >= senders[s].unscheduled);
     senders[s].pending[p] := false;
     senders[s].sent[p] := true;
   end;
@@ -507,18 +513,8 @@ ruleset s: SlotId; p: PacketNum do
     & !senders[s].granted[p] & !senders[s].pending[p]
     & headers_in_flight() < NETWORK_SIZE
   ==>
-  var
-    h: Header;
   begin
-    h.valid := true;
-    h.slot := s;
-    h.generation := senders[s].generation;
-    h.packet := p;
-    h.count := senders[s].count;
-    h.unscheduled := senders[s].unscheduled;
-    h.trimmed := false;
-    h.scheduled := true;
-    add_header(h);
+    send_packet(s, p, true);
     senders[s].sent[p] := true;
     early_left := early_left - 1;
   end;
