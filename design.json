@@ -73,8 +73,7 @@
       "+test=registers +seed=9",
       "+test=resets +seed=10",
       "+test=reset_min +seed=11",
-      "+test=coalesce +seed=12",
-      "+test=grants +seed=13"
+      "+test=coalesce +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

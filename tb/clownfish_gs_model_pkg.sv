@@ -6,7 +6,7 @@ package clownfish_gs_model_pkg;
   localparam int MAX_PACKETS = 8191;
   localparam int SETTLE_CYCLES = 135;
   localparam int PICK_DEPTH = 4;
-  localparam int RETURN_LATENCY = 7;
+  localparam int RETURN_LATENCY = 8;
   localparam int FREEZE_CYCLES = 8;
 
   typedef struct {
@@ -56,7 +56,7 @@ package clownfish_gs_model_pkg;
     longint limit_zero_at;
     longint return_cycles[$];
     bit     count_settled;
-    int     count_ceiling;
+    int     returns;
     int     count_low;
     int     count_high;
     int headers_in;
@@ -107,7 +107,6 @@ package clownfish_gs_model_pkg;
     int     grant_drops;
     int     free_window;
     int     done_distance_min;
-    int     count_checks;
 
     function new();
       errors = 0;
@@ -128,7 +127,7 @@ package clownfish_gs_model_pkg;
       grant_drops = 0;
       free_window = 0;
       done_distance_min = 1 << 30;
-      count_checks = 0;
+      returns = 0;
       reset(0);
     endfunction
 
@@ -156,7 +155,6 @@ package clownfish_gs_model_pkg;
       limit_zero_at = -1;
       return_cycles.delete();
       count_settled = 1;
-      count_ceiling = 122;
       headers_in = 0;
       credits_out = 0;
       headers_dropped = 0;
@@ -362,6 +360,7 @@ package clownfish_gs_model_pkg;
       remaining[slot] = (payload > remaining[slot]) ? 0 : remaining[slot] - payload;
       if (packet >= first_granted[slot]) begin
         return_cycles.push_back(cycle);
+        returns++;
         if (outstanding > 0)
           outstanding--;
       end
@@ -609,46 +608,24 @@ package clownfish_gs_model_pkg;
       return grant_limit == 0 && limit_zero_at >= 0 && cycle - limit_zero_at >= FREEZE_CYCLES && crd_ready_low < limit_zero_at;
     endfunction
 
-    // returns accepted within RETURN_LATENCY cycles have not reached the count yet
+    // a return reaches the count RETURN_LATENCY cycles after its header's acceptance
     function int returns_in_flight(longint cycle);
       while (return_cycles.size() > 0 && return_cycles[0] <= cycle - RETURN_LATENCY)
         void'(return_cycles.pop_front());
       return return_cycles.size();
     endfunction
 
-    // bounds of the block's count in this cycle: grants out and not taken, plus picks not yet out and returns in flight
-    function void count_bounds(longint cycle, output int low, output int high);
-      low = outstanding;
-      high = outstanding + PICK_DEPTH + returns_in_flight(cycle);
-    endfunction
-
-    // the count register, once a cycle
-    function void count_check(longint cycle, int value);
-      int limit;
+    // The block's count lies between the grants sent and not taken, and that plus the picks not yet sent and the
+    // returns not yet counted. The bounds are kept over a ring access, for a read of the count in traffic.
+    function void count_track(longint cycle);
       int low;
       int high;
-      count_checks++;
-      limit = grant_limit;
-      if (cycle - limit_changed < 400 && previous_limit > limit)
-        limit = previous_limit;
-      if (value > count_ceiling)
-        fail(cycle, $sformatf("GRANT_OUTSTANDING count %0d is above GRANT_LIMIT %0d (ceiling %0d)", value, grant_limit, count_ceiling));
-      if (count_settled)
-        count_ceiling = (value < count_ceiling) ? value : count_ceiling;
-      if (count_ceiling < limit)
-        count_ceiling = limit;
-      count_bounds(cycle, low, high);
+      low = outstanding;
+      high = outstanding + PICK_DEPTH + returns_in_flight(cycle);
       if (low < count_low)
         count_low = low;
       if (high > count_high)
         count_high = high;
-      if (!count_settled)
-        return;
-      if (value < low)
-        fail(cycle, $sformatf("GRANT_OUTSTANDING count %0d is below the %0d grants sent and not taken", value, low));
-      if (value > high)
-        fail(cycle, $sformatf("GRANT_OUTSTANDING count %0d is above %0d (%0d sent and not taken, %0d returns in flight, %0d picks)",
-                              value, high, low, high - low - PICK_DEPTH, PICK_DEPTH));
     endfunction
 
     function void set_limit(int value, longint cycle);

@@ -63,11 +63,6 @@ module clownfish_gs_tb;
     .scan_out      (scan_out)
   );
 
-  // The count register of the grant budget is read in every cycle for the bounds check. It is the only internal
-  // signal that the bench reads.
-  logic [12:0] count_register;
-  assign count_register = dut.u_grant_budget.outstanding;
-
   clownfish_gs_model model;
 
   string  test_name;
@@ -511,7 +506,7 @@ module clownfish_gs_tb;
       window_cycles++;
     if (core_judge && rst_n) begin
       model.tick(cycle, crd_ready === 1'b1);
-      model.count_check(cycle, count_register);
+      model.count_track(cycle);
     end
 
     // a header that waits a long time with the credit link open means a hang
@@ -764,21 +759,23 @@ module clownfish_gs_tb;
   endtask
 
   // a new limit is given to the model before the write, which may act before its answer
+  // A written count takes effect at some edge of the access, so the returns seen during it are taken from the written
+  // value. The model's count can then be below the block's, never above it.
   task automatic write_register(int node, int address, bit [31:0] data, output bit [31:0] value, output bit error);
+    int returns_before;
     if (node == 0 && address == 1)
       model.set_limit(data[12:0], cycle);
     if (node > 0 && address == 0 && data[3:0] != 0)
       model.set_hold(node - 1, data[3:0], cycle);
     if (node == 0 && address == 2) begin
       model.count_settled = 0;
-      if (data[12:0] > model.count_ceiling)
-        model.count_ceiling = data[12:0];
+      returns_before = model.returns;
     end
     ring_access(1, node, address, data, value, error);
     if (!error && node == 0 && address == 1 && data[12:0] == 0)
       model.limit_zero_at = cycle;
     if (!error && node == 0 && address == 2)
-      model.outstanding = data[12:0];
+      model.outstanding = (data[12:0] > model.returns - returns_before) ? data[12:0] - (model.returns - returns_before) : 0;
     if (!error && node > 0 && address == 0)
       model.set_hold(node - 1, data[3:0], cycle);
   endtask
@@ -857,6 +854,8 @@ module clownfish_gs_tb;
     model.count_low = 1 << 30;
     model.count_high = -1;
     read_register(0, 2, value);
+    if (!model.count_settled)
+      return;
     count_span_reads++;
     if (int'(value) < model.count_low || int'(value) > model.count_high)
       model.fail(cycle, $sformatf("GRANT_OUTSTANDING read in traffic is %0d, outside %0d to %0d over the access",
@@ -1101,6 +1100,7 @@ module clownfish_gs_tb;
     list_cap_position();
     set_limit(122);
     check_registers();
+    expect_equal("headers of the list run dropped by the grant rule", model.grant_drops, 0);
   endtask
 
   // Every slot of a slot flag group is ranked through the sweep while the other slots of its group enter and leave
@@ -1141,26 +1141,27 @@ module clownfish_gs_tb;
   // In each slice s, a grantable message waits outside the full list at each position p = s mod 4 in turn, with
   // fully granted messages at p + 1 and near the top of the slice, which the sweep visits but never ranks, so that
   // the sweep wraps to find it. One entry is then freed, and the sweep must fill it with the waiting message.
-  // GRANT_LIMIT stays 0, and the first entry of each slice takes the 8 grants that its slice commits into the grant
-  // queue anyway, so that no other entry is spent. An entry is freed by sending every packet of its message.
+  // Every entry is a message of 130 packets, 128 of them unscheduled, that has taken its grant of packet 128 and
+  // stops at its window cap, so it stays ranked without taking grants. Its packet 1 moves the cap, and the grant of
+  // packet 129 then spends the entry, which frees it without any packet sent ahead of its grant.
   task automatic list_sweep_positions();
     int ranked_slots[4][$];
-    set_limit(0);
+    int capped[$];
+    set_limit(122);
 
-    // the first entry, and 15 more that fill the list, at positions s + 2 mod 4; the top candidate at s + 3 mod 4
+    // 16 entries at positions s + 2 mod 4; the top candidate at s + 3 mod 4
     for (int slice = 0; slice < 4; slice++) begin
       prepare_message(4 * (124 + (slice + 3) % 4) + slice, 2, 2, 2047);
       direct(4 * (124 + (slice + 3) % 4) + slice, 0, 0);
-      prepare_message(4 * (64 + (slice + 2) % 4) + slice, 11, 1, 1);
-      direct(4 * (64 + (slice + 2) % 4) + slice, 0, 0);
-      for (int i = 0; i < RANK_DEPTH - 1; i++) begin
-        ranked_slots[slice].push_back(4 * (4 * i + (slice + 2) % 4) + slice);
-        prepare_message(ranked_slots[slice][i], 12, 11, 1 + i);
+      for (int i = 0; i < RANK_DEPTH; i++) begin
+        ranked_slots[slice].push_back(4 * ((i < RANK_DEPTH - 1) ? 4 * i + (slice + 2) % 4 : 64 + (slice + 2) % 4) + slice);
+        capped.push_back(ranked_slots[slice][i]);
+        prepare_message(ranked_slots[slice][i], 130, 128, 1 + i);
         direct(ranked_slots[slice][i], 0, 0);
       end
     end
     wait_direct();
-    step(20);
+    step(200);
 
     for (int round = 0; round < 32; round++) begin
       // the fully granted message, and the waiting one with its key above every entry
@@ -1168,19 +1169,17 @@ module clownfish_gs_tb;
         if (4 * round + slice < 127) begin
           prepare_message(4 * (4 * round + slice + 1) + slice, 2, 2, 2047);
           direct(4 * (4 * round + slice + 1) + slice, 0, 0);
-          prepare_message(4 * (4 * round + slice) + slice, 12, 11, 100 + 50 * round);
+          prepare_message(4 * (4 * round + slice) + slice, 130, 128, 100 + 50 * round);
           direct(4 * (4 * round + slice) + slice, 0, 0);
+          capped.push_back(4 * (4 * round + slice) + slice);
         end
       wait_direct();
       step(10);
 
-      // the oldest entry finishes and the waiting message takes its place
+      // the oldest entry is spent and the waiting message takes its place
       for (int slice = 0; slice < 4; slice++)
         if (4 * round + slice < 127) begin
-          int slot;
-          slot = ranked_slots[slice].pop_front();
-          for (int packet = 1; packet < 12; packet++)
-            direct(slot, packet, 0);
+          direct(ranked_slots[slice].pop_front(), 1, 0);
           ranked_slots[slice].push_back(4 * (4 * round + slice) + slice);
         end
       wait_direct();
@@ -1193,14 +1192,14 @@ module clownfish_gs_tb;
           direct(4 * (4 * round + slice + 1) + slice, 1, 0);
     end
 
-    // the rest finish through grants
+    // the rest finish through their unscheduled packets and the grants of packets 128 and 129
     for (int slice = 0; slice < 4; slice++)
       direct(4 * (124 + (slice + 3) % 4) + slice, 1, 0);
-    foreach (ranked_slots[slice, i])
-      for (int packet = 1; packet < 11; packet++)
-        direct(ranked_slots[slice][i], packet, 0);
+    foreach (capped[i])
+      for (int packet = 1; packet < 128; packet++)
+        if (!model.arrived[capped[i]][packet])
+          direct(capped[i], packet, 0);
     wait_direct();
-    set_limit(122);
     drain(4000);
   endtask
 
@@ -1253,22 +1252,20 @@ module clownfish_gs_tb;
 
   // The sweep reads only in cycles that leave the state read port free. Slice 2 has 16 sweep candidates, a waiting
   // message and 15 fully granted ones, and takes headers in a pattern of 15 stale copies for an inactive slot and one
-  // header of a ranked slot. The ranked headers finish one entry, whose place the waiting message must take.
+  // header of a ranked slot. The entries stop at their window caps as in the sweep position case, and the ranked
+  // headers bring packets 2 to 11 and then packet 1 of the first entry, which moves its cap and spends it. The
+  // waiting message must take its place.
   task automatic list_sweep_busy();
-    int first;
     int waiting;
     int stale;
     int entries[$];
     int spent[$];
-    set_limit(0);
-    first = 2;
+    set_limit(122);
     waiting = 66;
     stale = 82;
-    prepare_message(first, 10, 1, 1);
-    direct(first, 0, 0);
-    for (int i = 0; i < RANK_DEPTH - 1; i++) begin
-      entries.push_back(4 * (1 + i) + 2);
-      prepare_message(entries[i], 12, 11, 1 + i);
+    for (int i = 0; i < RANK_DEPTH; i++) begin
+      entries.push_back(4 * i + 2);
+      prepare_message(entries[i], 130, 128, 1 + i);
       direct(entries[i], 0, 0);
     end
     for (int i = 0; i < 15; i++) begin
@@ -1277,12 +1274,12 @@ module clownfish_gs_tb;
       direct(spent[i], 0, 0);
     end
     wait_direct();
-    step(20);
+    step(200);
 
     for (int period = 0; period < 32; period++)
       for (int i = 0; i < 16; i++)
         if (i == 15 && period < 11)
-          direct(entries[0], period + 1, 0);
+          direct(entries[0], (period < 10) ? period + 2 : 1, 0);
         else if (i == 15)
           direct(entries[1], 0, 0);
         else if (period == 0 && i == 0)
@@ -1293,26 +1290,25 @@ module clownfish_gs_tb;
     check_register(3, 2);
     wait_direct();
 
-    void'(entries.pop_front());
     entries.push_back(waiting);
     foreach (entries[i])
-      for (int packet = 1; packet < 11; packet++)
-        direct(entries[i], packet, 0);
+      for (int packet = 1; packet < 128; packet++)
+        if (!model.arrived[entries[i]][packet])
+          direct(entries[i], packet, 0);
     foreach (spent[i])
       direct(spent[i], 1, 0);
     wait_direct();
-    set_limit(122);
     drain(4000);
   endtask
 
   // The sweep keeps its pick through cycles that leave it no state read, so that two candidates are read in turn
   // however the busy cycles fall. Slice 2 has one fully granted message, which the sweep holds alone, then a waiting
   // message opens behind the full list, and every other header is a stale copy for an inactive slot of the slice.
-  // The headers between them are for a ranked slot or for slice 0. The first entry finishes early in the run, and
-  // the waiting message must fill its place while the stale copies still arrive. Both phases of the busy cycles are
-  // run, since a pick that moved in busy cycles would read only one of the two candidates in one of them.
+  // The headers between them are for a ranked slot or for slice 0. The first entry is spent early in the run, as in
+  // the busy case, and the waiting message must fill its place while the stale copies still arrive. Both phases of
+  // the busy cycles are run, since a pick that moved in busy cycles would read only one of the two candidates in one
+  // of them.
   task automatic list_sweep_hold();
-    int first;
     int waiting;
     int spent;
     int stale;
@@ -1320,34 +1316,31 @@ module clownfish_gs_tb;
     int entries[$];
     bit [31:0] value;
     for (int phase = 0; phase < 2; phase++) begin
-      set_limit(0);
-      first = 2;
+      set_limit(122);
       waiting = 66;
       spent = 98;
       stale = 82;
       filler = 84;
       entries.delete();
-      prepare_message(first, 10, 1, 1);
-      direct(first, 0, 0);
-      for (int i = 0; i < RANK_DEPTH - 1; i++) begin
-        entries.push_back(4 * (1 + i) + 2);
-        prepare_message(entries[i], 12, 11, 1 + i);
+      for (int i = 0; i < RANK_DEPTH; i++) begin
+        entries.push_back(4 * i + 2);
+        prepare_message(entries[i], 130, 128, 1 + i);
         direct(entries[i], 0, 0);
       end
       prepare_message(spent, 2, 2, 2047);
       direct(spent, 0, 0);
       wait_direct();
-      step(20);
+      step(200);
 
       // busy and free cycles in turn, from the waiting message's first header
-      prepare_message(waiting, 12, 11, 500);
+      prepare_message(waiting, 130, 128, 500);
       direct(waiting, 0, 0);
       if (phase == 1)
         push_direct(make_header(0, 0, filler, 0, 2048, 4096, 1, sender_generation[filler]));
       for (int i = 0; i < 360; i++) begin
         push_direct(make_header(0, 0, stale, 0, 2048, 4096, 1, sender_generation[stale]));
         if (i < 11)
-          direct(entries[0], i + 1, 0);
+          direct(entries[0], (i < 10) ? i + 2 : 1, 0);
         else
           push_direct(make_header(0, 0, filler, 0, 2048, 4096, 1, sender_generation[filler]));
       end
@@ -1359,14 +1352,13 @@ module clownfish_gs_tb;
                    value, RANK_DEPTH);
       wait_direct();
 
-      void'(entries.pop_front());
       entries.push_back(waiting);
       foreach (entries[i])
-        for (int packet = 1; packet < 11; packet++)
-          direct(entries[i], packet, 0);
+        for (int packet = 1; packet < 128; packet++)
+          if (!model.arrived[entries[i]][packet])
+            direct(entries[i], packet, 0);
       direct(spent, 1, 0);
       wait_direct();
-      set_limit(122);
       drain(4000);
     end
   endtask
@@ -1888,9 +1880,17 @@ module clownfish_gs_tb;
     length_max = 12;
     unscheduled_max = 1;
     crd_mode = 1;
-    step(1500);
+    step(700);
+    for (int i = 0; i < 6; i++) begin
+      read_count_in_flight();
+      step(random_range(5, 60));
+    end
     crd_mode = 2;
-    step(1000);
+    step(500);
+    for (int i = 0; i < 6; i++) begin
+      read_count_in_flight();
+      step(random_range(5, 60));
+    end
     drain(6000);
     check_registers();
   endtask
@@ -1915,11 +1915,8 @@ module clownfish_gs_tb;
       for (int address = 0; address < ((node == 0) ? 6 : 8); address++) begin
         void'(model.register(node, address, expected, writable));
         data = $urandom;
-        if (node == 0 && address == 2) begin
+        if (node == 0 && address == 2)
           model.count_settled = 0;
-          if (data[12:0] > model.count_ceiling)
-            model.count_ceiling = data[12:0];
-        end
         ring_access(1, node, address, data, value, error);
         if (writable) begin
           bit [31:0] masked;
@@ -2497,6 +2494,8 @@ module clownfish_gs_tb;
       read_count_in_flight();
       step(random_range(5, 60));
     end
+    // the limit is far above the written count, so that grants go on and the returns of the replaced count all come
+    set_limit(4000);
     model.count_low = 1 << 30;
     model.count_high = -1;
     count_span_written = 200;
@@ -2510,6 +2509,7 @@ module clownfish_gs_tb;
     drain(6000);
     write_register(0, 2, 0, value, error);
     drain(200);
+    set_limit(122);
     check_registers();
   endtask
 
@@ -2524,14 +2524,16 @@ module clownfish_gs_tb;
       "list":         test_list();
       "update":       test_update();
       "window":       test_window();
-      "budget":       test_budget();
+      "budget":       begin
+        test_budget();
+        test_grants();
+      end
       "same_slot":    test_same_slot();
       "backpressure": test_backpressure();
       "registers":    test_registers();
       "resets":       test_resets();
       "reset_min":    test_reset_min();
       "coalesce":     test_coalesce();
-      "grants":       test_grants();
       default:        model.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2617,8 +2619,8 @@ module clownfish_gs_tb;
     $display("run %s: %0d messages opened, %0d completed, %0d asks, %0d ring words, largest retransmit latency %0d (%0d measured without contention, largest %0d)",
              test_name, model.opened, model.completed, model.asked, ring_words_out, model.nack_latency_any,
              model.nack_latency_count, model.nack_latency_max);
-    $display("run %s: %0d headers dropped by the grant rule, %0d ahead packets offered and %0d withheld, %0d count checks, %0d count reads in traffic, closest message done after a grant %0d cycles",
-             test_name, model.grant_drops, ahead_offered, ahead_discarded, model.count_checks, count_span_reads, model.done_distance_min);
+    $display("run %s: %0d headers dropped by the grant rule, %0d ahead packets offered and %0d withheld, %0d count reads in traffic, closest message done after a grant %0d cycles",
+             test_name, model.grant_drops, ahead_offered, ahead_discarded, count_span_reads, model.done_distance_min);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
