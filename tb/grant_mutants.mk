@@ -2,6 +2,9 @@ GRANT_MUTANT_BUILD ?= build/checks/grant_mutants
 GRANT_MUTANTS ?= $(basename $(notdir $(wildcard tests/cases/grant_*.patch tests/cases/sweep_*.patch)))
 GRANT_MUTANT_THREADS ?= 2
 SWEEP_BENCH ?= tb/message_slice_sweep_tb.sv
+# The bench's run task compiles to one very large function, which takes the compiler about 20 minutes with
+# optimization and one minute without. Unoptimized runs are about five times slower, well inside the timeouts.
+GRANT_MUTANT_OPT ?= -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 
 grant_mutant_sources = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(2)")); \
 	print(" ".join(("$(1)/" + f) if f.startswith("rtl/") else f for f in d["files"] + $(3)))')
@@ -20,10 +23,10 @@ $(GRANT_MUTANT_BUILD)/%/verdict: tests/cases/%.patch $(wildcard rtl/*.sv) $(wild
 		'  reg enable_latch;' \
 		'  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' \
 		'  assign GCLK = CLK & enable_latch;' 'endmodule' > $(@D)/clock_gate_cell.v
-	verilator --binary --timing -j $(GRANT_MUTANT_THREADS) -Wno-fatal --top-module clownfish_gs_tb -Mdir $(@D)/top \
+	verilator --binary --timing -j $(GRANT_MUTANT_THREADS) -Wno-fatal $(GRANT_MUTANT_OPT) --top-module clownfish_gs_tb -Mdir $(@D)/top \
 		$(call grant_mutant_sources,$(@D),design.json,d["bench"]["files"]) $(wildcard models/*.v) $(@D)/clock_gate_cell.v \
 		> $(@D)/build.log 2>&1
-	verilator --binary --timing -j $(GRANT_MUTANT_THREADS) -Wno-fatal --top-module message_slice_sweep_tb -Mdir $(@D)/sweep \
+	verilator --binary --timing -j $(GRANT_MUTANT_THREADS) -Wno-fatal $(GRANT_MUTANT_OPT) --top-module message_slice_sweep_tb -Mdir $(@D)/sweep \
 		$(call grant_mutant_sources,$(@D),designs/message_slice.json,[]) $(SWEEP_BENCH) $(wildcard models/*.v) \
 		$(@D)/clock_gate_cell.v >> $(@D)/build.log 2>&1
 	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(@D)/runs

@@ -1,6 +1,8 @@
 PYTHON ?= python3
 TB_BUILD := build/tb/bench
 TB_BINARY := $(TB_BUILD)/Vclownfish_gs_tb
+# the run task compiles to one very large function: about 20 minutes with optimization, one minute without
+TB_OPT ?= -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 
 bench_field = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("design.json")); print(" ".join($(1)))')
 TB_SOURCES = $(call bench_field,d["files"] + d["bench"]["files"])
@@ -20,7 +22,7 @@ $(TB_CELLS):
 		'  assign GCLK = CLK & enable_latch;' 'endmodule' > $@
 
 $(TB_BINARY): design.json $(TB_CELLS) $(wildcard rtl/*.sv) $(wildcard models/*.v) $(wildcard tb/*.sv)
-	verilator --binary --timing -j 2 -Wno-fatal --top-module clownfish_gs_tb -Mdir $(TB_BUILD) \
+	verilator --binary --timing -j 4 -Wno-fatal $(TB_OPT) --top-module clownfish_gs_tb -Mdir $(TB_BUILD) \
 		$(TB_SOURCES) $(wildcard models/*.v) $(TB_CELLS)
 
 # every run of design.json, each with the core clock period appended
