@@ -2,7 +2,7 @@ Verification
 ============
 
 The block is verified at its ports by one self-checking testbench, ``clownfish_gs_tb``, written from the interface chapter, the partition boundary chapter and the slice chapter.
-It instantiates ``clownfish_gs`` once as ``dut`` with its default parameters and drives nothing but the top-level ports.
+It instantiates ``clownfish_gs`` once as ``dut`` with its default parameters, drives nothing but the top-level ports and reads no signal inside the block.
 Every expected value comes from a transaction-level reference model of the specification, never from the RTL.
 The same bench runs on the RTL and on the netlists, so it judges no output before a reset has acted and its own state is set at time 0.
 
@@ -53,7 +53,7 @@ Credit                      Check
 any                         reserved bits 0, type not 3; valid and data held until the transfer
 pull grant                  count 1; the message is active with the credit's generation; the packet is the model's granted
                             offset, so no packet is granted twice or skipped; the packet is below ``min(packet count, b + 128)``;
-                            the outstanding count before it is below ``GRANT_LIMIT``
+                            the model's outstanding count before it is below ``GRANT_LIMIT``
 retransmit request          count 1 to 16; the range is the next packets asked for by that slice, of one slot and generation,
                             consecutive; a range left open when its message completed may be missing, nothing else
 message done                count 0; the next message completed in that slice, with its slot, generation and packet count
@@ -62,21 +62,22 @@ message done                count 0; the next message completed in that slice, w
 The model's outstanding count rises with each pull grant and falls, not below 0, with each first arrival of a packet at or above its message's first granted offset.
 A data packet whose grant has not left the credit port is dropped and counted as stale, and a packet for an inactive slot opens it only below the first granted offset.
 A grant can be picked up to four credits before it leaves the port, and a packet that meets such a grant may be taken or dropped, so the runs never send a packet fewer than four grants ahead of the port unless ``GRANT_LIMIT`` has been 0 for 8 cycles, and the model fails any that arrives.
-Because the block counts an arrival a few cycles after the model, the block's count is never below the model's, and the limit check is exact whenever the count reaches the limit.
+Because the block counts a pick before the grant leaves and an arrival 8 cycles after its acceptance, the block's count is never below the model's, so a grant sent while the model's count is at the limit shows a block count that is too low.
+A ring write of ``GRANT_OUTSTANDING`` takes effect at some edge of the access, so the model takes the returns that it sees during the access from the written value and stays at or below the block's count.
 A new ``GRANT_LIMIT`` is given to the model before its ring write, and for 400 cycles the larger of the old and new limit applies.
 
 Further checks run in every cycle.
 
 * Credit order: no message done or pull grant leaves while a slice has had a packet asked for again for 24 cycles, with ``COALESCE_HOLD`` at 0 and ``crd_ready`` high, and sent no request in that time; no pull grant leaves while a message done has waited 24 cycles in the same way.
 * Grant order: once a slice has had no header and no message that took its last grant for 135 + 24 cycles, its list is exact, and at most 20 of its grants in a row may go to a message while another of its messages with fewer remaining bytes can be granted (8 queued grants, the commits in flight and the credit registers).
-* Progress: a pull grant must leave within 800 cycles whenever ``crd_ready`` is high, the budget allows and the model has a grantable message; an offered header must be taken within 3,000 cycles.
-* Grant count: the bench reads the grant budget's count register (``u_grant_budget.outstanding``), its only internal signal. The count must not exceed ``GRANT_LIMIT``, or a higher value that a ring write set, and must lie between the model's count and that count plus 4 picked grants and the returns accepted in the last 7 cycles. The band is not judged from a write of ``GRANT_OUTSTANDING`` until the next drain.
+* Progress: a pull grant must leave within 800 cycles whenever ``crd_ready`` is high, the model's count is below ``GRANT_LIMIT`` and the model has a grantable message, so a block count that is too high stops the run; an offered header must be taken within 3,000 cycles.
+* Grant count in traffic: a read of ``GRANT_OUTSTANDING`` over the ring must lie between the lowest and the highest bound that the count had while the access was in the ring. In each cycle the low bound is the model's count and the high bound adds the 4 credits that can be picked and not yet sent and the returns accepted in the last 8 cycles, which the block has not yet counted. Reads are not judged from a write of ``GRANT_OUTSTANDING`` until the next drain.
 * Retransmit latency: for each range that holds no packet asked for within 64 cycles of a ``COALESCE_HOLD`` change, with ``crd_ready`` high since its last packet's header and no request of another slice sent in between, the cycles from that header's acceptance to the request's transfer must be 12 or fewer.
 * Resets: a reset takes effect at the fourth edge of its clock after its assertion, so ``hdr_ready`` and ``crd_valid`` must be low from the fifth ``clk`` edge of a core reset and ``ring_in_ready`` and ``ring_out_valid`` from the fifth ``ring_clk`` edge of a ring reset; the model and the senders are reset, and ring words in flight are taken as lost, at the fourth; ``hdr_ready`` must be high within 8 cycles and ``ring_in_ready`` within 6 cycles of a release, and the transfer offered in that first cycle must be taken.
 * Ring: every word leaves ``ring_out`` in the order it entered, a request to nodes 0 to 4 as a response with its node, address, write and reserved bits, any other word unchanged; no word leaves that was not sent in, and a word sent in before a ring reset may be lost.
 
 At the end of every run the senders finish every message with no trims or duplicates.
-Every message must complete, every packet asked for must have been requested, every completed message must have had its message done, ``GRANT_OUTSTANDING`` read over the ring must equal the model's count after every drain, and every register of every node is read over the ring and compared with the model.
+Every message must complete, every packet asked for must have been requested, every completed message must have had its message done, ``GRANT_OUTSTANDING`` read over the ring must equal the model's count after every drain (after a write in traffic, the written value less the count that the write replaced, within that count's bounds over the access), and every register of every node is read over the ring and compared with the model.
 
 Runs
 ----
@@ -94,7 +95,10 @@ Run               What it covers
                   settled, then every grant in list order and ``MESSAGES_RANKED`` 0 once all are granted; 32 messages of
                   slice 2 fully granted ahead of 8 larger ones, which must then be granted; 16 messages of 140 packets in
                   slice 0 with the senders stopped, each granted up to its window cap of 129 and kept in the list, so that
-                  the candidate moves through every list position
+                  the candidate moves through every list position; refill by the sweep at every slot position, behind busy
+                  cycles and with the sweep held off every other cycle, where the entry that is freed is a message held at
+                  its window cap whose packet 1 moves the cap and whose last grant then spends it; no header of the run may
+                  be dropped by the grant rule
 ``update``        four ranked messages of 100 packets in slice 3; the tail message receives two packets and must take the
                   grants within 20, then the other three receive packets and it must fall back to the tail
 ``window``        a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
@@ -103,13 +107,21 @@ Run               What it covers
                   a message of 8,191 packets with asks for packets 8,190, 8,189, 4,095 and 4,096, carried to completion,
                   evicted from the list by 18 smaller messages after packet 700 is granted and ranked again after them
 ``budget``        15% trims and 4% duplicates, then the senders stop and grants must stop at the limit with the count read over
-                  the ring; a written ``GRANT_OUTSTANDING`` of 7 and a limit of 50; a core reset in mid-traffic with late copies
+                  the ring; a written ``GRANT_OUTSTANDING`` of 7 and a limit of 50; a core reset in mid-traffic with late copies;
+                  a write of 0 in traffic. Then the grant rule: senders 1 to 9 packets ahead of their grants with
+                  ``GRANT_LIMIT`` 0, so that their packets meet grants 0 to 8 deep in the grant queue and packets not yet
+                  committed, in five rounds; senders 8 to 10 ahead in sustained traffic; one-packet messages, one with no
+                  unscheduled packet; a 200-packet message at its window edge; the last grant of 3-packet messages answered
+                  in the next cycle, for the closest message done; late packets of generations 0 to 15 after a core reset,
+                  above and below the first granted offset, with grants out; reads of ``GRANT_OUTSTANDING`` in traffic
+                  within the count's bounds; a write of 200 in traffic with a limit of 4,000, after which the drained count
+                  must be 200 less the count that the write replaced
 ``same_slot``     headers to all four slices in the first cycles after a core reset, twice; headers of one slot at distances 1 to
                   4 in five shapes (in order, reversed, trim then data, duplicate, data then trim); a full window of packets
                   1 to 127 followed by packet 0, back to back
 ``backpressure``  ``crd_ready`` held low until ``hdr_ready`` has been low for 60 cycles, then released: the queued requests
                   must lead in slice rotation and every queued message done must precede the first grant; then ``crd_ready``
-                  toggling every cycle for 1,500 cycles and random for 1,000
+                  toggling every cycle and then random, with six reads of ``GRANT_OUTSTANDING`` in traffic in each
 ``registers``     every register of every node read and written with random data, read-only writes, three unmapped addresses
                   a node, nodes 5 to 7, response words and reserved bits passing through, back-to-back writes and reads
                   to one node with ``ring_out_ready`` random, a ring word offered through a ring reset
@@ -118,13 +130,6 @@ Run               What it covers
 ``reset_min``     both resets at their minimum lengths from power-up, then a core reset alone, a ring reset alone and both
                   together in mid-traffic; a core reset started in each of 28 ``clk`` cycles after a register write entered
                   the ring, a ring reset and both resets in each of 8 ``ring_clk`` cycles of a write
-``grants``        senders 1 to 9 packets ahead of their grants with ``GRANT_LIMIT`` 0, so that their packets meet grants 0 to 8
-                  deep in the grant queue and packets not yet committed, in five rounds; senders 8 to 10 ahead in sustained
-                  traffic; one-packet messages, one with no unscheduled packet; a 200-packet message at its window edge;
-                  the last grant of 3-packet messages answered in the next cycle, for the closest message done; late
-                  packets of generations 0 to 15 after a core reset, above and below the first granted offset, with grants
-                  out; reads of ``GRANT_OUTSTANDING`` in traffic within the count's bounds; a write of 200 in traffic, after
-                  which the drained count must be 200 less the count that the write replaced
 ``coalesce``      isolated trims, 3 and 17 consecutive trims, trims with a gap and in two slots, ``COALESCE_HOLD`` 5 merging
                   and not merging, trims *H* + 1 and *H* + 2 cycles apart with ``COALESCE_HOLD`` *H* of 2 and 6 (one range,
                   then two), a message that completes with its range open, 16 trims closing a range at once
@@ -168,7 +173,8 @@ ring words just after ring reset and back-to-back writes to one node    ``regist
 Running the bench
 -----------------
 
-``make test`` builds the bench with Verilator from the files in ``design.json`` and runs every entry of its plusargs, each with ``+period_ns=1.12``.
+``make bench`` builds the bench with Verilator from the files in ``design.json`` and runs every entry of its plusargs, each with ``+period_ns=1.12``.
+It compiles the C++ without optimization, because the run task becomes one very large function that takes the compiler about 20 minutes to optimize, and the unoptimized runs take about five times longer.
 A run passes when its last line is ``BENCH PASS``.
 ``+trace_from=N +trace_to=M`` prints every transfer at the header and credit ports between those cycles.
 
@@ -263,8 +269,6 @@ Known weaknesses
 
 These were found by reading the RTL and the flow against the specification and are not yet settled.
 
-* A scheduled header that opens an inactive slot returns a budget unit (``update_engine``, the first arrival that opens the slot), while the slice chapter returns budget only for arrivals in an active slot. A late packet from before a core reset, with a generation of 1 to 7, therefore returns a unit. The interface chapter describes what the RTL does; which of the two is meant is open.
-* No check holds a packet against the granted offset, so a packet sent without its grant is taken as a first arrival, and the grant committed later can leave after the message-done credit and take a budget unit that nothing returns.
 * The clock-tree stage's shift-mode hold repair times no register behind a clock gate, since the timer passes no edge through a gate whose SE is held at 1 (run 57), and the top's hold stage times only the functional mode. The hold ECO on the routed database covers both levels (runs 58 and 63); the stages before routing are still to be corrected.
 * Until run 62 the project's flat timing check had the same blind spot in the shift mode, and read the top's ``scan_in[32]`` path, 36.3 ps short at SS in sign-off, as met. It now lifts the case analysis on ``scan_en`` in that mode and reads -33.6 ps at SS and -19.8 ps at FF on that layout. Its figures differ from sign-off's by up to 8 ps there, since the mean register arrival from which the port delays count includes the gated registers once they are clocked.
 * The slice's power counts the register files' Liberty power and the specification's 1.5 mW for each macro on top of it, so the power and the IR drop that follows are pessimistic estimates.
