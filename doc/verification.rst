@@ -194,6 +194,10 @@ retransmit latency (cycles)     10       12 or fewer
 ==============================  =======  ==========================================
 
 The same figures came out for all three seeds.
+
+With the release 1.2 RTL and the port-level count checks, all twelve runs pass in ``make bench`` and in ``signoff run --only design,bench,coverage`` at both levels, with 7.3 s of simulation for the twelve runs together, and the slice's sweep bench passes.
+Coverage is 100% of lines and branches at both levels (slice 750 lines and 235 branches, top 993 and 332), with nothing listed as uncovered.
+``make check-grant-mutants`` catches all nine hand-made mutants: the budget run catches the uncounted drop, the ignored granted offset, the opening by a scheduled packet and the ignored waiting grant; the list run the ignored fresh flag and the return of an unscheduled packet; the workload the ignored list offset and the ignored pop; the sweep bench the unchecked state write.
 ``one_slice`` holds a header rate and a credit rate of 1.0000 over 1,500 cycles.
 In ``list`` and ``update`` with seed 1 at most 8 and 14 grants in a row went to a message while a smaller one could be granted, against the bound of 20.
 The outputs fell by the fifth edge of each reset, and ``hdr_ready`` rose 8 ``clk`` cycles and ``ring_in_ready`` 5 ``ring_clk`` cycles after a release.
