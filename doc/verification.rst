@@ -276,3 +276,6 @@ These were found by reading the RTL and the flow against the specification and a
 * The clock-tree stage's shift-mode hold repair times no register behind a clock gate, since the timer passes no edge through a gate whose SE is held at 1 (run 57), and the top's hold stage times only the functional mode. The hold ECO on the routed database covers both levels (runs 58 and 63); the stages before routing are still to be corrected.
 * Until run 62 the project's flat timing check had the same blind spot in the shift mode, and read the top's ``scan_in[32]`` path, 36.3 ps short at SS in sign-off, as met. It now lifts the case analysis on ``scan_en`` in that mode and reads -33.6 ps at SS and -19.8 ps at FF on that layout. Its figures differ from sign-off's by up to 8 ps there, since the mean register arrival from which the port delays count includes the gated registers once they are clocked.
 * The slice's power counts the register files' Liberty power and the specification's 1.5 mW for each macro on top of it, so the power and the IR drop that follows are pessimistic estimates.
+* The budget return takes the first granted offset from each header's own length and unscheduled fields, because the state word holds no copy of the message's. A sender that changes those fields within a message can make the count inexact, as the interface chapter states; no run sends such headers.
+* No run sends a packet whose grant has been picked but has not yet left the credit port, where the outcome is free, so the model's case of such a packet being taken (its copy under the grant then arrives as a duplicate) is checked by the message model alone.
+* A pull grant and the message done of its slot cannot be made closer than the sender's answer to the last grant; the runs reach 10 cycles, and closer distances occur only in the free window above.
