@@ -97,8 +97,9 @@ Run               What it covers
                   slice 0 with the senders stopped, each granted up to its window cap of 129 and kept in the list, so that
                   the candidate moves through every list position; refill by the sweep at every slot position, behind busy
                   cycles and with the sweep held off every other cycle, where the entry that is freed is a message held at
-                  its window cap whose packet 1 moves the cap and whose last grant then spends it; no header of the run may
-                  be dropped by the grant rule
+                  its window cap whose packet 1 moves the cap and whose last grant then spends it; in every slice a refill
+                  by the sweep's wrap from position 127 to a waiting message at 8, past a fully granted one at 9, with no
+                  candidate below them; no header of the run may be dropped by the grant rule
 ``update``        four ranked messages of 100 packets in slice 3; the tail message receives two packets and must take the
                   grants within 20, then the other three receive packets and it must fall back to the tail
 ``window``        a scheduled packet trimmed four times at the window base of a 400-packet message; messages with more
@@ -208,6 +209,8 @@ Mutants
 ``signoff run --only mutants`` on commit 44d1144 caught 29 of the 30 mutants drawn over all modules and all 20 in control logic at each level, which meets both bars (slice 384 s, top 967 s, two jobs each).
 At the top one more mutant was set aside by the sign-off's own rule.
 Earlier draws caught 29 of 30 and 18 of 20 on commit dea0887, and 25 of 30 on commits 8159f07 and 3a4c753.
+A later draw at the slice left the sweep's bit 8 and ``done_generation[1]`` below as survivors.
+The list run's wrap case was added for the first, and it fails with that mutant applied by hand to a copy of the RTL.
 
 =====================================================================  ==========================================================
 Mutant                                                                 What fails
@@ -218,6 +221,10 @@ ranked or leaves the list (``slot_flags``, two mutants)                through t
 one bit of the sweep's wrapped slot search (``refill_sweep``)          ``list``: the sweep wraps to a waiting message at each
                                                                        position beside a fully granted one; ``MESSAGES_RANKED``
                                                                        stays one short
+bit 8 of the spread in the sweep's wrapped slot search                 ``list``: with fully granted messages at 9 and 127 as the
+(``refill_sweep``)                                                     only other candidates, the wrap from 127 picks 9 and never
+                                                                       reads the waiting message at 8; ``MESSAGES_RANKED`` of
+                                                                       every slice stays one short
 sweep pick moved on in cycles without a read (``refill_sweep``,        ``list``: a waiting message opens behind a full list while
 control)                                                               stale headers fill every other cycle, in both phases;
                                                                        ``MESSAGES_RANKED`` read during that traffic is one short

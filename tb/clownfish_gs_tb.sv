@@ -1093,6 +1093,7 @@ module clownfish_gs_tb;
 
     list_flag_groups();
     list_sweep_positions();
+    list_sweep_wrap();
     list_reserve_hold();
     list_sweep_busy();
     list_sweep_hold();
@@ -1199,6 +1200,54 @@ module clownfish_gs_tb;
       for (int packet = 1; packet < 128; packet++)
         if (!model.arrived[capped[i]][packet])
           direct(capped[i], packet, 0);
+    wait_direct();
+    drain(4000);
+  endtask
+
+  // In each slice the sweep's only candidates are fully granted messages at positions 9 and 127, so its pick moves
+  // between them. A waiting message then opens at position 8 behind a full list, and the sweep must wrap from 127 to
+  // it, past the candidate at 9. The entries stop at their window caps as in the sweep position case, and one of them
+  // is spent, which the waiting message must fill.
+  task automatic list_sweep_wrap();
+    int entries[4][$];
+    set_limit(122);
+    for (int slice = 0; slice < 4; slice++) begin
+      prepare_message(4 * 127 + slice, 2, 2, 2047);
+      direct(4 * 127 + slice, 0, 0);
+      prepare_message(4 * 9 + slice, 2, 2, 2047);
+      direct(4 * 9 + slice, 0, 0);
+      for (int i = 0; i < RANK_DEPTH; i++) begin
+        entries[slice].push_back(4 * (16 + i) + slice);
+        prepare_message(entries[slice][i], 130, 128, 1 + i);
+        direct(entries[slice][i], 0, 0);
+      end
+    end
+    wait_direct();
+    step(200);
+
+    for (int slice = 0; slice < 4; slice++) begin
+      prepare_message(4 * 8 + slice, 130, 128, 500);
+      direct(4 * 8 + slice, 0, 0);
+    end
+    wait_direct();
+    step(20);
+    for (int slice = 0; slice < 4; slice++)
+      direct(entries[slice][0], 1, 0);
+    wait_direct();
+    step(30);
+    for (int slice = 0; slice < 4; slice++)
+      check_register(slice + 1, 2);
+
+    // finish
+    for (int slice = 0; slice < 4; slice++) begin
+      direct(4 * 127 + slice, 1, 0);
+      direct(4 * 9 + slice, 1, 0);
+      entries[slice].push_back(4 * 8 + slice);
+      foreach (entries[slice][i])
+        for (int packet = 1; packet < 128; packet++)
+          if (!model.arrived[entries[slice][i]][packet])
+            direct(entries[slice][i], packet, 0);
+    end
     wait_direct();
     drain(4000);
   endtask
