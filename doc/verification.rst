@@ -197,6 +197,7 @@ retransmit latency (cycles)     10       12 or fewer
 The same figures came out for all three seeds.
 
 With the release 1.2 RTL and the port-level count checks, all twelve runs pass in ``make bench`` and in ``signoff run --only design,bench,coverage`` at both levels, with 7.3 s of simulation for the twelve runs together, and the slice's sweep bench passes.
+Since the list run gained its sweep cases, ``make bench`` takes 36 s for the twelve runs with the unoptimized build, of which 17 s is the list run.
 Coverage is 100% of lines and branches at both levels (slice 750 lines and 235 branches, top 993 and 332), with nothing listed as uncovered.
 ``make check-grant-mutants`` catches all nine hand-made mutants: the budget run catches the uncounted drop, the ignored granted offset, the opening by a scheduled packet and the ignored waiting grant; the list run the ignored fresh flag and the return of an unscheduled packet; the workload the ignored list offset and the ignored pop; the sweep bench the unchecked state write.
 ``one_slice`` holds a header rate and a credit rate of 1.0000 over 1,500 cycles.
@@ -254,6 +255,12 @@ Mutant                                                                 Why no ru
                                                                        header port, which takes one header a cycle, so at most one
                                                                        return arrives in a cycle and that bit is never 1
 =====================================================================  ==========================================================
+
+No stimulus at the ports can make two returns reach the count in one cycle.
+The header port takes at most one header a cycle, the distributor routes it to exactly one slice, the slice pipeline never stalls, and every slice raises ``budget_return`` 5 cycles after the header is on its pins.
+The sum of returns is therefore 0 or 1 in every cycle after reset, so bit 1 is never set and the mutated headroom equals the true one.
+For this reason no run covers the interface chapter's case of returns of several slices in one cycle.
+A copy of the RTL with the mutant applied by hand passes all twelve runs, and so does a copy with an added check that the sum never exceeds 1, without that check firing.
 
 Coverage
 ^^^^^^^^
