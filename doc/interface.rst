@@ -382,8 +382,8 @@ a queue credit spent by a slice and returned to it in one cycle                 
 a credit returned to a slice that has spent all of them                           the slice can spend it in the second cycle after the pick that popped the queue
 a closed range and a request sent from the slice's NACK queue in one cycle        the queue's head is sent and the range is stored behind it; message done entries behave the same
 a pick into the credit buffer at the edge at which the port takes a credit        both take effect; with ``crd_ready`` high a credit leaves at every edge, with no gap
-a pull grant picked in a cycle in which budget returns reach the count            the count becomes ``max(0, count + 1 - returned)``; returns of several slices in one cycle all count
-a budget return of a slice in each cycle, back to back                            every return counts; each slice reports at most one a cycle, since it takes at most one header a cycle
+a pull grant picked in a cycle in which budget returns reach the count            the count becomes ``max(0, count + 1 - returned)``; at most one return reaches the count in a cycle, because the block takes one header a cycle and every slice takes the same number of cycles to report it
+a budget return of a slice in each cycle, back to back                            every return counts
 retransmit requests, or message done credits, of several slices in one cycle      taken in rotation (credit order)
 ================================================================================  ======================================================================
 
