@@ -134,6 +134,26 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_buffers -ro
   -sink_clustering_enable -apply_ndr none
 report_cts -out_file $reports/htree_cts.txt
 
+# CTS clones a group root whose sinks lie far apart and drives the clone from the root's own source,
+# which bypasses the group's delay line; the clone's sinks go back on the group's net
+foreach group $group_nets {
+  set root [string range $group [string length clknet_] end]
+  foreach inst [$block getInsts] {
+    if {![string match clone_*_$root [$inst getName]]} continue
+    set clone_net [[output_iterm $inst] getNet]
+    set moved 0
+    foreach iterm [$clone_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect [$block findNet $group]
+      incr moved
+    }
+    puts "htree: clone [$inst getName] of the group root folded back, $moved sinks to $group"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+  }
+}
+
 # place the new cells before timing them; the trunk's buffers are FIRM and stay where they are
 set_placement_padding -global -left 0 -right 0
 detailed_placement
