@@ -9,13 +9,14 @@ The figures in this chapter come from the runs named in the run records, on the 
 Slice
 -----
 
-The slice's height is fixed at 108 um by the top's plan, and its width follows from its cell area at 56% utilization.
+The slice's outline is 103.68 x 108 um, the one that release 1.1 handed over, and the floorplan stage holds it fixed, because the top and the chip place the slice by its pins.
+Its height is fixed by the top's plan, and its width was sized in release 1.1 from the cell area at 56% utilization, as below.
 The flow counts every flop at the area of its scan twin (``SDFHx1`` for ``DFFHQNx1``), because the flops are swapped after the floorplan.
 
 =====================================  ===================  =============================================
 Quantity                               Value                Source
 =====================================  ===================  =============================================
-cells after synthesis                  39,731               synthesis of the slice (run 64)
+cells after synthesis                  39,731               synthesis of the slice, release 1.1 (run 64)
 flops                                  4,729                as above
 cell area with scan twins              5,103.5 um2          as above
 growth to the routed area              6%                   5,443 um2 routed in run 64, 6.6% above synthesis
@@ -27,8 +28,9 @@ die                                    103.68 x 108.00 um   width rounded to the
 =====================================  ===================  =============================================
 
 The core runs to the west and east edges, since the slice's pins and M5 supply pins need no ring, and keeps one row's height at the north and south edges; with no margin there the outer M1 rails lie half outside the outline and the grid stage stops (run 65).
-The core is sized for the routed cell area rather than the synthesized one, so that utilization after routing, cells and macros over the core, lands near 56%.
-Rounding the width to the nearest step keeps the die at 103.68 um, so the core is 103.68 x 107.46 um (11,141.5 um2), and runs 65 and 67 measured 56.31% after routing.
+The core was sized for the routed cell area rather than the synthesized one, so that utilization after routing, cells and macros over the core, lands near 56%.
+Rounding the width to the nearest step kept the die at 103.68 um, so the core is 103.68 x 107.46 um (11,141.5 um2), and runs 65 and 67 measured 56.31% after routing.
+Release 1.2's grant check adds 69.8 um2 of synthesized cells (5,173.3 um2 with scan twins, 40,496 cells, 4,791 flops), for which the floorplan stage printed about 56.8% after routing; run 69 measured 57.08% in the same core.
 The width is rounded to a multiple of 1.728 um, which is a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um), so that a slice can be placed on track at the top.
 The first estimate of the plan was 60 x 108 um for 24,000 cells. With ``RANK_DEPTH`` at 16 the slice holds 39,870 cells, and at 32 it held 56,347 (138.24 um wide, run 02c).
 
