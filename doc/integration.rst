@@ -12,6 +12,7 @@ Changes from release 1.1
 
 Release 1.2 keeps the ports, the pins and outlines of both levels and the addresses and fields of every register of release 1.1.
 It changes how the block treats packets that need a pull grant, so that ``GRANT_OUTSTANDING`` stays exact whatever the senders do.
+Its slice is built and signed off, but its top is not yet, so the top's views, clock figures and scan chains below are still release 1.1's (release notes).
 
 =================================================  ==================================================  ==================================================
 Item                                               Release 1.1                                         Release 1.2

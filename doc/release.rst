@@ -1,5 +1,82 @@
+Release notes
+=============
+
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 changes the block's function in one place: the outstanding pull-grant count is exact, whatever the senders do.
+It keeps release 1.1's outlines and pins.
+Its RTL, bench and flow are in the checkout, but it is not released: its slice is built and signed off, and its top is not, so release 1.1 below stays the release that chip integration receives.
+
+Run 69 ran ``make signoff`` by its steps from one clean checkout.
+The slice passed its whole run and its release run; the top built on it stopped at its final stage's H-tree layer check, so the top has no release 1.2 layout, sign-off run or views.
+
+=====================  ==========================================================================================
+Item                   Value
+=====================  ==========================================================================================
+version                1.2
+commit                 the commit that carries these notes; its layouts were built from commit 1ea2233 and its
+                       sign-off runs at commit @PULL@, and no file that builds the layouts has changed since
+sign-off state         @STATE@
+``RANK_DEPTH``         16
+=====================  ==========================================================================================
+
+Changes from release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, the pins of both levels and the addresses and fields of every register are those of release 1.1.
+The interface chapter gives the new rules in full (header processing, grant budget and the table of requests that meet).
+
+- A data packet that needs a pull grant is taken only once the spine has picked its grant: a header accepted at the edge that ends cycle *n* is taken if its grant was picked in cycle *n* + 2 or earlier.
+  A packet sent ahead of its grant is dropped and counted in ``DROPPED_STALE``, and its grant is sent in its turn, so its resend is taken.
+  In release 1.1 it was taken, and its grant, sent later, kept one unit of the budget for good.
+- A header for an inactive slot opens a message only if its packet is below the first granted offset, ``min(unscheduled, packet count)``.
+  A late packet after a core reset that needs a grant is dropped and counted in ``DROPPED_STALE``; in release 1.1 it opened a message and returned a unit.
+- A first arrival returns a unit of budget when its packet is at or above the first granted offset.
+  The scheduled flag (header bit 2) is no longer read.
+- ``BLOCK_ID`` reads 0x0C1F0002 (revision 2), and ``DROPPED_STALE`` also counts packets sent ahead of their grant.
+
+A transport whose senders send each scheduled packet only after its grant has left the block sees the same credits as with release 1.1.
+
+Inside the block
+~~~~~~~~~~~~~~~~
+
+- The slice's update engine checks each packet in S1 against its message's granted offset and against the slice's grants that wait to be picked, of which the output unit keeps a copy (8 slots).
+- A refill sweep read is now also dropped when a state write made while it is in flight names its slot. Release 1.1 could put a stale state word into the list's reserve and grant packets twice (design review of release 1.2).
+- The slice's outline is fixed at release 1.1's 103.68 x 108 um in the floorplan stage instead of being sized from the cell area.
+- The H-tree stage folds a clone that CTS makes of a group root back into the group, so that its clock gates keep their delay line.
+- The slice's layout, netlist, parasitics and timing views are rebuilt; its abstract is byte-identical to release 1.1's. The slice's stand-alone SDCs and budget files differ from release 1.1's only in the reference register of each mean clock arrival and in the arrival in its comment.
+
+Contents
+^^^^^^^^
+
+The files are those of release 1.1 (below); the slice's are run 69's, and the top's are release 1.1's until its release 1.2 build passes.
+
+Checksums
+^^^^^^^^^
+
+==========================================  ====================  ================================================================
+File                                        Size (bytes)          SHA-256
+==========================================  ====================  ================================================================
+``message_slice.gds`` (run 69)              63,838,686            aebbab8129618b91b857a800e8159a3435357658b6872f98b588b93b630614d2
+``message_slice.spef`` (run 69)             76,910,156            1112b60fa8e2003bc299096328355b0c3163e49615fd35e1e3901e24024bb0eb
+==========================================  ====================  ================================================================
+
+Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums.
+``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
+
+Open items
+^^^^^^^^^^
+
+- The top's final stage fails the H-tree layer check: signal nets take the crossbar's M6 track, and the router moves the crossbar to another track with jogs below M6 (run 69). The top's build, its sign-off runs, the flat checks and the hand-off read-back follow once the crossbar keeps its track.
+- The slice's utilization is 57.08%, 0.08 of a point over the target's band (``signoff/pending``).
+- The known weaknesses of the verification chapter: the stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels, and the grant rule's limits that no run reaches.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 hands Clownfish-GS to chip integration as one hard block, ``clownfish_gs``, with its partition ``message_slice``.
 The views are built by ``make handoff`` from a clean checkout of the release commit and collected in ``build/handoff``.
@@ -20,7 +97,7 @@ sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also
 =====================  ==========================================================================================
 
 Changes from release 1.0
-------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 The RTL, the ports, both outlines and the top's abstract are those of release 1.0.
 
@@ -30,7 +107,7 @@ The RTL, the ports, both outlines and the top's abstract are those of release 1.
 - Every layout, netlist, parasitic file and timing view is rebuilt. The stand-alone SDCs and budget files differ from release 1.0 only in the register that each names as the reference of a mean clock arrival, and in the arrival given in its comment.
 
 Contents
---------
+^^^^^^^^
 
 ====================================================  =================  ==============================================================
 File                                                  Level              Contents
@@ -49,7 +126,7 @@ The integration notes of this specification go with the views.
 They mark every figure that rests on the register file's single typical view (its timing, its power and the IR drop that follows) as an estimate.
 
 Checksums
----------
+^^^^^^^^^
 
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
@@ -67,7 +144,7 @@ The slice's files are those that run 67 wrote, which run 68 gathered again uncha
 ``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
 
 Open items
-----------
+^^^^^^^^^^
 
 ``signoff/pending`` is empty at release 1.1.
 The known weaknesses of the verification chapter stand: the stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels, and two behaviours of the RTL are open questions for the specification.

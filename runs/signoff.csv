@@ -18,16 +18,16 @@ clownfish_gs,wire_length_um,156438
 message_slice,bench_credit_rate,1
 message_slice,bench_header_rate,1
 message_slice,bench_nack_latency,10
-message_slice,cell_area_um2,5390.42
+message_slice,cell_area_um2,5476.2
 message_slice,core_area_um2,11141.5
 message_slice,die_area_um2,11197.4
 message_slice,excepted_endpoints,180
 message_slice,exceptions,13
-message_slice,hold_slack_ns,0.009779
+message_slice,hold_slack_ns,0.009908
 message_slice,max_delays_ns,1.12
 message_slice,period_ns,1.12
-message_slice,power_mw,26.8558
-message_slice,setup_slack_ns,0.014054
-message_slice,synth_cells,39728
-message_slice,timed_endpoints,19786
-message_slice,wire_length_um,263061
+message_slice,power_mw,26.9086
+message_slice,setup_slack_ns,0.003942
+message_slice,synth_cells,40493
+message_slice,timed_endpoints,20034
+message_slice,wire_length_um,274696
