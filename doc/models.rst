@@ -11,9 +11,9 @@ Figures below are from one ``make model`` run with rumur 2025.02.02 on the model
 ==============================  ==========  =============  ==============  ====================================
 Model                           States      Rules fired    Time            Result
 ==============================  ==========  =============  ==============  ====================================
-message protocol, early send    445,898     2,126,575      33 s            no error, liveness proved
-message protocol, duplicate     1,703,752   8,626,557      139 s           no error, liveness proved
-slot pipeline                   131,156     889,280        5 s             no error
+message protocol, early send    445,898     2,126,575      40 s            no error, liveness proved
+message protocol, duplicate     1,703,752   8,626,557      146 s           no error, liveness proved
+slot pipeline                   131,156     889,280        6 s             no error
 ==============================  ==========  =============  ==============  ====================================
 
 Message protocol

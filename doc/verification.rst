@@ -280,6 +280,7 @@ Ranked-list checks
 The ranked list's order, uniqueness and membership checks are assertions in ``rank_list``, armed at the first cycle of the slice's own reset and judged in every cycle after it.
 Before that the list holds the simulator's start state, which at the top stays until the spine's reset reaches the slice.
 ``make check-list-assertions`` runs the list test from a random start in Verilator on the RTL and must pass, and ``make check-list-assertions-bad`` applies ``tests/cases/rank_list_duplicate_slot.patch`` to a copy, so that a reinserted message keeps its old entry, and must see the duplicate-slot check fire (run 55).
+On the release 1.2 RTL and bench (commit 4d79171) the first passed and the second saw the check fire at ``rank_list.sv:539``.
 The checks arm after any one cycle of reset, so a random one-cycle pulse at the top's reset stages could arm them early; the random starts of the gate-level runs have not shown it.
 
 Known weaknesses

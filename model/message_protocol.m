@@ -481,6 +481,22 @@ ruleset s: SlotId; advance: 1..ADVANCE_MAX; count: 2..MAX_PACKETS; unscheduled: 
   end;
 end;
 
+-- the coalescer, the grant queue, the count and the credits in flight, as a core reset leaves them
+procedure clear_spine();
+begin
+  undefine coalescer;
+  coalescer.open := false;
+  for q: QueueIndex do
+    undefine queue[q];
+    queue[q].valid := false;
+  end;
+  outstanding := 0;
+  for c: CreditIndex do
+    undefine credits[c];
+    credits[c].valid := false;
+  end;
+end;
+
 -- a header as the sender sends it
 procedure send_packet(s: SlotId; p: PacketNum; scheduled: boolean);
 var
@@ -703,17 +719,7 @@ begin
     end;
     senders[s].generation := 0;
   end;
-  undefine coalescer;
-  coalescer.open := false;
-  for q: QueueIndex do
-    undefine queue[q];
-    queue[q].valid := false;
-  end;
-  outstanding := 0;
-  for c: CreditIndex do
-    undefine credits[c];
-    credits[c].valid := false;
-  end;
+  clear_spine();
   for n: NetworkIndex do
     if network[n].valid & (!TAKE_ONLY_PICKED | network[n].packet < first_granted(network[n])) then
       undefine network[n];
@@ -729,10 +735,6 @@ begin
     undefine network[n];
     network[n].valid := false;
   end;
-  for c: CreditIndex do
-    undefine credits[c];
-    credits[c].valid := false;
-  end;
   for s: SlotId do
     undefine receivers[s];
     receivers[s].active := false;
@@ -742,13 +744,7 @@ begin
     senders[s].uses := (s = 0 ? USES : 1);
     senders[s].generation := 0;
   end;
-  undefine coalescer;
-  coalescer.open := false;
-  for q: QueueIndex do
-    undefine queue[q];
-    queue[q].valid := false;
-  end;
-  outstanding := 0;
+  clear_spine();
   duplicates_left := DUPLICATES;
   early_left := EARLY_SENDS;
   resets_left := RESETS;
