@@ -57,7 +57,7 @@ Closed in release 1.2: the two budget weaknesses of release 1.1 (a slot-opening 
 
 Open:
 
-- `clownfish_gs` at release 1.2: its final stage fails the H-tree layer check (runs 69's two attempts, `runs/69_release_1_2.rst`). Signal nets take the crossbar's M6 track west of the centre, and the router moves the crossbar to a free track 1.2 um away (bands of 0.5 um) or 2.9 um away (bands of 2.5 um, not taken in). The next step is to route the crossbar before the signal nets, for example as a fixed pre-route on its track. Until then the top has no release 1.2 sign-off run, flat timing, clock targets, scan shift, shares, hand-off read-back or views, and `signoff/pending` lists each top check that reads its final database (a run of the top's configuration on run 69's build passed lock, size, design, bench, coverage and mutants and failed the rest on the missing database).
+- `clownfish_gs` at release 1.2: its final stage fails the H-tree layer check (run 69's two attempts, `runs/69_release_1_2.rst`). Signal nets take the crossbar's M6 track, and the router moves the crossbar to a free track 1.2 um away (bands of 0.5 um) or 2.9 um away (bands of 2.5 um, not taken in). The next step is to route the crossbar before the signal nets, for example as a fixed pre-route on its track. Until then the top has no release 1.2 sign-off run, flat timing, clock targets, scan shift, shares, hand-off read-back or views, and `signoff/pending` lists each top check that reads its final database (a run of the top's configuration on run 69's build passed lock, size, design, bench, coverage and mutants and failed the rest on the missing database).
 - Slice utilization 57.08% against 56% within a point (`signoff/pending`).
 - The H-tree stage folds a clone that CTS makes of a group root back into its group (commit e507449); on run 69's first top layout the final stage's flat skew estimate was 99.3 ps at SS against 100 ps, because the folded gates sit one buffer level above their group.
 - The stages before routing do not time the shift mode at registers behind clock gates (verification chapter, known weaknesses); the hold ECO on the routed database repairs those paths at both levels.
