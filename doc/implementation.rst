@@ -69,6 +69,9 @@ It finds the ``clk`` port and the four slices' clock pins by query, puts a root 
 The detailed router has no layer range for a net, so routing blockages below M6 along the trunk, the crossbar and the tap nets, each stopping 1 um short of the nets' pins, keep the H on M6 and M7.
 Along the trunk they block M5 a micron to either side and M3 over the trunk's width, which takes the pin access of any cell beneath: with cells there the detailed router kept 10 to 16 M2 shorts for 45 iterations (runs 59 and 61).
 The floorplan therefore places a placement blockage 2.4 um wide under the trunk, from the third row to 1.5 um below the H's centre, and the top then routed clean in eight iterations (run 62).
+The crossbar is held to the M6 track nearest the centre buffer's output by M6 blockages on both sides of it, so that its halves and the centre's via stack share one track (run 66).
+Blockages do not keep other nets off the held track itself: in release 1.2's layout a signal net and a grant queue's clock net took it, and the router moved the crossbar to another track with jogs below M6 (run 69).
+The detailed routing stage therefore routes the H's nets first and alone, with every other net's guides put aside, and then routes every net with the H's wires in place; the router leaves existing wires alone in its first three iterations (run 70).
 Every leg from the centre to a tap has the same buffers and, by symmetry, the same wire.
 The legs stand clear of the M7 supply straps, which the global router would otherwise share with M4 and M5.
 The stage fails when the taps arrive later than the insertion budget of the floorplan chapter leaves them, and writes the tree's cells and figures beside the database; ``make top-htree-repeat`` builds the tree a second time from the same placed database and compares the two.

@@ -27,10 +27,10 @@ $(TOP_BACKEND)/06_htree.odb: $(TOP_BACKEND)/05_detail_place.odb $(call content,f
 $(TOP_BACKEND)/07_hold.odb: $(TOP_BACKEND)/06_htree.odb $(call content,flow/backend_top/hold.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/07_hold.log flow/backend_top/hold.tcl
 
-$(TOP_BACKEND)/08_global_route.odb: $(TOP_BACKEND)/07_hold.odb $(call content,flow/backend_top/global_route.tcl)
+$(TOP_BACKEND)/08_global_route.odb: $(TOP_BACKEND)/07_hold.odb $(call content,flow/backend_top/global_route.tcl flow/backend_top/tree.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/08_global_route.log flow/backend_top/global_route.tcl
 
-$(TOP_BACKEND)/09_route.odb: $(TOP_BACKEND)/08_global_route.odb $(call content,flow/backend_top/detail_route.tcl)
+$(TOP_BACKEND)/09_route.odb: $(TOP_BACKEND)/08_global_route.odb $(call content,flow/backend_top/detail_route.tcl flow/backend_top/tree.tcl flow/backend_top/tree_layers.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/09_route.log flow/backend_top/detail_route.tcl
 
 # hold ECO on the routed database: flavour swaps chosen on extracted timing, then applied to the routed wires
