@@ -154,6 +154,11 @@ foreach group $group_nets {
   }
 }
 
+# In release 1.2's layout a leaf buffer of the core group stood at the die's centre and drove nine
+# registers by the ports 112 um away, whose clock pins had a slew of 127 ps at TT against sign-off's
+# 60 ps (run 70); such buffers go to their sinks
+place_leaf_buffers
+
 # place the new cells before timing them; the trunk's buffers are FIRM and stay where they are
 set_placement_padding -global -left 0 -right 0
 detailed_placement

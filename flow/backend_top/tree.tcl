@@ -6,6 +6,8 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set tap_inset 3.0
 set edge_clearance 0.54
 set face_reach 40.0
+# distance (um) from a leaf buffer of a group's tree to its nearest sink, beyond which it moves to its sinks
+set leaf_reach 30.0
 set insertion_target 595e-12
 
 # The slice's budget for its latest register at SS. Its views' longest clock tree path reads about 30 ps
@@ -68,6 +70,46 @@ proc output_iterm {inst} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return NULL
+}
+
+# CTS puts a leaf buffer at its branch point in the tree's topology, which can lie far from every sink
+# that it drives. Below the groups, a leaf buffer whose nearest sink lies beyond leaf_reach moves to its
+# sinks' centroid, with the dummy loads that CTS hung on its output; detailed placement then legalises.
+proc place_leaf_buffers {} {
+  global leaf_reach
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_.*_clknet_htree_(core|face\d)_(direct|gated)$} [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set leaf 1
+    set loads {}
+    set sinks {}
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $inst} continue
+      if {[string match clkbuf_* [$sink getName]]} { set leaf 0; break }
+      if {[string match clkload* [$sink getName]]} { lappend loads $sink; continue }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {expr {abs([lindex $sink 0] - $x0) + abs([lindex $sink 1] - $y0)}}]]
+    if {$nearest <= $leaf_reach} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    foreach cell [list $inst {*}$loads] {
+      $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "htree: leaf buffer %s moved from (%.1f, %.1f) to its %d sinks at (%.1f, %.1f), nearest %.1f um away before" \
+      [$inst getName] $x0 $y0 [llength $sinks] $x $y $nearest]
+    incr moved
+  }
+  puts "htree: $moved leaf buffers moved to their sinks"
 }
 
 # every sink below an earlier tree goes back onto the net that fed that tree, then its cells and nets go
