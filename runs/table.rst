@@ -55,6 +55,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 69   message_slice  grant check        sign-off (whole)  +3.9      0.0       +9.9 FF   0         0        5,476 um2, utilization 57.08%, PASS
 69   clownfish_gs   grant check        final stage       +61.5     0.0       +3.5 FF   0         0        H-tree layer check FAIL (crossbar off its M6 track)
 69b  clownfish_gs   grant check        final stage       +63.8     0.0       +4.8 FF   0         0        crossbar bands of 2.5 um, 6 shapes below M6, not taken in
+70   clownfish_gs   grant check        final stage       +64.5     0.0       +4.8 FF   0         0        H-tree routed first, 0 shapes below M6; clock slew FAIL
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
@@ -72,3 +73,4 @@ Run 62's figures are the flow's final stage's, except its hold, which is sign-of
 Run 64's WNS is the slice's and its hold the top's, both sign-off's; each level's figures equal those of runs 60 and 63. Run 65's top row and run 66 give the flow's final-stage figures.
 Runs 67 and 68: WNS is the slice's and hold the top's, both sign-off's; run 68 is release 1.1's build, run 67's check-handoff failed 1 of 19.
 Run 69: the slice's figures are sign-off's; the top's rows give the flow's final-stage figures, since the stage stopped on its H-tree layer check and wrote no final database.
+Run 70 gives the flow's final-stage figures; its sign-off preview (``signoff run --only``) failed the clock slew at nine register clock pins (run record 70).
