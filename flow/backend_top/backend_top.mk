@@ -53,7 +53,11 @@ $(TOP_BACKEND)/09_route_hold.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content
 		flow/backend/hold_eco.tcl
 	cp $(TOP_HOLD_ECO)/08_route_hold.odb $@
 
-$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
+# slew on the routed wires: a buffer halfway to each load pin over its Liberty limit
+$(TOP_BACKEND)/09_route_slew.odb: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend_top/slew_eco.tcl)
+	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco.log flow/backend_top/slew_eco.tcl
+
+$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_slew.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/final.log flow/backend_top/final.tcl
 
 # GDS: the cells' and the slice's layouts merged into the final DEF, with the LEF paths of the
