@@ -59,9 +59,11 @@ if {[llength $violators]} {
     set x [expr {($x + $driver_x) / 2.0 / $dbu}]
     set y [expr {($y + $driver_y) / 2.0 / $dbu}]
     incr index
-    lappend touched [$net getName] slew_eco_net_$index
+    set feed [$net getName]
     insert_buffer -buffer_cell $slew_buffer -load_pins [list $pin] -location [list $x $y] \
       -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+    # the command appends a number to the net name that it is given
+    lappend touched $feed [[$iterm getNet] getName]
     puts [format "slew_eco: %s gets %s at (%.1f, %.1f)" [get_full_name $pin] $slew_buffer $x $y]
   }
   # only the new buffers move in legalisation
