@@ -55,7 +55,8 @@ $(TOP_BACKEND)/09_route_hold.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content
 
 # slew on the routed wires: a buffer halfway to each load pin over its Liberty limit
 $(TOP_BACKEND)/09_route_slew.odb: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend_top/slew_eco.tcl)
-	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco.log flow/backend_top/slew_eco.tcl
+	$(TOP_BACKEND_ENV) SLEW_ECO=find $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco_find.log flow/backend_top/slew_eco.tcl
+	$(TOP_BACKEND_ENV) SLEW_ECO=apply $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco.log flow/backend_top/slew_eco.tcl
 
 $(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_slew.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/final.log flow/backend_top/final.tcl
