@@ -54,7 +54,7 @@ if {$::env(SLEW_ECO) eq "find"} {
     puts $out [list [get_full_name $pin] [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
   }
   close $out
-  return
+  exit 0
 }
 
 set channel [open $list_file]
