@@ -17,10 +17,10 @@ set_load 4 [all_outputs]
 
 # the tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# the register nearest the mean arrival of clk (slow 398.9 ps, fast 237.4 ps)
-set core_edge [list -clock clk -reference_pin [get_pins {g_queue[1].u_grant_queue.g_entry[7].word[0]$_DFF_P_/CLK}]]
-# the register nearest the mean arrival of ring_clk (slow 233.2 ps, fast 129.5 ps)
-set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_port.skid_data[8]$_DFF_P_/CLK}]]
+# the register nearest the mean arrival of clk (slow 379.4 ps, fast 226.5 ps)
+set core_edge [list -clock clk -reference_pin [get_pins {g_queue[0].u_nack_queue.g_entry[2].word[27]$_DFF_P_/CLK}]]
+# the register nearest the mean arrival of ring_clk (slow 245.4 ps, fast 136.5 ps)
+set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_port.out_data[39]$_DFF_P_/CLK}]]
 
 # header link from the receive parser
 set_input_delay {*}$core_edge -max 560 [get_ports {hdr_valid hdr_data*}]
