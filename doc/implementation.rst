@@ -79,6 +79,8 @@ The stage fails when the taps arrive later than the insertion budget of the floo
 The spine's registers are grouped by place: a register faces a slice when it lies on that slice's side of the centre line and of the centre's height, within 40 um of its tap.
 Each facing group hangs on its slice's tap and the rest on the centre, each behind a delay line of ``BUFx2`` cells that the script sets so that the group's mean arrival meets the taps' mean plus the slice's own insertion delay.
 The trees below the group roots, the clock gates' outputs and ``ring_clk`` are built by the tree builder on the nets that the script lists.
+The tree builder places a leaf buffer at its branch point in the tree's topology, which can lie far from every sink that it drives: in release 1.2's layout one leaf buffer of the core group stood at the die's centre and drove nine registers by the ports 112 um away, whose clock pins then read a slew of 127 ps at TT against sign-off's 60 ps (run 70).
+The stage therefore moves a leaf buffer of a group's tree whose nearest sink lies beyond 30 um to its sinks' centroid, with the dummy loads that the tree builder hung on it, before legalisation and before the delay lines are set.
 
 Routing and final stage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,6 +91,8 @@ Hold is repaired after the tree with a 3 ps margin and again on the global route
 Paths that the extraction still finds short of hold are slowed on the routed database by ``flow/backend_top/eco.tcl``, which swaps their data cells to a slower flavour (SLVT to LVT, LVT to RVT) as long as setup at SS keeps 10 ps; the swaps are applied by the same ``eco_apply.tcl`` as the slice's.
 The shift mode then gets the slice's hold ECO (``flow/backend/hold_eco.tcl``) on the routed top: the top's hold repair times only the functional mode, and OpenSTA leaves the chain heads behind clock gates unclocked in the shift mode, so sign-off found ``scan_in[32]`` 36.3 ps short at SS on run 62's layout.
 The stage lifts the case analysis on ``scan_en``, gives each endpoint under 10 ps at FF a delay cell beside it and routes the changed nets again incrementally.
+A slew ECO (``flow/backend_top/slew_eco.tcl``) then gives each load pin over its Liberty slew limit on extracted parasitics a ``BUFx4f`` halfway between it and its driver: the hold stage's repair works on placement estimates with a 20% margin, and in release 1.2's layout a scan input's 170 um wire from its port buffer to its chain's head came out at 340 ps at SS against 320 ps once routed (run 71).
+It runs in two sessions, one that extracts and lists the pins and one that inserts the buffers and routes the changed nets incrementally, since extraction drops the router's patches from the wires and the router then stopped on a broken net.
 The final stage fills the rows, writes the database, DEF, netlist and one SPEF for each corner, reports each H-tree net's length by layer, and fails on H-tree wire below M6 away from its pins or on a pin over its slew limit.
 A shape below M6 may lie only within 1 um of the outline of a tree cell that its net joins, of a slice's clock pin or of the port: the via stacks and access stubs.
 The GDS merges the slices' layout into the top's.
