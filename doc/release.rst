@@ -1,23 +1,23 @@
 Release notes
 =============
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
 Release 1.2 changes the block's function in one place: the outstanding pull-grant count is exact, whatever the senders do.
-It keeps release 1.1's outlines and pins.
-Its RTL, bench and flow are in the checkout, but it is not released: its slice is built and signed off, and its top is not, so release 1.1 below stays the release that chip integration receives.
+It keeps release 1.1's outlines, pins and port shapes: both levels' abstracts are byte-identical to release 1.1's.
+It hands Clownfish-GS to chip integration in place of release 1.1, with the same set of views, built by ``make handoff`` and collected in ``build/handoff``.
 
-Run 69 ran ``make signoff`` by its steps from one clean checkout.
-The slice passed its whole run and its release run; the top built on it stopped at its final stage's H-tree layer check, so the top has no release 1.2 layout, sign-off run or views.
+The release build is run 71, the steps of ``make signoff`` from one clean checkout of commit 14a1a3e, fast-forwarded before the top's back end to the commits that carry the top's flow changes below (``runs/71_release_1_2.rst``).
+Both levels came out SIGNOFF PASS, also with the release bars (slice 30 checks, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-handoff`` passed 19 of 19 and ``make check-signoff`` every check but the slice's utilization (open items).
 
 =====================  ==========================================================================================
 Item                   Value
 =====================  ==========================================================================================
 version                1.2
-commit                 the commit that carries these notes; its layouts were built from commit 1ea2233 and its
-                       sign-off runs at commit @PULL@, and no file that builds the layouts has changed since
-sign-off state         @STATE@
+commit                 the commit that carries these notes; the slice's layout was built at commit 14a1a3e and
+                       the top's at commit 71d236c, and no file that builds them has changed since
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 71)
 ``RANK_DEPTH``         16
 =====================  ==========================================================================================
 
@@ -47,13 +47,14 @@ Inside the block
 - The slice's update engine checks each packet in S1 against its message's granted offset and against the slice's grants that wait to be picked, of which the output unit keeps a copy (8 slots).
 - A refill sweep read is now also dropped when a state write made while it is in flight names its slot. Release 1.1 could put a stale state word into the list's reserve and grant packets twice (design review of release 1.2).
 - The slice's outline is fixed at release 1.1's 103.68 x 108 um in the floorplan stage instead of being sized from the cell area.
-- The H-tree stage folds a clone that CTS makes of a group root back into the group, so that its clock gates keep their delay line.
-- The slice's layout, netlist, parasitics and timing views are rebuilt; its abstract is byte-identical to release 1.1's. The slice's stand-alone SDCs and budget files differ from release 1.1's only in the reference register of each mean clock arrival and in the arrival in its comment.
+- The H-tree stage folds a clone that CTS makes of a group root back into the group, so that its clock gates keep their delay line, and moves a leaf buffer of a group's tree that stands more than 30 um from its nearest sink to its sinks.
+- The top's detailed routing routes the H-tree's nets first and alone, so that the crossbar keeps its M6 track, and a slew ECO on the routed top buffers each load pin over its Liberty slew limit.
+- Every layout, netlist, parasitic file and timing view is rebuilt; both abstracts are byte-identical to release 1.1's. The stand-alone SDCs and budget files differ from release 1.1's only in the reference register of each mean clock arrival and in the arrival in its comment.
 
 Contents
 ^^^^^^^^
 
-The files are those of release 1.1 (below); the slice's are run 69's, and the top's are release 1.1's until its release 1.2 build passes.
+The files are those of release 1.1 (below), from run 71's build.
 
 Checksums
 ^^^^^^^^^
@@ -61,17 +62,19 @@ Checksums
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
-``message_slice.gds`` (run 69)              63,838,686            aebbab8129618b91b857a800e8159a3435357658b6872f98b588b93b630614d2
-``message_slice.spef`` (run 69)             76,910,156            1112b60fa8e2003bc299096328355b0c3163e49615fd35e1e3901e24024bb0eb
+``message_slice.gds`` (run 71)              63,838,686            439717fc769496689853ab8f1e9ff4e2aee21a54b6d1bf3f86668adac5658b55
+``message_slice.spef`` (run 71)             76,910,156            a88a9c50c5d0def01cd5aadd8e3b6abd18f1e7e58a310d64a08620a7b7680db6
+``clownfish_gs.gds`` (run 71)               91,542,872            f795e0f7389ed9e1f7dba76370baad5e2046c16e2f62b09e92e65618f746d8b2
+``clownfish_gs_slow.spef`` (run 71)         26,776,280            cc89e0e13ded26055d50d5d62a5a4552f73a5c154b41dc16baba8b9ccb5ed8a3
+``clownfish_gs_fast.spef`` (run 71)         26,776,280            189bc43ba5ecbe61f16d3beebbff28d03312078b0a0ba177364bb90222ce5a5f
 ==========================================  ====================  ================================================================
 
-Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums.
+Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums: the slice's GDS has run 69's size to the byte, and the top's slow and fast SPEF differ only in that line.
 ``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
 
 Open items
 ^^^^^^^^^^
 
-- The top's final stage fails the H-tree layer check: signal nets take the crossbar's M6 track, and the router moves the crossbar to another track with jogs below M6 (run 69). The top's build, its sign-off runs, the flat checks and the hand-off read-back follow once the crossbar keeps its track.
 - The slice's utilization is 57.08%, 0.08 of a point over the target's band (``signoff/pending``).
 - The known weaknesses of the verification chapter: the stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels, and the grant rule's limits that no run reaches.
 

@@ -2,19 +2,19 @@ name,figure,value
 clownfish_gs,bench_credit_rate,1
 clownfish_gs,bench_header_rate,1
 clownfish_gs,bench_nack_latency,10
-clownfish_gs,cell_area_um2,2530.55
+clownfish_gs,cell_area_um2,2584.98
 clownfish_gs,core_area_um2,53954.9
 clownfish_gs,die_area_um2,53954.9
 clownfish_gs,excepted_endpoints,428
 clownfish_gs,exceptions,17
-clownfish_gs,hold_slack_ns,0.002986
+clownfish_gs,hold_slack_ns,0.004649
 clownfish_gs,max_delays_ns,1.12
 clownfish_gs,period_ns,1.12
-clownfish_gs,power_mw,109.549
-clownfish_gs,setup_slack_ns,0.028749
-clownfish_gs,synth_cells,14240
-clownfish_gs,timed_endpoints,14900
-clownfish_gs,wire_length_um,156438
+clownfish_gs,power_mw,109.578
+clownfish_gs,setup_slack_ns,0.073525
+clownfish_gs,synth_cells,14295
+clownfish_gs,timed_endpoints,14892
+clownfish_gs,wire_length_um,156379
 message_slice,bench_credit_rate,1
 message_slice,bench_header_rate,1
 message_slice,bench_nack_latency,10
