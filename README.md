@@ -14,7 +14,7 @@ Run 71 ran the steps of `make signoff` from a clean checkout (`runs/71_release_1
 
 ## Targets and results
 
-The figures are release 1.2's, from run 71: a clean clone of commit 14a1a3e built the slice, and the top was built at commit 71d236c in the same clone (the commits between change only the top's stages and documents); the top's sign-off runs ran at commit fac89cc, which changed only `signoff/pending`.
+The figures are release 1.2's, from run 71: a clean clone of commit 14a1a3e built the slice, and the top was built at commit 71d236c in the same clone (the commits between change only the top's stages, their make rules and documents); the top's sign-off runs ran at commit fac89cc, which changed only `signoff/pending` and documents.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
