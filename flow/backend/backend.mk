@@ -38,7 +38,11 @@ $(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,
 $(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/hold_eco.tcl)
 	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/hold_eco.log flow/backend/hold_eco.tcl
 
-$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/final.tcl)
+# area recovery on the routed database: cells with a wide extracted setup margin to a smaller size
+$(BACKEND_SLICE)/08_route_area.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/area_eco.tcl)
+	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/area_eco.log flow/backend/area_eco.tcl
+
+$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_area.odb $(call content,flow/backend/final.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/final.log flow/backend/final.tcl
 
 # GDS: the cells' layouts merged into the final DEF, with the LEF paths of the technology file
