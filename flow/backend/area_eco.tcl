@@ -21,10 +21,15 @@ set area_eco_max_slew 200
 set area_eco_margin_in 50
 set area_eco_hold_margin 10
 
-# the routed wires as extracted, the slow corner for setup and the fast one for hold
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_RESULTS)/area_eco_before.spef
+# The routed wires as extracted, the slow corner for setup and the fast one for hold. Extraction
+# drops the router's patch shapes from the database in memory, so it runs in a session of its own
+# (AREA_ECO=extract), and the session that resizes and routes reads its parasitics.
+if {[info exists ::env(AREA_ECO)] && $::env(AREA_ECO) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(FLOW_RESULTS)/area_eco_before.spef
+  exit 0
+}
 foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_RESULTS)/area_eco_before.spef
 }

@@ -40,6 +40,7 @@ $(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call con
 
 # area recovery on the routed database: cells with a wide extracted setup margin to a smaller size
 $(BACKEND_SLICE)/08_route_area.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/area_eco.tcl)
+	$(BACKEND_ENV) AREA_ECO=extract $(BACKEND_STAGE) -log $(BACKEND_SLICE)/area_eco_extract.log flow/backend/area_eco.tcl
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/area_eco.log flow/backend/area_eco.tcl
 
 $(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_area.odb $(call content,flow/backend/final.tcl)
