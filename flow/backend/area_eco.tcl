@@ -12,7 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # shows with a wide setup margin. Each such cell goes to the smallest size of its own function and
 # flavour with which its pins keep 30 ps of setup slack at the slow corner, the loads of its output
 # see no slew over 200 ps there (the kit's limit is 320 ps), and the pins of the nets that drive it
-# keep their setup and hold slack or at least the margins below. The routed wires of the nets that
+# and the outputs of the cells that it drives keep their setup and hold slack or at least the
+# margins below. The routed wires of the nets that
 # touch a resized cell are then made again. Left alone: the clock tree, the hold buffers, flops,
 # clock gates, cells on a net that reaches a port (the slice's pins keep their drivers and loads),
 # and cells with a pin that no path times.
@@ -97,6 +98,27 @@ proc input_net_slack {inst side} {
   return $worst
 }
 
+# The worst setup slack at the outputs of the cells that the cell drives: OpenSTA carries the
+# slowest slew of a cell's inputs to its output, so a slower side input slows the paths that pass
+# through the cell by its other inputs.
+proc load_output_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      foreach output [[$load getInst] getITerms] {
+        if {![$output isOutputSignal]} continue
+        set pin [get_pins -quiet [[$load getInst] getName]/[[$output getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+      }
+    }
+  }
+  return $worst
+}
+
 proc master_area {master} {
   global dbu
   return [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
@@ -147,11 +169,13 @@ foreach candidate $candidates {
   set pins [signal_pins $inst]
   set chosen ""
   set setup_floor [expr {min([input_net_slack $inst max], $area_eco_setup_margin)}]
+  set load_floor [expr {min([load_output_slack $inst], $area_eco_setup_margin)}]
   set hold_floor [expr {min([input_net_slack $inst min], $area_eco_hold_margin)}]
   foreach other $smaller {
     $inst swapMaster $other
     if {[setup_slack $pins] >= $area_eco_setup_margin && [output_slew $pins] <= $area_eco_max_slew
-        && [input_net_slack $inst max] >= $setup_floor && [input_net_slack $inst min] >= $hold_floor} {
+        && [input_net_slack $inst max] >= $setup_floor && [load_output_slack $inst] >= $load_floor
+        && [input_net_slack $inst min] >= $hold_floor} {
       set chosen $other
       break
     }
