@@ -44,17 +44,53 @@ if {$::env(SLEW_ECO) eq "find"} {
   }
   set violators [slew_violators]
   puts "slew_eco: [llength $violators] pins over their slew limit: [lmap pin $violators {get_full_name $pin}]"
-  set out [open $list_file w]
+  # A load pin over its limit gets the buffer to itself. A driver's pin over its limit (a port
+  # buffer before a long wire, run 72) stands for every load of its net, since a buffer given the
+  # driver's own pin as its load leaves the net without a driver. A net's listed loads share one
+  # buffer, halfway between the driver and their centroid.
+  set loads {}
   foreach pin $violators {
     set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} { error "slew_eco: [[$iterm getNet] getName] has no driving cell" }
-    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { dict lappend loads [$net getName] $load }
+      }
+    } else {
+      dict lappend loads [$net getName] $iterm
+    }
+  }
+  set out [open $list_file w]
+  dict for {net_name iterms} $loads {
+    set iterms [lsort -unique $iterms]
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} { error "slew_eco: $net_name has no driving cell" }
     lassign [$driver getAvgXY] found driver_x driver_y
-    puts $out [list [get_full_name $pin] [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    set names [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    puts $out [list $names [expr {($sum_x / $count + $driver_x) / 2.0 / $dbu}] [expr {($sum_y / $count + $driver_y) / 2.0 / $dbu}]]
   }
   close $out
   exit 0
+}
+
+# each net that the stage touched keeps one driver: a cell's output or a port
+proc check_one_driver {net} {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { incr drivers }
+  }
+  if {$drivers != 1} { error "slew_eco: net [$net getName] has $drivers drivers" }
 }
 
 set channel [open $list_file]
@@ -71,17 +107,18 @@ if {[llength $planned]} {
   set index 0
   set touched {}
   foreach item $planned {
-    lassign $item name x y
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    set iterm [sta::sta_to_db_pin $pin]
+    lassign $item names x y
+    set pins [lmap name $names {get_pins [string map {[ \\[ ] \\]} $name]}]
+    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
     set feed [[$iterm getNet] getName]
     incr index
-    insert_buffer -buffer_cell $slew_buffer -load_pins [list $pin] -location [list $x $y] \
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name slew_eco_$index -net_name slew_eco_net_$index
     # the command appends a number to the net name that it is given
     lappend touched $feed [[$iterm getNet] getName]
-    puts [format "slew_eco: %s gets %s at (%.1f, %.1f)" $name $slew_buffer $x $y]
+    puts [format "slew_eco: %s gets %s at (%.1f, %.1f)" [join $names ", "] $slew_buffer $x $y]
   }
+  foreach name $touched { check_one_driver [$block findNet $name] }
   # only the new buffers move in legalisation
   foreach inst [$block getInsts] {
     if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
