@@ -47,6 +47,24 @@ It swaps the LVT and RVT cells of every failing path to their SLVT twins, which 
 The list of swaps is applied to the routed database by ``flow/backend/eco_apply.tcl`` in a session of its own, because a session that has extracted parasitics writes the database without the router's patch shapes.
 The rows are filled again afterwards (run record 28).
 
+Area recovery
+~~~~~~~~~~~~~
+
+Release 1.2's grant check brought the slice's routed cells to 5,476.2 um2, 57.08% of the core with the taps and the macros (run 71), against the specification's 56% within a point.
+Repair sizes drivers for the placement's estimates, and many of them lie on paths that the extracted wires show with a wide setup margin, so ``flow/backend/area_eco.tcl`` runs after the hold ECO on the routed database.
+It takes each cell whose pins have 50 ps of setup slack or more at SS and whose function and flavour come in a smaller size, largest saving first, and gives it the smallest size with which:
+
+- its own pins keep 30 ps of setup slack at SS;
+- the loads of its output see no slew over 200 ps at SS (the kit's limit is 320 ps);
+- the pins of the nets that drive it keep their setup slack and their hold slack at FF, or at least 30 ps and 10 ps (a smaller cell's input is usually lighter, which shortens its neighbours' hold, but a ``BUFx3``'s input is heavier than a ``BUFx16f``'s);
+- the outputs of the cells that it drives keep their setup slack, or at least 30 ps, since OpenSTA carries the slowest input slew of a cell to its output, and a slower side input slows the paths through the cell's other inputs (without this rule, run 71's worst path lost 1.9 ps in a trial).
+
+The clock tree, the hold buffers, flops, clock gates, cells on a net that reaches a port (so that the slice's pins keep their drivers and loads) and cells with a pin that no path times are left alone.
+The wires of every net that touches a resized cell are removed and routed again, with every other cell locked.
+Extraction runs in a session of its own, since it drops the router's patch shapes from the database in memory.
+In run 72 the stage resized 588 of 698 candidates, mostly buffers that repair had placed (218 ``BUFx3`` and 181 ``BUFx6f`` and ``BUFx5`` to ``BUFx2``), and saved 24.3 um2; it routed 1,014 nets again, from 7,406 violations to 0 in 33 minutes.
+The final stage then read setup +5.4 ps at SS (+3.9 ps before) and hold +9.8 ps at FF (+9.9 ps), and utilization came to 56.87%.
+
 Final stage and views
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -92,6 +110,8 @@ Paths that the extraction still finds short of hold are slowed on the routed dat
 The shift mode then gets the slice's hold ECO (``flow/backend/hold_eco.tcl``) on the routed top: the top's hold repair times only the functional mode, and OpenSTA leaves the chain heads behind clock gates unclocked in the shift mode, so sign-off found ``scan_in[32]`` 36.3 ps short at SS on run 62's layout.
 The stage lifts the case analysis on ``scan_en``, gives each endpoint under 10 ps at FF a delay cell beside it and routes the changed nets again incrementally.
 A slew ECO (``flow/backend_top/slew_eco.tcl``) then gives each load pin over its Liberty slew limit on extracted parasitics a ``BUFx4f`` halfway between it and its driver: the hold stage's repair works on placement estimates with a 20% margin, and in release 1.2's layout a scan input's 170 um wire from its port buffer to its chain's head came out at 340 ps at SS against 320 ps once routed (run 71).
+A driver's own pin over its limit stands for all the loads of its net, which then share one buffer halfway between the driver and their centroid: in run 72's first top the stage gave a scan input's port buffer its own output as the buffer's load, which left the net to slice 1's chain 3 without a driver, and ``check-scan-top`` found the broken chain.
+The stage now fails when a net that it touched has other than one driver; ``make top-slew-eco-bad`` sees that check fail on such a buffer.
 It runs in two sessions, one that extracts and lists the pins and one that inserts the buffers and routes the changed nets incrementally, since extraction drops the router's patches from the wires and the router then stopped on a broken net.
 The final stage fills the rows, writes the database, DEF, netlist and one SPEF for each corner, reports each H-tree net's length by layer, and fails on H-tree wire below M6 away from its pins or on a pin over its slew limit.
 A shape below M6 may lie only within 1 um of the outline of a tree cell that its net joins, of a slice's clock pin or of the port: the via stacks and access stubs.

@@ -11,7 +11,7 @@ TOP_KLAYOUT = $(TOP_BACKEND)/klayout
 TOP_SLICE_GDS ?= $(wildcard $(ROUTED_SLICE)/final.gds)
 TOP_GDS_EMPTY = fake.*$(if $(TOP_SLICE_GDS),,|message_slice)
 
-.PHONY: top-htree top-htree-repeat top-cts top-route top-final top-backend top-slice-tree-views
+.PHONY: top-slew-eco-bad top-htree top-htree-repeat top-cts top-route top-final top-backend top-slice-tree-views
 
 # clownfish_gs back end, from the placed database of the top's flow
 
@@ -105,6 +105,13 @@ top-htree-repeat: $(TOP_BACKEND)/06_htree.odb
 	diff $(TOP_BACKEND)/06_htree_figures.txt $(TOP_HTREE_REPEAT)/06_htree_figures.txt
 	diff $(TOP_BACKEND)/06_htree_cells.txt $(TOP_HTREE_REPEAT)/06_htree_cells.txt
 	@echo "top-htree-repeat: both builds place the same $$(wc -l < $(TOP_HTREE_REPEAT)/06_htree_cells.txt) tree cells at the same places"
+
+# the slew ECO's driver check, seen to fail on a buffer that is given a driver's own pin as its load
+top-slew-eco-bad: $(TOP_BACKEND)/09_route_hold.odb
+	mkdir -p $(TOP_BACKEND)/slew_eco_bad
+	cp $< $(TOP_BACKEND)/slew_eco_bad/
+	FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BACKEND)/slew_eco_bad SLICE_RESULTS=$(TOP_SLICE_VIEWS) \
+		$(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco_bad/slew_eco_bad.log flow/backend_top/slew_eco_bad.tcl
 
 top-slice-tree-views: $(TOP_BACKEND)/slice_tree_views/message_slice_slow.lib
 top-htree: $(TOP_BACKEND)/06_htree.odb
