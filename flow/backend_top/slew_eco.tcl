@@ -75,7 +75,7 @@ if {$::env(SLEW_ECO) eq "find"} {
     }
     set count [llength $iterms]
     # the database escapes the brackets of a name, which the timer's names leave bare
-    set names [lmap iterm $iterms {string map {\\ ""} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+    set names [lmap iterm $iterms {string map {\\ ""} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     puts $out [list $names [expr {($sum_x / $count + $driver_x) / 2.0 / $dbu}] [expr {($sum_y / $count + $driver_y) / 2.0 / $dbu}]]
   }
   close $out
