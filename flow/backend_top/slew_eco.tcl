@@ -109,7 +109,13 @@ if {[llength $planned]} {
   set touched {}
   foreach item $planned {
     lassign $item names x y
-    set pins [lmap name $names {get_pins [string map {[ \\[ ] \\]} $name]}]
+    # a bus bit of the slice's pins is found by its bare name, and escaped brackets miss it (run 72)
+    set pins {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { error "slew_eco: no pin $name in the design" }
+      lappend pins $pin
+    }
     set iterm [sta::sta_to_db_pin [lindex $pins 0]]
     set feed [[$iterm getNet] getName]
     incr index
