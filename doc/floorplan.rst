@@ -30,7 +30,7 @@ die                                    103.68 x 108.00 um   width rounded to the
 The core runs to the west and east edges, since the slice's pins and M5 supply pins need no ring, and keeps one row's height at the north and south edges; with no margin there the outer M1 rails lie half outside the outline and the grid stage stops (run 65).
 The core was sized for the routed cell area rather than the synthesized one, so that utilization after routing, cells and macros over the core, lands near 56%.
 Rounding the width to the nearest step kept the die at 103.68 um, so the core is 103.68 x 107.46 um (11,141.5 um2), and runs 65 and 67 measured 56.31% after routing.
-Release 1.2's grant check adds 69.8 um2 of synthesized cells (5,173.3 um2 with scan twins, 40,496 cells, 4,791 flops), for which the floorplan stage printed about 56.8% after routing; runs 69 and 71 measured 57.08% in the same core.
+Release 1.2's grant check adds 69.8 um2 of synthesized cells (5,173.3 um2 with scan twins, 40,496 cells, 4,791 flops), for which the floorplan stage printed about 56.8% after routing; runs 69 and 71 measured 57.08% in the same core, and run 72, with the routed slice's area recovery (implementation chapter), measured 56.87%.
 The width is rounded to a multiple of 1.728 um, which is a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um), so that a slice can be placed on track at the top.
 The first estimate of the plan was 60 x 108 um for 24,000 cells. With ``RANK_DEPTH`` at 16 the slice holds 39,870 cells, and at 32 it held 56,347 (138.24 um wide, run 02c).
 

@@ -12,7 +12,7 @@ Changes from release 1.1
 
 Release 1.2 keeps the ports, the pins and outlines of both levels and the addresses and fields of every register of release 1.1.
 It changes how the block treats packets that need a pull grant, so that ``GRANT_OUTSTANDING`` stays exact whatever the senders do.
-The figures below are release 1.2's, from run 71, a clean build of both levels (release notes).
+The figures below are release 1.2's, from run 72, its release build (release notes).
 
 =================================================  ==================================================  ==================================================
 Item                                               Release 1.1                                         Release 1.2
@@ -75,28 +75,28 @@ A neighbour whose clock arrives *x* ps earlier must hold its outputs *x* ps past
 Clock figures
 ^^^^^^^^^^^^^
 
-The figures below come from run 71: the slice's and the top's final databases, each from its final stage without derating, and the flat check of both levels (``check-clock-targets``), which reads late arrivals with the on-chip variation derate of the constraints.
+The figures below come from run 72: the slice's and the top's final databases, each from its final stage without derating, and the flat check of both levels (``check-clock-targets``), which reads late arrivals with the on-chip variation derate of the constraints.
 The slice's own tree is given by its final stage.
 They rest on the register file's typical view.
 
 ================================================================  ====================  ====================  ====
 Figure                                                            SS                    FF                    Run
 ================================================================  ====================  ====================  ====
-``clk`` at the four slice taps                                    156.9 to 160.1 ps     98.5 to 100.5 ps      71
-tap spread (target 20 ps), flat                                   3.2 ps                2.0 ps                71
-``clk`` at the spine's registers, mean                            379.4 ps              226.5 ps              71
-``clk`` at the spine's registers, earliest to latest              347.7 to 414.4 ps     214.5 to 247.5 ps     71
-slice's own tree from its ``clk`` pin, mean                       258.7 ps              148.8 ps              71
-slice's own tree, earliest to latest                              244.6 to 279.4 ps     140.5 to 158.2 ps     71
-insertion to the latest register (target 595 ps), flat            441.5 ps              262.9 ps              71
-skew over every register of both levels (target 100 ps), flat     68.5 ps               33.5 ps               71
-``ring_clk`` at the spine's ring registers, mean                  245.4 ps              136.5 ps              71
-``ring_clk`` at the spine's ring registers, earliest to latest    231.9 to 249.1 ps     125.6 to 141.8 ps     71
+``clk`` at the four slice taps                                    157.8 to 159.8 ps     98.4 to 100.2 ps      72
+tap spread (target 20 ps), flat                                   2.1 ps                1.9 ps                72
+``clk`` at the spine's registers, mean                            377.6 ps              225.3 ps              72
+``clk`` at the spine's registers, earliest to latest              342.5 to 418.8 ps     211.5 to 252.3 ps     72
+slice's own tree from its ``clk`` pin, mean                       258.9 ps              149.0 ps              72
+slice's own tree, earliest to latest                              245.0 to 279.6 ps     140.7 to 158.4 ps     72
+insertion to the latest register (target 595 ps), flat            446.2 ps              268.0 ps              72
+skew over every register of both levels (target 100 ps), flat     78.6 ps               41.7 ps               72
+``ring_clk`` at the spine's ring registers, mean                  233.9 ps              130.8 ps              72
+``ring_clk`` at the spine's ring registers, earliest to latest    223.6 to 237.1 ps     122.8 to 136.0 ps     72
 ================================================================  ====================  ====================  ====
 
-The H-tree reaches the taps in about 158 ps at SS, and the slice's own tree adds 245 to 279 ps behind each tap, so the latest register of the block arrives 153.5 ps inside the 595 ps budget (flat, run 71).
-The latest register is one of the spine's reset synchronizers by the ports, behind a leaf buffer that the H-tree stage moved to its sinks (implementation chapter), and the earliest is one of the ring node's registers (373.1 ps, flat).
-Sign-off reads the top's own registers at a mean of 379.4 ps at SS, with 66.7 ps of skew among them and 29.9 ps of port skew (run 71).
+The H-tree reaches the taps in about 159 ps at SS, and the slice's own tree adds 245 to 280 ps behind each tap, so the latest register of the block arrives 148.8 ps inside the 595 ps budget (flat, run 72).
+The latest register is one of the spine's reset synchronizers by the ports, behind a leaf buffer that the H-tree stage moved to its sinks (implementation chapter), and the earliest is one of the ring node's registers (367.5 ps, flat).
+Sign-off reads the top's own registers at a mean of 377.6 ps at SS, with 76.3 ps of skew among them and 40.7 ps of port skew (run 72).
 
 Core clock
 ^^^^^^^^^^
@@ -227,7 +227,7 @@ The reset synchronizers' four flops have an asynchronous clear and no scan twin,
 The longest chain holds 1,051 flops, so one load takes 1,051 shift cycles (5.3 us at 200 MHz).
 
 The flow orders each chain by placement and writes the order to ``scan_chains.txt`` beside the placed database, position 0 being next to ``scan_in``.
-The table gives the chains of run 71's final databases of both levels, as that run's scan shift checks shifted them; ``python3 flow/handoff/chain_table.py`` prints it from the two levels' ``scan_chains.txt``.
+The table gives the chains of run 72's final databases of both levels, as that run's scan shift checks shifted them; ``python3 flow/handoff/chain_table.py`` prints it from the two levels' ``scan_chains.txt``.
 Flop names are instance names of the placed database, and a slice's names carry the prefix ``u_slice0/`` to ``u_slice3/`` at the top.
 A new placement orders the chains again, and its ``scan_chains.txt`` then replaces this table.
 
@@ -242,14 +242,14 @@ Chain    Clock       Flops  Inverts   First flop                                
 8s+5     ``clk``     669    yes       ``u_rank_list.entry_room[12][2]$_DFFE_PP_``                          ``u_rank_list.entry_count[11][0]$_DFFE_PP_``
 8s+6     ``clk``     669    yes       ``u_rank_list.entry_count[12][5]$_DFFE_PP_``                         ``u_rank_list.entry_received[0][2]$_DFF_P_``
 8s+7     ring_clk    106    no        ``u_ring_node.out_data[16]$_SDFF_PP0_``                              ``u_ring_node.out_data[47]$_DFFE_PN_``
-32       ``clk``     1,051  yes       ``u_ring_node.answer_data[25]$_SDFF_PP0_``                           ``g_queue[2].u_grant_queue.g_entry[1].word[7]$_DFF_P_``
-33       ``clk``     1,051  yes       ``g_queue[2].u_grant_queue.g_entry[2].word[8]$_DFF_P_``              ``g_queue[1].u_nack_queue.g_entry[3].word[5]$_DFF_P_``
-34       ``clk``     1,051  yes       ``g_queue[1].u_nack_queue.g_entry[1].word[5]$_DFF_P_``               ``g_queue[1].u_grant_queue.write_pointer[1]$_SDFFE_PP0P_``
-35       ring_clk    208    no        ``u_ring_node.skid_data[2]$_DFF_P_``                                 ``u_ring_port.out_data[23]$_DFF_P_``
+32       ``clk``     1,051  yes       ``u_ring_node.answer_data[25]$_SDFF_PP0_``                           ``g_queue[2].u_grant_queue.g_entry[4].word[7]$_DFF_P_``
+33       ``clk``     1,051  yes       ``g_queue[2].u_grant_queue.g_entry[4].word[11]$_DFF_P_``             ``g_queue[1].u_nack_queue.g_entry[2].word[19]$_DFF_P_``
+34       ``clk``     1,051  yes       ``u_header_distributor.g_slice[1].unscheduled[2]$_DFF_P_``           ``g_queue[1].u_grant_queue.g_entry[1].word[22]$_DFF_P_``
+35       ring_clk    208    no        ``u_ring_node.skid_data[7]$_DFF_P_``                                 ``u_ring_port.out_data[19]$_DFF_P_``
 =======  ==========  =====  ========  ===================================================================  ===================================================================
 
 The four slices are instances of one placed master, so their chains are the same for every *s* from 0 to 3.
-The scan shift checks of run 71 (``check-scan`` on the slice's netlist, ``check-scan-top`` on both levels' netlists) shifted all 36 chains and saw every chain pass.
+The scan shift checks of run 72 (``check-scan`` on the slice's netlist, ``check-scan-top`` on both levels' netlists) shifted all 36 chains and saw every chain pass.
 
 Power
 -----
@@ -294,8 +294,8 @@ A slice's drop adds to the drop of the top's grid that feeds it, so the limit is
 ==================  =======  =====================  ====
 Level               Limit    Measured               Run
 ==================  =======  =====================  ====
-``message_slice``   1%       0.14% (1.0 mV)         71
-``clownfish_gs``    2%       1.93% (13.5 mV)        71
+``message_slice``   1%       0.14% (1.0 mV)         72
+``clownfish_gs``    2%       1.93% (13.5 mV)        72
 both together       3%       2.07%
 ==================  =======  =====================  ====
 
@@ -312,13 +312,13 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 ==============================================  =========  ==========
 Part                                            Power      Run
 ==============================================  =========  ==========
-one slice                                       26.91 mW   71
+one slice                                       26.90 mW   72
 of which the slice's three register files       19.3 mW    42
-the spine's own cells                           1.98 mW    71
-the block, four slices and the spine            109.58 mW  71
+the spine's own cells                           1.96 mW    72
+the block, four slices and the spine            109.56 mW  72
 ==============================================  =========  ==========
 
-The block's figure is the top's sign-off run (run 71), which adds the slice's own figure, entered as 26.9 mW for each copy, to the spine's cells, since no run measures the whole block at once.
+The block's figure is the top's sign-off run (run 72), which adds the slice's own figure, entered as 26.9 mW for each copy, to the spine's cells, since no run measures the whole block at once.
 In run 42 the register files' 19.3 mW are the 14.8 mW that their typical Liberty view gives at this activity and the specification's 1.5 mW for each macro, added to it.
 
 Estimates

@@ -8,16 +8,18 @@ Release 1.2 changes the block's function in one place: the outstanding pull-gran
 It keeps release 1.1's outlines, pins and port shapes: both levels' abstracts are byte-identical to release 1.1's.
 It hands Clownfish-GS to chip integration in place of release 1.1, with the same set of views, built by ``make handoff`` and collected in ``build/handoff``.
 
-The release build is run 71, the steps of ``make signoff`` from one clean checkout of commit 14a1a3e, fast-forwarded before the top's back end to the commits that carry the top's flow changes below (``runs/71_release_1_2.rst``).
-Both levels came out SIGNOFF PASS, also with the release bars (slice 30 checks, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-handoff`` passed 19 of 19 and ``make check-signoff`` every check but the slice's utilization (open items).
+The release build is run 72 (``runs/72_area_recovery.rst``): run 71's build, the steps of ``make signoff`` from one clean checkout of commit 14a1a3e (``runs/71_release_1_2.rst``), carried forward to the commits that add the slice's area recovery stage and the slew ECO's driver rule below.
+It rebuilt the slice from its area recovery stage on and every stage of the top's back end.
+Both levels came out SIGNOFF PASS, also with the release bars (slice 30 checks, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-handoff`` passed 19 of 19 and ``make check-signoff`` every check, the slice's utilization at 56.87%.
 
 =====================  ==========================================================================================
 Item                   Value
 =====================  ==========================================================================================
 version                1.2
-commit                 the commit that carries these notes; the slice's layout was built at commit 14a1a3e and
-                       the top's at commit 71d236c, and no file that builds them has changed since
-sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 71)
+commit                 the commit that carries these notes; the slice's layout was built at commit 8261745 and
+                       the top's at commits 8261745 and 4b327f2 (from its slew ECO on), and no file that builds
+                       them has changed since
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 72)
 ``RANK_DEPTH``         16
 =====================  ==========================================================================================
 
@@ -48,13 +50,14 @@ Inside the block
 - A refill sweep read is now also dropped when a state write made while it is in flight names its slot. Release 1.1 could put a stale state word into the list's reserve and grant packets twice (design review of release 1.2).
 - The slice's outline is fixed at release 1.1's 103.68 x 108 um in the floorplan stage instead of being sized from the cell area.
 - The H-tree stage folds a clone that CTS makes of a group root back into the group, so that its clock gates keep their delay line, and moves a leaf buffer of a group's tree that stands more than 30 um from its nearest sink to its sinks.
-- The top's detailed routing routes the H-tree's nets first and alone, so that the crossbar keeps its M6 track, and a slew ECO on the routed top buffers each load pin over its Liberty slew limit.
+- The top's detailed routing routes the H-tree's nets first and alone, so that the crossbar keeps its M6 track, and a slew ECO on the routed top buffers each load pin over its Liberty slew limit, and the loads of a driver whose own pin is over it.
+- An area recovery stage on the routed slice gives cells with a wide extracted setup margin a smaller size of their own function and flavour: 588 cells, 24.3 um2 in run 72, which brings utilization from 57.08% to 56.87% (implementation chapter).
 - Every layout, netlist, parasitic file and timing view is rebuilt; both abstracts are byte-identical to release 1.1's. The stand-alone SDCs and budget files differ from release 1.1's only in the reference register of each mean clock arrival and in the arrival in its comment.
 
 Contents
 ^^^^^^^^
 
-The files are those of release 1.1 (below), from run 71's build.
+The files are those of release 1.1 (below), from run 72's build.
 
 Checksums
 ^^^^^^^^^
@@ -62,21 +65,25 @@ Checksums
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
-``message_slice.gds`` (run 71)              63,838,686            439717fc769496689853ab8f1e9ff4e2aee21a54b6d1bf3f86668adac5658b55
-``message_slice.spef`` (run 71)             76,910,156            a88a9c50c5d0def01cd5aadd8e3b6abd18f1e7e58a310d64a08620a7b7680db6
-``clownfish_gs.gds`` (run 71)               91,542,872            f795e0f7389ed9e1f7dba76370baad5e2046c16e2f62b09e92e65618f746d8b2
-``clownfish_gs_slow.spef`` (run 71)         26,776,280            cc89e0e13ded26055d50d5d62a5a4552f73a5c154b41dc16baba8b9ccb5ed8a3
-``clownfish_gs_fast.spef`` (run 71)         26,776,280            189bc43ba5ecbe61f16d3beebbff28d03312078b0a0ba177364bb90222ce5a5f
+``message_slice.gds`` (run 72)              63,809,416            d22a97b2f67db90275a560c711f4f4e238be1a94becb500718ea638ce929da57
+``message_slice.spef`` (run 72)             76,900,994            bcc670436268be0eaa60571f1c2baf432ee0298d79966c8a5c2d5adb475f589c
+``clownfish_gs.gds`` (run 72)               91,543,786            20a882f1d1a36bcd62e729f0c30bb4f338abd70536557e3b711d3c1b81ab2b5b
+``clownfish_gs_slow.spef`` (run 72)         26,810,547            a0f6e97705afdb6f13778758e21ace4c1e135853a59778b2d6022b21b08eb03d
+``clownfish_gs_fast.spef`` (run 72)         26,810,547            824ccdc25c86bf508aabf109a9e423b52c8215adbdc4e2e29f2fa057f61c6c4b
 ==========================================  ====================  ================================================================
 
-Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums: the slice's GDS has run 69's size to the byte, and the top's slow and fast SPEF differ only in that line.
+Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums; the top's slow and fast SPEF differ only in that line.
 ``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
 
 Open items
 ^^^^^^^^^^
 
-- The slice's utilization is 57.08%, 0.08 of a point over the target's band (``signoff/pending``).
+- Release 1.2's build was carried forward from run 71's clean checkout, with the stages whose inputs changed rebuilt; no single ``make signoff`` has run from a clean checkout of the commit that carries these notes.
+- The flat skew is 78.6 ps at SS against the 100 ps target (42.3 ps in release 1.1): the spine's reset synchronizers behind the core group's moved leaf buffer arrive latest, and the tree's balance sets only each group's mean.
 - The known weaknesses of the verification chapter: the stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels, and the grant rule's limits that no run reaches.
+- Sign-off's equivalence check compares the netlists with ``scan_en`` at 0 only, so a broken scan input path passes it; the project's scan shift checks found one in run 72's first top (run record 72).
+
+``signoff/pending`` is empty at release 1.2.
 
 Release 1.1
 -----------

@@ -294,3 +294,4 @@ These were found by reading the RTL and the flow against the specification and a
 * The budget return takes the first granted offset from each header's own length and unscheduled fields, because the state word holds no copy of the message's. A sender that changes those fields within a message can make the count inexact, as the interface chapter states; no run sends such headers.
 * No run sends a packet whose grant has been picked but has not yet left the credit port, where the outcome is free, so the model's case of such a packet being taken (its copy under the grant then arrives as a duplicate) is checked by the message model alone.
 * A pull grant and the message done of its slot cannot be made closer than the sender's answer to the last grant; the runs reach 10 cycles, and closer distances occur only in the free window above.
+* Sign-off's equivalence and RTL checks compare the netlists with ``scan_en`` at 0 only, so a broken scan input path passes them. Run 72's first top had one, left by its slew ECO (a slice's chain head without a driver), and only the project's scan shift check (``check-scan-top``) found it; that check runs in ``make check-signoff``, not in CI.
