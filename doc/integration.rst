@@ -12,7 +12,7 @@ Changes from release 1.1
 
 Release 1.2 keeps the ports, the pins and outlines of both levels and the addresses and fields of every register of release 1.1.
 It changes how the block treats packets that need a pull grant, so that ``GRANT_OUTSTANDING`` stays exact whatever the senders do.
-The figures below are release 1.2's, from run 72, its release build (release notes).
+The figures below are release 1.2's, from run 72, which run 73, its release build, gave again (release notes).
 
 =================================================  ==================================================  ==================================================
 Item                                               Release 1.1                                         Release 1.2

@@ -8,18 +8,17 @@ Release 1.2 changes the block's function in one place: the outstanding pull-gran
 It keeps release 1.1's outlines, pins and port shapes: both levels' abstracts are byte-identical to release 1.1's.
 It hands Clownfish-GS to chip integration in place of release 1.1, with the same set of views, built by ``make handoff`` and collected in ``build/handoff``.
 
-The release build is run 72 (``runs/72_area_recovery.rst``): run 71's build, the steps of ``make signoff`` from one clean checkout of commit 14a1a3e (``runs/71_release_1_2.rst``), carried forward to the commits that add the slice's area recovery stage and the slew ECO's driver rule below.
-It rebuilt the slice from its area recovery stage on and every stage of the top's back end.
+The release build is run 73 (``runs/73_clean_signoff.rst``), one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit a61301b, eight threads a stage, with the release runs beside it.
 Both levels came out SIGNOFF PASS, also with the release bars (slice 30 checks, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-handoff`` passed 19 of 19 and ``make check-signoff`` every check, the slice's utilization at 56.87%.
+Run 73 built the same layouts as run 72 (``runs/72_area_recovery.rst``), which had carried run 71's clean-checkout build forward to the slice's area recovery stage and the slew ECO's driver rule: the GDS and SPEF files differ only in their dates, and every other view and every recorded figure is the same.
 
 =====================  ==========================================================================================
 Item                   Value
 =====================  ==========================================================================================
 version                1.2
-commit                 the commit that carries these notes; the slice's layout was built at commit 8261745 and
-                       the top's at commits 8261745 and 4b327f2 (from its slew ECO on), and no file that builds
-                       them has changed since
-sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 72)
+commit                 a61301b, from which run 73 built every file below; later commits change only run records
+                       and documents
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 73)
 ``RANK_DEPTH``         16
 =====================  ==========================================================================================
 
@@ -57,7 +56,7 @@ Inside the block
 Contents
 ^^^^^^^^
 
-The files are those of release 1.1 (below), from run 72's build.
+The files are those of release 1.1 (below), from run 73's build.
 
 Checksums
 ^^^^^^^^^
@@ -65,22 +64,22 @@ Checksums
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
-``message_slice.gds`` (run 72)              63,809,416            d22a97b2f67db90275a560c711f4f4e238be1a94becb500718ea638ce929da57
-``message_slice.spef`` (run 72)             76,900,994            bcc670436268be0eaa60571f1c2baf432ee0298d79966c8a5c2d5adb475f589c
-``clownfish_gs.gds`` (run 72)               91,543,786            20a882f1d1a36bcd62e729f0c30bb4f338abd70536557e3b711d3c1b81ab2b5b
-``clownfish_gs_slow.spef`` (run 72)         26,810,547            a0f6e97705afdb6f13778758e21ace4c1e135853a59778b2d6022b21b08eb03d
-``clownfish_gs_fast.spef`` (run 72)         26,810,547            824ccdc25c86bf508aabf109a9e423b52c8215adbdc4e2e29f2fa057f61c6c4b
+``message_slice.gds`` (run 73)              63,809,416            019e2f312b67c0e5a22a9ed8b2e07ad6acfad0eafbf153f987e0f4daa0d8b913
+``message_slice.spef`` (run 73)             76,900,992            cfb2e07b06bcc636a2884285cace2d8ab407e1deb0ecc9b9c47771410bb8133d
+``clownfish_gs.gds`` (run 73)               91,543,786            3e763294c98968cf8bf8aa083e5ecf7c66c0334d03dfa6e31af0a79ffa9183be
+``clownfish_gs_slow.spef`` (run 73)         26,810,545            e6f9699e99ce82ab66f531ca850353a370fe8118fd943715184947bfed23ef69
+``clownfish_gs_fast.spef`` (run 73)         26,810,545            2ae6a1bab9d450a9f5d3f961344692daadf63faa973c7b06ac131cf31261c65d
 ==========================================  ====================  ================================================================
 
 Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums; the top's slow and fast SPEF differ only in that line.
 ``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set.
+``python3 flow/handoff/same_layout.py SET SET`` compares two built hand-off sets with those dates left out, and exits with 1 when any file differs.
 
 Open items
 ^^^^^^^^^^
 
-- Release 1.2's build was carried forward from run 71's clean checkout, with the stages whose inputs changed rebuilt; no single ``make signoff`` has run from a clean checkout of the commit that carries these notes.
 - The flat skew is 78.6 ps at SS against the 100 ps target (42.3 ps in release 1.1): the spine's reset synchronizers behind the core group's moved leaf buffer arrive latest, and the tree's balance sets only each group's mean.
-- The known weaknesses of the verification chapter: the stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels, and the grant rule's limits that no run reaches.
+- The known weaknesses of the verification chapter: the stages before routing leave the shift mode untimed at registers behind clock gates, which the hold ECO on the routed database repairs at both levels, the grant rule's limits that no run reaches, and the flat timing check's warnings at the clock tree's dummy loads.
 - Sign-off's equivalence check compares the netlists with ``scan_en`` at 0 only, so a broken scan input path passes it; the project's scan shift checks found one in run 72's first top (run record 72).
 
 ``signoff/pending`` is empty at release 1.2.

@@ -295,3 +295,4 @@ These were found by reading the RTL and the flow against the specification and a
 * No run sends a packet whose grant has been picked but has not yet left the credit port, where the outcome is free, so the model's case of such a packet being taken (its copy under the grant then arrives as a duplicate) is checked by the message model alone.
 * A pull grant and the message done of its slot cannot be made closer than the sender's answer to the last grant; the runs reach 10 cycles, and closer distances occur only in the free window above.
 * Sign-off's equivalence and RTL checks compare the netlists with ``scan_en`` at 0 only, so a broken scan input path passes them. Run 72's first top had one, left by its slew ECO (a slice's chain head without a driver), and only the project's scan shift check (``check-scan-top``) found it; that check runs in ``make check-signoff``, not in CI.
+* The flat timing check counts unannotated loads by asking for the net of every driver that the parasitic report names. The clock tree's dummy loads (``clkload*/Y``, 1,711 of the 1,766 drivers in runs 72 and 73) have no net, and the timer answers with a ``NULL`` object and a warning for each, which opens every session's log. A session of run 72's linked netlists alone, which run 73 built again byte for byte, found those 1,711 pins without a net and the 55 other drivers to be unread ports, so the count of 0 loads stands. The check does not yet tell a missing net from an unconnected output.

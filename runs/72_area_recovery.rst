@@ -131,7 +131,7 @@ The project's own checks (``make check-signoff``) passed every check::
   pass clownfish_gs  channel_east          10.03 um (limit at most 12.00 um)
 
 ``make check-handoff``: HANDOFF CHECK PASS, 19 of 19. ``make top-htree-repeat``: both builds place
-the same 743 tree cells at the same places. All three ran on the second top.
+the same 734 tree cells at the same places. All three ran on the second top.
 
 Pins and outlines
 -----------------

@@ -60,7 +60,9 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 71   clownfish_gs   grant check        sign-off (whole)  +73.5     0.0       +4.6 FF   0         0        leaf buffers moved, slew ECO, PASS
 72   message_slice  grant check        sign-off (whole)  +5.4      0.0       +9.8 FF   0         0        area recovery, utilization 56.87%, PASS
 72a  clownfish_gs   grant check        final stage       +47.6     0.0       +4.4 FF   0         0        slew ECO left chain 11 undriven; check-scan-top FAIL
-72   clownfish_gs   grant check        sign-off (whole)  +32.0     0.0       +3.5 FF   0         0        slew ECO's driver rule, PASS; release 1.2
+72   clownfish_gs   grant check        sign-off (whole)  +32.0     0.0       +3.5 FF   0         0        slew ECO's driver rule, PASS
+73   message_slice  grant check        sign-off (whole)  +5.4      0.0       +9.8 FF   0         0        clean make signoff, same layout as run 72, PASS
+73   clownfish_gs   grant check        sign-off (whole)  +32.0     0.0       +3.5 FF   0         0        clean make signoff, same layout as run 72, PASS; release 1.2
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
@@ -79,4 +81,4 @@ Run 64's WNS is the slice's and its hold the top's, both sign-off's; each level'
 Runs 67 and 68: WNS is the slice's and hold the top's, both sign-off's; run 68 is release 1.1's build, run 67's check-handoff failed 1 of 19.
 Run 69: the slice's figures are sign-off's; the top's rows give the flow's final-stage figures, since the stage stopped on its H-tree layer check and wrote no final database.
 Run 70 gives the flow's final-stage figures; its sign-off preview (``signoff run --only``) failed the clock slew at nine register clock pins (run record 70).
-Run 71's figures are sign-off's at each level. Run 72's are sign-off's, except row 72a, its first top, whose figures are its final stage's; run 72 is release 1.2's build.
+Run 71's figures are sign-off's at each level. Run 72's are sign-off's, except row 72a, its first top, whose figures are its final stage's; run 73, one clean ``make signoff`` that built the same layouts as run 72, is release 1.2's build.

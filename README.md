@@ -10,40 +10,40 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 This is release 1.2 (release notes in `doc/release.rst`).
 Release 1.2 keeps the outstanding pull-grant count exact: a packet that needs a grant is taken only once the spine has picked its grant, a slot opens only on an unscheduled packet, and a first arrival returns budget by its packet number instead of the scheduled flag (interface chapter, grant budget; integration notes, changes from release 1.1).
 It keeps release 1.1's outlines, pins and port shapes: both levels' LEF abstracts are byte-identical to release 1.1's.
-Run 72 (`runs/72_area_recovery.rst`) carried run 71's build from a clean checkout (`runs/71_release_1_2.rst`) forward to an area recovery stage on the routed slice and a fix of the top's slew ECO, and rebuilt the stages that follow: `message_slice` and `clownfish_gs` are SIGNOFF PASS, also with the release bars, `make check-handoff` passes 19 of 19, and `make check-signoff` passes every check, the slice's utilization at 56.87%.
+Run 73 (`runs/73_clean_signoff.rst`) ran `make signoff SIGNOFF_FLAGS=--record` as one command from a clean checkout of commit a61301b: `message_slice` and `clownfish_gs` are SIGNOFF PASS, also with the release bars, `make check-handoff` passes 19 of 19, and `make check-signoff` passes every check, the slice's utilization at 56.87%.
 
 ## Targets and results
 
-The figures are release 1.2's, from run 72: run 71's clone of commit 14a1a3e, whose slice was built from a clean checkout, took the slice's area recovery stage at commit 8261745, which rebuilt the slice from that stage on and the top from its floorplan on, and the top's back end ran again from its slew ECO at commit 4b327f2; each level's sign-off runs ran on the build of its own commit with its rebuilt text views.
+The figures are release 1.2's, from run 73, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a61301b, with the release runs beside it. Run 73 built the same layouts as run 72 (`runs/72_area_recovery.rst`), which had carried run 71's build forward to the slice's area recovery stage, and every recorded figure is the same.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| header rate, sustained | 1.0 per cycle | 1.0 | bench and gatesim on both levels' synthesized and final netlists (24 of 24 runs at each level), run 72 |
+| header rate, sustained | 1.0 per cycle | 1.0 | bench and gatesim on both levels' synthesized and final netlists (24 of 24 runs at each level), run 73 |
 | credit rate, sustained | 1.0 per cycle | 1.0 | as above |
 | trimmed header to retransmit request | 12 cycles | 10 | as above |
-| cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 40,493 synthesized, 41,853 placed after routing, at `RANK_DEPTH` 16 | run 72 |
-| cells at the top | about 14,000 | 14,295 synthesized, 16,398 placed after routing (spine only); 158,017 logic cells in the whole block | run 72 |
-| slice setup and hold, SS and FF, extracted, both modes | met | setup +5.4 ps, hold +9.8 ps; SIGNOFF PASS | run 72 |
-| top setup and hold, extracted, both modes | met | setup +32.0 ps SS, hold +3.5 ps FF (shift: setup +309.8 ps SS, hold +11.5 ps SS and +3.5 ps FF); SIGNOFF PASS | run 72 |
-| flat setup and hold, both modes, SS and FF | met | setup +5.4 ps SS, hold +4.4 ps FF in both modes | run 72 (`check-flat-timing`) |
-| insertion delay | 595 ps | 446.2 ps SS, 268.0 ps FF at the latest register, flat | run 72 (`check-clock-targets`) |
-| flat skew | 100 ps | 78.6 ps SS, 41.7 ps FF | run 72 |
-| tap arrival spread | 20 ps | 2.1 ps SS, 1.9 ps FF | run 72 |
-| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes | run 72 (final stage) |
-| H-tree regenerated from the placed database | same tree | the same 743 cells at the same places in a second build | run 72 (`make top-htree-repeat`) |
-| hold buffers | under 8% of cell area | 1.80% slice, 3.66% top | run 72 (`check-shares`) |
-| SLVT share of cells | 35% or less | 10.99% slice, 5.94% top | run 72 (`check-shares`) |
-| slice utilization | 56% within a point | 56.87% of the core (cells, taps and macros) | run 72 (`check-shares`) |
-| slice outline | at most 11,200 um2 | 103.68 x 108 um, 11,197 um2, with release 1.1's pins | run 72 |
-| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2, with release 1.1's port shapes | run 72 |
-| channel between slices | 12 um or less | 10.03 um | run 72 (`check-shares`) |
-| static IR drop | 1% slice, 2% top | slice 0.14%, top 1.93% | run 72 (sign-off) |
-| power at the workload | none | 26.90 mW a slice; 109.56 mW the block (estimates: register files from a typical view) | run 72 (sign-off) |
-| DRC, kit deck | 0 | 0 at both levels | run 72 (sign-off) |
-| scan shift through every chain | all chains | slice 8 chains, top 36 chains | run 72 (`check-scan`, `check-scan-top`) |
-| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 72 (`check-reset-x`) |
-| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100%; 9 of 9 hand-made mutants of the grant check (`make check-grant-mutants`, on release 1.2's RTL, which run 72 did not change) | run 72 (sign-off) |
-| coverage | 90% of lines and branches | 100% and 100% at each level, each point left out with its reason in the sign-off configuration | run 72 (sign-off) |
+| cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 40,493 synthesized, 41,853 placed after routing, at `RANK_DEPTH` 16 | run 73 |
+| cells at the top | about 14,000 | 14,295 synthesized, 16,398 placed after routing (spine only); 158,017 logic cells in the whole block | run 73 |
+| slice setup and hold, SS and FF, extracted, both modes | met | setup +5.4 ps, hold +9.8 ps; SIGNOFF PASS | run 73 |
+| top setup and hold, extracted, both modes | met | setup +32.0 ps SS, hold +3.5 ps FF (shift: setup +309.8 ps SS, hold +11.5 ps SS and +3.5 ps FF); SIGNOFF PASS | run 73 |
+| flat setup and hold, both modes, SS and FF | met | setup +5.4 ps SS, hold +4.4 ps FF in both modes | run 73 (`check-flat-timing`) |
+| insertion delay | 595 ps | 446.2 ps SS, 268.0 ps FF at the latest register, flat | run 73 (`check-clock-targets`) |
+| flat skew | 100 ps | 78.6 ps SS, 41.7 ps FF | run 73 |
+| tap arrival spread | 20 ps | 2.1 ps SS, 1.9 ps FF | run 73 |
+| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes | run 73 (final stage) |
+| H-tree regenerated from the placed database | same tree | the same 734 cells at the same places in a second build | run 73 (`make top-htree-repeat`) |
+| hold buffers | under 8% of cell area | 1.80% slice, 3.66% top | run 73 (`check-shares`) |
+| SLVT share of cells | 35% or less | 10.99% slice, 5.94% top | run 73 (`check-shares`) |
+| slice utilization | 56% within a point | 56.87% of the core (cells, taps and macros) | run 73 (`check-shares`) |
+| slice outline | at most 11,200 um2 | 103.68 x 108 um, 11,197 um2, with release 1.1's pins | run 73 |
+| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2, with release 1.1's port shapes | run 73 |
+| channel between slices | 12 um or less | 10.03 um | run 73 (`check-shares`) |
+| static IR drop | 1% slice, 2% top | slice 0.14%, top 1.93% | run 73 (sign-off) |
+| power at the workload | none | 26.90 mW a slice; 109.56 mW the block (estimates: register files from a typical view) | run 73 (sign-off) |
+| DRC, kit deck | 0 | 0 at both levels | run 73 (sign-off) |
+| scan shift through every chain | all chains | slice 8 chains, top 36 chains | run 73 (`check-scan`, `check-scan-top`) |
+| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 73 (`check-reset-x`) |
+| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100%; 9 of 9 hand-made mutants of the grant check (`make check-grant-mutants`, on release 1.2's RTL, which runs 72 and 73 did not change) | run 73 (sign-off) |
+| coverage | 90% of lines and branches | 100% and 100% at each level, each point left out with its reason in the sign-off configuration | run 73 (sign-off) |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
@@ -51,13 +51,12 @@ That covers the macro's timing at every corner, which the constraints derate by 
 
 ## Closed and open
 
-Closed in release 1.2: the two budget weaknesses of release 1.1 (a slot-opening scheduled header returned a unit, and a packet sent without its grant leaked one); the bench's grant cases fail on release 1.1's RTL (the drained count read 108 against 0) and pass on release 1.2's; a stale refill-sweep read that granted packets twice in release 1.1, found by the change's review, is fixed and has a bench of its own at the slice; the protocol models follow the new rule (`make model`); both levels are signed off in release 1.1's outlines with the same pins and port shapes.
+Closed in release 1.2: the two budget weaknesses of release 1.1 (a slot-opening scheduled header returned a unit, and a packet sent without its grant leaked one); the bench's grant cases fail on release 1.1's RTL (the drained count read 108 against 0) and pass on release 1.2's; a stale refill-sweep read that granted packets twice in release 1.1, found by the change's review, is fixed and has a bench of its own at the slice; the protocol models follow the new rule (`make model`); both levels are signed off in release 1.1's outlines with the same pins and port shapes, by one `make signoff` from a clean checkout (run 73).
 The top's flow gained three fixes on the way (runs 70 and 71): the H-tree's nets are routed first, so that the crossbar keeps its M6 track; a leaf buffer of a group's tree far from its sinks moves to them; and a slew ECO on the routed top buffers any load pin over its Liberty limit, and since run 72 the loads of a driver whose own pin is over it.
 The slice's utilization, 57.08% in run 71, is 56.87% in run 72: an area recovery stage on the routed slice gives 588 cells with a wide extracted setup margin a smaller size (24.3 um2), with setup at +5.4 ps and hold at +9.8 ps after it.
 
 Open:
 
-- Release 1.2's build was carried forward from run 71's clean checkout, with the stages whose inputs changed rebuilt; no single `make signoff` has run from a clean checkout of the landed commit.
 - The flat skew rose from 42.3 ps (release 1.1) to 68.5 ps (run 71) and 78.6 ps (run 72) at SS, and the top's port skew from 14.9 ps to 40.7 ps: the spine's reset synchronizers behind the core group's moved leaf buffer arrive latest (446.2 ps), and the balance sets only each group's mean. The final stage's skew estimate, which takes every slice register at the slice's latest, read 107.4 ps.
 - Sign-off's equivalence check compares the netlists with `scan_en` at 0 only, so a broken scan input path passes it; the scan shift checks found one in run 72's first top (run record 72).
 - The stages before routing do not time the shift mode at registers behind clock gates (verification chapter, known weaknesses); the hold ECO on the routed database repairs those paths at both levels.
@@ -93,5 +92,5 @@ This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 CI runs it from `.ci/run` on a clean checkout.
 
 Other targets: `make slice-place` and `make top-place` (the flow through detailed placement), `make slice-backend` and `make top-backend` (clock trees, routing, ECOs, GDS and views), `make top-htree-repeat` (the H-tree built a second time from the same placed database and compared), `make handoff` (both levels, then `make handoff-files`, which gathers the views for integration in `build/handoff` with stand-alone SDCs and budget files, the slice's part by `handoff-slice-files` and the top's by `handoff-top-files`; `make handoff-update` copies the text views into `handoff/` for commit), `make check-handoff` (reads the hand-off set back; `check-handoff-fails` must see it fail), `make signoff` (both levels from a clean checkout to GDS, the slice's hand-off part, its whole sign-off run beside the top's back end, the top's hand-off part and whole run, `make check-signoff` and `make check-handoff`; `SIGNOFF_FLAGS="--record"` or `"--release"` go to both runs, one per build, since `signoff` takes the two flags only in separate runs), `make check-signoff` (the project's own checks: scan shift at both levels, four-state reset, flat timing, clock targets, hold-buffer and SLVT shares, utilization and channels, each with a `-bad` target that must see it fail), `make check-list-assertions` and its `-bad` twin (the ranked list's checks from a random start and on a broken list, 17 minutes each), `make check-grant-mutants` (nine hand-made mutants of the grant check and the sweep's state write checks, each tried with every bench run; 8 minutes), `make top-slew-eco-bad` (the top's slew ECO's driver check, seen to fail on a bad buffer), `make model` and `make bench`.
-Run 71 ran the steps of `make signoff SIGNOFF_FLAGS=--record` in order from a clean checkout of commit 14a1a3e, eight threads a stage, from 12:55 to 17:37, with the top's flow fixed on the way (`runs/71_release_1_2.rst`), and run 72 carried that build forward from 19:31 to 23:06 (`runs/72_area_recovery.rst`); `make signoff SIGNOFF_FLAGS=--record` ran as one command from a clean checkout in runs 64 (release 1.0, 4 h 12 min) and 67 (release 1.1, 3 h 40 min).
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` ran as one command from a clean checkout of commit a61301b in run 73 (release 1.2, 5 h 48 min, with the release runs beside it; `runs/73_clean_signoff.rst`), as in runs 64 (release 1.0, 4 h 12 min) and 67 (release 1.1, 3 h 40 min). The slice's area recovery stage added about 50 minutes. The flow repeated run 72's layouts exactly at the same thread count, and `python3 flow/handoff/same_layout.py SET SET` compares two built hand-off sets with the dates in the GDS and SPEF files left out.
 Where `signoff` cannot measure a target, the own check stands in: flat timing across the levels, insertion delay, flat skew and tap spread, the shares and the scan shift. No SDC limits the slew on clock paths, so no clock-pin slew script is needed.
