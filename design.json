@@ -13,6 +13,7 @@
     "rtl/refill_sweep.sv",
     "rtl/reset_control.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_id.sv",
     "rtl/ring_buffer.sv",
     "rtl/ring_node.sv",
     "rtl/slice_intake.sv",

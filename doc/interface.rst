@@ -249,13 +249,16 @@ Spine registers (node 0)
 =======  =====================  ======  ==========  ==================================================
 Address  Name                   Access  Reset       Meaning
 =======  =====================  ======  ==========  ==================================================
-0x00     ``BLOCK_ID``           RO      0x0C1F0002  identity and revision (revision 2 since release 1.2)
+0x00     ``BLOCK_ID``           RO      0x0C1F0003  [31:8] identity 0x0C1F00, [7:0] revision (3 since release 1.3)
 0x01     ``GRANT_LIMIT``        RW      122         [12:0] budget of outstanding pull grants, in packets
 0x02     ``GRANT_OUTSTANDING``  RW      0           [12:0] outstanding pull grants; a write sets the count
 0x03     ``HEADERS_IN``         RO      0           headers accepted, of every kind, modulo 2^32
 0x04     ``CREDITS_OUT``        RO      0           credits sent, modulo 2^32
 0x05     ``HEADERS_DROPPED``    RO      0           [15:0] headers of a reserved kind, saturating
 =======  =====================  ======  ==========  ==================================================
+
+The revision field of ``BLOCK_ID`` counts releases and metal-only revisions of the same base layers.
+Each of its bits is driven by one of two tie cells, one high and one low, so a metal-only change can set any revision without new base layers (integration notes, metal-only changes).
 
 The default of ``GRANT_LIMIT`` is one bandwidth-delay product: 400 Gb/s over a base round trip of 5 us is 250,000 bytes, or 122 packets of 2,048 bytes.
 

@@ -22,7 +22,7 @@ Port                            Dir    Clock         Meaning
 ``scan_out[7:0]``               out    shift         as above
 ``hdr_valid``                   in     ``clk``       a header for this slice
 ``hdr_trimmed``                 in     ``clk``       header kind is trimmed data
-``hdr_scheduled``               in     ``clk``       scheduled flag, not read since release 1.2
+``hdr_scheduled``               in     ``clk``       scheduled flag, not read since release 1.2; tied low at the top
 ``hdr_slot[6:0]``               in     ``clk``       slot within the slice (header slot bits [12:6])
 ``hdr_packet[12:0]``            in     ``clk``       packet number
 ``hdr_payload[11:0]``           in     ``clk``       payload bytes

@@ -267,7 +267,7 @@ From the cycle in which the register is loaded, at most 10 more entries can arri
 
 ``budget_return`` is one registered pulse per first arrival with ``p >= g0``, in the cycle after the operation's S3 cycle.
 A header that opens a message is for a packet below *g0*, so it never returns budget.
-The ``hdr_scheduled`` pin is kept from release 1.1 and is not read.
+The ``hdr_scheduled`` pin is kept from release 1.1, is not read, and is tied low at the top since release 1.3.
 
 Registers
 ---------

@@ -32,12 +32,13 @@ Header distribution
 -------------------
 
 The header port register loads when ``hdr_valid`` and ``hdr_ready`` are both high.
-It holds only the header fields that the block reads, bits [73:4] and [2:0].
-Bits [127:74] and bit [3] of ``hdr_data`` are reserved and connect to nothing.
+It holds only the header fields that the block reads, bits [73:4] and [1:0].
+Bits [127:74] and bit [3] of ``hdr_data`` are reserved and connect to nothing, and so does the scheduled flag (bit 2), which no slice reads since release 1.2.
 
 In the cycle after acceptance, the header moves into the register of the slice selected by slot id bits [1:0] (header bits [5:4]).
 That register is placed beside the slice's header pins and drives them, with ``hdr_valid`` of the slice high for exactly one cycle.
-The slice receives the slot within the slice (slot id bits [8:2]), the trimmed flag (kind 1), the scheduled flag (which the slice does not read), and the packet, payload, length, unscheduled and generation fields.
+The slice receives the slot within the slice (slot id bits [8:2]), the trimmed flag (kind 1), and the packet, payload, length, unscheduled and generation fields.
+The slice's ``hdr_scheduled`` pin is kept so that its pins stay those of release 1.1, and it is tied low at the top.
 A header of kind 2 or 3 is not sent to any slice and is counted in ``HEADERS_DROPPED``.
 Every accepted header, dropped or not, is counted in ``HEADERS_IN``.
 

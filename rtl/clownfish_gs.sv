@@ -43,7 +43,6 @@ module clownfish_gs (
   logic [3:0]       intake_ready;
   logic [3:0]       slice_hdr_valid;
   logic [3:0]       slice_hdr_trimmed;
-  logic [3:0]       slice_hdr_scheduled;
   logic [3:0][6:0]  slice_hdr_slot;
   logic [3:0][12:0] slice_hdr_packet;
   logic [3:0][11:0] slice_hdr_payload;
@@ -60,7 +59,6 @@ module clownfish_gs (
     .hdr_valid        (hdr_valid),
     .hdr_ready        (hdr_ready),
     .hdr_kind         (hdr_data[1:0]),
-    .hdr_scheduled    (hdr_data[2]),
     .hdr_slot         (hdr_data[12:4]),
     .hdr_packet       (hdr_data[25:13]),
     .hdr_payload      (hdr_data[37:26]),
@@ -70,7 +68,6 @@ module clownfish_gs (
     .intake_ready     (intake_ready),
     .slice_valid      (slice_hdr_valid),
     .slice_trimmed    (slice_hdr_trimmed),
-    .slice_scheduled  (slice_hdr_scheduled),
     .slice_slot       (slice_hdr_slot),
     .slice_packet     (slice_hdr_packet),
     .slice_payload    (slice_hdr_payload),
@@ -320,7 +317,7 @@ module clownfish_gs (
     .scan_out        (scan_out[7:0]),
     .hdr_valid       (slice_hdr_valid[0]),
     .hdr_trimmed     (slice_hdr_trimmed[0]),
-    .hdr_scheduled   (slice_hdr_scheduled[0]),
+    .hdr_scheduled   (1'b0),
     .hdr_slot        (slice_hdr_slot[0]),
     .hdr_packet      (slice_hdr_packet[0]),
     .hdr_payload     (slice_hdr_payload[0]),
@@ -366,7 +363,7 @@ module clownfish_gs (
     .scan_out        (scan_out[15:8]),
     .hdr_valid       (slice_hdr_valid[1]),
     .hdr_trimmed     (slice_hdr_trimmed[1]),
-    .hdr_scheduled   (slice_hdr_scheduled[1]),
+    .hdr_scheduled   (1'b0),
     .hdr_slot        (slice_hdr_slot[1]),
     .hdr_packet      (slice_hdr_packet[1]),
     .hdr_payload     (slice_hdr_payload[1]),
@@ -412,7 +409,7 @@ module clownfish_gs (
     .scan_out        (scan_out[23:16]),
     .hdr_valid       (slice_hdr_valid[2]),
     .hdr_trimmed     (slice_hdr_trimmed[2]),
-    .hdr_scheduled   (slice_hdr_scheduled[2]),
+    .hdr_scheduled   (1'b0),
     .hdr_slot        (slice_hdr_slot[2]),
     .hdr_packet      (slice_hdr_packet[2]),
     .hdr_payload     (slice_hdr_payload[2]),
@@ -458,7 +455,7 @@ module clownfish_gs (
     .scan_out        (scan_out[31:24]),
     .hdr_valid       (slice_hdr_valid[3]),
     .hdr_trimmed     (slice_hdr_trimmed[3]),
-    .hdr_scheduled   (slice_hdr_scheduled[3]),
+    .hdr_scheduled   (1'b0),
     .hdr_slot        (slice_hdr_slot[3]),
     .hdr_packet      (slice_hdr_packet[3]),
     .hdr_payload     (slice_hdr_payload[3]),

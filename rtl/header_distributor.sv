@@ -5,7 +5,6 @@ module header_distributor (
   input  logic             hdr_valid,
   output logic             hdr_ready,
   input  logic [1:0]       hdr_kind,
-  input  logic             hdr_scheduled,
   input  logic [8:0]       hdr_slot,
   input  logic [12:0]      hdr_packet,
   input  logic [11:0]      hdr_payload,
@@ -15,7 +14,6 @@ module header_distributor (
   input  logic [3:0]       intake_ready,
   output logic [3:0]       slice_valid,
   output logic [3:0]       slice_trimmed,
-  output logic [3:0]       slice_scheduled,
   output logic [3:0][6:0]  slice_slot,
   output logic [3:0][12:0] slice_packet,
   output logic [3:0][11:0] slice_payload,
@@ -28,7 +26,6 @@ module header_distributor (
 
   logic        port_valid;
   logic [1:0]  port_kind;
-  logic        port_scheduled;
   logic [8:0]  port_slot;
   logic [12:0] port_packet;
   logic [11:0] port_payload;
@@ -51,7 +48,6 @@ module header_distributor (
 
   always_ff @(posedge port_clock) begin
     port_kind <= hdr_kind;
-    port_scheduled <= hdr_scheduled;
     port_slot <= hdr_slot;
     port_packet <= hdr_packet;
     port_payload <= hdr_payload;
@@ -77,7 +73,6 @@ module header_distributor (
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic        slice_clock;
     logic        trimmed;
-    logic        scheduled;
     logic [6:0]  slot;
     logic [12:0] packet;
     logic [11:0] payload;
@@ -96,7 +91,6 @@ module header_distributor (
 
     always_ff @(posedge slice_clock) begin
       trimmed <= port_kind[0];
-      scheduled <= port_scheduled;
       slot <= port_slot[8:2];
       packet <= port_packet;
       payload <= port_payload;
@@ -106,7 +100,6 @@ module header_distributor (
     end
 
     assign slice_trimmed[s] = trimmed;
-    assign slice_scheduled[s] = scheduled;
     assign slice_slot[s] = slot;
     assign slice_packet[s] = packet;
     assign slice_payload[s] = payload;

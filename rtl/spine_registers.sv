@@ -17,7 +17,8 @@ module spine_registers (
   output logic [12:0] outstanding_write_data
 );
 
-  localparam logic [31:0] BlockId = 32'h0C1F0002;
+  localparam logic [23:0] BlockIdentity = 24'h0C1F00;
+  localparam logic [7:0] BlockRevision = 8'h03;
   localparam logic [12:0] GrantLimitReset = 13'd122;
 
   localparam logic [7:0] AddressBlockId = 8'h00;
@@ -36,6 +37,13 @@ module spine_registers (
   logic        headers_clock;
   logic        credits_clock;
   logic        dropped_clock;
+  logic [7:0]  revision;
+
+  revision_id #(
+    .VALUE(BlockRevision)
+  ) u_revision (
+    .value(revision)
+  );
 
   // writes
   assign limit_write = reg_valid & reg_write & (reg_address == AddressGrantLimit);
@@ -110,7 +118,7 @@ module spine_registers (
     reg_error = 1'b0;
     case (reg_address)
       AddressBlockId: begin
-        reg_read_data = BlockId;
+        reg_read_data = {BlockIdentity, revision};
         reg_error = reg_write;
       end
       AddressGrantLimit: begin

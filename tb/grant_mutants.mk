@@ -19,10 +19,7 @@ $(GRANT_MUTANT_BUILD)/%/verdict: tests/cases/%.patch $(wildcard rtl/*.sv) $(wild
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/
 	patch -s -p1 -d $(@D) < $<
-	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
-		'  reg enable_latch;' \
-		'  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' \
-		'  assign GCLK = CLK & enable_latch;' 'endmodule' > $(@D)/clock_gate_cell.v
+	$(call kit_cell_models,$(@D)/clock_gate_cell.v)
 	verilator --binary --timing -j $(GRANT_MUTANT_THREADS) -Wno-fatal $(GRANT_MUTANT_OPT) --top-module clownfish_gs_tb -Mdir $(@D)/top \
 		$(call grant_mutant_sources,$(@D),design.json,d["bench"]["files"]) $(wildcard models/*.v) $(@D)/clock_gate_cell.v \
 		> $(@D)/build.log 2>&1

@@ -18,10 +18,7 @@ rm -rf $(LIST_BUILD)/$(1)
 mkdir -p $(LIST_BUILD)/$(1)
 cp -r rtl $(LIST_BUILD)/$(1)/
 $(if $(2),patch -s -p1 -d $(LIST_BUILD)/$(1) < $(2))
-printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
-	'  reg enable_latch;' \
-	'  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' \
-	'  assign GCLK = CLK & enable_latch;' 'endmodule' > $(LIST_BUILD)/$(1)/clock_gate_cell.v
+$(call kit_cell_models,$(LIST_BUILD)/$(1)/clock_gate_cell.v)
 verilator --binary --timing -j $(LIST_THREADS) -Wno-fatal --x-initial unique --x-assign unique \
 	--output-split-cfuncs 1000 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
 	--top-module clownfish_gs_tb -Mdir $(LIST_BUILD)/$(1)/obj \

@@ -11,15 +11,20 @@ TB_SOURCES = $(call bench_field,d["files"] + d["bench"]["files"])
 
 bench-build: $(TB_BINARY)
 
-# the clock gate cell needs a model; sign-off supplies its own, so this one is written under build/ only
+# The kit cells that the RTL instantiates (the clock gate and the revision's tie cells) need models.
+# Sign-off supplies its own, so these are written under build/ only.
+kit_cell_models = printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
+	'  reg enable_latch;' \
+	'  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' \
+	'  assign GCLK = CLK & enable_latch;' 'endmodule' \
+	'module TIEHIx1_ASAP7_75t_L (output H);' '  assign H = 1'"'"'b1;' 'endmodule' \
+	'module TIELOx1_ASAP7_75t_L (output L);' '  assign L = 1'"'"'b0;' 'endmodule' > $(1)
+
 TB_CELLS := $(TB_BUILD)/clock_gate_cell.v
 
 $(TB_CELLS):
 	mkdir -p $(TB_BUILD)
-	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
-		'  reg enable_latch;' \
-		'  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' \
-		'  assign GCLK = CLK & enable_latch;' 'endmodule' > $@
+	$(call kit_cell_models,$@)
 
 $(TB_BINARY): design.json $(TB_CELLS) $(wildcard rtl/*.sv) $(wildcard models/*.v) $(wildcard tb/*.sv)
 	verilator --binary --timing -j 4 -Wno-fatal $(TB_OPT) --top-module clownfish_gs_tb -Mdir $(TB_BUILD) \

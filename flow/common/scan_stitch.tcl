@@ -167,7 +167,7 @@ close $report
 
 # drop tie cells left without a load by the scan outputs
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set net [[lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getNet]
   if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
