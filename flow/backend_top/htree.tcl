@@ -81,20 +81,23 @@ dict for {index leg} $legs {
   add_tree_buffer htree_face_$index $trunk_buffer $x $y [tree_net htree_$side]
 }
 
-# groups: a spine sink faces a slice when it lies in that slice's quarter of the spine and within
-# face_reach of its tap in y; the rest hang on the trunk at the centre. Clock gates and registers
-# get separate roots, so that each branch can be delayed on its own.
+# Groups: a spine sink faces a slice when it lies in that slice's quarter of the spine and no more
+# than face_reach from its tap towards the centre, so the spine's ends beyond the taps face their
+# slices too; the band at the centre hangs on the trunk. Clock gates and registers get separate
+# roots, so that each branch can be delayed on its own. A core group that also held both ends of the
+# spine stood at their centroid, and its tree reached the ends over 100 um of wire that its balance
+# did not see: there the registers behind the moved leaf buffer came 20 ps late and the gates
+# behind the root's clone 30 ps early (run 73).
 set groups {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lassign [sink_place $inst] x y
   set group core
   dict for {index leg} $legs {
     lassign $leg slice side leg_x leg_y
-    if {($side eq "west") == ($x < $centre_x) && ($leg_y < $centre_y) == ($y < $centre_y) && abs($y - $leg_y) <= $face_reach} {
+    if {($side eq "west") == ($x < $centre_x) && ($leg_y < $centre_y) == ($y < $centre_y) &&
+        abs($y - $centre_y) >= abs($leg_y - $centre_y) - $face_reach} {
       set group face$index
     }
   }
@@ -107,15 +110,14 @@ foreach name [lsort [dict keys $groups]] {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $members {
-    lassign [$iterm getAvgXY] found x y
+    lassign [sink_place [$iterm getInst]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     $iterm disconnect
   }
   regexp {^(core|face(\d))_} $name -> group index
   set source [expr {$group eq "core" ? "htree_core" : "htree_face_$index"}]
-  add_group_root htree_$name [tree_net $source] \
-    [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]
+  add_group_root htree_$name [tree_net $source] [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
   foreach iterm $members { $iterm connect [tree_net htree_$name] }
   lappend group_nets clknet_htree_$name
   puts [format "htree: group %s, %d sinks, from %s" $name [llength $members] $source]

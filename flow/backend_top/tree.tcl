@@ -72,6 +72,29 @@ proc output_iterm {inst} {
   return NULL
 }
 
+# Place (um) of a sink of the H-tree's groups. The tree builder moves each clock gate to the centre
+# of the registers that it drives, so a gate is placed there: the grant queues' gates stood by the
+# credit ports at the north end of the spine, and the tree builder took them 20 um south (run 73).
+proc sink_place {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set loads {}
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    foreach iterm [[$gated getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+  }
+  if {![llength $loads]} { set loads [list $inst] }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]
+}
+
 # CTS puts a leaf buffer at its branch point in the tree's topology, which can lie far from every sink
 # that it drives. Below the groups, a leaf buffer whose nearest sink lies beyond leaf_reach moves to its
 # sinks' centroid, with the dummy loads that CTS hung on its output; detailed placement then legalises.
