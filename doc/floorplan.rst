@@ -137,7 +137,7 @@ The ``clk`` port is at the spine's south end, about 2 um east of the die's centr
 The H-tree trunk runs north along the centre line to the die's centre, crosses the spine, and runs along both spine edges to one tap for each slice at the midpoint of its spine-facing edge.
 No cell stands in a strip 2.4 um wide under the trunk, from the third row to 1.5 um below the die's centre (a placement blockage in the floorplan): the routing blockages below M6 that keep the trunk on M6 and M7 leave a cell there no pin access (run records 61 and 62).
 The taps are therefore at the slices' ``clk`` pins, at y = 54 um for the south slices and y = 172 um for the north slices, on the spine's two edges.
-The spine's registers that face a slice are clocked from that slice's leg, and the rest of the spine gets a conventional tree from the trunk.
+Every register of the spine is clocked from the leg of the slice whose quarter of the spine it lies in, through a conventional tree of its own behind a delay line.
 The spine's rows stop 2.05 um short of its edges beside the slices (the tap cells' halo), so the H-tree's leg buffers stand 4.4 um inside the taps, clear of the M7 supply straps (run record 32).
 Inside a slice the tree starts at its ``clk`` pin, in the middle of its west edge.
 ``ring_clk`` enters beside ``clk`` and gets a conventional tree to each slice's ``ring_clk`` pin at the south end of its edge.
@@ -165,7 +165,7 @@ total                                 595 ps       the specification's insertion
 The H-tree stage fails when the taps arrive later than 595 ps less the margin and less the slice's latest register, so the split is held in every build.
 With the tree on M6 and M7 the taps came in at 157 to 158 ps at SS at global route, and the latest slice register at 448 ps (run record 54), well inside the split, so no trunk repeater is needed.
 On the routed and extracted top the taps arrive at 161.7 to 163.0 ps at SS, and the latest register of the block at 446.5 ps, flat (run 68).
-The spine registers that face a slice are balanced to that slice's own insertion, so they move with the slice's tree.
+The spine's registers are balanced to the slices' own insertion, so they move with the slice's tree.
 
 Scan chains
 -----------

@@ -94,11 +94,20 @@ Every leg from the centre to a tap has the same buffers and, by symmetry, the sa
 The legs stand clear of the M7 supply straps, which the global router would otherwise share with M4 and M5.
 The stage fails when the taps arrive later than the insertion budget of the floorplan chapter leaves them, and writes the tree's cells and figures beside the database; ``make top-htree-repeat`` builds the tree a second time from the same placed database and compares the two.
 
-The spine's registers are grouped by place: a register faces a slice when it lies on that slice's side of the centre line and of the centre's height, within 40 um of its tap.
-Each facing group hangs on its slice's tap and the rest on the centre, each behind a delay line of ``BUFx2`` cells that the script sets so that the group's mean arrival meets the taps' mean plus the slice's own insertion delay.
+The spine's registers are grouped by quarter: a register or a clock gate faces the slice whose quarter of the spine it lies in, split at the centre line and at the centre's height, and hangs on a feeder buffer under that slice's leg at the tap's height.
+A clock gate counts at the centroid of the registers that it drives, because the tree builder moves each gate there.
+Every group then passes the same stages and wires of the H as the slices' taps, so the balance that it gets on the placement estimate holds on the routed wires.
+Each group has its own root at its sinks' centroid, fed through a delay line of ``BUFx2`` cells that the script sets so that the group's mean arrival meets the taps' mean plus the slice's own insertion delay.
+Up to three buffers of a line come in the RVT flavour, each about 5 ps slower at SS than a whole LVT buffer's 18 ps, so that a group lands within about 3 ps of its target, and the line's buffers are legalised before each estimate.
+Clock gates and registers get separate groups, so that each can be delayed on its own.
 The trees below the group roots, the clock gates' outputs and ``ring_clk`` are built by the tree builder on the nets that the script lists.
+
+In release 1.2 the spine's ends beyond the taps and a band at the centre formed a core group on the trunk, with one root at the centroid of all three and its clock gates placed where they stood before the tree builder moved them (run record 74).
+Its tree reached the ends over 100 um of wire that the tree builder's balance did not include: the registers behind a leaf buffer that the stage had moved to the south end came 20 ps late, the reset synchronizers among them, and two gates that the tree builder had hung on a clone of the root, which the stage folded back onto the root's net, came 30 ps early.
+A core group kept to the centre band still arrived 16 ps after the faces once routed, since the placement estimate overstates the H's wide wires along the legs, which the faces pass and the core did not.
+
 The tree builder places a leaf buffer at its branch point in the tree's topology, which can lie far from every sink that it drives: in release 1.2's layout one leaf buffer of the core group stood at the die's centre and drove nine registers by the ports 112 um away, whose clock pins then read a slew of 127 ps at TT against sign-off's 60 ps (run 70).
-The stage therefore moves a leaf buffer of a group's tree whose nearest sink lies beyond 30 um to its sinks' centroid, with the dummy loads that the tree builder hung on it, before legalisation and before the delay lines are set.
+The stage therefore moves a leaf buffer of a group's tree whose nearest sink lies beyond 30 um to its sinks' centroid, with the dummy loads that the tree builder hung on it, before legalisation and before the delay lines are set; with the groups by quarter no leaf buffer lies that far (run record 74).
 
 Routing and final stage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,9 +115,11 @@ Routing and final stage
 Signals route on M2 to M7, and the clock's inner nets on M6 and M7 alone.
 M8 and M9 carry only the supply mesh.
 Hold is repaired after the tree with a 3 ps margin and again on the global route's parasitics with 5 ps, the gap between those estimates and the extraction in run 32.
+The hold stage repairs the functional mode first and then, in a session of its own (``flow/backend_top/hold_shift.tcl``), the shift mode with the case analysis on ``scan_en`` lifted, as the hold ECO below does, since OpenSTA passes no edge through a clock gate whose SE is held at 1 and would leave every register behind the spine's gates untimed.
+The functional session has already taken the D paths, which the lifted shift mode times alike, to the same margin, so the shift session mends what only the shift mode has, the scan inputs' paths to their chain heads, which the functional mode holds at 0: on release 1.2's placed top two chain heads were 32.0 and 29.5 ps short at SS and FF, and one hold buffer each took them to +11.5 and +3.0 ps (run record 74).
 Paths that the extraction still finds short of hold are slowed on the routed database by ``flow/backend_top/eco.tcl``, which swaps their data cells to a slower flavour (SLVT to LVT, LVT to RVT) as long as setup at SS keeps 10 ps; the swaps are applied by the same ``eco_apply.tcl`` as the slice's.
-The shift mode then gets the slice's hold ECO (``flow/backend/hold_eco.tcl``) on the routed top: the top's hold repair times only the functional mode, and OpenSTA leaves the chain heads behind clock gates unclocked in the shift mode, so sign-off found ``scan_in[32]`` 36.3 ps short at SS on run 62's layout.
-The stage lifts the case analysis on ``scan_en``, gives each endpoint under 10 ps at FF a delay cell beside it and routes the changed nets again incrementally.
+The shift mode then gets the slice's hold ECO (``flow/backend/hold_eco.tcl``) on the routed top, which also lifts the case analysis on ``scan_en``: until release 1.2 the top's hold stage timed only the functional mode, and sign-off found ``scan_in[32]`` 36.3 ps short at SS on run 62's layout.
+The ECO gives each endpoint under 10 ps at FF on the extracted wires a delay cell beside it and routes the changed nets again incrementally; in run 73 it took 113 such endpoints, most of them chain paths and header paths that the stages before routing leave between their 3 and 5 ps margins and 10 ps.
 A slew ECO (``flow/backend_top/slew_eco.tcl``) then gives each load pin over its Liberty slew limit on extracted parasitics a ``BUFx4f`` halfway between it and its driver: the hold stage's repair works on placement estimates with a 20% margin, and in release 1.2's layout a scan input's 170 um wire from its port buffer to its chain's head came out at 340 ps at SS against 320 ps once routed (run 71).
 A driver's own pin over its limit stands for all the loads of its net, which then share one buffer halfway between the driver and their centroid: in run 72's first top the stage gave a scan input's port buffer its own output as the buffer's load, which left the net to slice 1's chain 3 without a driver, and ``check-scan-top`` found the broken chain.
 The stage now fails when a net that it touched has other than one driver; ``make top-slew-eco-bad`` sees that check fail on such a buffer.

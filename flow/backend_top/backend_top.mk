@@ -24,8 +24,12 @@ $(TOP_BACKEND)/06_htree.odb: $(TOP_BACKEND)/05_detail_place.odb $(call content,f
 		$(TOP_SLICE_VIEWS)/message_slice_slow.lib $(TOP_SLICE_VIEWS)/message_slice_fast.lib
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/06_htree.log flow/backend_top/htree.tcl
 
-$(TOP_BACKEND)/07_hold.odb: $(TOP_BACKEND)/06_htree.odb $(call content,flow/backend_top/hold.tcl)
+# hold in the functional mode, then in the shift mode with the case analysis on scan_en lifted
+$(TOP_BACKEND)/07_hold_func.odb: $(TOP_BACKEND)/06_htree.odb $(call content,flow/backend_top/hold.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/07_hold.log flow/backend_top/hold.tcl
+
+$(TOP_BACKEND)/07_hold.odb: $(TOP_BACKEND)/07_hold_func.odb $(call content,flow/backend_top/hold_shift.tcl flow/clownfish_gs/shift.sdc)
+	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/07_hold_shift.log flow/backend_top/hold_shift.tcl
 
 $(TOP_BACKEND)/08_global_route.odb: $(TOP_BACKEND)/07_hold.odb $(call content,flow/backend_top/global_route.tcl flow/backend_top/tree.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/08_global_route.log flow/backend_top/global_route.tcl

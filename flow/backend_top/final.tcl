@@ -34,7 +34,7 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set stray [check_tree_layers final]
 
-set tree_groups [lmap net [$block getNets] {expr {[regexp {^clknet_htree_(core|face\d)_(direct|gated)$} [$net getName]] ? [$net getName] : [continue]}}]
+set tree_groups [lmap net [$block getNets] {expr {[regexp {^clknet_htree_face\d_(direct|gated)$} [$net getName]] ? [$net getName] : [continue]}}]
 report_tree_arrivals final [slice_clock_latency] $tree_groups $::env(FLOW_RESULTS)/final_figures.txt
 report_stage_timing final
 report_clock_tree final

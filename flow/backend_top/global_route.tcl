@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_repaired
 report_clock_tree global_route
 report_tree_arrivals global_route [slice_clock_latency] \
-  [lmap net [[ord::get_db_block] getNets] {expr {[regexp {^clknet_htree_(core|face\d)_(direct|gated)$} [$net getName]] ? [$net getName] : [continue]}}]
+  [lmap net [[ord::get_db_block] getNets] {expr {[regexp {^clknet_htree_face\d_(direct|gated)$} [$net getName]] ? [$net getName] : [continue]}}]
 
 global_connect
 write_db $::env(FLOW_RESULTS)/08_global_route.odb

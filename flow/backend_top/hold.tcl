@@ -48,7 +48,7 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 global_connect
-write_db $::env(FLOW_RESULTS)/07_hold.odb
+write_db $::env(FLOW_RESULTS)/07_hold_func.odb
 
 estimate_parasitics -placement
 report_stage_timing hold

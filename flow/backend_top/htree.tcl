@@ -73,31 +73,26 @@ foreach net [htree_nets] {
   assign_ndr -ndr $trunk_ndr -net [$net getName]
 }
 
-# feeders of the spine's groups: a buffer beside the centre on the trunk and one under each leg at its
-# tap's height, so that no group hangs on a net of the H itself
-add_tree_buffer htree_core $trunk_buffer $centre_x $centre_y [tree_net htree_root]
+# feeders of the spine's groups: one under each leg at its tap's height, so that no group hangs on a
+# net of the H itself
 dict for {index leg} $legs {
   lassign $leg inst side x y
   add_tree_buffer htree_face_$index $trunk_buffer $x $y [tree_net htree_$side]
 }
 
-# Groups: a spine sink faces a slice when it lies in that slice's quarter of the spine and no more
-# than face_reach from its tap towards the centre, so the spine's ends beyond the taps face their
-# slices too; the band at the centre hangs on the trunk. Clock gates and registers get separate
-# roots, so that each branch can be delayed on its own. A core group that also held both ends of the
-# spine stood at their centroid, and its tree reached the ends over 100 um of wire that its balance
-# did not see: there the registers behind the moved leaf buffer came 20 ps late and the gates
-# behind the root's clone 30 ps early (run 73).
+# Groups: a spine sink faces the slice whose quarter of the spine it lies in, split at the centre line
+# and the centre's height, and hangs on that slice's leg. Every group then passes the same stages and
+# wires of the H as the taps, so the balance that its delay line gets on the placement estimate holds
+# on the routed wires, which are faster on the H's wide legs. Clock gates and registers get separate
+# roots, so that each branch can be delayed on its own.
 set groups {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} continue
   lassign [sink_place $inst] x y
-  set group core
   dict for {index leg} $legs {
     lassign $leg slice side leg_x leg_y
-    if {($side eq "west") == ($x < $centre_x) && ($leg_y < $centre_y) == ($y < $centre_y) &&
-        abs($y - $centre_y) >= abs($leg_y - $centre_y) - $face_reach} {
+    if {($side eq "west") == ($x < $centre_x) && ($leg_y < $centre_y) == ($y < $centre_y)} {
       set group face$index
     }
   }
@@ -115,8 +110,8 @@ foreach name [lsort [dict keys $groups]] {
     set sum_y [expr {$sum_y + $y}]
     $iterm disconnect
   }
-  regexp {^(core|face(\d))_} $name -> group index
-  set source [expr {$group eq "core" ? "htree_core" : "htree_face_$index"}]
+  regexp {^face(\d)_} $name -> index
+  set source htree_face_$index
   add_group_root htree_$name [tree_net $source] [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
   foreach iterm $members { $iterm connect [tree_net htree_$name] }
   lappend group_nets clknet_htree_$name

@@ -3,9 +3,13 @@ set trunk_ndr htree_3w3s
 set trunk_buffer BUFx12_ASAP7_75t_L
 set tree_buffers {BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx2_ASAP7_75t_L
+# the same buffer in the slower flavour: swapped into a delay line it adds about 5 ps at SS, a finer
+# step than a whole buffer's 18 ps
+set trim_buffer BUFx2_ASAP7_75t_R
+set delay_step 18e-12
+set trim_step 5e-12
 set tap_inset 3.0
 set edge_clearance 0.54
-set face_reach 40.0
 # distance (um) from a leaf buffer of a group's tree to its nearest sink, beyond which it moves to its sinks
 set leaf_reach 30.0
 set insertion_target 595e-12
@@ -104,7 +108,7 @@ proc place_leaf_buffers {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_.*_clknet_htree_(core|face\d)_(direct|gated)$} [$inst getName]]} continue
+    if {![regexp {^clkbuf_.*_clknet_htree_face\d_(direct|gated)$} [$inst getName]]} continue
     set box [$inst getBBox]
     set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -317,13 +321,12 @@ proc block_tree_corridors {} {
   set h $corridor_half
   set count [llength [$block getObstructions]]
 
-  # trunk, from the root up to the centre and the core feeder
+  # trunk, from the root up to the centre
   lassign [pin_centre htree_root Y] root_x root_y
   lassign [pin_centre htree_centre A] centre_x centre_y
-  lassign [pin_centre htree_core A] core_x core_y
   foreach {layer half} [list M5 $h M3 $trunk_m3_half] {
     block_layers $layer [expr {min($root_x, $centre_x) - $half}] [expr {$root_y + $w}] \
-      [expr {max($root_x, $centre_x) + $half}] [expr {min($centre_y, $core_y) - $w}]
+      [expr {max($root_x, $centre_x) + $half}] [expr {$centre_y - $w}]
   }
 
   # crossbar, either side of the centre's output
@@ -400,10 +403,11 @@ proc leg_inset {west_tap east_tap clearance} {
   error "no leg position clear of the M7 straps"
 }
 
-# a group's delay line: count buffers in series between its source net and its root, placed at the
-# root, so that the long wire from the source stays on the trunk's strong buffer
-proc set_delay_line {group count} {
-  global group_sources delay_buffer
+# a group's delay line: count buffers in series between its source net and its root, the first trims
+# of them in the slower flavour, placed at the root, so that the long wire from the source stays on
+# the feeder's strong buffer
+proc set_delay_line {group count trims} {
+  global group_sources delay_buffer trim_buffer
   set block [ord::get_db_block]
   set root [string range $group [string length clknet_] end]
   foreach inst [$block getInsts] {
@@ -416,13 +420,51 @@ proc set_delay_line {group count} {
   lassign [[$block findInst $root] getLocation] x y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   for {set stage 1} {$stage <= $count} {incr stage} {
-    new_buffer htree_delay_${root}_$stage $delay_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      $source PLACED
+    new_buffer htree_delay_${root}_$stage [expr {$stage <= $trims ? $trim_buffer : $delay_buffer}] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $source PLACED
     set source [tree_net htree_delay_${root}_$stage]
   }
   set root_in [input_iterm [$block findInst $root]]
   $root_in disconnect
   $root_in connect $source
+}
+
+# whole buffers and trims whose delay lies nearest to a delay (s), at most three trims
+proc delay_setting {delay} {
+  global delay_step trim_step
+  set best {0 0}
+  set best_error [expr {abs($delay)}]
+  for {set count 1} {$count * $delay_step <= $delay + $delay_step} {incr count} {
+    for {set trims 0} {$trims <= min(3, $count)} {incr trims} {
+      set error [expr {abs($count * $delay_step + $trims * $trim_step - $delay)}]
+      if {$error < $best_error - 1e-13} {
+        set best [list $count $trims]
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+# The next setting of a group's delay line, which should move its arrival (s) to a target. A group
+# keeps its setting, the delay that the setting stands for and the arrival that it gave; once a change
+# has been measured, the ratio of the measured to the nominal change corrects the next one.
+proc next_delay {state_name group now target} {
+  global delay_step trim_step
+  upvar $state_name state
+  if {![dict exists $state $group]} { dict set state $group [list 0 0 0.0 1.0 {}] }
+  lassign [dict get $state $group] count trims nominal scale before
+  if {[llength $before]} {
+    lassign $before nominal_before arrival_before
+    if {abs($nominal - $nominal_before) > 1e-13} {
+      set measured [expr {($now - $arrival_before) / ($nominal - $nominal_before)}]
+      if {$measured > 0.5 && $measured < 2.0} { set scale $measured }
+    }
+  }
+  lassign [delay_setting [expr {$nominal + ($target - $now) / $scale}]] new_count new_trims
+  set new_nominal [expr {$new_count * $delay_step + $new_trims * $trim_step}]
+  dict set state $group [list $new_count $new_trims $new_nominal $scale [list $nominal $now]]
+  list $new_count $new_trims [expr {$new_count != $count || $new_trims != $trims}]
 }
 
 # the slices' clock tree paths at each corner (ps), earliest and latest register, from their Liberty views
@@ -514,18 +556,13 @@ proc tap_mean {arrivals corner} {
   mean [lmap {slice corners} [dict get $arrivals taps] {dict get $corners $corner}]
 }
 
-# delay lines: each group's mean arrival at the slow corner is brought to the taps' mean plus the
-# slice's latency, a buffer at a time as the measured step allows
+# Delay lines: each group's mean arrival at the slow corner is brought to the taps' mean plus the
+# slice's latency. The new buffers are legalised before each estimate, since legalisation alone
+# moved a group's arrival by up to 5 ps.
 proc balance_groups {groups latency} {
-  global delay_buffer
-  set counts [dict create]
-  set steps [dict create]
-  set last [dict create]
-  foreach group $groups {
-    dict set counts $group 0
-    dict set steps $group 18e-12
-  }
+  set state {}
   for {set round 1} {$round <= 6} {incr round} {
+    if {$round > 1} { detailed_placement }
     estimate_parasitics -placement
     set arrivals [tree_arrivals $groups]
     set target [expr {[tap_mean $arrivals slow] + [dict get $latency slow] * 1e-12}]
@@ -533,25 +570,49 @@ proc balance_groups {groups latency} {
     foreach group $groups {
       if {![dict exists $arrivals groups $group slow]} continue
       set now [mean [dict get $arrivals groups $group slow]]
-      if {[dict exists $last $group] && [dict get $counts $group] != [lindex [dict get $last $group] 0]} {
-        lassign [dict get $last $group] count before
-        set step [expr {($now - $before) / ([dict get $counts $group] - $count)}]
-        if {$step > 5e-12} { dict set steps $group $step }
-      }
-      set change [expr {round(($target - $now) / [dict get $steps $group])}]
-      set count [expr {max(0, [dict get $counts $group] + $change)}]
-      puts [format "htree: round %d, %s at %.1f ps against %.1f ps, delay line %d -> %d" \
-        $round $group [expr {$now * 1e12}] [expr {$target * 1e12}] [dict get $counts $group] $count]
-      dict set last $group [list [dict get $counts $group] $now]
-      if {$count != [dict get $counts $group]} {
-        set_delay_line $group $count
-        dict set counts $group $count
+      lassign [next_delay state $group $now $target] count trims change
+      puts [format "htree: round %d, %s at %.1f ps against %.1f ps, delay line %d with %d trimmed" \
+        $round $group [expr {$now * 1e12}] [expr {$target * 1e12}] $count $trims]
+      if {$change} {
+        set_delay_line $group $count $trims
         set changed 1
       }
     }
     if {!$changed} break
   }
-  return $counts
+}
+
+# the spine's registers on a path from an input port or to an output port, by name
+proc port_registers {} {
+  set found {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [$path pin]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return $found
+}
+
+# Port skew as sign-off measures it: the largest distance (ps) of a port register's clock arrival,
+# midway between early and late, from the mean over the spine's registers. Returns the skew, the
+# register's pin, its arrival, the mean and the number of port registers on the clock.
+proc port_skew {ports corner} {
+  global clock_pin
+  set times {}
+  set port_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_pin] {
+    set time [expr {[dict get $corners $corner] * 1e12}]
+    lappend times $time
+    if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} { lappend port_times [list [get_full_name $pin] $time] }
+  }
+  set mean [mean $times]
+  set worst {0.0 - 0.0}
+  foreach entry $port_times {
+    lassign $entry pin time
+    if {abs($time - $mean) > [lindex $worst 0]} { set worst [list [expr {abs($time - $mean)}] $pin $time] }
+  }
+  list {*}$worst $mean [llength $port_times]
 }
 
 # The flat skew runs from the earliest tap plus the slices' earliest register to the latest tap plus their
@@ -560,6 +621,7 @@ proc report_tree_arrivals {stage latency groups {figures_file ""}} {
   global insertion_target
   set arrivals [tree_arrivals $groups]
   set paths [slice_clock_paths]
+  set ports [port_registers]
   set figures {}
   foreach corner {slow fast} {
     set taps [lmap {slice corners} [dict get $arrivals taps] {expr {[dict get $corners $corner] * 1e12}}]
@@ -580,6 +642,13 @@ proc report_tree_arrivals {stage latency groups {figures_file ""}} {
     set flat_skew [expr {max($latest, [tcl::mathfunc::max {*}$spine]) - min($earliest, [tcl::mathfunc::min {*}$spine])}]
     puts [format "%s: %s flat skew %.1f ps, from %.1f to %.1f ps" $stage $corner $flat_skew \
       [expr {min($earliest, [tcl::mathfunc::min {*}$spine])}] [expr {max($latest, [tcl::mathfunc::max {*}$spine])}]]
+    set view_low [expr {min($earliest, [tcl::mathfunc::min {*}$spine])}]
+    set view_high [expr {max($last + [lindex [dict get $paths $corner] 1], [tcl::mathfunc::max {*}$spine])}]
+    puts [format "%s: %s skew with the slices' latest register by their views %.1f ps, from %.1f to %.1f ps" \
+      $stage $corner [expr {$view_high - $view_low}] $view_low $view_high]
+    lassign [port_skew $ports $corner] skew pin time mean count
+    puts [format "%s: %s port skew %.1f ps over %d port registers, %s at %.1f ps against the spine's mean %.1f ps" \
+      $stage $corner $skew $count $pin $time $mean]
     dict for {group corners} [dict get $arrivals groups] {
       set times [lmap time [dict get $corners $corner] {expr {$time * 1e12}}]
       puts [format "%s: %s group %s, %d registers, mean %.1f, earliest %.1f, latest %.1f ps" $stage $corner $group \
