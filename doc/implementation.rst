@@ -116,7 +116,7 @@ Signals route on M2 to M7, and the clock's inner nets on M6 and M7 alone.
 M8 and M9 carry only the supply mesh.
 Hold is repaired after the tree with a 3 ps margin and again on the global route's parasitics with 5 ps, the gap between those estimates and the extraction in run 32.
 The hold stage repairs the functional mode first and then, in a session of its own (``flow/backend_top/hold_shift.tcl``), the shift mode with the case analysis on ``scan_en`` lifted, as the hold ECO below does, since OpenSTA passes no edge through a clock gate whose SE is held at 1 and would leave every register behind the spine's gates untimed.
-The functional session has already taken the D paths, which the lifted shift mode times alike, to the same margin, so the shift session mends what only the shift mode has, the scan inputs' paths to their chain heads, which the functional mode holds at 0: on release 1.2's placed top two chain heads were 32.0 and 29.5 ps short at SS and FF, and one hold buffer each took them to +11.5 and +3.0 ps (run record 74).
+The functional session has already taken the D paths, which the lifted shift mode times alike, to the same margin, so the shift session mends what only the shift mode has, the scan inputs' paths to their chain heads, which the functional mode holds at 0: on release 1.2's placed top two chain heads behind the ring node's gates were up to 37.1 ps short at SS and 31.1 ps at FF, and one hold buffer each left the shift mode's worst hold at +11.5 and +3.0 ps (run record 74).
 Paths that the extraction still finds short of hold are slowed on the routed database by ``flow/backend_top/eco.tcl``, which swaps their data cells to a slower flavour (SLVT to LVT, LVT to RVT) as long as setup at SS keeps 10 ps; the swaps are applied by the same ``eco_apply.tcl`` as the slice's.
 The shift mode then gets the slice's hold ECO (``flow/backend/hold_eco.tcl``) on the routed top, which also lifts the case analysis on ``scan_en``: until release 1.2 the top's hold stage timed only the functional mode, and sign-off found ``scan_in[32]`` 36.3 ps short at SS on run 62's layout.
 The ECO gives each endpoint under 10 ps at FF on the extracted wires a delay cell beside it and routes the changed nets again incrementally; in run 73 it took 113 such endpoints, most of them chain paths and header paths that the stages before routing leave between their 3 and 5 ps margins and 10 ps.

@@ -288,7 +288,7 @@ Known weaknesses
 
 These were found by reading the RTL and the flow against the specification and are not yet settled.
 
-* The clock-tree stage's shift-mode hold repair times no register behind a clock gate, since the timer passes no edge through a gate whose SE is held at 1 (run 57), and the top's hold stage times only the functional mode. The hold ECO on the routed database covers both levels (runs 58 and 63); the stages before routing are still to be corrected.
+* The slice's clock-tree stage's shift-mode hold repair times no register behind a clock gate, since the timer passes no edge through a gate whose SE is held at 1 (run 57). The hold ECO on the routed database covers both levels (runs 58 and 63). The top's hold stage times the shift mode with the case analysis on ``scan_en`` lifted since run record 74, where it mended the two chain heads behind gates that run 73's routed ECO had taken first; no routed build has yet shown the ECO's count after that change.
 * Until run 62 the project's flat timing check had the same blind spot in the shift mode, and read the top's ``scan_in[32]`` path, 36.3 ps short at SS in sign-off, as met. It now lifts the case analysis on ``scan_en`` in that mode and reads -33.6 ps at SS and -19.8 ps at FF on that layout. Its figures differ from sign-off's by up to 8 ps there, since the mean register arrival from which the port delays count includes the gated registers once they are clocked.
 * The slice's power counts the register files' Liberty power and the specification's 1.5 mW for each macro on top of it, so the power and the IR drop that follows are pessimistic estimates.
 * The budget return takes the first granted offset from each header's own length and unscheduled fields, because the state word holds no copy of the message's. A sender that changes those fields within a message can make the count inexact, as the interface chapter states; no run sends such headers.
