@@ -174,7 +174,9 @@ set tap_latest [tcl::mathfunc::max {*}[lmap {slice corners} [dict get [tree_arri
 puts [format "htree: taps at SS up to %.1f ps, limit %.1f ps (%.1f ps target, %.1f ps margin, %.1f ps in the slice)" \
   [expr {$tap_latest * 1e12}] $tap_limit [expr {$insertion_target * 1e12}] [expr {$insertion_margin * 1e12}] [slice_latest_path slow]]
 
-# balance: each group's delay line takes its registers to the taps' arrival plus the slice's latency
+# balance: the gated branches within each group first, then each group's delay line takes its
+# registers to the taps' arrival plus the slice's latency
+balance_gates $group_nets
 balance_groups $group_nets $slice_latency
 
 detailed_placement

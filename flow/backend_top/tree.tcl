@@ -556,6 +556,108 @@ proc tap_mean {arrivals corner} {
   mean [lmap {slice corners} [dict get $arrivals taps] {dict get $corners $corner}]
 }
 
+# the clock gate above a register's clock pin, or NULL
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} { return $inst }
+    set input [input_iterm $inst]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# the tree builder's buffers below a net, level by level: {first-level buffers} {deeper buffers}
+proc subtree_levels {net} {
+  set first {}
+  set deeper {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+    lappend first $inst
+    lassign [subtree_levels [[output_iterm $inst] getNet]] below more
+    lappend deeper {*}$below {*}$more
+  }
+  list $first $deeper
+}
+
+# each gate's registers' mean arrival at the slow corner (s), and each group's mean: {gates groups}
+proc gate_means {groups} {
+  global clock_pin
+  set gates {}
+  set members {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_pin] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set group [group_above $iterm $groups]
+    if {$group eq ""} continue
+    dict lappend members $group [dict get $corners slow]
+    set gate [gate_above $iterm]
+    if {$gate ne "NULL"} { dict lappend gates [$gate getName] [dict get $corners slow] }
+  }
+  list [dict map {gate times} $gates {mean $times}] [dict map {group times} $members {mean $times}]
+}
+
+# Gated branches: the tree builder balances a gated group's tree to its gates' clock pins, not to the
+# registers behind them, and a gate with fewer registers drives a lighter subtree of the same depth,
+# so its registers came up to 12 ps early in a group (run record 74). Each gate's subtree takes the
+# flavours, which share the footprint, that bring its registers' mean nearest to its group's mean:
+# at SS an RVT first level adds about 7 ps and an SLVT one takes 3 ps off, and the deeper levels as
+# much again. Every setting is measured on all gates at once, since the subtrees do not load each other,
+# and a gate keeps the LVT flavour unless another setting comes 2 ps nearer.
+proc balance_gates {groups} {
+  global tree_buffers
+  set block [ord::get_db_block]
+  set base [lindex $tree_buffers end]
+  set subtrees {}
+  set gate_groups {}
+  foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+    set group [group_above [$inst findITerm CLK] $groups]
+    if {$group eq ""} continue
+    lassign [subtree_levels [$gated getNet]] first deeper
+    if {![llength $first]} continue
+    dict set subtrees [$inst getName] [list $first $deeper]
+    dict set gate_groups [$inst getName] $group
+  }
+  set settings {}
+  foreach first {L SL R} {
+    foreach deeper {L SL R} { lappend settings [list $first $deeper] }
+  }
+  set measured {}
+  foreach setting $settings {
+    lassign $setting first deeper
+    dict for {gate levels} $subtrees {
+      foreach inst [lindex $levels 0] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$first]] }
+      foreach inst [lindex $levels 1] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$deeper]] }
+    }
+    estimate_parasitics -placement
+    lassign [gate_means $groups] gate_times group_times
+    if {$setting eq {L L}} { set targets $group_times }
+    dict set measured $setting $gate_times
+  }
+  set moved 0
+  dict for {gate levels} $subtrees {
+    set target [dict get $targets [dict get $gate_groups $gate]]
+    set best {L L}
+    foreach setting $settings {
+      set error [expr {abs([dict get $measured $setting $gate] - $target)}]
+      if {$error < abs([dict get $measured $best $gate] - $target) - 2e-12} { set best $setting }
+    }
+    lassign $best first deeper
+    foreach inst [lindex $levels 0] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$first]] }
+    foreach inst [lindex $levels 1] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$deeper]] }
+    if {$best ne {L L}} { incr moved }
+    puts [format "htree: gate %s, subtree %s then %s, %.1f ps from its group's mean, %.1f ps before" $gate $first $deeper \
+      [expr {([dict get $measured $best $gate] - $target) * 1e12}] [expr {([dict get $measured {L L} $gate] - $target) * 1e12}]]
+  }
+  puts "htree: [dict size $subtrees] gated subtrees, $moved in other flavours"
+}
+
 # Delay lines: each group's mean arrival at the slow corner is brought to the taps' mean plus the
 # slice's latency. The new buffers are legalised before each estimate, since legalisation alone
 # moved a group's arrival by up to 5 ps.
