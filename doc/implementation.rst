@@ -102,7 +102,7 @@ Up to three buffers of a line come in the RVT flavour, each about 5 ps slower at
 Clock gates and registers get separate groups, so that each can be delayed on its own.
 The tree builder balances a gated group's tree to its gates' clock pins and not to the registers behind them, and a gate with fewer registers drives a lighter subtree of the same depth, so on release 1.2's placed top the registers behind the queues' smallest gates came up to 12 ps before their group's mean.
 Before the delay lines are set, each gate's subtree therefore takes the threshold flavours, which share the footprint, whose measured arrival lies nearest to the group's mean: an RVT first level adds about 7 ps at SS and an SLVT one takes about 3 ps off, and the deeper level as much again.
-Each of the nine settings is timed on every gate at once, since the subtrees do not load each other, and a gate keeps the LVT flavour unless another setting comes 2 ps nearer.
+Each of the nine settings is timed on every gate at once, since one subtree's flavours hardly move another's registers, and a gate keeps the LVT flavour unless another setting comes 2 ps nearer.
 The trees below the group roots, the clock gates' outputs and ``ring_clk`` are built by the tree builder on the nets that the script lists.
 
 In release 1.2 the spine's ends beyond the taps and a band at the centre formed a core group on the trunk, with one root at the centroid of all three and its clock gates placed where they stood before the tree builder moved them (run record 74).

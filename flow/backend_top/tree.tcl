@@ -606,8 +606,8 @@ proc gate_means {groups} {
 # so its registers came up to 12 ps early in a group (run record 74). Each gate's subtree takes the
 # flavours, which share the footprint, that bring its registers' mean nearest to its group's mean:
 # at SS an RVT first level adds about 7 ps and an SLVT one takes 3 ps off, and the deeper levels as
-# much again. Every setting is measured on all gates at once, since the subtrees do not load each other,
-# and a gate keeps the LVT flavour unless another setting comes 2 ps nearer.
+# much again. Every setting is measured on all gates at once, since one subtree's flavours hardly move
+# another's registers, and a gate keeps the LVT flavour unless another setting comes 2 ps nearer.
 proc balance_gates {groups} {
   global tree_buffers
   set block [ord::get_db_block]
