@@ -73,28 +73,26 @@ foreach net [htree_nets] {
   assign_ndr -ndr $trunk_ndr -net [$net getName]
 }
 
-# feeders of the spine's groups: a buffer beside the centre on the trunk and one under each leg at its
-# tap's height, so that no group hangs on a net of the H itself
-add_tree_buffer htree_core $trunk_buffer $centre_x $centre_y [tree_net htree_root]
+# feeders of the spine's groups: one under each leg at its tap's height, so that no group hangs on a
+# net of the H itself
 dict for {index leg} $legs {
   lassign $leg inst side x y
   add_tree_buffer htree_face_$index $trunk_buffer $x $y [tree_net htree_$side]
 }
 
-# groups: a spine sink faces a slice when it lies in that slice's quarter of the spine and within
-# face_reach of its tap in y; the rest hang on the trunk at the centre. Clock gates and registers
-# get separate roots, so that each branch can be delayed on its own.
+# Groups: a spine sink faces the slice whose quarter of the spine it lies in, split at the centre line
+# and the centre's height, and hangs on that slice's leg. Every group then passes the same stages and
+# wires of the H as the taps, so the balance that its delay line gets on the placement estimate holds
+# on the routed wires, which are faster on the H's wide legs. Clock gates and registers get separate
+# roots, so that each branch can be delayed on its own.
 set groups {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set group core
+  lassign [sink_place $inst] x y
   dict for {index leg} $legs {
     lassign $leg slice side leg_x leg_y
-    if {($side eq "west") == ($x < $centre_x) && ($leg_y < $centre_y) == ($y < $centre_y) && abs($y - $leg_y) <= $face_reach} {
+    if {($side eq "west") == ($x < $centre_x) && ($leg_y < $centre_y) == ($y < $centre_y)} {
       set group face$index
     }
   }
@@ -107,15 +105,14 @@ foreach name [lsort [dict keys $groups]] {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $members {
-    lassign [$iterm getAvgXY] found x y
+    lassign [sink_place [$iterm getInst]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     $iterm disconnect
   }
-  regexp {^(core|face(\d))_} $name -> group index
-  set source [expr {$group eq "core" ? "htree_core" : "htree_face_$index"}]
-  add_group_root htree_$name [tree_net $source] \
-    [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]
+  regexp {^face(\d)_} $name -> index
+  set source htree_face_$index
+  add_group_root htree_$name [tree_net $source] [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
   foreach iterm $members { $iterm connect [tree_net htree_$name] }
   lappend group_nets clknet_htree_$name
   puts [format "htree: group %s, %d sinks, from %s" $name [llength $members] $source]
@@ -177,7 +174,9 @@ set tap_latest [tcl::mathfunc::max {*}[lmap {slice corners} [dict get [tree_arri
 puts [format "htree: taps at SS up to %.1f ps, limit %.1f ps (%.1f ps target, %.1f ps margin, %.1f ps in the slice)" \
   [expr {$tap_latest * 1e12}] $tap_limit [expr {$insertion_target * 1e12}] [expr {$insertion_margin * 1e12}] [slice_latest_path slow]]
 
-# balance: each group's delay line takes its registers to the taps' arrival plus the slice's latency
+# balance: the gated branches within each group first, then each group's delay line takes its
+# registers to the taps' arrival plus the slice's latency
+balance_gates $group_nets
 balance_groups $group_nets $slice_latency
 
 detailed_placement

@@ -3,9 +3,13 @@ set trunk_ndr htree_3w3s
 set trunk_buffer BUFx12_ASAP7_75t_L
 set tree_buffers {BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx2_ASAP7_75t_L
+# the same buffer in the slower flavour: swapped into a delay line it adds about 5 ps at SS, a finer
+# step than a whole buffer's 18 ps
+set trim_buffer BUFx2_ASAP7_75t_R
+set delay_step 18e-12
+set trim_step 5e-12
 set tap_inset 3.0
 set edge_clearance 0.54
-set face_reach 40.0
 # distance (um) from a leaf buffer of a group's tree to its nearest sink, beyond which it moves to its sinks
 set leaf_reach 30.0
 set insertion_target 595e-12
@@ -72,6 +76,29 @@ proc output_iterm {inst} {
   return NULL
 }
 
+# Place (um) of a sink of the H-tree's groups. The tree builder moves each clock gate to the centre
+# of the registers that it drives, so a gate is placed there: the grant queues' gates stood by the
+# credit ports at the north end of the spine, and the tree builder took them 20 um south (run 73).
+proc sink_place {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set loads {}
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    foreach iterm [[$gated getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+  }
+  if {![llength $loads]} { set loads [list $inst] }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]
+}
+
 # CTS puts a leaf buffer at its branch point in the tree's topology, which can lie far from every sink
 # that it drives. Below the groups, a leaf buffer whose nearest sink lies beyond leaf_reach moves to its
 # sinks' centroid, with the dummy loads that CTS hung on its output; detailed placement then legalises.
@@ -81,7 +108,7 @@ proc place_leaf_buffers {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_.*_clknet_htree_(core|face\d)_(direct|gated)$} [$inst getName]]} continue
+    if {![regexp {^clkbuf_.*_clknet_htree_face\d_(direct|gated)$} [$inst getName]]} continue
     set box [$inst getBBox]
     set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -294,13 +321,12 @@ proc block_tree_corridors {} {
   set h $corridor_half
   set count [llength [$block getObstructions]]
 
-  # trunk, from the root up to the centre and the core feeder
+  # trunk, from the root up to the centre
   lassign [pin_centre htree_root Y] root_x root_y
   lassign [pin_centre htree_centre A] centre_x centre_y
-  lassign [pin_centre htree_core A] core_x core_y
   foreach {layer half} [list M5 $h M3 $trunk_m3_half] {
     block_layers $layer [expr {min($root_x, $centre_x) - $half}] [expr {$root_y + $w}] \
-      [expr {max($root_x, $centre_x) + $half}] [expr {min($centre_y, $core_y) - $w}]
+      [expr {max($root_x, $centre_x) + $half}] [expr {$centre_y - $w}]
   }
 
   # crossbar, either side of the centre's output
@@ -377,10 +403,11 @@ proc leg_inset {west_tap east_tap clearance} {
   error "no leg position clear of the M7 straps"
 }
 
-# a group's delay line: count buffers in series between its source net and its root, placed at the
-# root, so that the long wire from the source stays on the trunk's strong buffer
-proc set_delay_line {group count} {
-  global group_sources delay_buffer
+# a group's delay line: count buffers in series between its source net and its root, the first trims
+# of them in the slower flavour, placed at the root, so that the long wire from the source stays on
+# the feeder's strong buffer
+proc set_delay_line {group count trims} {
+  global group_sources delay_buffer trim_buffer
   set block [ord::get_db_block]
   set root [string range $group [string length clknet_] end]
   foreach inst [$block getInsts] {
@@ -393,13 +420,51 @@ proc set_delay_line {group count} {
   lassign [[$block findInst $root] getLocation] x y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   for {set stage 1} {$stage <= $count} {incr stage} {
-    new_buffer htree_delay_${root}_$stage $delay_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      $source PLACED
+    new_buffer htree_delay_${root}_$stage [expr {$stage <= $trims ? $trim_buffer : $delay_buffer}] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $source PLACED
     set source [tree_net htree_delay_${root}_$stage]
   }
   set root_in [input_iterm [$block findInst $root]]
   $root_in disconnect
   $root_in connect $source
+}
+
+# whole buffers and trims whose delay lies nearest to a delay (s), at most three trims
+proc delay_setting {delay} {
+  global delay_step trim_step
+  set best {0 0}
+  set best_error [expr {abs($delay)}]
+  for {set count 1} {$count * $delay_step <= $delay + $delay_step} {incr count} {
+    for {set trims 0} {$trims <= min(3, $count)} {incr trims} {
+      set error [expr {abs($count * $delay_step + $trims * $trim_step - $delay)}]
+      if {$error < $best_error - 1e-13} {
+        set best [list $count $trims]
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+# The next setting of a group's delay line, which should move its arrival (s) to a target. A group
+# keeps its setting, the delay that the setting stands for and the arrival that it gave; once a change
+# has been measured, the ratio of the measured to the nominal change corrects the next one.
+proc next_delay {state_name group now target} {
+  global delay_step trim_step
+  upvar $state_name state
+  if {![dict exists $state $group]} { dict set state $group [list 0 0 0.0 1.0 {}] }
+  lassign [dict get $state $group] count trims nominal scale before
+  if {[llength $before]} {
+    lassign $before nominal_before arrival_before
+    if {abs($nominal - $nominal_before) > 1e-13} {
+      set measured [expr {($now - $arrival_before) / ($nominal - $nominal_before)}]
+      if {$measured > 0.5 && $measured < 2.0} { set scale $measured }
+    }
+  }
+  lassign [delay_setting [expr {$nominal + ($target - $now) / $scale}]] new_count new_trims
+  set new_nominal [expr {$new_count * $delay_step + $new_trims * $trim_step}]
+  dict set state $group [list $new_count $new_trims $new_nominal $scale [list $nominal $now]]
+  list $new_count $new_trims [expr {$new_count != $count || $new_trims != $trims}]
 }
 
 # the slices' clock tree paths at each corner (ps), earliest and latest register, from their Liberty views
@@ -491,18 +556,115 @@ proc tap_mean {arrivals corner} {
   mean [lmap {slice corners} [dict get $arrivals taps] {dict get $corners $corner}]
 }
 
-# delay lines: each group's mean arrival at the slow corner is brought to the taps' mean plus the
-# slice's latency, a buffer at a time as the measured step allows
-proc balance_groups {groups latency} {
-  global delay_buffer
-  set counts [dict create]
-  set steps [dict create]
-  set last [dict create]
-  foreach group $groups {
-    dict set counts $group 0
-    dict set steps $group 18e-12
+# the clock gate above a register's clock pin, or NULL
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} { return $inst }
+    set input [input_iterm $inst]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
+  return NULL
+}
+
+# the tree builder's buffers below a net, level by level: {first-level buffers} {deeper buffers}
+proc subtree_levels {net} {
+  set first {}
+  set deeper {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+    lappend first $inst
+    lassign [subtree_levels [[output_iterm $inst] getNet]] below more
+    lappend deeper {*}$below {*}$more
+  }
+  list $first $deeper
+}
+
+# each gate's registers' mean arrival at the slow corner (s), and each group's mean: {gates groups}
+proc gate_means {groups} {
+  global clock_pin
+  set gates {}
+  set members {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_pin] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set group [group_above $iterm $groups]
+    if {$group eq ""} continue
+    dict lappend members $group [dict get $corners slow]
+    set gate [gate_above $iterm]
+    if {$gate ne "NULL"} { dict lappend gates [$gate getName] [dict get $corners slow] }
+  }
+  list [dict map {gate times} $gates {mean $times}] [dict map {group times} $members {mean $times}]
+}
+
+# Gated branches: the tree builder balances a gated group's tree to its gates' clock pins, not to the
+# registers behind them, and a gate with fewer registers drives a lighter subtree of the same depth,
+# so its registers came up to 12 ps early in a group (run record 74). Each gate's subtree takes the
+# flavours, which share the footprint, that bring its registers' mean nearest to its group's mean:
+# at SS an RVT first level adds about 7 ps and an SLVT one takes 3 ps off, and the deeper levels as
+# much again. Every setting is measured on all gates at once, since one subtree's flavours hardly move
+# another's registers, and a gate keeps the LVT flavour unless another setting comes 2 ps nearer.
+proc balance_gates {groups} {
+  global tree_buffers
+  set block [ord::get_db_block]
+  set base [lindex $tree_buffers end]
+  set subtrees {}
+  set gate_groups {}
+  foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+    set group [group_above [$inst findITerm CLK] $groups]
+    if {$group eq ""} continue
+    lassign [subtree_levels [$gated getNet]] first deeper
+    if {![llength $first]} continue
+    dict set subtrees [$inst getName] [list $first $deeper]
+    dict set gate_groups [$inst getName] $group
+  }
+  set settings {}
+  foreach first {L SL R} {
+    foreach deeper {L SL R} { lappend settings [list $first $deeper] }
+  }
+  set measured {}
+  foreach setting $settings {
+    lassign $setting first deeper
+    dict for {gate levels} $subtrees {
+      foreach inst [lindex $levels 0] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$first]] }
+      foreach inst [lindex $levels 1] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$deeper]] }
+    }
+    estimate_parasitics -placement
+    lassign [gate_means $groups] gate_times group_times
+    if {$setting eq {L L}} { set targets $group_times }
+    dict set measured $setting $gate_times
+  }
+  set moved 0
+  dict for {gate levels} $subtrees {
+    set target [dict get $targets [dict get $gate_groups $gate]]
+    set best {L L}
+    foreach setting $settings {
+      set error [expr {abs([dict get $measured $setting $gate] - $target)}]
+      if {$error < abs([dict get $measured $best $gate] - $target) - 2e-12} { set best $setting }
+    }
+    lassign $best first deeper
+    foreach inst [lindex $levels 0] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$first]] }
+    foreach inst [lindex $levels 1] { $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $base _$deeper]] }
+    if {$best ne {L L}} { incr moved }
+    puts [format "htree: gate %s, subtree %s then %s, %.1f ps from its group's mean, %.1f ps before" $gate $first $deeper \
+      [expr {([dict get $measured $best $gate] - $target) * 1e12}] [expr {([dict get $measured {L L} $gate] - $target) * 1e12}]]
+  }
+  puts "htree: [dict size $subtrees] gated subtrees, $moved in other flavours"
+}
+
+# Delay lines: each group's mean arrival at the slow corner is brought to the taps' mean plus the
+# slice's latency. The new buffers are legalised before each estimate, since legalisation alone
+# moved a group's arrival by up to 5 ps.
+proc balance_groups {groups latency} {
+  set state {}
   for {set round 1} {$round <= 6} {incr round} {
+    if {$round > 1} { detailed_placement }
     estimate_parasitics -placement
     set arrivals [tree_arrivals $groups]
     set target [expr {[tap_mean $arrivals slow] + [dict get $latency slow] * 1e-12}]
@@ -510,25 +672,49 @@ proc balance_groups {groups latency} {
     foreach group $groups {
       if {![dict exists $arrivals groups $group slow]} continue
       set now [mean [dict get $arrivals groups $group slow]]
-      if {[dict exists $last $group] && [dict get $counts $group] != [lindex [dict get $last $group] 0]} {
-        lassign [dict get $last $group] count before
-        set step [expr {($now - $before) / ([dict get $counts $group] - $count)}]
-        if {$step > 5e-12} { dict set steps $group $step }
-      }
-      set change [expr {round(($target - $now) / [dict get $steps $group])}]
-      set count [expr {max(0, [dict get $counts $group] + $change)}]
-      puts [format "htree: round %d, %s at %.1f ps against %.1f ps, delay line %d -> %d" \
-        $round $group [expr {$now * 1e12}] [expr {$target * 1e12}] [dict get $counts $group] $count]
-      dict set last $group [list [dict get $counts $group] $now]
-      if {$count != [dict get $counts $group]} {
-        set_delay_line $group $count
-        dict set counts $group $count
+      lassign [next_delay state $group $now $target] count trims change
+      puts [format "htree: round %d, %s at %.1f ps against %.1f ps, delay line %d with %d trimmed" \
+        $round $group [expr {$now * 1e12}] [expr {$target * 1e12}] $count $trims]
+      if {$change} {
+        set_delay_line $group $count $trims
         set changed 1
       }
     }
     if {!$changed} break
   }
-  return $counts
+}
+
+# the spine's registers on a path from an input port or to an output port, by name
+proc port_registers {} {
+  set found {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [$path pin]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return $found
+}
+
+# Port skew as sign-off measures it: the largest distance (ps) of a port register's clock arrival,
+# midway between early and late, from the mean over the spine's registers. Returns the skew, the
+# register's pin, its arrival, the mean and the number of port registers on the clock.
+proc port_skew {ports corner} {
+  global clock_pin
+  set times {}
+  set port_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_pin] {
+    set time [expr {[dict get $corners $corner] * 1e12}]
+    lappend times $time
+    if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} { lappend port_times [list [get_full_name $pin] $time] }
+  }
+  set mean [mean $times]
+  set worst {0.0 - 0.0}
+  foreach entry $port_times {
+    lassign $entry pin time
+    if {abs($time - $mean) > [lindex $worst 0]} { set worst [list [expr {abs($time - $mean)}] $pin $time] }
+  }
+  list {*}$worst $mean [llength $port_times]
 }
 
 # The flat skew runs from the earliest tap plus the slices' earliest register to the latest tap plus their
@@ -537,6 +723,7 @@ proc report_tree_arrivals {stage latency groups {figures_file ""}} {
   global insertion_target
   set arrivals [tree_arrivals $groups]
   set paths [slice_clock_paths]
+  set ports [port_registers]
   set figures {}
   foreach corner {slow fast} {
     set taps [lmap {slice corners} [dict get $arrivals taps] {expr {[dict get $corners $corner] * 1e12}}]
@@ -557,6 +744,13 @@ proc report_tree_arrivals {stage latency groups {figures_file ""}} {
     set flat_skew [expr {max($latest, [tcl::mathfunc::max {*}$spine]) - min($earliest, [tcl::mathfunc::min {*}$spine])}]
     puts [format "%s: %s flat skew %.1f ps, from %.1f to %.1f ps" $stage $corner $flat_skew \
       [expr {min($earliest, [tcl::mathfunc::min {*}$spine])}] [expr {max($latest, [tcl::mathfunc::max {*}$spine])}]]
+    set view_low [expr {min($earliest, [tcl::mathfunc::min {*}$spine])}]
+    set view_high [expr {max($last + [lindex [dict get $paths $corner] 1], [tcl::mathfunc::max {*}$spine])}]
+    puts [format "%s: %s skew with the slices' latest register by their views %.1f ps, from %.1f to %.1f ps" \
+      $stage $corner [expr {$view_high - $view_low}] $view_low $view_high]
+    lassign [port_skew $ports $corner] skew pin time mean count
+    puts [format "%s: %s port skew %.1f ps over %d port registers, %s at %.1f ps against the spine's mean %.1f ps" \
+      $stage $corner $skew $count $pin $time $mean]
     dict for {group corners} [dict get $arrivals groups] {
       set times [lmap time [dict get $corners $corner] {expr {$time * 1e12}}]
       puts [format "%s: %s group %s, %d registers, mean %.1f, earliest %.1f, latest %.1f ps" $stage $corner $group \
