@@ -186,3 +186,102 @@ top          ring_clk       bit 35             208
 ===========  =============  =================  ================================
 
 The reset synchronizers' flops have an asynchronous clear, have no scan twin, and stay out of the chains.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change found after the base layers are made can be built in the routing metals alone.
+They stand in groups on a regular grid over each level's rows, and each group holds two tie cells, ten logic cells and a flop.
+The groups are placed by ``flow/common/spare_cells.tcl`` in a stage of their own between the power grid and the scan swap, so that placement, the trees and every repair see them as fixed cells.
+
+Where changes land
+~~~~~~~~~~~~~~~~~~
+
+A late change is most likely in the units that hold the protocol's rules and the register map, and least likely in the memories and the ranked list's sort network.
+The grid gives each of these units groups of its own, found from where the routed layout of release 1.2 (run 73) places the units' registers.
+
+==============================  ==================================================  =========================================
+Unit                            Registers placed (run 73)                           Groups
+==============================  ==================================================  =========================================
+update engine                   south and centre, x 27 to 91, y 9 to 49             columns 1 to 3, rows 0 and 1 (six groups)
+NACK coalescer                  west, x 9 to 22, y 19 to 66                         column 0, rows 1 and 2
+ranked list                     north, x 26 to 86, y 53 to 104                      columns 1 to 3, rows 2 and 3 (six groups)
+slice output                    west edge, x 1 to 21, y 45 to 100                   column 0, rows 2 and 3
+register node and ring node     south-west corner, x 0 to 9, y 3 to 32              column 0, rows 0 and 1
+header distributor              spine, y 35 to 164, beside the slices' header pins  rows 1, 2, 5 and 6, both columns
+four-way pick, credit output    spine, y 55 to 222                                  rows 2 to 7, both columns
+grant budget                    spine, x 121 to 129, y 25 to 33                     east column, rows 0 and 1
+ring controller, register node  spine's south end, y 3 to 40                        rows 0 and 1, both columns
+==============================  ==================================================  =========================================
+
+The first five rows are the slice's, in slice coordinates (um), and the rest the spine's, in die coordinates.
+Columns count from the west and rows from the south.
+
+Mix
+~~~
+
+A group holds the gates that small changes are made of, in the sizes and threshold flavours that the routed netlists use most, so that a spare cell behaves like the cells around it.
+The design has no multiplexer cell, since synthesis maps every multiplexer into AND-OR gates, so the AND-OR gate ``AO22x1`` with an inverter serves as one.
+The flops are the design's own scan flop; the top's four reset synchronizer flops with an asynchronous clear get no spare, since the reset control is not expected to change.
+
+========  =======================  ==============================  =========================  =====
+Kind      Cell                     Slice, routed (run 73)          Spine, routed (run 73)     Group
+========  =======================  ==============================  =========================  =====
+NAND2     ``NAND2x1_ASAP7_75t_R``  3,523 of 3,603 two-input NANDs  1,590 of 1,640             2
+NOR2      ``NOR2x1_ASAP7_75t_R``   1,162 of 1,236                  203 of 215                 2
+inverter  ``INVx1_ASAP7_75t_R``    3,009 of 3,407 inverters        1,893 of 2,173             2
+buffer    ``BUFx2_ASAP7_75t_L``    2,747 of 3,684 data buffers     783 of 1,388               1
+AND-OR    ``AO22x1_ASAP7_75t_R``   165 (and 3,102 ``AO21x1``)      20 (and 445 ``AO21x1``)    1
+XOR       ``XOR2x2_ASAP7_75t_R``   633 (and 673 ``XNOR2x2``)       100 (and 268 ``XNOR2x2``)  1
+flop      ``SDFHx1_ASAP7_75t_L``   4,791 of 4,791 flops            3,360 of 3,365 flops       1
+tie low   ``TIELOx1_ASAP7_75t_L``  1                               38                         1
+tie high  ``TIEHIx1_ASAP7_75t_L``  1                               11                         1
+========  =======================  ==============================  =========================  =====
+
+Data buffers are the buffers other than the clock trees' ``BUFx12``.
+A group is 1.254 um2, in two rows of cells 2.7 um wide.
+
+Groups and reach
+~~~~~~~~~~~~~~~~
+
+=================  ======  ==============================  ==============  ===============================
+Level              Groups  Grid pitch                      Spare cells     Farthest row site from a group
+=================  ======  ==============================  ==============  ===============================
+``message_slice``  4 x 4   25.9 x 26.9 um, over the core   192, 20.06 um2  26.5 um (the west edge)
+``clownfish_gs``   2 x 8   15.6 x 28.1 um, over the spine  192, 20.06 um2  21.8 um (the spine's west edge)
+=================  ======  ==============================  ==============  ===============================
+
+The stage prints the farthest site of any row from the nearest group's centre, measured along x plus y, which is the length of a new wire before detours.
+Each group moves from its grid point to the nearest free place clear of the macros and their halos, the placement blockages (the register files' column at the slice, the trunk's strip at the top), the tap cells, and at the top a clearance of 6 um round each place where the H-tree stage puts a buffer (the slices' clock pins, the H's centre and the spine's edges at the centre's height).
+The top has rows only in the spine, so the slices and the channels get no spare cells.
+
+A slice's spares are 160 logic gates and 16 flops; every cell has one group within 27 um and the four groups of its grid cell within 53 um.
+That is sized for the changes that a metal revision can carry: a register's reset value (one or two gates a bit), a counter's saturation (an eight-input AND as a tree of NANDs and NORs and one gate into the enable, about eight gates), a field of one register (a flop and an AND-OR a bit), or a missing term in one condition.
+Release 1.2's grant change could not have been one: it added 765 cells and 62 flops to the slice (run record 69), and its compare alone, ``p + waiting < g`` on 13 bits with its register, maps to 118 two-input gates and a flop (NAND, NOR, inverter and XOR only, by Yosys and ABC), the logic of twelve groups.
+A change of that size needs new base layers, and the grid does not try to cover it.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare cell is tied to a tie cell of its own group, on the nets ``spare_C_R_low`` and ``spare_C_R_high``, so that a metal change reconnects a pin by cutting a short wire within its group.
+Each input sits at the value that does not control its gate (high at a NAND, low at the other gates), so that a gate can be used through one input with the others left tied.
+The outputs are left unconnected.
+Instances are named ``spare_C_R_KIND`` (``spare_2_1_nand2_0``, ``spare_2_1_flop``), for column C and row R of the grid.
+
+A spare flop's D, SI and SE are tied low, so that it is a plain flop once D is reconnected, and its clock pin is on the level's ``clk``.
+The tree builder then hangs the 16 spare flops of a level on its leaves like every other register, so they take part in the balance and need no clock change in an ECO.
+A tied clock was rejected because sign-off's timing checks require a clock at every register, and because a change would then have to join a leaf net in metal and load it beyond its balance.
+No spare flop is on the ring clock; a change in that domain moves a spare flop's clock pin to a leaf of ``ring_clk`` in metal, where the 4 ns period leaves room for the skew.
+Spare flops stay off the scan chains: their scan inputs are tied, and a flop that an ECO puts to use is then one flop outside the chains, which the scan shift checks do not see.
+
+Keeping them
+~~~~~~~~~~~~
+
+The spare cells and their tie nets are marked do-not-touch when they are placed, and their placement is ``FIRM``.
+The database refuses to connect or disconnect a pin of a do-not-touch instance or net, so no repair, resize or area recovery can change them, and a metal-only change lifts the mark on the cells and nets that it uses.
+The spare flops are marked only once the tree is built (in the slice's clock tree stage and the top's H-tree stage), since the tree builder moves their clock pins to its leaves.
+The scan swap takes plain flops alone and the stitch passes over ``spare_*``, so the spare flops keep their names and stay off the chains.
+The floorplan check holds every spare cell to the plan: the count per level, ``FIRM``, every input on a spare tie net, the flops' clocks from ``clk``, and the mark on every cell but the flops.
+
+The spares count in the slice's utilization: 20.06 um2 is 0.18 points of the core, which takes release 1.2's 56.87% to 57.05%, over the specification's 57% unless the cells are paid for elsewhere.
+Area recovery before routing is expected to free about 40 um2, which brings the slice to about 56.7%.

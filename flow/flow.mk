@@ -37,8 +37,8 @@ TOP_SLICE_VIEWS ?= $(if $(wildcard $(ROUTED_SLICE_VIEWS)/message_slice.lef),$(RO
 TOP_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(TOP_SLICE_VIEWS)
 
 
-.PHONY: ci-checks-fail slice-abstract slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-flow \
-	top-synth top-floorplan top-pdn top-scan top-global-place top-place top-flow \
+.PHONY: ci-checks-fail slice-abstract slice-synth slice-floorplan slice-pdn slice-spare-cells slice-scan slice-global-place slice-place slice-flow \
+	top-synth top-floorplan top-pdn top-spare-cells top-scan top-global-place top-place top-flow \
 	ci-flow check-floorplan check-floorplan-fails flow-early clean-flow
 
 # message_slice
@@ -57,7 +57,10 @@ $(SLICE_BUILD)/01_floorplan.odb: $(SLICE_SYNTH) $(call content,flow/message_slic
 $(SLICE_BUILD)/02_pdn.odb: $(SLICE_BUILD)/01_floorplan.odb $(call content,flow/message_slice/pdn.tcl)
 	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/02_pdn.log flow/message_slice/pdn.tcl
 
-$(SLICE_BUILD)/03_scan.odb: $(SLICE_BUILD)/02_pdn.odb $(call content,flow/common/scan_swap.tcl)
+$(SLICE_BUILD)/02_spare_cells.odb: $(SLICE_BUILD)/02_pdn.odb $(call content,flow/common/spare_cells.tcl flow/message_slice/settings.tcl)
+	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/02_spare_cells.log flow/common/spare_cells.tcl
+
+$(SLICE_BUILD)/03_scan.odb: $(SLICE_BUILD)/02_spare_cells.odb $(call content,flow/common/scan_swap.tcl)
 	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/03_scan.log flow/common/scan_swap.tcl
 
 $(SLICE_BUILD)/04_global_place.odb: $(SLICE_BUILD)/03_scan.odb $(call content,flow/common/global_place.tcl flow/common/scan_stitch.tcl)
@@ -68,6 +71,7 @@ $(SLICE_BUILD)/05_detail_place.odb: $(SLICE_BUILD)/04_global_place.odb $(call co
 
 slice-floorplan: $(SLICE_BUILD)/01_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/02_pdn.odb
+slice-spare-cells: $(SLICE_BUILD)/02_spare_cells.odb
 slice-scan: $(SLICE_BUILD)/03_scan.odb
 slice-global-place: $(SLICE_BUILD)/04_global_place.odb
 slice-place: $(SLICE_BUILD)/05_detail_place.odb
@@ -119,7 +123,10 @@ $(TOP_BUILD)/01_floorplan.odb: $(TOP_SYNTH) $(call content,flow/clownfish_gs/flo
 $(TOP_BUILD)/02_pdn.odb: $(TOP_BUILD)/01_floorplan.odb $(call content,flow/clownfish_gs/pdn.tcl)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/02_pdn.log flow/clownfish_gs/pdn.tcl
 
-$(TOP_BUILD)/03_scan.odb: $(TOP_BUILD)/02_pdn.odb $(call content,flow/common/scan_swap.tcl)
+$(TOP_BUILD)/02_spare_cells.odb: $(TOP_BUILD)/02_pdn.odb $(call content,flow/common/spare_cells.tcl flow/clownfish_gs/settings.tcl)
+	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/02_spare_cells.log flow/common/spare_cells.tcl
+
+$(TOP_BUILD)/03_scan.odb: $(TOP_BUILD)/02_spare_cells.odb $(call content,flow/common/scan_swap.tcl)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/03_scan.log flow/common/scan_swap.tcl
 
 $(TOP_BUILD)/04_global_place.odb: $(TOP_BUILD)/03_scan.odb $(call content,flow/common/global_place.tcl flow/common/scan_stitch.tcl)
@@ -130,6 +137,7 @@ $(TOP_BUILD)/05_detail_place.odb: $(TOP_BUILD)/04_global_place.odb $(call conten
 
 top-floorplan: $(TOP_BUILD)/01_floorplan.odb
 top-pdn: $(TOP_BUILD)/02_pdn.odb
+top-spare-cells: $(TOP_BUILD)/02_spare_cells.odb
 top-scan: $(TOP_BUILD)/03_scan.odb
 top-global-place: $(TOP_BUILD)/04_global_place.odb
 top-place: $(TOP_BUILD)/05_detail_place.odb

@@ -216,8 +216,11 @@ foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]] && ![string match DFFASR* [[$inst getMaster] getName]]} {
     fail "flop [$inst getName] was not swapped for a scan flop"
   }
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $in_chain $inst]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $in_chain $inst] && ![string match spare_* [$inst getName]]} {
     fail "scan flop [$inst getName] is on no chain"
+  }
+  if {[string match spare_* [$inst getName]] && [dict exists $in_chain $inst]} {
+    fail "spare flop [$inst getName] is on chain [dict get $in_chain $inst]"
   }
 }
 dict for {clock values} $lengths {
@@ -225,10 +228,36 @@ dict for {clock values} $lengths {
   if {$longest - [tcl::mathfunc::min {*}$values] > 0.05 * $longest + 2} { fail "chains on $clock are unbalanced: $values" }
 }
 
+# spare cells: every group whole and fixed, each input on its group's tie net, a flop's clock pin on
+# the level's clock, and every cell but the flops, which the tree builder still moves, untouchable
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spare_cells
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clocked 1
+      if {$net eq "NULL" || [clock_root $net] ne $clock_pin} { fail "spare flop [$inst getName] is not clocked from $clock_pin" }
+    } elseif {$net eq "NULL" || ![string match spare_* [$net getName]]} {
+      fail "spare cell pin [$inst getName]/[[$iterm getMTerm] getName] is not on a spare tie net"
+    }
+  }
+  if {[$inst getPlacementStatus] ne "FIRM" || (!$clocked && ![$inst isDoNotTouch])} {
+    fail "spare cell [$inst getName] is [$inst getPlacementStatus], do-not-touch [$inst isDoNotTouch]"
+  }
+}
+set group_size 2
+foreach {kind master count tie} $spare_mix { incr group_size $count }
+set spare_expected [expr {[tcl::mathop::* {*}$spare_grid] * $group_size}]
+if {$spare_cells != $spare_expected} { fail "$spare_cells spare cells, the plan has $spare_expected" }
+
 foreach failure [lrange $failures 0 199] { puts "FAIL $failure" }
 if {[llength $failures]} {
   puts "check_floorplan: $level, [llength $failures] failures"
   exit 1
 }
-puts [format "check_floorplan: %s passes (utilization %.3f, %d macros, %d chains, %d scan flops)" \
-  $level $utilization_found [llength $macros] $chain_total [dict size $in_chain]]
+puts [format "check_floorplan: %s passes (utilization %.3f, %d macros, %d chains, %d scan flops, %d spare cells)" \
+  $level $utilization_found [llength $macros] $chain_total [dict size $in_chain] $spare_cells]

@@ -67,6 +67,12 @@ dict for {macro_name pins} $macro_pins {
   }
   set by_clock {}
 }
+
+# the spare flops, now on the tree's leaves, are held like the other spare cells
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement

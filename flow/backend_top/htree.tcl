@@ -180,6 +180,10 @@ puts [format "htree: taps at SS up to %.1f ps, limit %.1f ps (%.1f ps target, %.
 # balance: each group's delay line takes its registers to the taps' arrival plus the slice's latency
 balance_groups $group_nets $slice_latency
 
+# the spare flops, now on the tree's leaves, are held like the other spare cells
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 detailed_placement
 check_placement -verbose
 global_connect

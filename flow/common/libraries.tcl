@@ -4,6 +4,9 @@ set level_dir [file dirname [file normalize [info script]]]/../$::env(FLOW_LEVEL
 source $level_dir/settings.tcl
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
+# global_connect names each do-not-touch instance, which are the spare cells alone; their supplies
+# are joined when they are placed
+suppress_message ODB 383
 
 # slow corner for setup, fast corner for hold; a view of the block is written with one corner alone
 set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {slow fast}}]

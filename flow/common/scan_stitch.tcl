@@ -79,10 +79,10 @@ proc sole_flop_load {inst} {
   return ""
 }
 
-# clock domain of every scan flop
+# clock domain of every scan flop; the spare flops, whose clock is tied, stay off the chains
 set domain {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {![dict exists $chains $root]} { error "scan: [$inst getName] is clocked from '$root', which has no chain" }
   dict set domain $inst $root

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/libraries.tcl
-open_stage 02_pdn
+open_stage 02_spare_cells
 suppress_message PPL 70
 
 # Synthesis maps to plain flops, and the flow's own scan insertion fails on ASAP7, so every flop

@@ -32,6 +32,7 @@ def expected_files(level):
     files = [folder / f"{level}.{kind}" for kind in ("gds", "lef", "v")]
     files += [folder / f"{level}_{corner}.lib" for corner in CORNERS]
     files += [folder / f"{level}_{mode}.sdc" for mode in MODES + ("budgets",)]
+    files += [folder / f"{level}_spare_cells.txt"]
     if level == "clownfish_gs":
         files += [folder / "htree" / name for name in ("htree.tcl", "tree.tcl", "htree.rst", "htree_printed.txt")]
     return files

@@ -22,8 +22,8 @@ handoff-files:
 
 # One level's part of the set: $(1) the level, $(2) its final build, $(3) its views, $(4) what its
 # constraints' session needs besides. It copies the layout, netlist and parasitics as built, the
-# abstract and timing models, each marked with the script that wrote it, and writes the stand-alone
-# constraints by mode and the port budgets, resolved on the final database.
+# abstract and timing models, each marked with the script that wrote it, lists the spare cells, and
+# writes the stand-alone constraints by mode and the port budgets, resolved on the final database.
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
@@ -35,6 +35,8 @@ define handoff_level
 	for corner in slow typical fast; do \
 		sed '1i /* written by flow/backend/views.tcl */' $(3)/$(1)_$$corner.lib \
 			> $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; done
+	FLOW_LEVEL=$(1) HANDOFF_RESULTS=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) \
+		$(HANDOFF_STAGE) -log $(HANDOFF_WORK)/$(1)_spare_cells.log flow/handoff/spare_cells.tcl
 	for mode in func shift; do \
 		FLOW_LEVEL=$(1) FLOW_RESULTS=$(HANDOFF_WORK)/$(1) HANDOFF_RESULTS=$(2) $(4) \
 			HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/$(1) \
