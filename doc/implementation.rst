@@ -25,6 +25,7 @@ The slice's tree starts at its ``clk`` pin in the middle of the spine-facing edg
 The tree builder would put the register files on a macro tree of their own, clocked well ahead of the flops, so their six clock pins are taken off the net before the tree is built.
 Afterwards each register file gets a ``BUFx12`` of its own beside its clock pins, fed from the same net as the nearest register leaf, so that it sits at a leaf's depth without loading one (run record 51).
 ``ring_clk`` gets its own small tree.
+The 16 spare flops, whose clock pins the spare cell stage put on ``clk``, are sinks like every other register, and the stage marks them do-not-touch once they hang on their leaves (floorplan chapter, spare cells).
 
 The tree builder puts the 40 clock gates on its macro tree, balanced so that the gated registers arrive with the rest.
 Each gate is therefore clocked one gate delay and a short subtree, about 85 ps, ahead of its registers, and its enable loses that time.
@@ -97,6 +98,7 @@ The stage fails when the taps arrive later than the insertion budget of the floo
 The spine's registers are grouped by place: a register faces a slice when it lies on that slice's side of the centre line and of the centre's height, within 40 um of its tap.
 Each facing group hangs on its slice's tap and the rest on the centre, each behind a delay line of ``BUFx2`` cells that the script sets so that the group's mean arrival meets the taps' mean plus the slice's own insertion delay.
 The trees below the group roots, the clock gates' outputs and ``ring_clk`` are built by the tree builder on the nets that the script lists.
+The spine's 16 spare flops are grouped by place like its registers, and are marked do-not-touch once the tree is built.
 The tree builder places a leaf buffer at its branch point in the tree's topology, which can lie far from every sink that it drives: in release 1.2's layout one leaf buffer of the core group stood at the die's centre and drove nine registers by the ports 112 um away, whose clock pins then read a slew of 127 ps at TT against sign-off's 60 ps (run 70).
 The stage therefore moves a leaf buffer of a group's tree whose nearest sink lies beyond 30 um to its sinks' centroid, with the dummy loads that the tree builder hung on it, before legalisation and before the delay lines are set.
 
