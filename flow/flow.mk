@@ -86,12 +86,16 @@ ci-flow: slice-global-place
 check-floorplan: slice-place
 	CHECK_LEVEL=message_slice CHECK_DB=$(SLICE_BUILD)/05_detail_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# the check must fail on a database with a turned macro and a pin on the wrong edge
+# the check must fail on a database with a turned macro, a pin on the wrong edge, a spare cell's input
+# off its tie net and a spare cell missing
 check-floorplan-fails: slice-global-place
 	mkdir -p $(FLOW_BUILD)/cases
 	CASE_IN=$(SLICE_BUILD)/04_global_place.odb CASE_OUT=$(FLOW_BUILD)/cases/floorplan_bad.odb \
 		openroad -exit -no_init tests/cases/floorplan_bad.tcl
-	! CHECK_LEVEL=message_slice CHECK_DB=$(FLOW_BUILD)/cases/floorplan_bad.odb CHECK_UNLEGALIZED=1 openroad -exit -no_init scripts/check_floorplan.tcl
+	! CHECK_LEVEL=message_slice CHECK_DB=$(FLOW_BUILD)/cases/floorplan_bad.odb CHECK_UNLEGALIZED=1 openroad -exit -no_init \
+		scripts/check_floorplan.tcl > $(FLOW_BUILD)/cases/floorplan_bad.txt 2>&1
+	grep 'spare cell pin spare_1_1_nand2_0/A is not on a spare tie net' $(FLOW_BUILD)/cases/floorplan_bad.txt
+	grep '191 spare cells, the plan has 192' $(FLOW_BUILD)/cases/floorplan_bad.txt
 
 # abstract of the placed slice for the top: LEF and one timing model a corner, each in its own session
 $(SLICE_BUILD)/message_slice.lef: $(SLICE_BUILD)/05_detail_place.odb $(call content,flow/common/abstract.tcl)
