@@ -278,10 +278,32 @@ Keeping them
 ~~~~~~~~~~~~
 
 The spare cells and their tie nets are marked do-not-touch when they are placed, and their placement is ``FIRM``.
-The database refuses to connect or disconnect a pin of a do-not-touch instance or net, so no repair, resize or area recovery can change them, and a metal-only change lifts the mark on the cells and nets that it uses.
+The database refuses to resize, remove or reconnect a do-not-touch instance and to reconnect a do-not-touch net, so a repair, a resize or an area recovery that reached one would stop with an error instead of changing it, and a metal-only change lifts the mark on the cells and nets that it uses.
+The resizer's repairs pass over them, and so does the top's repair of tie cell fanout, which would otherwise give every spare input a tie cell of its own.
+None of them lies on a timed path, since every input is constant, so the routed ECOs never choose them.
 The spare flops are marked only once the tree is built (in the slice's clock tree stage and the top's H-tree stage), since the tree builder moves their clock pins to its leaves.
 The scan swap takes plain flops alone and the stitch passes over ``spare_*``, so the spare flops keep their names and stay off the chains.
 The floorplan check holds every spare cell to the plan: the count per level, ``FIRM``, every input on a spare tie net, the flops' clocks from ``clk``, and the mark on every cell but the flops.
 
 The spares count in the slice's utilization: 20.06 um2 is 0.18 points of the core, which takes release 1.2's 56.87% to 57.05%, over the specification's 57% unless the cells are paid for elsewhere.
 Area recovery before routing is expected to free about 40 um2, which brings the slice to about 56.7%.
+
+Sign-off
+~~~~~~~~
+
+The checks that read the netlist or the placement were run on a trial: a copy of run 73's final slice database with the 16 groups put into its filler space, their flops on the nearest leaves of the built tree, and their wires not routed.
+None of them needs a listing for the spare cells.
+
+=============  ======  ============================================================================================
+Check          Result  What it sees of the spare cells
+=============  ======  ============================================================================================
+placement      pass    192 more placed cells (42,045), 20.06 um2 more cell area, utilization 57.05% against 56.87%
+structure      pass    nothing: an open output is no finding, and a tied input is no constant output or undriven net
+equiv          pass    nothing: it compares the same 4,791 registers, since no spare cell reaches an output or register
+crossings      pass    nothing: a spare flop's inputs are tied
+constrained    pass    the same 20,034 timed endpoints as run 73, since a tied input starts no path
+gatesim        pass    24 of 24 runs; the spare cells hold their tied values
+=============  ======  ============================================================================================
+
+The spare flops must be clocked for ``constrained``: the flow's own check of the constraints (``check_setup``, as in sign-off) found 16 unclocked register clock pins when their clocks were tied.
+The checks that read the routed wires (routing, parasitics, power, DRC and LVS) see the tie nets as ordinary nets, which the flow routes; the trial did not route them, and those checks were not run on it.
