@@ -21,9 +21,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend keep_outs [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  set clock [$inst findITerm $clock_pin]
-  if {$clock ne "NULL"} {
-    lassign [$clock getAvgXY] found x y
+  set clock_term [$inst findITerm $clock_pin]
+  if {$clock_term ne "NULL"} {
+    lassign [$clock_term getAvgXY] found x y
     lappend clock_points [list $x $y]
   }
 }
