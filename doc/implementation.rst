@@ -25,6 +25,7 @@ The slice's tree starts at its ``clk`` pin in the middle of the spine-facing edg
 The tree builder would put the register files on a macro tree of their own, clocked well ahead of the flops, so their six clock pins are taken off the net before the tree is built.
 Afterwards each register file gets a ``BUFx12`` of its own beside its clock pins, fed from the same net as the nearest register leaf, so that it sits at a leaf's depth without loading one (run record 51).
 ``ring_clk`` gets its own small tree.
+The 16 spare flops, whose clock pins the spare cell stage put on ``clk``, are sinks like every other register, and the stage marks them do-not-touch once they hang on their leaves (floorplan chapter, spare cells).
 
 The tree builder puts the 40 clock gates on its macro tree, balanced so that the gated registers arrive with the rest.
 Each gate is therefore clocked one gate delay and a short subtree, about 85 ps, ahead of its registers, and its enable loses that time.
@@ -104,6 +105,7 @@ The tree builder balances a gated group's tree to its gates' clock pins and not 
 Before the delay lines are set, each gate's subtree therefore takes the threshold flavours, which share the footprint, whose measured arrival lies nearest to the group's mean: an RVT first level adds about 7 ps at SS and an SLVT one takes about 3 ps off, and the deeper level as much again.
 Each of the nine settings is timed on every gate at once, since one subtree's flavours hardly move another's registers, and a gate keeps the LVT flavour unless another setting comes 2 ps nearer.
 The trees below the group roots, the clock gates' outputs and ``ring_clk`` are built by the tree builder on the nets that the script lists.
+The spine's 16 spare flops are grouped by place like its registers, and are marked do-not-touch once the tree is built.
 
 In release 1.2 the spine's ends beyond the taps and a band at the centre formed a core group on the trunk, with one root at the centroid of all three and its clock gates placed where they stood before the tree builder moved them (run record 74).
 Its tree reached the ends over 100 um of wire that the tree builder's balance did not include: the registers behind a leaf buffer that the stage had moved to the south end came 20 ps late, the reset synchronizers among them, and two gates that the tree builder had hung on a clone of the root, which the stage folded back onto the root's net, came 30 ps early.
