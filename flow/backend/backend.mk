@@ -19,8 +19,9 @@ $(BACKEND_SLICE)/06_cts_tree.odb: $(BACKEND_SLICE)/05_detail_place.odb $(call co
 $(BACKEND_SLICE)/06_cts_func.odb: $(BACKEND_SLICE)/06_cts_tree.odb $(call content,flow/backend/cts_repair.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_repair.log flow/backend/cts_repair.tcl
 
+# shift-mode hold with the fast corner alone, as the routed hold ECO and sign-off time it
 $(BACKEND_SLICE)/06_cts.odb: $(BACKEND_SLICE)/06_cts_func.odb $(call content,flow/backend/cts_repair_shift.tcl flow/message_slice/shift.sdc)
-	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_shift.log flow/backend/cts_repair_shift.tcl
+	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_shift.log flow/backend/cts_repair_shift.tcl
 
 $(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/06_cts.odb $(call content,flow/backend/global_route.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/07_global_route.log flow/backend/global_route.tcl

@@ -2,8 +2,8 @@ set reports $::env(FLOW_RESULTS)/reports
 file mkdir $reports
 
 proc report_stage_timing {stage} {
-  global reports
-  foreach corner {slow fast} {
+  global reports corners
+  foreach corner $corners {
     set scene [sta::find_scene $corner]
     foreach {side name} {max setup min hold} {
       puts [format "%s: %s %s worst slack %.1f ps, total negative slack %.1f ps" $stage $corner $name \
@@ -11,10 +11,14 @@ proc report_stage_timing {stage} {
         [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
     }
   }
-  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_paths.txt
-  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_paths.txt
+  if {"slow" in $corners} {
+    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_paths.txt
+  }
+  if {"fast" in $corners} {
+    report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_paths.txt
+  }
 }
 
 proc report_clock_tree {stage} {
