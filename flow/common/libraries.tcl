@@ -36,6 +36,9 @@ proc prepare_timing {{sdc ""}} {
 
   read_sdc [expr {$sdc eq "" ? "$level_dir/func.sdc" : $sdc}]
   source $platform/setRC.tcl
+  if {[info exists ::signal_wire_capacitance] && [info exists ::clock_tree_built]} {
+    set_wire_rc -signal -resistance 3.23151E-02 -capacitance $::signal_wire_capacitance
+  }
 
   # kept out of repair as out of synthesis: weak and slow cells, and the flop without a scan twin
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -50,3 +50,11 @@ set clock_pin clk
 
 # repair may fill the core up to this share
 set repair_utilization 75
+
+# Wire capacitance of the placement estimates once the clock tree is built, the kit's signal value
+# raised by 20%. With the kit's value the tree stage saw run 73's worst setup endpoints 33 ps better
+# on average than extraction did (40 ps on the same-slot loop), since the Steiner estimate misses
+# detours and pin access; with this one, 8 ps worse on average. Placement keeps the kit's value,
+# since its buffering for slew added 113 um2 with this one.
+set signal_wire_capacitance [expr {1.73323E-01 * 1.2}]
+
