@@ -23,8 +23,12 @@ $(BACKEND_SLICE)/06_cts_func.odb: $(BACKEND_SLICE)/06_cts_tree.odb $(call conten
 $(BACKEND_SLICE)/06_cts.odb: $(BACKEND_SLICE)/06_cts_func.odb $(call content,flow/backend/cts_repair_shift.tcl flow/message_slice/shift.sdc)
 	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_shift.log flow/backend/cts_repair_shift.tcl
 
-$(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/06_cts.odb $(call content,flow/backend/global_route.tcl)
+$(BACKEND_SLICE)/07_global_route_setup.odb: $(BACKEND_SLICE)/06_cts.odb $(call content,flow/backend/global_route.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/07_global_route.log flow/backend/global_route.tcl
+
+# shift-mode hold on the global routes, with the fast corner alone as in the routed hold ECO
+$(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/07_global_route_setup.odb $(call content,flow/backend/global_route_hold.tcl)
+	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/07_global_route_hold.log flow/backend/global_route_hold.tcl
 
 $(BACKEND_SLICE)/08_route.odb: $(BACKEND_SLICE)/07_global_route.odb $(call content,flow/backend/detail_route.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/08_route.log flow/backend/detail_route.tcl

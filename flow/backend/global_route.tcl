@@ -16,8 +16,23 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+report_stage_timing global_route_before
+
+# setup repair on the global routes
+# The placement estimates miss the detours and vias of the routed wires, so the tree stage's
+# repair sees the same-slot loop some 40 ps better than extraction does (run 73). The global
+# routes come within a few ps of extraction on the worst paths, so setup is repaired here again,
+# and the cells that repair moves or adds are legalized and routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -max_passes 20 -max_utilization $repair_utilization
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
 report_stage_timing global_route
 
 global_connect
-write_db $::env(FLOW_RESULTS)/07_global_route.odb
+write_db $::env(FLOW_RESULTS)/07_global_route_setup.odb
 report_hold_buffers

@@ -58,3 +58,6 @@ set repair_utilization 75
 # since its buffering for slew added 113 um2 with this one.
 set signal_wire_capacitance [expr {1.73323E-01 * 1.2}]
 
+# setup margin of the repair on the global routes, which came within 20 ps of extraction on
+# run 73's 100 worst endpoints, 0 ps on average
+set route_setup_margin 20
