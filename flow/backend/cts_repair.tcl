@@ -10,6 +10,21 @@ estimate_parasitics -placement
 # The clock gates sit one gate and a short subtree ahead of their registers, so their enables lose
 # about 85 ps against the ideal clock; the margin covers the step from placement estimates to wires.
 repair_timing -setup -setup_margin 20 -max_passes 20 -max_utilization 75
+report_hold_buffers
+
+# area recovery before hold repair, which then covers any hold path that a smaller cell shortens
+# The margin covers the step from these estimates to extraction, at most 37 ps on run 73's worst
+# 2,000 endpoints with the placement estimates' wire capacitance of the slice's settings.
+source [file dirname [info script]]/area_recovery.tcl
+set area_setup_margin 40
+set area_entry_margin 60
+set area_max_slew 200
+set resized [recover_area $area_setup_margin $area_entry_margin $area_max_slew]
+lappend resized {*}[recover_constant_trees {scan_en test_mode} $area_max_slew]
+set channel [open $::env(FLOW_RESULTS)/area_recovery.txt w]
+foreach row $resized { puts $channel [join $row " "] }
+close $channel
+report_hold_buffers
 
 # hold, functional mode
 # The platform bars every *xp* cell, the kit's hold delay cells among them. They are freed for

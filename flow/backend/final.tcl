@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../common/libraries.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
-open_stage 08_route_area
+open_stage 08_route_hold
 
 # database, DEF and netlist ahead of extraction, which drops the router's patches
 global_connect
