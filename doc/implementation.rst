@@ -31,11 +31,21 @@ Each gate is therefore clocked one gate delay and a short subtree, about 85 ps, 
 Setup repair after the tree recovers it, and the functional and the shift mode then each get a hold repair in a session of their own.
 The kit's hold delay cells (``HB1xp67`` to ``HB4xp67``), which the platform bars, are allowed for hold repair alone.
 
+From the tree stage on, the placement estimates take the kit's signal wire capacitance raised by 20%.
+With the kit's value, the Steiner estimate missed the detours and pin access of the routed wires, and the tree stage saw run 73's worst setup endpoints 33 ps better on average than extraction did, and the same-slot loop 40 ps better.
+Placement keeps the kit's value, because its buffering for slew grew the cells by 113 um2 with the raised one.
+
+The shift mode's hold repair lifts the case analysis on ``scan_en``, as the routed hold ECO does, because the timer passes no rising edge through a clock gate whose SE is held at 1 and would leave every register behind the 40 gates untimed.
+The lifted case analysis also times the D inputs in the shift mode, and the session has the fast corner alone, as sign-off and the hold ECO do.
+
 Routing
 ~~~~~~~
 
 Signals route on M2 to M5 and the clock on M4 and M5.
 The global router's layer adjustments (0.55 on M2, 0.45 on M3, 0.2 on M4 and M5) keep it from filling the lower layers first, which otherwise left the detailed router most of its violations on M2 and M3 (run record 24).
+The global routes come within a few picoseconds of extraction on the worst setup paths (0 ps on average over run 73's 100 worst endpoints, at most 20 ps), far closer than the placement estimates.
+Setup is therefore repaired again on them with a 20 ps margin, mostly by threshold swaps, and a second session repairs the shift mode's hold there to 10 ps, timed as the routed hold ECO times it.
+Only the nets that repair and legalization change are routed again.
 After detailed routing the rows are filled with decaps and fillers of all three threshold flavours, because the legalizer fills beside each cell with its own flavour.
 The kit's technology LEF has no antenna rules, so the antenna check has nothing to find.
 
@@ -50,20 +60,22 @@ The rows are filled again afterwards (run record 28).
 Area recovery
 ~~~~~~~~~~~~~
 
-Release 1.2's grant check brought the slice's routed cells to 5,476.2 um2, 57.08% of the core with the taps and the macros (run 71), against the specification's 56% within a point.
-Repair sizes drivers for the placement's estimates, and many of them lie on paths that the extracted wires show with a wide setup margin, so ``flow/backend/area_eco.tcl`` runs after the hold ECO on the routed database.
-It takes each cell whose pins have 50 ps of setup slack or more at SS and whose function and flavour come in a smaller size, largest saving first, and gives it the smallest size with which:
+Repair sizes drivers for its worst paths, and many of them end on paths with a wide setup margin, so ``flow/backend/area_recovery.tcl`` runs in the tree stage, after its setup repair and before its hold repairs, which then cover any hold path that a smaller cell shortens.
+It takes each cell whose pins have 60 ps of setup slack or more at SS and whose function and flavour come in a smaller size, and gives it the smallest size with which:
 
-- its own pins keep 30 ps of setup slack at SS;
+- its own pins keep 40 ps of setup slack at SS, which covers the step from the tree stage's estimates to extraction (at most 37 ps over run 73's 2,000 worst endpoints);
 - the loads of its output see no slew over 200 ps at SS (the kit's limit is 320 ps);
-- the pins of the nets that drive it keep their setup slack and their hold slack at FF, or at least 30 ps and 10 ps (a smaller cell's input is usually lighter, which shortens its neighbours' hold, but a ``BUFx3``'s input is heavier than a ``BUFx16f``'s);
-- the outputs of the cells that it drives keep their setup slack, or at least 30 ps, since OpenSTA carries the slowest input slew of a cell to its output, and a slower side input slows the paths through the cell's other inputs (without this rule, run 71's worst path lost 1.9 ps in a trial).
+- the pins of the nets that drive it keep their setup slack, or at least 40 ps (a smaller cell's input is usually lighter, but a ``BUFx3``'s input is heavier than a ``BUFx16f``'s);
+- the outputs of the cells that it drives keep their setup slack, or at least 40 ps, since OpenSTA carries the slowest input slew of a cell to its output.
 
-The clock tree, the hold buffers, flops, clock gates, cells on a net that reaches a port (so that the slice's pins keep their drivers and loads) and cells with a pin that no path times are left alone.
-The wires of every net that touches a resized cell are removed and routed again, with every other cell locked.
-Extraction runs in a session of its own, since it drops the router's patch shapes from the database in memory.
-In run 72 the stage resized 588 of 698 candidates, mostly buffers that repair had placed (218 ``BUFx3`` and 181 ``BUFx6f`` and ``BUFx5`` to ``BUFx2``), and saved 24.3 um2; it routed 1,014 nets again, from 7,406 violations to 0 in 33 minutes.
-The final stage then read setup +5.4 ps at SS (+3.9 ps before) and hold +9.8 ps at FF (+9.9 ps), and utilization came to 56.87%.
+Every candidate takes its smallest size at once, and the timer is updated once a round; a cell whose checks then fail goes one size up, back to its own size at the end of its list.
+A trial of one cell at a time took an update of the required times for each trial, over 20 minutes for 2,000 cells.
+The clock tree, the hold buffers, flops, clock gates, cells on a net that reaches a port, cells with a pin that no path times, and every instance marked do-not-touch (the spare cells) are left alone.
+
+The buffer trees of ``scan_en`` and ``test_mode`` are constant in both modes' constraints, so no path times them, and the placement stage's repair had built them of ``BUFx16f`` and ``BUFx12f`` cells.
+They take the smallest size with which their loads see no slew over 200 ps, with the case analysis lifted while they are sized, and the buffer at each port stays.
+
+Release 1.2 recovered area on the routed slice instead (run record 72), which cost a second detailed route of the changed nets, about 50 minutes of a clean build.
 
 Final stage and views
 ~~~~~~~~~~~~~~~~~~~~~
