@@ -118,6 +118,9 @@ proc resize_in_rounds {candidates setup_margin max_slew} {
     dict for {name cell} $state {
       [dict get $cell inst] swapMaster [lindex [dict get $cell sizes] [dict get $cell index]]
     }
+    # A swap leaves the estimated wires of the cell's nets out of the timer until they are estimated
+    # again: a BUFx2 that read -33.2 ps read +7.4 ps after a swap to BUFx10 and back.
+    estimate_parasitics -placement
     set failed 0
     dict for {name cell} $state {
       set inst [dict get $cell inst]
