@@ -16,7 +16,7 @@ $(BACKEND_SLICE)/05_detail_place.odb: $(SLICE_BUILD)/05_detail_place.odb
 $(BACKEND_SLICE)/06_cts_tree.odb: $(BACKEND_SLICE)/05_detail_place.odb $(call content,flow/backend/cts.tcl flow/backend/reports.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts.log flow/backend/cts.tcl
 
-$(BACKEND_SLICE)/06_cts_func.odb: $(BACKEND_SLICE)/06_cts_tree.odb $(call content,flow/backend/cts_repair.tcl)
+$(BACKEND_SLICE)/06_cts_func.odb: $(BACKEND_SLICE)/06_cts_tree.odb $(call content,flow/backend/cts_repair.tcl flow/backend/area_recovery.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_repair.log flow/backend/cts_repair.tcl
 
 # shift-mode hold with the fast corner alone, as the routed hold ECO and sign-off time it
@@ -43,12 +43,7 @@ $(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,
 $(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/hold_eco.tcl)
 	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/hold_eco.log flow/backend/hold_eco.tcl
 
-# area recovery on the routed database: cells with a wide extracted setup margin to a smaller size
-$(BACKEND_SLICE)/08_route_area.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/area_eco.tcl)
-	$(BACKEND_ENV) AREA_ECO=extract $(BACKEND_STAGE) -log $(BACKEND_SLICE)/area_eco_extract.log flow/backend/area_eco.tcl
-	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/area_eco.log flow/backend/area_eco.tcl
-
-$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_area.odb $(call content,flow/backend/final.tcl)
+$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/final.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/final.log flow/backend/final.tcl
 
 # GDS: the cells' layouts merged into the final DEF, with the LEF paths of the technology file
