@@ -68,8 +68,9 @@ It takes each cell whose pins have 60 ps of setup slack or more at SS and whose 
 - the pins of the nets that drive it keep their setup slack, or at least 40 ps (a smaller cell's input is usually lighter, but a ``BUFx3``'s input is heavier than a ``BUFx16f``'s);
 - the outputs of the cells that it drives keep their setup slack, or at least 40 ps, since OpenSTA carries the slowest input slew of a cell to its output.
 
-Every candidate takes its smallest size at once, and the timer is updated once a round; a cell whose checks then fail goes one size up, back to its own size at the end of its list.
+Every candidate takes its smallest size at once, and the wires are estimated again and the timer updated once a round; a cell whose checks then fail goes one size up, back to its own size at the end of its list.
 A trial of one cell at a time took an update of the required times for each trial, over 20 minutes for 2,000 cells.
+The wires must be estimated again after a swap, because a swap leaves the estimated wires of the cell's nets out of the timer: without it, a ``BUFx2`` on a path at -33.2 ps read +7.4 ps after a swap to ``BUFx10`` and back.
 The clock tree, the hold buffers, flops, clock gates, cells on a net that reaches a port, cells with a pin that no path times, and every instance marked do-not-touch (the spare cells) are left alone.
 
 The buffer trees of ``scan_en`` and ``test_mode`` are constant in both modes' constraints, so no path times them, and the placement stage's repair had built them of ``BUFx16f`` and ``BUFx12f`` cells.
