@@ -16,14 +16,19 @@ $(BACKEND_SLICE)/05_detail_place.odb: $(SLICE_BUILD)/05_detail_place.odb
 $(BACKEND_SLICE)/06_cts_tree.odb: $(BACKEND_SLICE)/05_detail_place.odb $(call content,flow/backend/cts.tcl flow/backend/reports.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts.log flow/backend/cts.tcl
 
-$(BACKEND_SLICE)/06_cts_func.odb: $(BACKEND_SLICE)/06_cts_tree.odb $(call content,flow/backend/cts_repair.tcl)
+$(BACKEND_SLICE)/06_cts_func.odb: $(BACKEND_SLICE)/06_cts_tree.odb $(call content,flow/backend/cts_repair.tcl flow/backend/area_recovery.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_repair.log flow/backend/cts_repair.tcl
 
+# shift-mode hold with the fast corner alone, as the routed hold ECO and sign-off time it
 $(BACKEND_SLICE)/06_cts.odb: $(BACKEND_SLICE)/06_cts_func.odb $(call content,flow/backend/cts_repair_shift.tcl flow/message_slice/shift.sdc)
-	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_shift.log flow/backend/cts_repair_shift.tcl
+	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/06_cts_shift.log flow/backend/cts_repair_shift.tcl
 
-$(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/06_cts.odb $(call content,flow/backend/global_route.tcl)
+$(BACKEND_SLICE)/07_global_route_setup.odb: $(BACKEND_SLICE)/06_cts.odb $(call content,flow/backend/global_route.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/07_global_route.log flow/backend/global_route.tcl
+
+# shift-mode hold on the global routes, with the fast corner alone as in the routed hold ECO
+$(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/07_global_route_setup.odb $(call content,flow/backend/global_route_hold.tcl)
+	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/07_global_route_hold.log flow/backend/global_route_hold.tcl
 
 $(BACKEND_SLICE)/08_route.odb: $(BACKEND_SLICE)/07_global_route.odb $(call content,flow/backend/detail_route.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/08_route.log flow/backend/detail_route.tcl
@@ -38,12 +43,7 @@ $(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,
 $(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/hold_eco.tcl)
 	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/hold_eco.log flow/backend/hold_eco.tcl
 
-# area recovery on the routed database: cells with a wide extracted setup margin to a smaller size
-$(BACKEND_SLICE)/08_route_area.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/area_eco.tcl)
-	$(BACKEND_ENV) AREA_ECO=extract $(BACKEND_STAGE) -log $(BACKEND_SLICE)/area_eco_extract.log flow/backend/area_eco.tcl
-	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/area_eco.log flow/backend/area_eco.tcl
-
-$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_area.odb $(call content,flow/backend/final.tcl)
+$(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/final.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/final.log flow/backend/final.tcl
 
 # GDS: the cells' layouts merged into the final DEF, with the LEF paths of the technology file

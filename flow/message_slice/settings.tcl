@@ -69,3 +69,14 @@ set spare_search 10.0
 
 # repair may fill the core up to this share
 set repair_utilization 75
+
+# Wire capacitance of the placement estimates once the clock tree is built, the kit's signal value
+# raised by 20%. With the kit's value the tree stage saw run 73's worst setup endpoints 33 ps better
+# on average than extraction did (40 ps on the same-slot loop), since the Steiner estimate misses
+# detours and pin access; with this one, 8 ps worse on average. Placement keeps the kit's value,
+# since its buffering for slew added 113 um2 with this one.
+set signal_wire_capacitance [expr {1.73323E-01 * 1.2}]
+
+# setup margin of the repair on the global routes, which came within 20 ps of extraction on
+# run 73's 100 worst endpoints, 0 ps on average
+set route_setup_margin 20
