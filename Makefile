@@ -47,15 +47,14 @@ test-checks: slice-global-place
 # The levels are built by separate make runs, so that the top reads the slice's views as they now stand.
 # The slice's sign-off runs beside the top's back end, which reads only the slice's views.
 # Each level's hand-off views come before its sign-off, which compares them with the committed ones.
+# The project's own checks read the flow's final files, not sign-off's, so they run beside the top's sign-off.
 signoff:
 	$(MAKE) slice-backend
 	@status=0; \
 	$(MAKE) handoff-slice-files || status=1; \
 	$(MAKE) -k -j 2 signoff-slice top-backend || status=1; \
 	$(MAKE) top-views handoff-top-files || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) check-signoff || status=1; \
-	$(MAKE) check-handoff || status=1; \
+	$(MAKE) -k -j 3 signoff-top check-signoff check-handoff || status=1; \
 	exit $$status
 
 # the release build runs with SIGNOFF_FLAGS="--release --record"
