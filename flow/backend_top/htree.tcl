@@ -59,6 +59,16 @@ add_tree_buffer htree_centre $trunk_buffer $centre_x $centre_y [tree_net htree_r
 foreach side {west east} {
   add_tree_buffer htree_${side} $trunk_buffer [set ${side}_x] $centre_y [tree_net htree_centre]
 }
+
+# The west buffer is mirrored so that, as on the east side, its input faces the centre and its output
+# the leg. Unmirrored, the leg's M7 stood over its input pin, and the centre's net came down to that
+# pin from an M6 track 1.1 um away, below M6 outside the via stack's window (run 75).
+set west [$block findInst htree_west]
+lassign [$west getLocation] west_left west_bottom
+$west setPlacementStatus PLACED
+$west setOrient [expr {[$west getOrient] eq "R0" ? "MY" : "R180"}]
+$west setLocation $west_left $west_bottom
+$west setPlacementStatus FIRM
 dict for {index leg} $legs {
   lassign $leg inst side x y
   lassign [row_span $y $centre_x] row_start row_end
