@@ -35,7 +35,7 @@ $(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,
 
 # delay cells on the routed database where the shift mode's extracted hold is short, timed with the
 # fast corner alone
-$(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/hold_eco.tcl)
+$(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/hold_eco.tcl flow/backend/eco_library.tcl)
 	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/hold_eco.log flow/backend/hold_eco.tcl
 
 # area recovery on the routed database: cells with a wide extracted setup margin to a smaller size

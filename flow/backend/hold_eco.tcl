@@ -1,10 +1,5 @@
-source [file dirname [info script]]/../common/libraries.tcl
-source [file dirname [info script]]/reports.tcl
-set ::clock_tree_built 1
-read_db $::env(FLOW_RESULTS)/08_route_eco.odb
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [[$db getTech] getDbUnitsPerMicron]
+source [file dirname [info script]]/eco_library.tcl
+open_routed 08_route_eco
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # hold in the shift mode on the routed wires
@@ -45,13 +40,7 @@ proc endpoint_slack {pin} {
 set endpoints [short_endpoints $hold_eco_margin]
 puts "hold_eco: [llength $endpoints] endpoints under $hold_eco_margin ps: [lmap pin $endpoints {get_full_name $pin}]"
 
-# only the delay cells move in legalization
-set statuses {}
-foreach inst [$block getInsts] {
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-}
-remove_fillers
-global_route -start_incremental
+eco_begin
 set index 0
 set new_nets {}
 foreach pin $endpoints {
@@ -70,22 +59,7 @@ foreach pin $endpoints {
   puts [format "hold_eco: %s gets %s, slack %.1f ps before the new wires" [get_full_name $pin] [[$buffer getMaster] getName] \
     [endpoint_slack $pin]]
 }
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus [dict get $statuses [$inst getName]] }
-}
-foreach name [lsort -unique $new_nets] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-detailed_route -output_drc $reports/hold_eco_drc.rpt -verbose 1
-
-fill_rows
-global_connect
-check_placement -verbose
+eco_legalize
+eco_reroute $new_nets hold_eco
+eco_refill
 write_db $::env(FLOW_RESULTS)/08_route_hold.odb

@@ -44,7 +44,7 @@ $(TOP_BACKEND)/09_route_eco.odb: $(TOP_BACKEND)/09_route.odb $(call content,flow
 # no edge through a gate whose SE is held at 1 (run 62: scan_in[32] -36.3 ps at SS, -28.1 ps at FF).
 # The stage reads and writes the slice's stage names in a folder of its own.
 TOP_HOLD_ECO = $(TOP_BACKEND)/hold_eco
-$(TOP_BACKEND)/09_route_hold.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content,flow/backend/hold_eco.tcl)
+$(TOP_BACKEND)/09_route_hold.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content,flow/backend/hold_eco.tcl flow/backend/eco_library.tcl)
 	rm -rf $(TOP_HOLD_ECO)
 	mkdir -p $(TOP_HOLD_ECO)
 	cp $(TOP_BACKEND)/09_route_eco.odb $(TOP_HOLD_ECO)/08_route_eco.odb
@@ -54,7 +54,7 @@ $(TOP_BACKEND)/09_route_hold.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content
 	cp $(TOP_HOLD_ECO)/08_route_hold.odb $@
 
 # slew on the routed wires: a buffer halfway to each load pin over its Liberty limit
-$(TOP_BACKEND)/09_route_slew.odb: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend_top/slew_eco.tcl)
+$(TOP_BACKEND)/09_route_slew.odb: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend_top/slew_eco.tcl flow/backend/eco_library.tcl)
 	$(TOP_BACKEND_ENV) SLEW_ECO=find $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco_find.log flow/backend_top/slew_eco.tcl
 	$(TOP_BACKEND_ENV) SLEW_ECO=apply $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco.log flow/backend_top/slew_eco.tcl
 
@@ -107,7 +107,7 @@ top-htree-repeat: $(TOP_BACKEND)/06_htree.odb
 	@echo "top-htree-repeat: both builds place the same $$(wc -l < $(TOP_HTREE_REPEAT)/06_htree_cells.txt) tree cells at the same places"
 
 # the slew ECO's driver check, seen to fail on a buffer that is given a driver's own pin as its load
-top-slew-eco-bad: $(TOP_BACKEND)/09_route_hold.odb
+top-slew-eco-bad: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend/eco_library.tcl)
 	mkdir -p $(TOP_BACKEND)/slew_eco_bad
 	cp $< $(TOP_BACKEND)/slew_eco_bad/
 	FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BACKEND)/slew_eco_bad SLICE_RESULTS=$(TOP_SLICE_VIEWS) \

@@ -1,10 +1,7 @@
-source [file dirname [info script]]/../common/libraries.tcl
-source [file dirname [info script]]/../backend/reports.tcl
+source [file dirname [info script]]/../backend/eco_library.tcl
 source [file dirname [info script]]/tree.tcl
-set ::clock_tree_built 1
-open_stage 09_route_hold
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+open_routed 09_route_hold
+prepare_timing
 
 # Slew on the routed wires: each load pin over its Liberty slew limit on the extracted parasitics gets a
 # buffer halfway between it and its driver, which then drives it alone. The placement estimates of
@@ -82,29 +79,12 @@ if {$::env(SLEW_ECO) eq "find"} {
   exit 0
 }
 
-# each net that the stage touched keeps one driver: a cell's output or a port
-proc check_one_driver {net} {
-  set drivers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { incr drivers }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { incr drivers }
-  }
-  if {$drivers != 1} { error "slew_eco: net [$net getName] has $drivers drivers" }
-}
-
 set channel [open $list_file]
 set planned [lmap line [split [string trim [read $channel]] "\n"] {expr {$line eq "" ? [continue] : $line}}]
 close $channel
 if {[llength $planned]} {
-  set statuses {}
-  foreach inst [$block getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-  }
-  remove_fillers
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
-  global_route -start_incremental
+  eco_begin
   set index 0
   set touched {}
   foreach item $planned {
@@ -126,24 +106,9 @@ if {[llength $planned]} {
     puts [format "slew_eco: %s gets %s at (%.1f, %.1f)" [join $names ", "] $slew_buffer $x $y]
   }
   foreach name $touched { check_one_driver [$block findNet $name] }
-  # only the new buffers move in legalisation
-  foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-  }
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus [dict get $statuses [$inst getName]] }
-  }
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/slew_eco_drc.rpt -verbose 1
-  fill_rows
-  global_connect
-  check_placement -verbose
+  eco_legalize
+  eco_reroute $touched slew_eco
+  eco_refill
 }
 puts "slew_eco: [llength $planned] buffers inserted"
 write_db $::env(FLOW_RESULTS)/09_route_slew.odb

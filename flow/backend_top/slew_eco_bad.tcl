@@ -1,15 +1,10 @@
-# The slew ECO's driver check (check_one_driver in slew_eco.tcl) on a bad input: a buffer that is
-# given a driver's own pin as its load, as the stage did before it took a driver's pin for its net's
-# loads (run 72). Both nets must fail the check; the target fails if either passes.
-source [file dirname [info script]]/../common/libraries.tcl
-read_db $::env(FLOW_RESULTS)/09_route_hold.odb
+# The ECO library's driver check (check_one_driver), which the slew and metal ECOs run, on a bad
+# input: a buffer that is given a driver's own pin as its load, as the slew ECO did before it took a
+# driver's pin for its net's loads (run 72). Both nets must fail the check; the target fails if
+# either passes.
+source [file dirname [info script]]/../backend/eco_library.tcl
+open_routed 09_route_hold
 prepare_timing
-set channel [open [file dirname [info script]]/slew_eco.tcl]
-set text [read $channel]
-close $channel
-if {![regexp {proc check_one_driver \{net\} \{.*?\n\}\n} $text proc_text]} { error "slew_eco_bad: no check_one_driver in slew_eco.tcl" }
-eval $proc_text
-set block [ord::get_db_block]
 
 # the first port buffer of a scan input, whose net reaches a slice
 set driver ""

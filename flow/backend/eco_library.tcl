@@ -1,0 +1,67 @@
+source [file dirname [info script]]/../common/libraries.tcl
+source [file dirname [info script]]/reports.tcl
+set ::clock_tree_built 1
+
+proc open_routed {name} {
+  global block db dbu
+  read_db $::env(FLOW_RESULTS)/$name.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+}
+
+# Changes on the routed wires go in three steps: eco_begin before the first edit, eco_legalize once
+# the new cells stand, and eco_reroute with the nets whose pins changed. Every cell that stood
+# before eco_begin is locked in legalization, so that only the new cells move.
+proc eco_begin {} {
+  global eco_statuses
+  set eco_statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set eco_statuses [$inst getName] [$inst getPlacementStatus]
+  }
+  remove_fillers
+  global_route -start_incremental
+}
+
+proc eco_legalize {} {
+  global eco_statuses
+  set insts [[ord::get_db_block] getInsts]
+  foreach inst $insts {
+    if {[dict exists $eco_statuses [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $insts {
+    if {[dict exists $eco_statuses [$inst getName]]} { $inst setPlacementStatus [dict get $eco_statuses [$inst getName]] }
+  }
+}
+
+# the wires of the listed nets made again, with the router's markers in reports/STAGE_drc.rpt
+proc eco_reroute {nets stage} {
+  global reports
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+}
+
+proc eco_refill {} {
+  fill_rows
+  global_connect
+  check_placement -verbose
+}
+
+# each net that an ECO touched keeps one driver: a cell's output or a port
+proc check_one_driver {net} {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { incr drivers }
+  }
+  if {$drivers != 1} { error "eco: net [$net getName] has $drivers drivers" }
+}
