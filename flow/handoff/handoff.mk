@@ -8,7 +8,8 @@ HANDOFF_THREADS ?= 1
 HANDOFF_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(HANDOFF_THREADS) -exit -no_init
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PYTHON_EXE) flow/handoff/check_handoff.py
 
-.PHONY: handoff handoff-files handoff-slice-files handoff-top-files handoff-update check-handoff check-handoff-fails
+.PHONY: handoff handoff-files handoff-slice-files handoff-top-files handoff-update check-handoff check-handoff-fails \
+	check-same-base-fails
 
 # hand-off to chip integration: both levels built, then their files gathered from the build
 handoff: slice-backend top-backend top-views
@@ -79,3 +80,18 @@ check-handoff-fails:
 	grep 'missing message_slice/message_slice_typical.lib' $(HANDOFF_WORK)/damaged.txt
 	grep 'loaded drivers have no parasitics' $(HANDOFF_WORK)/damaged.txt
 	grep 'message_slice in clownfish_gs.gds is' $(HANDOFF_WORK)/damaged.txt
+
+# The base comparison of a metal ECO (flow/handoff/same_base.py) must fail on a copy of a layout with
+# one cell moved by a site and on one with a base shape moved; it runs on the slice's final GDS.
+SAME_BASE_GDS ?= $(BACKEND_SLICE)/final.gds
+SAME_BASE_BAD = $(BACKEND_BUILD)/same_base_bad
+check-same-base-fails: $(SAME_BASE_GDS)
+	mkdir -p $(SAME_BASE_BAD)
+	$(PYTHON_EXE) tests/cases/same_base_damaged.py $< $(SAME_BASE_BAD)
+	! $(PYTHON_EXE) flow/handoff/same_base.py $< $(SAME_BASE_BAD)/moved_cell.gds > $(SAME_BASE_BAD)/moved_cell.txt
+	grep 'reference -' $(SAME_BASE_BAD)/moved_cell.txt
+	grep 'DIFFER   7/0' $(SAME_BASE_BAD)/moved_cell.txt
+	! $(PYTHON_EXE) flow/handoff/same_base.py $< $(SAME_BASE_BAD)/changed_shape.gds > $(SAME_BASE_BAD)/changed_shape.txt
+	grep 'DIFFER   19/0' $(SAME_BASE_BAD)/changed_shape.txt
+	grep -c '^DIFFER' $(SAME_BASE_BAD)/changed_shape.txt | grep -qx 1
+	@echo "check-same-base-fails: the base comparison rejects the moved cell and the moved base shape"
