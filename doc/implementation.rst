@@ -118,6 +118,49 @@ A shape below M6 may lie only within 1 um of the outline of a tree cell that its
 The GDS merges the slices' layout into the top's.
 The top is floorplanned on the routed slice's views once they exist, so that the slice's LEF in the top's layout is the one that sign-off and integration read; before the slice is routed it is floorplanned on the placed slice's abstract.
 
+ECO library
+-----------
+
+The hold ECO and the top's slew ECO, which add cells to a routed database, and the metal-only ECO below source one library, ``flow/backend/eco_library.tcl``.
+For an ECO that adds cells it keeps every cell's placement status while the fillers come out and the global router runs incrementally, and locks every cell that stood before, so that legalization moves only the new ones.
+For every ECO it destroys the wires of the nets whose pins changed, routes them again globally and in detail, and checks that each such net has one driver; ``make top-slew-eco-bad`` sees that check fail.
+
+Metal-only ECO
+--------------
+
+``flow/backend/metal_eco.tcl`` makes a small change on a level's final database in the routing metals alone.
+The change is a text file with one statement a line, which ``flow/backend/eco_change.py`` writes from the base's final netlist and the changed netlist:
+
+==================================  ====================================================================================
+Statement                           Effect
+==================================  ====================================================================================
+``add NAME MASTER PIN=NET ...``     a cell of the changed netlist, made by the nearest unused spare of the master's function
+``connect INSTANCE PIN NET``        the pin moves to the net, which is made if it does not exist
+``disconnect INSTANCE PIN``         the pin is left open
+``remove INSTANCE``                 the cell leaves the function: its outputs are left open, the cell stays
+==================================  ====================================================================================
+
+A spare is a cell named ``spare_*`` whose outputs drive nothing, and its function is its master's name without the drive strength and flavour (``NAND2xp5_ASAP7_75t_R`` and ``NAND2x1_ASAP7_75t_SL`` are both ``NAND2``).
+An added cell goes to the unused spare nearest the centre of the pins on its nets, and a cell whose nets are all new goes after the cells that it joins.
+Only pins change their nets: no cell is added, moved, resized or removed, and the fillers stay.
+A spare's inputs that the change does not name stay on their tie cell's net.
+The stage fails on a touched net with other than one driver, an open input of a used spare, a touched net left without a wire, or a change that names a cell, pin or spare that does not exist; a net that loses every pin is removed.
+The touched nets alone are destroyed and routed again, globally in the router's incremental mode and then in detail, and the router's markers go to ``reports/metal_eco_drc.rpt``.
+The level's final stage then writes the database, DEF, netlist and parasitics from the ECO's database, and the GDS and the views follow as in the main flow, in the folder ``metal_eco`` beside the base's.
+
+``make slice-metal-eco ECO_CHANGE=FILE`` and ``make top-metal-eco ECO_CHANGE=FILE`` run the stage on the final build, or on the final database in ``SLICE_ECO_BASE`` or ``TOP_ECO_BASE``.
+Each ends with ``flow/handoff/same_base.py``, which compares the base's GDS with the ECO's and fails on any difference in the base: every cell reference that is not a via (cell name, place and orientation) in every cell, the labels, and the merged, flattened shapes of every GDS layer that is not a routing metal or cut from V1 up, in every cell but the vias.
+In the kit's layer map those are the well (1), fin (2), substrate pin (3), gate (7), dummy (8), gate cut (10), active (11), the select layers (12, 13), LIG (16), LISD (17), V0 (18), M1 (19), SDT (88), the threshold layers (97, 98), SRAM layers (99, 110), the cell boundary (100), text (101) and the die area (235), with any datatype.
+A V1 via draws its own M1 enclosure, which reaches up to 11 nm past the end of a cell's M1 pin, so the M1 mask changes at every pin that an ECO connects or disconnects, while no cell's or grid's M1 shape changes.
+The router cannot keep the via inside the pin: with ``-via_in_pin_bottom_layer M1`` it found no access point for 22 pins of the top.
+The comparison therefore leaves the vias' M1 out of the base and reports in how many areas it differs.
+The slice's target also compares the abstract with the base's, which must not change.
+``make check-same-base-fails`` sees the comparison fail on a copy of the slice's GDS with one cell moved by a site and on one with an M1 shape moved by half a row.
+Sign-off then compares the two databases cell by cell with its ``[frozen]`` table and ``keep = ["base_layers"]``, in a configuration and ``--out`` of the trial's own.
+
+The revision field of ``BLOCK_ID`` (bits 7 to 0) comes from a pair of tie cells for each bit, one high and one low, and the bit's loads sit on the net of the cell that gives its value.
+``python3 flow/backend/eco_change.py revision BASE.v VALUE --low LOW --high HIGH`` writes the change that moves the loads of every bit that differs to the other cell's net, with ``{bit}`` in the instance names ``LOW`` and ``HIGH`` standing for the bit.
+
 Checks
 ------
 

@@ -3,9 +3,8 @@ BACKEND_BUILD := $(PROJECT_ROOT)/build/backend
 BACKEND_SLICE := $(BACKEND_BUILD)/message_slice
 BACKEND_ENV = FLOW_LEVEL=message_slice FLOW_RESULTS=$(BACKEND_SLICE) FLOW_NETLIST=$(SLICE_SYNTH)
 BACKEND_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(BACKEND_THREADS) -exit -no_init
-BACKEND_KLAYOUT = $(BACKEND_SLICE)/klayout
 
-.PHONY: slice-cts slice-route slice-final slice-views slice-backend top-views
+.PHONY: slice-cts slice-route slice-final slice-views slice-backend slice-metal-eco top-views
 
 # message_slice back end, from the placed database of the slice's flow
 
@@ -46,32 +45,78 @@ $(BACKEND_SLICE)/08_route_area.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call co
 $(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_area.odb $(call content,flow/backend/final.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/final.log flow/backend/final.tcl
 
-# GDS: the cells' layouts merged into the final DEF, with the LEF paths of the technology file
-# counted from the DEF's folder
-$(BACKEND_SLICE)/final.gds: $(BACKEND_SLICE)/final.odb
-	mkdir -p $(BACKEND_KLAYOUT)
+# GDS of the final DEF in folder $(1) for design $(2): the cells' layouts and the GDS files $(4) merged
+# into it, with the LEF paths of the technology file, which also reads the LEF files $(3), counted from
+# the DEF's folder; cells matching $(5) may stay empty
+define layout_gds
+	mkdir -p $(1)/klayout
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		--output $(BACKEND_KLAYOUT)/asap7.lyt \
+		--output $(1)/klayout/asap7.lyt \
 		--lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-			$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-			$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-		--reference-dir $(BACKEND_SLICE)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=message_slice \
-		-rd in_def=$(BACKEND_SLICE)/final.def \
-		-rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+			$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(3) \
+		--reference-dir $(1)
+	GDS_ALLOW_EMPTY='$(5)' klayout -zz -rd design_name=$(2) \
+		-rd in_def=$(1)/final.def \
+		-rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(4)" \
 		-rd seal_file="" \
-		-rd out_file=$@ \
-		-rd tech_file=$(BACKEND_KLAYOUT)/asap7.lyt \
+		-rd out_file=$(1)/final.gds \
+		-rd tech_file=$(1)/klayout/asap7.lyt \
 		-rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_SLICE)/final_gds.log 2>&1 || \
-		(tail -20 $(BACKEND_SLICE)/final_gds.log; rm -f $@; false)
+		-r $(FLOW_HOME)/util/def2stream.py > $(1)/final_gds.log 2>&1 || \
+		(tail -20 $(1)/final_gds.log; rm -f $(1)/final.gds; false)
+endef
 
-# abstract for the top: LEF, and one timing model a corner, each in a session of its own
+slice_gds = $(call layout_gds,$(1),message_slice,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef,,fake.*)
+
+# abstract and one timing model a corner of the final database in folder $(2), each in a session of
+# its own; $(1) is the level's environment
+define level_views
+	$(1) FLOW_RESULTS=$(2) FLOW_CORNER=slow $(BACKEND_STAGE) -log $(2)/views_slow.log flow/backend/views.tcl
+	$(1) FLOW_RESULTS=$(2) FLOW_CORNER=typical $(BACKEND_STAGE) -log $(2)/views_typical.log flow/backend/views.tcl
+	$(1) FLOW_RESULTS=$(2) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(2)/views_fast.log flow/backend/views.tcl
+endef
+
+$(BACKEND_SLICE)/final.gds: $(BACKEND_SLICE)/final.odb
+	$(call slice_gds,$(BACKEND_SLICE))
+
+# abstract for the top
 $(BACKEND_SLICE)/views/message_slice.lef: $(BACKEND_SLICE)/final.odb $(call content,flow/backend/views.tcl)
-	$(BACKEND_ENV) FLOW_CORNER=slow $(BACKEND_STAGE) -log $(BACKEND_SLICE)/views_slow.log flow/backend/views.tcl
-	$(BACKEND_ENV) FLOW_CORNER=typical $(BACKEND_STAGE) -log $(BACKEND_SLICE)/views_typical.log flow/backend/views.tcl
-	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/views_fast.log flow/backend/views.tcl
+	$(call level_views,$(BACKEND_ENV),$(BACKEND_SLICE))
+
+# Metal-only ECO of a level's final database in a folder of its own: $(1) the level's environment,
+# $(2) the folder, $(3) the final database, $(4) the OpenROAD command, $(5) the level's final stage,
+# which then writes the database, DEF, netlist and parasitics from the ECO's database.
+define metal_eco
+	test -f "$(ECO_CHANGE)" || (echo "metal ECO: ECO_CHANGE=$(ECO_CHANGE) names no change file"; false)
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(3) $(2)/metal_eco_base.odb
+	cp $(ECO_CHANGE) $(2)/change.txt
+	$(1) FLOW_RESULTS=$(2) $(4) -log $(2)/metal_eco.log flow/backend/metal_eco.tcl
+	$(1) FLOW_RESULTS=$(2) FINAL_STAGE=metal_eco $(4) -log $(2)/final.log $(5)
+endef
+
+# the slice's metal ECO: make slice-metal-eco ECO_CHANGE=FILE, on the final build or on SLICE_ECO_BASE
+SLICE_ECO_BASE ?= $(BACKEND_SLICE)
+SLICE_METAL_ECO ?= $(SLICE_ECO_BASE)/metal_eco
+METAL_ECO_SCRIPTS = flow/backend/metal_eco.tcl flow/backend/eco_library.tcl
+
+$(SLICE_METAL_ECO)/final.odb: $(SLICE_ECO_BASE)/final.odb $(call content,$(ECO_CHANGE) $(METAL_ECO_SCRIPTS) flow/backend/final.tcl)
+	$(call metal_eco,$(BACKEND_ENV),$(SLICE_METAL_ECO),$<,$(BACKEND_STAGE),flow/backend/final.tcl)
+
+$(SLICE_METAL_ECO)/final.gds: $(SLICE_METAL_ECO)/final.odb
+	$(call slice_gds,$(SLICE_METAL_ECO))
+
+$(SLICE_METAL_ECO)/views/message_slice.lef: $(SLICE_METAL_ECO)/final.odb $(call content,flow/backend/views.tcl)
+	$(call level_views,$(BACKEND_ENV),$(SLICE_METAL_ECO))
+
+# the base layers and cells in the GDS, and the abstract, must equal the base's
+slice-metal-eco: $(SLICE_METAL_ECO)/final.gds $(SLICE_METAL_ECO)/views/message_slice.lef $(SLICE_ECO_BASE)/final.gds \
+		$(SLICE_ECO_BASE)/views/message_slice.lef
+	$(PYTHON_EXE) flow/handoff/same_base.py --threads $(BACKEND_THREADS) $(SLICE_ECO_BASE)/final.gds $< \
+		> $(SLICE_METAL_ECO)/same_base.txt; status=$$?; cat $(SLICE_METAL_ECO)/same_base.txt; exit $$status
+	diff $(SLICE_ECO_BASE)/views/message_slice.lef $(SLICE_METAL_ECO)/views/message_slice.lef
 
 slice-cts: $(BACKEND_SLICE)/06_cts.odb
 slice-route: $(BACKEND_SLICE)/08_route.odb
@@ -81,11 +126,9 @@ slice-backend: slice-final slice-views
 
 # views of the routed top for integration, written by the same stage as the slice's
 TOP_BACKEND_RESULTS := $(PROJECT_ROOT)/build/backend/clownfish_gs
-TOP_VIEWS_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BACKEND_RESULTS) SLICE_RESULTS=$(BACKEND_SLICE)/views
+TOP_VIEWS_ENV = FLOW_LEVEL=clownfish_gs SLICE_RESULTS=$(BACKEND_SLICE)/views
 
 $(TOP_BACKEND_RESULTS)/views/clownfish_gs.lef: $(TOP_BACKEND_RESULTS)/final.odb $(call content,flow/backend/views.tcl)
-	$(TOP_VIEWS_ENV) FLOW_CORNER=slow $(BACKEND_STAGE) -log $(TOP_BACKEND_RESULTS)/views_slow.log flow/backend/views.tcl
-	$(TOP_VIEWS_ENV) FLOW_CORNER=typical $(BACKEND_STAGE) -log $(TOP_BACKEND_RESULTS)/views_typical.log flow/backend/views.tcl
-	$(TOP_VIEWS_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(TOP_BACKEND_RESULTS)/views_fast.log flow/backend/views.tcl
+	$(call level_views,$(TOP_VIEWS_ENV),$(TOP_BACKEND_RESULTS))
 
 top-views: $(TOP_BACKEND_RESULTS)/views/clownfish_gs.lef

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/../common/libraries.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
-open_stage 08_route_area
+# the metal ECO stage gives its own database
+open_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "08_route_area"}]
 
 # database, DEF and netlist ahead of extraction, which drops the router's patches
 global_connect

@@ -5,13 +5,12 @@ ROUTED_SLICE := $(PROJECT_ROOT)/build/backend/message_slice
 # the slice as the top sees it (TOP_SLICE_VIEWS) is set in flow/flow.mk
 TOP_BACKEND_ENV = FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BACKEND) FLOW_NETLIST=$(TOP_SYNTH) SLICE_RESULTS=$(TOP_SLICE_VIEWS)
 TOP_BACKEND_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(TOP_BACKEND_THREADS) -exit -no_init
-TOP_KLAYOUT = $(TOP_BACKEND)/klayout
 
 # the slice's layout in the top's GDS; without it the slice's cell stays empty
 TOP_SLICE_GDS ?= $(wildcard $(ROUTED_SLICE)/final.gds)
 TOP_GDS_EMPTY = fake.*$(if $(TOP_SLICE_GDS),,|message_slice)
 
-.PHONY: top-slew-eco-bad top-htree top-htree-repeat top-cts top-route top-final top-backend top-slice-tree-views
+.PHONY: top-slew-eco-bad top-metal-eco top-metal-eco-bad top-htree top-htree-repeat top-cts top-route top-final top-backend top-slice-tree-views
 
 # clownfish_gs back end, from the placed database of the top's flow
 
@@ -61,26 +60,30 @@ $(TOP_BACKEND)/09_route_slew.odb: $(TOP_BACKEND)/09_route_hold.odb $(call conten
 $(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_slew.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/final.log flow/backend_top/final.tcl
 
-# GDS: the cells' and the slice's layouts merged into the final DEF, with the LEF paths of the
-# technology file counted from the DEF's folder
+# GDS of the final DEF in folder $(1), with the slice's layout merged into it
+top_gds = $(call layout_gds,$(1),clownfish_gs,$(TOP_SLICE_VIEWS)/message_slice.lef,$(TOP_SLICE_GDS),$(TOP_GDS_EMPTY))
+
 $(TOP_BACKEND)/final.gds: $(TOP_BACKEND)/final.odb $(TOP_SLICE_GDS)
-	mkdir -p $(TOP_KLAYOUT)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		--output $(TOP_KLAYOUT)/asap7.lyt \
-		--lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-			$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-			$(TOP_SLICE_VIEWS)/message_slice.lef \
-		--reference-dir $(TOP_BACKEND)
-	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=clownfish_gs \
-		-rd in_def=$(TOP_BACKEND)/final.def \
-		-rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)" \
-		-rd seal_file="" \
-		-rd out_file=$@ \
-		-rd tech_file=$(TOP_KLAYOUT)/asap7.lyt \
-		-rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BACKEND)/final_gds.log 2>&1 || \
-		(tail -20 $(TOP_BACKEND)/final_gds.log; rm -f $@; false)
+	$(call top_gds,$(TOP_BACKEND))
+
+# The top's metal ECO: make top-metal-eco ECO_CHANGE=FILE, on the final build or on TOP_ECO_BASE. A
+# slice with a metal ECO of its own comes in by TOP_SLICE_GDS, and its views, which equal the base's
+# abstract, by TOP_SLICE_VIEWS.
+TOP_ECO_BASE ?= $(TOP_BACKEND)
+TOP_METAL_ECO ?= $(TOP_ECO_BASE)/metal_eco
+
+$(TOP_METAL_ECO)/final.odb: $(TOP_ECO_BASE)/final.odb $(call content,$(ECO_CHANGE) $(METAL_ECO_SCRIPTS) flow/backend_top/final.tcl)
+	$(call metal_eco,$(TOP_BACKEND_ENV),$(TOP_METAL_ECO),$<,$(TOP_BACKEND_STAGE),flow/backend_top/final.tcl)
+
+$(TOP_METAL_ECO)/final.gds: $(TOP_METAL_ECO)/final.odb $(TOP_SLICE_GDS)
+	$(call top_gds,$(TOP_METAL_ECO))
+
+$(TOP_METAL_ECO)/views/clownfish_gs.lef: $(TOP_METAL_ECO)/final.odb $(call content,flow/backend/views.tcl)
+	$(call level_views,FLOW_LEVEL=clownfish_gs SLICE_RESULTS=$(TOP_SLICE_VIEWS),$(TOP_METAL_ECO))
+
+top-metal-eco: $(TOP_METAL_ECO)/final.gds $(TOP_METAL_ECO)/views/clownfish_gs.lef $(TOP_ECO_BASE)/final.gds
+	$(PYTHON_EXE) flow/handoff/same_base.py --threads $(TOP_BACKEND_THREADS) $(TOP_ECO_BASE)/final.gds $< \
+		> $(TOP_METAL_ECO)/same_base.txt; status=$$?; cat $(TOP_METAL_ECO)/same_base.txt; exit $$status
 
 # early timing views of the slice from its built tree (placement parasitics), one corner a session,
 # for a top that runs before the slice is routed: make TOP_SLICE_VIEWS=$(TOP_BACKEND)/slice_tree_views
@@ -112,6 +115,19 @@ top-slew-eco-bad: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend/e
 	cp $< $(TOP_BACKEND)/slew_eco_bad/
 	FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BACKEND)/slew_eco_bad SLICE_RESULTS=$(TOP_SLICE_VIEWS) \
 		$(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco_bad/slew_eco_bad.log flow/backend_top/slew_eco_bad.tcl
+
+# the metal ECO's driver check, seen to fail on a change that gives the credit valid port's net a
+# second driver; the stage stops before it routes
+TOP_METAL_ECO_BAD = $(TOP_ECO_BASE)/metal_eco_bad
+top-metal-eco-bad: $(TOP_ECO_BASE)/final.odb
+	rm -rf $(TOP_METAL_ECO_BAD)
+	mkdir -p $(TOP_METAL_ECO_BAD)
+	cp $< $(TOP_METAL_ECO_BAD)/metal_eco_base.odb
+	cp tests/cases/metal_eco_two_drivers.txt $(TOP_METAL_ECO_BAD)/change.txt
+	! $(TOP_BACKEND_ENV) FLOW_RESULTS=$(TOP_METAL_ECO_BAD) $(TOP_BACKEND_STAGE) -log $(TOP_METAL_ECO_BAD)/metal_eco.log \
+		flow/backend/metal_eco.tcl > $(TOP_METAL_ECO_BAD)/metal_eco.out 2>&1
+	grep 'net crd_valid has 2 drivers' $(TOP_METAL_ECO_BAD)/metal_eco.out
+	test ! -f $(TOP_METAL_ECO_BAD)/metal_eco.odb
 
 top-slice-tree-views: $(TOP_BACKEND)/slice_tree_views/message_slice_slow.lib
 top-htree: $(TOP_BACKEND)/06_htree.odb

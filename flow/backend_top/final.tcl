@@ -3,7 +3,8 @@ source [file dirname [info script]]/../backend/reports.tcl
 source [file dirname [info script]]/tree.tcl
 source [file dirname [info script]]/tree_layers.tcl
 set ::clock_tree_built 1
-open_stage 09_route_slew
+# the metal ECO stage gives its own database
+open_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "09_route_slew"}]
 
 fill_rows
 check_placement -verbose

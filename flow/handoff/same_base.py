@@ -6,9 +6,13 @@ import klayout.db as db
 # ASAP7 routes from M2, so the base is every GDS layer but the routing metals M2 to M9 and the cuts
 # V1 to V9 (the kit's layer map: M2 20, V1 21, V2 25, M3 30, and on by fives to V9 95). M1 (19),
 # V0 (18), the local interconnects, gate, fin, active, implants, threshold and well layers are base.
-# A V1 via that lands on a cell's M1 pin brings its own M1 enclosure, which lies inside the pin, so
-# the base is compared as the merged, flattened shapes of each layer and not shape by shape.
+# Each layer is compared as the merged, flattened shapes of every cell but the vias.
+# A V1 via draws its own M1 enclosure, which reaches up to 11 nm past the end of a cell's M1 pin, so
+# an ECO that connects a pin changes M1 there. The router cannot keep the via inside the pin (with
+# -via_in_pin on M1, 22 of the top's pins had no access point), so the vias' M1 is routing, and its
+# differences are counted apart.
 ROUTING_LAYERS = {20, 21} | set(range(25, 96, 5))
+VIA_ENCLOSURE = (19, 0)
 VIA_PREFIX = "VIA_"
 TILE = 20.0
 SHOWN = 10
@@ -84,10 +88,20 @@ def compare_references(first, second):
     return differ
 
 
-def compare_layer(first, second, layer, datatype, threads):
+def shapes(layout, layer, datatype, vias):
+    shapes = db.RecursiveShapeIterator(layout, layout.top_cell(), layout.layer(layer, datatype))
+    if vias:
+        shapes.unselect_all_cells()
+        shapes.select_cells(VIA_PREFIX + "*")
+    else:
+        shapes.unselect_cells(VIA_PREFIX + "*")
+    return shapes
+
+
+def compare_layer(first, second, layer, datatype, threads, vias=False):
     processor = db.TilingProcessor()
     for name, layout in (("a", first), ("b", second)):
-        processor.input(name, layout, layout.top_cell().cell_index(), layout.layer(layer, datatype))
+        processor.input(name, shapes(layout, layer, datatype, vias))
     difference = db.Region()
     processor.output("x", difference)
     processor.tile_size(TILE, TILE)
@@ -124,5 +138,7 @@ for layer, datatype in layers:
         print(f"         at ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um")
     differ += count
 
-print(f"same_base: {len(layers)} base layers, {'differ' if differ else 'same'}")
+via_difference = compare_layer(first, second, *VIA_ENCLOSURE, arguments.threads, vias=True).count()
+print(f"same_base: {len(layers)} base layers, {'differ' if differ else 'same'}; "
+      f"M1 of the V1 vias (routing) differs in {via_difference} areas")
 sys.exit(1 if differ else 0)
