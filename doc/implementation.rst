@@ -148,7 +148,7 @@ The stage fails on a touched net with other than one driver, an open input of a 
 The touched nets alone are destroyed and routed again, globally in the router's incremental mode and then in detail, and the router's markers go to ``reports/metal_eco_drc.rpt``.
 The level's final stage then writes the database, DEF, netlist and parasitics from the ECO's database, and the GDS and the views follow as in the main flow, in the folder ``metal_eco`` beside the base's.
 
-``make slice-metal-eco ECO_CHANGE=FILE`` and ``make top-metal-eco ECO_CHANGE=FILE`` run the stage on the final build, or on the final database in ``SLICE_ECO_BASE`` or ``TOP_ECO_BASE``.
+``make slice-metal-eco ECO_CHANGE=FILE`` and ``make top-metal-eco ECO_CHANGE=FILE`` run the stage on the final build, or on the final database in ``SLICE_ECO_BASE`` or ``TOP_ECO_BASE``; ``ECO_CHANGE`` may name several files, which are read in turn.
 Each ends with ``flow/handoff/same_base.py``, which compares the base's GDS with the ECO's and fails on any difference in the base: every cell reference that is not a via (cell name, place and orientation) in every cell, the labels, and the merged, flattened shapes of every GDS layer that is not a routing metal or cut from V1 up, in every cell but the vias.
 In the kit's layer map those are the well (1), fin (2), substrate pin (3), gate (7), dummy (8), gate cut (10), active (11), the select layers (12, 13), LIG (16), LISD (17), V0 (18), M1 (19), SDT (88), the threshold layers (97, 98), SRAM layers (99, 110), the cell boundary (100), text (101) and the die area (235), with any datatype.
 A V1 via draws its own M1 enclosure, which reaches up to 11 nm past the end of a cell's M1 pin, so the M1 mask changes at every pin that an ECO connects or disconnects, while no cell's or grid's M1 shape changes.
@@ -159,7 +159,8 @@ The slice's target also compares the abstract with the base's, which must not ch
 Sign-off then compares the two databases cell by cell with its ``[frozen]`` table and ``keep = ["base_layers"]``, in a configuration and ``--out`` of the trial's own.
 
 The revision field of ``BLOCK_ID`` (bits 7 to 0) comes from a pair of tie cells for each bit, one high and one low, and the bit's loads sit on the net of the cell that gives its value.
-``python3 flow/backend/eco_change.py revision BASE.v VALUE --low LOW --high HIGH`` writes the change that moves the loads of every bit that differs to the other cell's net, with ``{bit}`` in the instance names ``LOW`` and ``HIGH`` standing for the bit.
+``make top-revision-change REVISION=VALUE REVISION_LOW=LOW REVISION_HIGH=HIGH`` writes the change that moves the loads of every bit that differs to the other cell's net (``flow/backend/eco_change.py revision``), with ``{bit}`` in the instance names ``LOW`` and ``HIGH`` standing for the bit.
+It fails when a bit's loads sit on both cells' nets or on neither, and when no bit changes.
 
 Checks
 ------

@@ -334,7 +334,7 @@ Sign-off then runs on the ECO's database with the release's limits and a ``[froz
 The chip's owner receives the level's new GDS, netlist, parasitics and timing models, the list of spares used (``spares_used.txt``), the base comparison (``same_base.txt``) and the sign-off result.
 The abstract of the slice and the top, and so the pins, do not change.
 
-The revision field of ``BLOCK_ID`` is set the same way, so that every metal revision reads its own value: each of its eight bits comes from a pair of tie cells, and ``flow/backend/eco_change.py revision`` writes the change that moves a bit's loads to the other cell of its pair.
+The revision field of ``BLOCK_ID`` is set the same way, so that every metal revision reads its own value: each of its eight bits comes from a pair of tie cells, and ``make top-revision-change`` writes the change that moves a bit's loads to the other cell of its pair, which goes to ``top-metal-eco`` together with the change itself.
 
 Estimates
 ---------

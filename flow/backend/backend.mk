@@ -88,16 +88,17 @@ $(BACKEND_SLICE)/views/message_slice.lef: $(BACKEND_SLICE)/final.odb $(call cont
 # $(2) the folder, $(3) the final database, $(4) the OpenROAD command, $(5) the level's final stage,
 # which then writes the database, DEF, netlist and parasitics from the ECO's database.
 define metal_eco
-	test -f "$(ECO_CHANGE)" || (echo "metal ECO: ECO_CHANGE=$(ECO_CHANGE) names no change file"; false)
+	test -n "$(ECO_CHANGE)" && ls $(ECO_CHANGE) > /dev/null
 	rm -rf $(2)
 	mkdir -p $(2)
 	cp $(3) $(2)/metal_eco_base.odb
-	cp $(ECO_CHANGE) $(2)/change.txt
+	cat $(ECO_CHANGE) > $(2)/change.txt
 	$(1) FLOW_RESULTS=$(2) $(4) -log $(2)/metal_eco.log flow/backend/metal_eco.tcl
 	$(1) FLOW_RESULTS=$(2) FINAL_STAGE=metal_eco $(4) -log $(2)/final.log $(5)
 endef
 
-# the slice's metal ECO: make slice-metal-eco ECO_CHANGE=FILE, on the final build or on SLICE_ECO_BASE
+# the slice's metal ECO: make slice-metal-eco ECO_CHANGE="FILE ...", on the final build or on
+# SLICE_ECO_BASE; the files of the change are read one after the other
 SLICE_ECO_BASE ?= $(BACKEND_SLICE)
 SLICE_METAL_ECO ?= $(SLICE_ECO_BASE)/metal_eco
 METAL_ECO_SCRIPTS = flow/backend/metal_eco.tcl flow/backend/eco_library.tcl

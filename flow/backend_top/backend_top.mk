@@ -10,7 +10,7 @@ TOP_BACKEND_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(TOP_BACKEND_THREA
 TOP_SLICE_GDS ?= $(wildcard $(ROUTED_SLICE)/final.gds)
 TOP_GDS_EMPTY = fake.*$(if $(TOP_SLICE_GDS),,|message_slice)
 
-.PHONY: top-slew-eco-bad top-metal-eco top-metal-eco-bad top-htree top-htree-repeat top-cts top-route top-final top-backend top-slice-tree-views
+.PHONY: top-slew-eco-bad top-metal-eco top-metal-eco-bad top-revision-change top-htree top-htree-repeat top-cts top-route top-final top-backend top-slice-tree-views
 
 # clownfish_gs back end, from the placed database of the top's flow
 
@@ -66,7 +66,7 @@ top_gds = $(call layout_gds,$(1),clownfish_gs,$(TOP_SLICE_VIEWS)/message_slice.l
 $(TOP_BACKEND)/final.gds: $(TOP_BACKEND)/final.odb $(TOP_SLICE_GDS)
 	$(call top_gds,$(TOP_BACKEND))
 
-# The top's metal ECO: make top-metal-eco ECO_CHANGE=FILE, on the final build or on TOP_ECO_BASE. A
+# The top's metal ECO: make top-metal-eco ECO_CHANGE="FILE ...", on the final build or on TOP_ECO_BASE. A
 # slice with a metal ECO of its own comes in by TOP_SLICE_GDS, and its views, which equal the base's
 # abstract, by TOP_SLICE_VIEWS.
 TOP_ECO_BASE ?= $(TOP_BACKEND)
@@ -115,6 +115,14 @@ top-slew-eco-bad: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend/e
 	cp $< $(TOP_BACKEND)/slew_eco_bad/
 	FLOW_LEVEL=clownfish_gs FLOW_RESULTS=$(TOP_BACKEND)/slew_eco_bad SLICE_RESULTS=$(TOP_SLICE_VIEWS) \
 		$(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco_bad/slew_eco_bad.log flow/backend_top/slew_eco_bad.tcl
+
+# The change that sets the revision field of BLOCK_ID to REVISION, written from the base's netlist:
+# REVISION_LOW and REVISION_HIGH name each bit's low and high tie cell, with {bit} for the bit.
+top-revision-change: $(TOP_ECO_BASE)/final.odb
+	test -n "$(REVISION)" && test -n "$(REVISION_LOW)" && test -n "$(REVISION_HIGH)"
+	$(PYTHON) flow/backend/eco_change.py revision $(TOP_ECO_BASE)/final.v $(REVISION) \
+		--low '$(REVISION_LOW)' --high '$(REVISION_HIGH)' > $(TOP_ECO_BASE)/revision_change.txt
+	cat $(TOP_ECO_BASE)/revision_change.txt
 
 # the metal ECO's driver check, seen to fail on a change that gives the credit valid port's net a
 # second driver; the stage stops before it routes
