@@ -145,6 +145,7 @@ An added cell goes to the unused spare nearest the centre of the pins on its net
 Only pins change their nets: no cell is added, moved, resized or removed, and the fillers stay.
 A spare's inputs that the change does not name stay on their tie cell's net.
 The stage fails on a touched net with other than one driver, an open input of a used spare, a touched net left without a wire, or a change that names a cell, pin or spare that does not exist; a net that loses every pin is removed.
+``make top-metal-eco-bad`` sees it stop before routing on a change that gives the credit valid port's net a second driver.
 The touched nets alone are destroyed and routed again, globally in the router's incremental mode and then in detail, and the router's markers go to ``reports/metal_eco_drc.rpt``.
 The level's final stage then writes the database, DEF, netlist and parasitics from the ECO's database, and the GDS and the views follow as in the main flow, in the folder ``metal_eco`` beside the base's.
 
@@ -154,7 +155,7 @@ In the kit's layer map those are the well (1), fin (2), substrate pin (3), gate 
 A V1 via draws its own M1 enclosure, which reaches up to 11 nm past the end of a cell's M1 pin, so the M1 mask changes at every pin that an ECO connects or disconnects, while no cell's or grid's M1 shape changes.
 The router cannot keep the via inside the pin: with ``-via_in_pin_bottom_layer M1`` it found no access point for 22 pins of the top.
 The comparison therefore leaves the vias' M1 out of the base and reports in how many areas it differs.
-The slice's target also compares the abstract with the base's, which must not change.
+Each target also compares the level's abstract with the base's, which must not change.
 ``make check-same-base-fails`` sees the comparison fail on a copy of the slice's GDS with one cell moved by a site and on one with an M1 shape moved by half a row.
 Sign-off then compares the two databases cell by cell with its ``[frozen]`` table and ``keep = ["base_layers"]``, in a configuration and ``--out`` of the trial's own.
 

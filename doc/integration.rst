@@ -327,7 +327,7 @@ Metal-only ECO
 A change after tape-out is made in the routing metals alone, on spare cells that both levels carry, so that the base layers of the four slices and of the spine stay as they went to masks.
 Its inputs are the level's final database of the release and the change, a text file written by ``flow/backend/eco_change.py`` from the release's final netlist and the changed netlist (implementation chapter, metal-only ECO).
 ``make slice-metal-eco ECO_CHANGE=FILE`` or ``make top-metal-eco ECO_CHANGE=FILE`` maps each added gate onto the nearest unused spare of its function, moves the pins, routes the touched nets again and writes the database, DEF, netlist, parasitics, GDS and views in ``build/backend/LEVEL/metal_eco``.
-The target fails if a touched net has other than one driver, a used spare has an open input or a touched net is left unrouted, if the GDS differs from the release's in any base layer (every layer below M2, V1 excluded) or in any cell's name, place or orientation, or if the slice's abstract changes.
+The target fails if a touched net has other than one driver, a used spare has an open input or a touched net is left unrouted, if the GDS differs from the release's in any base layer (every layer below M2, V1 excluded) or in any cell's name, place or orientation, or if either level's abstract changes.
 The M1 mask still changes at the pins that the change connects: a V1 via's M1 enclosure reaches up to 11 nm past the end of an M1 pin in this kit, so a metal-only ECO renews the masks from M1 up, and the base comparison reports those via enclosures apart.
 Sign-off then runs on the ECO's database with the release's limits and a ``[frozen]`` table that keeps the base layers.
 

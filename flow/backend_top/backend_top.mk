@@ -81,9 +81,11 @@ $(TOP_METAL_ECO)/final.gds: $(TOP_METAL_ECO)/final.odb $(TOP_SLICE_GDS)
 $(TOP_METAL_ECO)/views/clownfish_gs.lef: $(TOP_METAL_ECO)/final.odb $(call content,flow/backend/views.tcl)
 	$(call level_views,FLOW_LEVEL=clownfish_gs SLICE_RESULTS=$(TOP_SLICE_VIEWS),$(TOP_METAL_ECO))
 
-top-metal-eco: $(TOP_METAL_ECO)/final.gds $(TOP_METAL_ECO)/views/clownfish_gs.lef $(TOP_ECO_BASE)/final.gds
+top-metal-eco: $(TOP_METAL_ECO)/final.gds $(TOP_METAL_ECO)/views/clownfish_gs.lef $(TOP_ECO_BASE)/final.gds \
+		$(TOP_ECO_BASE)/views/clownfish_gs.lef
 	$(PYTHON_EXE) flow/handoff/same_base.py --threads $(TOP_BACKEND_THREADS) $(TOP_ECO_BASE)/final.gds $< \
 		> $(TOP_METAL_ECO)/same_base.txt; status=$$?; cat $(TOP_METAL_ECO)/same_base.txt; exit $$status
+	diff $(TOP_ECO_BASE)/views/clownfish_gs.lef $(TOP_METAL_ECO)/views/clownfish_gs.lef
 
 # early timing views of the slice from its built tree (placement parasitics), one corner a session,
 # for a top that runs before the slice is routed: make TOP_SLICE_VIEWS=$(TOP_BACKEND)/slice_tree_views
