@@ -117,11 +117,4 @@ if {[llength $unplaced]} { error "ports without a place on the edge: $unplaced" 
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
-# revision tie cells, the unloaded ones too, stay for metal-only changes
-set revision_cells [lmap inst [$block getInsts] {expr {[string match *u_revision.* [$inst getName]] ? $inst : [continue]}}]
-if {[llength $revision_cells] != 16} { error "expected 16 revision tie cells, found [llength $revision_cells]" }
-foreach inst $revision_cells {
-  $inst setDoNotTouch 1
-}
-
 write_db $::env(FLOW_RESULTS)/01_floorplan.odb

@@ -221,7 +221,12 @@ puts [format "spare cells: %d groups, %d cells, %.2f um2; farthest site %.1f um 
   [llength $centres] $spare_count $spare_area [expr {$farthest / double($dbu)}] \
   [expr {[lindex $farthest_at 0] / double($dbu)}] [expr {[lindex $farthest_at 1] / double($dbu)}]]
 
-# global_connect passes over a do-not-touch instance, so the supplies are joined first
+# BLOCK_ID's revision tie cells at the top, the unloaded ones too, stay for metal-only changes like the
+# spares. global_connect passes over a do-not-touch instance, so the supplies are joined first.
+set revision_cells [lmap inst [$block getInsts] {expr {[string match *u_revision.* [$inst getName]] ? $inst : [continue]}}]
+if {[llength $revision_cells] != ($::env(FLOW_LEVEL) eq "clownfish_gs" ? 16 : 0)} {
+  error "expected 16 revision tie cells at the top and none in a slice, found [llength $revision_cells]"
+}
 global_connect
-foreach object $spare_objects { $object setDoNotTouch 1 }
+foreach object [concat $spare_objects $revision_cells] { $object setDoNotTouch 1 }
 write_db $::env(FLOW_RESULTS)/02_spare_cells.odb
