@@ -7,6 +7,27 @@ The receive parser drives the header link, the transmit scheduler takes the cred
 This chapter gives what chip integration must provide and what it receives: views, clocks, resets, test access and power.
 The ports themselves are specified in the interface chapter.
 
+Changes from release 1.2
+------------------------
+
+Release 1.3 keeps the ports, the pins and outlines of both levels and the register map of release 1.2, and prepares the base layers for metal-only changes.
+
+=================================================  ==================================================  ==================================================
+Item                                               Release 1.2                                         Release 1.3
+=================================================  ==================================================  ==================================================
+``BLOCK_ID``                                       0x0C1F0002                                          0x0C1F0003; the revision field [7:0] can be set in
+                                                                                                       the metal alone
+scheduled flag (``hdr_data[2]``)                   registered in the spine and sent to every slice,    not registered; each slice's ``hdr_scheduled`` pin
+                                                   which does not read it                              is tied low at the top
+spare cells                                        none                                                16 groups at each level, 192 cells and 20.06 um2
+                                                                                                       a level, listed in the hand-off set
+=================================================  ==================================================  ==================================================
+
+The scheduled flag has not been read by any slice since release 1.2, so its registers are gone from the spine, and the slice keeps its ``hdr_scheduled`` pin so that its abstract does not change.
+A top-level netlist that integration builds around the slice must tie that pin low, as the top does.
+Each revision bit of ``BLOCK_ID`` is driven by one of a pair of tie cells (``u_spine_registers.u_revision.g_bit[N].u_high`` and ``u_low``), the other one unloaded beside it, and a metal-only change moves the bit's loads from one to the other (metal-only ECO below).
+Host software should read ``BLOCK_ID`` to tell metal revisions of one release apart.
+
 Changes from release 1.1
 ------------------------
 
@@ -53,6 +74,7 @@ SPEF                     both levels                                      one ex
 SDC                      both levels, each mode                           stand-alone, with the mean arrivals resolved
 H-tree script            ``clownfish_gs``                                 rebuilds the clock tree from the placed top database
 port budgets             both levels                                      ``LEVEL_budgets.sdc``, derived in the constraints chapter
+spare cells              both levels                                      ``LEVEL_spare_cells.txt``: instance, master, place and orientation
 =======================  ===============================================  ==========================================
 
 The kit has one extraction rule set, so the slow and fast parasitics of a level come from the same extraction.
