@@ -52,6 +52,7 @@
       "rtl/pick_queue.sv",
       "rtl/reset_control.sv",
       "rtl/reset_sync.sv",
+      "rtl/revision_id.sv",
       "rtl/ring_buffer.sv",
       "rtl/spine_registers.sv",
       "rtl/clownfish_gs.sv",
