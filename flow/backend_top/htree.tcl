@@ -180,7 +180,7 @@ puts "htree: slice clock latency (ps) $slice_latency"
 # and a repeater would only add insertion and clock path that the taps do not share. The taps must reach
 # the insertion target less the slices' latest register and a margin for the estimate.
 set tap_limit [expr {($insertion_target - $insertion_margin) * 1e12 - [slice_latest_path slow]}]
-set tap_latest [tcl::mathfunc::max {*}[lmap {slice corners} [dict get [tree_arrivals {}] taps] {dict get $corners slow}]]
+set tap_latest [tcl::mathfunc::max {*}[lmap {slice times} [dict get [tree_arrivals {}] taps] {dict get $times slow}]]
 puts [format "htree: taps at SS up to %.1f ps, limit %.1f ps (%.1f ps target, %.1f ps margin, %.1f ps in the slice)" \
   [expr {$tap_latest * 1e12}] $tap_limit [expr {$insertion_target * 1e12}] [expr {$insertion_margin * 1e12}] [slice_latest_path slow]]
 
