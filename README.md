@@ -7,7 +7,8 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 
 ![clownfish_gs after routing in run 72: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, the channels and the strip kept free under the H-tree's trunk hatched, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
 
-This is release 1.2 (release notes in `doc/release.rst`).
+The signed-off release is 1.2 (release notes in `doc/release.rst`), built from commit a61301b.
+This branch holds release 1.3's changes to the base layers, which are not yet built in one run nor signed off (release 1.3 in progress, below); the table gives release 1.2's figures.
 Release 1.2 keeps the outstanding pull-grant count exact: a packet that needs a grant is taken only once the spine has picked its grant, a slot opens only on an unscheduled packet, and a first arrival returns budget by its packet number instead of the scheduled flag (interface chapter, grant budget; integration notes, changes from release 1.1).
 It keeps release 1.1's outlines, pins and port shapes: both levels' LEF abstracts are byte-identical to release 1.1's.
 Run 73 (`runs/73_clean_signoff.rst`) ran `make signoff SIGNOFF_FLAGS=--record` as one command from a clean checkout of commit a61301b: `message_slice` and `clownfish_gs` are SIGNOFF PASS, also with the release bars, `make check-handoff` passes 19 of 19, and `make check-signoff` passes every check, the slice's utilization at 56.87%.
@@ -48,6 +49,21 @@ The figures are release 1.2's, from run 73, one `make signoff SIGNOFF_FLAGS=--re
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
 `runs/table.rst` lists every run, and `runs/` keeps a record of each run that decided something.
+
+## Release 1.3 in progress
+
+Release 1.3 prepares the base layers for metal-only changes and fixes release 1.2's known weaknesses before they are frozen. These changes are in this branch:
+
+- Spare cells at both levels: 16 groups a level of two tie cells, two NAND2, two NOR2, two inverters, a buffer, an AO22, an XOR2 and a scan flop, 192 cells and 20.06 um2 a level, placed by `flow/common/spare_cells.tcl` before placement, kept by a do-not-touch mark, and listed in the hand-off set (floorplan chapter, spare cells).
+- `BLOCK_ID` reads revision 3, and each of its eight revision bits comes from a pair of tie cells, so that a metal change can set it (interface chapter; integration notes).
+- The spine no longer registers the scheduled flag that no slice reads, and each slice's `hdr_scheduled` pin is tied low at the top.
+- The metal-only ECO stage (`make slice-metal-eco`, `make top-metal-eco`), its base comparison (`flow/handoff/same_base.py`, seen to fail by `make check-same-base-fails`), and one ECO library for the hold, slew and metal ECOs (run 78, on release 1.2's databases with test spares).
+- The top's tree by quarter: every spine register hangs on the leg of its slice's quarter, and each clock gate's subtree takes the flavours that bring its registers to the group's mean (run 74). On a routed top of this branch built on release 1.2's slice views (run 75), the port skew at the final stage is 7.3 ps at SS and 6.0 ps at FF (40.7 and 26.5 ps in release 1.2), and `make check-clock-targets` reads a flat skew of 39.5 ps at SS (78.6 ps).
+- The slice's stages before routing: the tree stage times the wires with the kit's capacitance raised by 20%, global route repairs setup and the shift mode's hold, the shift mode is timed behind clock gates, and area recovery runs in the tree stage instead of on the routed slice, which drops a second detailed route (run 77). In run 76, a `make signoff` of this branch's slice changes, the global route reads +25.8 ps of setup at SS (run 73: -26.2 ps) and area recovery saved 61.6 um2.
+- `make signoff` runs the top's sign-off beside the project's own checks and the hand-off check.
+
+Still to do for release 1.3: one `make signoff` of this branch from a clean checkout with both levels signed off, the metal-only ECO's trial at each level on the real spare cells with the revision field moved and its own sign-off run, the text views, the release notes and this README's table.
+The committed views in `handoff/` are release 1.2's, so sign-off's `rebuilt` check fails on a build of this branch until they are renewed.
 
 ## Closed and open
 
