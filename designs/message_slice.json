@@ -53,6 +53,7 @@
       "rtl/reset_control.sv",
       "rtl/reset_sync.sv",
       "rtl/ring_buffer.sv",
+      "rtl/revision_id.sv",
       "rtl/spine_registers.sv",
       "rtl/clownfish_gs.sv",
       "tb/clownfish_gs_model_pkg.sv",
