@@ -11,6 +11,7 @@ all: test
 -include flow/backend/backend.mk
 -include flow/backend_top/backend_top.mk
 -include flow/handoff/handoff.mk
+-include flow/backend/metal_trial.mk
 
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 4
