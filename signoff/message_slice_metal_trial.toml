@@ -62,7 +62,7 @@ load_ff = 4.0
 # a directed case at the slice's pins that the top-level bench cannot time
 [[extra_bench]]
 top = "message_slice_sweep_tb"
-files = ["tb/message_slice_sweep_tb.sv"]
+files = ["build/metal_trial/message_slice/tb/message_slice_sweep_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[macro]]
