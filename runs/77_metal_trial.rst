@@ -103,7 +103,7 @@ structure                 pass (7 of 7)
 frozen                    pass (3 of 3): base layers, pins, outline against the base
 placement                 pass (4 of 4)
 routing                   pass (6 of 6)
-drc                       TODO
+drc                       pass (3 of 3), on 111 of the die's 552 windows drawn at random
 lvs                       pass (7 of 7), the metal traced to the cells' pins
 slack                     pass (36 of 36)
 antenna                   not applicable (the kit has no antenna rules)
