@@ -93,6 +93,10 @@ The detailed router went from 23 violations to 0 in three iterations, with no an
 The final stage's timing equals the base's at every corner (setup +32.0 ps and hold +9.4 ps at SS,
 hold +4.3 ps at FF).
 
+Sign-off's slack check read setup +34.6 ps and hold +4.4 ps on the trial (``setup_slack_ns=0.034613
+hold_slack_ns=0.00435``), with the base's cell area (2,545.2 um2), since the change only reconnects
+cells that were already placed.
+
 ========================  ==========================================================
 Check                     Trial of the top
 ========================  ==========================================================

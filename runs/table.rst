@@ -64,6 +64,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 73   message_slice  grant check        sign-off (whole)  +5.4      0.0       +9.8 FF   0         0        clean make signoff, same layout as run 72, PASS
 73   clownfish_gs   grant check        sign-off (whole)  +32.0     0.0       +3.5 FF   0         0        clean make signoff, same layout as run 72, PASS; release 1.2
 74   clownfish_gs   grant check        global route      +48.3     0.0       +3.7 FF   0         not run  run 73's placed top, tree by quarter, shift-mode hold at the hold stage
+77   clownfish_gs   metal trial        sign-off (trial)  +34.6     0.0       +4.4 FF   0         0        run 75's top, metal ECO (one NOR2 spare, revision 4), 11 trial checks pass
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
@@ -84,3 +85,4 @@ Run 69: the slice's figures are sign-off's; the top's rows give the flow's final
 Run 70 gives the flow's final-stage figures; its sign-off preview (``signoff run --only``) failed the clock slew at nine register clock pins (run record 70).
 Run 71's figures are sign-off's at each level. Run 72's are sign-off's, except row 72a, its first top, whose figures are its final stage's; run 73, one clean ``make signoff`` that built the same layouts as run 72, is release 1.2's build.
 Run 74 gives the global route's figures of run 73's placed top with the tree by quarter; nothing after it ran.
+Run 77 gives sign-off's figures from the top's metal ECO trial configuration, run with ``--only`` on the checks that apply to a metal change (run record 77).
