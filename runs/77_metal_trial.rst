@@ -136,3 +136,22 @@ exactly, so the change differs only in the positive reset's buffer net (``net388
 In run 76's floorplan the counter's flops lie at the west edge, x 0 to 4 um and y 22 to 26 um, and
 the nearest groups are ``spare_0_0`` at (12.2, 13.5) um and ``spare_0_1`` at (12.2, 40.5) um, each
 with the two NOR2, two inverters and the XOR2 that the change needs, about 20 um of new wire away.
+
+On the stand-in the stage mapped the four cells and began the incremental detailed route, which
+took over 25 minutes at two threads (the top's took about 10 minutes at three). Its final stage,
+GDS, views, base comparison, abstract comparison and the trial's sign-off checks had not finished
+when this record was written, and the slice's trial on run 76 had not started.
+
+What was not run
+----------------
+
+- The slice's trial on run 76's routed slice: ``make metal-trial-slice
+  METAL_TRIAL_SLICE_BASE=<run 76's back-end folder>`` once its final database exists, after
+  ``net4058`` is confirmed in its final netlist as the positive reset's net at ``_68441_``'s A pin.
+- ``make metal-trial-top`` and ``metal-trial-slice-eco`` as make targets: both call the metal ECO
+  stage's targets (``slice-metal-eco``, ``top-metal-eco``, ``top-revision-change``), which this
+  checkout does not have yet. The top's trial ran the stage's scripts by hand with the same inputs.
+- The top's final stage stops on run 75's two stray shapes of the H, so ``make metal-trial-top`` on
+  run 75 stops there too. A base whose own final stage passes avoids it.
+- Gate simulation, coverage, mutants, crossings and the electrical checks of the trial netlists.
+  ``equiv`` and ``rtl`` compare with ``scan_en`` at 0 only.
