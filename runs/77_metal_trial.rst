@@ -12,13 +12,13 @@ The changes
 
 In the interface chapter's terms (registers), the trial changes three fields:
 
-=============  ======================  =========  =====================  ====================
-Level          Register                Field      Release 1.3            Trial
-=============  ======================  =========  =====================  ====================
-message_slice  ``DROPPED_LENGTH`` 0x03  [15:0]     saturates at 0xFFFF    saturates at 0x7FFF
-clownfish_gs   ``GRANT_LIMIT`` 0x01     [12:0]     resets to 122          resets to 120
-clownfish_gs   ``BLOCK_ID`` 0x00        [7:0]      revision 3             revision 4
-=============  ======================  =========  =====================  ====================
+=============  =======================  ======  ===================  ===================
+Level          Register                 Field   Release 1.3          Trial
+=============  =======================  ======  ===================  ===================
+message_slice  ``DROPPED_LENGTH`` 0x03  [15:0]  saturates at 0xFFFF  saturates at 0x7FFF
+clownfish_gs   ``GRANT_LIMIT`` 0x01     [12:0]  resets to 122        resets to 120
+clownfish_gs   ``BLOCK_ID`` 0x00        [7:0]   revision 3           revision 4
+=============  =======================  ======  ===================  ===================
 
 ``tests/cases/metal_trial_slice.patch`` gives the first counter of the slice's register node a limit
 of its own, and ``tests/cases/metal_trial_top.patch`` changes the spine's two reset constants. Each
