@@ -64,7 +64,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 73   message_slice  grant check        sign-off (whole)  +5.4      0.0       +9.8 FF   0         0        clean make signoff, same layout as run 72, PASS
 73   clownfish_gs   grant check        sign-off (whole)  +32.0     0.0       +3.5 FF   0         0        clean make signoff, same layout as run 72, PASS; release 1.2
 74   clownfish_gs   grant check        global route      +48.3     0.0       +3.7 FF   0         not run  run 73's placed top, tree by quarter, shift-mode hold at the hold stage
-77   clownfish_gs   metal trial        sign-off (trial)  +34.6     0.0       +4.4 FF   0         0        run 75's top, metal ECO (one NOR2 spare, revision 4), 11 trial checks pass
+79   clownfish_gs   metal trial        sign-off (trial)  +34.6     0.0       +4.4 FF   0         0        run 75's top, metal ECO (one NOR2 spare, revision 4), 11 trial checks pass
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.

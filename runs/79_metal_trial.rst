@@ -1,11 +1,10 @@
-Run 77: a metal-only ECO trial at each level
+Run 79: a metal-only ECO trial at each level
 ============================================
 
 Each level's metal ECO stage was tried on a small change before the base is frozen, with the change
 given as an RTL patch and as a netlist change file in ``tests/cases/``, and the trial's sign-off
 checks run on the result with their own configuration (``signoff/message_slice_metal_trial.toml``,
-``signoff/clownfish_gs_metal_trial.toml``) and out folder. The run folder is
-``/var/cache/clownfish/wt_trial/metal_trial``. The trial is not released.
+``signoff/clownfish_gs_metal_trial.toml``) and out folder. The trial is not released.
 
 The changes
 -----------
