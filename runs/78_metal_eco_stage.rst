@@ -1,5 +1,5 @@
 Run 78: the ECO library and the metal-only ECO stage tried on release 1.2's routed databases
-===========================================================================================
+============================================================================================
 
 Checkout: release 1.2 (run 73) with the ECO library (``flow/backend/eco_library.tcl``), the metal-only
 ECO stage (``flow/backend/metal_eco.tcl``, ``flow/backend/eco_change.py``) and the base comparison
