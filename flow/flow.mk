@@ -57,7 +57,7 @@ $(SLICE_BUILD)/01_floorplan.odb: $(SLICE_SYNTH) $(call content,flow/message_slic
 $(SLICE_BUILD)/02_pdn.odb: $(SLICE_BUILD)/01_floorplan.odb $(call content,flow/message_slice/pdn.tcl)
 	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/02_pdn.log flow/message_slice/pdn.tcl
 
-$(SLICE_BUILD)/02_spare_cells.odb: $(SLICE_BUILD)/02_pdn.odb $(call content,flow/common/spare_cells.tcl flow/message_slice/settings.tcl)
+$(SLICE_BUILD)/02_spare_cells.odb: $(SLICE_BUILD)/02_pdn.odb $(call content,flow/common/spare_cells.tcl flow/common/spare_settings.tcl flow/message_slice/settings.tcl)
 	$(SLICE_ENV) $(STAGE) -log $(SLICE_BUILD)/02_spare_cells.log flow/common/spare_cells.tcl
 
 $(SLICE_BUILD)/03_scan.odb: $(SLICE_BUILD)/02_spare_cells.odb $(call content,flow/common/scan_swap.tcl)
@@ -127,7 +127,7 @@ $(TOP_BUILD)/01_floorplan.odb: $(TOP_SYNTH) $(call content,flow/clownfish_gs/flo
 $(TOP_BUILD)/02_pdn.odb: $(TOP_BUILD)/01_floorplan.odb $(call content,flow/clownfish_gs/pdn.tcl)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/02_pdn.log flow/clownfish_gs/pdn.tcl
 
-$(TOP_BUILD)/02_spare_cells.odb: $(TOP_BUILD)/02_pdn.odb $(call content,flow/common/spare_cells.tcl flow/clownfish_gs/settings.tcl)
+$(TOP_BUILD)/02_spare_cells.odb: $(TOP_BUILD)/02_pdn.odb $(call content,flow/common/spare_cells.tcl flow/common/spare_settings.tcl flow/clownfish_gs/settings.tcl)
 	$(TOP_ENV) $(STAGE) -log $(TOP_BUILD)/02_spare_cells.log flow/common/spare_cells.tcl
 
 $(TOP_BUILD)/03_scan.odb: $(TOP_BUILD)/02_spare_cells.odb $(call content,flow/common/scan_swap.tcl)

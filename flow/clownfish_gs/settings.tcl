@@ -61,24 +61,9 @@ set block_views [list message_slice [dict create \
   typical $slice_results/message_slice_typical.lib \
   fast $slice_results/message_slice_fast.lib]]
 
-# spare cells for metal-only changes: groups in a regular grid over the rows, each with its own tie
-# cells. Each input is tied to the value at which it does not control its gate (high at a NAND, low
-# elsewhere), so a change can use a gate through one input alone. The kinds, sizes and flavours are
-# those that the routed netlists use most; the floorplan chapter gives the plan.
+# spare cells for metal-only changes, the same groups at both levels
+source [file dirname [info script]]/../common/spare_settings.tcl
 set spare_grid {2 8}
-set spare_mix {
-  nand2 NAND2x1_ASAP7_75t_R 2 high
-  nor2  NOR2x1_ASAP7_75t_R  2 low
-  inv   INVx1_ASAP7_75t_R   2 low
-  buf   BUFx2_ASAP7_75t_L   1 low
-  ao22  AO22x1_ASAP7_75t_R  1 low
-  xor2  XOR2x2_ASAP7_75t_R  1 low
-  flop  SDFHx1_ASAP7_75t_L  1 low
-}
-set spare_tie_low TIELOx1_ASAP7_75t_L
-set spare_tie_high TIEHIx1_ASAP7_75t_L
-set spare_group_width 2.7
-set spare_search 10.0
 # the H-tree stage's buffers stand at the slices' clock pins, the centre and the spine's edges
 set spare_tree_clearance 6.0
 
