@@ -63,8 +63,27 @@ stage that printed the corner list before the stage's timing report showed
 ``slow 1.97e-10 fast 1.30e-10``: a loop at the script's level took ``corners`` as its variable and
 overwrote the list, and the timing report, which since this branch reads that list, looked up a
 corner named by a number. The loop variable has another name in 9e7590c, and the pass ran again
-from the tree stage. It was still running when this record was written.
+from the tree stage to the final stage and the views (10:39 to 11:24, six threads)::
 
-The top's sign-off of the first pass failed on the missing final database; the pass's slice views
-are release 1.2's and its committed views are release 1.2's, so ``rebuilt``, ``levels`` and
-``record`` cannot pass on this run in any case.
+  final: 0 shapes of the H below M6 away from its pins
+  final: slow port skew 7.8 ps over 114 port registers, u_credit_output.crd_valid$_SDFFE_PP0P_/CLK at 373.6 ps against the spine's mean 381.4 ps
+  final: fast port skew 6.6 ps over 114 port registers, u_credit_output.port_data[22]$_DFF_P_/CLK at 219.3 ps against the spine's mean 225.9 ps
+
+==========================================  =====================  =====================
+Figure                                      Run 73                 Run 75, third pass
+==========================================  =====================  =====================
+port skew, SS and FF (final stage)          40.7, 26.5 ps          7.8, 6.6 ps
+flat skew, SS and FF                        78.6, 41.7 ps          39.6, 26.5 ps
+insertion, SS and FF (flat)                 446.2, 268.0 ps        431.3, 259.3 ps
+tap spread, SS and FF (flat)                2.1, 1.9 ps            1.4, 1.1 ps
+top's setup SS, hold FF (final stage)       +32.0, +3.5 ps         +33.8, +3.4 ps
+routed hold ECO, shift-mode endpoints       113                    115
+hold buffers at the top                     963 cells, 3.66%       813 cells, 3.06%
+==========================================  =====================  =====================
+
+The flat figures are ``make check-clock-targets`` on this top's netlist and parasitics with run 73's
+slice. The top's sign-off on this pass was started at 11:24.
+
+The top's sign-off of the first pass failed on the missing final database. The slice views of every
+pass are release 1.2's, and so are the committed views, so ``rebuilt``, ``levels`` and ``record``
+cannot pass on this run in any case.

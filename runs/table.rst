@@ -65,6 +65,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 73   clownfish_gs   grant check        sign-off (whole)  +32.0     0.0       +3.5 FF   0         0        clean make signoff, same layout as run 72, PASS; release 1.2
 74   clownfish_gs   grant check        global route      +48.3     0.0       +3.7 FF   0         not run  run 73's placed top, tree by quarter, shift-mode hold at the hold stage
 75   clownfish_gs   release 1.3        final stage       +32.0     0.0       +4.3 FF   0         0        on run 73's slice views; the H's check stopped the final stage (2 shapes below M6)
+75c  clownfish_gs   release 1.3        final stage       +33.8     0.0       +3.4 FF   0         0        on run 73's slice views; H mirrored, flat skew 39.6 ps SS, port skew 7.8 ps
 76   message_slice  release 1.3        extracted route   +21.4     0.0       +5.8 FF   0         0        5,458.0 um2 with spares, 56.92%, before the hold ECO; stopped there
 77   message_slice  grant check        global route      +21.5     0.0       +0.7 FF   0         not run  run 73's placement: tree-stage estimates, repairs at global route, area recovery
 78   both           grant check        metal ECO trials  +47.6     0.0       +4.4 FF   0         0        run 73's databases with test spares; top's figures, the slice's +5.4 and +9.3 FF

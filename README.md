@@ -58,7 +58,7 @@ Release 1.3 prepares the base layers for metal-only changes and fixes release 1.
 - `BLOCK_ID` reads revision 3, and each of its eight revision bits comes from a pair of tie cells, so that a metal change can set it (interface chapter; integration notes).
 - The spine no longer registers the scheduled flag that no slice reads, and each slice's `hdr_scheduled` pin is tied low at the top.
 - The metal-only ECO stage (`make slice-metal-eco`, `make top-metal-eco`), its base comparison (`flow/handoff/same_base.py`, seen to fail by `make check-same-base-fails`), and one ECO library for the hold, slew and metal ECOs (run 78, on release 1.2's databases with test spares).
-- The top's tree by quarter: every spine register hangs on the leg of its slice's quarter, and each clock gate's subtree takes the flavours that bring its registers to the group's mean (run 74). On a routed top of this branch built on release 1.2's slice views (run 75), the port skew at the final stage is 7.3 ps at SS and 6.0 ps at FF (40.7 and 26.5 ps in release 1.2), and `make check-clock-targets` reads a flat skew of 39.5 ps at SS (78.6 ps).
+- The top's tree by quarter: every spine register hangs on the leg of its slice's quarter, and each clock gate's subtree takes the flavours that bring its registers to the group's mean (run 74). On a routed top of this branch built on release 1.2's slice views (run 75), the port skew at the final stage is 7.8 ps at SS and 6.6 ps at FF (40.7 and 26.5 ps in release 1.2), and `make check-clock-targets` reads a flat skew of 39.6 ps at SS and 26.5 ps at FF (78.6 and 41.7 ps), with tap spread and insertion within their targets.
 - The slice's stages before routing: the tree stage times the wires with the kit's capacitance raised by 20%, global route repairs setup and the shift mode's hold, the shift mode is timed behind clock gates, and area recovery runs in the tree stage instead of on the routed slice, which drops a second detailed route (run 77). In run 76, a `make signoff` of this branch's slice changes, the global route reads +25.8 ps of setup at SS and the extracted route +21.4 ps before any routed ECO (run 73: -26.2 and -18.6 ps), and area recovery saved 61.6 um2.
 - `make signoff` runs the top's sign-off beside the project's own checks and the hand-off check.
 
@@ -73,9 +73,9 @@ The slice's utilization, 57.08% in run 71, is 56.87% in run 72: an area recovery
 
 Open:
 
-- In release 1.2 the flat skew rose from 42.3 ps (release 1.1) to 78.6 ps at SS, and the top's port skew from 14.9 ps to 40.7 ps: the spine's reset synchronizers behind the core group's moved leaf buffer arrived latest (446.2 ps), and the balance set only each group's mean. The tree by quarter in this branch gives 39.5 ps and 7.3 ps on a routed top built on release 1.2's slice views (run 75); a whole build of the branch has not yet measured it.
+- In release 1.2 the flat skew rose from 42.3 ps (release 1.1) to 78.6 ps at SS, and the top's port skew from 14.9 ps to 40.7 ps: the spine's reset synchronizers behind the core group's moved leaf buffer arrived latest (446.2 ps), and the balance set only each group's mean. The tree by quarter in this branch gives 39.6 ps and 7.8 ps on a routed top built on release 1.2's slice views (run 75); a whole build of the branch has not yet measured it.
 - Sign-off's equivalence check compares the netlists with `scan_en` at 0 only, so a broken scan input path passes it; the scan shift checks found one in run 72's first top (run record 72).
-- In release 1.2 the stages before routing did not time the shift mode at registers behind clock gates, and the routed hold ECO mended those paths (91 at the slice, 113 at the top in run 73). They are timed in this branch; the slice's routed ECO then found 67 endpoints, none short of zero (run 76), and the top's 118, since its estimates before routing read far more short paths than extraction (verification chapter, known weaknesses).
+- In release 1.2 the stages before routing did not time the shift mode at registers behind clock gates, and the routed hold ECO mended those paths (91 at the slice, 113 at the top in run 73). They are timed in this branch; the slice's routed ECO then found 67 endpoints, none short of zero (run 76), and the top's 115 (run 75), since its estimates before routing read far more short paths than extraction (verification chapter, known weaknesses).
 - The verification chapter lists the grant rule's limits that no run reaches (each header's own first granted offset, the free window between a grant's pick and its departure).
 
 ## Layout of the repository
