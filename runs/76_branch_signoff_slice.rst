@@ -1,12 +1,12 @@
-Run 76: a make signoff of this branch, the slice through its routed hold ECO
-============================================================================
+Run 76: a make signoff of this branch, the slice to its final stage and views
+=============================================================================
 
 Checkout: a clean clone of commit fbd7db8 (the spine's RTL change, the tree by quarter, the spare
 cells and the slice's stages before routing), ``make signoff NUM_CORES=8 SIGNOFF_CORES=4``, started at
 08:58. Eight threads a stage, with other runs beside it for most of the time. The run could not end
-within the working session: the slice had reached its routed hold ECO when this record was written,
-and the top's H-tree stage of this commit has the crash that run 75 found (fixed in 9e7590c), so its
-top and both sign-off runs give no figure here.
+within the working session: the slice reached its final stage, GDS and views, and its sign-off was
+still running when this record was written, and the top's H-tree stage of this commit has the crash
+that run 75 found (fixed in 9e7590c), so the top gives no figure here.
 
 The slice
 ---------
@@ -14,7 +14,9 @@ The slice
 Stage times: synthesis to detailed placement 08:58 to 09:13, the tree 09:13 to 09:14, its repair
 with area recovery 09:14 to 09:29, shift-mode hold to 09:30, global route with its two repairs 09:30
 to 09:35, detailed route 09:35 to 10:47 (72 minutes, 0 violations), the routed ECO's extraction and
-threshold swaps to 10:49, then the hold ECO.
+threshold swaps to 10:49, the hold ECO to 11:29 (40 minutes, most of it the router's pass over the
+whole slice), the final stage, GDS and views to 11:32. The slice's back end took 2 h 34 min, against
+3 h 33 min in run 73 (23:43 to 03:16).
 
 Area recovery in the tree stage::
 
@@ -34,20 +36,26 @@ shift endpoints under 10 ps, routed hold ECO    91 (-33.7 ps)   67 (+5.8 ps)
 detailed route                                  82 min          72 min
 cells and area before the hold ECO              5,470.8 um2     5,458.0 um2, spares included
 utilization before the hold ECO                 57.04%          56.92%
+final stage: setup SS, hold FF                  +5.4, +9.8 ps   +22.0, +8.1 ps
+final: cells, area, utilization                 56.87%          42,328 cells, 5,461.9 um2, 56.96%
+hold buffers, SLVT share (``check-shares``)     1.80%, 10.99%   1.97%, 10.87%
 ==============================================  ==============  ==============
+
+Run 73's final-stage figures are its sign-off's. The slice's views have the same LEF abstract as
+release 1.2, byte for byte.
 
 The global route's setup is 4.4 ps from the extracted route's, against 7.6 ps in run 73, and the
 routed ECO has nothing to swap. Of the 67 endpoints that the hold ECO mends, 57 are scan inputs and
 3 data pins, and none is short of zero. The routed area stage and its second detailed route are gone,
 which took 51 minutes in run 73.
 
-The utilization before the hold ECO, 56.92%, is 0.08 points under the specification's 57%: area
-recovery saved 61.6 um2, against the 20.06 um2 of spares, the 88 hold buffers (9.0 um2) of the
-global route's shift-mode repair and the tree stage's repair. The hold ECO's delay cells come on top,
-so the slice's final utilization is expected near 56.97%, with little margin.
+The final utilization, 56.96%, is 0.04 points under the specification's 57%: area recovery saved
+61.6 um2, against the 20.06 um2 of spares, the 88 hold buffers (9.0 um2) of the global route's
+shift-mode repair, the tree stage's repair and the hold ECO's 67 delay cells. It passes with little
+margin.
 
 Not run
 -------
 
-The slice's final stage, views and sign-off, the top, the project's own checks and the hand-off
+The slice's sign-off (started after the views), the top, the project's own checks and the hand-off
 check, all of which a whole run of a later commit has to give.
