@@ -286,7 +286,7 @@ The scan swap takes plain flops alone and the stitch passes over ``spare_*``, so
 The floorplan check holds every spare cell to the plan: the count per level, ``FIRM``, every input on a spare tie net, the flops' clocks from ``clk``, and the mark on every cell but the flops.
 
 The spares count in the slice's utilization: 20.06 um2 is 0.18 points of the core, which takes release 1.2's 56.87% to 57.05%, over the specification's 57% unless the cells are paid for elsewhere.
-Area recovery before routing is expected to free about 40 um2, which brings the slice to about 56.7%.
+Area recovery in the tree stage freed 61.6 um2 in run 76, where the routed slice with its spares, the global route's shift-mode hold buffers and the hold ECO's delay cells came to 56.96%, within the specification's point but with 0.04 points to spare.
 
 Sign-off
 ~~~~~~~~
