@@ -4,9 +4,9 @@ Run 76: a make signoff of this branch, the slice to its final stage and views
 Checkout: a clean clone of commit fbd7db8 (the spine's RTL change, the tree by quarter, the spare
 cells and the slice's stages before routing), ``make signoff NUM_CORES=8 SIGNOFF_CORES=4``, started at
 08:58. Eight threads a stage, with other runs beside it for most of the time. The run could not end
-within the working session: the slice reached its final stage, GDS and views, and its sign-off was
-still running when this record was written, and the top's H-tree stage of this commit has the crash
-that run 75 found (fixed in 9e7590c), so the top gives no figure here.
+within the working session: the slice reached its final stage, GDS, views and sign-off, and the
+top's H-tree stage of this commit has the crash that run 75 found (fixed in 9e7590c), so the top
+gives no figure here.
 
 The slice
 ---------
@@ -54,8 +54,28 @@ The final utilization, 56.96%, is 0.04 points under the specification's 57%: are
 shift-mode repair, the tree stage's repair and the hold ECO's 67 delay cells. It passes with little
 margin.
 
+Sign-off
+--------
+
+The slice's sign-off (11:32 to 11:54, four cores) passed 22 checks, among them placement, grid,
+structure, equiv, rtl, crossings, routing, lvs, drc (0 violations), slack, clocks, electrical and
+goals, and failed on these::
+
+  ERROR bench        0 of 1 items passed, 131 s
+          error run: the bench does not build: %Error-MODMISSING: rtl/revision_id.sv:13:16: Cannot find file containing module: 'TIEHIx1_ASAP7_75t_L'
+  FAIL  rebuilt      1 of 7 items passed, 1 s
+  FAIL  record       13 of 14 items passed, 0 s
+          fail measured: 4 recorded figures were not measured: bench_credit_rate, bench_header_rate, bench_nack_latency, power_mw
+
+At fbd7db8 the slice's bench files did not yet list ``rtl/revision_id.sv``, so the bench, and with
+it coverage, mutants, gatesim, power and the IR drop that reads its activity, did not build (fixed in
+a later commit of this branch). ``rebuilt`` fails because the committed views are
+release 1.2's, and ``record`` only on the figures that the bench would have given: every measured
+figure lies within 2% of ``runs/signoff.csv``. Sign-off reads setup +22.0 ps at SS and hold +9.9 ps
+at FF in both modes, utilization 56.96%, 42,328 placed cells and 5,461.9 um2.
+
 Not run
 -------
 
-The slice's sign-off (started after the views), the top, the project's own checks and the hand-off
-check, all of which a whole run of a later commit has to give.
+The top, the project's own checks and the hand-off check, which a whole run of a later commit has
+to give.

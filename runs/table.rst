@@ -66,7 +66,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 74   clownfish_gs   grant check        global route      +48.3     0.0       +3.7 FF   0         not run  run 73's placed top, tree by quarter, shift-mode hold at the hold stage
 75   clownfish_gs   release 1.3        final stage       +32.0     0.0       +4.3 FF   0         0        on run 73's slice views; the H's check stopped the final stage (2 shapes below M6)
 75c  clownfish_gs   release 1.3        final stage       +33.8     0.0       +3.4 FF   0         0        on run 73's slice views; H mirrored, flat skew 39.6 ps SS, port skew 7.8 ps
-76   message_slice  release 1.3        final stage       +22.0     0.0       +8.1 FF   0         0        5,461.9 um2 with spares, 56.96%, LEF as release 1.2's
+76   message_slice  release 1.3        sign-off (whole)  +22.0     0.0       +9.9 FF   0         0        5,461.9 um2 with spares, 56.96%; FAIL: bench not built, views not renewed
 77   message_slice  grant check        global route      +21.5     0.0       +0.7 FF   0         not run  run 73's placement: tree-stage estimates, repairs at global route, area recovery
 78   both           grant check        metal ECO trials  +47.6     0.0       +4.4 FF   0         0        run 73's databases with test spares; top's figures, the slice's +5.4 and +9.3 FF
 79   clownfish_gs   metal trial        sign-off (trial)  +34.6     0.0       +4.4 FF   0         0        run 75's top, metal ECO (one NOR2 spare, revision 4), 11 trial checks pass
@@ -90,6 +90,6 @@ Run 69: the slice's figures are sign-off's; the top's rows give the flow's final
 Run 70 gives the flow's final-stage figures; its sign-off preview (``signoff run --only``) failed the clock slew at nine register clock pins (run record 70).
 Run 71's figures are sign-off's at each level. Run 72's are sign-off's, except row 72a, its first top, whose figures are its final stage's; run 73, one clean ``make signoff`` that built the same layouts as run 72, is release 1.2's build.
 Run 74 gives the global route's figures of run 73's placed top with the tree by quarter; nothing after it ran.
-Run 75 gives the top's final-stage figures before its H check stopped it, on release 1.2's slice views. Run 76's row is the slice's final stage; its sign-off had not ended when the record was written.
+Run 75 gives the top's final-stage figures before its H check stopped it, on release 1.2's slice views. Run 76's row is the slice's sign-off, which failed on its bench file list and on the views that were not renewed (run record 76).
 Run 77 studied the slice's stages before routing on run 73's placement; its hold is the functional mode's at FF on the global routes. Run 78's rows are trials of the ECO stages on copies of run 73's databases, and run 79's the top's metal ECO trial on run 75's top, by sign-off's slack check.
 Run 77 gives sign-off's figures from the top's metal ECO trial configuration, run with ``--only`` on the checks that apply to a metal change (run record 77).
