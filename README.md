@@ -59,7 +59,7 @@ Release 1.3 prepares the base layers for metal-only changes and fixes release 1.
 - The spine no longer registers the scheduled flag that no slice reads, and each slice's `hdr_scheduled` pin is tied low at the top.
 - The metal-only ECO stage (`make slice-metal-eco`, `make top-metal-eco`), its base comparison (`flow/handoff/same_base.py`, seen to fail by `make check-same-base-fails`), and one ECO library for the hold, slew and metal ECOs (run 78, on release 1.2's databases with test spares).
 - The top's tree by quarter: every spine register hangs on the leg of its slice's quarter, and each clock gate's subtree takes the flavours that bring its registers to the group's mean (run 74). On a routed top of this branch built on release 1.2's slice views (run 75), the port skew at the final stage is 7.8 ps at SS and 6.6 ps at FF (40.7 and 26.5 ps in release 1.2), and `make check-clock-targets` reads a flat skew of 39.6 ps at SS and 26.5 ps at FF (78.6 and 41.7 ps), with tap spread and insertion within their targets.
-- The slice's stages before routing: the tree stage times the wires with the kit's capacitance raised by 20%, global route repairs setup and the shift mode's hold, the shift mode is timed behind clock gates, and area recovery runs in the tree stage instead of on the routed slice, which drops a second detailed route (run 77). In run 76, a `make signoff` of this branch, the slice's global route reads +25.8 ps of setup at SS and the extracted route +21.4 ps before any routed ECO (run 73: -26.2 and -18.6 ps), its final stage +22.0 ps (release 1.2's sign-off: +5.4 ps) and hold +8.1 ps at FF, area recovery saved 61.6 um2, the utilization with the spares is 56.96%, and the slice's back end took 2 h 34 min instead of 3 h 33 min; its LEF abstract is byte-identical to release 1.2's.
+- The slice's stages before routing: the tree stage times the wires with the kit's capacitance raised by 20%, global route repairs setup and the shift mode's hold, the shift mode is timed behind clock gates, and area recovery runs in the tree stage instead of on the routed slice, which drops a second detailed route (run 77). In run 76, a `make signoff` of this branch, the slice's global route reads +25.8 ps of setup at SS and the extracted route +21.4 ps before any routed ECO (run 73: -26.2 and -18.6 ps), its final stage +22.0 ps (release 1.2's sign-off: +5.4 ps) and hold +8.1 ps at FF, area recovery saved 61.6 um2, the utilization with the spares is 56.96%, and the slice's back end took 2 h 34 min instead of 3 h 33 min; its LEF abstract is byte-identical to release 1.2's. Its sign-off passed 22 checks (DRC 0, hold +9.9 ps at FF) and failed on the bench file list of that commit, since fixed, and on the views not yet renewed (run record 76).
 - `make signoff` runs the top's sign-off beside the project's own checks and the hand-off check.
 
 Still to do for release 1.3: one `make signoff` of this branch from a clean checkout with both levels signed off, the metal-only ECO's trial at each level on the real spare cells with the revision field moved and its own sign-off run, the text views, the release notes and this README's table.
