@@ -82,7 +82,11 @@ hold buffers at the top                     963 cells, 3.66%       813 cells, 3.
 ==========================================  =====================  =====================
 
 The flat figures are ``make check-clock-targets`` on this top's netlist and parasitics with run 73's
-slice. The top's sign-off on this pass was started at 11:24.
+slice. The top's sign-off on this pass started at 11:24 with five cores. When this record was
+written it had passed 25 checks (placement, grid, size, structure, design, crossings, equiv, rtl,
+gatesim, bench, coverage, electrical, parasitics, slack, corners, routing, macros, power, ir,
+exceptions, constrained, clocks, sdc, lvs and lock), ``rebuilt`` had failed since that build made no
+hand-off set, and ``drc`` and ``mutants`` were still running, so the run gives no verdict.
 
 The top's sign-off of the first pass failed on the missing final database. The slice views of every
 pass are release 1.2's, and so are the committed views, so ``rebuilt``, ``levels`` and ``record``
