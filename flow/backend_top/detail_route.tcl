@@ -31,7 +31,25 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 puts "route: first pass, the H's [llength $tree_names] nets alone, [expr {[llength $held] / 2}] nets held back"
+
+# For this pass alone M5 is also blocked along the crossbar, corridor_half to either side and
+# corridor_window short of its pins. The root's via stack lands on M6 at the centre's input, on the
+# crossbar's track, so the crossbar's west half must leave that track near the centre. The route
+# blockages leave it M5 and M7 to do so, and with M5 taken away the step is on M7. In run 80 the
+# router stepped on M5 4.7 um from the centre, below M6 away from the pins. M5 stays free for the
+# second pass, since a band across the spine would cut every vertical M5 route there.
+lassign [pin_centre htree_centre Y] middle_x middle_y
+set before [$block getObstructions]
+foreach side {west east} {
+  lassign [pin_centre htree_$side A] x y
+  set towards [expr {$x < $middle_x ? 1 : -1}]
+  block_layers M5 [expr {$x + $towards * $corridor_window}] [expr {$middle_y - $corridor_half}] \
+    [expr {$middle_x - $towards * $corridor_window}] [expr {$middle_y + $corridor_half}]
+}
+set first_pass_blockages [lmap obstruction [$block getObstructions] {expr {$obstruction in $before ? [continue] : $obstruction}}]
+puts "route: [llength $first_pass_blockages] M5 blockages along the crossbar for the first pass"
 detailed_route -output_drc $reports/route_tree_drc.rpt -verbose 1
+foreach obstruction $first_pass_blockages { odb::dbObstruction_destroy $obstruction }
 set restored 0
 foreach {net guides} $held {
   # a new guide goes to the head of the net's list, so they are made again from the last
