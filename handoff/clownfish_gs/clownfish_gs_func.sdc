@@ -17,10 +17,10 @@ set_load 4 [all_outputs]
 
 # the tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# the register nearest the mean arrival of clk (slow 377.6 ps, fast 225.3 ps)
-set core_edge [list -clock clk -reference_pin [get_pins {g_queue[0].u_nack_queue.g_entry[0].word[16]$_DFF_P_/CLK}]]
-# the register nearest the mean arrival of ring_clk (slow 233.9 ps, fast 130.8 ps)
-set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_port.out_data[39]$_DFF_P_/CLK}]]
+# the register nearest the mean arrival of clk (slow 392.5 ps, fast 232.6 ps)
+set core_edge [list -clock clk -reference_pin [get_pins {g_queue[3].u_grant_queue.g_entry[7].word[1]$_DFF_P_/CLK}]]
+# the register nearest the mean arrival of ring_clk (slow 238.7 ps, fast 132.7 ps)
+set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_port.out_data[37]$_DFF_P_/CLK}]]
 
 # header link from the receive parser
 set_input_delay {*}$core_edge -max 560 [get_ports {hdr_valid hdr_data*}]

@@ -29,10 +29,10 @@ set budget_hold -20
 
 # the tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# the register nearest the mean arrival of clk (slow 258.9 ps, fast 149.0 ps)
-set core_edge [list -clock clk -reference_pin [get_pins {u_update_engine.history_fields[1][43]$_DFF_P_/CLK}]]
-# the register nearest the mean arrival of ring_clk (slow 146.4 ps, fast 82.0 ps)
-set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_node.out_data[32]$_DFFE_PN_/CLK}]]
+# the register nearest the mean arrival of clk (slow 258.6 ps, fast 148.8 ps)
+set core_edge [list -clock clk -reference_pin [get_pins {u_rank_list.entry_key[4][18]$_DFFE_PP_/CLK}]]
+# the register nearest the mean arrival of ring_clk (slow 145.6 ps, fast 82.0 ps)
+set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_node.skid_data[33]$_DFF_P_/CLK}]]
 
 # header intake and queue credits from the spine's distributor and queues
 set header_inputs [get_ports {hdr_* nack_pop done_pop grant_pop}]

@@ -33,10 +33,10 @@ set budget_hold -20
 
 # the tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# the register nearest the mean arrival of clk (slow 257.1 ps, fast 149.2 ps)
-set core_edge [list -clock clk -reference_pin [get_pins {u_rank_list.entry_received[8][2]$_DFFE_PP_/CLK}]]
-# the register nearest the mean arrival of ring_clk (slow 132.1 ps, fast 76.4 ps)
-set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_node.u_core_reset_sync.q$_DFF_P_/CLK}]]
+# the register nearest the mean arrival of clk (slow 256.5 ps, fast 148.9 ps)
+set core_edge [list -clock clk -reference_pin [get_pins {u_update_engine.s2_packet[3]$_DFF_P_/CLK}]]
+# the register nearest the mean arrival of ring_clk (slow 132.1 ps, fast 76.7 ps)
+set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_node.skid_full$_SDFF_PP0_/CLK}]]
 
 # every port on the tester's 2 ns budget
 set budget_shift 2000
