@@ -104,6 +104,9 @@ The floorplan therefore places a placement blockage 2.4 um wide under the trunk,
 The crossbar is held to the M6 track nearest the centre buffer's output by M6 blockages on both sides of it, so that its halves and the centre's via stack share one track (run 66).
 Blockages do not keep other nets off the held track itself: in release 1.2's layout a signal net and a grant queue's clock net took it, and the router moved the crossbar to another track with jogs below M6 (run 69).
 The detailed routing stage therefore routes the H's nets first and alone, with every other net's guides put aside, and then routes every net with the H's wires in place; the router leaves existing wires alone in its first three iterations (run 70).
+The root's via stack lands on M6 at the centre buffer's input, on the crossbar's held track and 0.57 um west of the output, so the crossbar's west half must step off that track near the centre.
+In release 1.2's layout and in run 75 the router stepped on M7; in run 80 it stepped on M5, 4.7 um from the centre, and the final stage stopped on the H's layer check.
+For the H's own pass the stage therefore also blocks M5 along the crossbar, a micron to either side and a micron short of its pins, and removes that blockage before the pass over every net, since a band across the spine would cut every vertical M5 route there; the step is then on M7 (run 80).
 Every leg from the centre to a tap has the same buffers and, by symmetry, the same wire.
 The legs stand clear of the M7 supply straps, which the global router would otherwise share with M4 and M5.
 The stage fails when the taps arrive later than the insertion budget of the floorplan chapter leaves them, and writes the tree's cells and figures beside the database; ``make top-htree-repeat`` builds the tree a second time from the same placed database and compares the two.

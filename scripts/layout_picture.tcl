@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[string match *TAP* $name] || [string match *FILL* $name] || [string match *DECAP* $name]} {
     set kind physical
   } elseif {[$master isSequential]} {

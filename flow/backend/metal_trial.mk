@@ -84,6 +84,7 @@ metal-trial-top-base:
 	rm -rf $(METAL_TRIAL)/clownfish_gs/base $(METAL_TRIAL)/clownfish_gs/slice
 	mkdir -p $(METAL_TRIAL)/clownfish_gs/base $(METAL_TRIAL)/clownfish_gs/slice
 	cp $(addprefix $(METAL_TRIAL_TOP_BASE)/,final.odb final.v final.gds) $(METAL_TRIAL)/clownfish_gs/base/
+	cp -r $(METAL_TRIAL_TOP_BASE)/views $(METAL_TRIAL)/clownfish_gs/base/
 	cp -r $(METAL_TRIAL_TOP_SLICE)/views $(METAL_TRIAL_TOP_SLICE)/final.gds $(METAL_TRIAL)/clownfish_gs/slice/
 
 # the metal ECO stage on the copy: database, GDS and views in metal_eco/, the base comparison and, at
