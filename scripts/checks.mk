@@ -7,8 +7,10 @@ SCAN_DB ?= build/flow/message_slice/05_detail_place.odb
 SCAN_REPORT ?= build/flow/message_slice/scan_chains.txt
 SCAN_MODELS ?= models/fakeregfile_128x64.v
 SCAN_BREAK_CHAIN ?= 3
+# the spare cells' flops stay off the chains (floorplan chapter, spare cells)
+SCAN_SPARES = --spare 'spare_*'
 SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py $(addprefix --db ,$(SCAN_DB)) --top $(SCAN_TOP) \
-	$(addprefix --model ,$(SCAN_MODELS))
+	$(addprefix --model ,$(SCAN_MODELS)) $(SCAN_SPARES)
 
 # four-state reset
 RESET_X_DESIGNS ?= design.json designs/message_slice.json
@@ -23,8 +25,8 @@ RESET_X_SIM = $(PYTHON) scripts/reset_x_sim.py $(addprefix --model ,$(RESET_X_MO
 check-scan:
 	$(SCAN_SIM) --report $(SCAN_REPORT) --work $(CHECKS_BUILD)/scan
 
-# the check must fail on a chain cut at one SI pin, on a flop whose SE pin is tied low and on a
-# chain behind a clock gate that ignores scan_en
+# the check must fail on a chain cut at one SI pin, on a flop whose SE pin is tied low, on a
+# chain behind a clock gate that ignores scan_en and on a flop named as a spare that is on a chain
 check-scan-bad:
 	mkdir -p $(CHECKS_BUILD)
 	@for pin in si se; do \
@@ -42,7 +44,13 @@ check-scan-bad:
 	    || ! grep -q '^pass chain 1:' $(CHECKS_BUILD)/scan_bad_gate.log; then \
 	  echo "check-scan-bad: the gated clock of chain 0 was not found"; exit 1; \
 	fi
-	@echo "check-scan-bad: every broken chain found"
+	@$(PYTHON) scripts/scan_shift_sim.py --netlist tests/cases/scan_gated_clock.v --top scan_case_top \
+	  --cycles 50 --spare 'f1' --work $(CHECKS_BUILD)/scan_bad_spare > $(CHECKS_BUILD)/scan_bad_spare.log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/scan_bad_spare.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL spare flop .*f1 is on a chain' $(CHECKS_BUILD)/scan_bad_spare.log; then \
+	  echo "check-scan-bad: the spare flop on a chain was not found"; exit 1; \
+	fi
+	@echo "check-scan-bad: every broken chain and the spare on a chain found"
 
 check-reset-x:
 	@status=0; \
@@ -147,7 +155,7 @@ SCAN_TOP_BLOCK_REPORTS ?= message_slice=build/flow/message_slice/scan_chains.txt
 SCAN_TOP_BREAK_CHAIN ?= 3
 SCAN_TOP_SIM = $(PYTHON) scripts/scan_shift_sim.py $(addprefix --netlist ,$(SCAN_TOP_NETLISTS)) --top clownfish_gs \
 	$(addprefix --model ,$(SCAN_MODELS)) --report $(SCAN_TOP_REPORT) \
-	$(addprefix --block-report ,$(SCAN_TOP_BLOCK_REPORTS)) --jobs $(CHECK_THREADS)
+	$(addprefix --block-report ,$(SCAN_TOP_BLOCK_REPORTS)) --jobs $(CHECK_THREADS) $(SCAN_SPARES)
 
 .PHONY: check-scan-top check-scan-top-bad
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -432,6 +433,9 @@ def main():
     parser.add_argument('--break', dest='break_pin', choices=['si', 'se'],
                         help='tie SI or SE of one flop low in the middle of --break-chain, to see the check fail')
     parser.add_argument('--break-chain', type=int, default=3)
+    parser.add_argument('--spare', action='append', default=[], metavar='PATTERN',
+                        help='instance name (last hierarchy level, glob) of spare flops that the design keeps '
+                        'off the chains: they are counted apart, and one found on a chain fails')
     options = parser.parse_args()
 
     findings = 0
@@ -523,11 +527,21 @@ def main():
     on_chains = {flop for chain in chains for flop in chain['flops']}
     scan_flops = [name for cell, name, _ in flat.leaves if cell in cells and liberty_models.scan_polarity(cells[cell])]
     other_flops = [name for cell, name, _ in flat.leaves if cell in cells and cells[cell]['ff'] and not liberty_models.scan_polarity(cells[cell])]
-    missing = [name for name in scan_flops if name not in on_chains]
+    def is_spare(name):
+        leaf = re.split(r'[./]', name)[-1]
+        return any(fnmatch.fnmatchcase(leaf, pattern) for pattern in options.spare)
+
+    spares = [name for name in scan_flops if is_spare(name)]
+    for name in spares:
+        if name in on_chains:
+            fail(f'spare flop {name} is on a chain')
+            findings += 1
+    missing = [name for name in scan_flops if name not in on_chains and not is_spare(name)]
     if missing and len(chains) == len(scan_outputs):
         fail(f'{len(missing)} scan flops are on no chain, for example {missing[0]}')
         findings += 1
-    print(f'netlist: {len(flat.leaves)} cells, {len(scan_flops)} scan flops, {len(other_flops)} flops without scan')
+    print(f'netlist: {len(flat.leaves)} cells, {len(scan_flops)} scan flops ({len(spares)} of them spares, '
+          f'{sum(name not in on_chains for name in spares)} of those off the chains), {len(other_flops)} flops without scan')
 
     if options.report:
         try:
