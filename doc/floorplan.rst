@@ -287,6 +287,11 @@ The floorplan check holds every spare cell to the plan: the count per level, ``F
 
 The spares count in the slice's utilization: 20.06 um2 is 0.18 points of the core, which takes release 1.2's 56.87% to 57.05%, over the specification's 57% unless the cells are paid for elsewhere.
 Area recovery in the tree stage freed 61.6 um2 in run 76, where the routed slice with its spares, the global route's shift-mode hold buffers and the hold ECO's delay cells came to 56.96%, within the specification's point but with 0.04 points to spare.
+Run 81, release 1.3's build, made the same slice: 56.96%.
+
+.. figure:: images/message_slice_routed.png
+
+   ``message_slice`` after routing in run 81: registers blue, logic green, the 16 spare cell groups orange, the register-file column dark grey at the east edge with its halo hatched, and the pins red at the west edge.
 
 Sign-off
 ~~~~~~~~

@@ -97,28 +97,29 @@ A neighbour whose clock arrives *x* ps earlier must hold its outputs *x* ps past
 Clock figures
 ^^^^^^^^^^^^^
 
-The figures below come from run 72: the slice's and the top's final databases, each from its final stage without derating, and the flat check of both levels (``check-clock-targets``), which reads late arrivals with the on-chip variation derate of the constraints.
+The figures below come from run 81, release 1.3's build: the slice's and the top's final databases, each from its final stage without derating, and the flat check of both levels (``check-clock-targets``), which reads late arrivals with the on-chip variation derate of the constraints.
 The slice's own tree is given by its final stage.
 They rest on the register file's typical view.
 
 ================================================================  ====================  ====================  ====
 Figure                                                            SS                    FF                    Run
 ================================================================  ====================  ====================  ====
-``clk`` at the four slice taps                                    157.8 to 159.8 ps     98.4 to 100.2 ps      72
-tap spread (target 20 ps), flat                                   2.1 ps                1.9 ps                72
-``clk`` at the spine's registers, mean                            377.6 ps              225.3 ps              72
-``clk`` at the spine's registers, earliest to latest              342.5 to 418.8 ps     211.5 to 252.3 ps     72
-slice's own tree from its ``clk`` pin, mean                       258.9 ps              149.0 ps              72
-slice's own tree, earliest to latest                              245.0 to 279.6 ps     140.7 to 158.4 ps     72
-insertion to the latest register (target 595 ps), flat            446.2 ps              268.0 ps              72
-skew over every register of both levels (target 100 ps), flat     78.6 ps               41.7 ps               72
-``ring_clk`` at the spine's ring registers, mean                  233.9 ps              130.8 ps              72
-``ring_clk`` at the spine's ring registers, earliest to latest    223.6 to 237.1 ps     122.8 to 136.0 ps     72
+``clk`` at the four slice taps                                    163.6 to 164.7 ps     102.0 to 102.6 ps     81
+tap spread (target 20 ps), flat                                   1.0 ps                0.6 ps                81
+``clk`` at the spine's registers, mean                            392.5 ps              232.6 ps              81
+``clk`` at the spine's registers, earliest to latest              382.6 to 404.3 ps     224.6 to 243.5 ps     81
+port skew at the spine's 114 port registers                       9.3 ps                7.7 ps                81
+slice's own tree from its ``clk`` pin, mean                       258.6 ps              148.8 ps              81
+slice's own tree, earliest to latest                              245.7 to 279.7 ps     141.7 to 158.2 ps     81
+insertion to the latest register (target 595 ps), flat            437.1 ps              263.2 ps              81
+skew over every register of both levels (target 100 ps), flat     38.3 ps               23.9 ps               81
+``ring_clk`` at the spine's ring registers, mean                  238.7 ps              132.7 ps              81
+``ring_clk`` at the spine's ring registers, earliest to latest    229.2 to 242.3 ps     125.1 to 137.2 ps     81
 ================================================================  ====================  ====================  ====
 
-The H-tree reaches the taps in about 159 ps at SS, and the slice's own tree adds 245 to 280 ps behind each tap, so the latest register of the block arrives 148.8 ps inside the 595 ps budget (flat, run 72).
-The latest register is one of the spine's reset synchronizers by the ports, behind a leaf buffer that the H-tree stage moved to its sinks (implementation chapter), and the earliest is one of the ring node's registers (367.5 ps, flat).
-Sign-off reads the top's own registers at a mean of 377.6 ps at SS, with 76.3 ps of skew among them and 40.7 ps of port skew (run 72).
+The H-tree reaches the taps in about 164 ps at SS, and the slice's own tree adds 246 to 280 ps behind each tap, so the latest register of the block arrives 157.9 ps inside the 595 ps budget (flat, run 81).
+The latest register is one of a slice's slot flags (``u_slot_flags.ranked[31]``), and the earliest one of a slice's update engine registers at SS (398.8 ps, flat) and one of the spine's done queues at FF.
+In release 1.2 the spine's reset synchronizers behind a moved leaf buffer arrived latest (446.2 ps) and the flat skew was 78.6 ps; release 1.3 groups the spine's registers by quarter and balances each clock gate's subtree (implementation chapter, H-tree).
 
 Core clock
 ^^^^^^^^^^
@@ -245,33 +246,33 @@ The block has 36 chains, and each holds the flops of one clock.
 Slice *s* uses ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]``, chains 0 to 6 of each slice on ``clk`` and chain 7 on ``ring_clk``.
 Bits 32 to 34 are the spine's chains on ``clk`` and bit 35 the spine's chain on ``ring_clk``.
 The scan flops (``SDFH``) have only an inverted output, so a chain of odd length inverts its data between input and output.
-The reset synchronizers' four flops have an asynchronous clear and no scan twin, and stay out of the chains.
-The longest chain holds 1,051 flops, so one load takes 1,051 shift cycles (5.3 us at 200 MHz).
+The reset synchronizers' four flops have an asynchronous clear and no scan twin, and stay out of the chains, and so do the spare cells' 16 flops at each level (floorplan chapter, spare cells).
+The longest chain holds 1,050 flops, so one load takes 1,050 shift cycles (5.3 us at 200 MHz).
 
 The flow orders each chain by placement and writes the order to ``scan_chains.txt`` beside the placed database, position 0 being next to ``scan_in``.
-The table gives the chains of run 72's final databases of both levels, as that run's scan shift checks shifted them; ``python3 flow/handoff/chain_table.py`` prints it from the two levels' ``scan_chains.txt``.
+The table gives the chains of run 81's final databases of both levels, as the scan shift checks shifted them on that build; ``python3 flow/handoff/chain_table.py`` prints it from the two levels' ``scan_chains.txt``.
 Flop names are instance names of the placed database, and a slice's names carry the prefix ``u_slice0/`` to ``u_slice3/`` at the top.
 A new placement orders the chains again, and its ``scan_chains.txt`` then replaces this table.
 
 =======  ==========  =====  ========  ===================================================================  ===================================================================
 Chain    Clock       Flops  Inverts   First flop                                                           Last flop
 =======  ==========  =====  ========  ===================================================================  ===================================================================
-8s+0     ``clk``     670    no        ``u_ring_node.u_req_sync.stage1$_DFF_P_``                            ``u_slot_flags.g_group[3].group_generation[3][2]$_SDFFCE_PN0P_``
-8s+1     ``clk``     669    yes       ``u_nack_coalescer.open_age[3]$_SDFFE_PP0P_``                        ``u_rank_list.reserve_slot[1]$_DFFE_PP_``
-8s+2     ``clk``     669    yes       ``u_rank_list.reserve_slot[5]$_DFFE_PP_``                            ``u_rank_list.entry_slot[2][6]$_DFFE_PP_``
-8s+3     ``clk``     670    no        ``u_rank_list.entry_slot[0][6]$_DFF_P_``                             ``u_output.u_nack_queue.storage[9][12]$_DFFE_PP_``
-8s+4     ``clk``     669    yes       ``u_output.u_nack_queue.storage[8][5]$_DFFE_PP_``                    ``u_rank_list.entry_room[11][4]$_DFFE_PP_``
-8s+5     ``clk``     669    yes       ``u_rank_list.entry_room[12][2]$_DFFE_PP_``                          ``u_rank_list.entry_count[11][0]$_DFFE_PP_``
-8s+6     ``clk``     669    yes       ``u_rank_list.entry_count[12][5]$_DFFE_PP_``                         ``u_rank_list.entry_received[0][2]$_DFF_P_``
-8s+7     ring_clk    106    no        ``u_ring_node.out_data[16]$_SDFF_PP0_``                              ``u_ring_node.out_data[47]$_DFFE_PN_``
-32       ``clk``     1,051  yes       ``u_ring_node.answer_data[25]$_SDFF_PP0_``                           ``g_queue[2].u_grant_queue.g_entry[4].word[7]$_DFF_P_``
-33       ``clk``     1,051  yes       ``g_queue[2].u_grant_queue.g_entry[4].word[11]$_DFF_P_``             ``g_queue[1].u_nack_queue.g_entry[2].word[19]$_DFF_P_``
-34       ``clk``     1,051  yes       ``u_header_distributor.g_slice[1].unscheduled[2]$_DFF_P_``           ``g_queue[1].u_grant_queue.g_entry[1].word[22]$_DFF_P_``
-35       ring_clk    208    no        ``u_ring_node.skid_data[7]$_DFF_P_``                                 ``u_ring_port.out_data[19]$_DFF_P_``
+8s+0     ``clk``     670    no        ``u_ring_node.ack$_SDFFE_PP0P_``                                     ``u_slot_flags.g_group[3].group_generation[6][1]$_SDFFCE_PN0P_``
+8s+1     ``clk``     669    yes       ``u_slot_flags.g_group[3].group_generation[2][2]$_SDFFCE_PN0P_``     ``u_update_engine.s2_sweep_slot[6]$_DFF_P_``
+8s+2     ``clk``     669    yes       ``u_update_engine.s1_match_second$_DFF_P_``                          ``u_rank_list.reserve_word[0]$_DFFE_PP_``
+8s+3     ``clk``     670    no        ``u_update_engine.sweep_word[63]$_DFF_P_``                           ``u_output.u_nack_queue.storage[9][15]$_DFFE_PP_``
+8s+4     ``clk``     669    yes       ``u_output.u_nack_queue.storage[11][7]$_DFFE_PP_``                   ``u_rank_list.entry_room[12][6]$_DFFE_PP_``
+8s+5     ``clk``     669    yes       ``u_rank_list.entry_room[12][7]$_DFFE_PP_``                          ``u_rank_list.entry_count[3][5]$_DFFE_PP_``
+8s+6     ``clk``     669    yes       ``u_rank_list.entry_count[13][0]$_DFFE_PP_``                         ``u_rank_list.entry_received[14][8]$_DFFE_PP_``
+8s+7     ring_clk    106    no        ``u_ring_node.skid_data[12]$_DFF_P_``                                ``u_ring_node.out_data[39]$_DFFE_PN_``
+32       ``clk``     1,050  no        ``u_ring_node.answer_data[23]$_SDFF_PP0_``                           ``u_credit_pick.slice_grant_pop[2]$_SDFF_PP0_``
+33       ``clk``     1,049  yes       ``g_queue[2].u_grant_queue.g_entry[0].word[19]$_DFF_P_``             ``g_queue[1].u_grant_queue.g_entry[7].word[44]$_DFF_P_``
+34       ``clk``     1,049  yes       ``g_queue[1].u_grant_queue.g_entry[5].word[44]$_DFF_P_``             ``g_queue[1].u_grant_queue.g_entry[0].word[14]$_DFF_P_``
+35       ring_clk    208    no        ``u_ring_node.skid_data[1]$_DFF_P_``                                 ``u_ring_port.skid_data[3]$_DFF_P_``
 =======  ==========  =====  ========  ===================================================================  ===================================================================
 
 The four slices are instances of one placed master, so their chains are the same for every *s* from 0 to 3.
-The scan shift checks of run 72 (``check-scan`` on the slice's netlist, ``check-scan-top`` on both levels' netlists) shifted all 36 chains and saw every chain pass.
+The scan shift checks on run 81's build (``check-scan`` on the slice's netlist, ``check-scan-top`` on both levels' netlists, at commit 8aef4b2) shifted all 36 chains and saw every chain pass, with the 80 spare flops of the block off the chains.
 
 Power
 -----
@@ -316,9 +317,9 @@ A slice's drop adds to the drop of the top's grid that feeds it, so the limit is
 ==================  =======  =====================  ====
 Level               Limit    Measured               Run
 ==================  =======  =====================  ====
-``message_slice``   1%       0.14% (1.0 mV)         72
-``clownfish_gs``    2%       1.93% (13.5 mV)        72
-both together       3%       2.07%
+``message_slice``   1%       0.17% (1.2 mV)         81
+``clownfish_gs``    2%       1.93% (13.5 mV)        81
+both together       3%       2.10%
 ==================  =======  =====================  ====
 
 The slice's drop was measured from ideal supplies on its M5 pins.
@@ -334,13 +335,13 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 ==============================================  =========  ==========
 Part                                            Power      Run
 ==============================================  =========  ==========
-one slice                                       26.90 mW   72
+one slice                                       26.97 mW   81
 of which the slice's three register files       19.3 mW    42
-the spine's own cells                           1.96 mW    72
-the block, four slices and the spine            109.56 mW  72
+the spine's own cells                           1.93 mW    81
+the block, four slices and the spine            109.53 mW  81
 ==============================================  =========  ==========
 
-The block's figure is the top's sign-off run (run 72), which adds the slice's own figure, entered as 26.9 mW for each copy, to the spine's cells, since no run measures the whole block at once.
+The block's figure is the top's sign-off run (run 81), which adds the slice's own figure, entered as 26.9 mW for each copy, to the spine's cells, since no run measures the whole block at once; run 81 measured the slice at 26.97 mW, so the block's figure is about 0.3 mW low.
 In run 42 the register files' 19.3 mW are the 14.8 mW that their typical Liberty view gives at this activity and the specification's 1.5 mW for each macro, added to it.
 
 Metal-only ECO

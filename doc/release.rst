@@ -1,6 +1,121 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a base for metal-only changes: both levels carry spare cells, the revision field of ``BLOCK_ID`` can be set in the metal alone, and a scripted metal-only ECO stage has been tried at each level.
+Before the base is frozen it fixes what release 1.2 left weak in it: the top's clock skew, the shift mode's timing before routing, the slice's setup between placement and routing, and the run time of a release build.
+The function, ports, outlines, pins and register map are release 1.2's, apart from the revision value; both levels' LEF abstracts are byte-identical to release 1.2's (and 1.1's), so their PIN sections are too.
+It hands Clownfish-GS to chip integration in place of release 1.2, with the same set of views and a list of spare cells for each level, built by ``make handoff`` and collected in ``build/handoff``.
+
+The release build is run 81 (``runs/81_release_1_3.rst``), one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit c195fb9, eight threads a stage, with the release runs beside it.
+Both levels came out SIGNOFF PASS, also with the release bars (slice 30 checks, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-handoff`` passed 19 of 19 and ``make top-htree-repeat`` built the same 713 tree cells.
+``make check-signoff`` failed in that run on its scan shift check, which counted the spare flops among the flops that must be on a chain; commit 8aef4b2 counts them apart, and ``make check-signoff`` at that commit then passed every check on run 81's build, the slice's utilization at 56.96%.
+Run 81 built the same layouts as runs 76 and 80, on which the views were committed and the metal-only ECO trials made.
+
+=====================  ==========================================================================================
+Item                   Value
+=====================  ==========================================================================================
+version                1.3
+commit                 c195fb9, from which run 81 built every file below; later commits change only run records,
+                       documents, the project's scan shift check and layout picture script, and the metal
+                       trial's make rules
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 81)
+``RANK_DEPTH``         16
+``BLOCK_ID``           0x0C1F0003 (revision 3)
+=====================  ==========================================================================================
+
+Changes from release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``BLOCK_ID`` reads 0x0C1F0003. Its revision field [7:0] comes from eight pairs of tie cells, so that a metal revision can change it (interface chapter; integration notes, metal-only ECO).
+- The spine no longer registers the scheduled flag (``hdr_data[2]``), which no slice has read since release 1.2, and ties each slice's ``hdr_scheduled`` pin low. The pin stays in the slice's abstract, and a netlist that integration builds around the slice must tie it low too.
+
+Every other port, pin, register and field is release 1.2's.
+
+In the base layers
+~~~~~~~~~~~~~~~~~~
+
+- Spare cells at both levels, placed by a stage of their own before placement, kept by a do-not-touch mark through every stage, and off the scan chains (floorplan chapter, spare cells; inventory below).
+- The top's tree by quarter: every spine register hangs on the leg of its slice's quarter, and each clock gate's subtree takes the flavours that bring its registers to the group's mean. The flat skew is 38.3 ps at SS and 23.9 ps at FF (release 1.2: 78.6 and 41.7 ps; release 1.1: 42.3 ps at SS), the top's port skew 9.3 and 7.7 ps (40.7 and 26.5 ps; release 1.1: 14.9 ps), with tap spread 1.0 ps and insertion 437.1 ps at SS, and ``make top-htree-repeat`` builds the same tree.
+- The stages before routing time the shift mode behind clock gates at both levels, and the slice's global route repairs setup and the shift mode's hold. The slice's routed hold ECO mends 67 endpoints under its 10 ps margin, none short of zero, against 91 with a worst of -33.1 ps; the top's mends 119, all in the shift mode (113, of them 35 functional, worst -24.4 ps), since its estimates before routing still read many more short shift paths than extraction (verification chapter, known weaknesses).
+- The slice's tree stage times wires with the kit's capacitance raised by 20%, which the placement estimates had read 33 ps optimistic, and area recovery runs in the tree stage instead of on the routed slice. The slice's setup reads +25.8 ps at SS after the global route's repair, +21.4 ps extracted before any routed ECO and +22.0 ps at sign-off, with no threshold swaps (release 1.2: -26.2 ps at global route, -18.6 ps extracted, +5.4 ps at sign-off after swaps).
+- The top's detailed route holds M5 clear along the crossbar for the H's own pass, so that the crossbar's step past the root's via stack is on M7 (implementation chapter, H-tree).
+- Hold, slew and metal ECOs share one ECO library, and the routed area recovery stage with its second detailed route is gone. A clean ``make signoff`` took 4 h 14 min at eight threads (release 1.2: 5 h 48 min).
+- Every layout, netlist, parasitic file and timing view is rebuilt. The stand-alone SDCs and budget files differ from release 1.2's only in the reference register of each mean clock arrival and the arrival in its comment.
+
+Spare cells
+^^^^^^^^^^^
+
+=======================  ==================  ============  ============  ==================
+Cell                     Kind                Each level    Area (um2)    Inputs tied to
+=======================  ==================  ============  ============  ==================
+``TIELOx1_ASAP7_75t_L``  tie low             16            0.70          (output: low net)
+``TIEHIx1_ASAP7_75t_L``  tie high            16            0.70          (output: high net)
+``NAND2x1_ASAP7_75t_R``  two-input NAND      32            2.80          high
+``NOR2x1_ASAP7_75t_R``   two-input NOR       32            2.80          low
+``INVx1_ASAP7_75t_R``    inverter            32            1.40          low
+``BUFx2_ASAP7_75t_L``    buffer              16            1.17          low
+``AO22x1_ASAP7_75t_R``   AND-OR              16            2.10          low
+``XOR2x2_ASAP7_75t_R``   XOR                 16            2.57          low
+``SDFHx1_ASAP7_75t_L``   scan flop           16            5.83          low, clock on ``clk``
+total                                        192           20.06
+=======================  ==================  ============  ============  ==================
+
+Both levels hold 16 groups of 12 cells: 4 x 4 over the slice's core, 25.9 x 26.9 um apart, and 2 x 8 over the spine, so every row site has a group within 26.5 um at the slice and 21.8 um at the top (floorplan chapter, spare cells).
+A slice's spares are 0.37% of its cell area and 0.18 points of its utilization.
+Every spare is do-not-touch and off the scan chains; the flops take their clock from the nearest leaf of ``clk``.
+Instances are named ``spare_C_R_KIND`` for column C and row R, and ``LEVEL_spare_cells.txt`` in each level's hand-off set lists instance, master, place and orientation (the slice's names are the same in all four copies, under ``u_slice0`` to ``u_slice3`` at the top).
+Run 81 used none of them; the trials of run 80 used four at the slice and one at the top on copies of the same bases.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+The integration notes (metal-only ECO) say how a change is made and what the chip's owner receives.
+The stage was tried once at each level on this base, and neither trial is released (run record 80):
+
+- ``message_slice``: ``DROPPED_LENGTH`` of counter 0 saturates at 0x7FFF. Four spares (an inverter, two NOR2 and an XOR2), 10 nets routed again, every base layer and cell the same, the abstract unchanged, and sign-off's trial configuration passed 12 checks, among them ``equiv`` against the patched RTL, ``frozen``, ``drc`` (0), ``lvs`` and ``slack`` (+22.0 ps SS, +9.5 ps FF).
+- ``clownfish_gs``: ``GRANT_LIMIT`` resets to 120, and the revision field reads 4. One NOR2 spare and three revision bits moved to their other tie cell, every base layer and cell the same, the abstract unchanged, and the same 12 checks passed (+21.4 ps SS, +2.9 ps FF).
+- At both levels the M1 mask changes where V1 vias land on reconnected pins and on the pins of nets that the router moved beside them (verification chapter, known weaknesses).
+
+Contents
+^^^^^^^^
+
+The files are those of release 1.1 (below), with ``LEVEL_spare_cells.txt`` (instance, master, place and orientation of every spare cell) added at each level, from run 81's build.
+
+Checksums
+^^^^^^^^^
+
+==========================================  ====================  ================================================================
+File                                        Size (bytes)          SHA-256
+==========================================  ====================  ================================================================
+``message_slice.gds`` (run 81)              64,239,530            b17d44b2eb218df8541723ea3c316286d29dc47afd446a83f7bebfba0cdbffb1
+``message_slice.spef`` (run 81)             77,420,032            d0c65ad55bfa5f1147c30b3c4b69e65862e70adc92392baf9828a6012c951621
+``clownfish_gs.gds`` (run 81)               91,962,242            2bb348a3622c3f10159bec80adecaf6c3701a4275198511a6b2545ca58d844c8
+``clownfish_gs_slow.spef`` (run 81)         26,682,542            8b6401675d203b69ae02bc53d55f3846eb4c94150121a435afe315ca39509187
+``clownfish_gs_fast.spef`` (run 81)         26,682,542            bcb3c9c12a8d6cf60e245e77448b8efdfe0376d1af97d4dac3b6e19a1a48caf6
+==========================================  ====================  ================================================================
+
+Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums; the top's slow and fast SPEF differ only in that line.
+``python3 flow/handoff/checksums.py build/handoff`` prints this table for a built hand-off set, and ``python3 flow/handoff/same_layout.py SET SET`` compares two sets with those dates left out.
+
+Open items
+^^^^^^^^^^
+
+- One whole ``make signoff`` of the landed commit, with the scan shift check's fix inside it, has not been run; every build input is c195fb9's, which run 81 built.
+- The top's routed hold ECO mends 119 shift-mode endpoints, since its estimates before routing read far more short shift paths than extraction (verification chapter, known weaknesses).
+- The slice's utilization is 56.96%, 0.04 points inside the specification's 57%.
+- The top's sign-off configuration counts each slice at 26.9 mW, and run 81 measured 26.97 mW, so the block's 109.53 mW is about 0.3 mW low.
+- A metal-only change renews the M1 mask with the routing layers, its detailed route passes over the whole level, and spares are matched by function and distance only (verification chapter, known weaknesses).
+- Sign-off's equivalence check compares the netlists with ``scan_en`` at 0 only, so a broken scan input path passes it; the project's scan shift checks found one in run 72's first top (run record 72).
+- The verification chapter's other known weaknesses stand: the grant rule's limits that no run reaches, and the flat timing check's warnings at the clock tree's dummy loads.
+
+``signoff/pending`` is empty at release 1.3.
+
 Release 1.2
 -----------
 

@@ -288,13 +288,14 @@ Known weaknesses
 
 These were found by reading the RTL and the flow against the specification and are not yet settled.
 
-* Before release 1.3 the stages ahead of routing timed no register behind a clock gate in the shift mode, since the timer passes no edge through a gate whose SE is held at 1 (run 57), and the routed hold ECO mended what they missed (runs 58 and 63; run 73: 91 endpoints at the slice, worst -33.7 ps, and 113 at the top). Both levels now lift the case analysis on ``scan_en`` there (runs 74 and 77), and the slice repairs the shift mode's hold again on its global routes at the routed ECO's 10 ps margin. In run 76 the slice's routed hold ECO found 67 endpoints under that margin, the worst at +5.8 ps, so none short of zero, and 57 of them scan inputs. At the top the estimates before routing read far more short paths than extraction (1,554 shift-mode endpoints under 10 ps on the global routes of run 75, against 118 that its routed ECO mended), and a repair there at 10 ps stopped at its buffer limit after 916 buffers, so the top keeps its 3 ps margin before routing and the routed ECO mends the rest.
+* Before release 1.3 the stages ahead of routing timed no register behind a clock gate in the shift mode, since the timer passes no edge through a gate whose SE is held at 1 (run 57), and the routed hold ECO mended what they missed (runs 58 and 63). Both levels now lift the case analysis on ``scan_en`` there (runs 74 and 77), and the slice repairs the shift mode's hold again on its global routes at the routed ECO's 10 ps margin. The routed hold ECO's endpoints under its 10 ps margin, counted by mode (a scan input is timed in the shift mode alone): at the slice 91 in run 73 (64 shift, 27 functional, worst -33.1 ps at FF) and 67 in run 81 (57 shift, 10 functional, worst +5.8 ps, so none short of zero); at the top 113 in run 73 (78 shift, 35 functional, worst -24.4 ps) and 119 in run 81 (119 shift, none functional, worst -4.9 ps). At the top the estimates before routing read far more short shift paths than extraction (1,554 shift-mode endpoints under 10 ps on the global routes of run 75), and a repair there at 10 ps stopped at its buffer limit after 916 buffers, so the top keeps its 3 ps margin before routing and the routed ECO mends the rest; the shift mode's endpoints at the top are not yet closed before routing.
 * Until run 62 the project's flat timing check had the same blind spot in the shift mode, and read the top's ``scan_in[32]`` path, 36.3 ps short at SS in sign-off, as met. It now lifts the case analysis on ``scan_en`` in that mode and reads -33.6 ps at SS and -19.8 ps at FF on that layout. Its figures differ from sign-off's by up to 8 ps there, since the mean register arrival from which the port delays count includes the gated registers once they are clocked.
 * The slice's power counts the register files' Liberty power and the specification's 1.5 mW for each macro on top of it, so the power and the IR drop that follows are pessimistic estimates.
 * The budget return takes the first granted offset from each header's own length and unscheduled fields, because the state word holds no copy of the message's. A sender that changes those fields within a message can make the count inexact, as the interface chapter states; no run sends such headers.
 * No run sends a packet whose grant has been picked but has not yet left the credit port, where the outcome is free, so the model's case of such a packet being taken (its copy under the grant then arrives as a duplicate) is checked by the message model alone.
 * A pull grant and the message done of its slot cannot be made closer than the sender's answer to the last grant; the runs reach 10 cycles, and closer distances occur only in the free window above.
 * Sign-off's equivalence and RTL checks compare the netlists with ``scan_en`` at 0 only, so a broken scan input path passes them. Run 72's first top had one, left by its slew ECO (a slice's chain head without a driver), and only the project's scan shift check (``check-scan-top``) found it; that check runs in ``make check-signoff``, not in CI.
-* A metal-only change renews the M1 mask as well as the routing layers: a V1 via's M1 enclosure reaches up to 11 nm past the end of an M1 pin in this kit, so every pin that a change connects or disconnects changes M1. The base comparison reports those enclosures apart and compares the cells' and the grid's M1 strictly (run 78).
-* The spare cells are matched to a change by function alone, the nearest one without regard to timing, and a spare flop that a change uses is on no scan chain.
+* A metal-only change renews the M1 mask as well as the routing layers: a V1 via's M1 enclosure reaches up to 11 nm past the end of an M1 pin in this kit, so every pin that a change connects or disconnects changes M1. The detailed router also moves nets beside the touched ones, so the M1 of their vias changes too: the trials of run 80 changed M1 in 251 via areas at the slice and 47 at the top for 10 nets touched at each. The base comparison reports those enclosures apart and compares the cells' and the grid's M1 strictly (runs 78 and 80).
+* A metal-only change's detailed route passes over the whole level: the slice's trial took 57 minutes at four threads for 10 nets (run 80).
+* The spare cells are matched to a change by function alone, the nearest one without regard to timing, and a spare flop that a change uses is on no scan chain. In the top's trial of run 80 the one NOR2 that the change used stood 16 um from its nets' centre; the trial's slack was no worse than the base's (+21.4 against +20.9 ps at SS), but nothing in the stage would keep it so.
 * The flat timing check counts unannotated loads by asking for the net of every driver that the parasitic report names. The clock tree's dummy loads (``clkload*/Y``, 1,711 of the 1,766 drivers in runs 72 and 73) have no net, and the timer answers with a ``NULL`` object and a warning for each, which opens every session's log. A session of run 72's linked netlists alone, which run 73 built again byte for byte, found those 1,711 pins without a net and the 55 other drivers to be unread ports, so the count of 0 loads stands. The check does not yet tell a missing net from an unconnected output.
