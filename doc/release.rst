@@ -9,19 +9,18 @@ Before the base is frozen it fixes what release 1.2 left weak in it: the top's c
 The function, ports, outlines, pins and register map are release 1.2's, apart from the revision value; both levels' LEF abstracts are byte-identical to release 1.2's (and 1.1's), so their PIN sections are too.
 It hands Clownfish-GS to chip integration in place of release 1.2, with the same set of views and a list of spare cells for each level, built by ``make handoff`` and collected in ``build/handoff``.
 
-The release build is run 81 (``runs/81_release_1_3.rst``), one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit c195fb9, eight threads a stage, with the release runs beside it.
-Both levels came out SIGNOFF PASS, also with the release bars (slice 30 checks, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-handoff`` passed 19 of 19 and ``make top-htree-repeat`` built the same 713 tree cells.
-``make check-signoff`` failed in that run on its scan shift check, which counted the spare flops among the flops that must be on a chain; commit 8aef4b2 counts them apart, and ``make check-signoff`` at that commit then passed every check on run 81's build, the slice's utilization at 56.96%.
-Run 81 built the same layouts as runs 76 and 80, on which the views were committed and the metal-only ECO trials made.
+The release build is run 82 (``runs/82_release_1_3_landed.rst``), one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e4d41b0, eight threads a stage, with the release runs beside it; it ended with status 0 in 3 h 58 min.
+Both levels came out SIGNOFF PASS, also with the release bars (slice 30 checks, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-signoff`` passed all six of the project's checks, ``make check-handoff`` 19 of 19, and ``make top-htree-repeat`` built the same 713 tree cells.
+Run 82 built the same layouts as run 81 (commit c195fb9, the same build inputs; ``runs/81_release_1_3.rst``), whose ``make check-signoff`` had failed on the scan shift check before its fix, and as runs 76 and 80, on which the views were committed and the metal-only ECO trials made.
+Every figure of the four sign-off reports is run 81's, so run record 81's figures stand for the release.
 
 =====================  ==========================================================================================
 Item                   Value
 =====================  ==========================================================================================
 version                1.3
-commit                 c195fb9, from which run 81 built every file below; later commits change only run records,
-                       documents, the project's scan shift check and layout picture script, and the metal
-                       trial's make rules
-sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 81)
+commit                 e4d41b0, from which run 82 built every file below; its build inputs are those of c195fb9,
+                       which run 81 built, and later commits change only run records and documents
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 82)
 ``RANK_DEPTH``         16
 ``BLOCK_ID``           0x0C1F0003 (revision 3)
 =====================  ==========================================================================================
@@ -85,7 +84,7 @@ The stage was tried once at each level on this base, and neither trial is releas
 Contents
 ^^^^^^^^
 
-The files are those of release 1.1 (below), with ``LEVEL_spare_cells.txt`` (instance, master, place and orientation of every spare cell) added at each level, from run 81's build.
+The files are those of release 1.1 (below), with ``LEVEL_spare_cells.txt`` (instance, master, place and orientation of every spare cell) added at each level, from run 82's build (the same files as run 81's).
 
 Checksums
 ^^^^^^^^^
@@ -93,11 +92,11 @@ Checksums
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
-``message_slice.gds`` (run 81)              64,239,530            b17d44b2eb218df8541723ea3c316286d29dc47afd446a83f7bebfba0cdbffb1
-``message_slice.spef`` (run 81)             77,420,032            d0c65ad55bfa5f1147c30b3c4b69e65862e70adc92392baf9828a6012c951621
-``clownfish_gs.gds`` (run 81)               91,962,242            2bb348a3622c3f10159bec80adecaf6c3701a4275198511a6b2545ca58d844c8
-``clownfish_gs_slow.spef`` (run 81)         26,682,542            8b6401675d203b69ae02bc53d55f3846eb4c94150121a435afe315ca39509187
-``clownfish_gs_fast.spef`` (run 81)         26,682,542            bcb3c9c12a8d6cf60e245e77448b8efdfe0376d1af97d4dac3b6e19a1a48caf6
+``message_slice.gds`` (run 82)              64,239,530            6f9b2caaad46f2948ad1a7c5ed78e7ec4628f33dc15613b38d82e71cd9320ce0
+``message_slice.spef`` (run 82)             77,420,032            0e1d815086e3a7d1d1cffb1d77a80932063f292fd025fb0ebc36f6c164c6b016
+``clownfish_gs.gds`` (run 82)               91,962,242            1eb6f1c2194d2c2f1746ca8063e482660a0d6ed2d5209653098eece8e4d4f2dd
+``clownfish_gs_slow.spef`` (run 82)         26,682,542            a969dc23ce661d421f590adf36aff348839089f24dfdefcf050925338bcfef5c
+``clownfish_gs_fast.spef`` (run 82)         26,682,542            264b76975f3f1846e23575d2983d9a111cd9846bd6ab36dd0eb24a21c110b841
 ==========================================  ====================  ================================================================
 
 Both formats carry the time at which they were written (the GDS library's dates and the SPEF's ``*DATE`` line), so each build has its own checksums; the top's slow and fast SPEF differ only in that line.
@@ -106,10 +105,9 @@ Both formats carry the time at which they were written (the GDS library's dates 
 Open items
 ^^^^^^^^^^
 
-- One whole ``make signoff`` of the landed commit, with the scan shift check's fix inside it, has not been run; every build input is c195fb9's, which run 81 built.
 - The top's routed hold ECO mends 119 shift-mode endpoints, since its estimates before routing read far more short shift paths than extraction (verification chapter, known weaknesses).
 - The slice's utilization is 56.96%, 0.04 points inside the specification's 57%.
-- The top's sign-off configuration counts each slice at 26.9 mW, and run 81 measured 26.97 mW, so the block's 109.53 mW is about 0.3 mW low.
+- The top's sign-off configuration counts each slice at 26.9 mW, and runs 81 and 82 measured 26.97 mW, so the block's 109.53 mW is about 0.3 mW low.
 - A metal-only change renews the M1 mask with the routing layers, its detailed route passes over the whole level, and spares are matched by function and distance only (verification chapter, known weaknesses).
 - Sign-off's equivalence check compares the netlists with ``scan_en`` at 0 only, so a broken scan input path passes it; the project's scan shift checks found one in run 72's first top (run record 72).
 - The verification chapter's other known weaknesses stand: the grant rule's limits that no run reaches, and the flat timing check's warnings at the clock tree's dummy loads.

@@ -76,6 +76,8 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 80   clownfish_gs   metal trial        sign-off (trial)  +21.4     0.0       +2.9 FF   0         0        run 80's top, 1 spare and revision 4, 12 trial checks pass
 81   message_slice  release 1.3        sign-off (whole)  +22.0     0.0       +9.9 FF   0         0        clean make signoff, same layout as run 76, PASS; 56.96%
 81   clownfish_gs   release 1.3        sign-off (whole)  +20.9     0.0       +2.9 FF   0         0        clean make signoff, same layout as run 80, PASS; release 1.3
+82   message_slice  release 1.3        sign-off (whole)  +22.0     0.0       +9.9 FF   0         0        clean make signoff of e4d41b0, same layout as run 81, PASS
+82   clownfish_gs   release 1.3        sign-off (whole)  +20.9     0.0       +2.9 FF   0         0        clean make signoff of e4d41b0, same layout as run 81, PASS
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
@@ -99,4 +101,4 @@ Run 74 gives the global route's figures of run 73's placed top with the tree by 
 Run 75 gives the top's final-stage figures before its H check stopped it, on release 1.2's slice views. Run 76's row is the slice's sign-off, which failed on its bench file list and on the views that were not renewed (run record 76).
 Run 77 studied the slice's stages before routing on run 73's placement; its hold is the functional mode's at FF on the global routes. Run 78's rows are trials of the ECO stages on copies of run 73's databases, and run 79's the top's metal ECO trial on run 75's top, by sign-off's slack check.
 Run 79 gives sign-off's figures from the top's metal ECO trial configuration, run with ``--only`` on the checks that apply to a metal change (run record 79).
-Run 80a is the top's first build on run 76's slice and run 80 its second from the detailed route on; run 80's trial rows are sign-off's trial configurations on copies of run 76's slice and run 80's top. Run 81 is release 1.3's build, one clean ``make signoff``, with the figures of its recorded sign-off runs.
+Run 80a is the top's first build on run 76's slice and run 80 its second from the detailed route on; run 80's trial rows are sign-off's trial configurations on copies of run 76's slice and run 80's top. Run 81 is release 1.3's first build, one clean ``make signoff`` of c195fb9, with the figures of its recorded sign-off runs; run 82, the same build from the landed commit e4d41b0 with every figure the same, is release 1.3's build.

@@ -7,46 +7,46 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 
 ![clownfish_gs after routing in run 81: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, the 16 spare cell groups orange, the channels and the strip kept free under the H-tree's trunk hatched, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
 
-The signed-off release is 1.3 (release notes in `doc/release.rst`), built from commit c195fb9 by run 81, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (`runs/81_release_1_3.rst`).
-`message_slice` and `clownfish_gs` are SIGNOFF PASS, also with the release bars, and `make check-handoff` passes 19 of 19.
-That run's `make check-signoff` failed on the project's scan shift check, which counted the spare flops among the flops that must be on a chain; commit 8aef4b2 counts them apart, and `make check-signoff` at that commit passes every check on run 81's build, the slice's utilization at 56.96%.
+The signed-off release is 1.3 (release notes in `doc/release.rst`), built from commit e4d41b0 by run 82, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (`runs/82_release_1_3_landed.rst`), which ended with status 0.
+`message_slice` and `clownfish_gs` are SIGNOFF PASS, also with the release bars, `make check-signoff` passes all six of the project's checks and `make check-handoff` passes 19 of 19.
+Run 82 built the same layouts as run 81 (commit c195fb9, the same build inputs; `runs/81_release_1_3.rst`), and every figure of the sign-off reports is the same.
 Release 1.3 keeps release 1.2's function, ports, register map (apart from the revision in `BLOCK_ID`), outlines, pins and port shapes: both levels' LEF abstracts are byte-identical to release 1.2's.
 
 ## Targets and results
 
-The figures are release 1.3's, from run 81 (`runs/81_release_1_3.rst`), one `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` from a clean checkout of commit c195fb9, with the release runs beside it.
-Run 81 built the same slice as run 76 and the same top as run 80 (identical databases and DEF files), on which the committed views and the metal-only ECO trials were made (`runs/80_release_1_3_views.rst`).
+The figures are release 1.3's, from run 82 (`runs/82_release_1_3_landed.rst`), one `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` from a clean checkout of commit e4d41b0, with the release runs beside it.
+Run 82 repeated run 81's figures one for one (`runs/81_release_1_3.rst` has the before-and-after table against release 1.2); runs 81 and 82 built the same slice as run 76 and the same top as run 80, on which the committed views and the metal-only ECO trials were made (`runs/80_release_1_3_views.rst`).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| header rate, sustained | 1.0 per cycle | 1.0 | bench and gatesim on both levels' synthesized and final netlists (24 of 24 runs at each level), run 81 |
+| header rate, sustained | 1.0 per cycle | 1.0 | bench and gatesim on both levels' synthesized and final netlists (24 of 24 runs at each level), run 82 |
 | credit rate, sustained | 1.0 per cycle | 1.0 | as above |
 | trimmed header to retransmit request | 12 cycles | 10 | as above |
-| cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 40,493 synthesized, 42,328 placed after routing, at `RANK_DEPTH` 16, 192 of them spare cells | run 81 |
-| cells at the top | about 14,000 | 14,231 synthesized, 16,337 placed after routing (spine only, 192 of them spare cells); 157,941 logic cells in the whole block | run 81 |
-| slice setup and hold, SS and FF, extracted, both modes | met | setup +22.0 ps, hold +9.9 ps; SIGNOFF PASS | run 81 |
-| top setup and hold, extracted, both modes | met | setup +20.9 ps SS, hold +2.9 ps FF (shift: setup +345.9 ps SS, hold +15.4 ps SS and +2.9 ps FF); SIGNOFF PASS | run 81 |
-| flat setup and hold, both modes, SS and FF | met | setup +10.4 ps SS, hold +2.9 ps FF in both modes | run 81 (`check-flat-timing`) |
-| insertion delay | 595 ps | 437.1 ps SS, 263.2 ps FF at the latest register, flat | run 81 (`check-clock-targets`) |
-| flat skew | 100 ps | 38.3 ps SS, 23.9 ps FF (the top's port skew 9.3 and 7.7 ps) | run 81 |
-| tap arrival spread | 20 ps | 1.0 ps SS, 0.6 ps FF | run 81 |
-| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes | run 81 (final stage) |
-| H-tree regenerated from the placed database | same tree | the same 713 cells at the same places in a second build | run 81 (`make top-htree-repeat`) |
-| hold buffers | under 8% of cell area | 1.97% slice, 3.04% top | run 81 (`check-shares`) |
-| SLVT share of cells | 35% or less | 10.87% slice, 11.42% top | run 81 (`check-shares`) |
-| slice utilization | 56% within a point | 56.96% of the core (cells with the spares, taps and macros) | run 81 (`check-shares`) |
-| slice outline | at most 11,200 um2 | 103.68 x 108 um, 11,197 um2, with release 1.2's pins (LEF byte-identical) | run 81 |
-| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2, with release 1.2's port shapes (LEF byte-identical) | run 81 |
-| channel between slices | 12 um or less | 10.03 um | run 81 (`check-shares`) |
-| spare cells | none set | 16 groups and 192 cells a level, 20.06 um2 (0.37% of the slice's cell area); listed in each level's hand-off set | run 81 |
-| static IR drop | 1% slice, 2% top | slice 0.17%, top 1.93% | run 81 (sign-off) |
-| power at the workload | none | 26.97 mW a slice; 109.53 mW the block (estimates: register files from a typical view) | run 81 (sign-off) |
-| DRC, kit deck | 0 | 0 at both levels | run 81 (sign-off) |
-| scan shift through every chain | all chains | slice 8 chains, top 36 chains; the 16 spare flops a level stay off the chains | run 81's build, by `make check-signoff` at 8aef4b2 (`check-scan`, `check-scan-top`) |
-| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 81 (`check-reset-x`) |
-| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100%; 9 of 9 hand-made mutants of the grant check (`make check-grant-mutants`, run 80 on release 1.3's RTL) | run 81 (sign-off) |
-| coverage | 90% of lines and branches | 100% and 100% at each level, each point left out with its reason in the sign-off configuration | run 81 (sign-off) |
-| `make signoff`, clean checkout, 8 threads | about 4 h, with room for a rerun the same day | 4 h 14 min (13:44 to 17:58), the release runs beside it; run 73: 5 h 48 min | run 81 |
+| cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 40,493 synthesized, 42,328 placed after routing, at `RANK_DEPTH` 16, 192 of them spare cells | run 82 |
+| cells at the top | about 14,000 | 14,231 synthesized, 16,337 placed after routing (spine only, 192 of them spare cells); 157,941 logic cells in the whole block | run 82 |
+| slice setup and hold, SS and FF, extracted, both modes | met | setup +22.0 ps, hold +9.9 ps; SIGNOFF PASS | run 82 |
+| top setup and hold, extracted, both modes | met | setup +20.9 ps SS, hold +2.9 ps FF (shift: setup +345.9 ps SS, hold +15.4 ps SS and +2.9 ps FF); SIGNOFF PASS | run 82 |
+| flat setup and hold, both modes, SS and FF | met | setup +10.4 ps SS, hold +2.9 ps FF in both modes | run 82 (`check-flat-timing`) |
+| insertion delay | 595 ps | 437.1 ps SS, 263.2 ps FF at the latest register, flat | run 82 (`check-clock-targets`) |
+| flat skew | 100 ps | 38.3 ps SS, 23.9 ps FF (the top's port skew 9.3 and 7.7 ps) | run 82 |
+| tap arrival spread | 20 ps | 1.0 ps SS, 0.6 ps FF | run 82 |
+| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes | run 82 (final stage) |
+| H-tree regenerated from the placed database | same tree | the same 713 cells at the same places in a second build | run 82 (`make top-htree-repeat`) |
+| hold buffers | under 8% of cell area | 1.97% slice, 3.04% top | run 82 (`check-shares`) |
+| SLVT share of cells | 35% or less | 10.87% slice, 11.42% top | run 82 (`check-shares`) |
+| slice utilization | 56% within a point | 56.96% of the core (cells with the spares, taps and macros) | run 82 (`check-shares`) |
+| slice outline | at most 11,200 um2 | 103.68 x 108 um, 11,197 um2, with release 1.2's pins (LEF byte-identical) | run 82 |
+| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2, with release 1.2's port shapes (LEF byte-identical) | run 82 |
+| channel between slices | 12 um or less | 10.03 um | run 82 (`check-shares`) |
+| spare cells | none set | 16 groups and 192 cells a level, 20.06 um2 (0.37% of the slice's cell area); listed in each level's hand-off set | run 82 |
+| static IR drop | 1% slice, 2% top | slice 0.17%, top 1.93% | run 82 (sign-off) |
+| power at the workload | none | 26.97 mW a slice; 109.53 mW the block (estimates: register files from a typical view) | run 82 (sign-off) |
+| DRC, kit deck | 0 | 0 at both levels | run 82 (sign-off) |
+| scan shift through every chain | all chains | slice 8 chains, top 36 chains; the 16 spare flops a level stay off the chains | run 82 (`check-scan`, `check-scan-top`) |
+| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 82 (`check-reset-x`) |
+| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100%; 9 of 9 hand-made mutants of the grant check (`make check-grant-mutants`, run 80 on release 1.3's RTL) | run 82 (sign-off) |
+| coverage | 90% of lines and branches | 100% and 100% at each level, each point left out with its reason in the sign-off configuration | run 82 (sign-off) |
+| `make signoff`, clean checkout, 8 threads | about 4 h, with room for a rerun the same day | 3 h 58 min (18:42 to 22:40), the release runs beside it; run 81: 4 h 14 min, run 73: 5 h 48 min | run 82 |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
@@ -69,7 +69,7 @@ Both LEF abstracts are byte-identical to release 1.2's (and 1.1's), so their PIN
 
 ## Closed and open
 
-Closed in release 1.3 (each with its figures in run record 81):
+Closed in release 1.3 (each with its figures in run record 81, which run 82 repeated):
 
 - The flat skew, 78.6 ps at SS in release 1.2, is 38.3 ps (release 1.1: 42.3 ps), and the top's port skew 9.3 ps at SS against 40.7 ps (release 1.1: 14.9 ps): the spine's registers hang by quarter, and each clock gate's subtree is balanced to its group's mean (runs 74, 75 and 81).
 - The stages before routing time the shift mode behind clock gates: the slice's routed hold ECO mends 67 endpoints, none short of zero (91, worst -33.1 ps, in run 73), and the top's none in the functional mode (35 in run 73).
@@ -77,14 +77,14 @@ Closed in release 1.3 (each with its figures in run record 81):
 - The routed area recovery stage and its second detailed route are gone; area recovery in the tree stage frees 61.6 um2.
 - The ECO stages share one library, and the spine's registers of the unread scheduled flag are gone.
 - The top's crossbar could step below M6 past the root's via stack, and did in run 80's first build; the H's own routing pass now holds M5 clear along it (run 80).
-- The project's scan shift check counted the spare flops as flops left off the chains and failed both levels in run 81's `make check-signoff`; it now counts `spare_*` flops apart and fails one that is on a chain (`check-scan-bad`), and `make check-signoff` at 8aef4b2 passed every check on run 81's build.
+- The project's scan shift check counted the spare flops as flops left off the chains and failed both levels in run 81's `make check-signoff`; it now counts `spare_*` flops apart and fails one that is on a chain (`check-scan-bad`).
+- A clean `make signoff SIGNOFF_FLAGS=--record` of the landed commit e4d41b0, with the fixed scan shift check inside it, ended with status 0 in 3 h 58 min (run 82).
 
 Open:
 
-- `make signoff SIGNOFF_FLAGS=--record` at c195fb9 (run 81) ended with status 2, on the scan shift check alone; the scan shift check's fix (8aef4b2) came after it, and a whole clean `make signoff` of the landed commit has not been run. Every build input of the landed commit is c195fb9's.
 - The top's routed hold ECO still mends 119 shift-mode endpoints, since the estimates before routing read many more short shift paths than extraction and a 10 ps repair there ran out of buffers (verification chapter, known weaknesses).
 - The slice's utilization is 56.96%, 0.04 points inside the specification's 57%: a later change to the base that adds area must pay for it.
-- The top's sign-off configuration enters each slice's power as 26.9 mW; run 81 measured 26.97 mW, so the block's figure is about 0.3 mW low.
+- The top's sign-off configuration enters each slice's power as 26.9 mW; runs 81 and 82 measured 26.97 mW, so the block's figure is about 0.3 mW low.
 - A metal-only change renews the M1 mask with the routing layers, its detailed route passes over the whole level (57 minutes at the slice, four threads), and spares are matched by function and distance only (verification chapter, known weaknesses).
 - Sign-off's equivalence check compares the netlists with `scan_en` at 0 only, so a broken scan input path passes it; the project's scan shift checks found one in run 72's first top (run record 72).
 - The verification chapter lists the grant rule's limits that no run reaches (each header's own first granted offset, the free window between a grant's pick and its departure).
@@ -120,6 +120,6 @@ This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 CI runs it from `.ci/run` on a clean checkout.
 
 Other targets: `make slice-place` and `make top-place` (the flow through detailed placement), `make slice-backend` and `make top-backend` (clock trees, routing, ECOs, GDS and views), `make top-htree-repeat` (the H-tree built a second time from the same placed database and compared), `make handoff` (both levels, then `make handoff-files`, which gathers the views for integration in `build/handoff` with stand-alone SDCs and budget files, the slice's part by `handoff-slice-files` and the top's by `handoff-top-files`; `make handoff-update` copies the text views into `handoff/` for commit), `make check-handoff` (reads the hand-off set back; `check-handoff-fails` must see it fail), `make signoff` (both levels from a clean checkout to GDS, the slice's hand-off part, its whole sign-off run beside the top's back end, the top's hand-off part and whole run, `make check-signoff` and `make check-handoff`; `SIGNOFF_FLAGS="--record"` or `"--release"` go to both runs, one per build, since `signoff` takes the two flags only in separate runs), `make check-signoff` (the project's own checks: scan shift at both levels, four-state reset, flat timing, clock targets, hold-buffer and SLVT shares, utilization and channels, each with a `-bad` target that must see it fail), `make check-list-assertions` and its `-bad` twin (the ranked list's checks from a random start and on a broken list, 17 minutes each), `make check-grant-mutants` (nine hand-made mutants of the grant check and the sweep's state write checks, each tried with every bench run; 8 minutes), `make top-slew-eco-bad` (the top's slew ECO's driver check, seen to fail on a bad buffer), `make model` and `make bench`.
-`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` ran as one command from a clean checkout of commit c195fb9 in run 81 (release 1.3, 4 h 14 min, with the release runs beside it; `runs/81_release_1_3.rst`), as in runs 64 (release 1.0, 4 h 12 min), 67 (release 1.1, 3 h 40 min) and 73 (release 1.2, 5 h 48 min with the routed area recovery stage that release 1.3 dropped). The flow repeats its layouts exactly at the same thread count, and `python3 flow/handoff/same_layout.py SET SET` compares two built hand-off sets with the dates in the GDS and SPEF files left out.
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` ran as one command from a clean checkout of commit e4d41b0 in run 82 (release 1.3, 3 h 58 min, with the release runs beside it; `runs/82_release_1_3_landed.rst`), as in runs 81 (release 1.3 at c195fb9, 4 h 14 min), 64 (release 1.0, 4 h 12 min), 67 (release 1.1, 3 h 40 min) and 73 (release 1.2, 5 h 48 min with the routed area recovery stage that release 1.3 dropped). The flow repeats its layouts exactly at the same thread count, and `python3 flow/handoff/same_layout.py SET SET` compares two built hand-off sets with the dates in the GDS and SPEF files left out.
 `make metal-trial-slice` and `make metal-trial-top` repeat the metal-only ECO trials on a level's routed base (`METAL_TRIAL_SLICE_BASE`, `METAL_TRIAL_TOP_BASE`, `METAL_TRIAL_TOP_SLICE`), each with its own sign-off folder; the slice's took 1 h 40 min and the top's 1 h 30 min at four threads in run 80.
 Where `signoff` cannot measure a target, the own check stands in: flat timing across the levels, insertion delay, flat skew and tap spread, the shares and the scan shift. No SDC limits the slew on clock paths, so no clock-pin slew script is needed.
