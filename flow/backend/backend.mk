@@ -89,6 +89,7 @@ $(BACKEND_SLICE)/views/message_slice.lef: $(BACKEND_SLICE)/final.odb $(call cont
 # which then writes the database, DEF, netlist and parasitics from the ECO's database.
 define metal_eco
 	test -n "$(ECO_CHANGE)" && ls $(ECO_CHANGE) > /dev/null
+	$(PYTHON) flow/backend/eco_change.py base $(dir $(3))final.v $(ECO_CHANGE)
 	rm -rf $(2)
 	mkdir -p $(2)
 	cp $(3) $(2)/metal_eco_base.odb

@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import re
 import sys
 
@@ -7,6 +8,7 @@ import sys
 #   connect INSTANCE PIN NET       a pin moved to another net
 #   disconnect INSTANCE PIN        a pin left open
 #   remove INSTANCE                a cell out of function: the stage leaves its outputs open
+#   base SHA256                    the base netlist that the change was written for
 # It is written from the difference between the base's final netlist and the changed netlist, or,
 # for the revision field, from the base netlist and the new value.
 
@@ -125,23 +127,48 @@ def revision(base_path, low, high, value, bits):
     return lines
 
 
-parser = argparse.ArgumentParser(description="write a metal-only change")
-commands = parser.add_subparsers(dest="command", required=True)
-diff_command = commands.add_parser("diff", help="from the base's final netlist and the changed netlist")
-diff_command.add_argument("base")
-diff_command.add_argument("changed")
-revision_command = commands.add_parser("revision", help="a new revision value from the base's final netlist")
-revision_command.add_argument("base")
-revision_command.add_argument("value", type=lambda text: int(text, 0))
-revision_command.add_argument("--low", required=True, help="name of a bit's low tie cell, {bit} for the bit")
-revision_command.add_argument("--high", required=True, help="name of a bit's high tie cell, {bit} for the bit")
-revision_command.add_argument("--bits", type=int, default=8)
-arguments = parser.parse_args()
+# A change names nets that exist only in the build that it was written for, so each file carries the
+# SHA-256 of that base's final netlist, and the stage stops on any other base.
+def check_base(base_path, change_paths):
+    with open(base_path, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
+    for path in change_paths:
+        with open(path) as stream:
+            bases = [line.split()[1:] for line in stream if line.split()[:1] == ["base"]]
+        if len(bases) != 1 or len(bases[0]) != 1:
+            sys.exit(f"eco_change: {path} must name its base netlist once, in a line 'base SHA256'")
+        if bases[0][0] != digest:
+            sys.exit(f"eco_change: {path} was written for base netlist {bases[0][0][:16]}, and {base_path} is {digest[:16]}")
+        print(f"eco_change: {path} matches base netlist {digest[:16]}")
 
-if arguments.command == "diff":
-    lines = difference(arguments.base, arguments.changed)
-else:
-    lines = revision(arguments.base, arguments.low, arguments.high, arguments.value, arguments.bits)
-if not any(line and not line.startswith("#") for line in lines):
-    sys.exit("eco_change: the change is empty")
-print("\n".join(lines))
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="write a metal-only change")
+    commands = parser.add_subparsers(dest="command", required=True)
+    diff_command = commands.add_parser("diff", help="from the base's final netlist and the changed netlist")
+    diff_command.add_argument("base")
+    diff_command.add_argument("changed")
+    revision_command = commands.add_parser("revision", help="a new revision value from the base's final netlist")
+    revision_command.add_argument("base")
+    revision_command.add_argument("value", type=lambda text: int(text, 0))
+    revision_command.add_argument("--low", required=True, help="name of a bit's low tie cell, {bit} for the bit")
+    revision_command.add_argument("--high", required=True, help="name of a bit's high tie cell, {bit} for the bit")
+    revision_command.add_argument("--bits", type=int, default=8)
+    base_command = commands.add_parser("base", help="check that each change was written for this base netlist")
+    base_command.add_argument("base")
+    base_command.add_argument("changes", nargs="+")
+    arguments = parser.parse_args()
+
+    if arguments.command == "base":
+        check_base(arguments.base, arguments.changes)
+        sys.exit(0)
+
+    if arguments.command == "diff":
+        lines = difference(arguments.base, arguments.changed)
+    else:
+        lines = revision(arguments.base, arguments.low, arguments.high, arguments.value, arguments.bits)
+        with open(arguments.base, "rb") as stream:
+            lines.insert(0, f"base {hashlib.sha256(stream.read()).hexdigest()}")
+    if not any(line and not line.startswith("#") for line in lines):
+        sys.exit("eco_change: the change is empty")
+    print("\n".join(lines))

@@ -52,9 +52,10 @@ proc inst_centre {inst} {
 #   connect INSTANCE PIN NET       a pin moved to another net, made when it does not exist
 #   disconnect INSTANCE PIN        a pin left open
 #   remove INSTANCE                a cell out of function: its outputs are left open
+#   base SHA256                    the base netlist, which make checks before this stage
 set adds {}
 set edits {}
-set word_counts {add 3 connect 4 disconnect 3 remove 2}
+set word_counts {add 3 connect 4 disconnect 3 remove 2 base 2}
 set channel [open $change_file]
 set line_number 0
 while {[gets $channel line] >= 0} {
@@ -66,6 +67,7 @@ while {[gets $channel line] >= 0} {
       || ($verb ne "add" && [llength $words] != [dict get $word_counts $verb])} {
     error "metal_eco: line $line_number of the change: $line"
   }
+  if {$verb eq "base"} continue
   if {$verb eq "add"} {
     set connections {}
     foreach word [lrange $words 3 end] {

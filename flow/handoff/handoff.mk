@@ -3,6 +3,7 @@ HANDOFF_SLICE ?= $(BACKEND_SLICE)
 HANDOFF_TOP ?= $(TOP_BACKEND_RESULTS)
 HANDOFF_SLICE_VIEWS ?= $(HANDOFF_SLICE)/views
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP)/views
+HANDOFF_HTREE_LOG ?= $(HANDOFF_TOP)/06_htree.log
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_THREADS ?= 1
 HANDOFF_STAGE = FLOW_HOME=$(FLOW_HOME) openroad -threads $(HANDOFF_THREADS) -exit -no_init
@@ -22,7 +23,7 @@ handoff-files:
 	$(MAKE) --no-print-directory handoff-top-files
 
 # One level's part of the set: $(1) the level, $(2) its final build, $(3) its views, $(4) what its
-# constraints' session needs besides. It copies the layout, netlist and parasitics as built, the
+# constraints' session needs besides. It copies the layout, netlist and parasitics without dates, the
 # abstract and timing models, each marked with the script that wrote it, lists the spare cells, and
 # writes the stand-alone constraints by mode and the port budgets, resolved on the final database.
 define handoff_level
@@ -32,6 +33,7 @@ define handoff_level
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
 	for spef in $(2)/final*.spef; do \
 		cp $$spef $(HANDOFF)/$(1)/$$(basename $$spef | sed 's/^final/$(1)/'); done
+	$(PYTHON) flow/handoff/no_dates.py $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1)*.spef
 	sed '1i # written by flow/backend/views.tcl' $(3)/$(1).lef > $(HANDOFF)/$(1)/$(1).lef
 	for corner in slow typical fast; do \
 		sed '1i /* written by flow/backend/views.tcl */' $(3)/$(1)_$$corner.lib \
@@ -53,7 +55,7 @@ handoff-top-files:
 
 # the H-tree scripts, how to run them and what the last run printed
 	cp flow/backend_top/htree.tcl flow/backend_top/tree.tcl flow/handoff/htree.rst $(HANDOFF)/clownfish_gs/htree/
-	grep '^htree:' $(HANDOFF_TOP)/06_htree.log > $(HANDOFF)/clownfish_gs/htree/htree_printed.txt
+	grep '^htree:' $(HANDOFF_HTREE_LOG) > $(HANDOFF)/clownfish_gs/htree/htree_printed.txt
 
 # checksums and sizes of both levels for the release notes
 	$(PYTHON) flow/handoff/checksums.py $(HANDOFF) | tee $(HANDOFF)/checksums.txt

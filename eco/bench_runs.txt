@@ -1,0 +1,1 @@
++test=counter_clear +seed=13
