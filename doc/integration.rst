@@ -7,6 +7,37 @@ The receive parser drives the header link, the transmit scheduler takes the cred
 This chapter gives what chip integration must provide and what it receives: views, clocks, resets, test access and power.
 The ports themselves are specified in the interface chapter.
 
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a metal revision of release 1.3: the base layers, the outlines, the pins and the abstracts of both levels are release 1.3's, and the change is made in the routing metals alone (metal-only ECO below).
+It makes the six saturating counters write-clear, so that software can restart them while the block is in service.
+
+=================================================  ==================================================  ==================================================
+Item                                               Release 1.3                                         Release 1.4
+=================================================  ==================================================  ==================================================
+``BLOCK_ID``                                       0x0C1F0003                                          0x0C1F0004
+``DROPPED_LENGTH``, ``DROPPED_STALE``,             read-only; a write is answered with the error bit   write-clear: a write of any value sets the count
+``DUPLICATES``, ``TRIMMED``, ``NACK_RANGES``       and keeps the count                                 to 0 and is answered with data 0 and no error
+(each slice) and ``HEADERS_DROPPED`` (spine)
+masks                                              release 1.3's                                       the routing metals and cuts of both levels, with
+                                                                                                       the M1 via enclosures at the changed pins;
+                                                                                                       every base layer is release 1.3's
+=================================================  ==================================================  ==================================================
+
+A write clears its counter at one ``clk`` edge within the access, and an event in the cycle that ends at that edge is lost.
+To watch a rate, software should therefore read the counter and then clear it with a write, and count the interval from that write.
+The events that fall between the two accesses are lost to both intervals, at most one for each ``clk`` cycle between them, and a write alone (its answer carries 0, not the count) would lose the whole interval's count.
+Software that must run on both releases tells them apart by the revision in ``BLOCK_ID``: release 1.3 answers a write to a counter with the error bit and keeps the count.
+
+Taking a metal revision
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal revision replaces each level's GDS, netlist, parasitics and timing models, and keeps its LEF abstract byte for byte, so the chip's floorplan, power grid and pin connections stay as they are.
+The chip's owner replaces those files, reruns chip-level timing with the new timing models and parasitics, and reruns the chip's DRC and LVS on the merged layout.
+Only the masks that the release notes list are ordered again; the base comparison in the hand-off set (``same_base.txt`` of each level) shows that every base layer and every cell's place are the base's.
+The spare lists in the hand-off set mark the spares that the revision used, which the next revision must not count on.
+
 Changes from release 1.2
 ------------------------
 

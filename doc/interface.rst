@@ -407,7 +407,7 @@ a ring write to ``GRANT_OUTSTANDING`` in a cycle with a pull grant pick or retur
 a ring write to ``GRANT_LIMIT`` in a cycle with a pick                                the pick of that cycle is allowed by the old limit, and the new limit applies from the next cycle
 a ring write to ``COALESCE_HOLD`` while a range is open                               from the next cycle the open range is closed against the new value, with its age counted from its opening or last extension, so a range whose age has reached the new value closes at once
 a read of a counter or of ``GRANT_OUTSTANDING`` in a cycle with an event              the value before that cycle's count
-a ring write to a WC counter in a cycle with an event of that counter                 the write wins: the count is 0 after that cycle and the event is not counted; an event in the next cycle counts 1
+a ring write to a WC counter in a cycle with an event of that counter                 the write wins: an event in the cycle that ends at the edge at which the write takes effect is not counted, and the count is 0 after that edge; an event in the next cycle counts 1
 a ring write to a WC counter that has saturated at 0xFFFF                             the count is 0 after the write and counts events again from the next cycle
 a ring write to a WC counter while ``rst_n`` is applied                               answered with the error bit and bits [31:0] at 0, as every request in reset; the count is 0 from the reset
 a read of ``GRANT_OUTSTANDING`` while budget returns are on their way to the spine      the count without them; a first arrival accepted at the edge that ends cycle *a* is in the count from the edge that ends cycle *a* + 8, so the value may exceed the number of picked grants whose packets have not been taken by up to three returns per slice

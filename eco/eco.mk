@@ -78,15 +78,23 @@ eco-slice-base:
 eco-top-base:
 	$(call eco_base,$(ECO_TOP_BASE),$(ECO_TOP_COPY),06_htree.log)
 
+# each change's worst slack through every pin that it connected, in both modes at both corners
+eco_paths = for mode in func shift; do \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(2) ECO_MODE=$$mode $(3) FLOW_HOME=$(FLOW_HOME) openroad -threads 2 -exit -no_init \
+		-log $(2)/eco_paths_$$mode.log flow/backend/eco_paths.tcl > /dev/null || exit 1; \
+	grep '^eco paths:' $(2)/eco_paths_$$mode.log; done
+
 eco-slice: eco-slice-base
 	$(MAKE) slice-metal-eco BACKEND_THREADS=$(ECO_THREADS) ECO_CHANGE=eco/message_slice.txt \
 		SLICE_ECO_BASE=$(ECO_SLICE_COPY) SLICE_METAL_ECO=$(ECO_SLICE_DONE)
+	$(call eco_paths,message_slice,$(ECO_SLICE_DONE))
 
 # the top's change on the changed slice's views and layout
 eco-top: eco-top-base
 	$(MAKE) top-metal-eco TOP_BACKEND_THREADS=$(ECO_THREADS) ECO_CHANGE=eco/clownfish_gs.txt \
 		TOP_ECO_BASE=$(ECO_TOP_COPY) TOP_METAL_ECO=$(ECO_TOP_DONE) TOP_SLICE_VIEWS=$(ECO_SLICE_DONE)/views \
 		TOP_SLICE_GDS=$(ECO_SLICE_DONE)/final.gds
+	$(call eco_paths,clownfish_gs,$(ECO_TOP_DONE),SLICE_RESULTS=$(ECO_SLICE_DONE)/views)
 
 eco-signoff-slice: $(ECO_SOURCE)/design.json $(ECO_SLICE_SYNTH)
 	signoff run signoff/message_slice_1_4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

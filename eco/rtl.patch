@@ -1,7 +1,7 @@
 diff -ru a/rtl/slice_registers.sv b/rtl/slice_registers.sv
 --- a/rtl/slice_registers.sv
 +++ b/rtl/slice_registers.sv
-@@ -54,15 +54,17 @@
+@@ -54,15 +54,25 @@
      end
    end
  
@@ -10,27 +10,35 @@ diff -ru a/rtl/slice_registers.sv b/rtl/slice_registers.sv
    assign events = {nack_range, trimmed, duplicate, dropped_stale, dropped_length};
  
    for (genvar index = 0; index < 5; index++) begin : g_counter
-+    logic        counter_clear;
++    logic        clear_request;
++    logic        clear;
      logic        counter_enable;
      logic        counter_clock;
      logic [15:0] count;
  
 -    assign counter_enable = reset | (events[index] & (count != 16'hffff));
-+    assign counter_clear = reg_valid & reg_write & (reg_address == AddressDroppedLength + 8'(index));
-+    assign counter_enable = reset | counter_clear | (events[index] & (count != 16'hffff));
++    // A write clears the count at the edge after the access, from a register of its own, so the
++    // access has a whole cycle to reach the counter.
++    assign clear_request = reg_valid & reg_write & (reg_address == AddressDroppedLength + 8'(index));
++
++    always_ff @(posedge clk) begin
++      clear <= clear_request;
++    end
++
++    assign counter_enable = reset | clear | (events[index] & (count != 16'hffff));
  
      clock_gate u_counter_gate (
        .clk      (clk),
-@@ -72,7 +74,7 @@
+@@ -72,7 +82,7 @@
      );
  
      always_ff @(posedge counter_clock) begin
 -      if (reset) begin
-+      if (reset || counter_clear) begin
++      if (reset || clear) begin
          count <= 16'd0;
        end else if (events[index] && count != 16'hffff) begin
          count <= count + 16'd1;
-@@ -99,24 +101,19 @@
+@@ -99,24 +109,19 @@
          reg_error = reg_write;
        end
        AddressDroppedLength: begin
@@ -72,19 +80,25 @@ diff -ru a/rtl/spine_registers.sv b/rtl/spine_registers.sv
    localparam logic [12:0] GrantLimitReset = 13'd122;
  
    localparam logic [7:0] AddressBlockId = 8'h00;
-@@ -36,6 +36,7 @@
+@@ -36,6 +36,8 @@
    logic        limit_clock;
    logic        headers_clock;
    logic        credits_clock;
++  logic        dropped_clear_request;
 +  logic        dropped_clear;
    logic        dropped_clock;
    logic [7:0]  revision;
  
-@@ -97,15 +98,17 @@
+@@ -97,15 +99,22 @@
      end
    end
  
-+  assign dropped_clear = reg_valid & reg_write & (reg_address == AddressHeadersDropped);
++  // a write clears the count at the edge after the access, as in the slices
++  assign dropped_clear_request = reg_valid & reg_write & (reg_address == AddressHeadersDropped);
++
++  always_ff @(posedge clk) begin
++    dropped_clear <= dropped_clear_request;
++  end
 +
    clock_gate u_dropped_gate (
      .clk      (clk),
@@ -100,7 +114,7 @@ diff -ru a/rtl/spine_registers.sv b/rtl/spine_registers.sv
        headers_dropped <= 16'd0;
      end else begin
        headers_dropped <= headers_dropped + 16'd1;
-@@ -136,8 +139,7 @@
+@@ -136,8 +145,7 @@
          reg_error = reg_write;
        end
        AddressHeadersDropped: begin

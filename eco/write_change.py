@@ -2,6 +2,7 @@ import argparse
 import hashlib
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "backend"))
@@ -18,6 +19,7 @@ SPARE = {
     "nor2": "NOR2x1_ASAP7_75t_R",
     "inv": "INVx1_ASAP7_75t_R",
     "buf": "BUFx2_ASAP7_75t_L",
+    "flop": "SDFHx1_ASAP7_75t_L",
 }
 LEVELS = {
     "message_slice": {
@@ -132,11 +134,13 @@ class Change:
         self.lines = []
         self.count = {}
 
+    # a flop's clock and scan pins stay on the spare's own clock leaf and tie
     def add(self, name, kind, **pins):
         self.count[kind] = self.count.get(kind, 0) + 1
-        output = pins.pop("Y")
+        output_pin = "QN" if kind == "flop" else "Y"
+        output = pins.pop(output_pin)
         text = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
-        self.lines.append(f"add {name} {SPARE[kind]} {text} Y={output}")
+        self.lines.append(f"add {name} {SPARE[kind]} {text} {output_pin}={output}")
         return output
 
     def connect(self, cell, pin, net):
@@ -191,20 +195,21 @@ def write(level, netlist_path):
     write_in_range = change.add("eco_write_in_range", "inv", A=write_in_range_low, Y="eco_write_in_range")
     access_low = change.add("eco_access_low", "nand2", A=VALID_NET, B=write_in_range, Y="eco_access_low")
 
-    # each counter: reset-or-clear nets of both polarities in place of the core reset
+    # Each counter: the write's decode goes to a spare flop, and the core reset pins move to a
+    # reset-or-clear net of either polarity that the flop drives, so a write clears the count at
+    # the next edge and the long way from the access to the counter has a whole cycle.
     counter_writes = []
     for address, flops, gate in setting["counters"]:
         selected_low = not_selected(address)
         counter_writes.append(selected_low)
-        clear = change.add(f"eco_clear_{address}", "nor2", A=selected_low, B=access_low, Y=f"eco_clear_{address}")
+        request = change.add(f"eco_clear_request_{address}", "nor2", A=selected_low, B=access_low,
+                             Y=f"eco_clear_request_{address}")
         moves = []
-        gates = set()
         for cell, pin in [(flop, "D") for flop in flops] + [(gate, "ENA")]:
-            found, cone = netlist.cone(cell, pin, set(tree))
+            found, _ = netlist.cone(cell, pin, set(tree))
             if not found:
                 sys.exit(f"write_change: {cell}/{pin} reads no core reset")
             moves += found
-            gates |= cone
         targets = {(flop, "D") for flop in flops} | {(gate, "ENA")}
         for cell, pin in set(moves):
             outside = netlist.ends(cell) - targets
@@ -213,26 +218,23 @@ def write(level, netlist_path):
         moves = sorted(set(moves))
         high = [move for move in moves if tree[netlist.pin(*move)]]
         low = [move for move in moves if not tree[netlist.pin(*move)]]
-        reset_high = sorted({netlist.pin(*move) for move in high})
-        if reset_high:
-            reset_net = reset_high[0]
-        else:
-            reset_net = change.add(f"eco_reset_{address}", "inv", A=netlist.pin(*low[0]), Y=f"eco_reset_{address}")
-        clear_low = change.add(f"eco_reset_clear_low_{address}", "nor2", A=reset_net, B=clear,
-                               Y=f"eco_reset_clear_low_{address}")
-        nets = {False: [clear_low], True: []}
-        if high:
-            nets[True].append(change.add(f"eco_reset_clear_{address}", "inv", A=clear_low, Y=f"eco_reset_clear_{address}"))
+        if not low:
+            sys.exit(f"write_change: the counter at {address} reads no inverted core reset")
+
+        # the counter's own inverted reset net, which most of its pins read
+        reset_low = Counter(netlist.pin(*move) for move in low).most_common(1)[0][0]
+        clear_low = change.add(f"eco_clear_{address}", "flop", D=request, QN=f"eco_clear_low_{address}")
+        reset_clear = change.add(f"eco_reset_clear_{address}", "nand2", A=reset_low, B=clear_low,
+                                 Y=f"eco_reset_clear_{address}")
+        nets = {True: [reset_clear], False: []}
+        while len(low) > LOAD_LIMIT * len(nets[False]):
+            name = f"eco_reset_clear_low_{address}_{len(nets[False])}"
+            nets[False].append(change.add(name, "inv", A=reset_clear, Y=name))
         for polarity, group in ((False, low), (True, high)):
-            # loads beyond the limit go behind buffers of the same net
-            while len(group) > LOAD_LIMIT * len(nets[polarity]):
-                number = len(nets[polarity])
-                name = f"eco_reset_clear{'' if polarity else '_low'}_{address}_{number}"
-                nets[polarity].append(change.add(name, "buf", A=nets[polarity][0], Y=name))
-            share = -(-len(group) // len(nets[polarity]))
+            share = -(-len(group) // len(nets[polarity])) if group else 1
             for index, (cell, pin) in enumerate(group):
                 change.connect(cell, pin, nets[polarity][index // share])
-        change.lines.append(f"# counter at 0x{address:02x}: {len(low)} pins to the low net, {len(high)} to the high net")
+        change.lines.append(f"# counter at 0x{address:02x}: {len(low)} pins to the low nets, {len(high)} to the high net")
 
     # the answer's error flop: the old error, except for a write to a counter
     error_flop_net = netlist.pin(ERROR_FLOP, "D")

@@ -90,8 +90,13 @@ foreach inst [$block getInsts] {
 }
 dict for {function insts} $spares { puts "metal_eco: [llength $insts] unused spares of $function" }
 
-# Each added cell goes to the spare nearest the cells on its nets. A cell whose nets are all new
-# is placed after the cells that it joins, from where they went.
+# Each added cell goes to the spare nearest the cells on its nets, counting the pins that the
+# change moves onto them. A cell whose nets are all new is placed after the cells that it joins,
+# from where they went.
+set moved_onto {}
+foreach edit $edits {
+  if {[lindex $edit 0] eq "connect"} { dict lappend moved_onto [lindex $edit 3] [lindex $edit 1] }
+}
 set mapped {}
 set pending $adds
 while {[llength $pending]} {
@@ -108,6 +113,16 @@ while {[llength $pending]} {
           if {[string match spare_* [[$iterm getInst] getName]] && [[$iterm getInst] getName] ni [dict values $mapped]} continue
           lassign [$iterm getAvgXY] found x y
           if {!$found} continue
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      if {[dict exists $moved_onto $net_name]} {
+        foreach moved [dict get $moved_onto $net_name] {
+          set inst [find_inst $moved]
+          if {$inst eq "NULL"} continue
+          lassign [inst_centre $inst] x y
           incr sum_x $x
           incr sum_y $y
           incr count
