@@ -121,11 +121,17 @@ ECO_HANDOFF_VARS = HANDOFF=$(ECO_ROOT)/handoff HANDOFF_SLICE=$(ECO_SLICE_DONE) H
 
 .PHONY: eco-handoff-slice-files eco-handoff-top-files eco-handoff-update eco-check-handoff eco-check-signoff
 
+# each level's used spares, with their distances, and the spares left in each group
+eco_spares = $(PYTHON) eco/spare_report.py $(2)/metal_eco.log $(ECO)/handoff/$(1)/$(1)_spare_cells.txt \
+	> $(2)/spare_report.txt && cat $(2)/spare_report.txt
+
 eco-handoff-slice-files:
 	$(MAKE) handoff-slice-files $(ECO_HANDOFF_VARS)
+	$(call eco_spares,message_slice,$(ECO_SLICE_DONE))
 
 eco-handoff-top-files:
 	$(MAKE) handoff-top-files $(ECO_HANDOFF_VARS)
+	$(call eco_spares,clownfish_gs,$(ECO_TOP_DONE))
 
 eco-handoff-update:
 	$(MAKE) handoff-update $(ECO_HANDOFF_VARS)
