@@ -3,7 +3,7 @@ ECO_BASE_BUILD := $(ECO)/bench_base
 ECO_BENCH_JOBS ?= 4
 ECO_RUN_SECONDS ?= 900
 
-# the parts of the counter_clear run, each of which release 1.3 must fail alone
+# the cases of the counter_clear run, each of which release 1.3 must fail alone
 ECO_CLEAR_CASES := traffic event ring_reset core_reset saturated
 
 eco_bench_sources = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(1))
@@ -31,11 +31,12 @@ $(ECO_BENCH)/Vclownfish_gs_tb: $(ECO_SOURCE)/design.json
 $(ECO_BASE_BUILD)/Vclownfish_gs_tb: $(ECO_BENCH_BASE)/design.json
 	$(call eco_bench_build,$(ECO_BASE_BUILD),$(ECO_BENCH_BASE)/design.json)
 
-# every run of the patched copy's design file must pass
+# every run of the patched copy's design file, and the saturation case, must pass
 eco-bench: $(ECO_BENCH)/Vclownfish_gs_tb
 	@rm -f $(ECO_BENCH)/run.*.log
 	@$(PYTHON) -c 'import json,sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
 		$(ECO_SOURCE)/design.json > $(ECO_BENCH)/runs
+	@grep -v '^#' eco/bench_runs.txt | grep . | sed 's/$$/ +case=saturated/' >> $(ECO_BENCH)/runs
 	@$(call eco_bench_runs,$(ECO_BENCH))
 	@status=0; \
 	while read -r plusargs; do \

@@ -1,8 +1,7 @@
 diff --git a/tb/clownfish_gs_model_pkg.sv b/tb/clownfish_gs_model_pkg.sv
-index a7b0934..b35a672 100644
 --- a/tb/clownfish_gs_model_pkg.sv
 +++ b/tb/clownfish_gs_model_pkg.sv
-@@ -8,6 +8,7 @@ package clownfish_gs_model_pkg;
+@@ -8,6 +8,7 @@
    localparam int PICK_DEPTH = 4;
    localparam int RETURN_LATENCY = 8;
    localparam int FREEZE_CYCLES = 8;
@@ -10,7 +9,7 @@ index a7b0934..b35a672 100644
  
    typedef struct {
      int     slot;
-@@ -647,7 +648,7 @@ package clownfish_gs_model_pkg;
+@@ -647,7 +648,7 @@
        writable = 0;
        if (node == 0) begin
          case (address)
@@ -19,7 +18,7 @@ index a7b0934..b35a672 100644
            1: begin value = grant_limit; writable = 1; end
            2: begin value = outstanding; writable = 1; end
            3: value = headers_in;
-@@ -672,6 +673,30 @@ package clownfish_gs_model_pkg;
+@@ -672,6 +673,30 @@
        return 1;
      endfunction
  
@@ -51,10 +50,9 @@ index a7b0934..b35a672 100644
  
  endpackage
 diff --git a/tb/clownfish_gs_tb.sv b/tb/clownfish_gs_tb.sv
-index c4c3d35..4bfd346 100644
 --- a/tb/clownfish_gs_tb.sv
 +++ b/tb/clownfish_gs_tb.sv
-@@ -13,6 +13,17 @@ module clownfish_gs_tb;
+@@ -13,6 +13,17 @@
    localparam int CORE_RESET_SETTLE = 5;
    localparam int RING_RESET_SETTLE = 5;
  
@@ -72,7 +70,7 @@ index c4c3d35..4bfd346 100644
    typedef struct {
      int        index;
      bit [47:0] word;
-@@ -154,6 +165,8 @@ module clownfish_gs_tb;
+@@ -154,6 +165,8 @@
    bit         offer_valid;
    bit         offer_direct;
    int         direct_pending;
@@ -81,7 +79,7 @@ index c4c3d35..4bfd346 100644
    bit [127:0] offer_data;
    bit         core_judge;
    bit         core_in_reset;
-@@ -194,6 +207,7 @@ module clownfish_gs_tb;
+@@ -194,6 +207,7 @@
    bit [47:0]  ring_out_pending_data;
    int         ring_words_in;
    int         crd_data_slice_last;
@@ -89,7 +87,7 @@ index c4c3d35..4bfd346 100644
  
    function automatic int random_range(int low, int high);
      if (high <= low)
-@@ -497,8 +511,11 @@ module clownfish_gs_tb;
+@@ -497,8 +511,11 @@
        headers_taken++;
        if (window_on)
          window_headers++;
@@ -102,7 +100,7 @@ index c4c3d35..4bfd346 100644
        offer_valid = 0;
        hdr_stall = 0;
      end
-@@ -1967,7 +1984,11 @@ module clownfish_gs_tb;
+@@ -1967,7 +1984,11 @@
          if (node == 0 && address == 2)
            model.count_settled = 0;
          ring_access(1, node, address, data, value, error);
@@ -115,7 +113,7 @@ index c4c3d35..4bfd346 100644
            bit [31:0] masked;
            masked = (node == 0) ? (data & 32'h1fff) : (data & 32'hf);
            if (error || value !== masked)
-@@ -2136,7 +2157,7 @@ module clownfish_gs_tb;
+@@ -2136,7 +2157,7 @@
        int last;
        last = index[index.size() - 1];
        ring_wait(last, answer, answered);
@@ -124,7 +122,7 @@ index c4c3d35..4bfd346 100644
          model.fail(cycle, $sformatf("ring read offered during ring reset answered %0d with %h", answered, answer));
      end
      index.delete();
-@@ -2562,6 +2583,380 @@ module clownfish_gs_tb;
+@@ -2562,6 +2583,386 @@
      check_registers();
    endtask
  
@@ -266,7 +264,7 @@ index c4c3d35..4bfd346 100644
 +                                    model_count(i) - high[i], model_count(i) - low[i]));
 +      model.set_counter(counter_node(i), counter_address(i), value);
 +    end
-+    $display("run counter_clear: counts of %0d to %0d in all at the clears in traffic", low.sum(), high.sum());
++    $display("run %s: counts of %0d to %0d in all at the clears in traffic", test_name, low.sum(), high.sum());
 +    reserve_event_slots();
 +  endtask
 +
@@ -467,16 +465,22 @@ index c4c3d35..4bfd346 100644
 +    close_event_messages();
 +  endtask
 +
-+  // Each case can run alone (+case=NAME). Once a check has failed the later cases are skipped, which keeps a
++  // The cases of a name: one case alone, "all", or "short", which is all but the saturation (330,000 cycles,
++  // more than a sign-off run may take). Once a check has failed the later cases are skipped, which keeps a
 +  // failing run short.
-+  task automatic test_counter_clear();
-+    string name;
-+    if (!$value$plusargs("case=%s", name))
-+      name = "all";
++  function automatic bit clear_case(string name, string which);
++    if (name == which)
++      return 1;
++    return (name == "all" || (name == "short" && which != "saturated")) && model.errors == 0;
++  endfunction
++
++  // the write-clear counters' cases: the registers run takes the short set, and the counter_clear run the
++  // case that +case names, or all of them
++  task automatic test_counter_clear(string name);
 +    reserve_event_slots();
-+    if (name == "traffic" || name == "all")
++    if (clear_case(name, "traffic"))
 +      clear_in_traffic();
-+    if (name == "event" || (name == "all" && model.errors == 0)) begin
++    if (clear_case(name, "event")) begin
 +      int seen;
 +      int fewest;
 +      int most;
@@ -490,13 +494,13 @@ index c4c3d35..4bfd346 100644
 +        most = (seen > most) ? seen : most;
 +      end
 +      close_event_messages();
-+      $display("run counter_clear: the accesses met the streams after %0d to %0d of %0d events", fewest, most, STREAM);
++      $display("run %s: the accesses met the streams after %0d to %0d of %0d events", test_name, fewest, most, STREAM);
 +    end
-+    if (name == "ring_reset" || (name == "all" && model.errors == 0))
++    if (clear_case(name, "ring_reset"))
 +      clear_across_ring_reset();
-+    if (name == "core_reset" || (name == "all" && model.errors == 0))
++    if (clear_case(name, "core_reset"))
 +      clear_after_core_reset();
-+    if (name == "saturated" || (name == "all" && model.errors == 0))
++    if (clear_case(name, "saturated"))
 +      clear_saturated();
 +    drain(4000);
 +    check_registers();
@@ -505,11 +509,24 @@ index c4c3d35..4bfd346 100644
    task automatic run_test();
      if (test_name == "reset_min")
        start_up(32, 8);
-@@ -2583,14 +2978,20 @@ module clownfish_gs_tb;
+@@ -2579,18 +2980,32 @@
+       end
+       "same_slot":    test_same_slot();
+       "backpressure": test_backpressure();
+-      "registers":    test_registers();
++      "registers":    begin
++        test_registers();
++        test_counter_clear("short");
++      end
        "resets":       test_resets();
        "reset_min":    test_reset_min();
        "coalesce":     test_coalesce();
-+      "counter_clear": test_counter_clear();
++      "counter_clear": begin
++        string name;
++        if (!$value$plusargs("case=%s", name))
++          name = "all";
++        test_counter_clear(name);
++      end
        default:        model.fail(cycle, $sformatf("unknown test %s", test_name));
      endcase
    endtask
@@ -529,7 +546,7 @@ index c4c3d35..4bfd346 100644
      $finish;
    end
  
-@@ -2628,6 +3029,8 @@ module clownfish_gs_tb;
+@@ -2628,6 +3043,8 @@
      offer_valid = 0;
      offer_direct = 0;
      direct_pending = 0;

@@ -6,23 +6,25 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 .PHONY: eco-source eco-bench-base-source
 
 # Release 1.4 is release 1.3's base with a metal-only change. rtl/ and tb/ stay release 1.3's, so that
-# make rebuilds the base, and the change is made on a copy by the patches in eco/.
+# make rebuilds the base, and the change is made on a copy by the patches in eco/. The patched bench
+# keeps the twelve runs: its registers run also takes the write-clear cases, all but the saturation,
+# which eco/bench.mk runs.
 define eco_copy
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp -r rtl tb $(1)/
 	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
-	$(PYTHON) flow/backend/patched_design.py designs/message_slice.json $(1) eco/bench_runs.txt > $(1)/message_slice.json
-	$(PYTHON) flow/backend/patched_design.py design.json $(1) eco/bench_runs.txt > $(1)/design.json.tmp
+	$(PYTHON) flow/backend/patched_design.py designs/message_slice.json $(1) > $(1)/message_slice.json
+	$(PYTHON) flow/backend/patched_design.py design.json $(1) > $(1)/design.json.tmp
 	mv $(1)/design.json.tmp $(1)/design.json
 endef
 
-$(ECO_SOURCE)/design.json: $(ECO_PATCHES) eco/bench_runs.txt design.json designs/message_slice.json flow/backend/patched_design.py \
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json designs/message_slice.json flow/backend/patched_design.py \
 		$(wildcard rtl/*.sv tb/*.sv)
 	$(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES))
 
 # the new bench cases on release 1.3's RTL, which must fail them
-$(ECO_BENCH_BASE)/design.json: eco/bench.patch eco/bench_runs.txt design.json designs/message_slice.json flow/backend/patched_design.py \
+$(ECO_BENCH_BASE)/design.json: eco/bench.patch design.json designs/message_slice.json flow/backend/patched_design.py \
 		$(wildcard rtl/*.sv tb/*.sv)
 	$(call eco_copy,$(ECO_BENCH_BASE),eco/bench.patch)
 
@@ -159,3 +161,21 @@ test-function-eco-top: $(ECO_SOURCE)/design.json
 test-function-eco-slice: $(ECO_SOURCE)/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/message_slice_1_4.toml --only lock,design,bench --out $(CI_OUT)/message_slice_1_4 -j $(SIGNOFF_CORES)
+
+# Release 1.3's base as run 82 built it: each rebuilt layout and parasitics file of the base, with its
+# dates set to a second of run 82's (2026-12-27, the level's last stages), has the checksum that
+# run 82's record gives for its hand-off copy.
+ECO_RUN82_SLICE := 2026-12-27T20:40:00 2026-12-27T21:00:00
+ECO_RUN82_TOP := 2026-12-27T21:15:00 2026-12-27T21:40:00
+.PHONY: eco-base-as-run82
+eco-base-as-run82:
+	$(PYTHON) flow/handoff/dated_match.py $(ECO_SLICE_BASE)/final.gds \
+		6f9b2caaad46f2948ad1a7c5ed78e7ec4628f33dc15613b38d82e71cd9320ce0 $(ECO_RUN82_SLICE)
+	$(PYTHON) flow/handoff/dated_match.py $(ECO_SLICE_BASE)/final.spef \
+		0e1d815086e3a7d1d1cffb1d77a80932063f292fd025fb0ebc36f6c164c6b016 $(ECO_RUN82_SLICE)
+	$(PYTHON) flow/handoff/dated_match.py $(ECO_TOP_BASE)/final.gds \
+		1eb6f1c2194d2c2f1746ca8063e482660a0d6ed2d5209653098eece8e4d4f2dd $(ECO_RUN82_TOP)
+	$(PYTHON) flow/handoff/dated_match.py $(ECO_TOP_BASE)/final_slow.spef \
+		a969dc23ce661d421f590adf36aff348839089f24dfdefcf050925338bcfef5c $(ECO_RUN82_TOP)
+	$(PYTHON) flow/handoff/dated_match.py $(ECO_TOP_BASE)/final_fast.spef \
+		264b76975f3f1846e23575d2983d9a111cd9846bd6ab36dd0eb24a21c110b841 $(ECO_RUN82_TOP)
