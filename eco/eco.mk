@@ -123,9 +123,11 @@ ECO_HANDOFF_VARS = HANDOFF=$(ECO_ROOT)/handoff HANDOFF_SLICE=$(ECO_SLICE_DONE) H
 
 .PHONY: eco-handoff-slice-files eco-handoff-top-files eco-handoff-update eco-check-handoff eco-check-signoff
 
-# each level's used spares, with their distances, and the spares left in each group
+# each level's used spares, with their distances, and the spares left in each group, and its base
+# comparison, beside the level's hand-off files
 eco_spares = $(PYTHON) eco/spare_report.py $(2)/metal_eco.log $(ECO)/handoff/$(1)/$(1)_spare_cells.txt \
-	> $(2)/spare_report.txt && cat $(2)/spare_report.txt
+	> $(2)/spare_report.txt && cat $(2)/spare_report.txt && \
+	cp $(2)/spare_report.txt $(2)/same_base.txt $(ECO)/handoff/$(1)/
 
 eco-handoff-slice-files:
 	$(MAKE) handoff-slice-files $(ECO_HANDOFF_VARS)
