@@ -283,6 +283,52 @@ Before that the list holds the simulator's start state, which at the top stays u
 On the release 1.2 RTL and bench (commit 4d79171) the first passed and the second saw the check fire at ``rank_list.sv:539``.
 The checks arm after any one cycle of reset, so a random one-cycle pulse at the top's reset stages could arm them early; the random starts of the gate-level runs have not shown it.
 
+Write-clear counters (release 1.4)
+----------------------------------
+
+Release 1.4 changes the RTL and the bench by the patches in ``eco/`` (``eco/rtl.patch``, ``eco/bench.patch``), which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/source``; ``rtl/`` and ``tb/`` stay release 1.3's.
+The bench's model answers a write to a counter with data 0 and no error and sets its count to 0, and ``BLOCK_ID`` reads revision 4.
+The bench keeps its twelve runs, the most that sign-off allows: the ``registers`` run, after its own cases, takes the write-clear cases below but the saturation, and ``+test=counter_clear`` runs them all, or one by ``+case=NAME``.
+Each case covers the spine's ``HEADERS_DROPPED`` and the five counters of every slice, 21 counters, unless it says otherwise.
+The events come from headers that the senders never make: a reserved kind for the spine, a length of 0 or 8,192 packets or a generation that is not newer in a slot kept for the purpose, and a repeat of the first packet, or a trimmed copy of the second, in a message kept open for the purpose (each trimmed copy also closes a retransmit range, so it counts one ``NACK_RANGES`` too).
+
+==============  ========================================================================================================
+Case            What it checks
+==============  ========================================================================================================
+``traffic``     clears of all 21 counters posted back to back in traffic with 3% trims, 0.5% duplicates and injected events
+                every 3 to 20 cycles; each clear is answered with data 0 and no error, and the count that each counter
+                keeps lies between the model's counts from 64 cycles before the writes and 64 cycles after their answers
+``event``       a stream of one event a cycle, 64 long, with a read of the counter from a fixed place in the pattern of the
+                two clocks, then the same stream with a clear from the same place; the read returns the count before the
+                event of its cycle, and the clear must leave exactly the events after the edge at which it takes effect,
+                so the event of that cycle is not counted
+``ring_reset``  a clear whose answer waits at ``ring_out`` when a ring reset falls is done, with its answer lost; a clear
+                offered during a ring reset is taken in the reset's first cycle after release and answered; one event
+                after a clear counts 1
+``core_reset``  five rounds of a clear to one counter of every node during a core reset, each answered with the error bit
+                and data 0; after the release, events from the first cycle of ``hdr_ready`` and a read and a clear of that
+                counter at every node from the first ``ring_clk`` cycle, a different node first in each round; a served
+                clear leaves only events after it, a refused one all of them
+``saturated``   the spine's counter and slice 0's five counters driven to 0xFFFF by 65,538 events each (330,713 cycles), a
+                clear of each, which must read 0, and one event after it, which must count 1; this case runs in
+                ``make eco-bench`` alone, because it takes 86 s, more than sign-off gives a run
+==============  ========================================================================================================
+
+Each case was run alone on release 1.3's RTL with the patched bench (``make eco-bench-base``), and each failed there, on error responses and kept counts::
+
+  FAILS ON RELEASE 1.3 +test=counter_clear +seed=13 +case=traffic      clear of HEADERS_DROPPED in traffic answered 380500000000
+  FAILS ON RELEASE 1.3 +test=counter_clear +seed=13 +case=event        HEADERS_DROPPED after a clear in the cycle of an event is 128, expected 52
+  FAILS ON RELEASE 1.3 +test=counter_clear +seed=13 +case=ring_reset   HEADERS_DROPPED after a clear whose answer a ring reset dropped is 3, expected 0
+  FAILS ON RELEASE 1.3 +test=counter_clear +seed=13 +case=core_reset   HEADERS_DROPPED is 40 after a clear just after a core reset, with 2 of 40 events before the read
+  FAILS ON RELEASE 1.3 +test=counter_clear +seed=13 +case=saturated    HEADERS_DROPPED after a clear at saturation is 65535, expected 0
+
+On the patched copy every run passes (``make eco-bench``): the twelve runs of the design file, among them ``registers`` with the short set (37,651 cycles, 7.5 s unoptimized), and the saturation case.
+An earlier form of the bench expected the clear to take effect in the cycle of its access; on the registered clear it read one event fewer than it expected at each counter, and it was corrected to the interface chapter's rule.
+
+``make eco-clear-mutants`` applies ten hand-made mutants of the new logic to copies of the patched RTL (``eco/mutants/``) and runs the ``registers`` run first, then the others and the saturation case, until one fails.
+
+@@MUTANTS@@
+
 Known weaknesses
 ----------------
 

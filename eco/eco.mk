@@ -143,13 +143,16 @@ eco-handoff-update:
 eco-check-handoff:
 	$(MAKE) check-handoff $(ECO_HANDOFF_VARS)
 
-# the project's own checks on the changed levels: the RTL checks on the patched copy, the rest on the
-# changed databases, netlists and parasitics
+# the project's own checks on the changed levels: the four-state reset on the patched copy's RTL and
+# on both levels' changed netlists, the rest on the changed databases, netlists and parasitics
 eco-check-signoff:
 	$(MAKE) check-signoff CHECKS_BUILD=$(ECO)/checks FLAT_TOP=$(ECO_TOP_DONE) FLAT_SLICE=$(ECO_SLICE_DONE) \
 		SCAN_TOP_NETLISTS="$(ECO_TOP_DONE)/final.v $(ECO_SLICE_DONE)/final.v" \
 		SHARES_SLICE_DB=$(ECO_SLICE_DONE)/final.odb SHARES_TOP_DB=$(ECO_TOP_DONE)/final.odb \
-		RESET_X_DESIGNS="$(ECO_SOURCE)/design.json $(ECO_SOURCE)/message_slice.json"
+		RESET_X_DESIGNS="$(ECO_SOURCE)/design.json $(ECO_SOURCE)/message_slice.json" \
+		RESET_X_NETLIST_DESIGN=$(ECO_SOURCE)/message_slice.json RESET_X_NETLIST=$(ECO_SLICE_DONE)/final.v
+	$(RESET_X_SIM) --design $(ECO_SOURCE)/design.json --source netlist --netlist $(ECO_TOP_DONE)/final.v \
+		--netlist $(ECO_SLICE_DONE)/final.v --work $(ECO)/checks/reset_x/top_netlist
 
 # CI: the release's sign-off configurations on the patched copy, function only
 .PHONY: test-function-eco test-function-eco-top test-function-eco-slice
