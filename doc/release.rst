@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is metal revision 4 of release 1.3: the six saturating counters become write-clear, and every base layer, cell, pin and outline is release 1.3's.
+Software sees two changes (interface chapter, registers):
+
+- A write of any value to ``DROPPED_LENGTH``, ``DROPPED_STALE``, ``DUPLICATES``, ``TRIMMED`` or ``NACK_RANGES`` (each slice, addresses 0x03 to 0x07) or to ``HEADERS_DROPPED`` (spine, address 0x05) sets the count to 0 and is answered with data 0, the value after the write, and without the error bit.
+  The count is 0 after the ``clk`` edge that ends the cycle after the access, an event in that cycle is not counted, and the count starts again from the next event, also after it had saturated at 0xFFFF.
+  A write while ``rst_n`` is applied is answered with the error bit and has no effect, as every request in reset.
+  Release 1.3 answered such a write with the error bit and kept the count.
+- ``BLOCK_ID`` reads 0x0C1F0004 (revision 4).
+
+Every other register, field, port and rule is release 1.3's. ``HEADERS_IN`` and ``CREDITS_OUT`` wrap and stay read-only, and ``MESSAGES_ACTIVE`` and ``MESSAGES_RANKED`` are levels.
+
+@@BUILD@@
+
+=====================  ==========================================================================================
+Item                   Value
+=====================  ==========================================================================================
+version                1.4
+base                   release 1.3: ``rtl/``, ``tb/`` and the flow as at commit e4d41b0, rebuilt by make
+change                 ``eco/``: the RTL and bench patches, and each level's netlist change
+commit                 @@COMMIT@@
+sign-off state         @@STATE@@
+``RANK_DEPTH``         16
+``BLOCK_ID``           0x0C1F0004 (revision 4)
+=====================  ==========================================================================================
+
+The change in the metal
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each level's change is a list of netlist edits (``eco/message_slice.txt``, ``eco/clownfish_gs.txt``), written by ``eco/write_change.py`` from release 1.3's final netlist, whose SHA-256 it carries; the metal ECO stage stops on any other base.
+At each counter a spare NOR2 decodes the write, a spare scan flop registers it, and a spare NAND2 joins the flop's output with the counter's core reset; the counter's 16 flops and its clock gate's enable then read that net, directly or through two spare inverters.
+The ring node's answer error flop reads a further term that drops the error bit for a write to a counter; its answer data flop still reads the old error term, which zeroes the data as before, so the answer carries 0.
+At the top three bits of the revision field move from the low tie cell to the high one or back.
+
+@@SPARES@@
+
+Masks
+^^^^^
+
+@@MASKS@@
+
+Contents
+^^^^^^^^
+
+The files are those of release 1.3, from the changed levels: GDS, netlists and parasitics (``SPEF``), written without build dates, so that their checksums identify them from build to build; the LEF abstracts, byte-identical to release 1.3's; the Liberty views at three corners; the stand-alone SDCs by mode and the budgets; each level's spare list with the spares that the change used marked ``used``, its spare report and its base comparison (``same_base.txt``).
+
+Checksums
+^^^^^^^^^
+
+@@CHECKSUMS@@
+
+Open items
+^^^^^^^^^^
+
+@@OPEN@@
+
 Release 1.3
 -----------
 

@@ -86,10 +86,15 @@ eco_paths = for mode in func shift; do \
 		-log $(2)/eco_paths_$$mode.log flow/backend/eco_paths.tcl > /dev/null || exit 1; \
 	grep '^eco paths:' $(2)/eco_paths_$$mode.log; done
 
+# the routing masks that differ from the base's GDS, for the release notes
+eco_masks = $(PYTHON_EXE) flow/handoff/changed_masks.py --threads $(ECO_THREADS) $(1)/final.gds $(2)/final.gds \
+	> $(2)/masks.txt && cat $(2)/masks.txt
+
 eco-slice: eco-slice-base
 	$(MAKE) slice-metal-eco BACKEND_THREADS=$(ECO_THREADS) ECO_CHANGE=eco/message_slice.txt \
 		SLICE_ECO_BASE=$(ECO_SLICE_COPY) SLICE_METAL_ECO=$(ECO_SLICE_DONE)
 	$(call eco_paths,message_slice,$(ECO_SLICE_DONE))
+	$(call eco_masks,$(ECO_SLICE_COPY),$(ECO_SLICE_DONE))
 
 # the top's change on the changed slice's views and layout
 eco-top: eco-top-base
@@ -97,6 +102,7 @@ eco-top: eco-top-base
 		TOP_ECO_BASE=$(ECO_TOP_COPY) TOP_METAL_ECO=$(ECO_TOP_DONE) TOP_SLICE_VIEWS=$(ECO_SLICE_DONE)/views \
 		TOP_SLICE_GDS=$(ECO_SLICE_DONE)/final.gds
 	$(call eco_paths,clownfish_gs,$(ECO_TOP_DONE),SLICE_RESULTS=$(ECO_SLICE_DONE)/views)
+	$(call eco_masks,$(ECO_TOP_COPY),$(ECO_TOP_DONE))
 
 eco-signoff-slice: $(ECO_SOURCE)/design.json $(ECO_SLICE_SYNTH)
 	signoff run signoff/message_slice_1_4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -127,7 +133,7 @@ ECO_HANDOFF_VARS = HANDOFF=$(ECO_ROOT)/handoff HANDOFF_SLICE=$(ECO_SLICE_DONE) H
 # comparison, beside the level's hand-off files
 eco_spares = $(PYTHON) eco/spare_report.py $(2)/metal_eco.log $(ECO)/handoff/$(1)/$(1)_spare_cells.txt \
 	> $(2)/spare_report.txt && cat $(2)/spare_report.txt && \
-	cp $(2)/spare_report.txt $(2)/same_base.txt $(ECO)/handoff/$(1)/
+	cp $(2)/spare_report.txt $(2)/same_base.txt $(2)/masks.txt $(ECO)/handoff/$(1)/
 
 eco-handoff-slice-files:
 	$(MAKE) handoff-slice-files $(ECO_HANDOFF_VARS)
