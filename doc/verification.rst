@@ -327,7 +327,26 @@ An earlier form of the bench expected the clear to take effect in the cycle of i
 
 ``make eco-clear-mutants`` applies ten hand-made mutants of the new logic to copies of the patched RTL (``eco/mutants/``) and runs the ``registers`` run first, then the others and the saturation case, until one fails.
 
-@@MUTANTS@@
+All ten were caught by the ``registers`` run (commit 9d148c4, the patched copy of that commit):
+
+================================  ============================================================  ===========================================================
+Mutant (``eco/mutants/``)         Change                                                        First failure
+================================  ============================================================  ===========================================================
+``clear_combinational``           the counter clears in the cycle of the access, not the next   an event's clear leaves 57 events where 56 are expected
+``clear_any_counter``             a write to any address from 0x03 up clears every counter      a counter reads 25 where the model has 40
+``clear_next_counter``            each counter clears on its neighbour's address                a cleared ``NACK_RANGES`` keeps 25 events
+``clear_gate_closed``             the clear does not open the counter's clock gate              a cleared counter keeps 22 events in traffic
+``clear_count_kept``              the clear does not reach the count                            the same
+``clear_answers_count``           a write's answer carries the count                            a clear answered with data 0x46
+``clear_answers_error``           a write's answer keeps the error bit                          a clear answered with the error bit
+``spine_clear_gate_closed``       the spine's clear does not open its clock gate                ``HEADERS_DROPPED`` keeps 20 events in traffic
+``spine_clear_wrong_address``     the spine's clear decodes ``CREDITS_OUT``                     the same
+``spine_revision_3``              ``BLOCK_ID`` keeps revision 3                                 ``BLOCK_ID`` reads 0x0C1F0003
+================================  ============================================================  ===========================================================
+
+Sign-off's own draw (``signoff run --only lock,design,bench,coverage,mutants`` of both release configurations on the patched copy of commit 9d148c4's working tree) caught 29 of 30 over all modules and 20 of 20 in control logic at each level, with release 1.3's two survivors (``done_generation[1]`` at the slice, ``returns[1]`` at the top).
+The draw took new logic at both levels: at the slice ``g_counter[3].clear`` inverted and one counter's address compare stuck at 0, at the top ``dropped_clear`` inverted and the address compares of the spine's clear and of a slice counter's clear stuck at 0; all were caught.
+Coverage was 100% of lines and branches at both levels, and the twelve runs took 10.2 s (slice) and 9.7 s (top) of simulation.
 
 Known weaknesses
 ----------------
