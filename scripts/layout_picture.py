@@ -15,9 +15,10 @@ environment = dict(os.environ, PICTURE_DB=database, PICTURE_BOXES=boxes)
 tcl = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_picture.tcl")
 subprocess.run(["openroad", "-exit", "-no_init", tcl], env=environment, check=True, stdout=subprocess.DEVNULL)
 
-# colour by kind, drawn in this order; pins and spare cells grown by 0.6 um so that they show
+# colour by kind, drawn in this order; pins and spare cells grown by 0.6 um so that they show, and the
+# spares that a metal-only change used by 1.2 um
 kinds = {"physical": "#d8d8d8", "logic": "#7fb97f", "register": "#4f6fbf", "macro": "#505050", "spare": "#f08c00",
-         "pin": "#d02020"}
+         "used": "#c000c0", "pin": "#d02020"}
 layout = db.Layout()
 top = layout.create_cell("picture")
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
@@ -31,8 +32,8 @@ with open(boxes) as text:
             top.shapes(outline).insert(db.Box(x0, y0, x1, y1))
             continue
         x0, y0, x1, y1 = map(int, numbers)
-        if kind in ("pin", "spare"):
-            grow = int(0.6 / layout.dbu)
+        if kind in ("pin", "spare", "used"):
+            grow = int((1.2 if kind == "used" else 0.6) / layout.dbu)
             x0, y0, x1, y1 = x0 - grow, y0 - grow, x1 + grow, y1 + grow
         top.shapes(layers[kind]).insert(db.Box(x0, y0, x1, y1))
 

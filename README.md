@@ -12,6 +12,14 @@ The signed-off release is 1.3 (release notes in `doc/release.rst`), built from c
 Run 82 built the same layouts as run 81 (commit c195fb9, the same build inputs; `runs/81_release_1_3.rst`), and every figure of the sign-off reports is the same.
 Release 1.3 keeps release 1.2's function, ports, register map (apart from the revision in `BLOCK_ID`), outlines, pins and port shapes: both levels' LEF abstracts are byte-identical to release 1.2's.
 
+## Base and change
+
+Release 1.4 is a metal-only revision of release 1.3, and the repository holds both:
+
+- The base is release 1.3: `rtl/`, `tb/`, `models/`, the design files (`design.json`, `designs/`), the flow's stages from synthesis to each level's views (`flow/`) and the sign-off configurations `signoff/message_slice.toml` and `signoff/clownfish_gs.toml`, all as at commit e4d41b0, apart from the path of release 1.3's committed views, now `handoff/release_1_3/`. Make rebuilds the base from them, byte for byte at the same thread count. Since e4d41b0 only the metal ECO stage (`flow/backend/metal_eco.tcl`, `eco_change.py`, the new `eco_paths.tcl`), the hand-off step (GDS and SPEF without dates, the spare list's `use` column, `dated_match.py`, `changed_masks.py`), `patched_design.py` and the `signoff` target have changed in `flow/` and the `Makefile`.
+- The change is `eco/`: `eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy of `rtl/` and `tb/` in `build/eco/source`; each level's netlist change (`eco/message_slice.txt`, `eco/clownfish_gs.txt`), written from the base's final netlist by `eco/write_change.py` and fingerprinted with that netlist's SHA-256; the make targets of the change (`eco/eco.mk`, `eco/bench.mk`); the hand-made mutants of the new logic (`eco/mutants/`).
+- Release 1.4's sign-off configurations are `signoff/message_slice_1_4.toml` and `signoff/clownfish_gs_1_4.toml`, each with a `[frozen]` table on the rebuilt base, and its committed text views are in `handoff/`.
+
 ## Targets and results
 
 The figures are release 1.3's, from run 82 (`runs/82_release_1_3_landed.rst`), one `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` from a clean checkout of commit e4d41b0, with the release runs beside it.
@@ -99,7 +107,9 @@ Open:
 | `tb/` | self-checking top-level testbench and its reference model |
 | `model/` | Murphi models of the message protocol and of the slot pipeline |
 | `flow/` | ORFS synthesis set-up, SDCs by mode, and the project's own floorplan, grid, scan and placement stages; `flow/backend/` the slice's clock tree, routing, ECO, final and view stages; `flow/backend_top/` the top's H-tree, hold, routing, ECO and final stages; `flow/handoff/` the hand-off set and its read-back |
-| `signoff/` | sign-off configurations, the locked limits and the open items (`pending`) |
+| `eco/` | release 1.4's change: the RTL and bench patches, each level's netlist change and its generator, the hand-made mutants, make targets |
+| `handoff/` | the committed text views of release 1.4 (LEF, Liberty, SDCs), and release 1.3's in `handoff/release_1_3/` |
+| `signoff/` | sign-off configurations (release 1.3's base and release 1.4's), the locked limits and the open items (`pending`) |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift at both levels, four-state reset, flat timing and clock targets, layout shares, layout picture |
 | `doc/` | the specification (reStructuredText), starting at `doc/index.rst` |
 | `runs/` | the run table and run records |
@@ -116,7 +126,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 make -j 3 test
 ```
 
-This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, the slice through global placement with checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early` on both levels, the floorplan and scan target check with its failing case, and the four-state reset check.
+This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, `signoff run --only lock,design,bench` of release 1.4's configurations on the patched copy, the slice through global placement with checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early` on both levels, the floorplan and scan target check with its failing case, and the four-state reset check.
 CI runs it from `.ci/run` on a clean checkout.
 
 Other targets: `make slice-place` and `make top-place` (the flow through detailed placement), `make slice-backend` and `make top-backend` (clock trees, routing, ECOs, GDS and views), `make top-htree-repeat` (the H-tree built a second time from the same placed database and compared), `make handoff` (both levels, then `make handoff-files`, which gathers the views for integration in `build/handoff` with stand-alone SDCs and budget files, the slice's part by `handoff-slice-files` and the top's by `handoff-top-files`; `make handoff-update` copies the text views into `handoff/` for commit), `make check-handoff` (reads the hand-off set back; `check-handoff-fails` must see it fail), `make signoff` (both levels from a clean checkout to GDS, the slice's hand-off part, its whole sign-off run beside the top's back end, the top's hand-off part and whole run, `make check-signoff` and `make check-handoff`; `SIGNOFF_FLAGS="--record"` or `"--release"` go to both runs, one per build, since `signoff` takes the two flags only in separate runs), `make check-signoff` (the project's own checks: scan shift at both levels, four-state reset, flat timing, clock targets, hold-buffer and SLVT shares, utilization and channels, each with a `-bad` target that must see it fail), `make check-list-assertions` and its `-bad` twin (the ranked list's checks from a random start and on a broken list, 17 minutes each), `make check-grant-mutants` (nine hand-made mutants of the grant check and the sweep's state write checks, each tried with every bench run; 8 minutes), `make top-slew-eco-bad` (the top's slew ECO's driver check, seen to fail on a bad buffer), `make model` and `make bench`.
