@@ -191,6 +191,13 @@ Each target also compares the level's abstract with the base's, which must not c
 ``make check-same-base-fails`` sees the comparison fail on a copy of the slice's GDS with one cell moved by a site and on one with an M1 shape moved by half a row.
 Sign-off then compares the two databases cell by cell with its ``[frozen]`` table and ``keep = ["base_layers"]``, in a configuration and ``--out`` of the trial's own.
 
+A change file names nets that exist only in the build that it was written for, so its ``base SHA256`` line carries the SHA-256 of that base's final netlist, and the stage stops before it starts on a base whose ``final.v`` has another (``flow/backend/eco_change.py base``); ``make eco-wrong-base`` sees it stop on a copy of the slice's netlist with one line added.
+A spare flop (``SDFHx1``) serves an added register: the change names its ``D`` and ``QN`` pins, and its clock and scan pins stay on the spare's own clock leaf and ties.
+An added cell's place counts the pins that the change moves onto its nets as well as the pins already on them.
+After the stage, ``flow/backend/eco_paths.tcl`` reports the worst setup and hold slack through every pin that the change connected, at SS and FF in each mode, from the stage's own parasitics (``reports/eco_paths_func.txt``, ``reports/eco_paths_shift.txt``), and ``flow/handoff/changed_masks.py`` lists the routing metals and cuts, and the V1 vias' M1, that differ from the base's GDS (``masks.txt``).
+
+@@DRT@@
+
 The revision field of ``BLOCK_ID`` (bits 7 to 0) comes from a pair of tie cells for each bit, one high and one low, and the bit's loads sit on the net of the cell that gives its value.
 ``make top-revision-change REVISION=VALUE REVISION_LOW=LOW REVISION_HIGH=HIGH`` writes the change that moves the loads of every bit that differs to the other cell's net (``flow/backend/eco_change.py revision``), with ``{bit}`` in the instance names ``LOW`` and ``HIGH`` standing for the bit.
 It fails when a bit's loads sit on both cells' nets or on neither, and when no bit changes.

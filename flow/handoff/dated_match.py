@@ -12,7 +12,7 @@ import sys
 # for byte. A window without a match fails.
 
 GDS_DATED = {(0x01, 0x02), (0x05, 0x02)}  # BGNLIB, BGNSTR
-SPEF_FORMAT = "%a %b %d %H:%M:%S %Y"
+SPEF_FORMATS = ("%H:%M:%S %A %B %d, %Y", "%a %b %d %H:%M:%S %Y")  # OpenROAD's, and C's asctime
 
 
 def gds_dates(data):
@@ -58,19 +58,23 @@ def spef_candidates(data, times):
     if not match:
         sys.exit("dated_match: no *DATE line in the SPEF header")
     text = match[1].decode()
-    # a file written without dates has an empty *DATE, which is taken to be in the usual form
-    try:
-        parsed = datetime.datetime.strptime(text, SPEF_FORMAT) if text else None
-    except ValueError:
-        sys.exit(f"dated_match: *DATE {text!r} is not in the form {SPEF_FORMAT}")
-    if parsed and parsed.strftime(SPEF_FORMAT) != text:
-        sys.exit(f"dated_match: *DATE {text!r} does not read back the same")
+    # a file written without dates has an empty *DATE, for which each form is tried
+    forms = []
+    for form in SPEF_FORMATS:
+        try:
+            parsed = datetime.datetime.strptime(text, form) if text else None
+        except ValueError:
+            continue
+        if parsed is None or parsed.strftime(form) == text:
+            forms.append(form)
+    if not forms:
+        sys.exit(f"dated_match: *DATE {text!r} is in none of the forms {SPEF_FORMATS}")
     head = data[:match.start(1)]
     tail = data[match.end(1):]
     prefix = hashlib.sha256(head)
-    for moment in times:
+    for moment, form in [(moment, form) for moment in times for form in forms]:
         digest = prefix.copy()
-        digest.update(moment.strftime(SPEF_FORMAT).encode())
+        digest.update(moment.strftime(form).encode())
         digest.update(tail)
         yield moment, digest
 
