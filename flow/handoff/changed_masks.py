@@ -67,7 +67,9 @@ for layer in sorted(NAMES):
     datatypes = sorted({info.datatype for layout in (base, changed) for info in
                         (layout.get_info(index) for index in layout.layer_indexes()) if info.layer == layer})
     if not datatypes:
-        sys.exit(f"changed_masks: layer {layer} ({NAMES[layer]}) is in neither layout")
+        # a level that routes below the layer has no shape on it in either layout
+        print(f"{'same':7} {NAMES[layer]:20} {layer}    in neither layout")
+        continue
     areas = 0
     area = 0.0
     for datatype in datatypes:
