@@ -1,7 +1,7 @@
 # written by flow/handoff/resolve_sdc.tcl from flow/message_slice/func.sdc and the final database
 # port budgets of message_slice in ps, read after the clocks of message_slice_func.sdc
-# mean arrival of clk at the registers (slow 258.6 ps, fast 148.8 ps)
-# mean arrival of ring_clk at the registers (slow 145.6 ps, fast 82.0 ps)
+# mean arrival of clk at the registers (slow 258.9 ps, fast 148.9 ps)
+# mean arrival of ring_clk at the registers (slow 145.5 ps, fast 82.0 ps)
 set_input_delay -20.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rank_list.entry_key[4][18]$_DFFE_PP_/CLK}] [get_ports {core_reset}]
 set_input_delay 280.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rank_list.entry_key[4][18]$_DFFE_PP_/CLK}] [get_ports {core_reset}]
 set_input_delay -20.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rank_list.entry_key[4][18]$_DFFE_PP_/CLK}] [get_ports {done_pop}]

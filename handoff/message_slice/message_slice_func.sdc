@@ -29,9 +29,9 @@ set budget_hold -20
 
 # the tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# the register nearest the mean arrival of clk (slow 258.6 ps, fast 148.8 ps)
+# the register nearest the mean arrival of clk (slow 258.9 ps, fast 148.9 ps)
 set core_edge [list -clock clk -reference_pin [get_pins {u_rank_list.entry_key[4][18]$_DFFE_PP_/CLK}]]
-# the register nearest the mean arrival of ring_clk (slow 145.6 ps, fast 82.0 ps)
+# the register nearest the mean arrival of ring_clk (slow 145.5 ps, fast 82.0 ps)
 set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_node.skid_data[33]$_DFF_P_/CLK}]]
 
 # header intake and queue credits from the spine's distributor and queues

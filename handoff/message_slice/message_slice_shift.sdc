@@ -33,9 +33,9 @@ set budget_hold -20
 
 # the tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# the register nearest the mean arrival of clk (slow 256.5 ps, fast 148.9 ps)
-set core_edge [list -clock clk -reference_pin [get_pins {u_update_engine.s2_packet[3]$_DFF_P_/CLK}]]
-# the register nearest the mean arrival of ring_clk (slow 132.1 ps, fast 76.7 ps)
+# the register nearest the mean arrival of clk (slow 256.6 ps, fast 148.8 ps)
+set core_edge [list -clock clk -reference_pin [get_pins {u_update_engine.s1_trimmed$_DFF_P_/CLK}]]
+# the register nearest the mean arrival of ring_clk (slow 131.8 ps, fast 76.5 ps)
 set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_node.skid_full$_SDFF_PP0_/CLK}]]
 
 # every port on the tester's 2 ns budget
