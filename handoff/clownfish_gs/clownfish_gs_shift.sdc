@@ -21,9 +21,9 @@ set_load 4 [all_outputs]
 
 # the tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# the register nearest the mean arrival of clk (slow 388.7 ps, fast 229.4 ps)
-set core_edge [list -clock clk -reference_pin [get_pins {spare_0_0_flop/CLK}]]
-# the register nearest the mean arrival of ring_clk (slow 230.0 ps, fast 126.0 ps)
+# the register nearest the mean arrival of clk (slow 388.7 ps, fast 229.5 ps)
+set core_edge [list -clock clk -reference_pin [get_pins {u_credit_pick.done_last[0]$_SDFFE_PP1P_/CLK}]]
+# the register nearest the mean arrival of ring_clk (slow 230.1 ps, fast 126.0 ps)
 set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring_node.u_core_reset_sync.q$_DFF_P_/CLK}]]
 
 # every port on the tester's 2 ns budget; every slice's chain 7 and the spine's chain 35 run on ring_clk
