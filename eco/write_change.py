@@ -20,10 +20,15 @@ SPARE = {
     "inv": "INVx1_ASAP7_75t_R",
     "buf": "BUFx2_ASAP7_75t_L",
     "flop": "SDFHx1_ASAP7_75t_L",
+    "ao22": "AO22x1_ASAP7_75t_R",
+    "xor2": "XOR2x2_ASAP7_75t_R",
 }
 LEVELS = {
     "message_slice": {
         "reset": "reset$_DFF_P_",
+        # the spares beside the slice's register node run short, so the long nets get drivers of
+        # their own (run 85 found 100 pins over the slew limit without them)
+        "buffered": True,
         "counters": [
             (3 + index, [f"u_registers.g_counter[{index}].count[{bit}]$_SDFFE_PP0P_" for bit in range(16)],
              f"u_registers.g_counter[{index}].u_counter_gate.u_icg")
@@ -167,6 +172,13 @@ def write(level, netlist_path):
         sys.exit("write_change: no AND5 of address bits 7 to 3 in the base netlist")
     in_range = netlist.pin(sorted(in_range)[0], "Y")
 
+    # At the slice each address bit that the change reads, and the access, reach the far spares
+    # through a buffer of their own, so the base's nets take one load more and no long wire.
+    buffered = setting.get("buffered", False)
+    if buffered:
+        for bit in range(3):
+            address_low[bit] = change.add(f"eco_address_low_{bit}", "buf", A=address_low[bit], Y=f"eco_address_low_{bit}")
+
     # address bit literals and the decode of address bits 2 to 0
     address_high = {}
 
@@ -184,6 +196,9 @@ def write(level, netlist_path):
         if key not in pairs:
             pairs[key] = change.add(f"eco_address_pair_{key}", "nor2", A=literal(0, not key & 1), B=literal(1, not key & 2),
                                     Y=f"eco_address_pair_{key}")
+            # addresses 3 and 7 and the counters' range read pair 3
+            if buffered and key == 3:
+                pairs[key] = change.add("eco_address_pair_3_buffer", "buf", A=pairs[key], Y="eco_address_pair_3_buffer")
         return pairs[key]
 
     def not_selected(address):
@@ -194,6 +209,8 @@ def write(level, netlist_path):
     write_in_range_low = change.add("eco_write_in_range_low", "nand2", A=write_high, B=in_range, Y="eco_write_in_range_low")
     write_in_range = change.add("eco_write_in_range", "inv", A=write_in_range_low, Y="eco_write_in_range")
     access_low = change.add("eco_access_low", "nand2", A=VALID_NET, B=write_in_range, Y="eco_access_low")
+    if buffered:
+        access_low = change.add("eco_access_low_buffer", "buf", A=access_low, Y="eco_access_low_buffer")
 
     # Each counter: the write's decode goes to a spare flop, and the core reset pins move to a
     # reset-or-clear net of either polarity that the flop drives, so a write clears the count at
@@ -227,6 +244,15 @@ def write(level, netlist_path):
         reset_clear = change.add(f"eco_reset_clear_{address}", "nand2", A=reset_low, B=clear_low,
                                  Y=f"eco_reset_clear_{address}")
         nets = {True: [reset_clear], False: []}
+        if buffered:
+            # The low nets come from an AO22 as the AND of the two low inputs and from an XOR2x2
+            # after it as a buffer (each with its other inputs on their ties), which the groups
+            # beside the counters still hold, and the NAND2 drives the high pin alone.
+            name = f"eco_reset_clear_low_{address}_0"
+            nets[False].append(change.add(name, "ao22", A1=reset_low, A2=clear_low, Y=name))
+            while len(low) > LOAD_LIMIT * len(nets[False]):
+                name = f"eco_reset_clear_low_{address}_{len(nets[False])}"
+                nets[False].append(change.add(name, "xor2", A=nets[False][0], Y=name))
         while len(low) > LOAD_LIMIT * len(nets[False]):
             name = f"eco_reset_clear_low_{address}_{len(nets[False])}"
             nets[False].append(change.add(name, "inv", A=reset_clear, Y=name))
