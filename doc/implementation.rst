@@ -196,7 +196,8 @@ A spare flop (``SDFHx1``) serves an added register: the change names its ``D`` a
 An added cell's place counts the pins that the change moves onto its nets as well as the pins already on them.
 After the stage, ``flow/backend/eco_paths.tcl`` reports the worst setup and hold slack through every pin that the change connected, at SS and FF in each mode, from the stage's own parasitics (``reports/eco_paths_func.txt``, ``reports/eco_paths_shift.txt``), and ``flow/handoff/changed_masks.py`` lists the routing metals and cuts, and the V1 vias' M1, that differ from the base's GDS (``masks.txt``).
 
-@@DRT@@
+The stage's detailed route cannot be held to the region that a change touches: ``detailed_route`` in OpenROAD 26Q2 takes no region or net list (its ``-box`` belongs to ``detailed_route_debug``, which picks the worker that a debugger shows), and in the incremental mode that the stage uses it keeps the untouched nets' wires but still sends a worker over every tile of the die in each iteration, after a pin access over every instance.
+In run 85 the slice's ECO route, for 76 nets, took 45 min 18 s against 1 h 0 min 39 s for the slice's full route in the same run (its first iteration 16 min 24 s against 14 min 5 s), and the top's, for 38 nets, 6 min 53 s against 13 min 45 s; the step tables are in run record 85.
 
 The revision field of ``BLOCK_ID`` (bits 7 to 0) comes from a pair of tie cells for each bit, one high and one low, and the bit's loads sit on the net of the cell that gives its value.
 ``make top-revision-change REVISION=VALUE REVISION_LOW=LOW REVISION_HIGH=HIGH`` writes the change that moves the loads of every bit that differs to the other cell's net (``flow/backend/eco_change.py revision``), with ``{bit}`` in the instance names ``LOW`` and ``HIGH`` standing for the bit.

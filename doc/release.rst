@@ -15,16 +15,20 @@ Software sees two changes (interface chapter, registers):
 
 Every other register, field, port and rule is release 1.3's. ``HEADERS_IN`` and ``CREDITS_OUT`` wrap and stay read-only, and ``MESSAGES_ACTIVE`` and ``MESSAGES_RANKED`` are levels.
 
-@@BUILD@@
+**Release 1.4 is not signed off.**
+Run 85 (``runs/85_release_1_4.rst``) rebuilt release 1.3's base byte for byte, made the change in the routing metals of both levels and judged both: at the slice every check but one passed, among them equivalence with the patched RTL, ``frozen`` (base layers, pins, outline), LVS and setup and hold at both corners in both modes, but sign-off's ``electrical`` check found 100 pins over the 0.32 ns slew limit at SS, all on nets of the change, which x1 spares drive over 40 to 69 um of wire because the spare groups beside the slice's register node ran short.
+@@TOPSTATE@@
+The slice's change has a second form (commit e870310), which gives those long nets drivers of their own; run 86 @@RUN86@@.
+Until a clean build of the second form passes sign-off at both levels, release 1.3 (run 82) stays the signed-off release.
 
 =====================  ==========================================================================================
 Item                   Value
 =====================  ==========================================================================================
-version                1.4
+version                1.4, not signed off
 base                   release 1.3: ``rtl/``, ``tb/`` and the flow as at commit e4d41b0, rebuilt by make
 change                 ``eco/``: the RTL and bench patches, and each level's netlist change
-commit                 @@COMMIT@@
-sign-off state         @@STATE@@
+commit                 not yet released: run 85 built commits f4c8f80 to 7b38355 (the first form of the slice's change)
+sign-off state         ``message_slice`` SIGNOFF FAIL (``electrical``: slew) in run 85; ``clownfish_gs`` @@TOPVERDICT@@
 ``RANK_DEPTH``         16
 ``BLOCK_ID``           0x0C1F0004 (revision 4)
 =====================  ==========================================================================================
@@ -37,12 +41,44 @@ At each counter a spare NOR2 decodes the write, a spare scan flop registers it, 
 The ring node's answer error flop reads a further term that drops the error bit for a write to a counter; its answer data flop still reads the old error term, which zeroes the data as before, so the answer carries 0.
 At the top three bits of the revision field move from the low tie cell to the high one or back.
 
-@@SPARES@@
+=========================  ==============================  ==============================
+Spares (run 85)            ``message_slice``               ``clownfish_gs``
+=========================  ==============================  ==============================
+used                       46: 5 flops, 17 inverters,      15: 1 flop, 6 inverters,
+                           13 NAND2, 11 NOR2               4 NAND2, 4 NOR2
+distance from their nets   31.2 um on average, 69.1 um     11.3 um on average, 22.4 um
+                           at most                         at most
+left                       11 flops, 15 inverters,         15 flops, 26 inverters,
+                           19 NAND2, 21 NOR2, 16 buffers,  28 NAND2, 28 NOR2, 16 buffers,
+                           16 AO22, 16 XOR2                16 AO22, 16 XOR2
+groups run short           the 8 groups over the register  ``spare_0_0`` and ``spare_1_0``
+                           node (columns 0 to 2, rows 0    (no inverter, NAND2 or NOR2),
+                           to 2): no inverter left, and    ``spare_0_1`` (no inverter)
+                           4 of them no NAND2 or NOR2
+=========================  ==============================  ==============================
+
+Each level's hand-off set lists every spare with ``used`` or ``unused`` (``LEVEL_spare_cells.txt``), and the spare report (``spare_report.txt``) gives each used spare with its distance and the spares left in each group.
+The slice's change used every inverter, NAND2 and NOR2 near its counters and drove the counters' reset nets from groups up to two pitches away; that is the sizing evidence for the next base: about twice the inverters and NAND2 in the groups over the register node, or a few stronger cells among the spares.
+The second form of the slice's change (run 86) takes the AO22, XOR2x2 and buffers of those groups instead: 5 AO22, 5 XOR2, 5 buffers, 5 flops, 7 inverters, 13 NAND2 and 11 NOR2.
 
 Masks
 ^^^^^
 
-@@MASKS@@
+``flow/handoff/changed_masks.py`` compares each changed level's GDS with its base's, layer by layer (run 85, ``masks.txt`` in each level's hand-off set):
+
+================================  ==================================  ==================================
+Mask                              ``message_slice``                   ``clownfish_gs`` (with the slices)
+================================  ==================================  ==================================
+M1                                575 V1 via enclosures               2,446 V1 via enclosures
+V1, M2, V2, M3, V3, M4, V4, M5    differ                              differ
+V5, M6                            not drawn at the slice              differ (the top's own routing:
+                                                                      4 and 2 areas)
+V6, M7, V7, M8, V8, M9            not drawn at the slice              the same
+every base layer (21)             the same                            the same
+================================  ==================================  ==================================
+
+A chip that takes the top's GDS orders M1 to M6 and V1 to V5 again; M1 changes only in the V1 vias' own enclosures at the reconnected pins and at the pins of nets that the router moved beside them (verification chapter, known weaknesses), and every cell's and the grid's M1 shape is the base's.
+The second form of the slice's change renews the same layers; run 86's comparison is in its record.
 
 Contents
 ^^^^^^^^
@@ -52,12 +88,29 @@ The files are those of release 1.3, from the changed levels: GDS, netlists and p
 Checksums
 ^^^^^^^^^
 
-@@CHECKSUMS@@
+Run 85's hand-off set (``build/eco/handoff``, first form of the slice's change), written without dates; ``python3 flow/handoff/checksums.py build/eco/handoff`` prints this table, and the same build repeats the same checksums.
+
+==========================================  ====================  ================================================================
+File                                        Size (bytes)          SHA-256
+==========================================  ====================  ================================================================
+``message_slice.gds`` (run 85)              64,476,140            f0f6bc36da04e9e8adf1a8385804888e0fcd1e1242f952ce70f5eea1ae37b425
+``message_slice.spef`` (run 85)             77,846,173            531694401f7a9ace5f777546433bef4f919e70971ba0742810ffc2ddfd94204f
+``clownfish_gs.gds`` (run 85)               92,225,978            6822b6da54fdc9c4515f396e86110185ab9119406f962959e89eaa08dc506ba3
+``clownfish_gs_slow.spef`` (run 85)         26,726,119            21ae63b8b5bd932fb3dcd777241530a3787d58b1cd52a2d81bd7a98dacdb7015
+``clownfish_gs_fast.spef`` (run 85)         26,726,119            21ae63b8b5bd932fb3dcd777241530a3787d58b1cd52a2d81bd7a98dacdb7015
+==========================================  ====================  ================================================================
+
+Without their dates the top's slow and fast SPEF files are the same file.
+These files are not released: the set that release 1.4 hands off will come from the second form.
 
 Open items
 ^^^^^^^^^^
 
-@@OPEN@@
+- The slice's change of run 85 fails sign-off's slew check (100 pins at SS, worst 0.39 ns against 0.32 ns); the second form (run 86) must pass a whole sign-off at both levels, and ``make signoff SIGNOFF_FLAGS=--record`` must run clean at the landed commit, before release 1.4 can be released.
+@@TOPOPEN@@
+- A metal change's detailed route passes over the whole level: ``detailed_route`` in OpenROAD 26Q2 has no option that limits it to a region or to a list of nets, and in its incremental mode each iteration still sends a worker over every tile. The slice's ECO route took 45 min 18 s against 1 h 0 min 39 s for its full route, the top's 6 min 53 s against 13 min 45 s (run 85; implementation chapter).
+- The saturation case of the new bench (65,535 events a counter) runs in ``make eco-bench`` on the RTL alone, not in sign-off's bench, gate-level runs or mutants, since it takes 86 s and sign-off allows twelve runs within about 40 s in all.
+- Release 1.3's open items stand: the top's routed hold ECO mends 119 shift-mode endpoints, the slice's utilization is 56.96%, equivalence is checked with ``scan_en`` at 0 only, and spares are matched by function and distance only.
 
 Release 1.3
 -----------

@@ -361,6 +361,7 @@ These were found by reading the RTL and the flow against the specification and a
 * A pull grant and the message done of its slot cannot be made closer than the sender's answer to the last grant; the runs reach 10 cycles, and closer distances occur only in the free window above.
 * Sign-off's equivalence and RTL checks compare the netlists with ``scan_en`` at 0 only, so a broken scan input path passes them. Run 72's first top had one, left by its slew ECO (a slice's chain head without a driver), and only the project's scan shift check (``check-scan-top``) found it; that check runs in ``make check-signoff``, not in CI.
 * A metal-only change renews the M1 mask as well as the routing layers: a V1 via's M1 enclosure reaches up to 11 nm past the end of an M1 pin in this kit, so every pin that a change connects or disconnects changes M1. The detailed router also moves nets beside the touched ones, so the M1 of their vias changes too: the trials of run 80 changed M1 in 251 via areas at the slice and 47 at the top for 10 nets touched at each. The base comparison reports those enclosures apart and compares the cells' and the grid's M1 strictly (runs 78 and 80).
-* A metal-only change's detailed route passes over the whole level: the slice's trial took 57 minutes at four threads for 10 nets (run 80).
+* A metal-only change's detailed route passes over the whole level: the slice's trial took 57 minutes at four threads for 10 nets (run 80), and release 1.4's change 45 minutes at eight threads for 76 nets (run 85), since the router has no region option (implementation chapter, metal-only ECO).
+* The metal ECO stage's final stage prints the pins over their slew limit but does not stop on them, and the target's own checks (base comparison, abstract, slack through the changed pins) do not read them: run 85's slice change left 100 pins over the limit at SS, which only sign-off's ``electrical`` check failed, 30 minutes after the stage.
 * The spare cells are matched to a change by function alone, the nearest one without regard to timing, and a spare flop that a change uses is on no scan chain. In the top's trial of run 80 the one NOR2 that the change used stood 16 um from its nets' centre; the trial's slack was no worse than the base's (+21.4 against +20.9 ps at SS), but nothing in the stage would keep it so.
 * The flat timing check counts unannotated loads by asking for the net of every driver that the parasitic report names. The clock tree's dummy loads (``clkload*/Y``, 1,711 of the 1,766 drivers in runs 72 and 73) have no net, and the timer answers with a ``NULL`` object and a warning for each, which opens every session's log. A session of run 72's linked netlists alone, which run 73 built again byte for byte, found those 1,711 pins without a net and the 55 other drivers to be unread ports, so the count of 0 loads stands. The check does not yet tell a missing net from an unconnected output.

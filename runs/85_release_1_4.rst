@@ -31,7 +31,8 @@ The base is release 1.3's
 
 The slice's base netlist is run 82's: its SHA-256, 93a8412c105a0ad8..., is the one that the slice's
 change file carries, and the metal ECO stage checked it before it started (``eco_change:
-eco/message_slice.txt matches base netlist 93a8412c105a0ad8``). @@TOPNETLIST@@
+eco/message_slice.txt matches base netlist 93a8412c105a0ad8``). The top's, f5a8fe3eb6529a41..., is run 82's too, and the top's
+stage checked it in the same way.
 
 Run 82's databases were lost with the old machine, but its record gives the checksums of its hand-off
 GDS and SPEF files, which carry their dates. ``flow/handoff/dated_match.py`` sets every date of a
@@ -60,12 +61,104 @@ added and ran the slice's metal ECO stage on it. The stage stopped before it sta
 The slice's change
 ------------------
 
-@@SLICE@@
+``make eco-slice`` (step 2, 03:26 to 04:25) copied the base into ``build/eco/message_slice/base`` and
+ran the metal ECO stage with ``eco/message_slice.txt``: 46 cells to add and 86 edits.
+
+- Spares: 46 used (5 flops, 17 inverters, 13 NAND2, 11 NOR2), 31.2 um from their nets' centres on
+  average (``spare_report.txt``). Each clear flop stands 0.4 to 0.5 um from its nets' centre, but the
+  NAND2 and inverters that carry each counter's reset-or-clear to its 16 flops stand 21.7 to 69.1 um
+  away: the eight groups nearest the register block (columns 0 to 2, rows 0 to 2) ran out of
+  inverters, NAND2 and NOR2, and the change took them from groups up to two pitches away. That is
+  the sizing evidence for the next base: about twice the inverters and NAND2 in the groups over the
+  register block, or a flop-and-gate group beside each counter.
+- Spares left after the change (``spare_report.txt``): 15 inverters, 19 NAND2, 21 NOR2 and 11
+  flops of 32, 32, 32 and 16, all 16 buffers, AO22 and XOR2; groups ``spare_0_0``, ``0_1``, ``1_0``,
+  ``1_1`` and ``2_0`` hold no inverter, NAND2, NOR2 or flop but ``2_0``'s one NAND2.
+- Routing: the wires of 76 nets were made again. The detailed router went from 689 violations at its
+  first iteration to 0 at its seventh, in 45 min 18 s at eight threads; antenna check 0.
+- The final stage: setup +21.9 ps at SS and hold +8.4 ps at FF (the base's final stage: +22.0 and
+  +9.9 ps); its clock insertion means are the base's within 0.3 ps, over the same 4,701 registers
+  on ``clk``, the spare flops among them.
+- Worst slack through the 217 changed pins (``flow/backend/eco_paths.tcl``, the stage's own
+  parasitics), in ps:
+
+  ======  ==========  =========  ==========  =========
+  Mode    setup SS    hold SS    setup FF    hold FF
+  ======  ==========  =========  ==========  =========
+  func    +206.6      +110.9     +561.2      +50.7
+  shift   +4,156.2    +214.7     +4,441.2    +98.3
+  ======  ==========  =========  ==========  =========
+
+  The worst setup path runs through the NAND2 of counter 0x06's reset-or-clear, 43.9 um from its
+  nets' centre, and one of its inverters, 66.3 um away; the worst hold path from counter 0x03's clear
+  flop to its counter. The registered clear keeps every path through the change at least 184 ps
+  inside the level's worst setup path.
+- Base comparison (``same_base.txt``): every cell reference and label, and the 21 base layers, the
+  same; the V1 vias' own M1 differs in 575 areas. The abstract equals the base's (``diff``), and so
+  release 1.3's committed LEF.
+- Masks (``masks.txt``, ``flow/handoff/changed_masks.py``): M2, M3, M4, M5 and the cuts V1 to V4
+  differ, and M1 in the V1 vias' 575 enclosures; nothing above M5, which the slice does not route.
+  The make target first stopped at this listing, which took a layer that neither layout has (V5)
+  for an error; after the fix (commit 1100c24) the listing was run by hand with the same command.
+
+The router's time: ``detailed_route`` in OpenROAD 26Q2 has no option that limits it to a region or to
+a list of nets (``help detailed_route`` lists none; ``-box`` exists only in ``detailed_route_debug``,
+which picks the worker that a debugger shows). In the incremental mode that the stage uses, the
+router keeps the untouched nets' wires, but each iteration still sends a worker over every tile of
+the die, and its pin access covers every instance. Its step times against the base's full route:
+
+==================================  =======================  ======================================
+Step                                Base route (step 1)      Metal ECO route (step 2)
+==================================  =======================  ======================================
+pin access                          2 min 56 s               3 min 54 s
+track assignment                    21 s                     27 s
+iteration 0                         14 min 05 s (13,519)     16 min 24 s (689 violations)
+iteration 1                         17 min 47 s (2,393)      13 min 38 s (157)
+iteration 2                         13 min 59 s              5 min 41 s (140)
+iteration 3                         8 min 01 s               4 min 53 s (7)
+later iterations                    6 min 42 s               4 min 39 s (1, 1, 0)
+detailed route in all               1 h 0 min 39 s           45 min 18 s
+==================================  =======================  ======================================
+
+The base's hold ECO, which reroutes its own few nets the same way, took 12 min 19 s in its first
+iteration alone (453 violations). So the ECO's route costs about three quarters of a full route,
+whatever its size, and the first iteration, which visits every tile, is the step to cut.
 
 The top's change
 ----------------
 
-@@TOP@@
+``make eco-top`` (step 4, 04:29 to 04:48) ran the top's stage with ``eco/clownfish_gs.txt`` on a copy
+of the rebuilt top, with the changed slice's views and GDS: 15 cells to add and 21 edits, among them
+the moves of revision bits 0 and 1 to their low tie cells and bit 2 to its high one.
+
+- Spares: 15 used (1 flop, 6 inverters, 4 NAND2, 4 NOR2), 11.3 um from their nets' centres on
+  average and 22.4 um at the most; the spine's groups stand closer to its register node than the
+  slice's do to its counters. Left: 15 flops, 26 inverters, 28 NAND2 and 28 NOR2; groups
+  ``spare_0_0`` and ``spare_1_0`` hold no inverter, NAND2 or NOR2 any more, and ``spare_0_1`` no
+  inverter.
+- Routing: 38 nets made again; the detailed router went from 83 violations to 0 in three
+  iterations, in 6 min 53 s (pin access 2 min 44 s, iterations 3 min 46 s and 3 min 5 s), against
+  13 min 45 s for the base's full route of the top, whose pin access took 1 min 58 s.
+- The final stage: setup +27.5 ps at SS and hold +2.9 ps at FF; the H-tree keeps 0 shapes below M6
+  away from its pins, and its tap spread (1.1 ps), insertion and skews are the base's final stage's
+  within 0.1 ps.
+- Worst slack through the 62 changed pins, in ps:
+
+  ======  ==========  =========  ==========  =========
+  Mode    setup SS    hold SS    setup FF    hold FF
+  ======  ==========  =========  ==========  =========
+  func    +554.9      +124.1     +810.3      +59.5
+  shift   +4,541.4    +124.1     +4,744.7    +59.5
+  ======  ==========  =========  ==========  =========
+
+  The worst setup path runs through the NAND2 of the counter's reset-or-clear, the worst hold path
+  through the write's decode into the clear flop.
+- Base comparison: every cell reference and label and the 21 base layers the same; the V1 vias' M1
+  differs in 2,446 areas (this count takes in the four slices' 575 each, since the top's GDS holds
+  them). The abstract equals the base's.
+- Masks of the top's GDS, which holds the changed slices: M2 to M6 and V1 to V5 differ, and M1 in
+  the V1 vias' enclosures; V6 and M7 to M9 are the same. M6 and V5 differ in the top's own routing
+  alone (2 and 4 areas), since the slice routes no higher than M5.
 
 Sign-off
 --------
@@ -80,12 +173,60 @@ Before and after
 Step times
 ----------
 
-@@TIMES@@
+Each end is its log's or file's time; the machine also ran the bench, mutant and CI runs of the
+verification chapter during step 1, and run 86 from 04:54.
+
+==============================================  ========================  ========================
+Step                                            Run 85                    Run 82 (release 1.3)
+==============================================  ========================  ========================
+slice: synthesis to detailed placement          00:55 to 01:10 (15 min)   14 min
+slice: clock tree, area recovery, shift hold    01:10 to 01:28 (18 min)   16 min
+slice: global route with its repairs            01:28 to 01:35 (7 min)    6 min
+slice: detailed route                           01:35 to 02:40 (65 min)   59 min
+slice: routed ECO, hold ECO                     02:40 to 03:22 (42 min)   33 min
+slice: final stage, GDS, views                  03:22 to 03:26 (4 min)    3 min
+``eco-wrong-base``                              03:26 (1 s)
+slice: metal ECO stage (route 45 min 18 s)      03:26 to 04:17 (51 min)
+slice: final stage, GDS, views, base            04:17 to 04:25 (8 min)
+comparison, slack through the changed pins
+patched RTL's synthesis at both levels          03:26 to 03:31 (5 min)
+top: synthesis to final stage                   03:26 to 04:16 (50 min)   41 min with views
+top views, slice's hand-off files               04:25 to 04:29 (4 min)
+top: metal ECO stage to its mask listing        04:29 to 04:48 (19 min)
+top's hand-off files                            04:48 to 04:51 (2 min)
+slice sign-off (recorded)                       04:29 to @@SLICEEND@@
+slice sign-off (release)                        04:29 to @@SLICEREL@@
+``eco-check-handoff``                           04:52 to 04:55 (3 min)
+``eco-check-signoff``                           04:52 to @@CHECKEND@@
+top sign-off (recorded, and release beside it)  @@TOPSIGN@@
+==============================================  ========================  ========================
+
+The base took 2 h 31 min against run 82's 2 h 11 min for the same databases, on a machine shared
+with the other runs above; the change of both levels, from the base to both hand-off sets, 1 h 25 min.
 
 The new bench cases
 -------------------
 
-@@BENCH@@
+Made on the working tree before run 85's base was done (the patches of commit 9d148c4, which run 85
+built); the verification chapter (write-clear counters) has the tables.
+
+- ``make eco-bench-base``: each of the five write-clear cases alone on release 1.3's RTL with the
+  patched bench; each failed, on error responses and kept counts (traffic 39 errors, event 64,
+  ring reset 106, core reset 51, saturated 25).
+- ``make eco-bench``: the twelve runs of the patched design file, with the short write-clear set in
+  the ``registers`` run (37,651 cycles), and the saturation case (330,713 cycles, 86 s unoptimized)
+  passed on the patched copy.
+- ``make eco-clear-mutants``: ten hand-made mutants of the new logic, all caught by the ``registers``
+  run.
+- ``signoff run signoff/*_1_4.toml --only lock,design,bench,coverage,mutants``: both levels passed;
+  29 of 30 mutants and 20 of 20 in control at each level, among them mutants of the new logic,
+  coverage 100% and 100%, 10.2 s (slice) and 9.7 s (top) of simulation.
+- ``.ci/run`` on a clean clone of commit 9d148c4 with an empty HOME: status 0 in 21 min 17 s (01:32 to 01:53, beside run 85's base),
+  with ``lock,design,bench`` of both release 1.4 configurations among its runs.
+
+A first form of the bench expected the clear in the cycle of its access, and failed on the registered
+clear by one event at each counter; it was corrected to the interface chapter's rule, and the
+saturation case was taken out of the sign-off runs when the design check refused a thirteenth run.
 
 Unchecked and open
 ------------------

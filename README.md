@@ -9,8 +9,11 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 
 The signed-off release is 1.3 (release notes in `doc/release.rst`), built from commit e4d41b0 by run 82, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (`runs/82_release_1_3_landed.rst`), which ended with status 0.
 `message_slice` and `clownfish_gs` are SIGNOFF PASS, also with the release bars, `make check-signoff` passes all six of the project's checks and `make check-handoff` passes 19 of 19.
-Run 82 built the same layouts as run 81 (commit c195fb9, the same build inputs; `runs/81_release_1_3.rst`), and every figure of the sign-off reports is the same.
-Release 1.3 keeps release 1.2's function, ports, register map (apart from the revision in `BLOCK_ID`), outlines, pins and port shapes: both levels' LEF abstracts are byte-identical to release 1.2's.
+
+Release 1.4, a metal-only revision of release 1.3 in which a write clears each of the six saturating counters and `BLOCK_ID` reads revision 4, is built but **not signed off**.
+Run 85 (`runs/85_release_1_4.rst`) rebuilt release 1.3's base byte for byte (the rebuilt GDS and SPEF files, with run 82's dates set into them, have run 82's checksums), made the change in the routing metals of both levels, and judged both.
+The slice passed every sign-off check but `electrical`, which found 100 pins over the slew limit at SS on nets of the change; @@TOPREADME@@
+The slice's change now has a second form (commit e870310), with drivers of its own on the long nets; run 86 @@RUN86README@@.
 
 ## Base and change
 
@@ -60,6 +63,20 @@ Figures that rest on the register-file macro (its timing, power and the IR drop 
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
 `runs/table.rst` lists every run, and `runs/` keeps a record of each run that decided something.
 
+## Release 1.4 (not signed off)
+
+What software sees (interface chapter, registers; release notes, release 1.4):
+
+- A write of any value to `DROPPED_LENGTH`, `DROPPED_STALE`, `DUPLICATES`, `TRIMMED` or `NACK_RANGES` (each slice) or `HEADERS_DROPPED` (spine) sets the count to 0, answered with data 0 and no error; the count is 0 from the edge after the access, an event in that cycle is lost, and a write during a core reset keeps today's error response and has no effect.
+- `BLOCK_ID` reads revision 4 (0x0C1F0004).
+
+What was built and judged (run 85, and run 86 for the slice's second form):
+
+- The RTL and bench patches in `eco/`: bench cases for every counter at both levels (a clear in traffic, in the cycle of an event, across each reset and in the first cycle after it, at saturation), each of which fails on release 1.3's RTL (`make eco-bench-base`) and passes on the patched copy (`make eco-bench`); ten hand-made mutants of the new logic, all caught (`make eco-clear-mutants`); sign-off's mutants 29 of 30 and 20 of 20 in control at each level, coverage 100% of lines and branches (verification chapter, write-clear counters).
+- Each level's netlist change, written from the base's final netlist and fingerprinted with its SHA-256; the metal ECO stage stops on any other base (`make eco-wrong-base`, seen to stop in run 85).
+- At both levels run 85's change kept every cell, base layer and pin: `same_base.py` passes, both abstracts are byte-identical to release 1.3's, and sign-off's `frozen`, `equiv` (against the patched RTL), `lvs` and `slack` passed at the slice.
+- The spares used and left, the worst slack through every changed pin, the router's times and the masks that change are in the release notes and run record 85.
+
 ## Release 1.3
 
 Release 1.3 prepares the base layers for metal-only changes and fixes release 1.2's known weaknesses before they are frozen (release notes, release 1.3):
@@ -77,26 +94,24 @@ Both LEF abstracts are byte-identical to release 1.2's (and 1.1's), so their PIN
 
 ## Closed and open
 
-Closed in release 1.3 (each with its figures in run record 81, which run 82 repeated):
+Closed for release 1.4 (run 85, and the runs of the bench and mutants named in the verification chapter):
 
-- The flat skew, 78.6 ps at SS in release 1.2, is 38.3 ps (release 1.1: 42.3 ps), and the top's port skew 9.3 ps at SS against 40.7 ps (release 1.1: 14.9 ps): the spine's registers hang by quarter, and each clock gate's subtree is balanced to its group's mean (runs 74, 75 and 81).
-- The stages before routing time the shift mode behind clock gates: the slice's routed hold ECO mends 67 endpoints, none short of zero (91, worst -33.1 ps, in run 73), and the top's none in the functional mode (35 in run 73).
-- The slice's setup between placement and routing: +25.8 ps at global route, +21.4 ps extracted before any ECO and +22.0 ps at sign-off without threshold swaps (run 73: -26.2, -18.6 and +5.4 ps after swaps).
-- The routed area recovery stage and its second detailed route are gone; area recovery in the tree stage frees 61.6 um2.
-- The ECO stages share one library, and the spine's registers of the unread scheduled flag are gone.
-- The top's crossbar could step below M6 past the root's via stack, and did in run 80's first build; the H's own routing pass now holds M5 clear along it (run 80).
-- The project's scan shift check counted the spare flops as flops left off the chains and failed both levels in run 81's `make check-signoff`; it now counts `spare_*` flops apart and fails one that is on a chain (`check-scan-bad`).
-- A clean `make signoff SIGNOFF_FLAGS=--record` of the landed commit e4d41b0, with the fixed scan shift check inside it, ended with status 0 in 3 h 58 min (run 82).
+- The change is specified (interface chapter and integration notes), patched into a copy of the RTL and bench, and its bench cases fail on release 1.3's RTL and pass on the patched copy; mutants and coverage meet their bars with the new logic among the mutants.
+- The base is rebuilt by make and is run 82's byte for byte (`make eco-base-as-run82`, `flow/handoff/dated_match.py`), and the base's own text views equal release 1.3's committed ones.
+- The metal ECO stage checks the change's base fingerprint and was seen to stop on a wrong base.
+- Both levels' changes were made in the routing metals alone: base layers, cells, pins and abstracts unchanged, the masks that change listed from the GDS comparison, the spares used and left reported with their distances, and the worst slack through every changed pin at SS and FF in both modes.
+- The hand-off step writes GDS and SPEF without dates, the spare lists mark the used spares, and `make eco-check-handoff` passed 19 of 19 on run 85's changed set.
+- The top's sign-off configuration takes each slice's power from the slice's own sign-off report.
+- CI runs `lock,design,bench` of both release 1.4 configurations on the patched copy (local run of `.ci/run` with an empty HOME: 21 min 17 s, status 0).
 
 Open:
 
-- The top's routed hold ECO still mends 119 shift-mode endpoints, since the estimates before routing read many more short shift paths than extraction and a 10 ps repair there ran out of buffers (verification chapter, known weaknesses).
-- The slice's utilization is 56.96%, 0.04 points inside the specification's 57%: a later change to the base that adds area must pay for it.
-- The top's sign-off configuration enters each slice's power as 26.9 mW; runs 81 and 82 measured 26.97 mW, so the block's figure is about 0.3 mW low.
-- A metal-only change renews the M1 mask with the routing layers, its detailed route passes over the whole level (57 minutes at the slice, four threads), and spares are matched by function and distance only (verification chapter, known weaknesses).
-- Sign-off's equivalence check compares the netlists with `scan_en` at 0 only, so a broken scan input path passes it; the project's scan shift checks found one in run 72's first top (run record 72).
-- The verification chapter lists the grant rule's limits that no run reaches (each header's own first granted offset, the free window between a grant's pick and its departure).
-- `duplicates` lists the levels' copies of the routed ECO's opening and of the final stage's database writing (`flow/backend/eco.tcl` and `flow/backend_top/eco.tcl`, the two `final.tcl`), and shape-alike blocks among the hold repair sessions; they are build inputs, left as they are in this release so that its build stays the one signed off.
+- Release 1.4 is not signed off: run 85's slice fails sign-off's slew check (100 pins over 0.32 ns at SS, worst 0.39 ns), because the spares beside the register node ran short and x1 cells drive the change's nets over 40 to 69 um. The second form of the change (commit e870310) must pass a whole sign-off at both levels, and one `make signoff SIGNOFF_FLAGS=--record` must run clean at the landed commit, with `--release`, `check-signoff` and `check-handoff`, before the release notes can give release 1.4's checksums. @@TOPOPENREADME@@
+- Run 85 ran the steps of `make signoff` one at a time in one clone, with the text views committed between them; no single clean `make signoff` of release 1.4 has run.
+- A metal change's detailed route passes over the whole level: OpenROAD 26Q2's `detailed_route` has no region or net option, and its incremental mode sends a worker over every tile in each iteration (slice 45 min 18 s against 1 h 0 min 39 s for the full route; top 6 min 53 s against 13 min 45 s; implementation chapter).
+- The saturation case runs in `make eco-bench` on the RTL alone, outside sign-off's bench, since it takes 86 s.
+- The spare groups over the slice's register node are too small for a change of this size: the next base should about double their inverters and NAND2 or add stronger cells (release notes, spares).
+- Release 1.3's open items stand: the top's routed hold ECO mends 119 shift-mode endpoints; the slice's utilization is 56.96%; equivalence is checked with `scan_en` at 0 only; spares are matched by function and distance only; `duplicates` lists the levels' copies of the routed ECO's opening and of the final stage's database writing, and the mask listing (`flow/handoff/changed_masks.py`) repeats the tiled layer comparison of `same_base.py`.
 
 ## Layout of the repository
 
