@@ -10,14 +10,18 @@ them; none of those commits touched a file that a base stage reads (README, base
 Step   Command (``NUM_CORES=8 SIGNOFF_CORES=4``)                      Commit
 =====  =============================================================  ==========================================
 1      ``make slice-backend``                                         f4c8f80
-2      ``make eco-wrong-base``, then ``make -k -j 3 eco-slice          76e6a87
-       top-backend eco-synth``
-3      ``make -k -j 2 top-views eco-handoff-slice-files``             @@C3@@
-4      ``make -k -j 2 eco-signoff-slice eco-top                       @@C4@@
-       SIGNOFF_FLAGS=--record``, and the slice's release run
-5      ``make eco-handoff-top-files``                                 @@C5@@
-6      ``make -k -j 3 eco-signoff-top eco-check-signoff               @@C6@@
-       eco-check-handoff SIGNOFF_FLAGS=--record``, and the top's
+2      ``make eco-wrong-base``, then ``make -k -j 3 eco-slice         76e6a87; b5759ef (the date match's SPEF
+       top-backend eco-synth``                                        form) pulled during it
+3      ``make -k -j 2 top-views eco-handoff-slice-files``             b5759ef; 1100c24 (the mask listing's fix)
+                                                                      pulled during it
+4      ``make eco-signoff-slice SIGNOFF_FLAGS=--record`` beside       18b9cde (the slice's views)
+       ``make eco-top`` and the slice's release run (``signoff run
+       ... --release --out
+       build/signoff/message_slice-1_4.release``)
+5      ``make eco-handoff-top-files`` after ``eco-top``               18b9cde
+6      ``make eco-check-signoff`` beside ``make eco-check-handoff``;  7b38355 (the top's views)
+       once the slice's recorded run had ended, ``make
+       eco-signoff-top SIGNOFF_FLAGS=--record`` beside the top's
        release run
 =====  =============================================================  ==========================================
 
@@ -41,10 +45,12 @@ eco-base-as-run82``)::
 
   dated_match: build/backend/message_slice/final.gds matches 6f9b2caaad46f294 with its 191 dates at 2026-12-27 20:51:55
   dated_match: build/backend/message_slice/final.spef matches 0e1d815086e3a7d1 with its date at 2026-12-27 20:50:53
-@@TOPDATED@@
+  dated_match: build/backend/clownfish_gs/final_slow.spef matches a969dc23ce661d42 with its date at 2026-12-27 21:35:39
+  dated_match: build/backend/clownfish_gs/final_fast.spef matches 264b76975f3f1846 with its date at 2026-12-27 21:35:46
+  dated_match: build/backend/clownfish_gs/final.gds matches 1eb6f1c2194d2c2f with its 215 dates at 2026-12-27 21:36:24
 
 So the rebuilt base is run 82's byte for byte, apart from the dates. The base's own hand-off step
-(``make handoff-slice-files``@@TOPHANDOFF@@) wrote text views that equal release 1.3's committed ones
+(``make handoff-slice-files`` and ``make handoff-top-files``) wrote text views that equal release 1.3's committed ones
 (``cmp`` against ``handoff/release_1_3/``): the LEF, the three Liberty views, the two SDCs and the
 budgets of each level. The script was seen to fail on a wrong checksum and on a window without the
 date, for a GDS and a SPEF file.
@@ -163,12 +169,109 @@ the moves of revision bits 0 and 1 to their low tie cells and bit 2 to its high 
 Sign-off
 --------
 
-@@SIGNOFF@@
+The slice's sign-off (``signoff/message_slice_1_4.toml``, recorded, 04:29 to 05:15) and its release
+run beside it::
+
+  SIGNOFF FAIL message_slice-1_4 (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, levels, faults, record
+  SIGNOFF FAIL message_slice-1_4 (not signed off): 29 passed; failed: electrical; not applicable: lock, antenna, levels, faults   (release)
+
+        fail slew/func/SS: 100 pins over; worst spare_2_0_nor2_0/B 0.39 ns (at most 0.32), spare_1_0_nor2_0/B 0.3889 ns (at most 0.32)
+        fail slew/shift/SS: 100 pins over; worst spare_2_0_nor2_0/B 0.39 ns (at most 0.32), spare_1_0_nor2_0/B 0.3889 ns (at most 0.32)
+
+Every other check passed, among them ``rebuilt`` (the committed views of commit 18b9cde), ``frozen``
+(base layers, pins and outline against the rebuilt base's final database), ``equiv`` against the
+patched RTL's synthesis, ``rtl``, ``lvs``, ``drc`` (0 judged markers), ``slack`` (setup +21.9 ps SS,
+hold +9.8 ps FF, both modes, extracted), ``bench`` and ``gatesim`` (24 of 24 runs on the synthesized
+and the final netlists), ``coverage``, ``mutants`` (96.7% and 100%), ``power`` (26.98 mW) and ``ir``
+(0.17%). ``lock`` is not applicable in the clone, whose parent folder holds no locked set; the same
+configurations' ``lock`` passed in the project's own checkout (the function runs of the verification
+chapter). The slice's final stage had printed the same 100 pins (``final.log``), but nothing in the
+stage stops on them (verification chapter, known weaknesses).
+
+The pins over the limit lie on twelve nets, every one of them a net that the change made or loaded:
+
+======================================  ==============================  =====  ====================
+Net                                     Driver                          Pins   Worst slew (ns)
+======================================  ==============================  =====  ====================
+``eco_access_low``                      NAND2x1 spare                   5      0.390
+``eco_reset_clear_6``, ``_5``, ``_4``   NAND2x1 spares                  7      0.380
+``eco_address_pair_3``                  NOR2x1 spare                    3      0.374
+address bits 0 to 2 (``_03496_`` to     the ring node's address flops,  51     0.358
+``_03498_``)                            with the change's far loads
+``eco_reset_clear_low_*`` (4 nets)      INVx1 spares                    34     0.356
+======================================  ==============================  =====  ====================
+
+(from the final stage's list of 100, of which the table gives the nets of all.) Commit e870310 gives
+those nets drivers of their own (run 86).
+
+The project's own checks on the changed set (``make eco-check-signoff``, 04:52 to 05:10) passed all
+six, with the four-state reset on the patched RTL of both levels and on both levels' changed
+netlists (the top's with the changed slice's)::
+
+  netlist: 94918 cells, 4807 scan flops (16 of them spares, 16 of those off the chains), 0 flops without scan
+  scan shift: PASS, 8 chains
+  netlist: 185661 cells, 22600 scan flops (80 of them spares, 80 of those off the chains), 4 flops without scan
+  scan shift: PASS, 36 chains
+  reset x (rtl, clownfish_gs): PASS; reset x (rtl, message_slice): PASS
+  reset x (netlist, message_slice): PASS; reset x (netlist, clownfish_gs): PASS
+  flat timing: setup +9.0 ps SS (func), hold +2.9 ps FF (both modes)
+  clock targets: insertion 437.3 / 263.3 ps, skew 38.4 / 24.0 ps, tap spread 1.0 / 0.6 ps (SS / FF)
+  shares: hold buffers 1.97% / 3.04%, SLVT 10.87% / 11.42%, slice utilization 56.96%, channels 10.03 um
+
+``make eco-check-handoff`` passed 19 of 19 on the changed hand-off set (04:52 to 04:55).
+
+The top's sign-off (``signoff/clownfish_gs_1_4.toml``, recorded) started at 05:15, once the slice's
+recorded run had written its power, with its release run beside it. When this record was written
+(06:25) both had passed every check that had ended: ``rebuilt``, ``frozen``, ``structure``, ``design``,
+``macros``, ``crossings``, ``parasitics``, ``electrical`` (0 pins over the slew limit),
+``slack``, ``corners``, ``routing``, ``equiv`` against the patched RTL's synthesis, ``lvs``,
+``power`` (each slice at the 26.98 mW of its own run), ``ir``, ``bench``, ``constrained``,
+``clocks``, ``exceptions``, ``sdc``, ``coverage``, ``rtl`` and ``gatesim`` (24 of 24); ``drc`` and
+``mutants`` were still running, so the top has no verdict in this record.
 
 Before and after
 ----------------
 
-@@TABLE@@
+Every figure of the README's table, release 1.3 (run 82) against release 1.4's first form (run 85). A
+move of more than 2% has its reason beside it.
+
+=============================================  ==========================  ==========================  ==============================================
+Figure (README table)                          Run 82 (release 1.3)        Run 85 (release 1.4)        Reason for a move over 2%
+=============================================  ==========================  ==========================  ==============================================
+header rate, credit rate                       1.0, 1.0 per cycle          1.0, 1.0 per cycle
+trimmed header to retransmit request           10 cycles                   10 cycles
+slice cells, synthesized                       40,493                      40,521                      +0.07%: the clear flops and their decode
+slice cells, placed after routing              42,328 (192 spares)         the same                    the change uses spares; every cell reference
+                                                                                                       is the base's
+spine cells, synthesized                       14,231                      not read
+spine cells, placed after routing              16,337 (192 spares)         the same                    as at the slice
+slice setup SS, hold FF                        +22.0, +9.9 ps              +21.9, +9.8 ps
+top setup SS, hold FF                          +20.9, +2.9 ps              passed; final +27.5, +2.9   the final stage's figures; sign-off's not read
+top shift setup SS, hold SS and FF             +345.9, +15.4, +2.9 ps      passed
+flat setup SS, hold FF (both modes)            +10.4, +2.9 ps              +9.0, +2.9 ps               setup -1.4 ps (-13%) on a figure near zero; the
+                                                                                                       path was not traced
+insertion SS / FF, flat                        437.1 / 263.2 ps            437.3 / 263.3 ps
+flat skew SS / FF                              38.3 / 23.9 ps              38.4 / 24.0 ps
+tap spread SS / FF                             1.0 / 0.6 ps                1.0 / 0.6 ps
+H-tree below M6 away from its pins             0 shapes                    0 shapes
+H-tree built twice                             713 cells, the same         not rebuilt                 the change keeps the base's tree
+hold buffers, slice / top                      1.97% / 3.04%               1.97% / 3.04%
+SLVT share, slice / top                        10.87% / 11.42%             10.87% / 11.42%
+slice utilization                              56.96%                      56.96%
+slice outline, die                             11,197 um2, 53,955 um2      the same                    LEF abstracts byte-identical
+channel between slices                         10.03 um                    10.03 um
+spare cells, count a level                     192                         192; 46 used at the slice,  the change
+                                                                           15 at the top
+IR drop, slice / top                           0.17% / 1.93%               0.17% / passed
+power, slice / block                           26.97 / 109.53 mW           26.98 / not read
+DRC, kit deck                                  0, 0                        0, not ended
+scan shift                                     8 and 36 chains             8 and 36 chains
+four-state reset                               pass (RTL)                  pass (RTL and both levels'
+                                                                           changed netlists)
+mutants, slice / top                           96.7%, 100% / 96.7%, 100%   96.7%, 100% / not ended
+coverage, lines and branches                   100%, 100%                  100%, 100%
+clean ``make signoff``                         3 h 58 min                  not run as one command      (step times below)
+=============================================  ==========================  ==========================  ==============================================
 
 Step times
 ----------
@@ -194,11 +297,11 @@ top: synthesis to final stage                   03:26 to 04:16 (50 min)   41 min
 top views, slice's hand-off files               04:25 to 04:29 (4 min)
 top: metal ECO stage to its mask listing        04:29 to 04:48 (19 min)
 top's hand-off files                            04:48 to 04:51 (2 min)
-slice sign-off (recorded)                       04:29 to @@SLICEEND@@
-slice sign-off (release)                        04:29 to @@SLICEREL@@
+slice sign-off (recorded)                       04:29 to 05:15 (46 min)
+slice sign-off (release)                        04:29 to 05:15 (46 min)
 ``eco-check-handoff``                           04:52 to 04:55 (3 min)
-``eco-check-signoff``                           04:52 to @@CHECKEND@@
-top sign-off (recorded, and release beside it)  @@TOPSIGN@@
+``eco-check-signoff``                           04:52 to 05:10 (18 min)
+top sign-off (recorded, and release beside it)  05:15 to after 06:25
 ==============================================  ========================  ========================
 
 The base took 2 h 31 min against run 82's 2 h 11 min for the same databases, on a machine shared
@@ -231,4 +334,15 @@ saturation case was taken out of the sign-off runs when the design check refused
 Unchecked and open
 ------------------
 
-@@OPEN@@
+- Release 1.4 is not signed off: the slice fails sign-off's slew check. The second form of the
+  slice's change (run 86) leaves 4 pins over by at most 2.3 ps; a third form and a whole sign-off
+  of both levels on it are still to come, and then one clean ``make signoff SIGNOFF_FLAGS=--record``
+  of the landed commit with ``--release``, ``check-signoff`` and ``check-handoff``.
+- These steps ran one make command at a time with commits pulled between them, not as one
+  ``make signoff``.
+- The metal ECO stage does not stop on pins over their slew limit (verification chapter).
+- Why the flat setup figure moved from +10.4 to +9.0 ps, and why the slice's excepted endpoints rose
+  from 180 to 200, was not traced (the five clear flops, whose data input reads the core reset
+  through the access's valid, would give 20 over two modes and two corners).
+- The layout picture of the changed slice (``doc/images/message_slice_release_1_4.png``, magenta:
+  the spares in use; orange: unused spares) was made from this run's first form.

@@ -31,3 +31,19 @@ message_slice,setup_slack_ns,0.022016
 message_slice,synth_cells,40493
 message_slice,timed_endpoints,20034
 message_slice,wire_length_um,276579
+message_slice-1_4,bench_credit_rate,1
+message_slice-1_4,bench_header_rate,1
+message_slice-1_4,bench_nack_latency,10
+message_slice-1_4,cell_area_um2,5461.89
+message_slice-1_4,core_area_um2,11141.5
+message_slice-1_4,die_area_um2,11197.4
+message_slice-1_4,excepted_endpoints,200
+message_slice-1_4,exceptions,13
+message_slice-1_4,hold_slack_ns,0.009789
+message_slice-1_4,max_delays_ns,1.12
+message_slice-1_4,period_ns,1.12
+message_slice-1_4,power_mw,26.9757
+message_slice-1_4,setup_slack_ns,0.0219
+message_slice-1_4,synth_cells,40521
+message_slice-1_4,timed_endpoints,20044
+message_slice-1_4,wire_length_um,279100
