@@ -16,10 +16,10 @@ Software sees two changes (interface chapter, registers):
 Every other register, field, port and rule is release 1.3's. ``HEADERS_IN`` and ``CREDITS_OUT`` wrap and stay read-only, and ``MESSAGES_ACTIVE`` and ``MESSAGES_RANKED`` are levels.
 
 **Release 1.4 is not signed off.**
-Run 85 (``runs/85_release_1_4.rst``) rebuilt release 1.3's base byte for byte, made the change in the routing metals of both levels and judged both: at the slice every check but one passed, among them equivalence with the patched RTL, ``frozen`` (base layers, pins, outline), LVS and setup and hold at both corners in both modes, but sign-off's ``electrical`` check found 100 pins over the 0.32 ns slew limit at SS, all on nets of the change, which x1 spares drive over 40 to 69 um of wire because the spare groups beside the slice's register node ran short.
+Run 85 (``runs/85_release_1_4.rst``) rebuilt release 1.3's base byte for byte, made the change in the routing metals of both levels and judged both: at the slice every check but one passed, among them equivalence with the patched RTL, ``frozen`` (base layers, pins, outline), LVS and setup and hold at both corners in both modes, but sign-off's ``electrical`` check found 100 pins over the 0.32 ns slew limit at SS, all on nets that the change made or loaded, which x1 spares and the address flops drive over 40 to 69 um of wire because the spare groups beside the slice's register node ran short.
 The top's sign-off on run 85's changed slice (recorded, and with the release bars beside it) passed every check that had ended when these notes were written, among them ``frozen``, ``equiv``, ``lvs``, ``electrical``, ``slack``, ``power`` (each slice at its own measured 26.98 mW), ``ir``, ``bench`` and ``gatesim``; its ``drc`` and ``mutants`` were still running.
-The slice's change has a second form (commit e870310), which gives those long nets drivers of their own; run 86 (``runs/86_slice_change_second_form.rst``) made it on a copy of run 85's base: its final stage found 4 pins over the slew limit at SS, by 0.9 to 2.3 ps, on the outputs of two clear flops that drive two far pins each, against run 85's 100, with the base comparison and the abstract unchanged and setup +21.7 ps; it has not been through sign-off.
-Until a clean build of the second form passes sign-off at both levels, release 1.3 (run 82) stays the signed-off release.
+The slice's change has a second form (commit e870310), which gives those long nets drivers of their own; run 86 (``runs/86_slice_change_second_form.rst``) made it on a copy of run 85's base: its final stage found 4 pins over the slew limit at SS, by 0.9 to 2.3 ps, on the outputs of two clear flops that drive two far pins each, against run 85's 100, with the base comparison and the abstract unchanged and setup +21.7 ps; of sign-off's checks only ``electrical`` (which read the same 4 pins) and ``slack`` (passed) have run on it.
+Until a clean build of a form that passes sign-off at both levels lands, release 1.3 (run 82) stays the signed-off release.
 
 =====================  ==========================================================================================
 Item                   Value
