@@ -17,7 +17,7 @@ Every other register, field, port and rule is release 1.3's. ``HEADERS_IN`` and 
 
 **Release 1.4 is not signed off.**
 Run 85 (``runs/85_release_1_4.rst``) rebuilt release 1.3's base byte for byte, made the change in the routing metals of both levels and judged both: at the slice every check but one passed, among them equivalence with the patched RTL, ``frozen`` (base layers, pins, outline), LVS and setup and hold at both corners in both modes, but sign-off's ``electrical`` check found 100 pins over the 0.32 ns slew limit at SS, all on nets that the change made or loaded, which x1 spares and the address flops drive over 40 to 69 um of wire because the spare groups beside the slice's register node ran short.
-The top's sign-off on run 85's changed slice (recorded, and with the release bars beside it) passed every check that had ended when these notes were written, among them ``frozen``, ``equiv``, ``lvs``, ``electrical``, ``slack``, ``power`` (each slice at its own measured 26.98 mW), ``ir``, ``bench`` and ``gatesim``; its ``drc`` and ``mutants`` were still running.
+The top's sign-off on run 85's changed slice, recorded and with the release bars, failed only ``levels``, because the slice's report says FAIL: its other 29 checks (30 with the release bars) passed, among them ``frozen``, ``equiv``, ``lvs``, ``drc``, ``electrical`` (0 pins over), ``slack`` (setup +17.4 ps at SS on release 1.3's worst path, slice 3's ``scan_out[5]`` to ``scan_out[29]``; hold +2.9 ps at FF), ``power`` (109.8 mW, each slice at its own measured 26.98 mW), ``ir`` (1.93%), ``gatesim`` and ``mutants``.
 The slice's change has a second form (commit e870310), which gives those long nets drivers of their own; run 86 (``runs/86_slice_change_second_form.rst``) made it on a copy of run 85's base: its final stage found 4 pins over the slew limit at SS, by 0.9 to 2.3 ps, on the outputs of two clear flops that drive two far pins each, against run 85's 100, with the base comparison and the abstract unchanged and setup +21.7 ps; of sign-off's checks only ``electrical`` (which read the same 4 pins) and ``slack`` (passed) have run on it.
 Until a clean build of a form that passes sign-off at both levels lands, release 1.3 (run 82) stays the signed-off release.
 
@@ -28,7 +28,7 @@ version                1.4, not signed off
 base                   release 1.3: ``rtl/``, ``tb/`` and the flow as at commit e4d41b0, rebuilt by make
 change                 ``eco/``: the RTL and bench patches, and each level's netlist change
 commit                 not yet released: run 85 built commits f4c8f80 to 7b38355 (the first form of the slice's change)
-sign-off state         ``message_slice`` SIGNOFF FAIL (``electrical``: slew) in run 85; ``clownfish_gs`` no verdict yet in run 85 (every ended check passed; ``drc`` and ``mutants`` still running)
+sign-off state         ``message_slice`` SIGNOFF FAIL (``electrical``: slew) in run 85; ``clownfish_gs`` SIGNOFF FAIL in run 85 on ``levels`` alone (the slice's verdict)
 ``RANK_DEPTH``         16
 ``BLOCK_ID``           0x0C1F0004 (revision 4)
 =====================  ==========================================================================================
@@ -107,7 +107,7 @@ Open items
 ^^^^^^^^^^
 
 - The slice's change of run 85 fails sign-off's slew check (100 pins at SS, worst 0.39 ns against 0.32 ns); the second form (run 86) must pass a whole sign-off at both levels, and ``make signoff SIGNOFF_FLAGS=--record`` must run clean at the landed commit, before release 1.4 can be released.
-- The top's sign-off of run 85 had no verdict when these notes were written, and it must run again on the changed slice's next form.
+- The top's sign-off of run 85 failed only on the slice's verdict (``levels``), and it must run again on the changed slice's next form.
 - A metal change's detailed route passes over the whole level: ``detailed_route`` in OpenROAD 26Q2 has no option that limits it to a region or to a list of nets, and in its incremental mode each iteration still sends a worker over every tile. The slice's ECO route took 45 min 18 s against 1 h 0 min 39 s for its full route, the top's 6 min 53 s against 13 min 45 s (run 85; implementation chapter).
 - The saturation case of the new bench (65,535 events a counter) runs in ``make eco-bench`` on the RTL alone, not in sign-off's bench, gate-level runs or mutants, since it takes 86 s and sign-off allows twelve runs within about 40 s in all.
 - Release 1.3's open items stand: the top's routed hold ECO mends 119 shift-mode endpoints, the slice's utilization is 56.96%, equivalence is checked with ``scan_en`` at 0 only, and spares are matched by function and distance only.

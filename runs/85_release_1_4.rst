@@ -220,14 +220,19 @@ netlists (the top's with the changed slice's)::
 
 ``make eco-check-handoff`` passed 19 of 19 on the changed hand-off set (04:52 to 04:55).
 
-The top's sign-off (``signoff/clownfish_gs_1_4.toml``, recorded) started at 05:15, once the slice's
-recorded run had written its power, with its release run beside it. When this record was written
-(06:25) both had passed every check that had ended: ``rebuilt``, ``frozen``, ``structure``, ``design``,
-``macros``, ``crossings``, ``parasitics``, ``electrical`` (0 pins over the slew limit),
-``slack``, ``corners``, ``routing``, ``equiv`` against the patched RTL's synthesis, ``lvs``,
-``power`` (each slice at the 26.98 mW of its own run), ``ir``, ``bench``, ``constrained``,
-``clocks``, ``exceptions``, ``sdc``, ``coverage``, ``rtl`` and ``gatesim`` (24 of 24); ``drc`` and
-``mutants`` were still running, so the top has no verdict in this record.
+The top's sign-off (``signoff/clownfish_gs_1_4.toml``, recorded, 05:15 to 06:32), once the slice's
+recorded run had written its power, and its release run beside it::
+
+  SIGNOFF FAIL clownfish_gs-1_4 (not signed off): 29 passed; failed: levels; not applicable: lock, antenna, faults, record
+  SIGNOFF FAIL clownfish_gs-1_4 (not signed off): 30 passed; failed: levels; not applicable: lock, antenna, faults   (release)
+        fail message_slice: build/signoff/message_slice-1_4/report.json says FAIL
+
+``levels`` reads the slice's verdict. Every other check passed: ``rebuilt`` (the views of commit
+7b38355), ``frozen``, ``equiv`` against the patched RTL's synthesis, ``rtl``, ``lvs``, ``drc``,
+``electrical`` (0 pins over), ``slack`` (setup +17.4 ps at SS on slice 3's ``scan_out[5]`` to
+``scan_out[29]``, release 1.3's worst path; hold +2.9 ps at FF), ``power`` (109.8 mW, each slice at
+the 26.98 mW of its own run), ``ir`` (1.93%), ``bench`` and ``gatesim`` (24 of 24), ``coverage``
+(100%, 100%) and ``mutants`` (96.7%, 100%); the release run's ``goals`` and figures too.
 
 Before and after
 ----------------
@@ -243,10 +248,13 @@ trimmed header to retransmit request           10 cycles                   10 cy
 slice cells, synthesized                       40,493                      40,521                      +0.07%: the clear flops and their decode
 slice cells, placed after routing              42,328 (192 spares)         the same                    the change uses spares; every cell reference
                                                                                                        is the base's
-spine cells, synthesized                       14,231                      not read
+spine cells, synthesized                       14,231                      14,510                      +2.0%: the patched spine's new logic and its
+                                                                                                       synthesis around it (not traced further)
 spine cells, placed after routing              16,337 (192 spares)         the same                    as at the slice
 slice setup SS, hold FF                        +22.0, +9.9 ps              +21.9, +9.8 ps
-top setup SS, hold FF                          +20.9, +2.9 ps              passed; final +27.5, +2.9   the final stage's figures; sign-off's not read
+top setup SS, hold FF                          +20.9, +2.9 ps              +17.4, +2.9 ps              setup -3.5 ps on the same path, slice 3's
+                                                                                                       ``scan_out[5]`` to ``scan_out[29]``, through
+                                                                                                       the changed slice's timing view
 top shift setup SS, hold SS and FF             +345.9, +15.4, +2.9 ps      passed
 flat setup SS, hold FF (both modes)            +10.4, +2.9 ps              +9.0, +2.9 ps               setup -1.4 ps (-13%) on a figure near zero; the
                                                                                                        path was not traced
@@ -262,13 +270,13 @@ slice outline, die                             11,197 um2, 53,955 um2      the s
 channel between slices                         10.03 um                    10.03 um
 spare cells, count a level                     192                         192; 46 used at the slice,  the change
                                                                            15 at the top
-IR drop, slice / top                           0.17% / 1.93%               0.17% / passed
-power, slice / block                           26.97 / 109.53 mW           26.98 / not read
-DRC, kit deck                                  0, 0                        0, not ended
+IR drop, slice / top                           0.17% / 1.93%               0.17% / 1.93%
+power, slice / block                           26.97 / 109.53 mW           26.98 / 109.83 mW
+DRC, kit deck                                  0, 0                        0, 0
 scan shift                                     8 and 36 chains             8 and 36 chains
 four-state reset                               pass (RTL)                  pass (RTL and both levels'
                                                                            changed netlists)
-mutants, slice / top                           96.7%, 100% / 96.7%, 100%   96.7%, 100% / not ended
+mutants, slice / top                           96.7%, 100% / 96.7%, 100%   96.7%, 100% / 96.7%, 100%
 coverage, lines and branches                   100%, 100%                  100%, 100%
 clean ``make signoff``                         3 h 58 min                  not run as one command      (step times below)
 =============================================  ==========================  ==========================  ==============================================
@@ -301,7 +309,7 @@ slice sign-off (recorded)                       04:29 to 05:15 (46 min)
 slice sign-off (release)                        04:29 to 05:15 (46 min)
 ``eco-check-handoff``                           04:52 to 04:55 (3 min)
 ``eco-check-signoff``                           04:52 to 05:10 (18 min)
-top sign-off (recorded, and release beside it)  05:15 to after 06:25
+top sign-off (recorded, and release beside it)  05:15 to 06:32 (77 min)
 ==============================================  ========================  ========================
 
 The base took 2 h 31 min against run 82's 2 h 11 min for the same databases, on a machine shared

@@ -15,6 +15,22 @@ clownfish_gs,setup_slack_ns,0.020862
 clownfish_gs,synth_cells,14231
 clownfish_gs,timed_endpoints,14872
 clownfish_gs,wire_length_um,156926
+clownfish_gs-1_4,bench_credit_rate,1
+clownfish_gs-1_4,bench_header_rate,1
+clownfish_gs-1_4,bench_nack_latency,10
+clownfish_gs-1_4,cell_area_um2,2543.36
+clownfish_gs-1_4,core_area_um2,53954.9
+clownfish_gs-1_4,die_area_um2,53954.9
+clownfish_gs-1_4,excepted_endpoints,432
+clownfish_gs-1_4,exceptions,17
+clownfish_gs-1_4,hold_slack_ns,0.002859
+clownfish_gs-1_4,max_delays_ns,1.12
+clownfish_gs-1_4,period_ns,1.12
+clownfish_gs-1_4,power_mw,109.833
+clownfish_gs-1_4,setup_slack_ns,0.017398
+clownfish_gs-1_4,synth_cells,14510
+clownfish_gs-1_4,timed_endpoints,14874
+clownfish_gs-1_4,wire_length_um,157353
 message_slice,bench_credit_rate,1
 message_slice,bench_header_rate,1
 message_slice,bench_nack_latency,10

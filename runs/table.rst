@@ -80,7 +80,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 82   clownfish_gs   release 1.3        sign-off (whole)  +20.9     0.0       +2.9 FF   0         0        clean make signoff of e4d41b0, same layout as run 81, PASS
 83   message_slice  1.4 comb. clear    final stage       -361.5    not read  not read  0         0        combinational clear on run 82's base copy; build lost
 85   message_slice  release 1.4        sign-off (whole)  +21.9     0.0       +9.8 FF   0         0        metal ECO on the rebuilt base; FAIL: slew, 100 pins
-85   clownfish_gs   release 1.4        final stage       +27.5     0.0       +2.9 FF   0         0        metal ECO on the rebuilt top; sign-off without verdict at landing
+85   clownfish_gs   release 1.4        sign-off (whole)  +17.4     0.0       +2.9 FF   0         0        metal ECO on the rebuilt top; FAIL on levels alone (the slice's)
 86   message_slice  1.4 second form    final stage       +21.7     0.0       +8.3 FF   0         0        run 85's base copy; 4 pins over the slew limit by 2.3 ps at most
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 

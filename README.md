@@ -12,7 +12,7 @@ The signed-off release is 1.3 (release notes in `doc/release.rst`), built from c
 
 Release 1.4, a metal-only revision of release 1.3 in which a write clears each of the six saturating counters and `BLOCK_ID` reads revision 4, is built but **not signed off**.
 Run 85 (`runs/85_release_1_4.rst`) rebuilt release 1.3's base byte for byte (the rebuilt GDS and SPEF files, with run 82's dates set into them, have run 82's checksums), made the change in the routing metals of both levels, and judged both.
-The slice passed every sign-off check but `electrical`, which found 100 pins over the slew limit at SS on nets of the change; the top's sign-off, on that slice's views, passed every check that had ended when this was written (its `drc` and `mutants` were still running).
+The slice passed every sign-off check but `electrical`, which found 100 pins over the slew limit at SS on nets of the change; the top's sign-off, on that slice's views, failed only `levels`, which reads the slice's verdict, and passed its other 29 checks.
 The slice's change now has a second form (commit e870310), with drivers of its own on the long nets; run 86 (`runs/86_slice_change_second_form.rst`) left 4 pins over the slew limit, by at most 2.3 ps, on two clear flops' outputs, against run 85's 100, and a third form that gives each of those outputs a single load is the next step.
 
 ## Base and change
@@ -35,9 +35,9 @@ The last column gives release 1.4's first form from run 85 (commits f4c8f80 to 7
 | credit rate, sustained | 1.0 per cycle | 1.0 | as above | 1.0, as above |
 | trimmed header to retransmit request | 12 cycles | 10 | as above | 10, as above |
 | cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 40,493 synthesized, 42,328 placed after routing, at `RANK_DEPTH` 16, 192 of them spare cells | run 82 | 40,521 synthesized from the patched RTL; 42,328 placed, the same cells, 46 spares used |
-| cells at the top | about 14,000 | 14,231 synthesized, 16,337 placed after routing (spine only, 192 of them spare cells); 157,941 logic cells in the whole block | run 82 | the patched spine synthesized from the patched RTL; 16,337 placed, the same cells, 15 spares used |
+| cells at the top | about 14,000 | 14,231 synthesized, 16,337 placed after routing (spine only, 192 of them spare cells); 157,941 logic cells in the whole block | run 82 | 14,510 synthesized from the patched RTL; 16,337 placed, the same cells, 15 spares used |
 | slice setup and hold, SS and FF, extracted, both modes | met | setup +22.0 ps, hold +9.9 ps; SIGNOFF PASS | run 82 | setup +21.9 ps, hold +9.8 ps; SIGNOFF FAIL on slew (100 pins at SS) |
-| top setup and hold, extracted, both modes | met | setup +20.9 ps SS, hold +2.9 ps FF (shift: setup +345.9 ps SS, hold +15.4 ps SS and +2.9 ps FF); SIGNOFF PASS | run 82 | passed sign-off's slack check at both corners in both modes (final stage: setup +27.5 ps SS, hold +2.9 ps FF) |
+| top setup and hold, extracted, both modes | met | setup +20.9 ps SS, hold +2.9 ps FF (shift: setup +345.9 ps SS, hold +15.4 ps SS and +2.9 ps FF); SIGNOFF PASS | run 82 | setup +17.4 ps SS (release 1.3's worst path, through the changed slice's view), hold +2.9 ps FF; slack passed in both modes; SIGNOFF FAIL on `levels` alone (the slice's verdict) |
 | flat setup and hold, both modes, SS and FF | met | setup +10.4 ps SS, hold +2.9 ps FF in both modes | run 82 (`check-flat-timing`) | setup +9.0 ps SS, hold +2.9 ps FF in both modes |
 | insertion delay | 595 ps | 437.1 ps SS, 263.2 ps FF at the latest register, flat | run 82 (`check-clock-targets`) | 437.3 ps SS, 263.3 ps FF |
 | flat skew | 100 ps | 38.3 ps SS, 23.9 ps FF (the top's port skew 9.3 and 7.7 ps) | run 82 | 38.4 ps SS, 24.0 ps FF |
@@ -51,12 +51,12 @@ The last column gives release 1.4's first form from run 85 (commits f4c8f80 to 7
 | die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2, with release 1.2's port shapes (LEF byte-identical) | run 82 | the same; LEF byte-identical to release 1.3's |
 | channel between slices | 12 um or less | 10.03 um | run 82 (`check-shares`) | 10.03 um |
 | spare cells | none set | 16 groups and 192 cells a level, 20.06 um2 (0.37% of the slice's cell area); listed in each level's hand-off set | run 82 | 46 used at the slice, 15 at the top (release notes, spares) |
-| static IR drop | 1% slice, 2% top | slice 0.17%, top 1.93% | run 82 (sign-off) | slice 0.17%, top within its 2% (sign-off's `ir` passed) |
-| power at the workload | none | 26.97 mW a slice; 109.53 mW the block (estimates: register files from a typical view) | run 82 (sign-off) | 26.98 mW a slice; the top's `power` check passed with each slice at that measured figure, and its total had not been read at landing |
-| DRC, kit deck | 0 | 0 at both levels | run 82 (sign-off) | 0 at the slice; not yet judged at the top |
+| static IR drop | 1% slice, 2% top | slice 0.17%, top 1.93% | run 82 (sign-off) | slice 0.17%, top 1.93% |
+| power at the workload | none | 26.97 mW a slice; 109.53 mW the block (estimates: register files from a typical view) | run 82 (sign-off) | 26.98 mW a slice; 109.8 mW the block, each slice at its measured figure |
+| DRC, kit deck | 0 | 0 at both levels | run 82 (sign-off) | 0 at both levels |
 | scan shift through every chain | all chains | slice 8 chains, top 36 chains; the 16 spare flops a level stay off the chains | run 82 (`check-scan`, `check-scan-top`) | slice 8 chains, top 36; every spare flop off the chains, the used ones too |
 | four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 82 (`check-reset-x`) | pass on both levels' patched RTL and changed netlists |
-| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100%; 9 of 9 hand-made mutants of the grant check (`make check-grant-mutants`, run 80 on release 1.3's RTL) | run 82 (sign-off) | slice 96.7% and 100%, top 96.7% and 100% in the function run on the patched copy (verification chapter); 10 of 10 hand-made mutants of the new logic |
+| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100%; 9 of 9 hand-made mutants of the grant check (`make check-grant-mutants`, run 80 on release 1.3's RTL) | run 82 (sign-off) | slice 96.7% and 100%, top 96.7% and 100%; 10 of 10 hand-made mutants of the new logic |
 | coverage | 90% of lines and branches | 100% and 100% at each level, each point left out with its reason in the sign-off configuration | run 82 (sign-off) | 100% and 100% at each level |
 | `make signoff`, clean checkout, 8 threads | about 4 h, with room for a rerun the same day | 3 h 58 min (18:42 to 22:40), the release runs beside it; run 81: 4 h 14 min, run 73: 5 h 48 min | run 82 | not run as one command: the steps ran one at a time in one clone (run record 85) |
 
@@ -109,7 +109,7 @@ Closed for release 1.4 (run 85, and the runs of the bench and mutants named in t
 
 Open:
 
-- Release 1.4 is not signed off: run 85's slice fails sign-off's slew check (100 pins over 0.32 ns at SS, worst 0.39 ns), because the spares beside the register node ran short and x1 cells drive the change's nets over 40 to 69 um. The second form of the change (commit e870310) must pass a whole sign-off at both levels, and one `make signoff SIGNOFF_FLAGS=--record` must run clean at the landed commit, with `--release`, `check-signoff` and `check-handoff`, before the release notes can give release 1.4's checksums. The top's sign-off of run 85 had no verdict at landing.
+- Release 1.4 is not signed off: run 85's slice fails sign-off's slew check (100 pins over 0.32 ns at SS, worst 0.39 ns), because the spares beside the register node ran short and x1 cells drive the change's nets over 40 to 69 um. The second form of the change (commit e870310) must pass a whole sign-off at both levels, and one `make signoff SIGNOFF_FLAGS=--record` must run clean at the landed commit, with `--release`, `check-signoff` and `check-handoff`, before the release notes can give release 1.4's checksums. The top's sign-off of run 85 failed only on the slice's verdict (`levels`).
 - Run 85 ran the steps of `make signoff` one at a time in one clone, with the text views committed between them; no single clean `make signoff` of release 1.4 has run.
 - A metal change's detailed route passes over the whole level: OpenROAD 26Q2's `detailed_route` has no region or net option, and its incremental mode sends a worker over every tile in each iteration (slice 45 min 18 s against 1 h 0 min 39 s for the full route; top 6 min 53 s against 13 min 45 s; implementation chapter).
 - The saturation case runs in `make eco-bench` on the RTL alone, outside sign-off's bench, since it takes 86 s.
