@@ -41,7 +41,7 @@ Bits [63:33] of ``crd_data`` are always 0, and header bits [127:74], [3] and [2]
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
 The block takes one header and sends one credit every cycle, sustained.
-``hdr_ready`` falls only when some slice's retransmit-request or message-done queue holds more than 6 entries, which happens only when credits are made faster than the credit port takes them, for example while ``crd_ready`` is low.
+``hdr_ready`` falls only when some slice's retransmit-request or message-done queue holds more than 5 entries, which happens only when credits are made faster than the credit port takes them, for example while ``crd_ready`` is low.
 ``crd_ready`` may change in any cycle, including every cycle.
 
 Header format

@@ -262,8 +262,11 @@ The output unit keeps a credit count for each of the spine's queues (NACK 4, don
 An entry bypasses an empty queue into its output register, so a queue adds no cycle when credits are free.
 Grants need no queue in the slice, because a grant is only committed while a grant credit is held.
 
-``intake_ready`` is a register that is high only when both queues have at least 10 free entries and the slice is out of reset.
-From the cycle in which the register is loaded, at most 10 more entries can arrive at a queue: one from the open range, four from the operations in S0 to S3, and five from headers that the distributor may still deliver.
+``intake_ready`` is a register that is high only when both queues have at least 11 free entries (at most 5 used) and the slice is out of reset.
+From the cycle whose state loads the register, at most 11 more entries can arrive at the NACK queue.
+Each of the four operations in S0 to S3 and each of six headers can close a range, and the range left open after them closes too.
+The six headers are the one on the slice's pins in that cycle, the one in the next cycle, in which ``intake_ready`` is high, and one in each of the 4 cycles after it.
+The done queue can receive at most 10, one for each of those operations and headers, so neither queue is ever pushed when full.
 
 ``budget_return`` is one registered pulse per first arrival with ``p >= g0``, in the cycle after the operation's S3 cycle.
 A header that opens a message is for a packet below *g0*, so it never returns budget.

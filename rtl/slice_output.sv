@@ -44,7 +44,7 @@ module slice_output (
 );
 
   localparam int QueueDepth = 16;
-  localparam int ReadyFree = 10;
+  localparam int ReadyFree = 11;
 
   // retransmit requests
   logic        nack_head_valid;
