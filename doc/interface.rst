@@ -129,9 +129,10 @@ A packet asked for again extends the open range if it is of the same slot and ge
 Otherwise the open range is closed and the packet opens a new one.
 A range is also closed when it holds 16 packets, and when ``COALESCE_HOLD`` cycles have passed since it was opened or last extended.
 With ``COALESCE_HOLD`` at *H*, a packet accepted *H* + 1 cycles after the last packet of the range still extends it, and one accepted *H* + 2 cycles after it does not.
-With ``COALESCE_HOLD`` at 0 a range is closed in the cycle after it was opened or extended unless the next header extends it.
+With ``COALESCE_HOLD`` at 0 a range is closed in the cycle after it was opened or extended unless the next header extends it or completes its message.
 Each closed range leaves as one retransmit request credit.
 If a message completes while the coalescer holds an open range for it, that range is dropped.
+A message that completes up to *H* + 1 cycles after the range's last packet finds it open.
 A request that has already left the coalescer can still reach the transmit scheduler after the message done credit of its message, because credits of different types are ordered by type.
 The transmit scheduler matches credits to messages by slot and generation and discards a retransmit request for a message that has finished.
 A trimmed copy of a packet that the open range already holds closes the range and opens a new one, so a packet can be asked for twice, and the second resend arrives as a duplicate.
@@ -146,11 +147,11 @@ A message can be granted packet *g* (its granted offset) while ``g`` is below it
 Every pull grant credit names exactly one packet and advances the message's granted offset by one.
 No packet is ever granted twice, and no packet is granted at or beyond its grant cap.
 
-Each slice ranks up to ``RANK_DEPTH`` (16) active messages that still have packets to grant, by remaining bytes, smallest first (equal remaining bytes: the message whose remaining bytes were set earlier first).
+Each slice ranks up to ``RANK_DEPTH`` (16) active messages that still have packets to grant, by remaining bytes, smallest first (equal remaining bytes: in any order).
 The first ranked message whose granted offset is below its cap is the slice's candidate, and the slice commits one grant a cycle from it into its grant queue at the spine, which holds 8 entries.
 The spine sends a pull grant only while the outstanding grant count is below ``GRANT_LIMIT``.
 A pull grant that waits in a queue keeps the remaining bytes with which it was committed, so a smaller message that becomes ranked later in the same slice is granted after at most 8 grants of others that were already queued.
-The list holds exactly the ``RANK_DEPTH`` smallest active messages of the slice that still have packets to grant, or all of them, after 135 consecutive cycles in which no header was for an unranked slot of that slice, no header changed a message's remaining bytes or opened or finished a message, and no message took its last grant.
+The list holds exactly the ``RANK_DEPTH`` smallest active messages of the slice that still have packets to grant (any of several with equal remaining bytes at the last place), or all of them, after 135 consecutive cycles in which no header was for an unranked slot of that slice, no header changed a message's remaining bytes or opened or finished a message, and no message took its last grant.
 
 Grant budget
 ------------
@@ -183,7 +184,7 @@ A header that breaks this can return a unit that no pick added, or keep one unti
 A grant is waiting from its commit in the slice until the slice learns that the spine has picked it.
 A data header that is accepted at the edge that ends cycle *n* is taken if the spine picked its grant in cycle *n* + 2 or earlier, and dropped if it picked the grant later or has not yet received it.
 A grant that leaves the credit port at the edge that ends cycle *m* was picked in cycle *m* - 1 or earlier, so a packet sent after its grant has left the block is always taken.
-A header whose grant has been picked but has not yet left the credit port may be taken or dropped, and the count stays exact either way.
+A header whose grant has been picked but has not yet left the credit port follows the same rule, and the count stays exact either way.
 
 Credit format
 -------------
@@ -301,7 +302,7 @@ Reset           Minimum low time             Effect
 ``ring_rst_n``  8 ``ring_clk`` cycles        Every ring stage is empty, ``ring_in_ready`` and ``ring_out_valid`` are low, and a register access in flight is either done or not done.
 ==============  ===========================  =================================================================
 
-A reset takes effect at the fourth rising edge of its own clock after its assertion, because the assertion is synchronized too, and from then on the ports behind it take no transfer and offer none until it has been released.
+A reset takes effect by the fourth rising edge of its own clock after its assertion, because the assertion is synchronized too, and from then on the ports behind it take no transfer and offer none until it has been released.
 A transfer in the cycles before that edge may be lost.
 The memories are not cleared: a slot's memory words are ignored until a header opens its message.
 ``hdr_ready`` rises within 10 ``clk`` cycles, and ``ring_in_ready`` within 7 ``ring_clk`` cycles, after the release of its reset, and a transfer in the first cycle in which it is high is taken.
@@ -343,7 +344,7 @@ Distance    Where the later header finds the earlier one's effect
 Headers of one slot                                                             Outcome
 ==============================================================================  ======================================================================
 two data headers for one packet                                                 the first is a first arrival, the later one a duplicate counted in ``DUPLICATES``
-a trimmed header, then a data header for its packet                             the packet is asked for again and the request is sent, although the packet has arrived since; its resend arrives as a duplicate
+a trimmed header, then a data header for its packet                             the packet is asked for again, although it has arrived since, and the request is sent unless that data header completes the message within *H* + 1 cycles; its resend arrives as a duplicate
 a data header, then a trimmed header for its packet                             the trimmed header is a duplicate counted in ``DUPLICATES``, and nothing is asked for
 a header that completes its message, then a header of the same generation       the later header is a late copy, dropped and counted in ``DROPPED_STALE``
 a header that completes its message, then a header of a newer generation        the later header opens the new message on an empty window
@@ -372,7 +373,7 @@ a pull grant and the message done credit of one slot, made in one cycle or 1 to 
 a data packet in the window at or above the granted offset (sent without its grant)               dropped and counted in ``DROPPED_STALE``; the grant is committed and sent in its turn, and the resend under it is the first arrival that takes its unit away
 a data packet at or beyond ``b + 128``                                                            asked for again, as any packet beyond the window; nothing is recorded, so nothing is returned
 a data packet whose grant waits in the spine's grant queue (0 to 8 grants ahead of it)            dropped and counted in ``DROPPED_STALE``; the grant leaves in its turn and adds its unit, which the resend under it takes away
-a data packet whose grant has been picked but has not yet left the credit port                    taken or dropped (order free); either way the count stays exact, and if it is taken, the copy sent under the grant arrives as a duplicate
+a data packet whose grant has been picked but has not yet left the credit port                    taken if its grant was picked in cycle *n* + 2 or earlier, else dropped (Grant budget); either way the count stays exact, and if it is taken, the copy sent under the grant arrives as a duplicate
 a message with unscheduled 0                                                                      never opens: every header of it needs a grant, so each is dropped and counted in ``DROPPED_STALE``, and no credit is made for it
 ================================================================================================  ======================================================================
 
@@ -389,7 +390,7 @@ a push and a pop of an empty NACK or done queue of the spine in one cycle       
 a push and a pop of a NACK or done queue that holds entries                       the head leaves and the new entry is stored behind the others, so order is kept
 a push into an empty grant queue                                                  the grant can be picked from the next cycle; a push and a pop of a grant queue that holds entries both take effect
 a queue credit spent by a slice and returned to it in one cycle                   the slice's count for that queue does not change
-a credit returned to a slice that has spent all of them                           the slice can spend it in the second cycle after the pick that popped the queue
+a credit returned to a slice that has spent all of them                           the slice can spend it in the second cycle after the pick that popped the queue, and the entry is on its output pins in the third
 a closed range and a request sent from the slice's NACK queue in one cycle        the queue's head is sent and the range is stored behind it; message done entries behave the same
 a pick into the credit buffer at the edge at which the port takes a credit        both take effect; with ``crd_ready`` high a credit leaves at every edge, with no gap
 a pull grant picked in a cycle in which budget returns reach the count            the count becomes ``max(0, count + 1 - returned)``; at most one return reaches the count in a cycle, because the block takes one header a cycle and every slice takes the same number of cycles to report it

@@ -29,7 +29,7 @@ Port                            Dir    Clock         Meaning
 ``hdr_length[23:0]``            in     ``clk``       message length in bytes
 ``hdr_unscheduled[7:0]``        in     ``clk``       unscheduled packets
 ``hdr_generation[3:0]``         in     ``clk``       message generation
-``intake_ready``                out    ``clk``       the slice can take a header in each of the next 4 cycles
+``intake_ready``                out    ``clk``       the slice can take a header in each of the 4 cycles after one in which it is high
 ``nack_valid``                  out    ``clk``       a retransmit request enters the spine's NACK queue
 ``nack_slot[6:0]``              out    ``clk``
 ``nack_packet[12:0]``           out    ``clk``       first packet of the range
@@ -60,7 +60,7 @@ The spine holds a NACK queue and a done queue of 4 entries and a grant queue of 
 The slice keeps a credit count for each, starts it at the queue's depth when its core reset ends, spends one for each entry that it sends and gets one back with each pop.
 Core resets of the spine and of all slices end in the same cycle, so the counts and the queues agree.
 
-``intake_ready`` lets the header distributor stop in time: the slice asserts it only when it could take a header in each of the next 4 cycles, which covers the distributor's register stages.
+``intake_ready`` lets the header distributor stop in time: the slice asserts it only when it can take a header in each of the 4 cycles after one in which it is high, which covers the distributor's register stages.
 Each ring node is a two-entry buffer, so ``ring_in_ready`` is a register output.
 ``ring_out_ready`` drives only the load of the node's output register, as ``crd_ready`` does at the credit port, because a ready that is seen only through a register would repeat or drop words.
 The top's ``ring_out_ready`` is used in the same way at the ``ring_out`` port stage.

@@ -192,7 +192,8 @@ Ranked list
 
 The list has ``RANK_DEPTH`` entries (16 to 48; 16 in this design, see the sizes in the specification overview), each with a valid bit, the slot, the generation, the whole state word, its grant room (the grant cap less the granted offset, 0 to 128) and whether its cap is the packet count.
 Valid entries form a prefix, sorted by remaining bytes, smallest first.
-An entry that is inserted or reinserted goes after every other entry with the same or a smaller key, so among equal keys the entry whose key was set earlier comes first.
+An entry that is inserted or reinserted goes after every other entry with the same or a smaller key.
+The order among equal keys is free, because a message that is unranked when its key is set enters later through the refill sweep, which visits slots in slot order, and the state word does not record when a key was set.
 
 Only messages that are active and not spent enter the list.
 In each cycle the list takes at most one removal and one insertion at its edge.
@@ -230,7 +231,7 @@ The received offset only grows, and the room is recomputed from the new received
 When the list is exact
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The list holds exactly the ``RANK_DEPTH`` smallest active messages of the slice that are not spent, or all of them, after 135 consecutive cycles in which no header was for an unranked slot, no header changed a message's remaining bytes or opened or finished a message, and no entry became spent.
+The list holds exactly the ``RANK_DEPTH`` smallest active messages of the slice that are not spent (any of several with equal remaining bytes at the last place), or all of them, after 135 consecutive cycles in which no header was for an unranked slot, no header changed a message's remaining bytes or opened or finished a message, and no entry became spent.
 In that span every state read cycle is free, and the sweep visits every active, unranked slot within 130 reads, which covers a full turn of 128 slots and a stale pick.
 Each visit of a message that belongs in the list passes through the reserve into the list in the next cycle, because nothing else uses the list's insertion or the state write port.
 The last visit takes 5 cycles to reach the list.
@@ -250,7 +251,7 @@ The coalescer holds at most one open range (slot, generation, first packet, coun
 A packet asked for again extends the open range if it is of the same slot and generation, is the packet just after the range, and the range holds fewer than 16 packets.
 A range that reaches 16 packets is closed at once.
 Otherwise the open range is closed and the packet opens a new range.
-An open range that is not extended is closed when ``COALESCE_HOLD`` cycles have passed since it was opened or last extended, so with ``COALESCE_HOLD`` at 0 it is closed in the first cycle after it was opened unless the operation of that cycle extends it.
+An open range that is not extended is closed when ``COALESCE_HOLD`` cycles have passed since it was opened or last extended, so with ``COALESCE_HOLD`` at 0 it is closed in the first cycle after it was opened unless the operation of that cycle extends it or completes its message.
 A closed range enters the NACK queue and is counted in ``NACK_RANGES``.
 A done message drops an open range of the same slot and generation.
 

@@ -44,7 +44,7 @@ Every accepted header, dropped or not, is counted in ``HEADERS_IN``.
 
 ``hdr_ready`` is a register.
 In each cycle it is the AND of the four slices' ``intake_ready`` outputs in the cycle before, and it is low while the core reset is applied.
-A slice promises with ``intake_ready`` that it can take a header in each of the next four cycles.
+A slice promises with ``intake_ready`` that it can take a header in each of the 4 cycles after one in which it is high.
 When a slice lowers ``intake_ready`` after edge *k*, ``hdr_ready`` falls after edge *k* + 1, the last header can be accepted at edge *k* + 1, and it reaches the slice's intake register at edge *k* + 3, inside the promise.
 The spine adds no condition of its own, so ``hdr_ready`` falls only when a slice's queues are full.
 
@@ -156,7 +156,7 @@ Edge               Event
 =================  ======================================================================================
 
 A retransmit request thus leaves 10 cycles after the acceptance of its last header when nothing else waits, against the bound of 12.
-A message done credit takes the same path.
+A message done credit takes the same path one cycle sooner, in 9 cycles, since it does not wait for an extension.
 A pull grant committed by a slice at edge *g* enters its queue at edge *g* + 1, is picked at edge *g* + 2 at the earliest, and is in the port register at edge *g* + 3.
 
 Register ring

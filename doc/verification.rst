@@ -61,7 +61,7 @@ message done                count 0; the next message completed in that slice, w
 
 The model's outstanding count rises with each pull grant and falls, not below 0, with each first arrival of a packet at or above its message's first granted offset.
 A data packet whose grant has not left the credit port is dropped and counted as stale, and a packet for an inactive slot opens it only below the first granted offset.
-A grant can be picked up to four credits before it leaves the port, and a packet that meets such a grant may be taken or dropped, so the runs never send a packet fewer than four grants ahead of the port unless ``GRANT_LIMIT`` has been 0 for 8 cycles, and the model fails any that arrives.
+A grant can be picked up to four credits before it leaves the port, and whether a packet that meets such a grant is taken depends on the cycle of the pick (interface chapter, grant budget), so the runs never send a packet fewer than four grants ahead of the port unless ``GRANT_LIMIT`` has been 0 for 8 cycles, and the model fails any that arrives.
 Because the block counts a pick before the grant leaves and an arrival 8 cycles after its acceptance, the block's count is never below the model's, so a grant sent while the model's count is at the limit shows a block count that is too low.
 A ring write of ``GRANT_OUTSTANDING`` takes effect at some edge of the access, so the model takes the returns that it sees during the access from the written value and stays at or below the block's count.
 A new ``GRANT_LIMIT`` is given to the model before its ring write, and for 400 cycles the larger of the old and new limit applies.
