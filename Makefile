@@ -1,4 +1,4 @@
-.PHONY: all test test-function test-function-top test-function-slice test-flow test-early test-checks model signoff signoff-base signoff-slice signoff-top
+.PHONY: all test test-function test-function-top test-function-slice test-flow test-early test-checks model signoff signoff-slice signoff-top
 
 all: test
 
@@ -11,8 +11,7 @@ all: test
 -include flow/backend/backend.mk
 -include flow/backend_top/backend_top.mk
 -include flow/handoff/handoff.mk
--include flow/backend/metal_trial.mk
--include eco/eco.mk
+-include tb/intake_check.mk
 
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 4
@@ -21,9 +20,8 @@ SIGNOFF_CORES ?= 4
 # early constraint checks at both levels and the floorplan and scan targets
 test: test-function test-flow test-early test-checks
 
-# the two levels' function checks run side by side, then the release's on the patched copy; coverage
-# counts from the RTL freeze on
-test-function: test-function-top test-function-slice test-function-eco
+# the two levels' function checks run side by side; coverage counts from the RTL freeze on
+test-function: test-function-top test-function-slice
 
 test-function-top:
 	mkdir -p $(CI_OUT)
@@ -45,30 +43,12 @@ test-early: slice-global-place top-synth
 test-checks: slice-global-place
 	$(MAKE) check-reset-x
 
-# the full build of release 1.4: release 1.3's base at both levels from the RTL to GDS, then the
-# metal-only change of each level on it, the changed levels' hand-off set, sign-off at each level and
-# the project's own checks on the changed levels. Each step runs to its end and the target fails if
-# any failed, since those failures are the next work. The slice's change runs beside the top's base
-# back end, which reads only the base slice's views, and the slice's sign-off beside the top's change,
-# whose base comparison reads the base top's views.
-# The top's sign-off comes last, since it takes each slice's power from the slice's own run.
-signoff:
-	$(MAKE) slice-backend
-	@status=0; \
-	$(MAKE) -k -j 3 eco-slice top-backend eco-synth || status=1; \
-	$(MAKE) -k -j 2 top-views eco-handoff-slice-files || status=1; \
-	$(MAKE) -k -j 2 eco-signoff-slice eco-top || status=1; \
-	$(MAKE) eco-handoff-top-files || status=1; \
-	$(MAKE) -k -j 3 eco-signoff-top eco-check-signoff eco-check-handoff || status=1; \
-	exit $$status
-
-# release 1.3's base with its own sign-off, as run 82 built it: both levels from the RTL to GDS,
-# sign-off at each level, then the project's own checks. The levels are built by separate make runs,
-# so that the top reads the slice's views as they now stand. The slice's sign-off runs beside the
+# both levels from the RTL to GDS, sign-off at each level, then the project's own checks. The levels
+# are built by separate make runs, so that the top reads the slice's views as they now stand. The slice's sign-off runs beside the
 # top's back end, which reads only the slice's views. Each level's hand-off views come before its
 # sign-off, which compares them with the committed ones. The project's own checks read the flow's
 # final files, not sign-off's, so they run beside the top's sign-off.
-signoff-base:
+signoff:
 	$(MAKE) slice-backend
 	@status=0; \
 	$(MAKE) handoff-slice-files || status=1; \

@@ -23,6 +23,8 @@ name = "message_slice"
 lef = "build/backend/message_slice/views/message_slice.lef"
 gds = "build/backend/message_slice/final.gds"
 lib = { slow = "build/backend/message_slice/views/message_slice_slow.lib", typical = "build/backend/message_slice/views/message_slice_typical.lib", fast = "build/backend/message_slice/views/message_slice_fast.lib" }
+# each slice draws its own sign-off run's measured power through its M5 supply pins
+report = "build/signoff/message_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -69,8 +71,6 @@ from = ["u_ring_node.out_data", "u_ring_node.answer_data", "u_ring_node.answer_e
 reason = "the request word (the spine node's head register, which drives the ring output) and the answer are held while the handshake level that qualifies them crosses"
 
 [power]
-# each slice draws its own sign-off run's power through its M5 supply pins
-macro_mw.message_slice = 26.9
 # A bump array of 16 um pads on the M9 mesh: VDD pads every 50 um from (32, 13.13), VSS pads every
 # 50 um from (55, 38.13), each pad centred on a strap of its own rail and wholly inside the die.
 # Each pad feeds its strap at five points 3.5 um apart, the length that the pad covers.
@@ -122,13 +122,13 @@ reason = "every slice returns budget at the same fixed latency from the header p
 
 # the text views that the release fixes, against the hand-off set just built (make handoff-top-files)
 [[rebuilt]]
-committed = "handoff/release_1_3/clownfish_gs/*.lef"
+committed = "handoff/clownfish_gs/*.lef"
 built = "build/handoff/clownfish_gs/*.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/clownfish_gs/*.lib"
+committed = "handoff/clownfish_gs/*.lib"
 built = "build/handoff/clownfish_gs/*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/clownfish_gs/*.sdc"
+committed = "handoff/clownfish_gs/*.sdc"
 built = "build/handoff/clownfish_gs/*.sdc"

@@ -128,13 +128,13 @@ reason = "every slice returns budget at the same fixed latency from the header p
 
 # the text views that the release fixes, against the hand-off set just built (make handoff-top-files)
 [[rebuilt]]
-committed = "handoff/clownfish_gs/*.lef"
+committed = "handoff/release_1_4/clownfish_gs/*.lef"
 built = "build/eco/handoff/clownfish_gs/*.lef"
 
 [[rebuilt]]
-committed = "handoff/clownfish_gs/*.lib"
+committed = "handoff/release_1_4/clownfish_gs/*.lib"
 built = "build/eco/handoff/clownfish_gs/*.lib"
 
 [[rebuilt]]
-committed = "handoff/clownfish_gs/*.sdc"
+committed = "handoff/release_1_4/clownfish_gs/*.sdc"
 built = "build/eco/handoff/clownfish_gs/*.sdc"

@@ -108,13 +108,13 @@ reason = "the node number is tied at the top and never changes while the block r
 
 # the text views that the release fixes, against the hand-off set just built (make handoff-slice-files)
 [[rebuilt]]
-committed = "handoff/message_slice/*.lef"
+committed = "handoff/release_1_4/message_slice/*.lef"
 built = "build/eco/handoff/message_slice/*.lef"
 
 [[rebuilt]]
-committed = "handoff/message_slice/*.lib"
+committed = "handoff/release_1_4/message_slice/*.lib"
 built = "build/eco/handoff/message_slice/*.lib"
 
 [[rebuilt]]
-committed = "handoff/message_slice/*.sdc"
+committed = "handoff/release_1_4/message_slice/*.sdc"
 built = "build/eco/handoff/message_slice/*.sdc"
