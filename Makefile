@@ -42,6 +42,7 @@ test-early: slice-global-place top-synth
 
 test-checks: slice-global-place
 	$(MAKE) check-reset-x
+	$(MAKE) check-intake-promise check-intake-promise-before
 
 # both levels from the RTL to GDS, sign-off at each level, then the project's own checks. The levels
 # are built by separate make runs, so that the top reads the slice's views as they now stand. The slice's sign-off runs beside the

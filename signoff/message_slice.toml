@@ -59,6 +59,12 @@ top = "message_slice_sweep_tb"
 files = ["tb/message_slice_sweep_tb.sv"]
 plusargs = ["+seed=1"]
 
+# intake_ready's promise at the slice's pins, with the spine's queues full
+[[extra_bench]]
+top = "message_slice_intake_tb"
+files = ["tb/message_slice_intake_tb.sv"]
+plusargs = ["+case=nack", "+case=done", "+case=mixed", "+case=random +seed=1", "+case=random +seed=2", "+case=random +seed=3"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
