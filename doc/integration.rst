@@ -10,33 +10,23 @@ The ports themselves are specified in the interface chapter.
 Changes from release 1.3
 ------------------------
 
-Release 1.4 is a metal revision of release 1.3: the base layers, the outlines, the pins and the abstracts of both levels are release 1.3's, and the change is made in the routing metals alone (metal-only ECO below).
-It makes the six saturating counters write-clear, so that software can restart them while the block is in service.
+Release 1.5 mends one defect of the slice and is laid out again at both levels from its RTL.
+Its outlines, pins and LEF abstracts are release 1.3's, and every other view is new.
 
 =================================================  ==================================================  ==================================================
-Item                                               Release 1.3                                         Release 1.4
+Item                                               Release 1.3                                         Release 1.5
 =================================================  ==================================================  ==================================================
-``BLOCK_ID``                                       0x0C1F0003                                          0x0C1F0004
-``DROPPED_LENGTH``, ``DROPPED_STALE``,             read-only; a write is answered with the error bit   write-clear: a write of any value sets the count
-``DUPLICATES``, ``TRIMMED``, ``NACK_RANGES``       and keeps the count                                 to 0 and is answered with data 0 and no error
-(each slice) and ``HEADERS_DROPPED`` (spine)
-masks                                              release 1.3's                                       the routing metals and cuts of both levels, with
-                                                                                                       the M1 via enclosures at the changed pins;
-                                                                                                       every base layer is release 1.3's
+``BLOCK_ID``                                       0x0C1F0003                                          0x0C1F0005
+a slice's ``intake_ready``                         high with at most 6 entries in each of its NACK     high with at most 5 entries in each, so that a
+                                                   and done queues; a header in the fourth cycle of    header in each of the 4 cycles after a cycle in
+                                                   its promise, with the spine's queues full, could    which it is high is always taken
+                                                   overwrite a queued retransmit request
+``hdr_ready``                                      falls when a slice's queue holds more than 6        falls when a slice's queue holds more than 5
+                                                   entries                                             entries
 =================================================  ==================================================  ==================================================
 
-A write clears its counter at one ``clk`` edge within the access, and an event in the cycle that ends at that edge is lost.
-To watch a rate, software should therefore read the counter and then clear it with a write, and count the interval from that write.
-The events that fall between the two accesses are lost to both intervals, at most one for each ``clk`` cycle between them, and a write alone (its answer carries 0, not the count) would lose the whole interval's count.
-Software that must run on both releases tells them apart by the revision in ``BLOCK_ID``: release 1.3 answers a write to a counter with the error bit and keeps the count.
-
-Taking a metal revision
-^^^^^^^^^^^^^^^^^^^^^^^
-
-A metal revision replaces each level's GDS, netlist, parasitics and timing models, and keeps its LEF abstract byte for byte, so the chip's floorplan, power grid and pin connections stay as they are.
-The chip's owner replaces those files, reruns chip-level timing with the new timing models and parasitics, and reruns the chip's DRC and LVS on the merged layout.
-Only the masks that the release notes list are ordered again; the base comparison in the hand-off set (``same_base.txt`` of each level) shows that every base layer and every cell's place are the base's.
-The spare lists in the hand-off set mark the spares that the revision used, which the next revision must not count on.
+The block's own distributor delivers at most 3 headers after a slice's ``intake_ready`` falls, so release 1.3's defect does not show at the block's ports; it shows only where something else drives a slice's header pins.
+The block still takes one header and sends one credit every cycle, sustained.
 
 Changes from release 1.2
 ------------------------
@@ -385,8 +375,10 @@ The target fails if a touched net has other than one driver, a used spare has an
 The M1 mask still changes at the pins that the change connects: a V1 via's M1 enclosure reaches up to 11 nm past the end of an M1 pin in this kit, so a metal-only ECO renews the masks from M1 up, and the base comparison reports those via enclosures apart.
 Sign-off then runs on the ECO's database with the release's limits and a ``[frozen]`` table that keeps the base layers.
 
-The chip's owner receives the level's new GDS, netlist, parasitics and timing models, the list of spares used (``spares_used.txt``), the base comparison (``same_base.txt``) and the sign-off result.
-The abstract of the slice and the top, and so the pins, do not change.
+The chip's owner receives the level's new GDS, netlist, parasitics and timing models, the spare list with the spares that the change used marked, the base comparison (``same_base.txt``) and the sign-off result.
+The abstract of the slice and the top, and so the chip's floorplan, power grid and pin connections, do not change.
+The chip's owner replaces those files, reruns chip-level timing with the new timing models and parasitics, reruns the chip's DRC and LVS on the merged layout, and orders again only the masks that the release notes list.
+A later revision must not count on the spares that an earlier one used.
 
 The revision field of ``BLOCK_ID`` is set the same way, so that every metal revision reads its own value: each of its eight bits comes from a pair of tie cells, and ``make top-revision-change`` writes the change that moves a bit's loads to the other cell of its pair, which goes to ``top-metal-eco`` together with the change itself.
 

@@ -250,12 +250,12 @@ Spine registers (node 0)
 =======  =====================  ======  ==========  ==================================================
 Address  Name                   Access  Reset       Meaning
 =======  =====================  ======  ==========  ==================================================
-0x00     ``BLOCK_ID``           RO      0x0C1F0004  [31:8] identity 0x0C1F00, [7:0] revision (4 since release 1.4)
+0x00     ``BLOCK_ID``           RO      0x0C1F0005  [31:8] identity 0x0C1F00, [7:0] revision (5 since release 1.5)
 0x01     ``GRANT_LIMIT``        RW      122         [12:0] budget of outstanding pull grants, in packets
 0x02     ``GRANT_OUTSTANDING``  RW      0           [12:0] outstanding pull grants; a write sets the count
 0x03     ``HEADERS_IN``         RO      0           headers accepted, of every kind, modulo 2^32
 0x04     ``CREDITS_OUT``        RO      0           credits sent, modulo 2^32
-0x05     ``HEADERS_DROPPED``    WC      0           [15:0] headers of a reserved kind, saturating
+0x05     ``HEADERS_DROPPED``    RO      0           [15:0] headers of a reserved kind, saturating
 =======  =====================  ======  ==========  ==================================================
 
 The revision field of ``BLOCK_ID`` counts releases and metal-only revisions of the same base layers.
@@ -272,22 +272,15 @@ Address  Name                   Access  Reset   Meaning
 0x00     ``COALESCE_HOLD``      RW      0       [3:0] cycles that an open range waits for an extension
 0x01     ``MESSAGES_ACTIVE``    RO      0       [7:0] active slots
 0x02     ``MESSAGES_RANKED``    RO      0       [5:0] list entries, including fully granted ones that wait to leave
-0x03     ``DROPPED_LENGTH``     WC      0       [15:0] headers with a bad length or packet number, saturating
-0x04     ``DROPPED_STALE``      WC      0       [15:0] headers of an old or unexpected generation, or sent ahead of their grant, saturating
-0x05     ``DUPLICATES``         WC      0       [15:0] duplicate arrivals, saturating
-0x06     ``TRIMMED``            WC      0       [15:0] packets asked for again, saturating
-0x07     ``NACK_RANGES``        WC      0       [15:0] retransmit requests made, saturating
+0x03     ``DROPPED_LENGTH``     RO      0       [15:0] headers with a bad length or packet number, saturating
+0x04     ``DROPPED_STALE``      RO      0       [15:0] headers of an old or unexpected generation, or sent ahead of their grant, saturating
+0x05     ``DUPLICATES``         RO      0       [15:0] duplicate arrivals, saturating
+0x06     ``TRIMMED``            RO      0       [15:0] packets asked for again, saturating
+0x07     ``NACK_RANGES``        RO      0       [15:0] retransmit requests made, saturating
 =======  =====================  ======  ======  ==================================================
 
 Unlisted bits read as 0 and ignore writes.
-An access to an unmapped address, or a write to a read-only (RO) register, returns an error response and has no effect.
-
-The six saturating counters are write-clear (WC) registers.
-A read returns the count and leaves it.
-A write of any value sets the count to 0 and is answered without the error bit, with bits [31:0] at 0, the value after the write.
-The count then starts again from the next event.
-``HEADERS_IN`` and ``CREDITS_OUT`` wrap and stay read-only, so software takes the difference of two reads, and ``MESSAGES_ACTIVE`` and ``MESSAGES_RANKED`` are levels, not counts.
-Release 1.3 and earlier (revision 3 and below) answer a write to these counters with the error bit and keep the count, so software tells the two apart by ``BLOCK_ID``.
+An access to an unmapped address, or a write to a read-only register, returns an error response and has no effect.
 
 Resets
 ------
@@ -356,7 +349,7 @@ Headers and the register ring
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 No register holds a setting or the state of one slot, so a ring access never meets a header on a slot.
-The ring writes only ``COALESCE_HOLD`` and the five counters of each slice and ``GRANT_LIMIT``, ``GRANT_OUTSTANDING`` and ``HEADERS_DROPPED`` of the spine, and the register cases below give their outcomes.
+The ring writes only ``COALESCE_HOLD`` of each slice and ``GRANT_LIMIT`` and ``GRANT_OUTSTANDING`` of the spine, and the register cases below give their outcomes.
 A register access takes effect at one ``clk`` edge that the crossing chooses, between the edge at which its node takes the request and the edge at which the node offers the answer.
 Its order against headers and credits within that span is free, so a header whose range is open while ``COALESCE_HOLD`` changes may be closed against the old or the new value.
 
@@ -408,9 +401,6 @@ a ring write to ``GRANT_OUTSTANDING`` in a cycle with a pull grant pick or retur
 a ring write to ``GRANT_LIMIT`` in a cycle with a pick                                the pick of that cycle is allowed by the old limit, and the new limit applies from the next cycle
 a ring write to ``COALESCE_HOLD`` while a range is open                               from the next cycle the open range is closed against the new value, with its age counted from its opening or last extension, so a range whose age has reached the new value closes at once
 a read of a counter or of ``GRANT_OUTSTANDING`` in a cycle with an event              the value before that cycle's count
-a ring write to a WC counter in a cycle with an event of that counter                 the write wins: an event in the cycle that ends at the edge at which the write takes effect is not counted, and the count is 0 after that edge; an event in the next cycle counts 1
-a ring write to a WC counter that has saturated at 0xFFFF                             the count is 0 after the write and counts events again from the next cycle
-a ring write to a WC counter while ``rst_n`` is applied                               answered with the error bit and bits [31:0] at 0, as every request in reset; the count is 0 from the reset
 a read of ``GRANT_OUTSTANDING`` while budget returns are on their way to the spine      the count without them; a first arrival accepted at the edge that ends cycle *a* is in the count from the edge that ends cycle *a* + 8, so the value may exceed the number of picked grants whose packets have not been taken by up to three returns per slice
 a write and then a read of one register                                               answered in ring order; the read returns the written value unless traffic or a reset has changed the register since
 requests to one node, or to several nodes                                             each node serves its own requests one at a time, and every word leaves the ring in the order in which it entered

@@ -647,7 +647,7 @@ package clownfish_gs_model_pkg;
       writable = 0;
       if (node == 0) begin
         case (address)
-          0: value = 32'h0C1F0003;
+          0: value = 32'h0C1F0005;
           1: begin value = grant_limit; writable = 1; end
           2: begin value = outstanding; writable = 1; end
           3: value = headers_in;

@@ -2136,7 +2136,7 @@ module clownfish_gs_tb;
       int last;
       last = index[index.size() - 1];
       ring_wait(last, answer, answered);
-      if (!answered || answer[45] || answer[31:0] !== 32'h0C1F0003)
+      if (!answered || answer[45] || answer[31:0] !== 32'h0C1F0005)
         model.fail(cycle, $sformatf("ring read offered during ring reset answered %0d with %h", answered, answer));
     end
     index.delete();
