@@ -32,6 +32,21 @@ $(BACKEND_SLICE)/07_global_route.odb: $(BACKEND_SLICE)/07_global_route_setup.odb
 $(BACKEND_SLICE)/08_route.odb: $(BACKEND_SLICE)/07_global_route.odb $(call content,flow/backend/detail_route.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/08_route.log flow/backend/detail_route.tcl
 
+# An ECO stage $(1) whose route lists the pins that it lost in $(2) (eco_reroute in
+# eco_library.tcl), run up to three times while each failed run adds a pin; a list older than the
+# stage's input $(3) is from an earlier build. The log $(4) of each failed run is kept.
+define eco_attempts
+	if [ -f $(2) ] && [ $(2) -ot $(3) ]; then rm $(2); fi; \
+	for attempt in 1 2 3; do \
+		before=$$(cat $(2) 2>/dev/null | wc -l); \
+		if $(1); then exit 0; fi; \
+		cp $(4) $(4).failed_$$attempt; \
+		after=$$(cat $(2) 2>/dev/null | wc -l); \
+		if [ $$after -le $$before ]; then exit 1; fi; \
+		echo "eco stage: run $$attempt lost the access to $$(tail -1 $(2)), so it runs again"; \
+	done; exit 1
+endef
+
 # threshold swaps on the routed database, for the setup that extraction shows
 $(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,flow/backend/eco.tcl flow/backend/eco_common.tcl flow/backend/eco_apply.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/eco.log flow/backend/eco.tcl
@@ -40,7 +55,7 @@ $(BACKEND_SLICE)/08_route_eco.odb: $(BACKEND_SLICE)/08_route.odb $(call content,
 # delay cells on the routed database where the shift mode's extracted hold is short, timed with the
 # fast corner alone
 $(BACKEND_SLICE)/08_route_hold.odb: $(BACKEND_SLICE)/08_route_eco.odb $(call content,flow/backend/hold_eco.tcl flow/backend/eco_library.tcl)
-	$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/hold_eco.log flow/backend/hold_eco.tcl
+	$(call eco_attempts,$(BACKEND_ENV) FLOW_CORNER=fast $(BACKEND_STAGE) -log $(BACKEND_SLICE)/hold_eco.log flow/backend/hold_eco.tcl,$(BACKEND_SLICE)/hold_eco_access.txt,$<,$(BACKEND_SLICE)/hold_eco.log)
 
 $(BACKEND_SLICE)/final.odb: $(BACKEND_SLICE)/08_route_hold.odb $(call content,flow/backend/final.tcl)
 	$(BACKEND_ENV) $(BACKEND_STAGE) -log $(BACKEND_SLICE)/final.log flow/backend/final.tcl

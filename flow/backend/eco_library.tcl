@@ -37,15 +37,41 @@ proc eco_legalize {} {
 }
 
 # the wires of the listed nets made again, with the router's markers in reports/STAGE_drc.rpt
+# The incremental route can stop with DRT-1231 on a pin of a net that no edit touched, and a second
+# route in the same session starts from a broken state. The pin is added to STAGE_access.txt in the
+# results folder and the stage fails; make runs it again, and the new run removes that net's wire
+# with the others.
 proc eco_reroute {nets stage} {
   global reports
   set block [ord::get_db_block]
+  set access_file $::env(FLOW_RESULTS)/${stage}_access.txt
+  if {[file exists $access_file]} {
+    set channel [open $access_file]
+    foreach pin_name [split [string trim [read $channel]] "\n"] {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: pin $pin_name of $access_file not found" }
+      lappend nets [[$iterm getNet] getName]
+      puts "eco: net [[$iterm getNet] getName] is routed again, since the router lost the access to $pin_name"
+    }
+    close $channel
+  }
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      set channel [open $access_file a]
+      puts $channel $pin_name
+      close $channel
+    }
+    error $message
+  }
 }
 
 proc eco_refill {} {

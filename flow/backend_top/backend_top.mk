@@ -52,14 +52,15 @@ $(TOP_BACKEND)/09_route_hold.odb: $(TOP_BACKEND)/09_route_eco.odb $(call content
 	mkdir -p $(TOP_HOLD_ECO)
 	cp $(TOP_BACKEND)/09_route_eco.odb $(TOP_HOLD_ECO)/08_route_eco.odb
 	cp $(TOP_BACKEND)/eco_before.spef $(TOP_HOLD_ECO)/eco_before.spef
-	$(TOP_BACKEND_ENV) FLOW_RESULTS=$(TOP_HOLD_ECO) FLOW_CORNER=fast $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/hold_eco.log \
-		flow/backend/hold_eco.tcl
+	$(call eco_attempts,$(TOP_BACKEND_ENV) FLOW_RESULTS=$(TOP_HOLD_ECO) FLOW_CORNER=fast $(TOP_BACKEND_STAGE) \
+		-log $(TOP_BACKEND)/hold_eco.log flow/backend/hold_eco.tcl,$(TOP_HOLD_ECO)/hold_eco_access.txt,$<,$(TOP_BACKEND)/hold_eco.log)
 	cp $(TOP_HOLD_ECO)/08_route_hold.odb $@
 
 # slew on the routed wires: a buffer halfway to each load pin over its Liberty limit
 $(TOP_BACKEND)/09_route_slew.odb: $(TOP_BACKEND)/09_route_hold.odb $(call content,flow/backend_top/slew_eco.tcl flow/backend/eco_library.tcl)
 	$(TOP_BACKEND_ENV) SLEW_ECO=find $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco_find.log flow/backend_top/slew_eco.tcl
-	$(TOP_BACKEND_ENV) SLEW_ECO=apply $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco.log flow/backend_top/slew_eco.tcl
+	$(call eco_attempts,$(TOP_BACKEND_ENV) SLEW_ECO=apply $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/slew_eco.log \
+		flow/backend_top/slew_eco.tcl,$(TOP_BACKEND)/slew_eco_access.txt,$<,$(TOP_BACKEND)/slew_eco.log)
 
 $(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/09_route_slew.odb $(call content,flow/backend_top/final.tcl flow/backend_top/tree_layers.tcl)
 	$(TOP_BACKEND_ENV) $(TOP_BACKEND_STAGE) -log $(TOP_BACKEND)/final.log flow/backend_top/final.tcl
