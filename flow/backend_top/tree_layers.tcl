@@ -1,10 +1,34 @@
 # Routed length of each net of the H by layer, for the final stage (flow/backend_top/final.tcl).
-# A wire or via below M6 is allowed only where it lies wholly within corridor_window of one of the
-# net's pins: the outline of a tree cell that the net joins, a slice's clock pin or the port. These
-# are the via stacks and access stubs at the pins. A tree cell's outline, not its pin, is the reference,
+# A wire or via below M6 is allowed only where every part of it lies within corridor_window of one of
+# the net's pins: the outline of a tree cell that the net joins, a slice's clock pin or the port.
+# These are the via stacks and access stubs at the pins, and the stub between two pins whose windows
+# meet, such as the port and the root buffer 1.8 um from it. A tree cell's outline, not its pin, is the reference,
 # since the router joins two abutting cells' pins (a leg's face and tap buffers, 1.7 um apart) on M2,
 # and steps between M6 tracks over a cell's far end to reach its pin (run 62). Returns the shapes
 # found anywhere else.
+# whether the windows around the pins cover the shape: along its longer side, the spans of the
+# windows that cover its whole shorter side must join up from end to end
+proc covered_by_windows {rect pins window} {
+  set wide [expr {[$rect xMax] - [$rect xMin] >= [$rect yMax] - [$rect yMin]}]
+  lassign [expr {$wide ? [list [$rect xMin] [$rect xMax] [$rect yMin] [$rect yMax]] : [list [$rect yMin] [$rect yMax] [$rect xMin] [$rect xMax]]}] \
+    start end low high
+  set spans {}
+  foreach pin $pins {
+    lassign $pin x0 y0 x1 y1
+    lassign [expr {$wide ? [list $x0 $x1 $y0 $y1] : [list $y0 $y1 $x0 $x1]}] along_min along_max across_min across_max
+    if {$low >= $across_min - $window && $high <= $across_max + $window} {
+      lappend spans [list [expr {$along_min - $window}] [expr {$along_max + $window}]]
+    }
+  }
+  set reached $start
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span from to
+    if {$from > $reached} break
+    if {$to > $reached} { set reached $to }
+  }
+  return [expr {$reached >= $end}]
+}
+
 proc check_tree_layers {stage} {
   global corridor_window
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -46,15 +70,7 @@ proc check_tree_layers {stage} {
           dict set lengths $name [expr {$before + $length}]
         }
         if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_allowed} continue
-        set near 0
-        foreach pin $pins {
-          lassign $pin x0 y0 x1 y1
-          if {[$rect xMin] >= $x0 - $window && [$rect yMin] >= $y0 - $window && [$rect xMax] <= $x1 + $window && [$rect yMax] <= $y1 + $window} {
-            set near 1
-            break
-          }
-        }
-        if {!$near} {
+        if {![covered_by_windows $rect $pins $window]} {
           if {!$via} { set stray [expr {$stray + $length}] }
           lappend outside [format "%s %s (%.3f %.3f %.3f %.3f)" [$net getName] [$layer getName] \
             [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] \
