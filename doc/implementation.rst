@@ -146,6 +146,7 @@ A driver's own pin over its limit stands for all the loads of its net, which the
 The stage now fails when a net that it touched has other than one driver; ``make top-slew-eco-bad`` sees that check fail on such a buffer.
 It runs in two sessions, one that extracts and lists the pins and one that inserts the buffers and routes the changed nets incrementally, since extraction drops the router's patches from the wires and the router then stopped on a broken net.
 The final stage fills the rows, writes the database, DEF, netlist and one SPEF for each corner, reports each H-tree net's length by layer, and fails on H-tree wire below M6 away from its pins or on a pin over its slew limit.
+A wire below M6 passes where the windows of 1.0 um around the net's pins cover all of it, so the via stacks at the pins and the 2.4 um stub between the clock port and the root buffer, 1.8 um apart, pass, and a wire that leaves those windows fails.
 A shape below M6 may lie only within 1 um of the outline of a tree cell that its net joins, of a slice's clock pin or of the port: the via stacks and access stubs.
 The GDS merges the slices' layout into the top's.
 The top is floorplanned on the routed slice's views once they exist, so that the slice's LEF in the top's layout is the one that sign-off and integration read; before the slice is routed it is floorplanned on the placed slice's abstract.
@@ -156,6 +157,9 @@ ECO library
 The hold ECO and the top's slew ECO, which add cells to a routed database, and the metal-only ECO below source one library, ``flow/backend/eco_library.tcl``.
 For an ECO that adds cells it keeps every cell's placement status while the fillers come out and the global router runs incrementally, and locks every cell that stood before, so that legalization moves only the new ones.
 For every ECO it destroys the wires of the nets whose pins changed, routes them again globally and in detail, and checks that each such net has one driver; ``make top-slew-eco-bad`` sees that check fail.
+The incremental detailed route can stop with DRT-1231 on a pin of a net that the ECO did not touch, and a second route in the same session starts from a broken state (13,894 violations after its first iteration in run 88, against 373).
+The library then adds the pin to ``STAGE_access.txt`` in the stage's results folder and fails, and make runs the stage again, up to three times while each run adds a pin, with those pins' nets routed anew along with the edited ones.
+In run 88 the slice's hold ECO and the top's each needed one such run.
 
 Metal-only ECO
 --------------
@@ -191,7 +195,7 @@ Each target also compares the level's abstract with the base's, which must not c
 ``make check-same-base-fails`` sees the comparison fail on a copy of the slice's GDS with one cell moved by a site and on one with an M1 shape moved by half a row.
 Sign-off then compares the two databases cell by cell with its ``[frozen]`` table and ``keep = ["base_layers"]``, in a configuration and ``--out`` of the trial's own.
 
-A change file names nets that exist only in the build that it was written for, so its ``base SHA256`` line carries the SHA-256 of that base's final netlist, and the stage stops before it starts on a base whose ``final.v`` has another (``flow/backend/eco_change.py base``); ``make eco-wrong-base`` sees it stop on a copy of the slice's netlist with one line added.
+A change file names nets that exist only in the build that it was written for, so its ``base SHA256`` line carries the SHA-256 of that base's final netlist, and the stage stops before it starts on a base whose ``final.v`` has another (``flow/backend/eco_change.py base``); release 1.4's ``make eco-wrong-base`` (commit edb58bb) saw it stop on a copy of the slice's netlist with one line added.
 A spare flop (``SDFHx1``) serves an added register: the change names its ``D`` and ``QN`` pins, and its clock and scan pins stay on the spare's own clock leaf and ties.
 An added cell's place counts the pins that the change moves onto its nets as well as the pins already on them.
 After the stage, ``flow/backend/eco_paths.tcl`` reports the worst setup and hold slack through every pin that the change connected, at SS and FF in each mode, from the stage's own parasitics (``reports/eco_paths_func.txt``, ``reports/eco_paths_shift.txt``), and ``flow/handoff/changed_masks.py`` lists the routing metals and cuts, and the V1 vias' M1, that differ from the base's GDS (``masks.txt``).

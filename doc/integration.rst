@@ -356,13 +356,13 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 ==============================================  =========  ==========
 Part                                            Power      Run
 ==============================================  =========  ==========
-one slice                                       26.97 mW   81
+one slice                                       26.97 mW   88
 of which the slice's three register files       19.3 mW    42
-the spine's own cells                           1.93 mW    81
-the block, four slices and the spine            109.53 mW  81
+the spine's own cells                           1.96 mW    88
+the block, four slices and the spine            109.85 mW  88
 ==============================================  =========  ==========
 
-The block's figure is the top's sign-off run (run 81), which adds the slice's own figure, entered as 26.9 mW for each copy, to the spine's cells, since no run measures the whole block at once; run 81 measured the slice at 26.97 mW, so the block's figure is about 0.3 mW low.
+The block's figure is the top's sign-off run (run 88), which adds each slice's figure from the slice's own sign-off report to the spine's cells, since no run measures the whole block at once.
 In run 42 the register files' 19.3 mW are the 14.8 mW that their typical Liberty view gives at this activity and the specification's 1.5 mW for each macro, added to it.
 
 Metal-only ECO

@@ -1,116 +1,90 @@
 Release notes
 =============
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is metal revision 4 of release 1.3: the six saturating counters become write-clear, and every base layer, cell, pin and outline is release 1.3's.
-Software sees two changes (interface chapter, registers):
+Release 1.5 mends one defect of the slice, by which a retransmit request could be lost and another sent twice, and lays both levels out again from their RTL.
+Its outlines, pins and ports are release 1.3's, and both levels' LEF abstracts are byte-identical to release 1.3's.
+It hands Clownfish-GS to chip integration in place of release 1.3, with the same set of views and spare lists, built by ``make handoff`` and collected in ``build/handoff``.
 
-- A write of any value to ``DROPPED_LENGTH``, ``DROPPED_STALE``, ``DUPLICATES``, ``TRIMMED`` or ``NACK_RANGES`` (each slice, addresses 0x03 to 0x07) or to ``HEADERS_DROPPED`` (spine, address 0x05) sets the count to 0 and is answered with data 0, the value after the write, and without the error bit.
-  The count is 0 after the ``clk`` edge that ends the cycle after the access, an event in that cycle is not counted, and the count starts again from the next event, also after it had saturated at 0xFFFF.
-  A write while ``rst_n`` is applied is answered with the error bit and has no effect, as every request in reset.
-  Release 1.3 answered such a write with the error bit and kept the count.
-- ``BLOCK_ID`` reads 0x0C1F0004 (revision 4).
-
-Every other register, field, port and rule is release 1.3's. ``HEADERS_IN`` and ``CREDITS_OUT`` wrap and stay read-only, and ``MESSAGES_ACTIVE`` and ``MESSAGES_RANKED`` are levels.
-
-**Release 1.4 is not signed off.**
-Run 85 (``runs/85_release_1_4.rst``) rebuilt release 1.3's base byte for byte, made the change in the routing metals of both levels and judged both: at the slice every check but one passed, among them equivalence with the patched RTL, ``frozen`` (base layers, pins, outline), LVS and setup and hold at both corners in both modes, but sign-off's ``electrical`` check found 100 pins over the 0.32 ns slew limit at SS, all on nets that the change made or loaded, which x1 spares and the address flops drive over 40 to 69 um of wire because the spare groups beside the slice's register node ran short.
-The top's sign-off on run 85's changed slice, recorded and with the release bars, failed only ``levels``, because the slice's report says FAIL: its other 29 checks (30 with the release bars) passed, among them ``frozen``, ``equiv``, ``lvs``, ``drc``, ``electrical`` (0 pins over), ``slack`` (setup +17.4 ps at SS on release 1.3's worst path, slice 3's ``scan_out[5]`` to ``scan_out[29]``; hold +2.9 ps at FF), ``power`` (109.8 mW, each slice at its own measured 26.98 mW), ``ir`` (1.93%), ``gatesim`` and ``mutants``.
-The slice's change has a second form (commit e870310), which gives those long nets drivers of their own; run 86 (``runs/86_slice_change_second_form.rst``) made it on a copy of run 85's base: its final stage found 4 pins over the slew limit at SS, by 0.9 to 2.3 ps, on the outputs of two clear flops that drive two far pins each, against run 85's 100, with the base comparison and the abstract unchanged and setup +21.7 ps; of sign-off's checks only ``electrical`` (which read the same 4 pins) and ``slack`` (passed) have run on it.
-Until a clean build of a form that passes sign-off at both levels lands, release 1.3 (run 82) stays the signed-off release.
+The release build is run 88 (``runs/88_release_1_5.rst``): the steps of ``make signoff SIGNOFF_FLAGS=--record``, eight threads a stage, one make command at a time in one checkout, with the text views committed between them, and the release runs beside them.
+Both levels came out SIGNOFF PASS in their recorded runs (slice 29 checks, top 30), and the slice also with the release bars (30 checks); ``make check-signoff`` passed all six of the project's checks and ``make check-handoff`` 19 of 19.
+The top's release run, which ran beside its recorded run, failed only ``record``: it compared the top's setup slack, +62.5 ps, with release 1.3's recorded +20.9 ps, before the recorded run had written release 1.5's figures to ``runs/signoff.csv``.
 
 =====================  ==========================================================================================
 Item                   Value
 =====================  ==========================================================================================
-version                1.4, not signed off
-base                   release 1.3: ``rtl/``, ``tb/`` and the flow as at commit e4d41b0, rebuilt by make
-change                 ``eco/``: the RTL and bench patches, and each level's netlist change
-commit                 not yet released: run 85 built commits f4c8f80 to 7b38355 (the first form of the slice's change)
-sign-off state         ``message_slice`` SIGNOFF FAIL (``electrical``: slew) in run 85; ``clownfish_gs`` SIGNOFF FAIL in run 85 on ``levels`` alone (the slice's verdict)
+version                1.5
+commit                 b51c5b5, whose build inputs run 88 built; later commits change only run records and
+                       documents
+sign-off state         ``message_slice`` SIGNOFF PASS, also with ``--release``; ``clownfish_gs`` SIGNOFF PASS
+                       (recorded run), its release run failed ``record`` alone (run 88)
 ``RANK_DEPTH``         16
-``BLOCK_ID``           0x0C1F0004 (revision 4)
+``BLOCK_ID``           0x0C1F0005 (revision 5)
 =====================  ==========================================================================================
 
-The change in the metal
-^^^^^^^^^^^^^^^^^^^^^^^
+Changes from release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each level's change is a list of netlist edits (``eco/message_slice.txt``, ``eco/clownfish_gs.txt``), written by ``eco/write_change.py`` from release 1.3's final netlist, whose SHA-256 it carries; the metal ECO stage stops on any other base.
-At each counter a spare NOR2 decodes the write, a spare scan flop registers it, and a spare NAND2 joins the flop's output with the counter's core reset; the counter's 16 flops and its clock gate's enable then read that net, directly or through two spare inverters.
-The ring node's answer error flop reads a further term that drops the error bit for a write to a counter; its answer data flop still reads the old error term, which zeroes the data as before, so the answer carries 0.
-At the top three bits of the revision field move from the low tie cell to the high one or back.
+At the ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================  ==============================  ==============================
-Spares (run 85)            ``message_slice``               ``clownfish_gs``
-=========================  ==============================  ==============================
-used                       46: 5 flops, 17 inverters,      15: 1 flop, 6 inverters,
-                           13 NAND2, 11 NOR2               4 NAND2, 4 NOR2
-distance from their nets   31.2 um on average, 69.1 um     11.3 um on average, 22.4 um
-                           at most                         at most
-left                       11 flops, 15 inverters,         15 flops, 26 inverters,
-                           19 NAND2, 21 NOR2, 16 buffers,  28 NAND2, 28 NOR2, 16 buffers,
-                           16 AO22, 16 XOR2                16 AO22, 16 XOR2
-groups run short           the 8 groups over the register  ``spare_0_0`` and ``spare_1_0``
-                           node (columns 0 to 2, rows 0    (no inverter, NAND2 or NOR2),
-                           to 2): no inverter left, and    ``spare_0_1`` (no inverter)
-                           4 of them no NAND2 or NOR2
-=========================  ==============================  ==============================
+- A slice raises ``intake_ready`` only when each of its NACK and done queues holds at most 5 entries (release 1.3: 6), so that it takes a header in each of the 4 cycles after a cycle in which ``intake_ready`` is high, as the partition boundary chapter states. In release 1.3 a header in the fourth of those cycles, while the spine's queues were full, could overwrite the oldest queued retransmit request, which was lost while the newest left twice. The block's own distributor stops within 3 cycles, so the block's ports never showed it.
+- ``hdr_ready`` falls when some slice's queue holds more than 5 entries (release 1.3: 6). The block still takes one header and sends one credit every cycle, sustained.
+- ``BLOCK_ID`` reads 0x0C1F0005.
 
-Each level's hand-off set lists every spare with ``used`` or ``unused`` (``LEVEL_spare_cells.txt``), and the spare report (``spare_report.txt``) gives each used spare with its distance and the spares left in each group.
-The slice's change used every inverter, NAND2 and NOR2 near its counters and drove the counters' reset nets from groups up to two pitches away; that is the sizing evidence for the next base: about twice the inverters and NAND2 in the groups over the register node, or a few stronger cells among the spares.
-The second form of the slice's change (run 86) takes the AO22, XOR2x2 and buffers of those groups instead: 5 AO22, 5 XOR2, 5 buffers, 5 flops, 7 inverters, 13 NAND2 and 11 NOR2.
+Every other port, pin, register and field is release 1.3's.
+The specification states seven rules more exactly, with no change to the design: the order of equal remaining bytes is free, a completion up to *H* + 1 cycles after an open range's last packet drops the range, a packet whose grant was picked follows the *n* + 2 rule, a message done credit leaves in 9 cycles, ``intake_ready`` promises the 4 cycles after one in which it is high, a returned credit's entry is on the slice's pins in the third cycle after the pick, and a reset takes effect by the fourth edge.
 
-Masks
-^^^^^
+In the flow
+~~~~~~~~~~~
 
-``flow/handoff/changed_masks.py`` compares each changed level's GDS with its base's, layer by layer (run 85, ``masks.txt`` in each level's hand-off set):
+- An ECO stage whose incremental detailed route loses a pin (DRT-1231) lists the pin and runs again with that pin's net routed anew (implementation chapter). Both levels' hold ECOs needed it once in run 88.
+- The top's check that keeps the H on M6 and M7 passes a wire below M6 where the windows of the net's pins cover all of it, such as the 2.4 um stub between the clock port and the root buffer.
 
-================================  ==================================  ==================================
-Mask                              ``message_slice``                   ``clownfish_gs`` (with the slices)
-================================  ==================================  ==================================
-M1                                575 V1 via enclosures               2,446 V1 via enclosures
-V1, M2, V2, M3, V3, M4, V4, M5    differ                              differ
-V5, M6                            not drawn at the slice              differ (the top's own routing:
-                                                                      4 and 2 areas)
-V6, M7, V7, M8, V8, M9            not drawn at the slice              the same
-every base layer (21)             the same                            the same
-================================  ==================================  ==================================
-
-A chip that takes the top's GDS orders M1 to M6 and V1 to V5 again; M1 changes only in the V1 vias' own enclosures at the reconnected pins and at the pins of nets that the router moved beside them (verification chapter, known weaknesses), and every cell's and the grid's M1 shape is the base's.
-The second form of the slice's change renews the same layers; run 86's comparison is in its record.
+Every layout, netlist, parasitic file and timing view is new. The stand-alone SDCs and budget files differ from release 1.3's only in the reference register of each mean clock arrival and the arrival in its comment.
+Run record 88 compares every figure of the README's table with release 1.3's.
 
 Contents
 ^^^^^^^^
 
-The files are those of release 1.3, from the changed levels: GDS, netlists and parasitics (``SPEF``), written without build dates, so that their checksums identify them from build to build; the LEF abstracts, byte-identical to release 1.3's; the Liberty views at three corners; the stand-alone SDCs by mode and the budgets; each level's spare list with the spares that the change used marked ``used``, its spare report and its base comparison (``same_base.txt``).
+The files are those of release 1.3, each level with its spare list (none used), from run 88's build, with the GDS and SPEF files written without build dates, so that their checksums identify them from build to build.
 
 Checksums
 ^^^^^^^^^
 
-Run 85's hand-off set (``build/eco/handoff``, first form of the slice's change), written without dates; ``python3 flow/handoff/checksums.py build/eco/handoff`` prints this table, and the same build repeats the same checksums.
+Run 88's hand-off set, written without dates; ``python3 flow/handoff/checksums.py build/handoff`` prints this table, and a build of the same inputs at the same thread count repeats it.
 
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
 ==========================================  ====================  ================================================================
-``message_slice.gds`` (run 85)              64,476,140            f0f6bc36da04e9e8adf1a8385804888e0fcd1e1242f952ce70f5eea1ae37b425
-``message_slice.spef`` (run 85)             77,846,173            531694401f7a9ace5f777546433bef4f919e70971ba0742810ffc2ddfd94204f
-``clownfish_gs.gds`` (run 85)               92,225,978            6822b6da54fdc9c4515f396e86110185ab9119406f962959e89eaa08dc506ba3
-``clownfish_gs_slow.spef`` (run 85)         26,726,119            21ae63b8b5bd932fb3dcd777241530a3787d58b1cd52a2d81bd7a98dacdb7015
-``clownfish_gs_fast.spef`` (run 85)         26,726,119            21ae63b8b5bd932fb3dcd777241530a3787d58b1cd52a2d81bd7a98dacdb7015
+``message_slice.gds`` (run 88)              63,023,940            2f4607b218ad373e4a1de8dfb6ef6d7c827923e5a3b05e959a6bbb5c9703e3ac
+``message_slice.spef`` (run 88)             75,456,185            15e70f3b978a385be57d7fbd7e1febed3947abf188cfa0184544c974f125e122
+``clownfish_gs.gds`` (run 88)               90,705,234            e00235c76a428adf224ce1cf97e5d7e8036cc39b7e581f53d31e6d2b59210839
+``clownfish_gs_slow.spef`` (run 88)         26,786,685            7abc2d778f921d5e2b95340f3857318fb239630a57f5b2ce4c6641565a5b73a8
+``clownfish_gs_fast.spef`` (run 88)         26,786,685            7abc2d778f921d5e2b95340f3857318fb239630a57f5b2ce4c6641565a5b73a8
 ==========================================  ====================  ================================================================
 
 Without their dates the top's slow and fast SPEF files are the same file.
-These files are not released: the set that release 1.4 hands off will come from the second form.
 
 Open items
 ^^^^^^^^^^
 
-- The slice's change of run 85 fails sign-off's slew check (100 pins at SS, worst 0.39 ns against 0.32 ns); the second form (run 86) must pass a whole sign-off at both levels, and ``make signoff SIGNOFF_FLAGS=--record`` must run clean at the landed commit, before release 1.4 can be released.
-- The top's sign-off of run 85 failed only on the slice's verdict (``levels``), and it must run again on the changed slice's next form.
-- A metal change's detailed route passes over the whole level: ``detailed_route`` in OpenROAD 26Q2 has no option that limits it to a region or to a list of nets, and in its incremental mode each iteration still sends a worker over every tile. The slice's ECO route took 45 min 18 s against 1 h 0 min 39 s for its full route, the top's 6 min 53 s against 13 min 45 s (run 85; implementation chapter).
-- The saturation case of the new bench (65,535 events a counter) runs in ``make eco-bench`` on the RTL alone, not in sign-off's bench, gate-level runs or mutants, since it takes 86 s and sign-off allows twelve runs within about 40 s in all.
-- Release 1.3's open items stand: the top's routed hold ECO mends 119 shift-mode endpoints, the slice's utilization is 56.96%, equivalence is checked with ``scan_en`` at 0 only, and spares are matched by function and distance only.
+- The top's release run must pass after the recorded run that wrote release 1.5's figures; run 88's ran beside it and failed only ``record``.
+- No single ``make signoff`` of commit b51c5b5 has run from a clean checkout: run 88 ran its steps one at a time, with the text views committed between them.
+- The incremental detailed route of an ECO stage can lose a pin's access (DRT-1231) on a net that no edit touched, and the stage then runs again; the cause inside the router was not traced.
+- The top's routed hold ECO mends 114 shift-mode endpoints, the slice's utilization is 56.37%, equivalence is checked with ``scan_en`` at 0 only, and the metal-only ECO's weaknesses of release 1.3 stand (verification chapter, known weaknesses).
+- ``signoff/pending`` is empty.
+
+Release 1.4
+-----------
+
+Release 1.4 was to be metal revision 4 of release 1.3, in which a write clears each of the six saturating counters.
+It was built and judged on release 1.3's rebuilt base but not signed off, because the slice's change left pins over the slew limit (runs 85 and 86), and it was not released.
+Release 1.5, laid out again from its RTL, follows release 1.3 and does not contain the change.
+The change's files stay in the tree, outside the build and CI, and are written against release 1.3's base netlists: the RTL and bench patches, each level's netlist change and its generator, the hand-made mutants and the make targets in ``eco/``, the sign-off configurations ``signoff/message_slice_1_4.toml`` and ``signoff/clownfish_gs_1_4.toml``, and the text views in ``handoff/release_1_4/``.
+They run at commit edb58bb, and run records 85 and 86 give their results.
 
 Release 1.3
 -----------

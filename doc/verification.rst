@@ -283,9 +283,35 @@ Before that the list holds the simulator's start state, which at the top stays u
 On the release 1.2 RTL and bench (commit 4d79171) the first passed and the second saw the check fire at ``rank_list.sv:539``.
 The checks arm after any one cycle of reset, so a random one-cycle pulse at the top's reset stages could arm them early; the random starts of the gate-level runs have not shown it.
 
+Slice intake promise
+--------------------
+
+A slice promises with ``intake_ready`` that it takes a header in each of the 4 cycles after one in which it is high (partition boundary chapter).
+The block's own distributor stops within 3 cycles, so the top-level bench cannot reach the fourth, and ``message_slice_intake_tb`` checks the promise at the slice's pins.
+It drives a header in a cycle only if ``intake_ready`` was high in one of the 4 cycles before it, and then in every such cycle while it has headers to send.
+A stand-in for the spine keeps the slice's 4 NACK and 4 done credits, picks one entry a cycle and returns the pops a cycle later, and it holds the pops low for stretches so that the spine's queues fill.
+A run fails unless it drove a header in each of the 4 cycles after the last cycle in which ``intake_ready`` was high, with the pops low and a spine queue full.
+The bench's model lists every retransmit request and message done entry from the interface chapter's rules (coalescing with ``COALESCE_HOLD`` at 0, ranges of up to 16 packets, the done entry's slot, generation and packet count), and after the pops resume every entry must leave once and in order; at the end the counters are read over the ring.
+
+================  ===================================================================================================
+Case              What it drives
+================  ===================================================================================================
+``nack``          one message opened, then trimmed headers of its odd packets 1 to 41, one a cycle, with the pops low
+``done``          single-packet messages completing one a cycle, with the pops low
+``mixed``         trimmed headers and completing messages interleaved
+``random``        random messages, trims and completions at every cycle that the promise allows, with the pops held
+                  low for random stretches (``+seed=N``; 13 to 17 boundaries a run)
+================  ===================================================================================================
+
+``make check-intake-promise`` runs the six runs (the three directed cases and ``random`` with seeds 1 to 3) on ``rtl/``, and ``make check-intake-promise-before`` runs them on a copy whose ``intake_ready`` threshold is set back to release 1.3's 10 free entries, where the ``nack`` case must fail.
+Both run in CI, and sign-off's slice configuration takes the bench as an extra bench, which counts for coverage and mutants but not for the bench check or a release.
+On commit 96cbc86 all six runs pass with the mend, each in under 3,000 cycles and 0.03 s, and with the threshold at 10 the ``nack`` case and the random runs with seeds 1 and 2 fail: in the ``nack`` case ``intake_ready`` was last high in cycle 86, the headers of cycles 87 to 90 found the slice with no NACK credit, and the fourth request to leave was packet 41's instead of packet 9's, which was lost, while packet 41's left twice.
+The ``done`` case cannot fail on that defect, because the done queue receives at most 10 entries after the register is loaded.
+
 Write-clear counters (release 1.4)
 ----------------------------------
 
+Release 1.4 was not released, and its patches, written against release 1.3's RTL and bench, run at commit edb58bb, outside the build and CI.
 Release 1.4 changes the RTL and the bench by the patches in ``eco/`` (``eco/rtl.patch``, ``eco/bench.patch``), which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/source``; ``rtl/`` and ``tb/`` stay release 1.3's.
 The bench's model answers a write to a counter with data 0 and no error and sets its count to 0, and ``BLOCK_ID`` reads revision 4.
 The bench keeps its twelve runs, the most that sign-off allows: the ``registers`` run, after its own cases, takes the write-clear cases below but the saturation, and ``+test=counter_clear`` runs them all, or one by ``+case=NAME``.
@@ -362,6 +388,8 @@ These were found by reading the RTL and the flow against the specification and a
 * Sign-off's equivalence and RTL checks compare the netlists with ``scan_en`` at 0 only, so a broken scan input path passes them. Run 72's first top had one, left by its slew ECO (a slice's chain head without a driver), and only the project's scan shift check (``check-scan-top``) found it; that check runs in ``make check-signoff``, not in CI.
 * A metal-only change renews the M1 mask as well as the routing layers: a V1 via's M1 enclosure reaches up to 11 nm past the end of an M1 pin in this kit, so every pin that a change connects or disconnects changes M1. The detailed router also moves nets beside the touched ones, so the M1 of their vias changes too: the trials of run 80 changed M1 in 251 via areas at the slice and 47 at the top for 10 nets touched at each. The base comparison reports those enclosures apart and compares the cells' and the grid's M1 strictly (runs 78 and 80).
 * A metal-only change's detailed route passes over the whole level: the slice's trial took 57 minutes at four threads for 10 nets (run 80), and release 1.4's change 45 minutes at eight threads for 76 nets (run 85), since the router has no region option (implementation chapter, metal-only ECO).
+* At the slice, sign-off's draw of run 88 left one survivor: ``done_generation[1]`` stuck at 1 on the hold path of the done output register (its value while ``done_send`` is low). It changes the slice's ``done_*`` pins only in cycles in which ``done_valid`` is low, where no rule of the partition boundary reads them, so no bench that follows those rules can catch it.
+* The top-level bench never sends a header in the fourth cycle after a slice's ``intake_ready`` was high, because the block's distributor stops within 3, so the slice's promise is checked by the slice's intake bench alone. That bench keeps ``COALESCE_HOLD`` at 0, sends only unscheduled messages of at most 128 packets and applies no reset in traffic.
 * The metal ECO stage's final stage prints the pins over their slew limit but does not stop on them, and the target's own checks (base comparison, abstract, slack through the changed pins) do not read them: run 85's slice change left 100 pins over the limit at SS, which only sign-off's ``electrical`` check failed, 30 minutes after the stage.
 * The spare cells are matched to a change by function alone, the nearest one without regard to timing, and a spare flop that a change uses is on no scan chain. In the top's trial of run 80 the one NOR2 that the change used stood 16 um from its nets' centre; the trial's slack was no worse than the base's (+21.4 against +20.9 ps at SS), but nothing in the stage would keep it so.
 * The flat timing check counts unannotated loads by asking for the net of every driver that the parasitic report names. The clock tree's dummy loads (``clkload*/Y``, 1,711 of the 1,766 drivers in runs 72 and 73) have no net, and the timer answers with a ``NULL`` object and a warning for each, which opens every session's log. A session of run 72's linked netlists alone, which run 73 built again byte for byte, found those 1,711 pins without a net and the 55 other drivers to be unread ports, so the count of 0 loads stands. The check does not yet tell a missing net from an unconnected output.

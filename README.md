@@ -5,80 +5,68 @@ It takes one packet header per cycle from the receive parser, records each messa
 Everything it asks of a sender leaves as a 64-bit credit to the transmit scheduler.
 The top level `clownfish_gs` holds the spine logic and four copies of the hardened partition `message_slice`, each with 128 message slots and three 128x64 register-file macros.
 
-![clownfish_gs after routing in run 81: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, the 16 spare cell groups orange, the channels and the strip kept free under the H-tree's trunk hatched, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
+![clownfish_gs after routing in run 88: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, the 16 spare cell groups orange, the channels and the strip kept free under the H-tree's trunk hatched, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
 
-The signed-off release is 1.3 (release notes in `doc/release.rst`), built from commit e4d41b0 by run 82, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (`runs/82_release_1_3_landed.rst`), which ended with status 0.
-`message_slice` and `clownfish_gs` are SIGNOFF PASS, also with the release bars, `make check-signoff` passes all six of the project's checks and `make check-handoff` passes 19 of 19.
+The current release is 1.5 (release notes in `doc/release.rst`), built from commit b51c5b5 by run 88 (`runs/88_release_1_5.rst`): the steps of `make signoff SIGNOFF_FLAGS=--record` one at a time in one checkout, with the text views committed between them, and the release runs beside them.
+Both levels are SIGNOFF PASS in their recorded runs (`message_slice` 29 checks, `clownfish_gs` 30), and the slice also with the release bars; `make check-signoff` passes all six of the project's checks and `make check-handoff` 19 of 19. The top's release run, which ran beside its recorded run, failed only `record`, because it compared the new setup slack (+62.5 ps) with release 1.3's recorded +20.9 ps before the recorded run had written release 1.5's figures; a release run after it was started at landing (run record 88).
+Release 1.5 mends a defect of the slice: a header in the fourth cycle after `intake_ready` was last high, with the spine's queues full, could overwrite a queued retransmit request, so that one request was lost and another sent twice. A slice now raises `intake_ready` only with at most 5 entries in each queue, and `BLOCK_ID` reads revision 5.
+Release 1.4, a metal revision of release 1.3 with write-clear counters, was not released (earlier metal changes, below).
 
-Release 1.4, a metal-only revision of release 1.3 in which a write clears each of the six saturating counters and `BLOCK_ID` reads revision 4, is built but **not signed off**.
-Run 85 (`runs/85_release_1_4.rst`) rebuilt release 1.3's base byte for byte (the rebuilt GDS and SPEF files, with run 82's dates set into them, have run 82's checksums), made the change in the routing metals of both levels, and judged both.
-The slice passed every sign-off check but `electrical`, which found 100 pins over the slew limit at SS on nets of the change; the top's sign-off, on that slice's views, failed only `levels`, which reads the slice's verdict, and passed its other 29 checks.
-The slice's change now has a second form (commit e870310), with drivers of its own on the long nets; run 86 (`runs/86_slice_change_second_form.rst`) left 4 pins over the slew limit, by at most 2.3 ps, on two clear flops' outputs, against run 85's 100, and a third form that gives each of those outputs a single load is the next step.
+## Earlier metal changes
 
-## Base and change
+Two sets of files in the tree are written against release 1.3's base netlists and run only at an earlier commit, outside the build and CI:
 
-Release 1.4 is a metal-only revision of release 1.3, and the repository holds both:
+- Release 1.4's write-clear change, which was built and judged but not released (release notes, release 1.4): `eco/` (the RTL and bench patches, each level's netlist change and its generator, the hand-made mutants and the make targets `eco/eco.mk` and `eco/bench.mk`), `signoff/message_slice_1_4.toml`, `signoff/clownfish_gs_1_4.toml` and the text views in `handoff/release_1_4/`. They run at commit edb58bb, with `-include eco/eco.mk` in the `Makefile` there (run records 85 and 86).
+- Release 1.3's metal-only ECO trials: `flow/backend/metal_trial.mk`, `tests/cases/metal_trial_*` and `signoff/*_metal_trial.toml`. They run at commit e4d41b0 (run record 80).
 
-- The base is release 1.3: `rtl/`, `tb/`, `models/`, the design files (`design.json`, `designs/`), the flow's stages from synthesis to each level's views (`flow/`) and the sign-off configurations `signoff/message_slice.toml` and `signoff/clownfish_gs.toml`, all as at commit e4d41b0, apart from the path of release 1.3's committed views, now `handoff/release_1_3/`. Make rebuilds the base from them, byte for byte at the same thread count. Since e4d41b0 only the metal ECO stage (`flow/backend/metal_eco.tcl`, `eco_change.py`, the new `eco_paths.tcl`), the hand-off step (GDS and SPEF without dates, the spare list's `use` column, `dated_match.py`, `changed_masks.py`), `patched_design.py` and the `signoff` target have changed in `flow/` and the `Makefile`.
-- The change is `eco/`: `eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy of `rtl/` and `tb/` in `build/eco/source`; each level's netlist change (`eco/message_slice.txt`, `eco/clownfish_gs.txt`), written from the base's final netlist by `eco/write_change.py` and fingerprinted with that netlist's SHA-256; the make targets of the change (`eco/eco.mk`, `eco/bench.mk`); the hand-made mutants of the new logic (`eco/mutants/`).
-- Release 1.4's sign-off configurations are `signoff/message_slice_1_4.toml` and `signoff/clownfish_gs_1_4.toml`, each with a `[frozen]` table on the rebuilt base, and its committed text views are in `handoff/`.
+The metal ECO stage itself (`make slice-metal-eco`, `make top-metal-eco`, `make top-revision-change`) is part of the flow and serves a metal revision of release 1.5.
 
 ## Targets and results
 
-The figures are release 1.3's, from run 82 (`runs/82_release_1_3_landed.rst`), one `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` from a clean checkout of commit e4d41b0, with the release runs beside it.
-Run 82 repeated run 81's figures one for one (`runs/81_release_1_3.rst` has the before-and-after table against release 1.2); runs 81 and 82 built the same slice as run 76 and the same top as run 80, on which the committed views and the metal-only ECO trials were made (`runs/80_release_1_3_views.rst`).
-The last column gives release 1.4's first form from run 85 (commits f4c8f80 to 7b38355, the steps of `make signoff` in one clone; `runs/85_release_1_4.rst`), which is not signed off; run record 85 compares every figure with run 82's.
+The figures are release 1.5's, from run 88 at commit b51c5b5, eight threads a stage; the last column gives release 1.3's from run 82 (`runs/82_release_1_3_landed.rst`), and run record 88 gives the reason for each move over 2%.
 
-| Target | Bound | Measured (release 1.3) | Run | Release 1.4, run 85 (not signed off) |
+| Target | Bound | Measured (release 1.5) | Source (run 88) | Release 1.3 (run 82) |
 |---|---|---|---|---|
-| header rate, sustained | 1.0 per cycle | 1.0 | bench and gatesim on both levels' synthesized and final netlists (24 of 24 runs at each level), run 82 | 1.0 (slice's sign-off; the top's too) |
-| credit rate, sustained | 1.0 per cycle | 1.0 | as above | 1.0, as above |
-| trimmed header to retransmit request | 12 cycles | 10 | as above | 10, as above |
-| cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 40,493 synthesized, 42,328 placed after routing, at `RANK_DEPTH` 16, 192 of them spare cells | run 82 | 40,521 synthesized from the patched RTL; 42,328 placed, the same cells, 46 spares used |
-| cells at the top | about 14,000 | 14,231 synthesized, 16,337 placed after routing (spine only, 192 of them spare cells); 157,941 logic cells in the whole block | run 82 | 14,510 synthesized from the patched RTL; 16,337 placed, the same cells, 15 spares used |
-| slice setup and hold, SS and FF, extracted, both modes | met | setup +22.0 ps, hold +9.9 ps; SIGNOFF PASS | run 82 | setup +21.9 ps, hold +9.8 ps; SIGNOFF FAIL on slew (100 pins at SS) |
-| top setup and hold, extracted, both modes | met | setup +20.9 ps SS, hold +2.9 ps FF (shift: setup +345.9 ps SS, hold +15.4 ps SS and +2.9 ps FF); SIGNOFF PASS | run 82 | setup +17.4 ps SS (release 1.3's worst path, through the changed slice's view), hold +2.9 ps FF; slack passed in both modes; SIGNOFF FAIL on `levels` alone (the slice's verdict) |
-| flat setup and hold, both modes, SS and FF | met | setup +10.4 ps SS, hold +2.9 ps FF in both modes | run 82 (`check-flat-timing`) | setup +9.0 ps SS, hold +2.9 ps FF in both modes |
-| insertion delay | 595 ps | 437.1 ps SS, 263.2 ps FF at the latest register, flat | run 82 (`check-clock-targets`) | 437.3 ps SS, 263.3 ps FF |
-| flat skew | 100 ps | 38.3 ps SS, 23.9 ps FF (the top's port skew 9.3 and 7.7 ps) | run 82 | 38.4 ps SS, 24.0 ps FF |
-| tap arrival spread | 20 ps | 1.0 ps SS, 0.6 ps FF | run 82 | 1.0 ps SS, 0.6 ps FF |
-| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes | run 82 (final stage) | 0 shapes (the top's metal ECO final stage) |
-| H-tree regenerated from the placed database | same tree | the same 713 cells at the same places in a second build | run 82 (`make top-htree-repeat`) | not rebuilt; the change keeps the base's tree |
-| hold buffers | under 8% of cell area | 1.97% slice, 3.04% top | run 82 (`check-shares`) | 1.97% slice, 3.04% top |
-| SLVT share of cells | 35% or less | 10.87% slice, 11.42% top | run 82 (`check-shares`) | 10.87% slice, 11.42% top |
-| slice utilization | 56% within a point | 56.96% of the core (cells with the spares, taps and macros) | run 82 (`check-shares`) | 56.96% |
-| slice outline | at most 11,200 um2 | 103.68 x 108 um, 11,197 um2, with release 1.2's pins (LEF byte-identical) | run 82 | the same; LEF byte-identical to release 1.3's |
-| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2, with release 1.2's port shapes (LEF byte-identical) | run 82 | the same; LEF byte-identical to release 1.3's |
-| channel between slices | 12 um or less | 10.03 um | run 82 (`check-shares`) | 10.03 um |
-| spare cells | none set | 16 groups and 192 cells a level, 20.06 um2 (0.37% of the slice's cell area); listed in each level's hand-off set | run 82 | 46 used at the slice, 15 at the top (release notes, spares) |
-| static IR drop | 1% slice, 2% top | slice 0.17%, top 1.93% | run 82 (sign-off) | slice 0.17%, top 1.93% |
-| power at the workload | none | 26.97 mW a slice; 109.53 mW the block (estimates: register files from a typical view) | run 82 (sign-off) | 26.98 mW a slice; 109.8 mW the block, each slice at its measured figure |
-| DRC, kit deck | 0 | 0 at both levels | run 82 (sign-off) | 0 at both levels |
-| scan shift through every chain | all chains | slice 8 chains, top 36 chains; the 16 spare flops a level stay off the chains | run 82 (`check-scan`, `check-scan-top`) | slice 8 chains, top 36; every spare flop off the chains, the used ones too |
-| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | run 82 (`check-reset-x`) | pass on both levels' patched RTL and changed netlists |
-| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100%; 9 of 9 hand-made mutants of the grant check (`make check-grant-mutants`, run 80 on release 1.3's RTL) | run 82 (sign-off) | slice 96.7% and 100%, top 96.7% and 100%; 10 of 10 hand-made mutants of the new logic |
-| coverage | 90% of lines and branches | 100% and 100% at each level, each point left out with its reason in the sign-off configuration | run 82 (sign-off) | 100% and 100% at each level |
-| `make signoff`, clean checkout, 8 threads | about 4 h, with room for a rerun the same day | 3 h 58 min (18:42 to 22:40), the release runs beside it; run 81: 4 h 14 min, run 73: 5 h 48 min | run 82 | not run as one command: the steps ran one at a time in one clone (run record 85) |
+| header rate, sustained | 1.0 per cycle | 1.0 | bench and gatesim on both levels' synthesized and final netlists (24 of 24 runs at each level) | 1.0 |
+| credit rate, sustained | 1.0 per cycle | 1.0 | as above | 1.0 |
+| trimmed header to retransmit request | 12 cycles | 10 | as above | 10 |
+| slice intake promise | a header in each of the 4 cycles after `intake_ready` was high | all 6 runs pass; with release 1.3's threshold the `nack` case and two random runs fail | `make check-intake-promise`, `make check-intake-promise-before` (commit 96cbc86) | not met (request lost) |
+| cells per slice | about 24,000 (`RANK_DEPTH` 16 to 48) | 39,842 synthesized, 41,397 placed after routing, at `RANK_DEPTH` 16, 192 of them spare cells | sign-off | 40,493 and 42,328 |
+| cells at the top | about 14,000 | 14,231 synthesized, 16,442 placed after routing (spine only, 192 of them spare cells); 155,221 logic cells in the whole block | sign-off | 14,231 and 16,337 |
+| slice setup and hold, SS and FF, extracted, both modes | met | setup +24.1 ps SS, hold +9.7 ps FF; SIGNOFF PASS | sign-off | +22.0 ps, +9.9 ps |
+| top setup and hold, extracted, both modes | met | setup +62.5 ps SS, hold +4.2 ps FF (shift: setup +321.6 ps SS, hold +4.2 ps FF); SIGNOFF PASS | sign-off | +20.9 ps SS, +2.9 ps FF |
+| flat setup and hold, both modes, SS and FF | met | setup +24.1 ps SS, hold +4.2 ps FF (shift: setup +321.6 ps SS, hold +4.2 ps FF) | `check-flat-timing` | +10.4 ps, +2.9 ps |
+| insertion delay | 595 ps | 441.6 ps SS, 271.3 ps FF at the latest register, flat | `check-clock-targets` | 437.1 ps, 263.2 ps |
+| flat skew | 100 ps | 36.2 ps SS, 27.5 ps FF | `check-clock-targets` | 38.3 ps, 23.9 ps |
+| tap arrival spread | 20 ps | 1.6 ps SS, 1.6 ps FF | `check-clock-targets` | 1.0 ps, 0.6 ps |
+| H-tree on M6 and M7 | no wire below M6 away from its pins | 0 shapes outside the pins' windows | the top's final stage | 0 shapes |
+| hold buffers | under 8% of cell area | 1.85% slice, 3.37% top | `check-shares` | 1.97%, 3.04% |
+| SLVT share of cells | 35% or less | 14.09% slice, 11.49% top | `check-shares` | 10.87%, 11.42% |
+| slice utilization | 56% within a point | 56.37% of the core (cells with the spares, taps and macros) | `check-shares` | 56.96% |
+| slice outline | at most 11,200 um2 | 103.68 x 108 um, 11,197 um2; LEF byte-identical to release 1.3's | hand-off set | the same |
+| die | at most 54,400 um2 | 238.46 x 226.26 um, 53,955 um2; LEF byte-identical to release 1.3's | hand-off set | the same |
+| channel between slices | 12 um or less | 10.03 um | `check-shares` | 10.03 um |
+| spare cells | none set | 16 groups and 192 cells a level, none used; listed in each level's hand-off set | hand-off set | the same |
+| static IR drop | 1% slice, 2% top | slice 0.17%, top 1.93% | sign-off | 0.17%, 1.93% |
+| power at the workload | none | 26.97 mW a slice; 109.85 mW the block, each slice at its measured figure (estimates: register files from a typical view) | sign-off | 26.97 mW, 109.53 mW |
+| DRC, kit deck | 0 | 0 at the slice, 0 at the top | sign-off | 0, 0 |
+| scan shift through every chain | all chains | slice 8 chains, top 36 chains; the 16 spare flops a level stay off the chains | `check-scan`, `check-scan-top` | the same |
+| four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | `check-reset-x` | pass |
+| mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100% | sign-off | 96.7% and 100% at each level |
+| coverage | 90% of lines and branches | 100% and 100% at each level | sign-off | the same |
+| `make signoff`, 8 threads | about 4 h, with room for a rerun the same day | not run as one command; the steps took about 3 h 5 min summed over the steps, without the two stops and the session's pause (run record 88) | run 88 | 3 h 58 min |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
 `runs/table.rst` lists every run, and `runs/` keeps a record of each run that decided something.
 
-## Release 1.4 (not signed off)
+## Release 1.5
 
-![message_slice after run 85's metal change: the spares that the change used magenta, the unused ones orange, registers blue, logic green, the register files dark grey, ports red on the west edge](doc/images/message_slice_release_1_4.png)
-
-What software sees (interface chapter, registers; release notes, release 1.4):
-
-- A write of any value to `DROPPED_LENGTH`, `DROPPED_STALE`, `DUPLICATES`, `TRIMMED` or `NACK_RANGES` (each slice) or `HEADERS_DROPPED` (spine) sets the count to 0, answered with data 0 and no error; the count is 0 from the edge after the access, an event in that cycle is lost, and a write during a core reset keeps today's error response and has no effect.
-- `BLOCK_ID` reads revision 4 (0x0C1F0004).
-
-What was built and judged (run 85, and run 86 for the slice's second form):
-
-- The RTL and bench patches in `eco/`: bench cases for every counter at both levels (a clear in traffic, in the cycle of an event, across each reset and in the first cycle after it, at saturation), each of which fails on release 1.3's RTL (`make eco-bench-base`) and passes on the patched copy (`make eco-bench`); ten hand-made mutants of the new logic, all caught (`make eco-clear-mutants`); sign-off's mutants 29 of 30 and 20 of 20 in control at each level, coverage 100% of lines and branches (verification chapter, write-clear counters).
-- Each level's netlist change, written from the base's final netlist and fingerprinted with its SHA-256; the metal ECO stage stops on any other base (`make eco-wrong-base`, seen to stop in run 85).
-- At both levels run 85's change kept every cell, base layer and pin: `same_base.py` passes, both abstracts are byte-identical to release 1.3's, and sign-off's `frozen`, `equiv` (against the patched RTL), `lvs` and `slack` passed at the slice.
-- The spares used and left, the worst slack through every changed pin, the router's times and the masks that change are in the release notes and run record 85.
+- A slice raises `intake_ready` only when each of its NACK and done queues holds at most 5 entries (release 1.3: 6), so that it takes a header in each of the 4 cycles after a cycle in which `intake_ready` is high, as the partition boundary chapter states, and `hdr_ready` falls when some slice's queue holds more than 5 entries (slice chapter, outputs and credits; interface chapter).
+- The slice's intake bench (`tb/message_slice_intake_tb.sv`) drives headers in each of those 4 cycles with the spine's queues full and checks every request and done entry once and in order; it fails on release 1.3's threshold and passes on release 1.5's, runs in CI and counts for sign-off's coverage and mutants (verification chapter, slice intake promise).
+- `BLOCK_ID` reads revision 5 (0x0C1F0005).
+- Seven sentences of the specification state the design's rules more exactly (release notes, release 1.5).
+- The ECO stages run again when the incremental detailed route loses a pin (DRT-1231), and the H-tree's layer check passes a wire below M6 that the windows of its pins cover (implementation chapter).
 
 ## Release 1.3
 
@@ -97,24 +85,19 @@ Both LEF abstracts are byte-identical to release 1.2's (and 1.1's), so their PIN
 
 ## Closed and open
 
-Closed for release 1.4 (run 85, and the runs of the bench and mutants named in the verification chapter):
+Closed in release 1.5 (run 88, and the bench runs named in the verification chapter):
 
-- The change is specified (interface chapter and integration notes), patched into a copy of the RTL and bench, and its bench cases fail on release 1.3's RTL and pass on the patched copy; mutants and coverage meet their bars with the new logic among the mutants.
-- The base is rebuilt by make and is run 82's byte for byte (`make eco-base-as-run82`, `flow/handoff/dated_match.py`), and the base's own text views equal release 1.3's committed ones.
-- The metal ECO stage checks the change's base fingerprint and was seen to stop on a wrong base.
-- Both levels' changes were made in the routing metals alone: base layers, cells, pins and abstracts unchanged, the masks that change listed from the GDS comparison, the spares used and left reported with their distances, and the worst slack through every changed pin at SS and FF in both modes.
-- The hand-off step writes GDS and SPEF without dates, the spare lists mark the used spares, and `make eco-check-handoff` passed 19 of 19 on run 85's changed set.
-- The top's sign-off configuration takes each slice's power from the slice's own sign-off report.
-- CI runs `lock,design,bench` of both release 1.4 configurations on the patched copy (local run of `.ci/run` with an empty HOME: 21 min 17 s, status 0).
+- The slice keeps its `intake_ready` promise: the intake bench fails on release 1.3's threshold (request 4 is packet 41's instead of packet 9's, which was lost) and passes on release 1.5's, and the documents give the new count and the `hdr_ready` rule.
+- The specification's seven unclear or false sentences are corrected.
+- Both levels are laid out again from their RTL, and both are SIGNOFF PASS in their recorded runs, the slice also with the release bars, with `check-signoff` 6 of 6 and `check-handoff` 19 of 19; both LEF abstracts are byte-identical to release 1.3's.
 
 Open:
 
-- Release 1.4 is not signed off: run 85's slice fails sign-off's slew check (100 pins over 0.32 ns at SS, worst 0.39 ns), because the spares beside the register node ran short and x1 cells drive the change's nets over 40 to 69 um. The second form of the change (commit e870310) must pass a whole sign-off at both levels, and one `make signoff SIGNOFF_FLAGS=--record` must run clean at the landed commit, with `--release`, `check-signoff` and `check-handoff`, before the release notes can give release 1.4's checksums. The top's sign-off of run 85 failed only on the slice's verdict (`levels`).
-- Run 85 ran the steps of `make signoff` one at a time in one clone, with the text views committed between them; no single clean `make signoff` of release 1.4 has run.
-- A metal change's detailed route passes over the whole level: OpenROAD 26Q2's `detailed_route` has no region or net option, and its incremental mode sends a worker over every tile in each iteration (slice 45 min 18 s against 1 h 0 min 39 s for the full route; top 6 min 53 s against 13 min 45 s; implementation chapter).
-- The saturation case runs in `make eco-bench` on the RTL alone, outside sign-off's bench, since it takes 86 s.
-- The spare groups over the slice's register node are too small for a change of this size: the next base should about double their inverters and NAND2 or add stronger cells (release notes, spares).
-- Release 1.3's open items stand: the top's routed hold ECO mends 119 shift-mode endpoints; the slice's utilization is 56.96%; equivalence is checked with `scan_en` at 0 only; spares are matched by function and distance only; `duplicates` lists the levels' copies of the routed ECO's opening and of the final stage's database writing, and the mask listing (`flow/handoff/changed_masks.py`) repeats the tiled layer comparison of `same_base.py`.
+- The top's release run of run 88 failed only `record` (setup slack +62.5 ps against release 1.3's recorded +20.9 ps), because it ran beside the recorded run that writes `runs/signoff.csv`; a release run after the recorded one must pass before the top is signed off with the release bars.
+- Run 88 ran the steps of `make signoff` one at a time in one checkout, with the text views committed between them, because sign-off's `rebuilt` check compares the views that the layout makes with committed ones; no single `make signoff` of commit b51c5b5 from a clean checkout has run. The flow repeats its layouts exactly at the same thread count, which runs 81 and 82 showed for release 1.3.
+- The ECO stages' incremental detailed route can lose a pin's access (DRT-1231) on a net that no edit touched, and the stage then runs again; the cause inside the router was not traced, and each such run repeats the route (about 10 minutes at the slice).
+- Release 1.3's open items stand: the top's routed hold ECO mends 114 shift-mode endpoints (119 in release 1.3); equivalence is checked with `scan_en` at 0 only; a metal-only change renews the M1 mask, routes over the whole level, does not stop on slew and matches spares by function and distance only; `duplicates` lists the levels' copies of the routed ECO's opening and of the final stage's database writing.
+- One mutant at the slice survives sign-off's draw: `done_generation[1]` stuck at 1 on the hold path of the done output register, which changes the pins only while `done_valid` is low, where no rule of the partition boundary reads them.
 
 ## Layout of the repository
 
@@ -122,12 +105,12 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `clownfish_gs.sv` and `message_slice.sv` are the two levels |
 | `models/` | behavioural model of the `fakeregfile_128x64` macro with the LEF's pins |
-| `tb/` | self-checking top-level testbench and its reference model |
+| `tb/` | self-checking top-level testbench and its reference model, the slice's sweep bench and intake bench |
 | `model/` | Murphi models of the message protocol and of the slot pipeline |
 | `flow/` | ORFS synthesis set-up, SDCs by mode, and the project's own floorplan, grid, scan and placement stages; `flow/backend/` the slice's clock tree, routing, ECO, final and view stages; `flow/backend_top/` the top's H-tree, hold, routing, ECO and final stages; `flow/handoff/` the hand-off set and its read-back |
-| `eco/` | release 1.4's change: the RTL and bench patches, each level's netlist change and its generator, the hand-made mutants, make targets |
-| `handoff/` | the committed text views of release 1.4 (LEF, Liberty, SDCs), and release 1.3's in `handoff/release_1_3/` |
-| `signoff/` | sign-off configurations (release 1.3's base and release 1.4's), the locked limits and the open items (`pending`) |
+| `eco/` | release 1.4's write-clear change, not released and outside the build (earlier metal changes above) |
+| `handoff/` | the committed text views of release 1.5 (LEF, Liberty, SDCs), which sign-off compares with each build's; release 1.3's and 1.4's in `handoff/release_1_3/` and `handoff/release_1_4/` |
+| `signoff/` | sign-off configurations of both levels, the locked limits and the open items (`pending`); the configurations of release 1.4 and of release 1.3's trials run only at their commits |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift at both levels, four-state reset, flat timing and clock targets, layout shares, layout picture |
 | `doc/` | the specification (reStructuredText), starting at `doc/index.rst` |
 | `runs/` | the run table and run records |
@@ -144,11 +127,9 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 make -j 3 test
 ```
 
-This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, `signoff run --only lock,design,bench` of release 1.4's configurations on the patched copy, the slice through global placement with checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early` on both levels, the floorplan and scan target check with its failing case, and the four-state reset check.
+This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, the slice through global placement with checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early` on both levels, the floorplan and scan target check with its failing case, the four-state reset check, and the slice's intake bench on the RTL and on a copy with release 1.3's `intake_ready` threshold, where it must fail (`make check-intake-promise`, `make check-intake-promise-before`).
 CI runs it from `.ci/run` on a clean checkout.
 
 Other targets: `make slice-place` and `make top-place` (the flow through detailed placement), `make slice-backend` and `make top-backend` (clock trees, routing, ECOs, GDS and views), `make top-htree-repeat` (the H-tree built a second time from the same placed database and compared), `make handoff` (both levels, then `make handoff-files`, which gathers the views for integration in `build/handoff` with stand-alone SDCs and budget files, the slice's part by `handoff-slice-files` and the top's by `handoff-top-files`; `make handoff-update` copies the text views into `handoff/` for commit), `make check-handoff` (reads the hand-off set back; `check-handoff-fails` must see it fail), `make signoff` (both levels from a clean checkout to GDS, the slice's hand-off part, its whole sign-off run beside the top's back end, the top's hand-off part and whole run, `make check-signoff` and `make check-handoff`; `SIGNOFF_FLAGS="--record"` or `"--release"` go to both runs, one per build, since `signoff` takes the two flags only in separate runs), `make check-signoff` (the project's own checks: scan shift at both levels, four-state reset, flat timing, clock targets, hold-buffer and SLVT shares, utilization and channels, each with a `-bad` target that must see it fail), `make check-list-assertions` and its `-bad` twin (the ranked list's checks from a random start and on a broken list, 17 minutes each), `make check-grant-mutants` (nine hand-made mutants of the grant check and the sweep's state write checks, each tried with every bench run; 8 minutes), `make top-slew-eco-bad` (the top's slew ECO's driver check, seen to fail on a bad buffer), `make model` and `make bench`.
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` ran as one command from a clean checkout of commit e4d41b0 in run 82 (release 1.3, 3 h 58 min, with the release runs beside it; `runs/82_release_1_3_landed.rst`), as in runs 81 (release 1.3 at c195fb9, 4 h 14 min), 64 (release 1.0, 4 h 12 min), 67 (release 1.1, 3 h 40 min) and 73 (release 1.2, 5 h 48 min with the routed area recovery stage that release 1.3 dropped). The flow repeats its layouts exactly at the same thread count, and `python3 flow/handoff/same_layout.py SET SET` compares two built hand-off sets with the dates in the GDS and SPEF files left out.
-`make metal-trial-slice` and `make metal-trial-top` repeat the metal-only ECO trials on a level's routed base (`METAL_TRIAL_SLICE_BASE`, `METAL_TRIAL_TOP_BASE`, `METAL_TRIAL_TOP_SLICE`), each with its own sign-off folder; the slice's took 1 h 40 min and the top's 1 h 30 min at four threads in run 80.
-Release 1.4's targets (`eco/eco.mk`, `eco/bench.mk`): `make eco-source` (the patched copy in `build/eco/source`), `make eco-synth` (its synthesis at both levels, for the equivalence check), `make eco-slice` and `make eco-top` (each level's metal change on a copy of the base that make built, or of `ECO_SLICE_BASE` and `ECO_TOP_BASE`, with the slack through the changed pins and the mask listing), `make eco-wrong-base` (the stage must stop on a netlist with one line added), `make eco-handoff-slice-files`, `make eco-handoff-top-files`, `make eco-handoff-update`, `make eco-check-handoff` and `make eco-check-signoff` (the hand-off set, its read-back and the project's own checks on the changed levels), `make eco-signoff-slice` and `make eco-signoff-top` (release 1.4's sign-off configurations), `make eco-bench`, `make eco-bench-base` and `make eco-clear-mutants` (the new bench cases on the patched copy and on release 1.3's RTL, and the hand-made mutants of the new logic), and `make eco-base-as-run82` (the rebuilt base's GDS and SPEF against run 82's checksums). `make signoff` runs them in order, and `make signoff-base` keeps release 1.3's own build and sign-off.
 Where `signoff` cannot measure a target, the own check stands in: flat timing across the levels, insertion delay, flat skew and tap spread, the shares and the scan shift. No SDC limits the slew on clock paths, so no clock-pin slew script is needed.
