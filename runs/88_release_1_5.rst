@@ -78,9 +78,10 @@ Result
 
 The top's release run started beside its recorded run, as in run 82, and read ``runs/signoff.csv``
 before the recorded run had written release 1.5's figures, so it compared the top's setup slack with
-release 1.3's. The other 30 checks of that run passed. A second release run, after the recorded one,
-was started at landing (``build/signoff/clownfish_gs.release``, 12 threads); its result is not part of
-this record.
+release 1.3's. The other 30 checks of that run passed. A second release run after the recorded one
+(00:31 to 00:46, 12 threads) passed::
+
+  SIGNOFF PASS clownfish_gs: 31 passed; not applicable: frozen, antenna, faults
 
 ``make check-signoff`` passed all six of the project's checks::
 
@@ -163,6 +164,7 @@ top, synthesis to the final stage        22:08 to 22:31 (23 min)  stopped on the
 top, detailed route to views             22:34 to 22:51 (17 min)  hold ECO ran twice again
 top hand-off files                       23:26 to 23:27 (1 min)
 top sign-off (recorded)                  23:27 to 00:30 (63 min)  with a CI run beside it from 23:45
+top sign-off (release), second run       00:31 to 00:46 (15 min)  12 threads, alone
 ``check-signoff``, ``check-handoff``     23:27 to 23:37 (10 min)
 =======================================  =======================  ==========================================
 
@@ -171,8 +173,6 @@ Without the stops, the steps add up to about 3 h 5 min.
 Unchecked and open
 ------------------
 
-- The top's release run after the recorded one was started at landing; run 88's first ran beside the
-  recorded run and failed only ``record``.
 - No single ``make signoff`` of b51c5b5 ran from a clean checkout; the layouts repeat at a fixed
   thread count (runs 81 and 82), but this was not shown again for release 1.5.
 - Why the incremental detailed route loses those pins' access, and why the top's setup slack rose

@@ -83,7 +83,7 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 85   clownfish_gs   release 1.4        sign-off (whole)  +17.4     0.0       +2.9 FF   0         0        metal ECO on the rebuilt top; FAIL on levels alone (the slice's)
 86   message_slice  1.4 second form    final stage       +21.7     0.0       +8.3 FF   0         0        run 85's base copy; 4 pins over the slew limit by 2.3 ps at most
 88   message_slice  release 1.5        sign-off (whole)  +24.1     0.0       +9.7 FF   0         0        intake threshold 11; PASS, also release; 56.37%; 5,397 um2
-88   clownfish_gs   release 1.5        sign-off (whole)  +62.5     0.0       +4.2 FF   0         0        PASS; release run beside it failed record alone
+88   clownfish_gs   release 1.5        sign-off (whole)  +62.5     0.0       +4.2 FF   0         0        PASS; release: first run failed record alone (beside), second PASS
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.

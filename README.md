@@ -8,7 +8,7 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 ![clownfish_gs after routing in run 88: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, the 16 spare cell groups orange, the channels and the strip kept free under the H-tree's trunk hatched, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
 
 The current release is 1.5 (release notes in `doc/release.rst`), built from commit b51c5b5 by run 88 (`runs/88_release_1_5.rst`): the steps of `make signoff SIGNOFF_FLAGS=--record` one at a time in one checkout, with the text views committed between them, and the release runs beside them.
-Both levels are SIGNOFF PASS in their recorded runs (`message_slice` 29 checks, `clownfish_gs` 30), and the slice also with the release bars; `make check-signoff` passes all six of the project's checks and `make check-handoff` 19 of 19. The top's release run, which ran beside its recorded run, failed only `record`, because it compared the new setup slack (+62.5 ps) with release 1.3's recorded +20.9 ps before the recorded run had written release 1.5's figures; a release run after it was started at landing (run record 88).
+`message_slice` and `clownfish_gs` are SIGNOFF PASS in their recorded runs (29 and 30 checks) and with the release bars (30 and 31), `make check-signoff` passes all six of the project's checks and `make check-handoff` 19 of 19. The top's first release run ran beside its recorded run and failed only `record`, since it compared the new setup slack (+62.5 ps) with release 1.3's recorded +20.9 ps; a second one after the recorded run passed (run record 88).
 Release 1.5 mends a defect of the slice: a header in the fourth cycle after `intake_ready` was last high, with the spine's queues full, could overwrite a queued retransmit request, so that one request was lost and another sent twice. A slice now raises `intake_ready` only with at most 5 entries in each queue, and `BLOCK_ID` reads revision 5.
 Release 1.4, a metal revision of release 1.3 with write-clear counters, was not released (earlier metal changes, below).
 
@@ -89,11 +89,10 @@ Closed in release 1.5 (run 88, and the bench runs named in the verification chap
 
 - The slice keeps its `intake_ready` promise: the intake bench fails on release 1.3's threshold (request 4 is packet 41's instead of packet 9's, which was lost) and passes on release 1.5's, and the documents give the new count and the `hdr_ready` rule.
 - The specification's seven unclear or false sentences are corrected.
-- Both levels are laid out again from their RTL, and both are SIGNOFF PASS in their recorded runs, the slice also with the release bars, with `check-signoff` 6 of 6 and `check-handoff` 19 of 19; both LEF abstracts are byte-identical to release 1.3's.
+- Both levels are laid out again from their RTL, and both are SIGNOFF PASS in their recorded runs and with the release bars, with `check-signoff` 6 of 6 and `check-handoff` 19 of 19; both LEF abstracts are byte-identical to release 1.3's.
 
 Open:
 
-- The top's release run of run 88 failed only `record` (setup slack +62.5 ps against release 1.3's recorded +20.9 ps), because it ran beside the recorded run that writes `runs/signoff.csv`; a release run after the recorded one must pass before the top is signed off with the release bars.
 - Run 88 ran the steps of `make signoff` one at a time in one checkout, with the text views committed between them, because sign-off's `rebuilt` check compares the views that the layout makes with committed ones; no single `make signoff` of commit b51c5b5 from a clean checkout has run. The flow repeats its layouts exactly at the same thread count, which runs 81 and 82 showed for release 1.3.
 - The ECO stages' incremental detailed route can lose a pin's access (DRT-1231) on a net that no edit touched, and the stage then runs again; the cause inside the router was not traced, and each such run repeats the route (about 10 minutes at the slice).
 - Release 1.3's open items stand: the top's routed hold ECO mends 114 shift-mode endpoints (119 in release 1.3); equivalence is checked with `scan_en` at 0 only; a metal-only change renews the M1 mask, routes over the whole level, does not stop on slew and matches spares by function and distance only; `duplicates` lists the levels' copies of the routed ECO's opening and of the final stage's database writing.
