@@ -11,6 +11,7 @@ It hands Clownfish-GS to chip integration in place of release 1.3, with the same
 The release build is run 88 (``runs/88_release_1_5.rst``): the steps of ``make signoff SIGNOFF_FLAGS=--record``, eight threads a stage, one make command at a time in one checkout, with the text views committed between them, and the release runs beside them.
 Both levels came out SIGNOFF PASS in their recorded runs (slice 29 checks, top 30) and with the release bars (slice 30, top 31, with 18 of 18 recorded figures of the top within their bars); ``make check-signoff`` passed all six of the project's checks and ``make check-handoff`` 19 of 19.
 The top's first release run, beside its recorded run, failed only ``record``, because it compared the top's setup slack, +62.5 ps, with release 1.3's recorded +20.9 ps before the recorded run had written release 1.5's figures to ``runs/signoff.csv``; a second release run after it passed.
+Run 89 (``runs/89_release_1_5_clean.rst``) then ran ``make signoff SIGNOFF_FLAGS=--release`` as one command from a clean checkout of commit 82a65b0, which has b51c5b5's build inputs, in 2 h 43 min. It built the same hand-off set, with every checksum below, and both levels came out SIGNOFF PASS with the release bars (slice 30 checks, top 31), with ``check-signoff`` 6 of 6 and ``check-handoff`` 19 of 19.
 
 =====================  ==========================================================================================
 Item                   Value
@@ -18,7 +19,8 @@ Item                   Value
 version                1.5
 commit                 b51c5b5, whose build inputs run 88 built; later commits change only run records and
                        documents
-sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 88)
+sign-off state         ``message_slice`` and ``clownfish_gs`` SIGNOFF PASS, also with ``--release`` (run 88);
+                       one clean ``make signoff`` with ``--release``, SIGNOFF PASS at both levels (run 89)
 ``RANK_DEPTH``         16
 ``BLOCK_ID``           0x0C1F0005 (revision 5)
 =====================  ==========================================================================================
@@ -53,7 +55,7 @@ The files are those of release 1.3, each level with its spare list (none used), 
 Checksums
 ^^^^^^^^^
 
-Run 88's hand-off set, written without dates; ``python3 flow/handoff/checksums.py build/handoff`` prints this table, and a build of the same inputs at the same thread count repeats it.
+Run 88's hand-off set, written without dates; ``python3 flow/handoff/checksums.py build/handoff`` prints this table, and run 89's clean build of the same inputs at the same thread count repeated it.
 
 ==========================================  ====================  ================================================================
 File                                        Size (bytes)          SHA-256
@@ -70,7 +72,6 @@ Without their dates the top's slow and fast SPEF files are the same file.
 Open items
 ^^^^^^^^^^
 
-- No single ``make signoff`` of commit b51c5b5 has run from a clean checkout: run 88 ran its steps one at a time, with the text views committed between them.
 - The incremental detailed route of an ECO stage can lose a pin's access (DRT-1231) on a net that no edit touched, and the stage then runs again; the cause inside the router was not traced.
 - The top's routed hold ECO mends 114 shift-mode endpoints, the slice's utilization is 56.37%, equivalence is checked with ``scan_en`` at 0 only, and the metal-only ECO's weaknesses of release 1.3 stand (verification chapter, known weaknesses).
 - ``signoff/pending`` is empty.

@@ -84,6 +84,8 @@ Run  Level          RTL                Stage reached     WNS (ps)  TNS (ns)  Hol
 86   message_slice  1.4 second form    final stage       +21.7     0.0       +8.3 FF   0         0        run 85's base copy; 4 pins over the slew limit by 2.3 ps at most
 88   message_slice  release 1.5        sign-off (whole)  +24.1     0.0       +9.7 FF   0         0        intake threshold 11; PASS, also release; 56.37%; 5,397 um2
 88   clownfish_gs   release 1.5        sign-off (whole)  +62.5     0.0       +4.2 FF   0         0        PASS; release: first run failed record alone (beside), second PASS
+89   message_slice  release 1.5        sign-off (whole)  +24.1     0.0       +9.7 FF   0         0        one clean make signoff of 82a65b0 with the release bars; run 88's layout, PASS
+89   clownfish_gs   release 1.5        sign-off (whole)  +62.5     0.0       +4.2 FF   0         0        one clean make signoff of 82a65b0 with the release bars; run 88's layout, PASS
 ===  =============  =================  ================  ========  ========  ========  ========  =======  =======================
 
 Cell areas of the slice include the three macros at synthesis and leave them out after placement.
@@ -107,5 +109,5 @@ Run 74 gives the global route's figures of run 73's placed top with the tree by 
 Run 75 gives the top's final-stage figures before its H check stopped it, on release 1.2's slice views. Run 76's row is the slice's sign-off, which failed on its bench file list and on the views that were not renewed (run record 76).
 Run 77 studied the slice's stages before routing on run 73's placement; its hold is the functional mode's at FF on the global routes. Run 78's rows are trials of the ECO stages on copies of run 73's databases, and run 79's the top's metal ECO trial on run 75's top, by sign-off's slack check.
 Run 79 gives sign-off's figures from the top's metal ECO trial configuration, run with ``--only`` on the checks that apply to a metal change (run record 79).
-Run 88's rows are release 1.5's recorded sign-off runs, whose steps ran one at a time with the views committed between them. Run 83's row is its final stage's; its build and run 84's (a base rebuild) were lost with the machine. Run 85 rebuilt release 1.3's base and made release 1.4's first form at both levels, with sign-off's figures; run 86's row is the slice's second form at its final stage.
+Run 88's rows are release 1.5's recorded sign-off runs, whose steps ran one at a time with the views committed between them. Run 89 is one clean ``make signoff`` with the release bars, which built run 88's layouts byte for byte. Run 83's row is its final stage's; its build and run 84's (a base rebuild) were lost with the machine. Run 85 rebuilt release 1.3's base and made release 1.4's first form at both levels, with sign-off's figures; run 86's row is the slice's second form at its final stage.
 Run 80a is the top's first build on run 76's slice and run 80 its second from the detailed route on; run 80's trial rows are sign-off's trial configurations on copies of run 76's slice and run 80's top. Run 81 is release 1.3's first build, one clean ``make signoff`` of c195fb9, with the figures of its recorded sign-off runs; run 82, the same build from the landed commit e4d41b0 with every figure the same, is release 1.3's build.

@@ -7,8 +7,9 @@ The top level `clownfish_gs` holds the spine logic and four copies of the harden
 
 ![clownfish_gs after routing in run 88: the four slices (dark grey) around the vertical spine, spine registers blue and logic green, the 16 spare cell groups orange, the channels and the strip kept free under the H-tree's trunk hatched, ports red at the spine's ends](doc/images/clownfish_gs_routed.png)
 
-The current release is 1.5 (release notes in `doc/release.rst`), built from commit b51c5b5 by run 88 (`runs/88_release_1_5.rst`): the steps of `make signoff SIGNOFF_FLAGS=--record` one at a time in one checkout, with the text views committed between them, and the release runs beside them.
-`message_slice` and `clownfish_gs` are SIGNOFF PASS in their recorded runs (29 and 30 checks) and with the release bars (30 and 31), `make check-signoff` passes all six of the project's checks and `make check-handoff` 19 of 19. The top's first release run ran beside its recorded run and failed only `record`, since it compared the new setup slack (+62.5 ps) with release 1.3's recorded +20.9 ps; a second one after the recorded run passed (run record 88).
+The current release is 1.5 (release notes in `doc/release.rst`), built from commit b51c5b5 by run 88 (`runs/88_release_1_5.rst`), whose steps of `make signoff SIGNOFF_FLAGS=--record` ran one at a time with the text views committed between them.
+Run 89 (`runs/89_release_1_5_clean.rst`) then ran `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=4` as one command from a clean checkout of commit 82a65b0, which has the same build inputs, and built run 88's layouts byte for byte in 2 h 43 min.
+`message_slice` and `clownfish_gs` are SIGNOFF PASS in that run with the release bars (30 and 31 checks, every recorded figure within its bar), `make check-signoff` passes all six of the project's checks and `make check-handoff` 19 of 19.
 Release 1.5 mends a defect of the slice: a header in the fourth cycle after `intake_ready` was last high, with the spine's queues full, could overwrite a queued retransmit request, so that one request was lost and another sent twice. A slice now raises `intake_ready` only with at most 5 entries in each queue, and `BLOCK_ID` reads revision 5.
 Release 1.4, a metal revision of release 1.3 with write-clear counters, was not released (earlier metal changes, below).
 
@@ -23,7 +24,7 @@ The metal ECO stage itself (`make slice-metal-eco`, `make top-metal-eco`, `make 
 
 ## Targets and results
 
-The figures are release 1.5's, from run 88 at commit b51c5b5, eight threads a stage; the last column gives release 1.3's from run 82 (`runs/82_release_1_3_landed.rst`), and run record 88 gives the reason for each move over 2%.
+The figures are release 1.5's, from run 88 at commit b51c5b5, eight threads a stage, and run 89's clean build repeats every figure of sign-off and of the project's checks; the last column gives release 1.3's from run 82 (`runs/82_release_1_3_landed.rst`), and run record 88 gives the reason for each move over 2%.
 
 | Target | Bound | Measured (release 1.5) | Source (run 88) | Release 1.3 (run 82) |
 |---|---|---|---|---|
@@ -54,7 +55,7 @@ The figures are release 1.5's, from run 88 at commit b51c5b5, eight threads a st
 | four-state reset | no unknown control output | pass on both levels' RTL and the slice's netlist | `check-reset-x` | pass |
 | mutants caught | 85% overall, 70% in control | slice 96.7% and 100%, top 96.7% and 100% | sign-off | 96.7% and 100% at each level |
 | coverage | 90% of lines and branches | 100% and 100% at each level | sign-off | the same |
-| `make signoff`, 8 threads | about 4 h, with room for a rerun the same day | not run as one command; the steps took about 3 h 5 min summed over the steps, without the two stops and the session's pause (run record 88) | run 88 | 3 h 58 min |
+| `make signoff`, 8 threads | about 4 h, with room for a rerun the same day | 2 h 43 min from a clean checkout, with the release bars | run 89 | 3 h 58 min |
 
 Figures that rest on the register-file macro (its timing, power and the IR drop that follows) are estimates, because the kit gives it a single typical view.
 That covers the macro's timing at every corner, which the constraints derate by 10% instead of 5%, its power, for which the specification counts 1.5 mW for each of the twelve macros on top of the view's own, and the static IR drop that follows.
@@ -85,15 +86,16 @@ Both LEF abstracts are byte-identical to release 1.2's (and 1.1's), so their PIN
 
 ## Closed and open
 
-Closed in release 1.5 (run 88, and the bench runs named in the verification chapter):
+Closed in release 1.5 (runs 88 and 89, and the bench runs named in the verification chapter):
 
 - The slice keeps its `intake_ready` promise: the intake bench fails on release 1.3's threshold (request 4 is packet 41's instead of packet 9's, which was lost) and passes on release 1.5's, and the documents give the new count and the `hdr_ready` rule.
 - The specification's seven unclear or false sentences are corrected.
 - Both levels are laid out again from their RTL, and both are SIGNOFF PASS in their recorded runs and with the release bars, with `check-signoff` 6 of 6 and `check-handoff` 19 of 19; both LEF abstracts are byte-identical to release 1.3's.
+- One `make signoff` from a clean checkout builds release 1.5 with the same GDS and SPEF checksums, SIGNOFF PASS at both levels with the release bars (run 89), and `make top-htree-repeat` builds the same 733 tree cells.
+- The top's setup rise over release 1.3 is traced to the slice's scan-out arcs: the slowest chain end's clock-to-output fell by 77 ps (run record 89).
 
 Open:
 
-- Run 88 ran the steps of `make signoff` one at a time in one checkout, with the text views committed between them, because sign-off's `rebuilt` check compares the views that the layout makes with committed ones; no single `make signoff` of commit b51c5b5 from a clean checkout has run. The flow repeats its layouts exactly at the same thread count, which runs 81 and 82 showed for release 1.3.
 - The ECO stages' incremental detailed route can lose a pin's access (DRT-1231) on a net that no edit touched, and the stage then runs again; the cause inside the router was not traced, and each such run repeats the route (about 10 minutes at the slice).
 - Release 1.3's open items stand: the top's routed hold ECO mends 114 shift-mode endpoints (119 in release 1.3); equivalence is checked with `scan_en` at 0 only; a metal-only change renews the M1 mask, routes over the whole level, does not stop on slew and matches spares by function and distance only; `duplicates` lists the levels' copies of the routed ECO's opening and of the final stage's database writing.
 - One mutant at the slice survives sign-off's draw: `done_generation[1]` stuck at 1 on the hold path of the done output register, which changes the pins only while `done_valid` is low, where no rule of the partition boundary reads them.
@@ -130,5 +132,5 @@ This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 CI runs it from `.ci/run` on a clean checkout.
 
 Other targets: `make slice-place` and `make top-place` (the flow through detailed placement), `make slice-backend` and `make top-backend` (clock trees, routing, ECOs, GDS and views), `make top-htree-repeat` (the H-tree built a second time from the same placed database and compared), `make handoff` (both levels, then `make handoff-files`, which gathers the views for integration in `build/handoff` with stand-alone SDCs and budget files, the slice's part by `handoff-slice-files` and the top's by `handoff-top-files`; `make handoff-update` copies the text views into `handoff/` for commit), `make check-handoff` (reads the hand-off set back; `check-handoff-fails` must see it fail), `make signoff` (both levels from a clean checkout to GDS, the slice's hand-off part, its whole sign-off run beside the top's back end, the top's hand-off part and whole run, `make check-signoff` and `make check-handoff`; `SIGNOFF_FLAGS="--record"` or `"--release"` go to both runs, one per build, since `signoff` takes the two flags only in separate runs), `make check-signoff` (the project's own checks: scan shift at both levels, four-state reset, flat timing, clock targets, hold-buffer and SLVT shares, utilization and channels, each with a `-bad` target that must see it fail), `make check-list-assertions` and its `-bad` twin (the ranked list's checks from a random start and on a broken list, 17 minutes each), `make check-grant-mutants` (nine hand-made mutants of the grant check and the sweep's state write checks, each tried with every bench run; 8 minutes), `make top-slew-eco-bad` (the top's slew ECO's driver check, seen to fail on a bad buffer), `make model` and `make bench`.
-`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=4` ran as one command from a clean checkout of commit e4d41b0 in run 82 (release 1.3, 3 h 58 min, with the release runs beside it; `runs/82_release_1_3_landed.rst`), as in runs 81 (release 1.3 at c195fb9, 4 h 14 min), 64 (release 1.0, 4 h 12 min), 67 (release 1.1, 3 h 40 min) and 73 (release 1.2, 5 h 48 min with the routed area recovery stage that release 1.3 dropped). The flow repeats its layouts exactly at the same thread count, and `python3 flow/handoff/same_layout.py SET SET` compares two built hand-off sets with the dates in the GDS and SPEF files left out.
+`make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=4` ran as one command from a clean checkout of commit 82a65b0 in run 89 (release 1.5, 2 h 43 min; `runs/89_release_1_5_clean.rst`), and `make signoff SIGNOFF_FLAGS=--record` from one of commit e4d41b0 in run 82 (release 1.3, 3 h 58 min, with the release runs beside it; `runs/82_release_1_3_landed.rst`), as in runs 81 (release 1.3 at c195fb9, 4 h 14 min), 64 (release 1.0, 4 h 12 min), 67 (release 1.1, 3 h 40 min) and 73 (release 1.2, 5 h 48 min with the routed area recovery stage that release 1.3 dropped). The flow repeats its layouts exactly at the same thread count, and `python3 flow/handoff/same_layout.py SET SET` compares two built hand-off sets with the dates in the GDS and SPEF files left out.
 Where `signoff` cannot measure a target, the own check stands in: flat timing across the levels, insertion delay, flat skew and tap spread, the shares and the scan shift. No SDC limits the slew on clock paths, so no clock-pin slew script is needed.
