@@ -158,8 +158,11 @@ The hold ECO and the top's slew ECO, which add cells to a routed database, and t
 For an ECO that adds cells it keeps every cell's placement status while the fillers come out and the global router runs incrementally, and locks every cell that stood before, so that legalization moves only the new ones.
 For every ECO it destroys the wires of the nets whose pins changed, routes them again globally and in detail, and checks that each such net has one driver; ``make top-slew-eco-bad`` sees that check fail.
 The incremental detailed route can stop with DRT-1231 on a pin of a net that the ECO did not touch, and a second route in the same session starts from a broken state (13,894 violations after its first iteration in run 88, against 373).
+Both pins seen so far are scan pins of ``SDFHx1``, whose pin shape includes an M2 bar across the cell, and the first route had joined each net to that bar on M2 instead of at the pin's M1 access point.
+The router divides the die into workers whose edges lie on the global-routing grid and shift from pass to pass, and a worker stops with DRT-1231 when it takes a pin that has no access point inside its box.
+In both cases the existing wire ends on a grid line that the bar crosses by a few nanometres, while the access point lies on the other side (run record 89).
 The library then adds the pin to ``STAGE_access.txt`` in the stage's results folder and fails, and make runs the stage again, up to three times while each run adds a pin, with those pins' nets routed anew along with the edited ones.
-In run 88 the slice's hold ECO and the top's each needed one such run.
+In runs 88 and 89 the slice's hold ECO and the top's each needed one such run.
 
 Metal-only ECO
 --------------

@@ -72,7 +72,7 @@ Without their dates the top's slow and fast SPEF files are the same file.
 Open items
 ^^^^^^^^^^
 
-- The incremental detailed route of an ECO stage can lose a pin's access (DRT-1231) on a net that no edit touched, and the stage then runs again; the cause inside the router was not traced.
+- The incremental detailed route of an ECO stage can stop with DRT-1231 on a net that no edit touched, where the first route joined a scan pin's M2 bar across a line of the router's worker grid, away from the pin's access point (run record 89). The stage then runs again with that net routed anew, which costs a second route (about 18 minutes at the slice). Why the net routed anew passes with the same joint was not traced, and nothing yet finds such pins before the route.
 - The top's routed hold ECO mends 114 shift-mode endpoints, the slice's utilization is 56.37%, equivalence is checked with ``scan_en`` at 0 only, and the metal-only ECO's weaknesses of release 1.3 stand (verification chapter, known weaknesses).
 - ``signoff/pending`` is empty.
 

@@ -94,8 +94,39 @@ Each chain ends at a flop placed anew, and the slowest arc fell by 77 ps. Releas
 came through chain 5 (``scan_out[29]``), whose arc is 24 ps faster now; that path reads +74.1 ps in
 run 89. The rest of the rise lies in the top's own placement and tree, which were not compared.
 
+The ECO route's lost pins
+-------------------------
+
+The router's worker stops with DRT-1231 when a net's pin has no access point inside the worker's
+box. In an incremental route the worker finds an already routed net's pins at the ends of the net's
+wires inside its box, so a pin whose shape such an end touches counts even where all its access
+points lie outside (the router's worker set-up, as its source reads). Both lost pins
+are scan pins of ``SDFHx1``, whose pin shape has an M2 bar across the cell, and the first route
+had joined each net to the bar on M2. The pins and the routes before the ECO
+(``08_route_eco.odb`` at the slice, ``09_route_eco.odb`` at the top, read with ``write_def``)::
+
+  slice SI: pin x 8.993 to 9.122 um, M2 bar to 9.122 um, access point (9.045, 8.487) on M1
+      NEW M2 ( 9120 8487 0 ) ( 9261 * )
+      NEW M2 ( 9117 8487 0 ) ( 9120 * )
+  top SE: pin x 122.683 to 123.722 um, M2 bar to 123.701 um, access point (122.697, 102.987) on M1
+      NEW M2 ( 123690 103095 0 ) ( 123813 * )
+
+The workers' edges lie on lines of the global-routing grid (0.57 um) and shift from pass to pass.
+The slice stopped in the route's third pass and the top in its first. In each case a wire from the
+east ends on a grid line, at 9.120 um (line 16) and 123.690 um (line 217), and the slice's wire
+was split there by an earlier pass. The bar reaches 2 and 11 nm past that line, and the pin's
+access point lies 75 nm and 1.0 um west of it. The stage's second run destroys the net's wire before the route,
+and the route then passed, although the final layout joins the slice's net to the bar in the same
+way (``( 9117 8487 0 ) ( 9120 * )`` in ``final.def``). Why the same joint stops one route and not
+the other was not traced.
+
+The library's retry has mended each such stop so far, at the cost of a second route. A check before
+the route that lists every pin joined on a bar across a grid line was not written.
+
 Unchecked and open
 ------------------
 
-- Why the incremental detailed route loses those two pins' access was not traced.
-- ``.ci/run`` was run on a clean clone of the landed commit (release notes, release 1.5).
+- No step finds such pins before the ECO's route, so each one costs a second route, and why a net
+  routed anew passes with the same joint was not traced.
+- ``.ci/run`` on a clean clone of commit b02dd94 with an empty HOME passed in 12 min 33 s; the
+  later commits change only documents and run records.

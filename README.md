@@ -96,7 +96,7 @@ Closed in release 1.5 (runs 88 and 89, and the bench runs named in the verificat
 
 Open:
 
-- The ECO stages' incremental detailed route can lose a pin's access (DRT-1231) on a net that no edit touched, and the stage then runs again; the cause inside the router was not traced, and each such run repeats the route (about 10 minutes at the slice).
+- The ECO stages' incremental detailed route can stop with DRT-1231 on a net that no edit touched, and the stage then runs again with that net routed anew, which repeats the route (about 18 minutes at the slice). Both stops are traced to a scan pin's M2 bar that the first route joined across a line of the router's worker grid, away from the pin's access point (run record 89); why the net, routed anew with the same joint, then passes was not traced, and nothing yet finds such pins before the route.
 - Release 1.3's open items stand: the top's routed hold ECO mends 114 shift-mode endpoints (119 in release 1.3); equivalence is checked with `scan_en` at 0 only; a metal-only change renews the M1 mask, routes over the whole level, does not stop on slew and matches spares by function and distance only; `duplicates` lists the levels' copies of the routed ECO's opening and of the final stage's database writing.
 - One mutant at the slice survives sign-off's draw: `done_generation[1]` stuck at 1 on the hold path of the done output register, which changes the pins only while `done_valid` is low, where no rule of the partition boundary reads them.
 
