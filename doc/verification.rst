@@ -384,7 +384,7 @@ These were found by reading the RTL and the flow against the specification and a
 * The slice's power counts the register files' Liberty power and the specification's 1.5 mW for each macro on top of it, so the power and the IR drop that follows are pessimistic estimates.
 * The budget return takes the first granted offset from each header's own length and unscheduled fields, because the state word holds no copy of the message's. A sender that changes those fields within a message can make the count inexact, as the interface chapter states; no run sends such headers.
 * No run sends a packet whose grant has been picked but has not yet left the credit port, whose outcome the interface chapter's *n* + 2 rule gives, so the model's case of such a packet being taken (its copy under the grant then arrives as a duplicate) is checked by the message model alone.
-* A pull grant and the message done of its slot cannot be made closer than the sender's answer to the last grant; the runs reach 10 cycles, and closer distances occur only in the free window above.
+* A pull grant and the message done of its slot cannot be made closer than the sender's answer to the last grant; the runs reach 10 cycles, and closer distances occur only in the window above.
 * Sign-off's equivalence and RTL checks compare the netlists with ``scan_en`` at 0 only, so a broken scan input path passes them. Run 72's first top had one, left by its slew ECO (a slice's chain head without a driver), and only the project's scan shift check (``check-scan-top``) found it; that check runs in ``make check-signoff``, not in CI.
 * A metal-only change renews the M1 mask as well as the routing layers: a V1 via's M1 enclosure reaches up to 11 nm past the end of an M1 pin in this kit, so every pin that a change connects or disconnects changes M1. The detailed router also moves nets beside the touched ones, so the M1 of their vias changes too: the trials of run 80 changed M1 in 251 via areas at the slice and 47 at the top for 10 nets touched at each. The base comparison reports those enclosures apart and compares the cells' and the grid's M1 strictly (runs 78 and 80).
 * A metal-only change's detailed route passes over the whole level: the slice's trial took 57 minutes at four threads for 10 nets (run 80), and release 1.4's change 45 minutes at eight threads for 76 nets (run 85), since the router has no region option (implementation chapter, metal-only ECO).

@@ -341,12 +341,12 @@ package clownfish_gs_model_pkg;
         return HEADER_ASKED;
       end
 
-      // A packet whose grant has not left the port is dropped. The grant may already have been picked, up to
-      // PICK_DEPTH credits ahead of the port, and then either outcome is allowed, so the runs keep out of that window.
+      // A packet whose grant has not left the port is dropped, unless its grant was picked by cycle n + 2 (header in n).
+      // The model does not time picks, which run up to PICK_DEPTH credits ahead of the port, so the runs keep out of that window.
       if (packet >= granted[slot]) begin
         if (!picks_stopped(cycle) && packet - granted[slot] < PICK_DEPTH) begin
           free_window++;
-          fail(cycle, $sformatf("slot %0d packet %0d arrived %0d grants ahead of the port while its grant may be picked (outcome free, run must avoid it)",
+          fail(cycle, $sformatf("slot %0d packet %0d arrived %0d grants ahead of the port while its grant may be picked (outcome depends on the cycle of the pick, which the model does not time; run must avoid it)",
                                 slot, packet, packet - granted[slot]));
         end
         dropped_stale[slice] = saturate(dropped_stale[slice] + 1);
